@@ -1,0 +1,75 @@
+# Castlegar-BPE top level: the specification's limits.
+kind = "block"
+kit = "sky130hd"
+cells = 20000                      # twice the top level's own estimate of 10,000 cells
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; each partition takes the other half
+
+[routing]
+top_layer = "met5"
+top_supply_layer = "met5"
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
+
+[timing]
+max_delay_ns = 11.904              # longest bound on a crossing or an asynchronous input: one core_clk period
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 11.904                 # 84.0 MHz, 14 times the 6.0 MHz pixel clock
+uncertainty_ns = [0.05, 0.358]     # hold 50 ps, setup 3% of the period
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 40.0                   # 25 MHz, asynchronous to core_clk
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0                   # scan shift at 25 MHz on both clock ports
+uncertainty_ns = [0.05, 1.2]
+
+# PORTS
+[[timing.port]]
+name = "IO_pix_*"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = "IO_apb_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "IO_depth_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]             # the tester's half of the 40 ns shift period, scan data and any other port
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# GOALS
+[[goal]]
+figure = "bench_tile_cycles"       # largest tile over one tile row, from the workload run
+max = 500
+
+[[goal]]
+figure = "bench_turnaround_cycles" # message read to the neighbor column's register-file write
+max = 13

@@ -1,0 +1,26 @@
+# Castlegar-BPE column partition: the specification's limits.
+kind = "block"
+kit = "sky130hd"
+cells = 34000                      # twice the partition's estimate of 17,000 cells
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the top level takes the other half
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+[timing]
+max_delay_ns = 11.904              # longest bound on an asynchronous input: one core_clk period
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 11.904                 # 84.0 MHz
+uncertainty_ns = [0.05, 0.358]     # hold 50 ps, setup 3% of the period
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0                   # scan shift at 25 MHz
+uncertainty_ns = [0.05, 1.2]
