@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import castlegar_model as model
+import numpy as np
+
+WIDTH = model.WIDTH
+HEIGHT = model.HEIGHT
+TILES_PER_ROW = WIDTH // model.TILE_WIDTH
+BEATS_PER_TILE_ROW = WIDTH
+BEATS_PER_FRAME = WIDTH * HEIGHT // model.TILE_HEIGHT
+
+
+# SCENE
+
+def texture(rng, rows, columns):
+    noise = rng.normal(0.0, 1.0, (rows + 4, columns + 4))
+    kernel = np.array([1, 4, 6, 4, 1]) / 16
+    smooth = sum(kernel[i] * noise[i:i + rows, :] for i in range(5))
+    smooth = sum(kernel[i] * smooth[:, i:i + columns] for i in range(5))
+    image = 128 + 45 * smooth / smooth.std() + rng.normal(0.0, 3.0, (rows, columns))
+    return np.clip(np.rint(image), 0, 255).astype(np.uint8)
+
+
+def region_disparity(rng, column_offsets=(0, 0, 0, 0)):
+    base = rng.integers(0, 16, (HEIGHT // 24 + 1, WIDTH // 40 + 1))
+    y, x = np.mgrid[0:HEIGHT, 0:WIDTH]
+    return (base[y // 24, x // 40] + np.array(column_offsets)[x % 4]) % 16
+
+
+def stereo_pair(rng, disparity):
+    # Forward warp of the left image, nearer surfaces win, holes keep a texture of their own
+    left = texture(rng, HEIGHT, WIDTH)
+    right = texture(rng, HEIGHT, WIDTH)
+    written = np.full((HEIGHT, WIDTH), -1)
+    for x in range(WIDTH):
+        target = x - disparity[:, x]
+        rows = np.nonzero(target >= 0)[0]
+        columns = target[rows]
+        nearer = disparity[rows, x] > written[rows, columns]
+        right[rows[nearer], columns[nearer]] = left[rows[nearer], x]
+        written[rows[nearer], columns[nearer]] = disparity[rows[nearer], x]
+    return left, right
+
+
+def scene(seed, column_offsets=(0, 0, 0, 0)):
+    rng = np.random.default_rng(seed)
+    return stereo_pair(rng, region_disparity(rng, column_offsets))
+
+
+# STREAM
+
+class Stream:
+    def __init__(self, seed):
+        self.records = []
+        self.rng = np.random.default_rng(seed)
+
+    def parameters(self, slope, trunc, cost_scale, cost_cap):
+        self.records.append(model.parameter_record(
+            model.Parameters(slope, trunc, cost_scale, cost_cap)))
+
+    def enable(self, value):
+        self.records.append(model.enable_record(value))
+
+    def idle(self, cycles):
+        self.records.append(model.idle_record(cycles))
+
+    def line(self, left, right, frame_start=False, length=WIDTH, both_flags=False):
+        # pixels past the end of the image row are random, so that taking one shows
+        extra = self.rng.integers(0, 256, (max(length - WIDTH, 0), 2))
+        for x in range(length):
+            if x < WIDTH:
+                pair = (int(left[x]), int(right[x]))
+            else:
+                pair = (int(extra[x - WIDTH, 0]), int(extra[x - WIDTH, 1]))
+            first = x == 0
+            self.records.append(model.pixel_record(
+                pair[0], pair[1], frame_start and first, first and (both_flags or not frame_start)))
+
+    def frame(self, left, right, rows, lengths=None, after_line=None):
+        lengths = lengths or {}
+        for row in range(rows):
+            if row < HEIGHT:
+                left_row = left[row]
+                right_row = right[row]
+            else:
+                left_row = self.rng.integers(0, 256, WIDTH)
+                right_row = self.rng.integers(0, 256, WIDTH)
+            self.line(left_row, right_row, frame_start=row == 0, length=lengths.get(row, WIDTH))
+            if after_line:
+                after_line(row)
+
+    def junk(self, beats):
+        data = self.rng.integers(0, 256, (beats, 2))
+        for index in range(beats):
+            self.records.append(model.pixel_record(int(data[index, 0]), int(data[index, 1]),
+                                                   False, index % 100 == 0))
+
+
+# CASES
+
+def case_workload():
+    left, right = scene(101, column_offsets=(0, 3, 6, 9))
+    stream = Stream(1)
+    stream.enable(1)
+    stream.frame(left, right, 17, after_line=lambda row: stream.idle(200) if row % 4 == 3 else None)
+
+    def check(beats):
+        tiles = np.array([beat & 0xFFFFFFFF for beat in beats]).reshape(-1, 4)
+        distinct = sum(len(set(tile)) == 4 for tile in tiles)
+        reversed_differs = sum(tile[0] != tile[3] or tile[1] != tile[2] for tile in tiles)
+        assert reversed_differs > len(tiles) // 2, "too few tiles show the beat order"
+        return [f"Tiles with four different beats: {distinct} of {len(tiles)}.",
+                f"Tiles whose beats differ from the reversed order: {reversed_differs} of {len(tiles)}."]
+
+    about = ["One frame start and rows 0 to 16 of a textured stereo pair with default",
+             "parameters. The disparity differs in each of the four columns of a tile",
+             "and between regions of 40 x 24 pixels. Tile rows 0 and 1 are produced, so",
+             "the messages from the tile row above are used in tile row 1. Idle gaps of",
+             "200 cycles follow every fourth line."]
+    return stream.records, 2 * BEATS_PER_TILE_ROW, about, check
+
+
+WRAP_TILES = range(4, TILES_PER_ROW, 8)
+
+
+def case_wrap():
+    left, right = scene(102)
+    left = left.copy()
+    right = right.copy()
+
+    # Flat patches give column 0 of these tiles the same cost for every label,
+    # so only its messages decide it.
+    for tile in WRAP_TILES:
+        x = tile * model.TILE_WIDTH
+        left[:, x - 1:x + 2] = 128
+        right[:, x - 17:x + 2] = 128
+
+    stream = Stream(2)
+    stream.enable(1)
+    stream.frame(left, right, 9)
+
+    def check(beats):
+        unwrapped, _ = model.simulate(stream.records, wrap=False)
+        changed = [tile for tile in WRAP_TILES
+                   if beats[4 * tile] & 0xFFFFFFFF != unwrapped[4 * tile] & 0xFFFFFFFF]
+        assert len(changed) * 10 >= 8 * len(WRAP_TILES), \
+            f"wrap changes column 0 of only {len(changed)} tiles"
+        differing = sum((beats[4 * tile] ^ unwrapped[4 * tile]) & 0xFFFFFFFF != 0
+                        for tile in range(TILES_PER_ROW))
+        return [f"With the wrap forced to zero, column 0 of {len(changed)} of the",
+                f"{len(WRAP_TILES)} flat-patch tiles decides differently ({differing} tiles differ",
+                "in column 0 over the whole tile row)."]
+
+    about = ["Rows 0 to 8, so tile row 0 only. Column 0 of tiles "
+             f"{', '.join(str(tile) for tile in WRAP_TILES)}",
+             "sits on a flat patch in both images, where every label costs the same. Its",
+             "decision then comes from the left messages copied from column 3 of the",
+             "tile before."]
+    return stream.records, BEATS_PER_TILE_ROW, about, check
+
+
+PARAMS_FIRST = (1, 15, 2, 15)
+PARAMS_EARLY = (0, 0, 0, 0)
+PARAMS_MIDDLE = (5, 9, 3, 13)
+PARAMS_LAST = (15, 15, 15, 15)
+
+
+def case_params():
+    stream = Stream(3)
+    stream.enable(1)
+    stream.parameters(*PARAMS_FIRST)
+
+    left, right = scene(103)
+    stream.line(left[0], right[0], frame_start=True)
+    stream.parameters(*PARAMS_EARLY)
+    for row in range(1, HEIGHT):
+        if row == 120:
+            stream.parameters(*PARAMS_MIDDLE)
+        stream.line(left[row], right[row])
+
+    left, right = scene(104)
+    stream.frame(left, right, HEIGHT)
+    stream.parameters(*PARAMS_EARLY)
+    stream.parameters(*PARAMS_LAST)
+
+    left, right = scene(105)
+    stream.frame(left, right, 17)
+
+    def check(beats):
+        frames = model.assemble_frames(stream.records)
+        captured = [(p.slope, p.trunc, p.cost_scale, p.cost_cap)
+                    for p in (frame.parameters for frame in frames)]
+        assert captured == [PARAMS_FIRST, PARAMS_MIDDLE, PARAMS_LAST], captured
+
+        # Moving the mid-frame write ahead of the frame must change frame 1.
+        moved = list(stream.records)
+        write = model.parameter_record(model.Parameters(*PARAMS_MIDDLE))
+        moved.remove(write)
+        moved.insert(moved.index(model.parameter_record(model.Parameters(*PARAMS_FIRST))) + 1,
+                     write)
+        early, _ = model.simulate(moved)
+        changed = sum(a != b for a, b in zip(early[:BEATS_PER_FRAME], beats[:BEATS_PER_FRAME]))
+        assert changed * 20 > BEATS_PER_FRAME, "the mid-frame write would not show"
+        return [f"Applied too early, the write at row 120 would change {changed} of the",
+                f"{BEATS_PER_FRAME} beats of frame 1."]
+
+    about = ["Three frames. Frame 1 uses slope 1, trunc 15, cost_scale 2, cost_cap 15,",
+             "written before its frame start. Two writes arrive during frame 1, one",
+             "right after the frame-start beat (all zero) and one before row 120",
+             "(slope 5, trunc 9, cost_scale 3, cost_cap 13). Frame 1 must keep its own",
+             "set and frame 2 takes the last write. Between frames 2 and 3 an all-zero",
+             "set is written and then replaced by the largest values (15 for every",
+             "field), which frame 3 uses for rows 0 to 16 (tile rows 0 and 1)."]
+    return stream.records, 2 * BEATS_PER_FRAME + 2 * BEATS_PER_TILE_ROW, about, check
+
+
+ERROR_LENGTHS = {0: 319, 1: 321, 2: 640, 9: 1, 100: 319, 150: 640, 238: 321, 239: 319}
+
+
+def case_errors():
+    stream = Stream(4)
+    stream.enable(1)
+    stream.junk(700)
+    stream.idle(50)
+
+    left, right = scene(106)
+    stream.frame(left, right, HEIGHT + 10, lengths=ERROR_LENGTHS)
+    stream.idle(50)
+
+    left, right = scene(107)
+    stream.line(left[0], right[0], frame_start=True, both_flags=True)
+    for row in range(1, 17):
+        stream.line(left[row], right[row])
+
+    def check(beats):
+        frames = model.assemble_frames(stream.records)
+        assert [len(frame.lines) for frame in frames] == [HEIGHT, 17]
+        return []
+
+    about = ["700 beats without a frame start (a line start every 100 beats), which must",
+             "be dropped. Frame 1 has 250 lines, of which lines 240 to 249 must be",
+             "dropped, and lines of unusual length: "
+             + ", ".join(f"row {row} {length}" for row, length in ERROR_LENGTHS.items()) + ".",
+             "Short lines are completed with their last pixel, pixels past 320 are",
+             "random and dropped. Row 239 is short and completed by the line start of",
+             "the first extra line. Frame 2 starts with frame start and line start both",
+             "set, and gives rows 0 to 16 (tile rows 0 and 1)."]
+    return stream.records, BEATS_PER_FRAME + 2 * BEATS_PER_TILE_ROW, about, check
+
+
+EARLY_ROWS = (100, 239)
+
+
+def case_early_frame():
+    stream = Stream(5)
+    stream.enable(1)
+    for seed, rows in zip((108, 109), EARLY_ROWS):
+        left, right = scene(seed)
+        stream.frame(left, right, rows)
+    left, right = scene(110)
+    stream.frame(left, right, 9)
+
+    def check(beats):
+        frames = model.assemble_frames(stream.records)
+        assert [len(frame.lines) for frame in frames] == [HEIGHT, HEIGHT, 9]
+        return []
+
+    about = ["Frame 1 ends after rows 0 to 99 and frame 2 after rows 0 to 238, each by the",
+             "next frame start. Both are completed with copies of their last line and",
+             "produce whole frames. Frame 3 gives rows 0 to 8 (tile row 0). Early ends",
+             "after 1 and 8 rows are left out to keep the case at about two frames."]
+    return stream.records, 2 * BEATS_PER_FRAME + BEATS_PER_TILE_ROW, about, check
+
+
+def case_disable():
+    stream = Stream(6)
+    left, right = scene(111)
+    stream.frame(left, right, 12)
+    stream.enable(0)
+    stream.frame(right, left, 5)
+    stream.enable(1)
+
+    left, right = scene(112)
+    stream.frame(left, right, HEIGHT, after_line=lambda row: stream.enable(0) if row == 50 else None)
+
+    stream.frame(right, left, 20, after_line=lambda row: stream.enable(1) if row == 10 else None)
+
+    left, right = scene(113)
+    stream.frame(left, right, 9)
+
+    def check(beats):
+        frames = model.assemble_frames(stream.records)
+        assert [len(frame.lines) for frame in frames] == [HEIGHT, 9]
+        return []
+
+    about = ["Enable is left at its reset value 0 for frame 1 (12 rows) and written 0 for",
+             "frame 2 (5 rows), so both are dropped. Frame 3 is accepted, enable is",
+             "cleared after its row 50, and the frame must still finish (all 240 rows).",
+             "Frame 4 (20 rows) starts while enable is 0 and stays dropped although",
+             "enable is set again after its row 10. Frame 5 is accepted and gives rows 0",
+             "to 8 (tile row 0)."]
+    return stream.records, BEATS_PER_FRAME + BEATS_PER_TILE_ROW, about, check
+
+
+CASES = {
+    "workload": case_workload,
+    "wrap": case_wrap,
+    "params": case_params,
+    "errors": case_errors,
+    "early_frame": case_early_frame,
+    "disable": case_disable,
+}
+
+
+# OUTPUT
+
+def write_stream(path, records, name):
+    with open(path, "w") as output:
+        output.write(f"// Generated by model/gen_cases.py (case {name}), do not edit\n")
+        for word in records:
+            output.write(f"{word:05x}\n")
+
+
+def write_info(path, name, records, beats, about, notes):
+    kinds = [word >> 18 for word in records]
+    frames = model.assemble_frames(records)
+    lines = [f"Case {name}, generated by model/gen_cases.py.", ""]
+    lines += about + [""]
+    lines += [f"Records: {len(records)} ({kinds.count(model.KIND_PIXEL)} pixel beats, "
+              f"{kinds.count(model.KIND_PARAMETERS)} parameter writes, "
+              f"{kinds.count(model.KIND_ENABLE)} enable writes, "
+              f"{kinds.count(model.KIND_IDLE)} idle records).",
+              f"Frames accepted: {len(frames)}, complete rows "
+              + ", ".join(str(len(frame.lines)) for frame in frames) + ".",
+              f"Expected depth beats: {len(beats)} "
+              f"({sum(beat >> 32 for beat in beats)} with frame_start)."]
+    lines += notes
+    with open(path, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and their expected output")
+    parser.add_argument("--out", default=os.path.join(model.REPOSITORY, "tests", "cases"),
+                        help="folder that receives one sub-folder per case")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    unknown = set(arguments.cases) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
+    for name in arguments.cases or CASES:
+        records, beat_count, about, check = CASES[name]()
+        folder = os.path.join(arguments.out, name)
+        os.makedirs(folder, exist_ok=True)
+        stream_path = os.path.join(folder, "stream.hex")
+        write_stream(stream_path, records, name)
+
+        start = time.monotonic()
+        beats, _ = model.simulate(model.read_hex(stream_path))
+        seconds = time.monotonic() - start
+        if len(beats) != beat_count:
+            raise SystemExit(f"{name}: {len(beats)} depth beats, the case is built for {beat_count}")
+        notes = check(beats)
+
+        model.write_expect(os.path.join(folder, "expect.hex"), beats,
+                           f"tests/cases/{name}/stream.hex")
+        write_info(os.path.join(folder, "info.txt"), name, records, beats, about, notes)
+        pixel_beats = sum(1 for word in records if word >> 18 == model.KIND_PIXEL)
+        print(f"{name}: {len(records)} records, {pixel_beats} pixel beats, "
+              f"{len(beats)} depth beats, model {seconds:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
