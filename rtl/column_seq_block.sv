@@ -1,0 +1,137 @@
+// Phase sequencer of one column: message slots, decision reads and the clear.
+module column_seq_block #(
+    parameter int C_LANES      = 16,
+    parameter int C_TURNAROUND = 8
+) (
+    input  logic       I_core_clk,
+    input  logic       I_rst_n,
+
+    input  logic       I_tile_start,
+    input  logic       I_column_odd,
+    input  logic       I_left_write,
+    input  logic       I_right_write,
+
+    output logic       O_busy,
+    output logic       O_clear,
+    output logic       O_tile_done,
+
+    output logic       O_read_valid,
+    output logic       O_read_wta,
+    output logic [1:0] O_read_target,
+    output logic [2:0] O_read_row,
+    output logic       O_read_pass,
+
+    output logic       O_perf_read,
+    output logic       O_perf_write
+);
+
+    localparam int C_SLOT_CYCLES  = 16 / C_LANES;
+    localparam int C_READ_CYCLES  = 16 * C_SLOT_CYCLES;
+    localparam int C_PHASE_CYCLES = C_READ_CYCLES + C_TURNAROUND;
+    localparam int C_WTA_READS    = 8;
+    localparam int C_WTA_CLEAR    = 8;
+    localparam int C_WTA_LAST     = 10;       // last decision leaves stage 4
+
+    localparam logic [1:0] C_init_st  = 2'b00;
+    localparam logic [1:0] C_idle_st  = 2'b01;
+    localparam logic [1:0] C_phase_st = 2'b11;
+    localparam logic [1:0] C_wta_st   = 2'b10;
+
+    logic [1:0] S_seq_st;
+    logic [5:0] S_cycle_cnt;
+    logic [3:0] S_phase_cnt;
+    logic       S_left_seen;
+    logic [3:0] S_slot;
+    logic       S_phase_end;
+
+    // STATE
+    assign S_phase_end = (S_cycle_cnt == 6'(C_PHASE_CYCLES - 1));
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_seq_st    <= C_init_st;
+            S_cycle_cnt <= '0;
+            S_phase_cnt <= '0;
+        end else begin
+            case (S_seq_st)
+                C_init_st: begin
+                    S_seq_st <= C_idle_st;
+                end
+                C_idle_st: begin
+                    if (I_tile_start) begin
+                        S_seq_st    <= C_phase_st;
+                        S_cycle_cnt <= '0;
+                        S_phase_cnt <= '0;
+                    end
+                end
+                C_phase_st: begin
+                    if (S_phase_end) begin
+                        S_cycle_cnt <= '0;
+                        S_phase_cnt <= S_phase_cnt + 4'd1;
+                        if (S_phase_cnt == 4'd15) begin
+                            S_seq_st <= C_wta_st;
+                        end
+                    end else begin
+                        S_cycle_cnt <= S_cycle_cnt + 6'd1;
+                    end
+                end
+                default: begin
+                    if (S_cycle_cnt == 6'(C_WTA_LAST)) begin
+                        S_seq_st    <= C_idle_st;
+                        S_cycle_cnt <= '0;
+                    end else begin
+                        S_cycle_cnt <= S_cycle_cnt + 6'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // SLOT DECODE
+    // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4.
+    assign S_slot        = S_cycle_cnt[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
+    assign O_read_pass   = (C_SLOT_CYCLES == 2) && S_cycle_cnt[0];
+    assign O_read_target = S_slot[1:0];
+    assign O_read_wta    = (S_seq_st == C_wta_st);
+    assign O_read_row    = O_read_wta ? S_cycle_cnt[2:0] : {S_slot[3:2], S_phase_cnt[0] ^ I_column_odd};
+    assign O_read_valid  = ((S_seq_st == C_phase_st) && (S_cycle_cnt < 6'(C_READ_CYCLES)))
+                        || (O_read_wta && (S_cycle_cnt < 6'(C_WTA_READS)));
+
+    assign O_busy      = (S_seq_st == C_phase_st) || O_read_wta;
+    assign O_clear     = (S_seq_st == C_init_st) || (O_read_wta && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
+    assign O_tile_done = O_read_wta && (S_cycle_cnt == 6'(C_WTA_LAST));
+
+    // PERFORMANCE STROBES
+    assign O_perf_read  = (S_seq_st == C_phase_st) && (S_cycle_cnt == 6'(3 * C_SLOT_CYCLES));
+    assign O_perf_write = (S_seq_st == C_phase_st) && I_left_write && !S_left_seen;
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_left_seen <= 1'b0;
+        end else if ((S_seq_st != C_phase_st) || S_phase_end) begin
+            S_left_seen <= 1'b0;
+        end else if (I_left_write) begin
+            S_left_seen <= 1'b1;
+        end
+    end
+
+    // PROTOCOL CHECKS
+    // Links are lockstep, so a neighbour's result lands exactly C_TURNAROUND - 1 cycles after
+    // its read slot: rightward slots (3 mod 4) fill L, leftward slots (2 mod 4) fill R.
+    a_lanes_supported : assert property (@(posedge I_core_clk) (C_LANES == 16) || (C_LANES == 8));
+
+    a_tile_start_idle : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_tile_start |-> (S_seq_st == C_idle_st));
+
+    a_left_write_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_left_write |-> (S_seq_st == C_idle_st)
+                      || ((S_seq_st == C_phase_st)
+                          && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
+                          && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 3 * C_SLOT_CYCLES)));
+
+    a_right_write_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_right_write |-> (S_seq_st == C_phase_st)
+                       && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
+                       && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 2 * C_SLOT_CYCLES));
+
+endmodule
