@@ -1,0 +1,10 @@
+# FOUR-STATE SIMULATOR
+FOUR_STATE_SIM ?= poppy
+FOUR_STATE_THREADS ?= 1
+
+# $(call four_state_run,FILE_LIST,TOP,SEED,PLUSARGS)
+four_state_run = $(FOUR_STATE_SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(FOUR_STATE_THREADS) --build-threads 4 $(4)
+
+# $(call four_state_random_start,SEED,MODULE)
+# The design starts from random two-state values instead of unknowns.
+four_state_random_start = --two-state=random:$(1) --two-state-module $(2)
