@@ -1,0 +1,44 @@
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# DESIGN
+export DESIGN_NAME = column_module
+export DESIGN_NICKNAME = column_module
+export PLATFORM = sky130hd
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/column_module.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/column_module.func.sdc
+
+# LIBRARIES AND CORNERS
+export LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export DONT_USE_CELLS += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlx* \
+    sky130_fd_sc_hd__dlclkp*
+
+# FLOORPLAN
+# Outline and its derivation: the floorplan notes, partition section.
+export COLUMN_WIDTH ?= 778.78
+export COLUMN_HEIGHT ?= 522.24
+export DIE_AREA = 0 0 $(COLUMN_WIDTH) $(COLUMN_HEIGHT)
+export CORE_AREA = 5.52 5.44 $(shell echo "$(COLUMN_WIDTH) - 5.52" | bc) $(shell echo "$(COLUMN_HEIGHT) - 5.44" | bc)
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/column/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/column/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/column/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+
+# CLOCK TREE AND ROUTING
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.15
+export MIN_CLK_ROUTING_LAYER = met3
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl

@@ -1,0 +1,48 @@
+# SCAN FLOP SWAP
+# Every flop becomes its muxed scan twin with the same name, size and
+# connections. The scan enable goes to the port, and the scan input stays open
+# until the chains are stitched after global placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable_net [[$block findBTerm I_scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+    error "scan swap: port I_scan_en drives no net"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9])$} $master_name -> flop]} {
+        continue
+    }
+    set scan_master [$db findMaster sky130_fd_sc_hd__s$flop]
+    if {$scan_master eq "NULL"} {
+        error "scan swap: $master_name has no scan twin"
+    }
+
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $scan_enable_net
+    incr swapped
+}
+
+# A flop left unswapped would silently drop out of the chains.
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__df} [[$inst getMaster] getName]]} {
+        error "scan swap: [$inst getName] is still a plain flop"
+    }
+}
+puts "scan swap: $swapped flops replaced by scan flops"
