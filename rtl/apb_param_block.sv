@@ -79,7 +79,8 @@ module apb_param_block (
         .O_data  (S_req_sync)
     );
 
-    // The held set is sampled twice and taken only when both samples agree.
+    // The held set is sampled twice, only while the synchronized request is
+    // up, and taken only when both samples agree.
     // An APB reset changes the held copy at any time, and the two samples
     // keep a mix of old and reset bits out of the shadow.
     assign S_sampling = S_req_sync && !S_param_ack;
@@ -92,8 +93,12 @@ module apb_param_block (
             S_sample_age <= 2'd0;
             S_param_ack  <= 1'b0;
         end else begin
-            S_param_1buf <= S_param_hold;
-            S_param_2buf <= S_param_1buf;
+            if (S_sampling) begin
+                S_param_1buf <= S_param_hold;
+            end
+            if (S_sampling) begin
+                S_param_2buf <= S_param_1buf;
+            end
             if (S_sampling) begin
                 S_sample_age <= {S_sample_age[0], 1'b1};
             end else begin

@@ -91,8 +91,12 @@ module apb_status_block (
             S_sample_age  <= 2'd0;
             S_figure_ack  <= 1'b0;
         end else begin
-            S_figure_1buf <= S_figure_hold;
-            S_figure_2buf <= S_figure_1buf;
+            if (S_sampling) begin
+                S_figure_1buf <= S_figure_hold;
+            end
+            if (S_sampling) begin
+                S_figure_2buf <= S_figure_1buf;
+            end
             if (S_sampling) begin
                 S_sample_age <= {S_sample_age[0], 1'b1};
             end else begin
