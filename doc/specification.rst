@@ -204,6 +204,86 @@ outputs. Latencies below count from the port.
 All four columns receive ``I_tile_start`` in the same cycle, so they run in
 lockstep and the phase length is a constant of the design.
 
+Port timing
+~~~~~~~~~~~
+
+Cycles below count from the cycle in which ``I_tile_start`` is 1 at the port.
+With ``k = 16 / C_LANES`` cycles per message, T the turnaround and
+``P = 16 * k + T`` the phase length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``C_LANES``
+     - T
+     - P
+     - ``O_depth_valid`` in cycle
+   * - 16
+     - 8
+     - 24
+     - 397
+   * - 8
+     - 9
+     - 41
+     - 669
+
+* Phase p occupies cycles ``2 + p * P`` to ``1 + (p + 1) * P``. In phase
+  cycle c the column reads slot ``j = c / k`` (pass ``c mod k``): row
+  ``2 * (j / 4) + (p + I_column_odd) mod 2``, direction ``j mod 4`` (up,
+  down, left, right).
+* A result leaves on ``O_left_*`` or ``O_right_*`` ``T - 2`` cycles after its
+  read and is written into the neighbour ``T - 1`` cycles after it. The
+  neighbour therefore writes L only in phase cycles ``T - 1 + 4k * i + 3k``
+  and R only in ``T - 1 + 4k * i + 2k`` (i = 0 to 3). The local up and down
+  results are written into the column's own B and A one cycle after they
+  leave the message unit.
+* ``O_perf_read`` and ``O_perf_write`` pass through an output register like
+  every other output, so each is high one cycle after its event. A column's
+  ``O_perf_read`` and its right neighbour's ``O_perf_write`` are ``T - 1``
+  cycles apart.
+* After phase 15 the decision reads rows 0 to 7 in 8 cycles, A, B, L and R
+  are cleared in the next cycle, and ``O_depth_valid`` and ``O_down_valid``
+  are 1 together 3 cycles after the clear. ``O_depth_data`` and
+  ``O_down_msg`` may change while their valid is 0.
+* ``I_left_*`` may write from the cycle after ``O_depth_valid`` until the next
+  ``I_tile_start``, and in the phase cycles above. ``I_right_*`` writes only
+  in its phase cycles. ``I_tile_start`` is accepted only from the cycle after
+  ``O_depth_valid`` on. The RTL asserts all three rules.
+* A cost load in the same cycle as ``I_tile_start`` goes to the bank that is
+  inactive after the swap. A kind 1 load in that cycle reaches the next-tile
+  register after its copy into A of row 0, so it belongs to the next tile.
+
+The tile figure counts the column alone. Control and load latency, the depth
+merge and the wrap copy of the top come on top of it.
+
+Lane count
+~~~~~~~~~~
+
+``C_LANES`` is 16 or 8. The sum, the minimum over labels and the clamp are 16
+labels wide at both settings and run once per message. At 8 lanes the
+distance transform is 8 lanes wide and takes two passes. The first pass runs
+the forward prefix over labels 0 to 7 and the backward prefix over labels 8 to
+15, which are then complete. The second pass runs the other two halves and
+extends each across the boundary with the value of the first pass next to it
+(label 7 forward, label 8 backward) plus ``slope`` times the distance. This
+costs one more stage, so T is 9.
+
+Reset and storage
+~~~~~~~~~~~~~~~~~
+
+The column re-registers ``I_rst_n`` in its own two-flop synchronizer, which
+``I_scan_mode`` bypasses. Every control, pipeline and port register has an
+asynchronous reset from it. After reset the column clears A, B, L and R in one
+cycle, without ``O_depth_valid``, and then waits for ``I_tile_start``.
+
+The data flops of the register files (cost banks, A, B, L, R) and of the
+next-tile register have no reset. This departs from the customer's VHDL Code
+Design Rules, section 5.2.1, to save the area of about 3,100 reset flops. No
+word is read before it is written: A, B, L and R are cleared after reset and
+after every decision, and the cost banks and the next-tile register are
+loaded before each tile starts. Row 7 has no B word, because B of row 7 is
+zero for the whole tile, and reads of it return zero.
+
 Top-level behaviour
 -------------------
 
@@ -231,6 +311,45 @@ fixed at 320 x 240:
 ``IO_pix_ready`` is low while the line buffer has no free slot for the next
 row, while a completion is being written, and during core reset.
 
+The port signals are registered in ``pixel_module`` next to the pins.
+``IO_pix_ready`` comes from a register as well, so a two-entry skid buffer
+holds the beat that is already on its way when ready falls. The enable bit
+and the four parameters are sampled into the skid buffer with every beat, and
+the values that travel with a frame-start beat are the ones that decide and
+parametrize that frame. A parameter change that reaches the core in the
+cycle of the frame-start transfer or later applies to the following frame.
+
+Pixels are packed four to a word and written row by row. A completion holds
+the beat that caused it at the head of the skid buffer until it is done:
+
+* A short line is padded with its last pixel up to pixel 319.
+* A frame that ended early is then completed row by row. For each word of
+  each missing row the line buffer copies that word of the previous row.
+
+Every dropped or completed event gives one pulse on ``O_status_event``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - pulse
+   * - 0
+     - once per line that is padded
+   * - 1
+     - once per dropped beat past pixel 320 of a line that was taken
+   * - 2
+     - once per frame that is completed with copied rows
+   * - 3
+     - once per beat of a line past 240, its line-start beat included
+   * - 4
+     - once per beat dropped while no frame is accepted, including the
+       frame-start beat of a frame that is refused because enable is 0
+
+The front end keeps two parameter sets, one per frame parity, because the
+line buffer holds rows of at most two frames. The set of frame k + 2 is
+written only after every row of frame k + 1 has been accepted by the line
+buffer, and by then the cost unit has begun frame k + 1.
+
 Line buffer
 ~~~~~~~~~~~
 
@@ -244,6 +363,33 @@ new row may be written only into a slot whose row is no longer needed by the
 tile row being read or any later one. On a shared SRAM port a read goes
 first and the pending write waits.
 
+Every accepted frame has exactly 240 rows, so row y of the k-th frame since
+the core reset has q = 240k + y. The sequence numbers are kept modulo 512,
+which is enough because the rows written and the rows still needed never
+lie more than 249 apart. ``L`` and ``R`` SRAMs of one index hold the same
+slots and are always accessed together, so the buffer acts as three banks of
+64-bit words.
+
+* The cost unit gives the sequence number of the oldest row it still needs
+  (``O_free_seq``). Row q may be written while ``q - free < 18``. The test is
+  registered, and because the free number only grows, a late value only
+  delays a write.
+* A row is complete when the write of its word 79 is granted. The sequence
+  number of the row being written (``O_write_seq``) tells the cost unit how
+  many rows are complete.
+* A read from the cost unit has priority on its bank. A write waits, and
+  ``O_write_ready`` stays low until the write is launched.
+* A copy request reads the same word of the previous slot and then writes it
+  into the current row. Its ready comes with the write.
+
+Each SRAM sits behind ``linebuf_512x32_dpram``, which holds the launch
+registers of chip select, write enable, mask, address and data and the
+capture register of ``dout0``. Port 1 is unused, with its chip select held high. Its clock pin runs on the core clock, because a clock pin tied low is an unclocked register pin for static timing. A request at the wrapper
+input in cycle k is launched at the end of cycle k, sampled by the macro at
+the end of cycle k + 1, and its data is captured at the end of cycle k + 2.
+``linebuf_module`` adds an output register, so read data reaches the cost
+unit four cycles after its request.
+
 Census cost unit
 ~~~~~~~~~~~~~~~~
 
@@ -254,6 +400,65 @@ started the tile it loaded last (the inactive bank is then free). It takes
 ``cost_scale`` and ``cost_cap`` from the set captured with the frame, and
 switches when it begins the frame's first tile. The columns switch ``slope``
 and ``trunc`` at that tile's ``I_tile_start``.
+
+A tile is loaded in these steps:
+
+1. Wait until the bank is free and, for the first tile of a tile row, until
+   its ten image rows are complete.
+2. Read word t + 1 of the ten rows 8n-1 to 8n+8 (clamped, so tile row 0 reads
+   row 0 twice and tile row 29 reads row 239 twice). In tile 0 of a tile row
+   the ten rows of word 0 are read first. In tile 79 word 79 is read again and
+   replaced by copies of pixel 319.
+3. Each returning word is joined to the five pixels of that row kept from
+   the previous tile (columns 4t-1 to 4t+3). Three consecutive rows give the
+   left and right census of one tile row at columns 4t to 4t+3.
+4. The right census of each tile row is kept for the 15 columns to the left
+   of the tile, so lane d of column c reads column 4t+c-d without a second
+   read.
+5. The words leave in the order row 0 to 7, column 0 to 3 within a row. The
+   Hamming distance and the scaled and capped cost take one register stage
+   each. Lanes with x - d < 0 carry distance 8.
+
+Every line-buffer word is read once per tile, and twice in the first tile of
+a tile row. The unit computes one census row per read and one cost word per
+cycle. With the bank free and the rows present, the testbench measures at
+most 45 cycles from the free pulse to the last word, and at most 75 with the
+load bus refusing one cycle in four at random. The start waits one cycle after the last word of
+a tile, because the test for the rows of the next tile row is registered.
+
+The whole load pipeline holds while ``O_load_valid`` is high and
+``I_load_ready`` low, so ``I_load_ready`` should come straight from a
+register.
+
+Front-end connections
+~~~~~~~~~~~~~~~~~~~~~
+
+The three front-end modules are joined inside the top as follows. All are
+on the core clock and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``pixel_module``
+     - ``linebuf_module``
+     - ``write_valid``, ``write_ready`` (back), ``write_copy``,
+       ``write_word[6:0]``, ``write_left_data[31:0]``,
+       ``write_right_data[31:0]``
+   * - ``linebuf_module``
+     - ``census_module``
+     - ``write_seq[8:0]``, ``read_left_data[31:0]``,
+       ``read_right_data[31:0]``
+   * - ``census_module``
+     - ``linebuf_module``
+     - ``free_seq[8:0]``, ``read_valid``, ``read_slot[4:0]``,
+       ``read_word[6:0]``
+   * - ``pixel_module``
+     - ``census_module``
+     - ``frame_cfg[1:0][15:0]``, the set of each frame parity as
+       ``{cap, scale, trunc, slope}``
 
 Message store
 ~~~~~~~~~~~~~
@@ -266,6 +471,19 @@ kind 1 to each column's next-tile register. Where that tile is in tile row 0
 the words are zero. After tile (n, t) the four down messages are written at
 columns 4t to 4t+3. On the shared port a read goes first.
 
+The reads start with the cost unit's ``O_tile_loaded`` pulse, whose held
+report names the next tile. Both SRAMs are read together, one column a cycle,
+and a word leaves the SRAM wrapper three cycles after its request enters it.
+A message-store word always wins the load-bus root, and the ready to the cost
+unit is registered from a flag one cycle ahead of the word.
+
+The down messages travel west on a shared bus of 67 bits (valid, column
+index and message) through a merge station beside each column. Because the
+columns run in lockstep, all four stations load in the same cycle and the
+chain then shifts the words out one a cycle. An assertion fails if a station
+loads while a word from upstream arrives. The store keeps one word per column
+until the port is free of reads.
+
 Sequencer
 ~~~~~~~~~
 
@@ -275,6 +493,17 @@ beats and down messages received, wrap copy done) and the depth FIFO has
 room for four beats. ``I_tile_start``, the load bus and the parameters reach
 all four columns with the same latency.
 
+Control and load leave a launch register at the root and pass one register
+station beside each column, so they reach every column port two cycles after
+the decision. The tile start also frees the cost unit's bank
+(``I_bank_free``). An assertion checks at each column port that a kind 1
+word has arrived since the last tile start.
+
+The wrap register file (8 x 64 bits) takes column 3's rightward messages in
+the cycle they leave column 3. When column 0's depth beat arrives it is
+copied into column 0 over ``I_left_*``, one row a cycle in rows 0 to 7. No
+copy follows tile index 79, since the next tile is the first of a tile row.
+
 Depth output
 ~~~~~~~~~~~~
 
@@ -283,6 +512,31 @@ column and is written by column index, so beats leave in raster order of
 tiles and in column order 0 to 3 within a tile, whatever the columns'
 distance. ``IO_depth_frame_start`` is 1 on the first beat of a frame. A beat
 transfers when ``IO_depth_valid`` and ``IO_depth_ready`` are both high.
+
+The depth bus carries 35 bits (valid, column index and beat) and runs east in
+the same way as the down-message bus. The FIFO has eight slots in two groups
+of four. A tile start reserves the next group, and a tile may start only
+while at most four slots are reserved or full. The port registers
+(``IO_depth_valid``, ``IO_depth_data``, ``IO_depth_frame_start``) form one
+more stage.
+
+Performance figures
+~~~~~~~~~~~~~~~~~~~
+
+TILE_LAST and TILE_MAX count the cycles between two tile starts. The
+interval that ends at tile index 0 is not recorded, because it contains the
+wait for the tile row's image lines. The counts saturate at 65,535.
+
+The turnaround of a link counts the cycles from a read strobe
+(``O_perf_read`` of the sending column) to the next write strobe
+(``O_perf_write`` of the receiving column), both cycles included. For
+column 3 the write is the first wrap register-file write after the read, and
+its strobe passes one register that matches a column's output register.
+Every strobe then passes two registers to the counter, so the fixed delays
+cancel. TURN_MAX is the largest count of the four links. An assertion in
+``castlegar_bpe_top`` checks every count against the strobes at the column
+ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
+has transferred.
 
 Parameters and the APB domain
 -----------------------------
@@ -296,6 +550,20 @@ arrived it uses the documented reset values. A core capture is qualified so
 that it never takes a value that was neither written nor the reset value.
 Status and performance figures cross back to ``apb_clk`` the same way.
 
+The handshake registers on both sides are cleared by either reset, so both
+sides restart from idle. The APB side then sends the whole set again without
+being asked, and after an APB reset that set holds the reset values. The core
+samples the held set in two consecutive cycles of the request and takes it
+only when both samples agree. An APB reset that changes the held copy during
+a capture therefore cannot leave a mix of old and reset bits.
+
+Status and figures are sent continuously, one transfer after another. Events
+that are still pending in the core when either reset is asserted are lost.
+
+The APB slave answers every access in the first access cycle
+(``IO_apb_pready`` 1), except a write to CTRL while the enable bit is held
+clear by a core reset.
+
 Resets
 ------
 
@@ -307,14 +575,15 @@ Resets
      - keeps
      - minimum length
    * - ``IO_core_rst_n``
-     - every ``core_clk`` register, the enable bit, the core side of both
-       handshakes, and every frame in progress
+     - every ``core_clk`` register, the enable bit in both domains, both
+       sides of both handshakes, and every frame in progress
      - APB parameter registers and STATUS
      - 3 ``apb_clk`` periods (120 ns)
    * - ``IO_apb_rst_n``
      - every ``apb_clk`` register (parameters to reset values, enable 0,
-       STATUS 0) and the APB side of both handshakes
-     - the core shadow, frames in progress
+       STATUS 0, figures 0), the enable bit in the core and both sides of
+       both handshakes
+     - the core shadow until the reset set arrives, frames in progress
      - 3 ``apb_clk`` periods (120 ns)
 
 Both are asserted asynchronously and released through a two-flop

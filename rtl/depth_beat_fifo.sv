@@ -38,6 +38,14 @@ module depth_beat_fifo (
 
     // OUTPUT STAGE
     logic        S_out_last;
+    logic        S_skid_valid;
+    logic [31:0] S_skid_data;
+    logic        S_skid_frame_start;
+    logic        S_skid_last;
+    logic        S_out_transfer;
+    logic [31:0] S_take_data;
+    logic        S_take_frame_start;
+    logic        S_take_last;
 
     // RESERVATION
     // A tile start reserves its four slots, so every beat of a started tile
@@ -74,8 +82,9 @@ module depth_beat_fifo (
         assign A_beat_data[i] = S_word;
     end
 
-    // The output register is loaded when it is empty or being emptied.
-    assign S_read_take = S_beat_full[S_read_ptr] && (!O_valid || I_ready);
+    // The FIFO is read while the skid register is empty, so the ready input
+    // reaches only the two output registers and not the pointers.
+    assign S_read_take = S_beat_full[S_read_ptr] && !S_skid_valid;
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -105,20 +114,46 @@ module depth_beat_fifo (
         end
     end
 
-    // OUTPUT REGISTER
+    // OUTPUT REGISTER AND SKID
+    assign S_out_transfer     = O_valid && I_ready;
+    assign S_take_data        = A_beat_data[S_read_ptr];
+    assign S_take_frame_start = S_group_first[S_read_ptr[2]] && (S_read_ptr[1:0] == 2'd0);
+    assign S_take_last        = S_group_last[S_read_ptr[2]] && (S_read_ptr[1:0] == 2'd3);
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_skid_valid       <= 1'b0;
+            S_skid_data        <= 32'd0;
+            S_skid_frame_start <= 1'b0;
+            S_skid_last        <= 1'b0;
+        end else if (S_read_take && O_valid && !I_ready) begin
+            S_skid_valid       <= 1'b1;
+            S_skid_data        <= S_take_data;
+            S_skid_frame_start <= S_take_frame_start;
+            S_skid_last        <= S_take_last;
+        end else if (S_out_transfer) begin
+            S_skid_valid       <= 1'b0;
+        end
+    end
+
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_valid       <= 1'b0;
             O_data        <= 32'd0;
             O_frame_start <= 1'b0;
             S_out_last    <= 1'b0;
-        end else if (S_read_take) begin
+        end else if (S_skid_valid && S_out_transfer) begin
             O_valid       <= 1'b1;
-            O_data        <= A_beat_data[S_read_ptr];
-            O_frame_start <= S_group_first[S_read_ptr[2]] && (S_read_ptr[1:0] == 2'd0);
-            S_out_last    <= S_group_last[S_read_ptr[2]] && (S_read_ptr[1:0] == 2'd3);
-        end else if (I_ready) begin
-            O_valid <= 1'b0;
+            O_data        <= S_skid_data;
+            O_frame_start <= S_skid_frame_start;
+            S_out_last    <= S_skid_last;
+        end else if (S_read_take && (!O_valid || I_ready)) begin
+            O_valid       <= 1'b1;
+            O_data        <= S_take_data;
+            O_frame_start <= S_take_frame_start;
+            S_out_last    <= S_take_last;
+        end else if (S_out_transfer) begin
+            O_valid       <= 1'b0;
         end
     end
 
