@@ -6,6 +6,11 @@ set platform $env(FLOW_HOME)/platforms/sky130hd
 # LIBRARIES
 set_thread_count $env(SYNTH_THREADS)
 read_liberty $env(SLOW_LIB)
+if {[info exists env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $env(SYNTH_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
 read_lef -tech $platform/lef/sky130_fd_sc_hd.tlef
 read_lef -library $platform/lef/sky130_fd_sc_hd_merged.lef
 
