@@ -25,6 +25,7 @@ export DIE_AREA = 0 0 $(COLUMN_WIDTH) $(COLUMN_HEIGHT)
 export CORE_AREA = 5.52 5.44 $(shell echo "$(COLUMN_WIDTH) - 5.52" | bc) $(shell echo "$(COLUMN_HEIGHT) - 5.44" | bc)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/column/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export SCAN_ENABLE_PORT = I_scan_en
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/column/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/column/pdn.tcl
 export MIN_ROUTING_LAYER = met1

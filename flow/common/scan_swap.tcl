@@ -5,9 +5,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set scan_enable_net [[$block findBTerm I_scan_en] getNet]
+set scan_enable_port $env(SCAN_ENABLE_PORT)
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 if {$scan_enable_net eq "NULL"} {
-    error "scan swap: port I_scan_en drives no net"
+    error "scan swap: port $scan_enable_port drives no net"
 }
 
 set swapped 0

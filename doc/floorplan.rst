@@ -1,0 +1,298 @@
+Floorplan
+=========
+
+Top level
+---------
+
+``castlegar_bpe_top`` holds the four copies of ``column_module``, the eight
+SRAMs and about 15,600 cells of its own logic. Pixels enter on the west
+edge and flow through the line buffers and the cost unit, the north spine
+carries costs and control to the columns, messages pass between neighbours
+across the channels, and depth leaves on the east edge. The top routes on
+met1 to met5.
+
+Die
+~~~
+
+We stack the die from south to north and take its width as twice its height.
+Every size below follows from the SRAM outline and the partition's measured
+outline (778.78 by 522.24 um, see the partition section), and
+``flow/top/outline.tcl`` derives them from the two LEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - core margin
+     - 10.88
+     - no rows, ports on met3
+   * - south spine
+     - 100.64
+     - depth bus and merge stations, depth FIFO
+   * - partitions
+     - 522.24
+     - west strip, columns 0 to 3, east strip
+   * - north spine
+     - 151.10
+     - load bus, control stations, bottom-row messages, wrap
+   * - second SRAM row (MX)
+     - 416.54
+     - M1, R0, R1, R2
+   * - front-end channel
+     - 121.66
+     - pixel input, line buffer, sequencer, APB, SRAM registers
+   * - north SRAM row (R0)
+     - 416.54
+     - M0, L0, L1, L2
+   * - north margin
+     - 20.24
+     - port-1 ties of the north row
+   * - core margin
+     - 10.88
+     -
+
+The core is 1,748.96 um tall, so the die is 3,541.44 by 1,770.72 um. The
+spines and the channel are the plan's 100, 150 and 120 um, rounded up to
+whole rows and to the SRAM alignment below. Across the partition band the
+core holds 4 x 778.78 um of partitions and three channels of 29.90 um
+(65 sites), which leaves a west and an east strip of 157.78 um each.
+
+The top's own cells take 341,000 um2 after placement, 16.8% of its rows.
+The die is set by the SRAM rows and the partitions, not by this logic.
+
+SRAM rows
+~~~~~~~~~
+
+Each row holds four SRAMs at the same x positions (196.88, 1,066.74,
+1,936.60 and 2,806.46 um), so L and R SRAMs of one slot range face each
+other across the front-end channel, and M1 lies above the west end of the
+north spine where the bottom-row messages arrive. The north row is in R0
+with port 0 facing south, and the second row is mirrored (MX) with port 0
+facing north, so both ports face the channel.
+
+* Port 0 has clk0, csb0, web0 and addr0[8:2] on the west edge, 40 to 185 um
+  from the port-0 corner. Every SRAM therefore has 186.76 um of clear space
+  on its west side, and rows begin 15 um from each macro edge, which leaves
+  156 um of rows (172 um at M0 and M1) for the launch registers and the
+  clock buffer.
+* The east margin of 41.4 um behind L2 and R2, the next SRAM's west rows and
+  the north margin hold the ties of port 1 (csb1 high, clk1 and addr1 low).
+* Every SRAM's top edge is 0.8 um above a multiple of 6.9 um (1,739.60 and
+  1,201.40 um), an offset at which rows of these SRAMs have routed on this
+  kit where others overflowed.
+* Macros are placed by name pattern and fixed on the 5 nm grid.
+
+Channels and spines
+~~~~~~~~~~~~~~~~~~~
+
+Hard placement blockages cover the three channels between partitions, and
+rows stop 15 um from every macro side, so a channel has neither rows nor
+taps. The links cross each channel straight on met3 in one cycle.
+
+We sized the spines from the nets that cross each cut between partitions
+in the placed design (``make top-congestion``). A net whose pins lie on both
+sides of a cut and between the south edge and the second SRAM row crosses
+that cut in a spine, and the links between neighbours are left out because
+they cross in the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - south spine nets
+     - north spine nets
+   * - column 0 to 1
+     - 41
+     - 230
+   * - column 1 to 2
+     - 45
+     - 299
+   * - column 2 to 3
+     - 78
+     - 211
+
+The south spine offers 296 met1 and 148 met3 horizontal tracks, and the
+north spine 444 and 222. The north spine carries more than the plan's
+count. The partitions' link pins lie in the upper half of their edges, so
+the column wrap runs through the north spine, and the cost unit, which the
+placer puts in the gap west of L1 and R1, feeds the load bus from there.
+At the worst cut the nets take 45% of the met1 and met3 tracks together. The trial global route of the placed design, with
+the clock nets as signals, leaves 167 tracks over the adjusted capacity on
+165 gcell edges, all with free tracks, and 0.4% of the die above 100%.
+
+The wrap register file is held in the west strip by a placement region
+around its registers, with the west ends of both spines. Left free, the
+placer put it in the north spine halfway between columns 3 and 0, and the
+trial route overflowed there. The region steers global placement only and
+is dropped before repair and legalization, because the legalizer keeps
+every other cell out of a region.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - ports
+   * - west
+     - 1,205.40 to 1,319.06
+     - clock, resets, scan, pixel stream, entering the front-end channel
+   * - west
+     - 1,523.06 to 1,683.06
+     - APB3, north of M0's west-edge pins
+   * - east
+     - 131.52 to 271.52
+     - depth stream, beside the depth FIFO
+
+All pins are on met3. The APB ports have 20 ns outside and run at 25 MHz,
+so they can sit 200 um from the channel.
+
+Power grid
+~~~~~~~~~~
+
+The top's rails on met1 follow the rows and are joined to met4 straps of
+1.6 um at a pitch of 54.28 um, twice the partition's, because the top's
+logic is sparse and the buses between the channel and the north spine run
+north-south on met4. Straps of 1.6 um on met5 at a pitch of 27.2 um cross
+the whole die. They land on the met4 sides of each SRAM's vccd1 and vssd1
+ring and on the partitions' met4 straps, which are the partitions' supply
+pins. The supply pins of the top are its met5 straps.
+
+Column partition
+----------------
+
+``column_module`` is hardened once and placed four times, so one outline,
+one pin plan and one power grid serve all four columns. It routes on met1 to
+met4, and its supply pins are its met4 straps.
+
+Outline
+~~~~~~~
+
+We sized the core from the first synthesis of the full RTL at the slow
+corner, with everything that the layout adds before clock tree synthesis,
+at the required 50% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - basis
+   * - synthesized cells
+     - 143,630
+     - 10,683 cells, 4,505 of them flops
+   * - scan flops
+     - 28,200
+     - 4,505 flops at 6.26 um2 more for the muxed twin
+   * - well taps
+     - 6,540
+     - 5,225 taps, one every 28 um of row, staggered
+   * - repair allowance
+     - 17,900
+     - 10% of the scan netlist for port buffers, sizing and hold
+   * - total
+     - 196,270
+     -
+   * - core at 50%
+     - 392,540
+     -
+
+The core keeps the plan's aspect ratio of 1.5. It is 767.74 by 511.36 um
+(1,669 sites by 188 rows, 392,592 um2). A ring of 5.52 um (12 sites) on the
+west and east sides and 5.44 um (two rows) on the south and north sides
+holds no cells, so the die is 778.78 by 522.24 um. Both sizes are whole
+multiples of the site width and row height, so the top can place the four
+copies on its own grid.
+
+The first placement measured 185,543 um2 of cells, 47.3% of the core, so
+3,000 um2 of the repair allowance were used before the clock tree.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pitch
+     - groups, in order
+   * - west
+     - met3
+     - 2.72 um
+     - ``I_left_*`` above ``O_left_*``, centred on the edge
+   * - east
+     - met3
+     - 2.72 um
+     - ``O_right_*`` above ``I_right_*``
+   * - north
+     - met2
+     - 3.68 um
+     - load, control, clock reset and scan (``I_core_clk`` on the centre
+       line), bottom-row message
+   * - south
+     - met2
+     - 3.68 um
+     - depth, centred
+
+Each bit of ``O_right_*`` has exactly the y of the same bit of
+``I_left_*``, and each bit of ``I_right_*`` that of ``O_left_*``. Placed
+30 um apart, two copies of the partition then face each other pin to pin,
+and every link crosses the channel as a straight met3 wire. The 136 link
+pins of an edge take 370 um of the 522 um. The north edge holds 155 pins in
+570 um with 20 um between groups.
+
+Power grid
+~~~~~~~~~~
+
+Rails on met1 follow the rows and are joined to met4 straps of 1.6 um at a
+pitch of 27.14 um, which are the partition's ``VDD`` and ``VSS`` pins. The
+top crosses them with its met5 straps. Well taps repeat every 14 um in
+alternate rows, inside the kit's 15 um latch-up distance.
+
+Scan
+~~~~
+
+Every flop is swapped for its muxed scan twin after the floorplan, so that
+placement and its timing see the real flops. After global placement the
+flops are stitched by location into two chains: chain 0 covers the west
+half and chain 1 the east half, and each runs down the west part of its
+half and back up the east part, so that both its ends lie near the scan
+ports on the north edge. No chain ends on a synchronizer's first stage.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered beside its pin. The top gets 70% of the period
+outside the partition and the partition keeps 30%, counted from the mean
+clock arrival at the partition's registers. Minimum delays are zero, so the
+partition fixes hold at its own input registers and its outputs never
+change before the mean clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input max / min (ns)
+     - output max / min (ns)
+   * - all data and scan ports
+     - func (11.904 ns)
+     - 8.3 / 0.0
+     - 8.3 / 0.0
+   * - all data and scan ports
+     - shift (40 ns)
+     - 28.0 / 0.0
+     - 28.0 / 0.0
+   * - ``I_rst_n``
+     - both
+     - at most 11.904 to the synchronizer, no hold check
+     -
+
+``I_scan_en`` and ``I_scan_mode`` are static in each mode and carry no
+budget. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+loaded with 20 fF.

@@ -1,0 +1,152 @@
+source [file join [file dirname [info script]] outline.tcl]
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# DIE
+set die [$block getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+verdict [expr {abs($width - 2 * $height) < 0.01}] \
+    [format "die %.2f by %.2f um is twice as wide as tall" $width $height]
+
+# MACROS
+set srams {}
+set columns {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} { lappend srams $inst }
+    if {$master eq "column_module"} { lappend columns $inst }
+}
+verdict [expr {[llength $srams] == 8 && [llength $columns] == 4}] \
+    "[llength $srams] SRAMs and [llength $columns] partitions placed"
+
+foreach inst [concat $srams $columns] {
+    lassign [$inst getLocation] x y
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && $x % 5 == 0 && $y % 5 == 0}] \
+        "[$inst getName] fixed on the 5 nm grid"
+}
+
+# SRAM ROWS AND CLEARANCE
+# The north row faces south (R0) and the second row north (MX). Each SRAM
+# needs 60 um of rows on its west side, free of macros, and its top edge
+# 0.8 um above a multiple of 6.9 um.
+foreach inst $srams {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set top [microns [$box yMax]]
+    set orient [$inst getOrient]
+    set expected [expr {$top > ($second_row_top + $first_row_y) / 2 ? "R0" : "MX"}]
+    verdict [expr {$orient eq $expected}] "$name orientation $orient, expected $expected"
+
+    set offset [expr {fmod($top - 0.8, 6.9)}]
+    verdict [expr {min($offset, 6.9 - $offset) < 0.01}] [format "%s top edge %.3f um on the grid" $name $top]
+
+    set west [microns [$box xMin]]
+    set south [microns [$box yMin]]
+    set clear [expr {$west - [microns [[$block getCoreArea] xMin]]}]
+    foreach other [concat $srams $columns] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[microns [$other_box yMax]] <= $south || [microns [$other_box yMin]] >= $top} continue
+        if {[microns [$other_box xMax]] > $west} continue
+        set clear [expr {min($clear, $west - [microns [$other_box xMax]])}]
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] || [$row_box xMax] < [$box xMin] - 60 * $dbu} continue
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+        set rows [expr {max($rows, [microns [expr {[$row_box xMax] - [$row_box xMin]}]])}]
+    }
+    verdict [expr {$clear >= 60.0 && $rows >= 60.0}] \
+        [format "%s %.1f um clear to the west, rows %.1f um wide there" $name $clear $rows]
+}
+
+# CHANNELS BETWEEN PARTITIONS
+set columns [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $columns]
+for {set i 0} {$i < [llength $columns] - 1} {incr i} {
+    set west_box [[lindex $columns $i] getBBox]
+    set east_box [[lindex $columns [expr {$i + 1}]] getBBox]
+    set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+    verdict [expr {$gap > 0 && $gap <= 30.0}] [format "channel %d|%d is %.2f um wide" $i [expr {$i + 1}] $gap]
+    verdict [expr {[$west_box yMin] == [$east_box yMin] && [[lindex $columns $i] getOrient] eq "R0"}] \
+        "partitions $i and [expr {$i + 1}] level and upright"
+    set inside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [$west_box xMax] && [$box xMin] < [$east_box xMin] \
+                && [$box yMax] > [$west_box yMin] && [$box yMin] < [$west_box yMax]} {
+            incr inside
+        }
+    }
+    verdict [expr {$inside == 0}] "channel $i|[expr {$i + 1}] holds $inside cells"
+}
+
+# PIN SIDES
+set sides {
+    IO_pix_* left IO_apb_* left IO_core_* left IO_scan_* left IO_depth_* right
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set side ""
+    foreach {pattern edge} $sides {
+        if {[string match $pattern $name]} { set side $edge; break }
+    }
+    set box [$bterm getBBox]
+    set at [expr {[$box xMin] <= [$die xMin] ? "left" : ([$box xMax] >= [$die xMax] ? "right" : "inside")}]
+    if {$side ne $at} {
+        verdict 0 "pin $name on the $at edge, expected $side"
+    }
+}
+verdict 1 "pin sides checked for [llength [$block getBTerms]] ports"
+
+# SCAN FLOPS
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__df} $master]} { incr plain }
+    if {[regexp {^sky130_fd_sc_hd__sdf} $master]} { incr scan }
+}
+verdict [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+
+# UTILIZATION OF THE TOP'S ROWS
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $cell_area / $row_area}]
+verdict [expr {$utilization < 100.0 * $::env(PLACE_DENSITY)}] \
+    [format "top rows %.1f%% used (%.0f of %.0f um2)" $utilization $cell_area $row_area]
+
+# ROUTING LAYERS
+verdict [expr {$::env(MAX_ROUTING_LAYER) eq "met5"}] "top routes up to $::env(MAX_ROUTING_LAYER)"
+
+if {$failures} {
+    puts "ERROR $failures checks failed"
+    exit 1
+}
+puts "PASS all floorplan checks"

@@ -1,0 +1,2 @@
+read_db $::env(TOP_RESULTS)/3_place.odb
+write_def $::env(TOP_DIR)/placed.def
