@@ -36,7 +36,7 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(COLUMN_CONFIG) WORK_HOME=$(abspath $(COLUMN))/orfs \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: column-synth column-floorplan column-place column-checks column-abstract column-eqcheck
+.PHONY: column-synth column-floorplan column-place column-checks column-abstract column-equiv
 
 column-synth: $(COLUMN_NETLIST)
 
@@ -105,10 +105,10 @@ column-abstract: $(COLUMN)/place.done
 	ls -l $(COLUMN)/abstract
 
 # Equivalence of the placed netlist, scan held off, against the RTL.
-column-eqcheck: $(COLUMN)/place.done
+column-equiv: $(COLUMN)/place.done
 	RESULTS_DIR=$(COLUMN_RESULTS) NETLIST_OUT=$(COLUMN)/placed.v DROP_PORTS=O_scan_out \
 	    $(PNR_RUN) flow/common/write_netlist.tcl > $(COLUMN)/write_netlist.log 2>&1
-	$(call equivalence,column_module,$(COLUMN_RTL),$(COLUMN)/placed.v,$(COLUMN)/synth/stages,$(COLUMN)/eqcheck)
+	$(call equivalence,column_module,$(COLUMN_RTL),$(COLUMN)/placed.v,$(COLUMN)/synth/stages,$(COLUMN)/equiv)
 
 # CI
 .PHONY: ci-flow check-floorplan
@@ -118,4 +118,4 @@ check-floorplan: $(COLUMN)/place.done
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(COLUMN)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|PASS|ERROR)' $(COLUMN)/check_floorplan.log; exit $$status
 
-ci-flow: column-place column-checks check-floorplan column-eqcheck
+ci-flow: column-place column-checks check-floorplan column-equiv

@@ -219,13 +219,13 @@ With ``k = 16 / C_LANES`` cycles per message, T the turnaround and
      - P
      - ``O_depth_valid`` in cycle
    * - 16
-     - 8
-     - 24
-     - 397
-   * - 8
      - 9
-     - 41
-     - 669
+     - 25
+     - 413
+   * - 8
+     - 10
+     - 42
+     - 685
 
 * Phase p occupies cycles ``2 + p * P`` to ``1 + (p + 1) * P``. In phase
   cycle c the column reads slot ``j = c / k`` (pass ``c mod k``): row
@@ -266,7 +266,72 @@ the forward prefix over labels 0 to 7 and the backward prefix over labels 8 to
 15, which are then complete. The second pass runs the other two halves and
 extends each across the boundary with the value of the first pass next to it
 (label 7 forward, label 8 backward) plus ``slope`` times the distance. This
-costs one more stage, so T is 9.
+costs one more cycle, so T is 10.
+
+Message pipeline
+~~~~~~~~~~~~~~~~
+
+The message unit has seven stages from the register-file read to the output
+register at the port. The read controls and a one-hot row select (four
+copies) come from registers in the phase sequencer, so the read mux starts at
+a flop. The decision of a WTA read is taken from the stage 3 register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic
+     - slack at 16 lanes (ns)
+     - slack at 8 lanes (ns)
+   * - 1
+     - read mux, mask of the target's own message, sum of the four terms
+     - 2.24
+     - 2.21
+   * - 2
+     - first level of the minimum (four groups of four, six compares each),
+       every label plus ``trunc``
+     - 3.93
+     - 3.43
+   * - 3
+     - last level of the minimum and the clamp, each label compared with and
+       subtracted from all four group minima while the level picks one
+     - 2.00
+     - 3.03
+   * - 4
+     - prefix distance 1 (at 8 lanes after the pass select)
+     - 4.21
+     - 2.98
+   * - 5
+     - prefix distance 2
+     - 4.37
+     - 4.48
+   * - 6
+     - prefix distance 4
+     - 4.51
+     - 4.73
+   * - 7
+     - prefix distance 8 and the minimum of both passes in one three-way
+       step (at 8 lanes the boundary extension), into the port register
+     - 2.88
+     - 3.10
+
+A saturating prefix step ``min(keep, min(value + step, 15))`` is built as a
+4-bit add beside a compare of value against ``15 - step``. The steps
+``slope * 2^j`` and their limits are registered once per tile, with one copy
+for each pass.
+
+The slacks are from synthesis at ss_100C_1v60 with the functional
+constraints, the 5% derate and 0.2 ns more setup uncertainty for the scan
+flops that the layout puts in. The target is 10% of the period (1.19 ns) for
+every stage. We could not reach it with six stages. At the slow corner a
+prefix step takes about 5 ns and a four-way minimum level about 5 ns, so the
+sum, the two minimum levels, the clamp and the four prefix steps do not fit
+six cycles of about 9.7 ns usable. The seventh stage makes T 9, so a phase
+takes 25 cycles and a tile 413 at the column ports, 16 cycles more than with
+six stages and well within the limits of 13 and 500.
+
+At 16 lanes the column has 12,003 cells, 4,503 flops and 156,400 um2 of
+cells before scan insertion.
 
 Reset and storage
 ~~~~~~~~~~~~~~~~~

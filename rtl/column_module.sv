@@ -42,7 +42,8 @@ module column_module #(
     output logic [31:0] O_depth_data
 );
 
-    localparam int C_TURNAROUND = (C_LANES == 16) ? 8 : 9;
+    localparam int C_TURNAROUND    = (C_LANES == 16) ? 9 : 10;
+    localparam int C_SELECT_COPIES = 4;        // cost, above and below, left, right
 
     localparam logic [1:0] C_target_up    = 2'd0;
     localparam logic [1:0] C_target_down  = 2'd1;
@@ -145,10 +146,12 @@ module column_module #(
     logic       S_read_pass;
     logic       S_perf_read;
     logic       S_perf_write;
+    logic [7:0] A_read_select [C_SELECT_COPIES];
 
     column_seq_block #(
-        .C_LANES      (C_LANES),
-        .C_TURNAROUND (C_TURNAROUND)
+        .C_LANES         (C_LANES),
+        .C_TURNAROUND    (C_TURNAROUND),
+        .C_SELECT_COPIES (C_SELECT_COPIES)
     ) U_phase_column_seq_block (
         .I_core_clk    (I_core_clk),
         .I_rst_n       (S_rst_n),
@@ -164,6 +167,7 @@ module column_module #(
         .O_read_target (S_read_target),
         .O_read_row    (S_read_row),
         .O_read_pass   (S_read_pass),
+        .O_read_select (A_read_select),
         .O_perf_read   (S_perf_read),
         .O_perf_write  (S_perf_write)
     );
@@ -272,63 +276,58 @@ module column_module #(
     assign S_right_data = S_right_msg_buf & {64{!S_clear}};
 
     column_regfile_block #(
-        .C_WORDS    (16),
-        .C_ROW_BITS (4)
+        .C_WORDS (16)
     ) U_cost_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_cost_write),
         .I_write_data   (S_load_data_buf),
-        .I_read_row     ({S_cost_bank, S_read_row}),
+        .I_read_select  ({A_read_select[0] & {8{S_cost_bank}}, A_read_select[0] & {8{!S_cost_bank}}}),
         .O_read_data    (S_cost_word)
     );
 
     column_regfile_block #(
-        .C_WORDS    (8),
-        .C_ROW_BITS (3)
+        .C_WORDS (8)
     ) U_above_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_above_write),
         .I_write_data   (S_above_data),
-        .I_read_row     (S_read_row),
+        .I_read_select  (A_read_select[1]),
         .O_read_data    (S_above_word)
     );
 
     // Row 7 has no pixel below it in the tile, so its B word is the constant zero.
     column_regfile_block #(
-        .C_WORDS    (7),
-        .C_ROW_BITS (3)
+        .C_WORDS (7)
     ) U_below_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_below_write),
         .I_write_data   (S_below_data),
-        .I_read_row     (S_read_row),
+        .I_read_select  (A_read_select[1][6:0]),
         .O_read_data    (S_below_word)
     );
 
     column_regfile_block #(
-        .C_WORDS    (8),
-        .C_ROW_BITS (3)
+        .C_WORDS (8)
     ) U_left_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_left_write),
         .I_write_data   (S_left_data),
-        .I_read_row     (S_read_row),
+        .I_read_select  (A_read_select[2]),
         .O_read_data    (S_left_word)
     );
 
     column_regfile_block #(
-        .C_WORDS    (8),
-        .C_ROW_BITS (3)
+        .C_WORDS (8)
     ) U_right_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_right_write),
         .I_write_data   (S_right_data),
-        .I_read_row     (S_read_row),
+        .I_read_select  (A_read_select[3]),
         .O_read_data    (S_right_word)
     );
 
@@ -470,10 +469,14 @@ module column_module #(
 
     // SCAN
     // Chains are stitched by the flow, which also drives the scan outputs.
-    assign O_scan_out = 2'b00;
+    logic [1:0] S_scan_in_unused;
+
+    assign S_scan_in_unused = I_scan_in;
+    assign O_scan_out       = 2'b00;
 
     // PROTOCOL CHECKS
-    a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+    // The clear is high throughout reset and never while a message is in flight.
+    a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (S_clear)
         $past(O_perf_read, C_TURNAROUND - 3) |-> O_right_valid);
 
 endmodule

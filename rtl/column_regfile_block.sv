@@ -1,7 +1,6 @@
 // Register file of 64-bit words with one clock gate per word.
 module column_regfile_block #(
-    parameter int C_WORDS    = 8,
-    parameter int C_ROW_BITS = 3
+    parameter int C_WORDS = 8
 ) (
     input  logic                  I_core_clk,
     input  logic                  I_scan_en,
@@ -9,7 +8,7 @@ module column_regfile_block #(
     input  logic [C_WORDS-1:0]    I_write_enable,
     input  logic [63:0]           I_write_data,
 
-    input  logic [C_ROW_BITS-1:0] I_read_row,
+    input  logic [C_WORDS-1:0]    I_read_select,          // one-hot, all zero reads zero
     output logic [63:0]           O_read_data
 );
 
@@ -36,11 +35,10 @@ module column_regfile_block #(
     end
 
     // READ MUX
-    // A row beyond the last word reads as zero, which stands in for a word that never changes.
     always_comb begin
         O_read_data = '0;
         for (int w = 0; w < C_WORDS; w++) begin
-            O_read_data = O_read_data | (A_word[w] & {64{I_read_row == C_ROW_BITS'(w)}});
+            O_read_data = O_read_data | (A_word[w] & {64{I_read_select[w]}});
         end
     end
 

@@ -1,7 +1,8 @@
 // Phase sequencer of one column: message slots, decision reads and the clear.
 module column_seq_block #(
     parameter int C_LANES      = 16,
-    parameter int C_TURNAROUND = 8
+    parameter int C_TURNAROUND    = 9,
+    parameter int C_SELECT_COPIES = 4
 ) (
     input  logic       I_core_clk,
     input  logic       I_rst_n,
@@ -20,6 +21,7 @@ module column_seq_block #(
     output logic [1:0] O_read_target,
     output logic [2:0] O_read_row,
     output logic       O_read_pass,
+    output logic [7:0] O_read_select [C_SELECT_COPIES],
 
     output logic       O_perf_read,
     output logic       O_perf_write
@@ -30,7 +32,7 @@ module column_seq_block #(
     localparam int C_PHASE_CYCLES = C_READ_CYCLES + C_TURNAROUND;
     localparam int C_WTA_READS    = 8;
     localparam int C_WTA_CLEAR    = 8;
-    localparam int C_WTA_LAST     = 10;       // last decision leaves stage 4
+    localparam int C_WTA_LAST     = 10;       // depth and down message valid at the port next cycle
 
     localparam logic [1:0] C_init_st  = 2'b00;
     localparam logic [1:0] C_idle_st  = 2'b01;
@@ -40,12 +42,51 @@ module column_seq_block #(
     logic [1:0] S_seq_st;
     logic [5:0] S_cycle_cnt;
     logic [3:0] S_phase_cnt;
+    logic [1:0] S_seq_st_next;
+    logic [5:0] S_cycle_cnt_next;
+    logic [3:0] S_phase_cnt_next;
     logic       S_left_seen;
-    logic [3:0] S_slot;
     logic       S_phase_end;
 
     // STATE
     assign S_phase_end = (S_cycle_cnt == 6'(C_PHASE_CYCLES - 1));
+
+    always_comb begin
+        S_seq_st_next    = S_seq_st;
+        S_cycle_cnt_next = S_cycle_cnt;
+        S_phase_cnt_next = S_phase_cnt;
+        case (S_seq_st)
+            C_init_st: begin
+                S_seq_st_next = C_idle_st;
+            end
+            C_idle_st: begin
+                if (I_tile_start) begin
+                    S_seq_st_next    = C_phase_st;
+                    S_cycle_cnt_next = '0;
+                    S_phase_cnt_next = '0;
+                end
+            end
+            C_phase_st: begin
+                if (S_phase_end) begin
+                    S_cycle_cnt_next = '0;
+                    S_phase_cnt_next = S_phase_cnt + 4'd1;
+                    if (S_phase_cnt == 4'd15) begin
+                        S_seq_st_next = C_wta_st;
+                    end
+                end else begin
+                    S_cycle_cnt_next = S_cycle_cnt + 6'd1;
+                end
+            end
+            default: begin
+                if (S_cycle_cnt == 6'(C_WTA_LAST)) begin
+                    S_seq_st_next    = C_idle_st;
+                    S_cycle_cnt_next = '0;
+                end else begin
+                    S_cycle_cnt_next = S_cycle_cnt + 6'd1;
+                end
+            end
+        endcase
+    end
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -53,53 +94,53 @@ module column_seq_block #(
             S_cycle_cnt <= '0;
             S_phase_cnt <= '0;
         end else begin
-            case (S_seq_st)
-                C_init_st: begin
-                    S_seq_st <= C_idle_st;
-                end
-                C_idle_st: begin
-                    if (I_tile_start) begin
-                        S_seq_st    <= C_phase_st;
-                        S_cycle_cnt <= '0;
-                        S_phase_cnt <= '0;
-                    end
-                end
-                C_phase_st: begin
-                    if (S_phase_end) begin
-                        S_cycle_cnt <= '0;
-                        S_phase_cnt <= S_phase_cnt + 4'd1;
-                        if (S_phase_cnt == 4'd15) begin
-                            S_seq_st <= C_wta_st;
-                        end
-                    end else begin
-                        S_cycle_cnt <= S_cycle_cnt + 6'd1;
-                    end
-                end
-                default: begin
-                    if (S_cycle_cnt == 6'(C_WTA_LAST)) begin
-                        S_seq_st    <= C_idle_st;
-                        S_cycle_cnt <= '0;
-                    end else begin
-                        S_cycle_cnt <= S_cycle_cnt + 6'd1;
-                    end
-                end
-            endcase
+            S_seq_st    <= S_seq_st_next;
+            S_cycle_cnt <= S_cycle_cnt_next;
+            S_phase_cnt <= S_phase_cnt_next;
         end
     end
 
-    // SLOT DECODE
-    // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4.
-    assign S_slot        = S_cycle_cnt[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
-    assign O_read_pass   = (C_SLOT_CYCLES == 2) && S_cycle_cnt[0];
-    assign O_read_target = S_slot[1:0];
-    assign O_read_wta    = (S_seq_st == C_wta_st);
-    assign O_read_row    = O_read_wta ? S_cycle_cnt[2:0] : {S_slot[3:2], S_phase_cnt[0] ^ I_column_odd};
-    assign O_read_valid  = ((S_seq_st == C_phase_st) && (S_cycle_cnt < 6'(C_READ_CYCLES)))
-                        || (O_read_wta && (S_cycle_cnt < 6'(C_WTA_READS)));
+    // READ CONTROL
+    // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4. The read controls
+    // are decoded from the next state and registered, so the register-file read mux starts at a
+    // flop. The one-hot row select is
+    // replicated to keep the fanout of each copy near one word per bit.
+    logic [3:0] S_slot_next;
+    logic       S_read_wta_next;
+    logic [2:0] S_read_row_next;
+    logic       S_read_valid_next;
 
-    assign O_busy      = (S_seq_st == C_phase_st) || O_read_wta;
-    assign O_clear     = (S_seq_st == C_init_st) || (O_read_wta && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
-    assign O_tile_done = O_read_wta && (S_cycle_cnt == 6'(C_WTA_LAST));
+    assign S_slot_next       = S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
+    assign S_read_wta_next   = (S_seq_st_next == C_wta_st);
+    assign S_read_row_next   = S_read_wta_next ? S_cycle_cnt_next[2:0] : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
+    assign S_read_valid_next = ((S_seq_st_next == C_phase_st) && (S_cycle_cnt_next < 6'(C_READ_CYCLES)))
+                            || (S_read_wta_next && (S_cycle_cnt_next < 6'(C_WTA_READS)));
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            O_read_valid  <= 1'b0;
+            O_read_wta    <= 1'b0;
+            O_read_target <= '0;
+            O_read_row    <= '0;
+            O_read_pass   <= 1'b0;
+            for (int c = 0; c < C_SELECT_COPIES; c++) begin
+                O_read_select[c] <= '0;
+            end
+        end else begin
+            O_read_valid  <= S_read_valid_next;
+            O_read_wta    <= S_read_wta_next;
+            O_read_target <= S_slot_next[1:0];
+            O_read_row    <= S_read_row_next;
+            O_read_pass   <= (C_SLOT_CYCLES == 2) && S_cycle_cnt_next[0];
+            for (int c = 0; c < C_SELECT_COPIES; c++) begin
+                O_read_select[c] <= 8'(1) << S_read_row_next;
+            end
+        end
+    end
+
+    assign O_busy      = (S_seq_st == C_phase_st) || (S_seq_st == C_wta_st);
+    assign O_clear     = (S_seq_st == C_init_st) || ((S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
+    assign O_tile_done = (S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_LAST));
 
     // PERFORMANCE STROBES
     assign O_perf_read  = (S_seq_st == C_phase_st) && (S_cycle_cnt == 6'(3 * C_SLOT_CYCLES));
@@ -116,20 +157,22 @@ module column_seq_block #(
     end
 
     // PROTOCOL CHECKS
+    // The checks are disabled by the init state rather than by the reset net, which would then
+    // also count as a synchronous load of it in lint. The state is init throughout reset.
     // Links are lockstep, so a neighbour's result lands exactly C_TURNAROUND - 1 cycles after
     // its read slot: rightward slots (3 mod 4) fill L, leftward slots (2 mod 4) fill R.
     a_lanes_supported : assert property (@(posedge I_core_clk) (C_LANES == 16) || (C_LANES == 8));
 
-    a_tile_start_idle : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+    a_tile_start_idle : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
         I_tile_start |-> (S_seq_st == C_idle_st));
 
-    a_left_write_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+    a_left_write_window : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
         I_left_write |-> (S_seq_st == C_idle_st)
                       || ((S_seq_st == C_phase_st)
                           && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
                           && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 3 * C_SLOT_CYCLES)));
 
-    a_right_write_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+    a_right_write_window : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
         I_right_write |-> (S_seq_st == C_phase_st)
                        && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
                        && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 2 * C_SLOT_CYCLES));

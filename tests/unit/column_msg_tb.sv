@@ -5,7 +5,7 @@ module column_msg_tb #(
 );
 
     localparam int C_SLOT_CYCLES = 16 / C_LANES;
-    localparam int C_MSG_DELAY   = 5;                         // read cycle to the last stage
+    localparam int C_MSG_DELAY   = 6;                         // read cycle to the last stage
     localparam int C_WTA_DELAY   = 3;                         // read cycle to the decision
 
     logic        S_clk = 1'b0;

@@ -4,7 +4,7 @@ module column_tile_tb #(
     parameter int C_SEED  = 1
 );
 
-    localparam int C_TURNAROUND = (C_LANES == 16) ? 8 : 9;
+    localparam int C_TURNAROUND = (C_LANES == 16) ? 9 : 10;
 
     logic S_clk = 1'b0;
     logic S_rst_n = 1'b0;

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. A second
+reading of the plan added cases R2-1 to R2-3. Each finding below has its
+failing case, the change made, and the test or run that covers it. Test
+names are bench runs (``+test=NAME`` of ``tb/castlegar_bpe_tb.sv``) unless a
+flow run or script is named. The status column says what has been run on
+the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Four load buses and four result buses in one 80 um channel beside the
+       north SRAM row: about 430 nets cross the cut between columns 2 and 3
+       against about 200 usable tracks. One shared load bus with one valid
+       would load every column with the same costs.
+     - high
+     - One shared load bus with a valid per column. Down messages and depth
+       on shared buses with a merge station per column. SRAMs in two rows
+       facing one front-end channel. Spines sized from net counts per cut.
+     - Per-cut net and track count in :doc:`floorplan`. Top global route
+       with zero overflow in both spines. ``workload`` (a different
+       disparity in each column).
+   * - DR-2
+     - The message store was read at tile start. The words pass two
+       stations and arrive 8 to 10 cycles in, after phase 1 has used a zero
+       message from above, so tile rows 1 to 29 differ from the model.
+     - high
+     - Read tile t+1's words during tile t into a next-tile register. Write
+       tile t's words after it, reads first. Force zero in tile row 0.
+     - ``workload`` (two tile rows against the model). RTL assertion that
+       the next-tile register is loaded before every tile start.
+   * - DR-3
+     - The wrap passed three stations and a buffer and reached column 0
+       after its WTA, 20 to 35 cycles after the read, over the 13-cycle
+       turnaround.
+     - high
+     - One cycle with repeaters and no station into a wrap register file
+       beside column 0, which is column 0's next-tile left storage.
+     - ``wrap`` (column 3's final messages change column 0's decision in
+       the next tile). ``workload`` prints the largest turnaround, wrap
+       included.
+   * - DR-4
+     - A frame start at row 100 maps the new row 0 onto a slot that tile
+       row 11 still needs. Input and sequencer wait on each other until
+       reset. A 640-pixel line wraps the address onto live rows.
+     - high
+     - The frame is fixed at 320 x 240. Input is dropped until a frame
+       start. Extra pixels and lines are dropped. Short lines and
+       early-ended frames are completed with repeats. Sticky status bits.
+     - ``errors``, ``early_frame``, ``resets``.
+   * - DR-5
+     - After a core reset alone the core's copies return to reset values
+       while the APB registers keep the written ones. An APB reset inside
+       the core's capture window hands the core a mix of bits. A write in
+       phase 7 applies new parameters to half a tile.
+     - high
+     - Parameters shadowed and applied per frame. The core requests the
+       whole set after its reset. Core captures qualified. Enable cleared
+       by either reset.
+     - ``resets``, ``params``.
+   * - DR-6
+     - With slot = row mod 18 and 240 mod 18 = 6, the next frame's rows 0
+       to 8 map onto slots still needed by tile row 29.
+     - medium
+     - A row pointer that runs on across frames, with frame and row tags.
+     - ``params`` and ``early_frame`` (back-to-back frames against the
+       model).
+   * - DR-7
+     - 4,900 scan flops and the 320-bit read mux alone take 149,000 of the
+       180,000 um2 planned for a partition.
+     - medium
+     - Partition estimate raised to 220,000 um2 of cells in 440,000 um2.
+       Outline fixed from the first scan-inserted synthesis.
+     - First synthesis cell area in ``runs/``. CI floorplan check of
+       utilization at placement.
+   * - DR-8
+     - SRAM port-0 clock, chip select, write enable and upper address pins
+       sit on the west edge, 40 to 185 um from the corner.
+     - medium
+     - About 60 um of cell rows west of every SRAM, port-1 ties from
+       neighbouring cells, a routing margin at the core edge.
+     - CI floorplan check of orientation and west clearance.
+   * - DR-9
+     - The SRAM view limits address and mask slew to 0.04 ns, which no cell
+       meets at the slow corner, and stops the flow's repair.
+     - medium
+     - Pins listed as macro pins with that reason, a run-time copy of the
+       view without the limit for the flow, a max transition in the SDC,
+       launch registers beside the pins.
+     - Sign-off timing and electrical checks at the top. Placed top slew
+       report.
+   * - DR-10
+     - Four minimum-tree levels take 9.6 to 10.4 ns against about 9.7 ns
+       usable, while each prefix stage held one short level.
+     - medium
+     - Pipeline rebalanced into seven stages: a prefix step or a four-way
+       minimum level each take about 5 ns at ss, so the work does not fit
+       six. The turnaround is 9 cycles and a tile about 425.
+     - Partition synthesis at ss with the slack of each stage (at least
+       2.0 ns, :doc:`specification`, message pipeline).
+   * - DR-11
+     - Result pins lie 0 to 3 stations from the depth FIFO, so beats leave
+       as 3, 2, 1, 0, and the turnaround count of columns 0 and 1 reads one
+       high. A 2-cycle skew in tile start lets a neighbour's last write land
+       as the next phase reads.
+     - medium
+     - Control and load reach every column with equal latency. The FIFO is
+       written by column index. The counter removes the strobes' fixed
+       latencies, checked by an RTL assertion.
+     - ``workload`` (beat order per column). RTL assertion on the
+       turnaround count in every run.
+   * - R2-1
+     - Frames N and N+1 back to back with a parameter write during N. N+1's
+       frame start arrives with 80 tiles of N still to run, so a switch at
+       the frame start applies N+1's set to those tiles, and a switch at
+       N+1's first tile misses the costs computed during N's last tile.
+     - medium
+     - The set is captured with the frame-start beat and kept with the
+       frame. The cost unit switches when it begins that frame's first
+       tile, the columns at that tile's start.
+     - ``params``.
+   * - R2-2
+     - Enable cleared, or the APB domain reset, after line 99: lines 100 to
+       239 are dropped and the sequencer waits for line 104.
+     - medium
+     - Enable is sampled only at a frame start. An accepted frame is taken
+       and finished whatever enable does. Only a core reset aborts it.
+     - ``disable``, ``resets``.
+   * - R2-3
+     - Software writes enable in the first APB cycle after a core reset
+       ends, while the reset's clear of enable is still active in the APB
+       domain. The write completes and is lost.
+     - medium
+     - ``IO_apb_pready`` is held low for a CTRL write until the clear has
+       been released in the ``apb_clk`` domain.
+     - ``resets``.
