@@ -16,7 +16,7 @@ Die
 
 We stack the die from south to north and take its width as twice its height.
 Every size below follows from the SRAM outline and the partition's measured
-outline (778.78 by 522.24 um, see the partition section), and
+outline (800.40 by 541.28 um, see the partition section), and
 ``flow/top/outline.tcl`` derives them from the two LEF files.
 
 .. list-table::
@@ -183,33 +183,34 @@ at the required 50% utilization:
      - area (um2)
      - basis
    * - synthesized cells
-     - 143,630
-     - 10,683 cells, 4,505 of them flops
+     - 156,166
+     - 12,027 cells, 4,503 of them flops (seven-stage message unit)
    * - scan flops
-     - 28,200
-     - 4,505 flops at 6.26 um2 more for the muxed twin
+     - 28,190
+     - 4,503 flops at 6.26 um2 more for the muxed twin
    * - well taps
      - 6,540
      - 5,225 taps, one every 28 um of row, staggered
    * - repair allowance
-     - 17,900
+     - 18,440
      - 10% of the scan netlist for port buffers, sizing and hold
    * - total
-     - 196,270
+     - 209,340
      -
    * - core at 50%
-     - 392,540
+     - 418,680
      -
 
-The core keeps the plan's aspect ratio of 1.5. It is 767.74 by 511.36 um
-(1,669 sites by 188 rows, 392,592 um2). A ring of 5.52 um (12 sites) on the
+The core keeps the plan's aspect ratio of 1.5. It is 789.36 by 530.40 um
+(1,716 sites by 195 rows, 418,677 um2). A ring of 5.52 um (12 sites) on the
 west and east sides and 5.44 um (two rows) on the south and north sides
-holds no cells, so the die is 778.78 by 522.24 um. Both sizes are whole
+holds no cells, so the die is 800.40 by 541.28 um. Both sizes are whole
 multiples of the site width and row height, so the top can place the four
 copies on its own grid.
 
-The first placement measured 185,543 um2 of cells, 47.3% of the core, so
-3,000 um2 of the repair allowance were used before the clock tree.
+The outline was first cut at 778.78 by 522.24 um from a six-stage message
+unit (10,683 cells). The seven-stage unit placed at 50.5% in that outline,
+so the outline was recut from its synthesis as above.
 
 Pins
 ~~~~

@@ -5,8 +5,18 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set scan_enable_port $env(SCAN_ENABLE_PORT)
-set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+# The scan enable is the one port named *scan_en at either level.
+set scan_enable_ports {}
+foreach bterm [$block getBTerms] {
+    if {[string match *scan_en [$bterm getName]]} {
+        lappend scan_enable_ports $bterm
+    }
+}
+if {[llength $scan_enable_ports] != 1} {
+    error "scan swap: expected one scan enable port, found [llength $scan_enable_ports]"
+}
+set scan_enable_port [[lindex $scan_enable_ports 0] getName]
+set scan_enable_net [[lindex $scan_enable_ports 0] getNet]
 if {$scan_enable_net eq "NULL"} {
     error "scan swap: port $scan_enable_port drives no net"
 }

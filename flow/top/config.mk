@@ -36,7 +36,6 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlr* sky130_fd_s
 export DIE_AREA = $(shell tclsh $(TOP_FLOW)/outline.tcl die)
 export CORE_AREA = $(shell tclsh $(TOP_FLOW)/outline.tcl core)
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
-export SCAN_ENABLE_PORT = IO_scan_en
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 # Every macro is placed by the script. A halo would make the macro placer lay
 # soft blockages over the spines and strips.
