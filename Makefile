@@ -104,6 +104,9 @@ column-abstract: $(COLUMN)/place.done
 	done
 	ls -l $(COLUMN)/abstract
 
+$(COLUMN)/abstract/column_module.lef $(COLUMN)/abstract/column_module_slow.lib &: $(COLUMN)/place.done
+	$(MAKE) --no-print-directory column-abstract
+
 # Equivalence of the placed netlist, scan held off, against the RTL.
 column-equiv: $(COLUMN)/place.done
 	RESULTS_DIR=$(COLUMN_RESULTS) NETLIST_OUT=$(COLUMN)/placed.v DROP_PORTS=O_scan_out \
@@ -119,3 +122,20 @@ check-floorplan: $(COLUMN)/place.done
 	    status=$$?; grep -E '^(FAIL|PASS|ERROR)' $(COLUMN)/check_floorplan.log; exit $$status
 
 ci-flow: column-place column-checks check-floorplan column-equiv
+
+# SIGN-OFF IN CI
+# The function checks at both levels, and each level's constraints and taps
+# on its placed layout. A FAIL verdict stops make; PARTIAL is the best an
+# early or partial run can give.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: signoff-function column-early ci
+signoff-function:
+	signoff run signoff/castlegar_bpe_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci-top-function -j $(SIGNOFF_THREADS)
+	signoff run signoff/column_module.toml --only lock,design,bench --out $(BUILD)/signoff/ci-column-function -j $(SIGNOFF_THREADS)
+
+column-early: $(COLUMN)/place.done
+	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
+
+ci: signoff-function ci-flow column-early top-place top-check top-early

@@ -58,19 +58,21 @@ set_output_delay {*}$apb_outside -max 20.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
 
 # SCAN PORTS
-# Scan data only crosses the ports in shift mode. Chains 0 to 8 are on
-# core_clk and chain 9 on apb_clk. The delays keep every port constrained,
-# and the chain outputs, which the last flop of each chain drives in every
-# mode, carry nothing here.
+# Scan data only crosses the ports in shift mode, but the chain ends are
+# real paths in every mode. They keep the pixel stream's budget on core_clk
+# and the APB budget on apb_clk, so no port goes untimed.
 set scan_core_in [get_ports {IO_scan_in[0] IO_scan_in[1] IO_scan_in[2] IO_scan_in[3]
     IO_scan_in[4] IO_scan_in[5] IO_scan_in[6] IO_scan_in[7] IO_scan_in[8]}]
 set scan_core_out [get_ports {IO_scan_out[0] IO_scan_out[1] IO_scan_out[2] IO_scan_out[3]
     IO_scan_out[4] IO_scan_out[5] IO_scan_out[6] IO_scan_out[7] IO_scan_out[8]}]
-set_input_delay {*}$core_outside 0.0 $scan_core_in
-set_output_delay {*}$core_outside 0.0 $scan_core_out
-set_input_delay {*}$apb_outside 0.0 [get_ports IO_scan_in[9]]
-set_output_delay {*}$apb_outside 0.0 [get_ports IO_scan_out[9]]
-set_false_path -to [get_ports IO_scan_out[*]]
+set_input_delay {*}$core_outside -max 5.4 $scan_core_in
+set_input_delay {*}$core_outside -min 0.0 $scan_core_in
+set_output_delay {*}$core_outside -max 5.4 $scan_core_out
+set_output_delay {*}$core_outside -min 0.0 $scan_core_out
+set_input_delay {*}$apb_outside -max 20.0 [get_ports IO_scan_in[9]]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports IO_scan_in[9]]
+set_output_delay {*}$apb_outside -max 20.0 [get_ports IO_scan_out[9]]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports IO_scan_out[9]]
 
 # RESETS
 # Each reset port only feeds a two-flop synchronizer in its own domain, whose

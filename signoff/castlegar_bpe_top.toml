@@ -32,6 +32,25 @@ lib = { slow = "build/column_module/abstract/column_module_slow.lib", typical = 
 name = ["*M_buffer_sram/addr0*", "*M_buffer_sram/wmask0*", "*M_store_sram/addr0*"]
 reason = "the SRAM's typical view limits address and mask slew to 0.04 ns, which no cell meets at ss_100C_1v60; the SDC holds these pins to 0.75 ns and launch registers sit beside them"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chain ends keep the pixel stream's budget on core_clk and the APB
+# budget on apb_clk (chain 9).
+[[timing.port]]
+name = "IO_scan_in[9]"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "IO_scan_out[9]"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "IO_scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -106,4 +106,4 @@ top-picture: $(TOP)/place.done
 
 # EARLY SIGN-OFF
 top-early: $(TOP)/place.done
-	signoff run signoff/castlegar_bpe_top.toml --early $(TOP)/placed.def
+	signoff run signoff/castlegar_bpe_top.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/ci-top-early -j $(SIGNOFF_THREADS)
