@@ -107,6 +107,14 @@ column-abstract: $(COLUMN)/place.done
 $(COLUMN)/abstract/column_module.lef $(COLUMN)/abstract/column_module_slow.lib &: $(COLUMN)/place.done
 	$(MAKE) --no-print-directory column-abstract
 
+# Picture of the placed partition, drawn by the open layout viewer from DEF.
+.PHONY: column-picture
+column-picture: $(COLUMN)/place.done
+	PICTURE_LEFS= PICTURE_DEF=$(COLUMN_RESULTS)/3_place.def PICTURE_PNG=$(COLUMN)/column_module_placed.png \
+	PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/picture.tcl > $(COLUMN)/picture.log 2>&1 || (tail -20 $(COLUMN)/picture.log; exit 1)
+	@ls -l $(COLUMN)/column_module_placed.png
+
 # Equivalence of the placed netlist, scan held off, against the RTL.
 column-equiv: $(COLUMN)/place.done
 	RESULTS_DIR=$(COLUMN_RESULTS) NETLIST_OUT=$(COLUMN)/placed.v DROP_PORTS=O_scan_out \

@@ -100,8 +100,10 @@ top-check: $(TOP)/place.done
 
 # PICTURE
 top-picture: $(TOP)/place.done
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
-	    flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
+	PICTURE_LEFS="$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef" \
+	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(TOP)/castlegar_bpe_top_placed.png PICTURE_RESOLUTION=2.0 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 	@ls -l $(TOP)/castlegar_bpe_top_placed.png
 
 # EARLY SIGN-OFF

@@ -1,10 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_lef $::env(COLUMN_ABSTRACT)/column_module.lef
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
 
-read_def $::env(TOP_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
 # Power straps and their pins hide the cells at this scale, and save_image
 # runs without the display controls, so this session drops them before drawing.
@@ -18,4 +19,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 2.0 [file normalize $::env(TOP_DIR)/castlegar_bpe_top_placed.png]
+save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
