@@ -1,0 +1,72 @@
+Runs
+====
+
+Every layout run that decided something, at both levels. Slack is at
+ss_100C_1v60 (setup) and ss_100C_1v60 / ff_n40C_1v95 (hold) in ``func``,
+from the flow's own timing. Placement-stage figures use ideal clocks and
+estimated wires, so they are estimates. Overflow is the trial global
+route's count of gcell edges over capacity. DRC is the router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold ss / ff (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - c1
+     - column_module
+     - placement, trial route
+     - +1.205
+     - 0
+     - +0.310 / +0.055
+     - 2 edges
+     - not run
+     - 185,543 (47.3%)
+     - :doc:`c1_first_placement`
+   * - c2
+     - column_module
+     - placement
+     - +1.658
+     - 0
+     - +0.309 / +0.054
+     - not run
+     - not run
+     - 198,500 (50.5%)
+     - :doc:`c2_seven_stages`
+   * - c3
+     - column_module
+     - placement
+     - +1.388
+     - 0
+     - +0.307 / +0.053
+     - not run
+     - not run
+     - 198,558 (47.4%)
+     - :doc:`c2_seven_stages`
+   * - t1
+     - castlegar_bpe_top
+     - placement, trial route
+     - 0.000
+     - 0
+     - not run
+     - 165 edges
+     - not run
+     - 341,417 (16.8% of rows)
+     - :doc:`t1_first_placement`
+   * - t2
+     - castlegar_bpe_top
+     - placement, trial route
+     - +1.001
+     - 0
+     - not run
+     - 0.2% of the die above 100%
+     - not run
+     - 4,356,209 with macros (69%)
+     - :doc:`t1_first_placement`
