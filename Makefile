@@ -12,6 +12,7 @@ all: column-place
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/top/top.mk
+-include scripts/timing.mk
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each
@@ -36,7 +37,7 @@ COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(COLUMN_CONFIG) WORK_HOME=$(abspath $(COLUMN))/orfs \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 
-.PHONY: column-synth column-floorplan column-place column-checks column-abstract column-equiv
+.PHONY: column-synth column-floorplan column-place column-checks column-equiv
 
 column-synth: $(COLUMN_NETLIST)
 
@@ -71,11 +72,6 @@ $(COLUMN)/place.done: $(COLUMN)/place.sha256
 	RESULTS_DIR=$(COLUMN_RESULTS) $(PNR_RUN) flow/common/write_def.tcl > $(COLUMN)/write_def.log 2>&1
 	touch $@
 
-# Clock tree and global route run-through, for early figures only.
-.PHONY: column-grt
-column-grt: $(COLUMN)/place.done
-	$(COLUMN_FLOW) do-cts do-5_1_grt
-
 # Flow checks in each mode: supplies, macros, constraints that match nothing
 # and unconstrained endpoints, plus the placed timing figures.
 COLUMN_MODES := func shift
@@ -88,24 +84,6 @@ column-checks: $(COLUMN)/place.done
 	    status=$$?; grep -E '^(FAIL|PASS|FIGURE)' $(COLUMN)/checks.$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
-
-# Partition views for the top: abstract LEF and one Liberty per corner, each
-# written in a session of its own.
-COLUMN_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
-
-column-abstract: $(COLUMN)/place.done
-	@mkdir -p $(COLUMN)/abstract
-	grep -v set_driving_cell $(COLUMN_SDC) > $(COLUMN)/abstract/column_module.abstract.sdc
-	for corner in $(COLUMN_CORNERS); do \
-	    ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib \
-	    RESULTS_DIR=$(COLUMN_RESULTS) ABSTRACT_DIR=$(COLUMN)/abstract \
-	    $(PNR_RUN) flow/column/abstract.tcl > $(COLUMN)/abstract/$${corner%%:*}.log 2>&1 \
-	        || { tail -20 $(COLUMN)/abstract/$${corner%%:*}.log; exit 1; }; \
-	done
-	ls -l $(COLUMN)/abstract
-
-$(COLUMN)/abstract/column_module.lef $(COLUMN)/abstract/column_module_slow.lib &: $(COLUMN)/place.done
-	$(MAKE) --no-print-directory column-abstract
 
 # Picture of the placed partition, drawn by the open layout viewer from DEF.
 .PHONY: column-picture
@@ -120,6 +98,112 @@ column-equiv: $(COLUMN)/place.done
 	RESULTS_DIR=$(COLUMN_RESULTS) NETLIST_OUT=$(COLUMN)/placed.v DROP_PORTS=O_scan_out \
 	    $(PNR_RUN) flow/common/write_netlist.tcl > $(COLUMN)/write_netlist.log 2>&1
 	$(call equivalence,column_module,$(COLUMN_RTL),$(COLUMN)/placed.v,$(COLUMN)/synth/stages,$(COLUMN)/equiv)
+
+# COLUMN BACK END
+# Clock tree, global route, detailed route and the hand-off views. Each stage
+# saves its database and reruns only when the content of its inputs changes.
+COLUMN_FLOW_SDC := $(COLUMN_SDC) constraints/column_module.scan_free.sdc
+COLUMN_FINAL := $(COLUMN)/final
+COLUMN_ABSTRACT_DIR := $(COLUMN)/abstract
+
+# $(call column_timing,STAGE,DATABASE,PARASITICS)
+# Setup and hold at both corners in each sign-off mode, with the clock
+# insertion and skew at the registers.
+define column_timing
+	for mode in $(COLUMN_MODES); do \
+	    TIMING_MODE=$$mode TIMING_DB=$(2) TIMING_PARASITICS=$(3) TIMING_SDC=constraints/column_module.$$mode.sdc \
+	    SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) $(PNR_RUN) flow/column/timing.tcl > $(COLUMN)/timing.$(1).$$mode.log 2>&1 \
+	        || { tail -20 $(COLUMN)/timing.$(1).$$mode.log; exit 1; }; \
+	    grep '^FIGURE' $(COLUMN)/timing.$(1).$$mode.log; \
+	done
+endef
+
+.PHONY: column-cts column-grt column-route column-final column-abstract column-timing column-routed-picture
+
+# Clock tree with timing repair in the post-tree hook.
+column-cts: $(COLUMN)/cts.done
+
+$(COLUMN)/cts.sha256: $(COLUMN)/place.done FORCE
+	$(call content_stamp,$@,$(COLUMN)/place.sha256 $(COLUMN_FLOW_SDC) \
+	    flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/router_settings.tcl)
+
+$(COLUMN)/cts.done: $(COLUMN)/cts.sha256
+	$(COLUMN_FLOW) do-cts
+	$(call column_timing,cts,$(COLUMN_RESULTS)/4_cts.odb,placement)
+	touch $@
+
+# Global route with repair on its estimates and antenna repair.
+column-grt: $(COLUMN)/grt.done
+
+$(COLUMN)/grt.sha256: $(COLUMN)/cts.done FORCE
+	$(call content_stamp,$@,$(COLUMN)/cts.sha256 flow/common/pre_grt.tcl flow/common/post_grt.tcl)
+
+$(COLUMN)/grt.done: $(COLUMN)/grt.sha256
+	$(COLUMN_FLOW) do-5_1_grt
+	$(call column_timing,grt,$(COLUMN_RESULTS)/5_1_grt.odb,global_routing)
+	touch $@
+
+# Detailed route and fill cells.
+column-route: $(COLUMN)/route.done
+
+$(COLUMN)/route.done: $(COLUMN)/grt.done
+	$(COLUMN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL OUTPUTS
+# The final report writes the database, DEF and netlist, the GDS is merged by
+# the flow's open layout tool, and the partition's pins are then copied onto
+# the drawing datatype. Parasitics are extracted once per corner.
+column-final: $(COLUMN)/final.done $(COLUMN)/abstract.done $(COLUMN)/column_module_routed.png
+
+$(COLUMN)/final.done: $(COLUMN)/route.done flow/column/extract.tcl flow/common/gds_pins.py
+	$(COLUMN_FLOW) do-finish do-gds
+	@mkdir -p $(COLUMN_FINAL)
+	cp $(COLUMN_RESULTS)/6_final.def $(COLUMN_FINAL)/column_module.def
+	cp $(COLUMN_RESULTS)/6_final.v $(COLUMN_FINAL)/column_module.v
+	$(PYTHON_EXE) flow/common/gds_pins.py $(COLUMN_RESULTS)/6_final.gds $(COLUMN_FINAL)/column_module.gds \
+	    $$(sed -n 's/^PINS \([0-9]*\) ;/\1/p' $(COLUMN_FINAL)/column_module.def)
+	RESULTS_DIR=$(COLUMN_RESULTS) SPEF_DIR=$(COLUMN_FINAL) SLOW_LIB=$(SLOW_LIB) \
+	    $(PNR_RUN) flow/column/extract.tcl > $(COLUMN_FINAL)/extract.log 2>&1 || (tail -20 $(COLUMN_FINAL)/extract.log; exit 1)
+	$(call column_timing,final,$(COLUMN_RESULTS)/6_final.odb,$(COLUMN_FINAL))
+	touch $@
+
+column-timing: $(COLUMN)/final.done
+	$(call column_timing,final,$(COLUMN_RESULTS)/6_final.odb,$(COLUMN_FINAL))
+
+# Partition views for the top from the routed design: abstract LEF and one
+# Liberty per corner, each written in a session of its own from its own
+# parasitics. The views keep the scan arcs, so the constraints leave the scan
+# controls free as in the flow.
+COLUMN_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+
+column-abstract: $(COLUMN)/abstract.done
+
+$(COLUMN)/abstract.done: $(COLUMN)/final.done flow/column/abstract.tcl $(COLUMN_FLOW_SDC)
+	@mkdir -p $(COLUMN_ABSTRACT_DIR)
+	rm -f $(COLUMN_ABSTRACT_DIR)/column_module*.lib $(COLUMN_ABSTRACT_DIR)/column_module.lef
+	grep -v set_driving_cell $(COLUMN_SDC) > $(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc
+	! grep -q set_driving_cell $(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc
+	for corner in $(COLUMN_CORNERS); do \
+	    ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib \
+	    ABSTRACT_SDC="$(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc constraints/column_module.scan_free.sdc" \
+	    RESULTS_DIR=$(COLUMN_RESULTS) SPEF_DIR=$(COLUMN_FINAL) ABSTRACT_DIR=$(COLUMN_ABSTRACT_DIR) \
+	    $(PNR_RUN) flow/column/abstract.tcl > $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.log 2>&1 \
+	        || { tail -20 $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.log; exit 1; }; \
+	done
+	ls -l $(COLUMN_ABSTRACT_DIR)
+	touch $@
+
+$(COLUMN_ABSTRACT_DIR)/column_module.lef $(COLUMN_ABSTRACT_DIR)/column_module_slow.lib: $(COLUMN)/abstract.done
+
+# PICTURE OF THE ROUTED PARTITION
+column-routed-picture: $(COLUMN)/column_module_routed.png
+
+$(COLUMN)/column_module_routed.png: $(COLUMN)/final.done
+	PICTURE_LEFS= PICTURE_DEF=$(COLUMN_FINAL)/column_module.def PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/picture.tcl > $(COLUMN)/routed_picture.log 2>&1 || (tail -20 $(COLUMN)/routed_picture.log; exit 1)
+	@ls -l $@
 
 # CI
 .PHONY: ci-flow check-floorplan
@@ -147,3 +231,4 @@ column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
 ci: signoff-function ci-flow column-early top-place top-check top-early
+-include scripts/checks.mk

@@ -265,6 +265,110 @@ half and chain 1 the east half, and each runs down the west part of its
 half and back up the east part, so that both its ends lie near the scan
 ports on the north edge. No chain ends on a synchronizer's first stage.
 
+The scan ports are joined to the chains after the flow has buffered the
+other ports, so after the clock tree every scan port that still meets a
+register or logic directly gets a buffer of its own.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``I_core_clk`` at the centre of the north edge. It
+drives 4,503 registers, 4,079 of them behind the 53 clock gates (one per
+register-file word and per idle unit). Branches behind a gate are balanced
+against the free ones, so the gated registers arrive within the spread of
+the others.
+
+The 6.0 ns insertion and the 0.8 ns skew hold at every flop across both
+levels. The top delivers ``I_core_clk`` early by the partition's own
+insertion, so its trunk to each partition pin gets what the partition leaves.
+The partition figures below are from the routed layout with extracted
+parasitics at ss_100C_1v60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - both levels (ns)
+     - partition (ns)
+     - left for the top (ns)
+   * - insertion, latest register
+     - 6.0
+     - 2.44
+     - 3.56
+   * - skew
+     - 0.8
+     - 0.22
+     - 0.58
+
+The skew grows from 0.09 ns on placement estimates to 0.22 ns once routed.
+Routing adds most delay in the middle rows, where the register files and the
+message unit are densest, and the latest registers are register-file words
+behind the deepest gated branches.
+
+Repair after the tree reads the functional constraints together with
+``constraints/column_module.scan_free.sdc``, which lifts the case analysis
+on ``I_scan_en`` and ``I_scan_mode``. Hold repair then sees the shift paths
+into every scan input, and the scan enable net is buffered as a signal.
+Sign-off keeps both ports constant in each mode. Hold is repaired to a margin
+of 0.15 ns at the slow and the fast corner.
+
+Routing
+~~~~~~~
+
+Signals route on met1 to met4 and clock nets on met3 and met4. Only met1 and
+met3 run horizontally, and the message unit needs most of their tracks, so
+global routing keeps less in reserve on met1 than on a five-layer block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - adjustment
+   * - met1
+     - 0.35
+   * - met2
+     - 0.35
+   * - met3
+     - 0.20
+   * - met4
+     - 0.15
+
+With 0.60 on met1 the global route left 1,627 tracks over the adjusted
+capacity, three quarters of them horizontal and in the message unit. With
+the values above a few edges stay one track over the adjusted capacity, all
+with free tracks, and detailed routing ends clean.
+
+Antennas are repaired after global routing with a ratio margin of 30%, and
+the detailed router repairs what its own detours add. The router's buffering
+against crosstalk is turned off, because no limit asks for it.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make column-final`` writes the views that the top reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``build/column_module/final/column_module.def``
+     - routed layout with fill cells
+   * - ``build/column_module/final/column_module.gds``
+     - merged GDS, pin shapes copied from datatype 16 to the drawing
+       datatype 20 so that the top's wires end on metal
+   * - ``build/column_module/final/column_module.v``
+     - routed netlist without physical cells
+   * - ``build/column_module/final/column_module.CORNER.spef``
+     - parasitics for flat timing, from the kit's maximum, nominal and
+       minimum rules at the slow, typical and fast corner
+   * - ``build/column_module/abstract/column_module.lef``
+     - abstract for the top
+   * - ``build/column_module/abstract/column_module_CORNER.lib``
+     - timing model of one corner (slow, typ, fast), each written in a
+       session with that corner alone and from constraints without
+       ``set_driving_cell``, with the scan arcs kept
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -36,9 +36,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# From the tree on, the flow reads the functional constraints with the scan
+# controls left free, so that shift paths get hold repair too.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
 export MIN_CLK_ROUTING_LAYER = met3
-export CONSTRAINTS_SDC = $(SDC_FILE)
+export CONSTRAINTS_SDC = $(SDC_FILE) $(PROJECT_DIR)/constraints/column_module.scan_free.sdc
+export ROUTER_SETTINGS_TCL = $(PROJECT_DIR)/tools/router_settings.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# GLOBAL ROUTE
+# The stock antenna repair is replaced by one with a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_grt.tcl
+export SKIP_ANTENNA_REPAIR = 1

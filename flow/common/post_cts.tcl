@@ -2,11 +2,47 @@
 # Port delays count from the mean clock arrival, which only exists once the
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+foreach sdc $::env(CONSTRAINTS_SDC) {
+    read_sdc $sdc
+}
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# The scan ports are joined to their chains after the flow buffered the
+# ports, so a port that still meets logic or a register directly gets its
+# buffer here.
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property [get_lib_cells -of_objects [$load instance]] is_buffer]} {
+            insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name port_buffer -net_name port_net
+            break
+        }
+    }
+}
+foreach port [all_outputs] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        if {[get_property [get_lib_cells -of_objects [$driver instance]] is_sequential]} {
+            insert_buffer -load_pins $port -buffer_cell sky130_fd_sc_hd__buf_2 \
+                -buffer_name port_buffer -net_name port_net
+        }
+    }
+}
+
+# SCAN ENABLE TREE
+# Under case analysis the scan enable net kept its placement buffering. With
+# the case lifted it is repaired like any other signal.
+repair_design_helper
+
+# TIMING REPAIR
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+
+# CLOCK TREE REPORT
 estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
 report_worst_slack -max
+report_worst_slack -min
 report_tns
