@@ -78,10 +78,13 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports IO_scan_out[9]]
 # Each reset port only feeds a two-flop synchronizer in its own domain, whose
 # first stage may go metastable. Bound it to one core period and drop its hold
 # check.
-set_input_delay {*}$core_outside 0.0 [get_ports IO_core_rst_n]
+# The bound counts from the port edge itself: a reference to the mean clock
+# arrival would spend the tree's 4.3 ns of the bound before the port, and the
+# path into the partitions' resets needs 8.8 ns of it flat.
+set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n]
 set_false_path -hold -from [get_ports IO_core_rst_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports IO_apb_rst_n]
+set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n]
 set_false_path -hold -from [get_ports IO_apb_rst_n]
 

@@ -63,10 +63,13 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_out
 # With IO_scan_mode set, each reset port reaches its domain's asynchronous
 # resets directly. The tester holds it steady during shift, so it is bounded
 # to one core period and has no hold check.
-set_input_delay {*}$core_outside 0.0 [get_ports IO_core_rst_n]
+# The bound counts from the port edge itself: a reference to the mean clock
+# arrival would spend the tree's 4.3 ns of the bound before the port, and the
+# path into the partitions' resets needs 8.8 ns of it flat.
+set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n]
 set_false_path -hold -from [get_ports IO_core_rst_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports IO_apb_rst_n]
+set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
 set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n]
 set_false_path -hold -from [get_ports IO_apb_rst_n]
 
