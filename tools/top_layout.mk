@@ -1,0 +1,4 @@
+# TOP CLOCK TREE
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# The top's own tree gets 0.3 ns of the 0.8 ns allowed across both levels.
+TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 0.3
