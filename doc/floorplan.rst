@@ -32,10 +32,10 @@ outline (800.40 by 541.28 um, see the partition section), and
      - 100.64
      - depth bus and merge stations, depth FIFO
    * - partitions
-     - 522.24
+     - 541.28
      - west strip, columns 0 to 3, east strip
    * - north spine
-     - 151.10
+     - 194.16
      - load bus, control stations, bottom-row messages, wrap
    * - second SRAM row (MX)
      - 416.54
@@ -47,40 +47,45 @@ outline (800.40 by 541.28 um, see the partition section), and
      - 416.54
      - M0, L0, L1, L2
    * - north margin
-     - 20.24
+     - 20.70
      - port-1 ties of the north row
    * - core margin
      - 10.88
      -
 
-The core is 1,748.96 um tall, so the die is 3,541.44 by 1,770.72 um. The
-spines and the channel are the plan's 100, 150 and 120 um, rounded up to
-whole rows and to the SRAM alignment below. Across the partition band the
-core holds 4 x 778.78 um of partitions and three channels of 29.90 um
-(65 sites), which leaves a west and an east strip of 157.78 um each.
+The core is 1,811.52 um tall, so the die is 3,666.56 by 1,833.28 um. The
+south spine and the channel are the plan's 100 and 120 um, rounded up to
+whole rows and to the SRAM alignment below. The north spine is 190 um
+before rounding, not the plan's 150 um. At 150 um the global route of the
+full layout ran 441 tracks over the router's adjusted capacity on 351 gcell
+edges of the north spine, and at 190 um it runs 5 tracks over on 5 edges.
+Across the partition band the core holds 4 x 800.40 um of partitions and
+three channels of 29.90 um (65 sites), which leaves a west and an east strip
+of 177.10 um each.
 
-The top's own cells take 341,000 um2 after placement, 16.8% of its rows.
+The top's own cells take 364,000 um2 after placement, 15.4% of its rows.
 The die is set by the SRAM rows and the partitions, not by this logic.
 
 SRAM rows
 ~~~~~~~~~
 
-Each row holds four SRAMs at the same x positions (196.88, 1,066.74,
-1,936.60 and 2,806.46 um), so L and R SRAMs of one slot range face each
+Each row holds four SRAMs at the same x positions (228.16, 1,129.30,
+2,030.44 and 2,931.58 um), so L and R SRAMs of one slot range face each
 other across the front-end channel, and M1 lies above the west end of the
 north spine where the bottom-row messages arrive. The north row is in R0
 with port 0 facing south, and the second row is mirrored (MX) with port 0
 facing north, so both ports face the channel.
 
 * Port 0 has clk0, csb0, web0 and addr0[8:2] on the west edge, 40 to 185 um
-  from the port-0 corner. Every SRAM therefore has 186.76 um of clear space
+  from the port-0 corner. Every SRAM therefore has 218.04 um of clear space
   on its west side, and rows begin 15 um from each macro edge, which leaves
-  156 um of rows (172 um at M0 and M1) for the launch registers and the
-  clock buffer.
-* The east margin of 41.4 um behind L2 and R2, the next SRAM's west rows and
-  the north margin hold the ties of port 1 (csb1 high, clk1 and addr1 low).
-* Every SRAM's top edge is 0.8 um above a multiple of 6.9 um (1,739.60 and
-  1,201.40 um), an offset at which rows of these SRAMs have routed on this
+  188 um of rows (203 um at M0 and M1) for the launch registers and the
+  clock buffers.
+* The east margin of 41.40 um behind L2 and R2, the next SRAM's west rows and
+  the north margin hold the ties of port 1 (csb1 high, addr1 low). Its clk1
+  runs on the core clock.
+* Every SRAM's top edge is 0.8 um above a multiple of 6.9 um (1,801.70 and
+  1,263.50 um), an offset at which rows of these SRAMs have routed on this
   kit where others overflowed.
 * Macros are placed by name pattern and fixed on the 5 nm grid.
 
@@ -104,23 +109,25 @@ they cross in the channel.
      - south spine nets
      - north spine nets
    * - column 0 to 1
-     - 41
-     - 230
+     - 39
+     - 254
    * - column 1 to 2
      - 45
-     - 299
+     - 286
    * - column 2 to 3
-     - 78
-     - 211
+     - 84
+     - 212
 
 The south spine offers 296 met1 and 148 met3 horizontal tracks, and the
-north spine 444 and 222. The north spine carries more than the plan's
+north spine 571 and 285. The north spine carries more than the plan's
 count. The partitions' link pins lie in the upper half of their edges, so
 the column wrap runs through the north spine, and the cost unit, which the
 placer puts in the gap west of L1 and R1, feeds the load bus from there.
-At the worst cut the nets take 45% of the met1 and met3 tracks together. The trial global route of the placed design, with
-the clock nets as signals, leaves 167 tracks over the adjusted capacity on
-165 gcell edges, all with free tracks, and 0.4% of the die above 100%.
+At the worst cut the nets take 33% of the met1 and met3 tracks together.
+The trial global route of the placed design, with the clock nets as
+signals, leaves 25 tracks over the adjusted capacity on 25 gcell edges, all
+with free tracks, and 0.1% of the die above 100%. ``flow/top/spines.tcl``
+sums the router's congestion report of the full layout by spine.
 
 The wrap register file is held in the west strip by a placement region
 around its registers, with the west ends of both spines. Left free, the
@@ -139,10 +146,10 @@ Pins
      - span (um)
      - ports
    * - west
-     - 1,205.40 to 1,319.06
+     - 1,267.50 to 1,381.16
      - clock, resets, scan, pixel stream, entering the front-end channel
    * - west
-     - 1,523.06 to 1,683.06
+     - 1,585.16 to 1,745.16
      - APB3, north of M0's west-edge pins
    * - east
      - 131.52 to 271.52
@@ -161,6 +168,106 @@ north-south on met4. Straps of 1.6 um on met5 at a pitch of 27.2 um cross
 the whole die. They land on the met4 sides of each SRAM's vccd1 and vssd1
 ring and on the partitions' met4 straps, which are the partitions' supply
 pins. The supply pins of the top are its met5 straps.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains 0 to 7 run through the partitions and are wired in the RTL: partition
+i takes ``IO_scan_in[2i+k]`` on ``I_scan_in[k]`` and drives
+``IO_scan_out[2i+k]`` from ``O_scan_out[k]``. The top's own flops form two
+chains, stitched by ``flow/top/scan_stitch.tcl`` after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 7
+     - core_clk
+     - 2,251 or 2,252 each, inside the partitions
+   * - 8
+     - core_clk
+     - 5,824, every top flop on ``IO_core_clk``
+   * - 9
+     - apb_clk
+     - 266, every top flop on ``IO_apb_clk``
+
+Each flop's clock is traced up through buffers and clock gates to its port,
+so no chain mixes clocks. The order is a nearest-neighbour tour from the
+chain's scan input on the west edge, closed into a loop and opened again at
+the link nearest the ports, so that both ends lie at the west edge. The
+link is chosen so that the last flop is never a ``_1buf`` flop, which covers
+the first stages of ``cell_sync2`` and ``cell_rstsync`` and the first samples
+of the APB handshakes. Chain 8 has about 82 mm of scan wire.
+
+``make top-place`` writes the order for the scan-shift simulation to
+``build/castlegar_bpe_top/scan_order.txt`` (chain, position from the scan
+input, flop) and the lengths to ``scan_chains.txt`` beside it. The layout
+reads its constraints with ``IO_scan_en`` and ``IO_scan_mode`` free, so the
+scan enable gets a buffer tree from repair and the shift paths get hold
+repair. Sign-off holds both by case analysis in each mode.
+
+Clock tree
+~~~~~~~~~~
+
+``IO_core_clk`` enters the front-end channel on the west edge. The tree
+builder is limited to 0.3 ns of skew of its own, which leaves the rest of the
+0.8 ns for the partitions' trees and routing. It reads each partition's
+insertion from the shortest and longest clock tree paths of the partition's
+timing view, and delivers ``I_core_clk`` early by that amount.
+
+The tree builder gives macros a tree of their own, which would clock the
+SRAMs ahead of the flops of their launch and capture registers. The SRAM
+clock pins therefore leave the clock net before the tree is built
+(``flow/top/pre_cts.tcl``). Afterwards each pin gets a copy of the nearest
+leaf driver beside it, on that driver's input net (``flow/top/post_cts.tcl``).
+Port 1 pins lie up to 1 mm from any leaf, so their copy is fed by a second
+copy beside the leaf, and they are clocked one stage after the flops.
+
+``make top-clocks`` reports the arrivals at each corner, with a partition's
+own flops placed between its clock pin plus the shortest and the longest
+tree path at the pin's slew. Arrivals are the middle of the early and late
+times, so the derates do not count as skew. The limits are 6.0 ns of
+insertion at every flop and SRAM clock pin and 0.8 ns of skew over both
+levels.
+
+Partition reset
+~~~~~~~~~~~~~~~
+
+The synchronized core reset reaches 5,800 top flops and the four partitions.
+In shift mode ``IO_scan_mode`` bypasses the synchronizer, and the path from
+``IO_core_rst_n`` to the partitions' ``I_rst_n`` must stay within one core
+period. With the partitions deep in the top's reset tree, whose
+multiplexer sits at the middle of its loads, that path missed by 0.6 ns at
+the slow corner. The partitions therefore get a copy of the bypass
+multiplexer of their own, on the same inputs, before global placement
+(``flow/top/reset_branch.tcl``).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+A partition drives each output straight from its port register. After global
+placement every partition output that feeds top cells gets a ``buf_4`` at
+its pin (``flow/top/column_outputs.tcl``), because about 200 um of routed
+wire behind a size-1 port flop broke the 0.75 ns slew limit at the slow
+corner. The links between neighbours cross their channel pin to pin, and
+the channel has no rows. Repair had put their buffers in the spine beside
+the channel, 250 um away, so these nets are held unbuffered. Their slew is
+then set by the partition's own port driver and pin load.
+
+Routing
+~~~~~~~
+
+Signals route on met1 to met5 and clocks on met3 to met5. Antennas are
+repaired on the global routes with a margin of 30% below the allowed ratios.
+The detailed router then runs, filler cells are placed, and
+``make top-final`` writes the DEF, the netlist, one SPEF per corner from the
+kit's minimum, nominal and maximum RC rules, and the GDS merged with the
+partition's and the SRAMs' layouts. The pin shapes of every cell are copied
+from datatype 16 to 20 in the GDS, so that the top's wires that end on a
+partition pin meet drawn metal. ``make top-final`` also times both modes at
+both corners on the extracted parasitics.
 
 Column partition
 ----------------

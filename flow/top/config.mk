@@ -12,11 +12,14 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/castlegar_bpe_top.func.sdc
 # and the partition's abstract.
 TOP_VIEWS ?= $(PROJECT_DIR)/build/castlegar_bpe_top/views
 COLUMN_ABSTRACT ?= $(PROJECT_DIR)/build/column_module/abstract
+COLUMN_GDS ?= $(PROJECT_DIR)/build/column_module/final/column_module.gds
+TOP_FLOW_SDC ?= $(PROJECT_DIR)/build/castlegar_bpe_top/castlegar_bpe_top.flow.sdc
 export SRAM_LEF = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export SRAM_LIB = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 export COLUMN_LEF = $(COLUMN_ABSTRACT)/column_module.lef
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(COLUMN_LEF)
-export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+    $(COLUMN_GDS)
 
 # LIBRARIES AND CORNERS
 export LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -56,9 +59,26 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_regions.tcl
+# The partitions' reset branch is cut before global placement, while the
+# netlist still has synthesis's reset net whole.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/reset_branch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/tie_padding.tcl
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# The flow's constraints leave IO_scan_en and IO_scan_mode free, so that the
+# shift paths get hold repair and the scan enable a buffer tree.
+export CONSTRAINTS_SDC = $(TOP_FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+# Antenna diodes load nets after their repair, so repair keeps half of every
+# slew limit in hand.
+export SLEW_MARGIN = 50
 export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+export SKIP_REPORT_METRICS = 1

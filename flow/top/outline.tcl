@@ -36,7 +36,7 @@ set core_y 10.88                ;# 4 rows
 
 # HEIGHTS, SOUTH TO NORTH
 set south_spine 100.0           ;# depth bus east, column wrap west
-set north_spine 150.0           ;# load and control east, bottom-row messages west
+set north_spine 190.0           ;# load and control east, bottom-row messages west
 set front_channel 120.0         ;# pixel input, cost unit, sequencer, APB, SRAM registers
 set north_margin 20.0           ;# tie cells for port 1 on the north row's top edge
 

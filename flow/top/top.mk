@@ -8,11 +8,16 @@ TOP_CONFIG := flow/top/config.mk
 TOP_VIEWS := $(TOP)/views
 COLUMN_ABSTRACT ?= $(COLUMN)/abstract
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_FLOW_SDC := $(TOP)/castlegar_bpe_top.flow.sdc
+COLUMN_GDS ?= $(BUILD)/column_module/final/column_module.gds
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP))/orfs \
     TOP_VIEWS=$(abspath $(TOP_VIEWS)) COLUMN_ABSTRACT=$(abspath $(COLUMN_ABSTRACT)) \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+    TOP_FLOW_SDC=$(abspath $(TOP_FLOW_SDC)) COLUMN_GDS=$(abspath $(COLUMN_GDS)) \
+    CTS_ARGS="$(TOP_CTS_ARGS)" OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
 TOP_ENV = TOP_DIR=$(TOP) TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS=$(TOP_VIEWS) COLUMN_ABSTRACT=$(COLUMN_ABSTRACT)
+
+include tools/top_layout.mk
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-check top-picture top-early
 
@@ -44,33 +49,46 @@ $(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha256
 	$(call synthesize,castlegar_bpe_top,$@,$(TOP)/synth/stages,$(TOP_SDC),$(TOP_RTL))
 
+# LAYOUT CONSTRAINTS
+# The layout reads the functional constraints with IO_scan_en and IO_scan_mode
+# left free, so that shift paths get hold repair and the scan enable is
+# buffered like any other net. Sign-off holds both by case analysis per mode.
+$(TOP_FLOW_SDC): $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	test $$(grep -c '^set_case_analysis' $<) -eq 2
+	sed '/^set_case_analysis/d' $< > $@
+	! grep -q 'set_case_analysis' $@
+
 # FLOORPLAN
 # Die, SRAM rows, partitions, channel blockages, the wrap register file's
 # region, scan swap, taps and power grid.
 top-floorplan: $(TOP)/floorplan.done
 
-$(TOP)/floorplan.sha256: $(TOP_NETLIST) FORCE
-	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(COLUMN_ABSTRACT)/column_module.lef \
+$(TOP)/floorplan.sha256: $(TOP_NETLIST) $(TOP_FLOW_SDC) FORCE
+	$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_CONFIG) $(COLUMN_ABSTRACT)/column_module.lef \
 	    flow/top/outline.tcl flow/top/macro_place.tcl flow/top/tapcell.tcl flow/top/pdn.tcl \
 	    flow/common/scan_swap.tcl)
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.sha256
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	touch $@
 
 # PLACEMENT
-# Global placement, pins, repair and detailed placement; the DEF is what the
-# open tools and the early sign-off read.
+# Global placement, pins, scan stitch, repair and detailed placement; the DEF
+# is what the open tools and the early sign-off read.
 top-place: $(TOP)/place.done
 
 $(TOP)/place.sha256: $(TOP)/floorplan.done FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/release_regions.tcl)
+	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/release_regions.tcl \
+	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/top/tie_padding.tcl)
 
 $(TOP)/place.done: $(TOP)/place.sha256
 	$(TOP_FLOW) do-place
+	tclsh flow/top/scan_chains.tcl $(TOP_RESULTS)/scan_order.txt $(COLUMN_RESULTS)/scan_chains.txt \
+	    $(TOP)/scan_chains.txt $(TOP)/scan_order.txt
 	$(TOP_ENV) $(PNR_RUN) flow/top/write_def.tcl > $(TOP)/write_def.log 2>&1 || (tail -20 $(TOP)/write_def.log; exit 1)
 	touch $@
 
@@ -109,3 +127,108 @@ top-picture: $(TOP)/place.done
 # EARLY SIGN-OFF
 top-early: $(TOP)/place.done
 	signoff run signoff/castlegar_bpe_top.toml --early $(TOP)/placed.def --out $(BUILD)/signoff/ci-top-early -j $(SIGNOFF_THREADS)
+
+# CLOCK TREE
+# SRAM clock pins are hung on the flop tree, then the constraints are read
+# against the built tree and setup and hold are repaired.
+.PHONY: top-cts top-clocks
+top-cts: $(TOP)/cts.done
+
+$(TOP)/cts.sha256: $(TOP)/place.done FORCE
+	$(call content_stamp,$@,$(TOP)/place.sha256 flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+	    flow/common/post_cts.tcl tools/top_layout.mk)
+
+$(TOP)/cts.done: $(TOP)/cts.sha256
+	$(TOP_FLOW) do-cts
+	touch $@
+
+# CLOCK ARRIVALS
+# Top flops, SRAM clock pins and partition clock pins at both corners, with
+# each partition's own tree taken from its timing view.
+TOP_CLOCK_DB ?= $(TOP_RESULTS)/4_cts.odb
+TOP_CLOCK_SPEF ?=
+TOP_CLOCK_LOG ?= $(TOP)/clocks
+CORNER_LIB_slow := $(SLOW_LIB)
+CORNER_LIB_fast := $(FAST_LIB)
+
+top-clocks: $(TOP)/cts.done
+	@for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_SDC=$(TOP_SDC) \
+	    CLOCK_SPEF=$(if $(TOP_CLOCK_SPEF),$(TOP_CLOCK_SPEF).$$corner.spef) \
+	    SRAM_LEF=$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef COLUMN_LEF=$(COLUMN_ABSTRACT)/column_module.lef \
+	    CLOCK_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)) \
+	        $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(COLUMN_ABSTRACT)/column_module_$$corner.lib" \
+	    COLUMN_LIB=$(COLUMN_ABSTRACT)/column_module_$$corner.lib \
+	    $(PNR_RUN) flow/top/clock_report.tcl > $(TOP_CLOCK_LOG).$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_CLOCK_LOG).$$corner.log; exit 1; }; \
+	    sed -n '/^corner/,/^PASS apb/p' $(TOP_CLOCK_LOG).$$corner.log; \
+	done; ! grep -q '^FAIL' $(TOP_CLOCK_LOG).*.log
+
+TOP_LOGS := $(TOP)/orfs/logs/sky130hd/castlegar_bpe_top/base
+
+# GLOBAL ROUTE
+# met1 to met5, then antenna repair on the global routes.
+.PHONY: top-grt top-route top-final top-final-picture
+$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/tie_padding.tcl
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+top-grt: $(TOP)/grt.done
+	@grep -E 'GRT-0018|GRT-9010|GRT-9011|^Total' $(TOP_LOGS)/5_1_grt.log | tail -4
+	@SRAM_LEF=$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef COLUMN_LEF=$(COLUMN_ABSTRACT)/column_module.lef \
+	    tclsh flow/top/spines.tcl $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base/congestion.rpt
+
+# DETAILED ROUTE AND FILLER CELLS
+$(TOP)/route.done: $(TOP)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+top-route: $(TOP)/route.done
+	@grep -E 'Number of violations|DRT-0199|ANT-0002|antenna' $(TOP_LOGS)/5_2_route.log | tail -4
+
+# FINAL VIEWS
+# The routed database, DEF, netlist and one SPEF per corner, the merged GDS
+# with the partition's and the SRAMs' layouts, and timing in both modes at
+# both corners on the extracted parasitics.
+TOP_MODES := func shift
+
+$(TOP)/final.done: $(TOP)/route.done $(COLUMN_GDS)
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@mkdir -p $(TOP)/final
+	$(TOP_ENV) $(PNR_RUN) flow/top/final.tcl > $(TOP)/final/final.log 2>&1 || (tail -20 $(TOP)/final/final.log; exit 1)
+	$(TOP_FLOW) do-gds
+	$(PYTHON_EXE) flow/top/pin_datatype.py $(TOP_RESULTS)/6_final.gds $(TOP)/final/castlegar_bpe_top.gds \
+	    > $(TOP)/final/gds.log 2>&1 || (cat $(TOP)/final/gds.log; exit 1)
+	touch $@
+
+# $(call stage_timing,DATABASE,SPEF_PREFIX,ESTIMATE,LOG_PREFIX)
+define stage_timing
+	@for mode in $(TOP_MODES); do for corner in slow fast; do \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$(1) \
+	    TIMING_SPEF=$(if $(2),$(2).$$corner.spef) TIMING_ESTIMATE=$(3) \
+	    TIMING_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)) \
+	        $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(COLUMN_ABSTRACT)/column_module_$$corner.lib" \
+	    $(PNR_RUN) flow/top/stage_timing.tcl > $(4).$$mode.$$corner.log 2>&1 \
+	        || { tail -20 $(4).$$mode.$$corner.log; exit 1; }; \
+	    grep '^FIGURE' $(4).$$mode.$$corner.log; \
+	done; done
+endef
+
+# Timing after the clock tree and after global routing, on estimated wires.
+.PHONY: top-stage-timing
+top-stage-timing: $(TOP)/grt.done
+	$(call stage_timing,$(TOP_RESULTS)/4_cts.odb,,-placement,$(TOP)/timing_cts)
+	$(call stage_timing,$(TOP_RESULTS)/5_1_grt.odb,,-global_routing,$(TOP)/timing_grt)
+
+top-final: $(TOP)/final.done
+	$(call stage_timing,$(TOP_RESULTS)/6_final.odb,$(TOP)/final/castlegar_bpe_top,,$(TOP)/final/timing)
+	$(MAKE) --no-print-directory top-clocks TOP_CLOCK_DB=$(TOP_RESULTS)/6_final.odb \
+	    TOP_CLOCK_SPEF=$(abspath $(TOP))/final/castlegar_bpe_top TOP_CLOCK_LOG=$(TOP)/final/clocks
+
+# PICTURE OF THE ROUTED TOP
+top-final-picture: $(TOP)/final.done
+	PICTURE_LEFS="$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef" \
+	PICTURE_DEF=$(TOP)/final/castlegar_bpe_top.def PICTURE_PNG=$(TOP)/castlegar_bpe_top_routed.png PICTURE_RESOLUTION=2.0 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/picture.tcl > $(TOP)/picture_routed.log 2>&1 || (tail -20 $(TOP)/picture_routed.log; exit 1)
+	@ls -l $(TOP)/castlegar_bpe_top_routed.png

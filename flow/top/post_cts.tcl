@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] clock_port.tcl]
+set block [ord::get_db_block]
+
+# LEAVES OF THE FLOP TREE
+# A leaf is a net that a tree cell drives and that clocks top flops of core_clk
+# directly, not through a clock gate.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufinv|invlp)_} [[$driver getMaster] getName]] \
+                && [clock_port $net {A}] eq "IO_core_clk"} {
+            lassign [$driver getLocation] x y
+            dict set leaves [$net getName] [list $net $x $y]
+        }
+    }
+}
+if {[dict size $leaves] == 0} {
+    error "clock tree: no leaf net of IO_core_clk found"
+}
+
+# SRAM CLOCK PINS ON A LEAF OF THEIR OWN
+# Each SRAM clock pin gets a copy of the nearest leaf's driver beside it, on
+# that driver's input net, so that the macro is clocked with the flops of its
+# launch and capture registers. Port 1 pins can lie hundreds of microns from
+# any leaf. A long wire on the leaf's input net would make every sibling leaf
+# late, so a far pin's copy is fed by a second copy of the leaf, beside it,
+# which drives the long wire. Such a pin is clocked one stage after its flops,
+# and the timing repair that follows sees that stage.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc copy_cell {block master name x y input} {
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        } elseif {[$iterm isInputSignal]} {
+            $iterm connect $input
+        }
+    }
+    set_dont_touch [get_cells $name]
+    return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {150 * $dbu}]
+set hung 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            error "clock tree: [$inst getName]/$pin is already on [[$iterm getNet] getName]"
+        }
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        dict for {name leaf} $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $net
+                set best_gap $gap
+            }
+        }
+        set leaf_driver [driver_of $best]
+        set feed [[$leaf_driver findITerm A] getNet]
+        set fed ""
+        if {$best_gap > $near} {
+            lassign [$leaf_driver getLocation] leaf_x leaf_y
+            set feed [copy_cell $block [$leaf_driver getMaster] "sram_clock_feed_$hung" $leaf_x $leaf_y $feed]
+            set fed ", fed from beside it"
+        }
+        $iterm connect [copy_cell $block [$leaf_driver getMaster] "sram_clock_leaf_$hung" $x $y $feed]
+        puts [format "clock tree: %s/%s on a copy of %s, %.0f um from it%s" [$inst getName] $pin \
+            [$leaf_driver getName] [expr {double($best_gap) / $dbu}] $fed]
+        incr hung
+    }
+}
+puts "clock tree: $hung SRAM clock pins on leaves of their own"
+global_connect
+detailed_placement
+
+source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
