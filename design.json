@@ -74,10 +74,9 @@
       "+test=apb +seed=4",
       "+test=resets +seed=5",
       "+test=reset_sweep +seed=6",
-      "+test=params +seed=7",
-      "+test=errors +seed=8",
-      "+test=early_frame +seed=9",
-      "+test=disable +seed=10"
+      "+test=params_tile_row +seed=7",
+      "+test=errors_tile_row +seed=8",
+      "+test=disable_tile_row +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
