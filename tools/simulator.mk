@@ -8,3 +8,6 @@ four_state_run = $(FOUR_STATE_SIM) sim -f $(1) --top $(2) --seed $(3) --threads 
 # $(call four_state_random_start,SEED,MODULE)
 # The design starts from random two-state values instead of unknowns.
 four_state_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# Gate-level runs take the kit's cell models without their timing.
+four_state_netlist_options = -nospecify
