@@ -658,3 +658,46 @@ behind it is in reset: ``IO_pix_ready`` is low and ``IO_depth_valid`` is low
 during a core reset, and ``IO_apb_pready`` is held low for a write to CTRL
 until the clear of enable by a core reset has been released in the
 ``apb_clk`` domain.
+
+Scan shift and reset checks
+---------------------------
+
+Two short simulations cover what sign-off does not trace. The scan shift
+runs on the routed netlist of each level, and the four-state simulation on
+the top RTL and the routed top netlist with the routed partition.
+
+Scan shift
+~~~~~~~~~~
+
+Each level is held in shift mode (``IO_scan_en`` and ``IO_scan_mode`` 1, both
+clocks at 40 ns, resets released) with every flop starting from an unknown
+value. Every chain receives zeros for the length of the longest chain plus 64
+cycles, then a single 1, then 0011 repeated for more than twice the longest
+chain, so that the pattern fills every chain and all of it reaches the
+output. The single 1 of chain c comes 5c cycles after that of chain 0, so a
+short between chains or two exchanged scan ports show as a wrong length.
+
+From cycle L on, where L is the number of flops that the layout wrote for
+the chain, every output bit is compared with the input L cycles earlier. A
+chain fails on a wrong bit, an unknown bit, or a measured length (the delay
+of its single 1) other than L. A second run in a two-state simulator starts
+every flop from a random value instead. The top's chains 2i and 2i+1 are
+chains 0 and 1 of ``U<i>_col_column_module``, chain 8 holds the top's
+``core_clk`` flops and chain 9 its ``apb_clk`` flops.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The top starts from unknown values with the pixel stream idle and the depth
+stream ready. Both resets fall before the first clock edge and are held for
+their minimum length of 120 ns. The core reset and then the APB reset are
+then applied alone at the same length. Each release is followed by an APB
+read of ID, a read of an unmapped address and 400 core cycles.
+
+From the first release on, ``IO_pix_ready``, ``IO_apb_pready``,
+``IO_apb_pslverr``, ``IO_depth_valid`` and ``IO_depth_frame_start`` are
+sampled in the middle of every cycle of either clock and must never be
+unknown. The two reads must return the ID value and an error. The chip
+select of port 1 of every SRAM must be 1 at every rising edge of its clock.
+The resets start unknown rather than released, because an RTL assertion
+sampled before the first reset would see only unknown state.
