@@ -50,7 +50,9 @@ proc copy_cell {block master name x y input} {
     set cell [odb::dbInst_create $block $master $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    # The net takes its own name: a net named as its driver is not legal
+    # Verilog once the netlist is written out.
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     foreach iterm [$cell getITerms] {
         if {[$iterm isOutputSignal]} {
