@@ -6,8 +6,8 @@ working concrete cases through it and recomputing its budgets. A second
 reading of the plan added cases R2-1 to R2-3. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
 names are bench runs (``+test=NAME`` of ``tb/castlegar_bpe_tb.sv``) unless a
-flow run or script is named. The status column says what has been run on
-the design as it stands.
+flow run or script is named. The last column says what has been run on the
+design as it stands and what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +27,10 @@ the design as it stands.
      - One shared load bus with a valid per column. Down messages and depth
        on shared buses with a merge station per column. SRAMs in two rows
        facing one front-end channel. Spines sized from net counts per cut.
-     - Per-cut net and track count in :doc:`floorplan`. Top global route
-       with zero overflow in both spines. ``workload`` (a different
-       disparity in each column).
+     - Per-cut net and track count in :doc:`floorplan`. Top global route:
+       5 tracks over on 5 edges of the north spine and 1 in the south
+       spine, all with free tracks, so not yet zero (open). ``workload``
+       (a different disparity in each column): passes.
    * - DR-2
      - The message store was read at tile start. The words pass two
        stations and arrive 8 to 10 cycles in, after phase 1 has used a zero
@@ -37,8 +38,9 @@ the design as it stands.
      - high
      - Read tile t+1's words during tile t into a next-tile register. Write
        tile t's words after it, reads first. Force zero in tile row 0.
-     - ``workload`` (two tile rows against the model). RTL assertion that
-       the next-tile register is loaded before every tile start.
+     - ``workload`` (two tile rows against the model): passes. RTL
+       assertion that the next-tile register is loaded before every tile
+       start, in every run: holds.
    * - DR-3
      - The wrap passed three stations and a buffer and reached column 0
        after its WTA, 20 to 35 cycles after the read, over the 13-cycle
@@ -47,8 +49,8 @@ the design as it stands.
      - One cycle with repeaters and no station into a wrap register file
        beside column 0, which is column 0's next-tile left storage.
      - ``wrap`` (column 3's final messages change column 0's decision in
-       the next tile). ``workload`` prints the largest turnaround, wrap
-       included.
+       9 of the 10 tiles built for it): passes. ``workload`` prints the
+       largest turnaround, wrap included: 9 cycles.
    * - DR-4
      - A frame start at row 100 maps the new row 0 onto a slot that tile
        row 11 still needs. Input and sequencer wait on each other until
@@ -57,7 +59,11 @@ the design as it stands.
      - The frame is fixed at 320 x 240. Input is dropped until a frame
        start. Extra pixels and lines are dropped. Short lines and
        early-ended frames are completed with repeats. Sticky status bits.
-     - ``errors``, ``early_frame``, ``resets``.
+     - ``errors_tile_row``, ``disable_tile_row`` and ``resets`` in the
+       sign-off list, and the whole-frame runs ``errors`` and
+       ``early_frame`` of ``make bench-frames``: all pass. Frame starts
+       after rows 100 and 239 are covered; after rows 1 and 8 they are
+       not yet (open).
    * - DR-5
      - After a core reset alone the core's copies return to reset values
        while the APB registers keep the written ones. An APB reset inside
@@ -67,29 +73,37 @@ the design as it stands.
      - Parameters shadowed and applied per frame. The core requests the
        whole set after its reset. Core captures qualified. Enable cleared
        by either reset.
-     - ``resets``, ``params``.
+     - ``resets`` and ``reset_sweep`` (64 core-cycle offsets of each
+       reset alone across the parameter and status transfers, every 8th
+       for both together), ``params_tile_row``, and ``params`` of
+       ``make bench-frames``: all pass.
    * - DR-6
      - With slot = row mod 18 and 240 mod 18 = 6, the next frame's rows 0
        to 8 map onto slots still needed by tile row 29.
      - medium
      - A row pointer that runs on across frames, with frame and row tags.
-     - ``params`` and ``early_frame`` (back-to-back frames against the
-       model).
+     - ``params`` and ``early_frame`` of ``make bench-frames``
+       (back-to-back frames against the model): pass. They are outside
+       the sign-off list because each holds two frames, about 45 s.
    * - DR-7
      - 4,900 scan flops and the 320-bit read mux alone take 149,000 of the
        180,000 um2 planned for a partition.
      - medium
      - Partition estimate raised to 220,000 um2 of cells in 440,000 um2.
        Outline fixed from the first scan-inserted synthesis.
-     - First synthesis cell area in ``runs/``. CI floorplan check of
-       utilization at placement.
+     - Cell area of each synthesis in ``runs/synthesis.rst``. CI
+       floorplan check of utilization: 47.4% placed, 49.81% routed.
    * - DR-8
      - SRAM port-0 clock, chip select, write enable and upper address pins
        sit on the west edge, 40 to 185 um from the corner.
      - medium
      - About 60 um of cell rows west of every SRAM, port-1 ties from
        neighbouring cells, a routing margin at the core edge.
-     - CI floorplan check of orientation and west clearance.
+     - Top floorplan check of orientation and west clearance (186 um):
+       passes. Top detailed route: 0 violations. Four-state check: port-1
+       chip select high on every SRAM edge. Port 1's clock pin runs on the
+       core clock, because a tied clock pin is an unclocked register pin
+       for timing.
    * - DR-9
      - The SRAM view limits address and mask slew to 0.04 ns, which no cell
        meets at the slow corner, and stops the flow's repair.
@@ -97,8 +111,9 @@ the design as it stands.
      - Pins listed as macro pins with that reason, a run-time copy of the
        view without the limit for the flow, a max transition in the SDC,
        launch registers beside the pins.
-     - Sign-off timing and electrical checks at the top. Placed top slew
-       report.
+     - Top sign-off ``slack`` and ``electrical`` with the pins listed
+       under ``[[timing.macro_pin]]``: the SRAM pins hold the SDC's 0.75
+       ns limit.
    * - DR-10
      - Four minimum-tree levels take 9.6 to 10.4 ns against about 9.7 ns
        usable, while each prefix stage held one short level.
@@ -117,8 +132,9 @@ the design as it stands.
      - Control and load reach every column with equal latency. The FIFO is
        written by column index. The counter removes the strobes' fixed
        latencies, checked by an RTL assertion.
-     - ``workload`` (beat order per column). RTL assertion on the
-       turnaround count in every run.
+     - ``workload`` (beat order per column, 136 of 160 tiles differ from
+       the reversed order): passes. RTL assertion on the turnaround count
+       in every run: holds.
    * - R2-1
      - Frames N and N+1 back to back with a parameter write during N. N+1's
        frame start arrives with 80 tiles of N still to run, so a switch at
@@ -128,14 +144,16 @@ the design as it stands.
      - The set is captured with the frame-start beat and kept with the
        frame. The cost unit switches when it begins that frame's first
        tile, the columns at that tile's start.
-     - ``params``.
+     - ``params_tile_row``, and ``params`` of ``make bench-frames``
+       (a write during frame 1 applies from frame 2 only): pass.
    * - R2-2
      - Enable cleared, or the APB domain reset, after line 99: lines 100 to
        239 are dropped and the sequencer waits for line 104.
      - medium
      - Enable is sampled only at a frame start. An accepted frame is taken
        and finished whatever enable does. Only a core reset aborts it.
-     - ``disable``, ``resets``.
+     - ``disable_tile_row``, and ``disable`` of ``make bench-frames``
+       (enable cleared in mid-frame, the frame still finishes): pass.
    * - R2-3
      - Software writes enable in the first APB cycle after a core reset
        ends, while the reset's clear of enable is still active in the APB
@@ -143,4 +161,5 @@ the design as it stands.
      - medium
      - ``IO_apb_pready`` is held low for a CTRL write until the clear has
        been released in the ``apb_clk`` domain.
-     - ``resets``.
+     - ``resets`` (an enable write in the first APB cycle after a core
+       reset ends takes effect): passes.
