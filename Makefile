@@ -65,7 +65,8 @@ $(COLUMN)/floorplan.done: $(COLUMN)/floorplan.sha256
 column-place: $(COLUMN)/place.done
 
 $(COLUMN)/place.sha256: $(COLUMN)/floorplan.done FORCE
-	$(call content_stamp,$@,$(COLUMN)/floorplan.sha256 flow/common/scan_stitch.tcl)
+	$(call content_stamp,$@,$(COLUMN)/floorplan.sha256 flow/column/post_global_place.tcl \
+	    flow/column/port_cells.tcl flow/column/port_cells_fix.tcl flow/common/scan_stitch.tcl)
 
 $(COLUMN)/place.done: $(COLUMN)/place.sha256
 	$(COLUMN_FLOW) do-place
@@ -231,4 +232,25 @@ column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
 ci: signoff-function ci-flow column-early top-place top-check top-early
+
+# FULL SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# partition first, and the project's own checks. Every step runs even when
+# an earlier one fails, and make fails at the end if any did.
+SIGNOFF_CHECKS := flat-timing clock-tree bus-table scan-shift four-state check-floorplan top-check
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in column-final top-final; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for level in column_module castlegar_bpe_top; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
 -include scripts/checks.mk
