@@ -354,6 +354,70 @@ and every link crosses the channel as a straight met3 wire. The 136 link
 pins of an edge take 370 um of the 522 um. The north edge holds 155 pins in
 570 um with 20 um between groups.
 
+Port cells
+~~~~~~~~~~
+
+Every data port has a buffer at its pin and its port register right behind
+that buffer, so the pin is loaded by one small cell input and the partition's
+timing view holds no wire in its pin capacitance. Global placement pulls port
+registers towards the logic that they serve, and in the first layout they
+ended up to 570 um from their pins. The top then saw up to 113 fF on an input
+pin, and the neighbour's size-1 output driver missed the 0.75 ns slew limit on
+a 30 um link.
+
+* After global placement ``flow/column/port_cells.tcl`` follows each port
+  from its pin through buffers to the first or last register and puts these
+  cells at the pin. Link pins are one row apart, so each link's buffer and
+  register share the pin's row. On the north and south edges the pins are
+  3.68 um apart and a register is 12.9 um wide, so the buffers fill the row
+  at the edge and the registers are staggered over the five rows inside it.
+* After detailed placement ``flow/column/port_cells_fix.tcl`` makes the port
+  cells FIRM, because the clock tree's legalization and the repairs also move
+  cells along late paths. A port cell that ends more than 30 um from its pin
+  stops the flow.
+* Port buffers keep their size. Inputs have a ``buf_1``, and hold buffers go
+  behind it. Outputs are driven by ``buf_2``, the cell that the constraints
+  assume behind every input, so a link between two partitions is timed alike
+  at both levels.
+* The buffers that the scan ports and ``I_scan_mode`` get after the clock
+  tree are put at their pins too.
+
+The figures are from the routed partition, its slow timing view and the top
+routed on that view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - registers where placement left them
+     - registers at their pins
+   * - farthest port cell from its pin
+     - 568 um
+     - 25 um
+   * - largest data input pin capacitance
+     - 113 fF (``I_right_msg[51]``)
+     - 5.3 fF
+   * - largest output pin capacitance
+     - 156 fF (``O_left_msg[60]``)
+     - 3.6 fF
+   * - top slew and capacitance violations at partition pins (ss)
+     - 192 and 24
+     - 0 and 0
+   * - worst slew at a partition pin in the top (ss)
+     - 2.12 ns (``O_right_msg[60]`` of column 1)
+     - 0.40 ns (``I_load_valid`` of column 3)
+   * - partition setup / hold slack, ss
+     - 0.889 / 0.505 ns
+     - 0.911 / 0.602 ns
+   * - partition hold slack, ff
+     - 0.120 ns
+     - 0.142 ns
+
+Note that the nets from the logic to the port registers now run up to 500 um.
+The worst slew inside the partition is 1.36 ns at ss, on the net that feeds
+both ``O_down_valid`` at the north edge and ``O_depth_valid`` at the south
+edge, against the library limit of 1.5 ns.
+
 Power grid
 ~~~~~~~~~~
 
@@ -374,7 +438,7 @@ ports on the north edge. No chain ends on a synchronizer's first stage.
 
 The scan ports are joined to the chains after the flow has buffered the
 other ports, so after the clock tree every scan port that still meets a
-register or logic directly gets a buffer of its own.
+register or logic directly gets a buffer of its own at its pin.
 
 Clock tree
 ~~~~~~~~~~
@@ -400,14 +464,14 @@ parasitics at ss_100C_1v60.
      - left for the top (ns)
    * - insertion, latest register
      - 6.0
-     - 2.44
-     - 3.56
+     - 2.39
+     - 3.61
    * - skew
      - 0.8
-     - 0.22
-     - 0.58
+     - 0.17
+     - 0.63
 
-The skew grows from 0.09 ns on placement estimates to 0.22 ns once routed.
+The skew grows from 0.06 ns on placement estimates to 0.17 ns once routed.
 Routing adds most delay in the middle rows, where the register files and the
 message unit are densest, and the latest registers are register-file words
 behind the deepest gated branches.

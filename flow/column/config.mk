@@ -34,7 +34,8 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/column/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/column/port_cells_fix.tcl
 
 # CLOCK TREE
 # From the tree on, the flow reads the functional constraints with the scan

@@ -10,12 +10,26 @@ estimate_parasitics -placement
 # PORT BUFFERS
 # The scan ports are joined to their chains after the flow buffered the
 # ports, so a port that still meets logic or a register directly gets its
-# buffer here.
+# buffer here. The buffer is put at the pin, because insert_buffer leaves it
+# beside the loads and the wire back to the pin would load the port.
+set block [ord::get_db_block]
+
+proc put_at_pin {port inst} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    lassign [[$block findBTerm [get_name $port]] getFirstPinLocation] found x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+}
+
 foreach port [all_inputs -no_clocks] {
     set net [get_nets -of_objects $port]
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         if {![get_property [get_lib_cells -of_objects [$load instance]] is_buffer]} {
             insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name port_buffer -net_name port_net
+            set buffer [[lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] 0] instance]
+            put_at_pin $port [$block findInst [get_full_name $buffer]]
             break
         }
     }
@@ -25,6 +39,8 @@ foreach port [all_outputs] {
         if {[get_property [get_lib_cells -of_objects [$driver instance]] is_sequential]} {
             insert_buffer -load_pins $port -buffer_cell sky130_fd_sc_hd__buf_2 \
                 -buffer_name port_buffer -net_name port_net
+            set buffer [[lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0] instance]
+            put_at_pin $port [$block findInst [get_full_name $buffer]]
         }
     }
 }

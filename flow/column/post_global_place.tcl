@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] port_cells.tcl]
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
