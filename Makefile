@@ -221,7 +221,7 @@ ci-flow: column-place column-checks check-floorplan column-equiv
 # on its placed layout. A FAIL verdict stops make; PARTIAL is the best an
 # early or partial run can give.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function column-early ci
 signoff-function:
