@@ -162,12 +162,20 @@ Power grid
 ~~~~~~~~~~
 
 The top's rails on met1 follow the rows and are joined to met4 straps of
-1.6 um at a pitch of 54.28 um, twice the partition's, because the top's
-logic is sparse and the buses between the channel and the north spine run
-north-south on met4. Straps of 1.6 um on met5 at a pitch of 27.2 um cross
-the whole die. They land on the met4 sides of each SRAM's vccd1 and vssd1
-ring and on the partitions' met4 straps, which are the partitions' supply
-pins. The supply pins of the top are its met5 straps.
+1.6 um at a pitch of 54.28 um for each net, twice the partition's, because
+the top's logic is sparse and the buses between the channel and the north
+spine run north-south on met4. The met4 straps stop at the SRAMs and the
+partitions. Straps of 1.6 um on met5 at a pitch of 27.2 um for each net
+run the full width of the core, 3,645.96 um of the 3,666.56 um die, with
+66 for ``VDD`` and 67 for ``VSS``. They land on the met4 sides of each
+SRAM's vccd1 and vssd1 ring and on the partitions' met4 straps, which are
+the partitions' supply pins. The supply pins of the top are its met5
+straps.
+
+Note that one met5 strap has about 65 ohm from end to end (0.0178 ohm/um
+in the platform's RC table). Sign-off feeds each rail over the whole length
+of its met5 straps, so its IR figure leaves out the drop along them, which
+depends on where the chip connects to the straps.
 
 Scan chains
 ~~~~~~~~~~~
@@ -222,8 +230,13 @@ SRAMs ahead of the flops of their launch and capture registers. The SRAM
 clock pins therefore leave the clock net before the tree is built
 (``flow/top/pre_cts.tcl``). Afterwards each pin gets a copy of the nearest
 leaf driver beside it, on that driver's input net (``flow/top/post_cts.tcl``).
-Port 1 pins lie up to 1 mm from any leaf, so their copy is fed by a second
-copy beside the leaf, and they are clocked one stage after the flops.
+Port 1 pins lie up to 1 mm from any leaf. A pin more than 150 um from its
+leaf gets its leaf copy fed by a copy of the driver one level up, placed
+beside that driver, so the long wire has a driver of its own and the pin
+has as many stages as the flops. When the feed was a second copy of the
+leaf, these pins were clocked one stage after the flops, and the clk1 pins
+of L2 and R2 arrived at 5.26 and 5.14 ns against 4.48 ns for the latest top
+flop.
 
 ``make top-clocks`` reports the arrivals at each corner, with a partition's
 own flops placed between its clock pin plus the shortest and the longest
@@ -231,6 +244,49 @@ tree path at the pin's slew. Arrivals are the middle of the early and late
 times, so the derates do not count as skew. The limits are 6.0 ns of
 insertion at every flop and SRAM clock pin and 0.8 ns of skew over both
 levels.
+
+The routed top with extracted parasitics gives these arrivals (ns), with
+the partitions' flops taken from the flat timing of both levels
+(``make clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - ss min
+     - ss max
+     - ff min
+     - ff max
+   * - top flops (5,824)
+     - 4.225
+     - 4.524
+     - 1.550
+     - 1.663
+   * - SRAM clk0 (8)
+     - 4.267
+     - 4.387
+     - 1.544
+     - 1.600
+   * - SRAM clk1 (8)
+     - 4.153
+     - 4.708
+     - 1.515
+     - 1.683
+   * - partition clock pins (4)
+     - 2.018
+     - 2.131
+     - 0.759
+     - 0.802
+   * - partition flops (18,012)
+     - 4.204
+     - 4.483
+     - 1.535
+     - 1.626
+   * - skew over both levels
+     -
+     - 0.555
+     -
+     - 0.168
 
 Partition reset
 ~~~~~~~~~~~~~~~
@@ -247,14 +303,21 @@ multiplexer of their own, on the same inputs, before global placement
 Partition ports
 ~~~~~~~~~~~~~~~
 
-A partition drives each output straight from its port register. After global
-placement every partition output that feeds top cells gets a ``buf_4`` at
-its pin (``flow/top/column_outputs.tcl``), because about 200 um of routed
-wire behind a size-1 port flop broke the 0.75 ns slew limit at the slow
-corner. The links between neighbours cross their channel pin to pin, and
-the channel has no rows. Repair had put their buffers in the spine beside
-the channel, 250 um away, so these nets are held unbuffered. Their slew is
-then set by the partition's own port driver and pin load.
+A partition drives each output from a ``buf_2`` placed at its pin (see the
+partition's port cells below), and the top repairs the nets behind these
+pins like those of any other driver. The top adds no buffer of its own at
+the pins. It did so while the partition drove its outputs straight from
+size-1 port flops, whose edge broke the 0.75 ns slew limit at the slow
+corner after about 200 um of routed wire. On the routed top, with those
+buffers changed to ``buf_2``, the worst slew at their loads was 0.61 ns, so
+they were removed. Without them the worst slew at a top load of the 475
+partition outputs is 0.37 ns at ss (``O_depth_valid`` of column 2).
+
+The links between neighbours cross their channel pin to pin, and the
+channel has no rows. Repair had put their buffers in the spine beside the
+channel, 250 um away, so after global placement these nets are held
+unbuffered (``flow/top/column_outputs.tcl``). Their slew is set by the
+partition's port buffer and the neighbour's pin load.
 
 Routing
 ~~~~~~~

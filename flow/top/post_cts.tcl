@@ -32,11 +32,11 @@ if {[dict size $leaves] == 0} {
 # SRAM CLOCK PINS ON A LEAF OF THEIR OWN
 # Each SRAM clock pin gets a copy of the nearest leaf's driver beside it, on
 # that driver's input net, so that the macro is clocked with the flops of its
-# launch and capture registers. Port 1 pins can lie hundreds of microns from
-# any leaf. A long wire on the leaf's input net would make every sibling leaf
-# late, so a far pin's copy is fed by a second copy of the leaf, beside it,
-# which drives the long wire. Such a pin is clocked one stage after its flops,
-# and the timing repair that follows sees that stage.
+# launch and capture registers. Port 1 pins can lie up to 1 mm from any leaf.
+# A long wire on the leaf's input net would make every sibling leaf late, so
+# a far pin's leaf copy is fed by a copy of the driver one level up, placed
+# beside that driver, which drives the long wire alone. The pin then has as
+# many stages as the flops.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -91,9 +91,14 @@ foreach inst [$block getInsts] {
         set feed [[$leaf_driver findITerm A] getNet]
         set fed ""
         if {$best_gap > $near} {
-            lassign [$leaf_driver getLocation] leaf_x leaf_y
-            set feed [copy_cell $block [$leaf_driver getMaster] "sram_clock_feed_$hung" $leaf_x $leaf_y $feed]
-            set fed ", fed from beside it"
+            set parent [driver_of $feed]
+            if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+                error "clock tree: [$leaf_driver getName] has no buffer in front of it"
+            }
+            lassign [$parent getLocation] parent_x parent_y
+            set feed [copy_cell $block [$parent getMaster] "sram_clock_feed_$hung" $parent_x $parent_y \
+                [[$parent findITerm A] getNet]]
+            set fed ", fed from a copy of [$parent getName]"
         }
         $iterm connect [copy_cell $block [$leaf_driver getMaster] "sram_clock_leaf_$hung" $x $y $feed]
         puts [format "clock tree: %s/%s on a copy of %s, %.0f um from it%s" [$inst getName] $pin \
