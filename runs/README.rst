@@ -70,3 +70,43 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - not run
      - 4,356,209 with macros (69%)
      - :doc:`t1_first_placement`
+   * - c4
+     - column_module
+     - GDS
+     - +0.889
+     - 0
+     - +0.505 / +0.120
+     - 12 edges, free tracks
+     - 0
+     - 201,531 (49.81%)
+     - :doc:`c4_routed_partition`
+   * - c5
+     - column_module
+     - GDS, sign-off
+     - +0.911
+     - 0
+     - +0.602 / +0.142
+     - not recounted
+     - 0
+     - 203,235
+     - :doc:`c4_routed_partition`
+   * - t3
+     - castlegar_bpe_top
+     - GDS
+     - +1.39
+     - 0
+     - +0.36 / +0.11
+     - 6 edges, free tracks
+     - 0
+     - not recounted
+     - :doc:`t3_routed_top`
+   * - t4
+     - castlegar_bpe_top
+     - GDS, sign-off
+     - +1.72
+     - 0
+     - +0.33 / +0.10
+     - 196 edges, free tracks
+     - 0
+     - not recounted
+     - :doc:`t3_routed_top`
