@@ -155,6 +155,7 @@ module column_module #(
     ) U_phase_column_seq_block (
         .I_core_clk    (I_core_clk),
         .I_rst_n       (S_rst_n),
+        .I_port_rst_n  (I_rst_n),
         .I_tile_start  (S_tile_start_buf),
         .I_column_odd  (S_column_odd_buf),
         .I_left_write  (S_left_valid_buf),
@@ -475,8 +476,9 @@ module column_module #(
     assign O_scan_out       = 2'b00;
 
     // PROTOCOL CHECKS
-    // The clear is high throughout reset and never while a message is in flight.
-    a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (S_clear)
+    // The clear is high throughout reset and never while a message is in flight. The reset
+    // port term covers a start from random state, as in the phase sequencer.
+    a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (!I_rst_n || S_clear)
         $past(O_perf_read, C_TURNAROUND - 3) |-> O_right_valid);
 
 endmodule

@@ -6,6 +6,7 @@ module column_seq_block #(
 ) (
     input  logic       I_core_clk,
     input  logic       I_rst_n,
+    input  logic       I_port_rst_n,                 // partition reset port, read by the checks only
 
     input  logic       I_tile_start,
     input  logic       I_column_odd,
@@ -157,22 +158,24 @@ module column_seq_block #(
     end
 
     // PROTOCOL CHECKS
-    // The checks are disabled by the init state rather than by the reset net, which would then
-    // also count as a synchronous load of it in lint. The state is init throughout reset.
+    // The checks are disabled by the init state, which holds throughout reset, and by the
+    // partition's reset port. The port term covers a simulation that starts from random state
+    // with the port already low: no reset edge arrives, so the registers only clear on the first
+    // clock edge, whose sampled values predate any reset.
     // Links are lockstep, so a neighbour's result lands exactly C_TURNAROUND - 1 cycles after
     // its read slot: rightward slots (3 mod 4) fill L, leftward slots (2 mod 4) fill R.
     a_lanes_supported : assert property (@(posedge I_core_clk) (C_LANES == 16) || (C_LANES == 8));
 
-    a_tile_start_idle : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
+    a_tile_start_idle : assert property (@(posedge I_core_clk) disable iff (!I_port_rst_n || S_seq_st == C_init_st)
         I_tile_start |-> (S_seq_st == C_idle_st));
 
-    a_left_write_window : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
+    a_left_write_window : assert property (@(posedge I_core_clk) disable iff (!I_port_rst_n || S_seq_st == C_init_st)
         I_left_write |-> (S_seq_st == C_idle_st)
                       || ((S_seq_st == C_phase_st)
                           && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
                           && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 3 * C_SLOT_CYCLES)));
 
-    a_right_write_window : assert property (@(posedge I_core_clk) disable iff (S_seq_st == C_init_st)
+    a_right_write_window : assert property (@(posedge I_core_clk) disable iff (!I_port_rst_n || S_seq_st == C_init_st)
         I_right_write |-> (S_seq_st == C_phase_st)
                        && (int'(S_cycle_cnt) >= C_TURNAROUND - 1)
                        && ((int'(S_cycle_cnt) - C_TURNAROUND + 1) % (4 * C_SLOT_CYCLES) == 2 * C_SLOT_CYCLES));

@@ -51,7 +51,35 @@ modes = ["func"]
 input_ns = [0.0, 5.4]
 output_ns = [0.0, 5.4]
 
+# UNREAD INPUTS
+# The register map ignores address bits 1:0 and every write-data bit that no
+# register field holds (interface notes, register map).
+[[allow]]
+what = "unread_input"
+names = ["IO_apb_paddr[0]", "IO_apb_paddr[1]", "IO_apb_pwdata[5]", "IO_apb_pwdata[6]", "IO_apb_pwdata[7]", "IO_apb_pwdata[12]", "IO_apb_pwdata[13]", "IO_apb_pwdata[14]", "IO_apb_pwdata[15]", "IO_apb_pwdata[16]", "IO_apb_pwdata[17]", "IO_apb_pwdata[18]", "IO_apb_pwdata[19]", "IO_apb_pwdata[20]", "IO_apb_pwdata[21]", "IO_apb_pwdata[22]", "IO_apb_pwdata[23]", "IO_apb_pwdata[24]", "IO_apb_pwdata[25]", "IO_apb_pwdata[26]", "IO_apb_pwdata[27]", "IO_apb_pwdata[28]", "IO_apb_pwdata[29]", "IO_apb_pwdata[30]", "IO_apb_pwdata[31]"]
+reason = "bits 1:0 of the byte address and write-data bits outside every register field are ignored by the register map"
+
 # CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["U_cpu_apb_module.U_figure_apb_status_block.S_figure_ack", "U_cpu_apb_module.U_figure_apb_status_block.S_figure_req", "U_cpu_apb_module.U_set_apb_param_block.S_param_ack", "U_cpu_apb_module.U_set_apb_param_block.S_param_req"]
+modes = ["func"]
+reason = "request and acknowledge of the parameter and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["U_cpu_apb_module.U_set_apb_param_block.S_param_hold"]
+to = ["U_cpu_apb_module.U_set_apb_param_block.S_param_1buf"]
+modes = ["func"]
+reason = "the parameter set is held while the request is up and sampled only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["U_cpu_apb_module.U_figure_apb_status_block.S_figure_hold"]
+to = ["U_cpu_apb_module.U_figure_apb_status_block.S_figure_1buf"]
+modes = ["func"]
+reason = "status events and figures are held while the request is up and sampled only while the synchronized request is up"
+
 [[crossing]]
 scheme = "reset"
 from = ["IO_core_rst_n", "IO_apb_rst_n"]
