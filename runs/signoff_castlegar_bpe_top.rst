@@ -32,8 +32,11 @@ Five checks failed::
   judged. The assertions are now also disabled while the partition's reset
   port is low. No logic changed.
 
-Second run
-----------
+Second and third runs
+---------------------
+
+The third run, after the ``messages`` case was added to the testbench,
+gives the same verdict with the mutant score at 23 of 30 (76.7%):
 
 ::
 
@@ -48,6 +51,7 @@ Second run
     OPEN  mutants      1 of 2 items passed
     OPEN  levels       0 of 1 items passed
     SIGNOFF OPEN castlegar_bpe_top (not signed off): 28 passed; open: mutants, levels
+    (third run) OPEN  mutants  fail all: 76.667 % (at least 85), 23 of 30 caught
 
 .. list-table::
    :header-rows: 1

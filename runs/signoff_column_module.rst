@@ -41,5 +41,6 @@ score::
    * - power on the workload, one copy
      - 10.6 mW
 
-Six survivors of the 30 are in the message unit's saturating steps and in
+The last run, with the ``messages`` case in the testbench and the pending
+list in place, is SIGNOFF OPEN with the same score. Six survivors of the 30 are in the message unit's saturating steps and in
 the phase sequencer. They are listed in ``signoff/pending``.
