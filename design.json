@@ -77,7 +77,8 @@
       "+test=params_tile_row +seed=7",
       "+test=errors_tile_row +seed=8",
       "+test=disable_tile_row +seed=9",
-      "+test=messages +seed=10"
+      "+test=messages +seed=10",
+      "+test=messages_odd +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

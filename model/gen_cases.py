@@ -309,13 +309,13 @@ def case_disable():
 
 
 MESSAGES_PARAMS = (1, 10, 2, 15)
+MESSAGES_ODD_PARAMS = (3, 9, 3, 13)
 
 
-def case_messages():
+def messages_case(seed, params):
     # Blocks of disparity 9 to 13 with a noisy right image and flat patches in the left one, so
-    # that many decisions rest on the messages. Slope 1 and trunc 10 give messages with long
-    # ramps in the upper labels, where a fault in one prefix step or lane changes a decision.
-    rng = np.random.default_rng(820)
+    # that many decisions rest on the messages.
+    rng = np.random.default_rng(seed)
     blocks = rng.integers(9, 14, (HEIGHT // 8 + 1, WIDTH // 8 + 1))
     y, x = np.mgrid[0:HEIGHT, 0:WIDTH]
     left, right = stereo_pair(rng, blocks[y // 8, x // 8])
@@ -323,25 +323,38 @@ def case_messages():
     patches = rng.random((HEIGHT // 4 + 1, WIDTH // 4 + 1)) < 0.4
     left = np.where(patches[y // 4, x // 4], 128, left).astype(np.uint8)
 
-    stream = Stream(820)
-    stream.parameters(*MESSAGES_PARAMS)
+    stream = Stream(seed)
+    stream.parameters(*params)
     stream.enable(1)
     stream.frame(left, right, 9)
 
     def check(beats):
         reset_smoothing = list(stream.records)
-        reset_smoothing[0] = model.parameter_record(model.Parameters(2, 6, *MESSAGES_PARAMS[2:]))
+        reset_smoothing[0] = model.parameter_record(model.Parameters(2, 6, *params[2:]))
         other, _ = model.simulate(reset_smoothing)
         changed = sum(a != b for a, b in zip(other, beats))
         assert changed * 2 > len(beats), "slope and trunc barely change the decisions"
         return [f"With the reset values of slope and trunc, {changed} of the {len(beats)} beats",
                 "differ."]
 
-    about = ["Rows 0 to 8 (tile row 0) with slope 1, trunc 10, cost_scale 2 and",
-             "cost_cap 15. The disparity is 9 to 13 in blocks of 8 x 8 pixels, the right",
+    slope, trunc, scale, cap = params
+    about = [f"Rows 0 to 8 (tile row 0) with slope {slope}, trunc {trunc}, cost_scale {scale} and",
+             f"cost_cap {cap}. The disparity is 9 to 13 in blocks of 8 x 8 pixels, the right",
              "image has noise of 10 grey levels, and 40% of the left image is flat in",
              "patches of 4 x 4 pixels, so that many decisions rest on the messages."]
     return stream.records, BEATS_PER_TILE_ROW, about, check
+
+
+def case_messages():
+    # Slope 1 and trunc 10 give messages with long ramps in the upper labels, where a fault in
+    # one prefix step or lane changes a decision.
+    return messages_case(820, MESSAGES_PARAMS)
+
+
+def case_messages_odd():
+    # Odd slope, trunc and scale set the low bits that the even values of the other cases leave
+    # at 0, in the step limits, the clamp and the cost table.
+    return messages_case(821, MESSAGES_ODD_PARAMS)
 
 
 CASES = {
@@ -352,6 +365,7 @@ CASES = {
     "early_frame": case_early_frame,
     "disable": case_disable,
     "messages": case_messages,
+    "messages_odd": case_messages_odd,
 }
 
 
