@@ -310,13 +310,14 @@ def case_disable():
 
 MESSAGES_PARAMS = (1, 10, 2, 15)
 MESSAGES_ODD_PARAMS = (3, 9, 3, 13)
+MESSAGES_FLAT_PARAMS = (0, 15, 1, 15)
 
 
-def messages_case(seed, params):
+def messages_case(seed, params, lowest=9):
     # Blocks of disparity 9 to 13 with a noisy right image and flat patches in the left one, so
     # that many decisions rest on the messages.
     rng = np.random.default_rng(seed)
-    blocks = rng.integers(9, 14, (HEIGHT // 8 + 1, WIDTH // 8 + 1))
+    blocks = rng.integers(lowest, lowest + 5, (HEIGHT // 8 + 1, WIDTH // 8 + 1))
     y, x = np.mgrid[0:HEIGHT, 0:WIDTH]
     left, right = stereo_pair(rng, blocks[y // 8, x // 8])
     right = np.clip(right + rng.normal(0.0, 10.0, right.shape), 0, 255).astype(np.uint8)
@@ -339,7 +340,7 @@ def messages_case(seed, params):
 
     slope, trunc, scale, cap = params
     about = [f"Rows 0 to 8 (tile row 0) with slope {slope}, trunc {trunc}, cost_scale {scale} and",
-             f"cost_cap {cap}. The disparity is 9 to 13 in blocks of 8 x 8 pixels, the right",
+             f"cost_cap {cap}. The disparity is {lowest} to {lowest + 4} in blocks of 8 x 8 pixels, the right",
              "image has noise of 10 grey levels, and 40% of the left image is flat in",
              "patches of 4 x 4 pixels, so that many decisions rest on the messages."]
     return stream.records, BEATS_PER_TILE_ROW, about, check
@@ -349,6 +350,12 @@ def case_messages():
     # Slope 1 and trunc 10 give messages with long ramps in the upper labels, where a fault in
     # one prefix step or lane changes a decision.
     return messages_case(820, MESSAGES_PARAMS)
+
+
+def case_messages_flat():
+    # Slope 0 makes every message flat, so a prefix step that wrongly loses its compare leaves
+    # a label above the minimum. Disparities up to 15 make the top labels win.
+    return messages_case(822, MESSAGES_FLAT_PARAMS, lowest=11)
 
 
 def case_messages_odd():
@@ -366,6 +373,7 @@ CASES = {
     "disable": case_disable,
     "messages": case_messages,
     "messages_odd": case_messages_odd,
+    "messages_flat": case_messages_flat,
 }
 
 

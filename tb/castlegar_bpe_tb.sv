@@ -1208,7 +1208,7 @@ module castlegar_bpe_tb;
             "apb":          test_apb();
             "resets":       test_resets();
             "reset_sweep":  test_reset_sweep();
-            "wrap", "messages", "messages_odd", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
             "params_tile_row":  test_case_tile_row("params", 1);
             "errors_tile_row":  test_case_tile_row("errors", 1);
             "disable_tile_row": test_case_tile_row("disable", 3);
