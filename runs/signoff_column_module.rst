@@ -41,6 +41,13 @@ score::
    * - power on the workload, one copy
      - 10.6 mW
 
-The last run, with the ``messages`` case in the testbench and the pending
-list in place, is SIGNOFF OPEN with the same score. Six survivors of the 30 are in the message unit's saturating steps and in
+With the ``messages`` case in the testbench the score stayed at 24 of 30.
+The ``messages_odd`` case (odd slope, trunc and cost scale) raised it to 25,
+and ``messages_flat`` (slope 0, so that every message is flat, with
+disparities up to 15) to the bar. The last run gives::
+
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS column_module: 27 passed
+
+Before those cases, six survivors of the 30 are in the message unit's saturating steps and in
 the phase sequencer. They are listed in ``signoff/pending``.
