@@ -46,7 +46,7 @@ The ``messages_odd`` case (odd slope, trunc and cost scale) raised it to 25,
 and ``messages_flat`` (slope 0, so that every message is flat, with
 disparities up to 15) to the bar. The last run gives::
 
-    PASS  mutants      2 of 2 items passed
+    PASS  mutants      2 of 2 items passed (90% of the 30, 90% of the 20 in control logic)
     SIGNOFF PASS column_module: 27 passed
 
 Before those cases, six survivors of the 30 are in the message unit's saturating steps and in
