@@ -73,3 +73,7 @@ max = 500
 [[goal]]
 figure = "bench_turnaround_cycles" # message read to the neighbor column's register-file write
 max = 13
+
+[[goal]]
+figure = "die_area_um2"            # frozen outline, 3666.56 x 1833.28 um, twice as wide as tall
+max = 6722000

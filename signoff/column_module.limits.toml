@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"            # frozen outline, 800.40 x 541.28 um, at 50% utilization
+max = 433300
