@@ -43,8 +43,13 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   ss, 0.22 ns of skew).
 * The top delivers each partition's clock pin early by that insertion, so
   the partitions' flops arrive with the top's own.
-* The SRAM clock pins are hung on the register tree after it is built, so
-  that an SRAM and its launch and capture registers arrive together.
+* The SRAM clock pins of port 0 are hung on the register tree after it is
+  built, so that an SRAM and its launch and capture registers arrive
+  together.
+* Port 1 of every SRAM is unused. Its clock pin is tied low with its chip
+  select high, so it needs no tree. With ``clk1`` held low the port's
+  control never fires a word line, whatever its input latches hold, and the
+  static timer sees the pin as constant rather than unclocked.
 
 The measured figures are in :doc:`floorplan` (clock tree sections) and in
 the run records. ``make clock-tree`` measures both levels flat at each

@@ -82,8 +82,7 @@ facing north, so both ports face the channel.
   188 um of rows (203 um at M0 and M1) for the launch registers and the
   clock buffers.
 * The east margin of 41.40 um behind L2 and R2, the next SRAM's west rows and
-  the north margin hold the ties of port 1 (csb1 high, addr1 low). Its clk1
-  runs on the core clock.
+  the north margin hold the ties of port 1 (csb1 high, clk1 and addr1 low).
 * Every SRAM's top edge is 0.8 um above a multiple of 6.9 um (1,801.70 and
   1,263.50 um), an offset at which rows of these SRAMs have routed on this
   kit where others overflowed.
@@ -230,13 +229,15 @@ SRAMs ahead of the flops of their launch and capture registers. The SRAM
 clock pins therefore leave the clock net before the tree is built
 (``flow/top/pre_cts.tcl``). Afterwards each pin gets a copy of the nearest
 leaf driver beside it, on that driver's input net (``flow/top/post_cts.tcl``).
-Port 1 pins lie up to 1 mm from any leaf. A pin more than 150 um from its
-leaf gets its leaf copy fed by a copy of the driver one level up, placed
-beside that driver, so the long wire has a driver of its own and the pin
-has as many stages as the flops. When the feed was a second copy of the
-leaf, these pins were clocked one stage after the flops, and the clk1 pins
-of L2 and R2 arrived at 5.26 and 5.14 ns against 4.48 ns for the latest top
-flop.
+A pin more than 150 um from its leaf gets its leaf copy fed by a copy of the
+driver one level up, placed beside that driver, so the long wire has a
+driver of its own and the pin has as many stages as the flops.
+
+Port 1 of every SRAM is unused, and its clock pin is tied low in the RTL
+(design review row R3-7). Up to run t4 the clk1 pins were clocked as well.
+They lie up to 1 mm from any leaf, and in run t3 the clk1 pins of L2 and R2
+arrived at 5.26 and 5.14 ns against 4.48 ns for the latest top flop, which
+put the skew over both levels at 1.267 ns.
 
 ``make top-clocks`` reports the arrivals at each corner, with a partition's
 own flops placed between its clock pin plus the shortest and the longest

@@ -449,8 +449,8 @@ slots and are always accessed together, so the buffer acts as three banks of
 
 Each SRAM sits behind ``linebuf_512x32_dpram``, which holds the launch
 registers of chip select, write enable, mask, address and data and the
-capture register of ``dout0``. Port 1 is unused, with its chip select held high. Its clock pin runs on the core clock, because a clock pin tied low is an unclocked register pin for static timing. A request at the wrapper
-input in cycle k is launched at the end of cycle k, sampled by the macro at
+capture register of ``dout0``. Port 1 is unused, with its chip select held high and its clock held low.
+A request at the wrapper input in cycle k is launched at the end of cycle k, sampled by the macro at
 the end of cycle k + 1, and its data is captured at the end of cycle k + 2.
 ``linebuf_module`` adds an output register, so read data reaches the cost
 unit four cycles after its request.
@@ -697,7 +697,8 @@ read of ID, a read of an unmapped address and 400 core cycles.
 From the first release on, ``IO_pix_ready``, ``IO_apb_pready``,
 ``IO_apb_pslverr``, ``IO_depth_valid`` and ``IO_depth_frame_start`` are
 sampled in the middle of every cycle of either clock and must never be
-unknown. The two reads must return the ID value and an error. The chip
-select of port 1 of every SRAM must be 1 at every rising edge of its clock.
+unknown. The two reads must return the ID value and an error. Port 1 of every
+SRAM must see its chip select at 1 and its clock at 0 at every rising edge of
+the port 0 clock.
 The resets start unknown rather than released, because an RTL assertion
 sampled before the first reset would see only unknown state.

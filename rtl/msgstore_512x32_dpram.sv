@@ -53,9 +53,9 @@ module msgstore_512x32_dpram (
 
     assign O_data = S_dout;
 
-    // Whole words only, so the mask is tied high. Port 1 is unused: its chip
-    // select is held high and its clock pin runs on the core clock, because a
-    // tied clock pin is an unclocked register pin for timing.
+    // Whole words only, so the mask is tied high. Port 1 is unused. Its chip
+    // select is held high and its clock low, so its word lines never fire
+    // and its pins stay off the clock tree.
     sky130_sram_2kbyte_1rw1r_32x512_8 M_store_sram (
         .clk0   (I_core_clk),
         .csb0   (S_csb),
@@ -64,7 +64,7 @@ module msgstore_512x32_dpram (
         .addr0  (S_addr),
         .din0   (S_din),
         .dout0  (S_macro_dout),
-        .clk1   (I_core_clk),
+        .clk1   (1'b0),
         .csb1   (1'b1),
         .addr1  (9'd0),
         .dout1  ()

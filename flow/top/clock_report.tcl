@@ -89,7 +89,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
-    foreach pin {clk0 clk1} {
+    foreach pin {clk0} {
         dict lappend groups sram [get_pins [get_full_name $cell]/$pin]
     }
 }

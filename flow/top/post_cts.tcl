@@ -32,7 +32,7 @@ if {[dict size $leaves] == 0} {
 # SRAM CLOCK PINS ON A LEAF OF THEIR OWN
 # Each SRAM clock pin gets a copy of the nearest leaf's driver beside it, on
 # that driver's input net, so that the macro is clocked with the flops of its
-# launch and capture registers. Port 1 pins can lie up to 1 mm from any leaf.
+# launch and capture registers. Port 1 clocks are tied low in the RTL.
 # A long wire on the leaf's input net would make every sibling leaf late, so
 # a far pin's leaf copy is fed by a copy of the driver one level up, placed
 # beside that driver, which drives the long wire alone. The pin then has as
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
         continue
     }
-    foreach pin {clk0 clk1} {
+    foreach pin {clk0} {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
             error "clock tree: [$inst getName]/$pin is already on [[$iterm getNet] getName]"
