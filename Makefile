@@ -242,7 +242,7 @@ SIGNOFF_CHECKS := flat-timing clock-tree bus-table scan-shift four-state check-f
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in column-final top-final; do \
+	for step in column-final top-final handoff; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for level in column_module castlegar_bpe_top; do \
@@ -254,3 +254,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 -include scripts/checks.mk
+include scripts/handoff.mk
