@@ -1,69 +1,593 @@
 Integration notes
 =================
 
-Castlegar-BPE is handed to chip integration as one hardened top level,
-``castlegar_bpe_top``, which holds four placed copies of the hardened
-``column_module`` and eight SRAMs. This page lists the hand-off views and
-what the chip must provide.
+Castlegar-BPE goes to chip integration as one hardened block,
+``castlegar_bpe_top``, 3666.56 x 1833.28 um. It holds four placed copies of
+the hardened partition ``column_module`` and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, routes met1 to met5, and
+carries its power on met4 and met5.
+
+Unless a figure names another run, it comes from the routed databases of
+the sign-off runs c5 (partition) and t4 (top) in ``runs/README.rst``. The top
+RTL changed after t4 (SRAM port 1 clocks tied low), so the top's views must
+be rebuilt with ``make signoff`` before release.
 
 Hand-off views
 --------------
 
-``make column-final top-final`` builds them from a clean checkout into
-``build/``:
+``make handoff`` collects the views of both levels into ``build/handoff/``
+from a clean checkout. Its prerequisites are the stage targets
+``column-final``, ``column-abstract`` and ``top-final``, which build what is
+out of date, and it runs no flow of its own. It
+fails if any view below is missing or empty, and writes ``views.sha256``
+beside them. ``make signoff`` runs it after both levels are built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - partition
-     - top
+     - ``column_module/``
+     - ``castlegar_bpe_top/``
    * - GDS
-     - ``build/column_module/final/column_module.gds``
-     - ``build/castlegar_bpe_top/final/castlegar_bpe_top.gds``
+     - ``column_module.gds``
+     - ``castlegar_bpe_top.gds``, with the partitions and SRAMs merged
    * - LEF abstract
-     - ``build/column_module/abstract/column_module.lef``
-     - written by the top flow on request
-   * - Liberty, one per corner
-     - ``build/column_module/abstract/column_module_{slow,typ,fast}.lib``
-     - not yet written
+     - ``column_module.lef``
+     - ``castlegar_bpe_top.lef``
+   * - Liberty
+     - ``column_module.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib``
+     - not written
    * - netlist
-     - ``build/column_module/final/column_module.v``
-     - ``build/castlegar_bpe_top/final/``
-   * - SPEF, per corner
-     - ``build/column_module/final/column_module.{slow,typ,fast}.spef``
-     - ``build/castlegar_bpe_top/final/``
-   * - SDC
-     - ``constraints/column_module.{func,shift}.sdc``
-     - ``constraints/castlegar_bpe_top.{func,shift}.sdc``
+     - ``column_module.v``
+     - ``castlegar_bpe_top.v``
+   * - SPEF
+     - ``column_module.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef``
+     - ``castlegar_bpe_top.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef``
+   * - SDC per mode
+     - ``column_module.{func,shift}.sdc``
+     - ``castlegar_bpe_top.{func,shift}.sdc``
+   * - port budgets
+     - ``column_module.budget.{func,shift}.{ss_100C_1v60,ff_n40C_1v95}.sdc``
+     - 
 
-The partition's Liberty views are written from the routed layout, one corner
-to a session, from constraints without ``set_driving_cell``, so the fast
-view carries the fast clock-to-output. The partition's port budgets are its
-SDC: every port is registered beside its pin, inputs and outputs have 8.3 ns
-of the 11.904 ns period outside (70%) from the mean clock arrival, and the
-minimum delays are zero so that hold is fixed inside the partition.
+Notes on the views:
 
-What the chip provides
-----------------------
+* Both LEF abstracts are written from the routed databases, and give each
+  input pin that reaches a gate the gate area behind it. ``make handoff``
+  adds 0.06 um2 to any input pin left without one, so that antenna checks
+  at the chip see every input as a gate, and fails if one remains. At the
+  top, that is the 25 APB inputs that drive nothing (``IO_apb_paddr[1:0]``,
+  ``IO_apb_pwdata[7:5]`` and ``IO_apb_pwdata[31:12]``).
+* The partition's Liberty views are written from its routed layout and the
+  SPEF of the same corner, one corner per session, so the fast view keeps
+  the fast clock-to-output. ``make handoff`` checks the nominal voltage and
+  temperature of each view against its corner name.
+* The SPEF at ss is extracted with the kit's maximum RC rules, at tt with
+  the nominal and at ff with the minimum rules. The top's SPEF holds no
+  partition nets. For flat timing, read the partition's SPEF once per copy
+  with ``read_spef -path``, as ``scripts/flat_timing.tcl`` does.
+* The project SDC files source the sign-off helper ``sdc.tcl`` for the mean
+  clock arrival that port budgets count from. The budget SDC files need no
+  helper, because they hold that arrival as a number.
+* No Liberty view of the top is written. The chip times the block from its
+  netlist and SPEF, with the partition netlist for each copy.
 
-* ``IO_core_clk`` at 84 MHz and ``IO_apb_clk`` at 25 MHz, asynchronous,
-  driven like a ``sky130_fd_sc_hd__buf_2`` at the west edge. The top's own
-  insertion is about 4.7 ns at ss, so the chip's tree must deliver both
-  clocks to the west-edge pins balanced against its neighbours.
-* Pixel inputs with 5.4 ns of the core period outside, APB with 20 ns of
-  the APB period, and the depth stream with 4.8 ns, all from the mean
-  clock arrival at the top's port registers, and 20 fF of load per output.
-* Supplies on the top's met5 straps. The static drop
-  budget is 3% per rail, shared equally between the top and the
-  partitions.
-* ``IO_scan_mode`` held at 0 and ``IO_scan_en`` at 0 in functional
-  operation.
+Clocks
+------
 
-Placement
----------
+.. list-table::
+   :header-rows: 1
 
-All west-edge ports (pixel stream, APB, clocks, resets, scan) lie in one
-band of the west edge beside the front-end channel, and the depth stream's
-ports on the east edge. The die is twice as wide as tall; its size is in
-:doc:`floorplan`.
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``IO_core_clk``
+     - 84 MHz (11.904 ns)
+     - 25 MHz (40 ns)
+   * - ``apb_clk``
+     - ``IO_apb_clk``
+     - 25 MHz (40 ns), asynchronous to ``core_clk``
+     - 25 MHz (40 ns)
+
+Both clocks enter on the west edge and are driven like a
+``sky130_fd_sc_hd__buf_2``. The chip's tree must meet the block's own
+insertion so that its neighbours see the block's flops and SRAMs at the
+same time as their own. The limits are 6.0 ns of insertion at every flop
+and SRAM clock pin and 0.8 ns of skew across both levels, counted from the
+block's clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion, min / max (ns)
+     - late arrival (ns)
+     - skew (ns)
+     - mean at the top's flops (ns)
+   * - ``core_clk``, ss_100C_1v60
+     - 4.153 / 4.708
+     - 4.943
+     - 0.555
+     - 4.426
+   * - ``core_clk``, ff_n40C_1v95
+     - 1.515 / 1.683
+     - 1.767
+     - 0.168
+     - 1.618
+   * - ``apb_clk``, ss_100C_1v60
+     - 1.047 / 1.101
+     - 1.156
+     - 0.055
+     - 1.092
+   * - ``apb_clk``, ff_n40C_1v95
+     - 0.400 / 0.436
+     - 0.457
+     - 0.035
+     - 0.429
+
+The first three columns come from ``make clock-tree`` (logs
+``build/flat/final/clock.*.log``), which times both levels flat with
+extracted parasitics and takes each arrival midway between early and late.
+The means come from ``make top-final`` (``build/castlegar_bpe_top/final/clocks.*.log``).
+Both modes give the same figures. A chip neighbour that exchanges data
+with the block directly should be balanced to the mean, because the
+port budgets below count from the mean arrival at the top's port registers.
+
+Port timing
+-----------
+
+The budgets are set with ``at_mean_arrival`` of the port's clock, so they
+count from the mean clock arrival at the block's registers. Every input is
+driven like a ``sky130_fd_sc_hd__buf_2`` and every output sees 20 fF.
+Minimum delays are 0 ns on every port, and hold is fixed inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, max delay outside
+     - ``shift``, max delay outside
+   * - ``IO_pix_valid``, ``IO_pix_left_data[7:0]``,
+       ``IO_pix_right_data[7:0]``, ``IO_pix_frame_start``,
+       ``IO_pix_line_start`` (in), ``IO_pix_ready`` (out)
+     - ``core_clk``
+     - 5.4 ns
+     - 20.0 ns
+   * - ``IO_depth_ready`` (in), ``IO_depth_valid``,
+       ``IO_depth_data[31:0]``, ``IO_depth_frame_start`` (out)
+     - ``core_clk``
+     - 4.8 ns
+     - 20.0 ns
+   * - APB3 inputs and outputs
+     - ``apb_clk``
+     - 20.0 ns
+     - 20.0 ns
+   * - ``IO_scan_in[8:0]``, ``IO_scan_out[8:0]``
+     - ``core_clk``
+     - 5.4 ns
+     - 20.0 ns
+   * - ``IO_scan_in[9]``, ``IO_scan_out[9]``
+     - ``apb_clk``
+     - 20.0 ns
+     - 20.0 ns
+   * - ``IO_core_rst_n``, ``IO_apb_rst_n``
+     - own domain
+     - 11.904 ns from the port edge to the synchronizer, no hold check
+     - the same, to every flop's reset
+   * - ``IO_scan_en``, ``IO_scan_mode``
+     - static
+     - held at 0
+     - held at 1
+
+Flat timing on runs c5 and t4 (``make flat-timing``, logs
+``build/flat/final/timing.*.log``) meets these budgets with a worst setup
+slack of +0.937 ns in ``func`` and +1.653 ns in ``shift`` at ss, and a worst
+hold slack of +0.331 ns at ss and +0.096 ns at ff.
+
+Pin placement
+-------------
+
+Every signal pin is on met3, on the west or east edge, as
+``flow/top/pins.tcl`` places them. The spans are pin centres from the
+routed DEF, measured from the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - clocks, resets, scan, pixel stream
+     - west, in the channel between the SRAM rows
+     - met3
+     - 1267.86 to 1380.74
+   * - APB3
+     - west, above the channel
+     - met3
+     - 1586.10 to 1743.86
+   * - depth stream
+     - east, beside the depth FIFO
+     - met3
+     - 132.26 to 178.50
+   * - ``VDD``, ``VSS``
+     - met5 straps across the die
+     - met5
+     - see the power feed section
+
+Power
+-----
+
+Where the chip connects to the straps, and the drop that results, are in
+the power feed section. The static IR-drop analysis of both levels assumes
+4 mW for each SRAM (32 mW for the eight).
+
+Scan chains
+-----------
+
+Ten chains run from ``IO_scan_in[c]`` to ``IO_scan_out[c]``. Shift mode holds
+``IO_scan_en`` and ``IO_scan_mode`` at 1 and runs both clocks at 40 ns. The
+lengths are those written by the top flow (``build/castlegar_bpe_top/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - length
+   * - 0, 1
+     - ``core_clk``
+     - ``U0_col_column_module`` chains 0 and 1
+     - 2251, 2252
+   * - 2, 3
+     - ``core_clk``
+     - ``U1_col_column_module`` chains 0 and 1
+     - 2251, 2252
+   * - 4, 5
+     - ``core_clk``
+     - ``U2_col_column_module`` chains 0 and 1
+     - 2251, 2252
+   * - 6, 7
+     - ``core_clk``
+     - ``U3_col_column_module`` chains 0 and 1
+     - 2251, 2252
+   * - 8
+     - ``core_clk``
+     - top flops
+     - 5824
+   * - 9
+     - ``apb_clk``
+     - top APB flops
+     - 266
+
+``make scan-shift`` flushed every chain of the routed netlists of c5 and t4
+with no wrong or unknown bit, and measured each length as listed (SCAN PASS
+in ``build/checks/scan/``).
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through the two-flop synchronizer ``cell_rstsync`` in its own domain, and the
+partitions re-register the synchronized core reset in two flops of their
+own. With ``IO_scan_mode`` at 1 both synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domain
+     - minimum length
+     - release to the last register
+   * - ``IO_core_rst_n``
+     - ``core_clk``
+     - 120 ns (3 ``apb_clk`` periods)
+     - 4 ``core_clk`` edges (2 at the top, 2 in the partitions)
+   * - ``IO_apb_rst_n``
+     - ``apb_clk``
+     - 120 ns (3 ``apb_clk`` periods)
+     - 2 ``apb_clk`` edges
+
+What each reset clears is in :doc:`specification` (Resets). The four-state
+check (``make four-state``) applies both resets at 120 ns, together and alone,
+on the RTL and on the routed netlists, and passed.
+
+SRAM timing
+-----------
+
+The SRAM macro has only a typical view (``TT_1p8V_25C``). Both levels time
+it with that view at every corner, with its cell delays derated by 10%
+(0.90 early, 1.10 late), and we replace its 0.04 ns slew limit on address
+and mask pins with the design's 0.75 ns. Every slack on a path to or from an
+SRAM is therefore an estimate.
+
+Partition budgets
+-----------------
+
+Every port of ``column_module`` is registered beside its pin, so the top
+gets 70% of the period outside the partition and the partition keeps 30%.
+The budgets count from the mean clock arrival at the partition's registers,
+2.296 ns at ss and 0.821 ns at ff on c5. ``make handoff`` writes them as SDC
+for each mode and corner, with that arrival added to input delays and taken
+from output delays, so the files need no helper.
+
+The table below is generated by ``scripts/handoff/budgets.tcl`` from the
+partition's SDC files. ``make budget-table`` rewrites it after ``make
+handoff``. A row is a bus whose bits share one budget.
+
+.. budget table begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - direction
+     - func: max / min from the mean clock arrival (ns), outside / inside
+     - shift: max / min from the mean clock arrival (ns), outside / inside
+     - driver or load
+   * - ``I_cfg_slope``
+     - 4
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_cfg_trunc``
+     - 4
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_column_odd``
+     - 1
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_core_clk``
+     - 1
+     - input
+     - core_clk, 11.904 ns
+     - core_clk, 40.0 ns
+     - 
+   * - ``I_left_msg``
+     - 64
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_left_row``
+     - 3
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_left_valid``
+     - 1
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_load_data``
+     - 64
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_load_kind``
+     - 2
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_load_row``
+     - 3
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_load_valid``
+     - 1
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_right_msg``
+     - 64
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_right_row``
+     - 3
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_right_valid``
+     - 1
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_rst_n``
+     - 1
+     - input
+     - 0.0 at the pin, 11.904 over the path
+     - 0.0 at the pin, 11.904 over the path
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_scan_en``
+     - 1
+     - input
+     - held at 0
+     - held at 1
+     - 
+   * - ``I_scan_in``
+     - 2
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``I_scan_mode``
+     - 1
+     - input
+     - held at 0
+     - held at 1
+     - 
+   * - ``I_tile_start``
+     - 1
+     - input
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``O_depth_data``
+     - 32
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_depth_valid``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_down_msg``
+     - 64
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_down_valid``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_left_msg``
+     - 64
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_left_row``
+     - 3
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_left_valid``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_perf_read``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_perf_write``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_right_msg``
+     - 64
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_right_row``
+     - 3
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_right_valid``
+     - 1
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+   * - ``O_scan_out``
+     - 2
+     - output
+     - 8.3 / 0.0, 70% / 30%
+     - 28.0 / 0.0, 70% / 30%
+     - ``0.02 pF``
+
+.. budget table end
+
+``make handoff`` checks the budgets twice:
+
+* The budget SDC alone is read on the routed partition at each corner. The
+  worst port slack was +0.938 ns (setup, ss) and +0.156 ns (hold, ff) in
+  ``func`` (logs ``build/handoff/reports/readback.*.log``).
+* Each of the four copies is timed flat at the top. Inputs must arrive
+  within the input delay after the copy's own mean clock arrival, and the
+  top must leave each output the time that the output delay allows (logs
+  ``build/handoff/reports/placements.*.log``).
+
+The margins of the flat check on c5 and t4 are below. A positive margin
+means the top keeps within the budget. Hold margins are the same in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - ``func`` setup, ss, in / out (ns)
+     - ``shift`` setup, ss, in / out (ns)
+     - hold, ss, in / out (ns)
+     - hold, ff, in / out (ns)
+   * - ``U0_col_column_module``
+     - 1.528 / 1.637
+     - 6.628 / 6.737
+     - 0.469 / 0.381
+     - 0.170 / 0.130
+   * - ``U1_col_column_module``
+     - 0.742 / 1.240
+     - 5.842 / 6.340
+     - 0.443 / 0.503
+     - 0.126 / 0.143
+   * - ``U2_col_column_module``
+     - 0.658 / 0.710
+     - 5.758 / 5.810
+     - 0.486 / 0.499
+     - 0.137 / 0.131
+   * - ``U3_col_column_module``
+     - 0.590 / 1.138
+     - 5.690 / 6.238
+     - 0.704 / 0.654
+     - 0.219 / 0.181
+
+Some pins carry no timed path in one placement, and the check lists them
+rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
+``O_left_*`` and ``O_perf_write`` are left open, and column 3's
+``I_right_*`` is tied to zero.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - where
+   * - mutants caught by the top-level testbench
+     - 76.7% of 30 (23), limit 85%
+     - ``signoff/pending``, survivors and reasons in ``tb/mutants.rst``
+   * - top views after the SRAM port 1 change
+     - t4 predates it
+     - rebuilt by the next ``make signoff``
+   * - SRAM paths
+     - estimates from the typical view with a 10% derate
+     - SRAM timing above
