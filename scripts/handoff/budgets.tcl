@@ -1,4 +1,5 @@
-# Usage: tclsh budgets.tcl LEF OUT_DIR MODE:SDC:TIMING_LOG ...
+# ARGUMENTS
+# The partition LEF, the output folder, then MODE:SDC:TIMING_LOG for each mode.
 lassign $argv lef out_dir
 set mode_args [lrange $argv 2 end]
 
