@@ -42,7 +42,8 @@ proc new_reader {} {
     }
     foreach command {get_ports get_clocks all_inputs all_outputs current_design create_clock
             set_clock_uncertainty set_case_analysis set_timing_derate set_driving_cell set_load
-            set_input_delay set_output_delay set_max_delay set_false_path source at_mean_arrival} {
+            set_input_delay set_output_delay set_max_delay set_false_path source at_mean_arrival
+            all_registers} {
         $reader alias $command record_$command $reader
     }
     return $reader
@@ -133,18 +134,35 @@ proc port_delay {kind arguments} {
 proc record_set_input_delay {reader args} { port_delay input $args }
 proc record_set_output_delay {reader args} { port_delay output $args }
 
+# Port exceptions keep their other options as written. A collection of
+# internal pins stays the command that finds it, because the budget file
+# has to find the same pins on the partition's own netlist.
+proc exception_options {arguments} {
+    set at [lsearch $arguments -from]
+    if {$at < 0} {
+        error "exception without -from: $arguments"
+    }
+    list [lindex $arguments $at+1] [lreplace $arguments $at $at+1]
+}
+
+proc record_all_registers {reader args} {
+    return "\[all_registers $args\]"
+}
+
 proc record_set_max_delay {reader value args} {
-    foreach port [lindex $args [expr {[lsearch $args -from] + 1}]] {
-        dict set ::budget $port path_bound $value
+    lassign [exception_options $args] ports options
+    foreach port $ports {
+        dict set ::budget $port path_bound [list $value $options]
     }
 }
 
 proc record_set_false_path {reader args} {
-    if {[lindex $args 0] ne "-hold" || [lindex $args 1] ne "-from"} {
-        error "set_false_path $args: only -hold -from a port is expected"
+    lassign [exception_options $args] ports options
+    if {"-hold" ni $options} {
+        error "set_false_path $args: only hold checks from a port are expected"
     }
-    foreach port [lindex $args 2] {
-        dict set ::budget $port no_hold 1
+    foreach port $ports {
+        dict set ::budget $port no_hold $options
     }
 }
 
@@ -219,10 +237,11 @@ proc write_budget_sdc {path mode library source mean} {
             puts $out [format "%s -clock %s -%s %.3f %s" $command [dict get $entry clock] $side $value $target]
         }
         if {$role eq "reset"} {
-            puts $out "set_max_delay [dict get $entry path_bound] -ignore_clock_latency -from $target"
+            lassign [dict get $entry path_bound] bound options
+            puts $out "set_max_delay $bound -from $target [join $options]"
         }
         if {[dict exists $entry no_hold]} {
-            puts $out "set_false_path -hold -from $target"
+            puts $out "set_false_path -from $target [join [dict get $entry no_hold]]"
         }
     }
     close $out
@@ -324,7 +343,7 @@ foreach mode_arg $mode_args {
             set outside [expr {$role eq "reset" ? 0.0 : 100.0 * $max / $period}]
             set row [list $direction $role $clock $period $max [dict get $entry min] $outside \
                 [expr {$direction eq "input" ? [dict get $entry driver] : [dict get $entry load]}] \
-                [expr {[dict exists $entry path_bound] ? [dict get $entry path_bound] : ""}]]
+                [expr {[dict exists $entry path_bound] ? [lindex [dict get $entry path_bound] 0] : ""}]]
         } elseif {$role eq "constant"} {
             set row [list $direction $role "" "" "" "" "" "" [dict get $entry constant]]
         } else {
