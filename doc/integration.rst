@@ -221,9 +221,11 @@ routed DEF, measured from the die's south edge.
 Power
 -----
 
-Where the chip connects to the straps, and the drop that results, are in
-the power feed section. The static IR-drop analysis of both levels assumes
-4 mW for each SRAM (32 mW for the eight).
+The chip must connect ``VDD`` and ``VSS`` to the top's straps at the points
+that the power feeds section lists, and the drop that results is given
+there too. The drop budget assumes 4 mW for each SRAM, as the specification
+sets, and the power feeds section says how sign-off adds it to the
+macros' own power.
 
 Scan chains
 -----------
