@@ -539,7 +539,10 @@ handoff``. A row is a bus whose bits share one budget.
 
 The margins of the flat check on c5 and t4 are below. A positive margin
 means the top keeps within the budget. Hold margins are the same in both
-modes.
+modes. The last column is the worst slack of ``make flat-timing`` on the
+same layouts through the copy's message, load, control, down and depth
+buses (``BUS`` lines of ``build/flat/final/timing.*.log``), which covers
+every port but scan and reset.
 
 .. list-table::
    :header-rows: 1
@@ -549,26 +552,31 @@ modes.
      - ``shift`` setup, ss, in / out (ns)
      - hold, ss, in / out (ns)
      - hold, ff, in / out (ns)
+     - flat slack of its buses, ``func`` setup ss / hold ff (ns)
    * - ``U0_col_column_module``
      - 1.528 / 1.637
      - 6.628 / 6.737
      - 0.469 / 0.381
      - 0.170 / 0.130
+     - 6.587 / 0.319
    * - ``U1_col_column_module``
      - 0.742 / 1.240
      - 5.842 / 6.340
      - 0.443 / 0.503
      - 0.126 / 0.143
+     - 5.865 / 0.341
    * - ``U2_col_column_module``
      - 0.658 / 0.710
      - 5.758 / 5.810
      - 0.486 / 0.499
      - 0.137 / 0.131
+     - 4.984 / 0.314
    * - ``U3_col_column_module``
      - 0.590 / 1.138
      - 5.690 / 6.238
      - 0.704 / 0.654
      - 0.219 / 0.181
+     - 3.722 / 0.338
 
 Some pins carry no timed path in one placement, and the check lists them
 rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
