@@ -138,3 +138,21 @@ four-state-rtl:
 
 four-state-netlist: $(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_COLUMN_NETLIST)
 	$(call four_state_check,netlist,$(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_COLUMN_NETLIST),$(four_state_netlist_options))
+
+# POWER FEEDS
+# The [power] sources of both levels come from the routed layouts, and the
+# check fails when the committed points differ from what they give now.
+POWER_FEEDS_COLUMN_DEF ?= $(BUILD)/column_module/final/column_module.def
+POWER_FEEDS_TOP_DEF ?= $(BUILD)/castlegar_bpe_top/final/castlegar_bpe_top.def
+POWER_FEEDS_COLUMN_CONFIG ?= signoff/column_module.toml
+POWER_FEEDS_TOP_CONFIG ?= signoff/castlegar_bpe_top.toml
+POWER_FEEDS = python3 scripts/power_feeds.py --column-def $(POWER_FEEDS_COLUMN_DEF) --top-def $(POWER_FEEDS_TOP_DEF) \
+    --column-config $(POWER_FEEDS_COLUMN_CONFIG) --top-config $(POWER_FEEDS_TOP_CONFIG)
+
+.PHONY: power-feeds power-feeds-check
+
+power-feeds:
+	$(POWER_FEEDS) --write
+
+power-feeds-check:
+	$(POWER_FEEDS)
