@@ -237,7 +237,7 @@ ci: signoff-function ci-flow column-early top-place top-check top-early
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # partition first, and the project's own checks. Every step runs even when
 # an earlier one fails, and make fails at the end if any did.
-SIGNOFF_CHECKS := flat-timing clock-tree bus-table scan-shift four-state check-floorplan top-check
+SIGNOFF_CHECKS := flat-timing clock-tree bus-table scan-shift four-state check-floorplan top-check power-feeds-check ir-sum
 
 .PHONY: signoff
 signoff:

@@ -156,3 +156,15 @@ power-feeds:
 
 power-feeds-check:
 	$(POWER_FEEDS)
+
+# IR DROP OVER BOTH LEVELS
+# The partition's worst drop and the top's drop add on each rail, against
+# the specification's static drop limit. The runs are those of make signoff.
+IR_SUM_COLUMN_RUN ?= $(BUILD)/signoff/column_module
+IR_SUM_TOP_RUN ?= $(BUILD)/signoff/castlegar_bpe_top
+IR_SUM_LIMIT_PCT := 3.0
+
+.PHONY: ir-sum
+
+ir-sum:
+	python3 scripts/ir_sum.py --column-run $(IR_SUM_COLUMN_RUN) --top-run $(IR_SUM_TOP_RUN) --limit-pct $(IR_SUM_LIMIT_PCT)
