@@ -175,8 +175,8 @@ Minimum delays are 0 ns on every port, and hold is fixed inside the block.
      - 20.0 ns
    * - ``IO_core_rst_n``, ``IO_apb_rst_n``
      - own domain
-     - 11.904 ns from the port edge to the synchronizer, no hold check
-     - the same, to every flop's reset
+     - bounded to 11.904 ns from the port edge, no hold check
+     - the same, and the port reaches every flop's reset directly
    * - ``IO_scan_en``, ``IO_scan_mode``
      - static
      - held at 0
