@@ -163,3 +163,16 @@ design as it stands and what is still open.
        been released in the ``apb_clk`` domain.
      - ``resets`` (an enable write in the first APB cycle after a core
        reset ends takes effect): passes.
+   * - DR-12
+     - The chip's ring meets the top only at the die edge, and each
+       partition only draws through the top's met5 vias. Both IR figures fed
+       every strap over its whole length (partition 0.005%, top 0.04%), so
+       the drop along the 65 ohm met5 straps was never counted.
+     - medium
+     - Feed points derived from the routed layouts into ``[power] sources``
+       of both levels (``make power-feeds``), and the levels' drops added
+       per rail against 3% (``make ir-sum``). The grid is unchanged.
+     - IR runs ir1 (every strap) and ir2 (feed points) on c5 and t4,
+       ``runs/ir_feed_points.rst``: partition 0.006%, top 0.48%, sum 0.49%
+       on ``VSS``, all pass. ``make power-feeds-check``: passes. To be
+       repeated on the rebuilt top.

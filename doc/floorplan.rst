@@ -171,10 +171,15 @@ SRAM's vccd1 and vssd1 ring and on the partitions' met4 straps, which are
 the partitions' supply pins. The supply pins of the top are its met5
 straps.
 
-Note that one met5 strap has about 65 ohm from end to end (0.0178 ohm/um
-in the platform's RC table). Sign-off feeds each rail over the whole length
-of its met5 straps, so its IR figure leaves out the drop along them, which
-depends on where the chip connects to the straps.
+One met5 strap has about 65 ohm from end to end (0.0178 ohm/um in the
+platform's RC table), and the chip feeds it only at its two ends (see
+:doc:`integration`, Power feeds). The top draws 81 mA from each rail (145 mW
+at 1.80 V), or 1.22 mA for each of the 66 ``VDD`` straps on met5. A strap
+under a uniform load and fed at both ends drops I x R / 8 at its middle,
+9.9 mV or 0.55% of the supply, against 1.5% for the top. Sign-off gives
+8.43 mV on ``VDD`` and 8.68 mV on ``VSS`` (run ir2), a little under the
+estimate because the met4 straps that reach the south and north edges carry
+part of the current. The grid therefore needs no change.
 
 Scan chains
 ~~~~~~~~~~~
@@ -489,6 +494,11 @@ Rails on met1 follow the rows and are joined to met4 straps of 1.6 um at a
 pitch of 27.14 um, which are the partition's ``VDD`` and ``VSS`` pins. The
 top crosses them with its met5 straps. Well taps repeat every 14 um in
 alternate rows, inside the kit's 15 um latch-up distance.
+
+The partition is fed only where the top's met5 straps cross its own, every
+27.2 um along each met4 strap. Its 10.6 mW (5.9 mA) enters at 580 vias on
+``VDD`` and 551 on ``VSS``, and sign-off gives at most 0.10 mV of drop (run
+ir2), well within its 1.5%.
 
 Scan
 ~~~~

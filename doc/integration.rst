@@ -227,6 +227,88 @@ there too. The drop budget assumes 4 mW for each SRAM, as the specification
 sets, and the power feeds section says how sign-off adds it to the
 macros' own power.
 
+Power feeds
+-----------
+
+The chip's power ring meets the block only at the die edge, on the ends of
+the top's met4 and met5 straps. The partitions have no supply of their own
+and are fed only through the vias from the top's met5 straps onto their met4
+straps. Sign-off is given these points as ``[power] sources`` at each level,
+so the drop along the straps is part of both figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - feed points
+     - ``VDD``
+     - ``VSS``
+   * - ``castlegar_bpe_top``
+     - west and east ends of every met5 strap (x = 10.12 and 3,656.08 um),
+       south and north ends of the met4 straps that reach the edge of the
+       grid
+     - 132 on met5, 134 on met4
+     - 134 on met5, 134 on met4
+   * - ``column_module``
+     - met5-to-met4 vias of the top, in the partition's own coordinates
+     - 580 on met4
+     - 551 on met4
+
+The ring must meet every strap end listed. A met4 strap of the top that
+stops at an SRAM or a partition is fed through the grid only. All four
+copies of the partition are placed R0 at the same height (y = 111.52 um)
+under met5 straps at 27.2 um for each net, so each copy sees its vias at the
+same points, and one set of feeds serves all four.
+
+``scripts/power_feeds.py`` derives the points from the routed DEF files of
+both levels and writes them between the ``POWER FEEDS`` comments of
+``signoff/column_module.toml`` and ``signoff/castlegar_bpe_top.toml``
+(``make power-feeds``). ``make power-feeds-check`` derives them again and
+fails when the committed points differ from the layouts, so a new layout of
+either level needs ``make power-feeds`` before its sign-off run. The script
+stops when a placement is turned, when the placements see different vias
+(each would then need a run of its own), or when a via misses the
+partition's met4 straps.
+
+Each level's limits allow 1.5% of the 1.80 V supply, and the two drops add.
+``make ir-sum`` reads the sign-off runs of both levels and checks, for each
+rail, the partition's worst drop plus the top's drop against the 3% of the
+specification. The top's voltage file holds one node for each partition
+copy, not one for each feed, so the sum takes the top's worst drop on the
+rail, which bounds the drop at every feed. The drop at the partition copies
+is printed beside it.
+
+Sign-off solves the drop at the typical corner on the power of the workload.
+Each SRAM draws the power of its typical Liberty view on the workload
+(4.66 mW) plus the 4 mW for each SRAM in the top's limits, 8.66 mW in all.
+Each partition copy draws the 10.6 mW of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - ``column_module``
+     - ``castlegar_bpe_top``
+     - top at the partitions
+     - sum, with the top's worst
+   * - ``VDD``
+     - 0.093 mV (0.005%)
+     - 8.43 mV (0.47%)
+     - 4.84 mV
+     - 8.52 mV (0.47%)
+   * - ``VSS``
+     - 0.102 mV (0.006%)
+     - 8.68 mV (0.48%)
+     - 5.02 mV
+     - 8.78 mV (0.49%)
+
+These figures are from the IR run ir2 on the layouts of c5 and t4, which
+``runs/ir_feed_points.rst`` compares with a feed over every strap. The
+top's worst ``VDD`` drop is at the SRAM of line buffer bank 0 in the second
+row (R0), and its worst ``VSS`` drop is in the north spine at the middle of
+the die, the places farthest from the ring. The top RTL changed after t4,
+so the figures must be taken again on the rebuilt top.
+
 Scan chains
 -----------
 
