@@ -87,3 +87,43 @@ $(FLAT)/estimate/column_module.spef: $(ESTIMATE_COLUMN_DB)
 	@mkdir -p $(dir $@)
 	ESTIMATE_LIBS="$(SLOW_LIB)" ESTIMATE_DB=$< ESTIMATE_SPEF=$@ ESTIMATE_NETLIST=$(@:.spef=.v) \
 	    $(PNR_RUN) scripts/flat_estimate.tcl > $(@:.spef=.log) 2>&1 || (tail -20 $(@:.spef=.log); exit 1)
+
+# TIMING EXCEPTIONS
+# Each level and mode at the slow corner, on its routed layout. Every path
+# exception is probed alone, and one that covers a path between registers of
+# one clock fails the target. The layout sessions read the constraints that
+# each level's flow reads, with the scan controls left free.
+EXCEPTIONS_RUN ?= $(BUILD)/exceptions
+EXCEPTIONS_SESSIONS ?= column_module.func column_module.shift column_module.layout \
+    castlegar_bpe_top.func castlegar_bpe_top.shift castlegar_bpe_top.layout
+EXCEPTIONS_DB_column_module ?= $(BUILD)/column_module/orfs/results/sky130hd/column_module/base/6_final.odb
+EXCEPTIONS_DB_castlegar_bpe_top ?= $(BUILD)/castlegar_bpe_top/orfs/results/sky130hd/castlegar_bpe_top/base/6_final.odb
+EXCEPTIONS_SPEF_column_module ?= $(BUILD)/column_module/final/column_module.slow.spef
+EXCEPTIONS_SPEF_castlegar_bpe_top ?= $(BUILD)/castlegar_bpe_top/final/castlegar_bpe_top.slow.spef
+EXCEPTIONS_LIBS_column_module := $(SLOW_LIB)
+EXCEPTIONS_LIBS_castlegar_bpe_top := $(SLOW_LIB) \
+    $(BUILD)/castlegar_bpe_top/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(BUILD)/column_module/abstract/column_module_slow.lib
+EXCEPTIONS_SDC_column_module.func ?= constraints/column_module.func.sdc
+EXCEPTIONS_SDC_column_module.shift ?= constraints/column_module.shift.sdc
+EXCEPTIONS_SDC_column_module.layout ?= $(COLUMN_FLOW_SDC)
+EXCEPTIONS_SDC_castlegar_bpe_top.func ?= constraints/castlegar_bpe_top.func.sdc
+EXCEPTIONS_SDC_castlegar_bpe_top.shift ?= constraints/castlegar_bpe_top.shift.sdc
+EXCEPTIONS_SDC_castlegar_bpe_top.layout ?= $(TOP_FLOW_SDC)
+
+# $(call exceptions_session,LEVEL.MODE)
+exceptions_level = $(word 1,$(subst ., ,$(1)))
+exceptions_session = EXCEPTIONS_MODE=$(1) EXCEPTIONS_SDC="$(EXCEPTIONS_SDC_$(1))" \
+    EXCEPTIONS_LIBS="$(EXCEPTIONS_LIBS_$(call exceptions_level,$(1)))" \
+    EXCEPTIONS_DB=$(EXCEPTIONS_DB_$(call exceptions_level,$(1))) \
+    EXCEPTIONS_SPEF=$(EXCEPTIONS_SPEF_$(call exceptions_level,$(1))) \
+    $(PNR_RUN) scripts/exceptions.tcl > $(EXCEPTIONS_RUN)/$(1).log 2>&1
+
+.PHONY: exceptions
+exceptions: $(TOP_FLOW_SDC)
+	@mkdir -p $(EXCEPTIONS_RUN)
+	@status=0; \
+	$(foreach session,$(EXCEPTIONS_SESSIONS),\
+	    $(call exceptions_session,$(session)) || status=1; \
+	    grep -E '^(EXCEPTION|CONSTANT|FIGURE|FAIL|PASS|NOTE|Error)' $(EXCEPTIONS_RUN)/$(session).log || status=1;) \
+	exit $$status
