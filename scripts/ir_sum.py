@@ -45,6 +45,12 @@ def net_drops(folder):
     missing = [net for net in NETS if net not in drops]
     if missing:
         raise SumError(f"{folder}: no drop for {', '.join(missing)}")
+
+    # A run fed over its pins says nothing about the drop at the feeds.
+    notes = " ".join(check.get("notes", []))
+    for net in NETS:
+        if not re.search(rf"\b{net} at the \d+ points of power\.sources", notes):
+            raise SumError(f"{folder}: {net} was not fed at power.sources ({notes or 'no note'})")
     return name, drops
 
 
