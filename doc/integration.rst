@@ -276,7 +276,8 @@ rail, the partition's worst drop plus the top's drop against the 3% of the
 specification. The top's voltage file holds one node for each partition
 copy, not one for each feed, so the sum takes the top's worst drop on the
 rail, which bounds the drop at every feed. The drop at the partition copies
-is printed beside it.
+is printed beside it. The script stops when either run was fed over its
+pins rather than at the feed points.
 
 Sign-off solves the drop at the typical corner on the power of the workload.
 Each SRAM draws the power of its typical Liberty view on the workload

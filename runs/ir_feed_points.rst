@@ -68,8 +68,9 @@ Both project checks were seen to fail on bad inputs:
   ``U1_col_column_module`` was moved 2 um east it stopped with an error (a
   ``VDD`` via misses the partition's met4 straps).
 * ``make ir-sum`` on a copy of the top's ir2 folder whose ``VDD`` drop was
-  raised to 54.0 mV failed (3.005% against 3%), and on a missing folder it
-  stopped with an error.
+  raised to 54.0 mV failed (3.005% against 3%). On a missing folder, and on
+  the last whole sign-off runs in ``build/signoff/``, which fed every strap,
+  it stopped with an error.
 
 Not checked:
 
