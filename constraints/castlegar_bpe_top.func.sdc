@@ -75,24 +75,34 @@ set_output_delay {*}$apb_outside -max 20.0 [get_ports IO_scan_out[9]]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports IO_scan_out[9]]
 
 # RESETS
-# Each reset port only feeds a two-flop synchronizer in its own domain, whose
-# first stage may go metastable. Bound it to one core period and drop its hold
-# check.
+# Each reset port feeds two-flop synchronizers only: its own domain's and,
+# through the AND of both ports, the handshake synchronizers of both domains.
+# Their first stages may go metastable, so the port is bounded to one core
+# period and has no hold check.
 # The bound counts from the port edge itself: a reference to the mean clock
 # arrival would spend the tree's 4.3 ns of the bound before the port, and the
 # path into the partitions' resets needs 8.8 ns of it flat.
+# The exceptions name every register reset pin and partition reset port,
+# because the layout leaves IO_scan_mode free and the scan bypass then
+# reaches all of them. They name the rising edge, the release, which is the
+# only one checked there. A plain -to would end a path at every falling edge.
+set reset_pins [concat [all_registers -async_pins] [get_pins U*_col_column_module/I_rst_n]]
 set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n]
-set_false_path -hold -from [get_ports IO_core_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n]
-set_false_path -hold -from [get_ports IO_apb_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 
 # APB CROSSING
 # The clocks are asynchronous. Parameters, status and figures cross by a
-# request and acknowledge handshake with held data, so each path only has to
-# arrive within one core period, and hold between the domains is meaningless.
-set_max_delay 11.904 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# request and acknowledge handshake with held data, so each path from a
+# register of one domain only has to arrive within one core period, and hold
+# between the domains is meaningless. The reset ports' paths into the other
+# domain are bounded with the resets.
+set apb_registers [all_registers -clock apb_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 11.904 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_max_delay 11.904 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

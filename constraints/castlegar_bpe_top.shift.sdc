@@ -60,24 +60,30 @@ set_output_delay {*}$apb_outside -max 20.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
 
 # RESETS
-# With IO_scan_mode set, each reset port reaches its domain's asynchronous
-# resets directly. The tester holds it steady during shift, so it is bounded
-# to one core period and has no hold check.
+# With IO_scan_mode set, each reset port reaches the asynchronous resets of
+# its own domain, the handshake registers of both domains and the partitions'
+# reset ports directly. The tester holds it steady during shift, so it is
+# bounded to one core period and has no hold check at those reset pins.
+# The exceptions name the rising edge, the release, which is the only one
+# checked there. A plain -to would end a path at every falling edge.
 # The bound counts from the port edge itself: a reference to the mean clock
 # arrival would spend the tree's 4.3 ns of the bound before the port, and the
 # path into the partitions' resets needs 8.8 ns of it flat.
+set reset_pins [concat [all_registers -async_pins] [get_pins U*_col_column_module/I_rst_n]]
 set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n]
-set_false_path -hold -from [get_ports IO_core_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n]
-set_false_path -hold -from [get_ports IO_apb_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 
 # APB CROSSING
 # The clocks stay asynchronous in shift mode and no chain mixes them. The
-# handshake paths between the domains keep the functional bound of one core
-# period, and hold between them is meaningless.
-set_max_delay 11.904 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# handshake paths between the registers of the two domains keep the
+# functional bound of one core period, and hold between them is meaningless.
+set apb_registers [all_registers -clock apb_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 11.904 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_max_delay 11.904 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
+set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

@@ -37,6 +37,11 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # RESET
 # I_rst_n only feeds the two-flop synchronizer, whose first stage may go
 # metastable. Bound it to one period and drop its hold check.
+# The exceptions name every register reset pin, because the layout leaves
+# I_scan_mode free and the scan bypass then reaches all of them. They name
+# the rising edge, the release, which is the only one checked there. A plain
+# -to would end a path at every falling edge.
+set reset_pins [all_registers -async_pins]
 set_input_delay {*}$outside 0.0 [get_ports I_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports I_rst_n]
-set_false_path -hold -from [get_ports I_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports I_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports I_rst_n] -rise_to $reset_pins

@@ -36,7 +36,10 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # RESET
 # With I_scan_mode set, I_rst_n reaches every flop's asynchronous reset
 # directly. The tester holds it steady during shift, so it is bounded to one
-# core period and has no hold check.
+# core period and has no hold check at the reset pins. The exceptions name
+# the rising edge, the release, which is the only one checked there. A plain
+# -to would end a path at every falling edge.
+set reset_pins [all_registers -async_pins]
 set_input_delay {*}$outside 0.0 [get_ports I_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports I_rst_n]
-set_false_path -hold -from [get_ports I_rst_n]
+set_max_delay 11.904 -ignore_clock_latency -from [get_ports I_rst_n] -rise_to $reset_pins
+set_false_path -hold -from [get_ports I_rst_n] -rise_to $reset_pins
