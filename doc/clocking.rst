@@ -120,3 +120,225 @@ port straight through. Scan is full scan with muxed flops in ten chains:
 
 No chain mixes clocks or ends on a synchronizer's first stage. ``make
 scan-shift`` flushes every chain of the routed netlists.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints bounds a reset port or the APB crossing,
+apart from the case analysis that sets each mode. None of them covers a path
+between registers of one clock. ``make exceptions`` checks this on the
+routed layout of each level at the slow corner. It probes each path
+exception alone, counts the endpoints of the paths that it names, and fails
+if one of those paths starts and ends at registers of the same clock. It
+also reads the constraints that each level's flow uses, in which the scan
+controls are left free.
+
+The reset bounds end at the rising edge of the register reset pins and the
+partitions' ``I_rst_n``. The rising edge is the release, the only edge with
+a recovery or removal check. The assertion edge ends at the synchronizers'
+reset pins with no check, and the timer does not follow a clear arc into the
+synchronized reset tree, so assertion adds no endpoints. The crossing
+bounds start at the registers of one domain and end on the other clock.
+
+The counts below are from ``make exceptions`` at the commit that narrowed
+the constraints (6f1515a), on the layouts routed before it. Each is in
+endpoints, per exception and mode, and a bound and its hold cut are counted
+apart, as sign-off counts them.
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - exception
+     - kind
+     - ``func``
+     - ``shift``
+   * - ``set_max_delay`` from ``IO_core_rst_n``
+     - reset release
+     - 6
+     - 6,036
+   * - ``set_false_path -hold`` from ``IO_core_rst_n``
+     - reset release
+     - 6
+     - 6,036
+   * - ``set_max_delay`` from ``IO_apb_rst_n``
+     - reset release
+     - 6
+     - 377
+   * - ``set_false_path -hold`` from ``IO_apb_rst_n``
+     - reset release
+     - 6
+     - 377
+   * - ``set_max_delay``, ``apb_clk`` registers to ``core_clk``
+     - crossing
+     - 19
+     - 19
+   * - ``set_max_delay``, ``core_clk`` registers to ``apb_clk``
+     - crossing
+     - 63
+     - 63
+   * - ``set_false_path -hold``, ``apb_clk`` registers to ``core_clk``
+     - crossing
+     - 19
+     - 19
+   * - ``set_false_path -hold``, ``core_clk`` registers to ``apb_clk``
+     - crossing
+     - 63
+     - 63
+   * - ``set_case_analysis`` on ``IO_scan_en`` and ``IO_scan_mode``
+     - scan controls
+     - 0
+     - 0
+   * - total
+     -
+     - 188
+     - 12,990
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - exception
+     - kind
+     - ``func``
+     - ``shift``
+   * - ``set_max_delay`` from ``I_rst_n``
+     - reset release
+     - 2
+     - 1,431
+   * - ``set_false_path -hold`` from ``I_rst_n``
+     - reset release
+     - 2
+     - 1,431
+   * - ``set_case_analysis`` on ``I_scan_en`` and ``I_scan_mode``
+     - scan controls
+     - 0
+     - 0
+   * - total
+     -
+     - 4
+     - 2,862
+
+In ``func`` each reset port reaches only the two flops of each synchronizer
+that it feeds. At the top these are its own domain's synchronizer and both
+handshake synchronizers. In ``shift`` the scan bypass takes each
+port to every reset pin of its domain and to the handshake registers of the
+other (208 ``apb_clk`` flops from ``IO_core_rst_n``, 111 ``core_clk`` flops
+from ``IO_apb_rst_n``), and ``IO_core_rst_n`` to the four partitions'
+``I_rst_n``. These bypass paths are nearly all of the count. They start at a
+port, and sign-off requires an asynchronous input to keep a bound with its
+hold cut instead of a port budget.
+
+Before the change, the reset bounds named the port alone and the crossing
+bounds named both clocks. The reset bounds then also ended at the scan
+bypass muxes' inputs, which case analysis cuts in ``func``. The crossing
+bounds also took in the reset ports' paths into the other domain, which the
+reset bounds already held to the same 11.904 ns.
+
+.. list-table:: Excepted endpoints by kind, both modes
+   :header-rows: 1
+
+   * - kind
+     - top before
+     - top after
+     - partition before
+     - partition after
+   * - reset release at the synchronizers (``func``)
+     - 24
+     - 24
+     - 4
+     - 4
+   * - reset through the scan bypass (``shift``)
+     - 12,826
+     - 12,826
+     - 2,862
+     - 2,862
+   * - bypass mux inputs cut by case analysis (``func``)
+     - 14
+     - 0
+     - 2
+     - 0
+   * - reset ports' paths under the crossing bounds
+     - 646
+     - 0
+     - 0
+     - 0
+   * - APB crossing between registers
+     - 328
+     - 328
+     - 0
+     - 0
+   * - scan controls
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 13,838
+     - 13,178
+     - 2,868
+     - 2,866
+
+Sign-off gives the same totals. We ran ``signoff run`` with ``--only
+sdc,constrained,exceptions,slack,crossings,record`` on each level's current
+layout, before and after the change. Every check but ``record`` passed both
+times, and ``record`` failed after the change only on the moved
+``excepted_endpoints``. A third run with ``--record`` renewed those figures
+in ``runs/signoff.csv``. Sign-off also counts case analysis among its
+exceptions, two per mode.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - top before
+     - top after
+     - partition before
+     - partition after
+   * - exceptions
+     - 20
+     - 20
+     - 8
+     - 8
+   * - excepted endpoints
+     - 13,838
+     - 13,178
+     - 2,868
+     - 2,866
+   * - timed endpoints
+     - 39,073
+     - 39,068
+     - 21,455
+     - 21,454
+   * - setup slack (ns)
+     - 1.769
+     - 1.769
+     - 0.936
+     - 0.936
+   * - hold slack (ns)
+     - 0.113
+     - 0.113
+     - 0.140
+     - 0.140
+
+Our script counts 39,224 timed endpoints at the top after the change,
+against sign-off's 39,068. We have not traced the 156 endpoints between
+them. The partition's counts agree.
+
+The layouts need no rerun for the change. In the constraints that the flows
+read, the reset bounds cover the same endpoints as before (1,431 in the
+partition, 6,036 and 377 at the top), and the reset ports' paths that left
+the crossing bounds keep the same bound. The partition's flow also cuts hold
+from ``I_scan_en`` and ``I_scan_mode`` (5,985 endpoints), which sign-off
+does not read.
+
+The reset bounds are the only exceptions within one clock, from a port timed
+on a clock to registers of that clock. They rest on the testbench.
+``resets`` applies each reset alone and both together in mid-traffic, and
+``reset_sweep`` applies each alone at 64 core-cycle offsets across the
+parameter and status transfers (both together at every eighth). ``make
+scan-shift`` holds both reset ports high through every shift. There is no
+multicycle path.
+
+We saw ``make exceptions`` fail on a scratch copy of the partition's
+``func`` constraints in which the hold cut was written as ``-to [get_cells
+U_core_cell_rstsync.*]``. It reported the hold path from ``S_rst_1buf`` to
+``S_rst_2buf``.

@@ -176,3 +176,20 @@ design as it stands and what is still open.
        ``runs/ir_feed_points.rst``: partition 0.006%, top 0.48%, sum 0.49%
        on ``VSS``, all pass. ``make power-feeds-check``: passes. To be
        repeated on the rebuilt top.
+   * - DR-13
+     - Sign-off counted 13,838 excepted endpoints of 39,073 timed at the
+       top (35%) and 2,868 of 21,455 in the partition. The crossing bounds,
+       written from clock to clock, also took in the reset ports' paths into
+       the other domain (646 endpoints), and the reset bounds ended at the
+       scan bypass muxes' inputs as well (16).
+     - low
+     - The crossing bounds start at the registers of each domain. The reset
+       bounds end at the rising edge of the reset pins. The reasons name
+       every domain that each reset port reaches. The shift-mode reset
+       bypass (12,826 at the top, 2,862 in the partition) stays, because
+       sign-off requires a bound with the hold cut on an asynchronous input.
+     - ``make exceptions``: no exception covers a path between registers of
+       one clock, in either mode or in the flows' constraints (passes).
+       Sign-off ``sdc``, ``constrained``, ``exceptions``, ``slack`` and
+       ``crossings`` on the current layouts: pass, with 13,178 and 2,866
+       excepted endpoints. Breakdown in :doc:`clocking`.
