@@ -26,13 +26,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set data_inputs [get_ports {I_tile_start I_column_odd I_cfg_slope* I_cfg_trunc* \
-    I_load_* I_left_* I_right_* I_scan_in*}]
+    I_load_* I_left_* I_right_*}]
 set_input_delay {*}$outside -max 8.3 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 
-set data_outputs [get_ports {O_perf_* O_left_* O_right_* O_down_* O_depth_* O_scan_out*}]
+set data_outputs [get_ports {O_perf_* O_left_* O_right_* O_down_* O_depth_*}]
 set_output_delay {*}$outside -max 8.3 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# Scan ports carry no data in this mode, and each is one flop from its pin.
+# The top crosses the die from its west-edge scan pins to the east copy, so
+# it gets three quarters of the period here.
+set scan_inputs [get_ports I_scan_in*]
+set_input_delay {*}$outside -max 9.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+
+set scan_outputs [get_ports O_scan_out*]
+set_output_delay {*}$outside -max 9.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # RESET
 # I_rst_n only feeds the two-flop synchronizer, whose first stage may go
