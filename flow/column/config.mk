@@ -42,6 +42,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/column/port_cells_fix.tcl
 # controls left free, so that shift paths get hold repair too.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.15
+# Repair keeps 0.3 ns of setup in hand. A change of port budgets alone moved
+# the routed worst slack from +0.91 to +0.16 ns.
+export SETUP_SLACK_MARGIN = 0.3
 export MIN_CLK_ROUTING_LAYER = met3
 export CONSTRAINTS_SDC = $(SDC_FILE) $(PROJECT_DIR)/constraints/column_module.scan_free.sdc
 export ROUTER_SETTINGS_TCL = $(PROJECT_DIR)/tools/router_settings.tcl
