@@ -237,7 +237,9 @@ ci: signoff-function ci-flow column-early top-place top-check top-early
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # partition first, and the project's own checks. Every step runs even when
 # an earlier one fails, and make fails at the end if any did.
-SIGNOFF_CHECKS := flat-timing clock-tree bus-table scan-shift four-state check-floorplan top-check power-feeds-check ir-sum
+SIGNOFF_CHECKS := flat-timing clock-tree bus-table exceptions scan-shift four-state check-floorplan top-check power-feeds-check ir-sum
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -246,7 +248,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for level in column_module castlegar_bpe_top; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || failed="$$failed signoff:$$level"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
