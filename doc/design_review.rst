@@ -193,3 +193,30 @@ design as it stands and what is still open.
        Sign-off ``sdc``, ``constrained``, ``exceptions``, ``slack`` and
        ``crossings`` on the current layouts: pass, with 13,178 and 2,866
        excepted endpoints. Breakdown in :doc:`clocking`.
+   * - DR-14
+     - Port 1 of every SRAM is unused, but its ``clk1`` ran on the core
+       clock. In run t3 the far ``clk1`` pins of L2 and R2 arrived at 5.26
+       and 5.14 ns against 4.48 ns for the latest top flop, and the skew over
+       both levels was 1.267 ns.
+     - medium
+     - ``clk1`` is tied low in both SRAM wrappers, with ``csb1`` high. The
+       clock tree hooks hang only ``clk0`` on the register tree. The static
+       timer sees the tied pin as constant, and ``check_setup`` reports no
+       unclocked pin.
+     - ``make four-state``: the port 1 monitor checks ``clk1`` low and
+       ``csb1`` high in every core cycle at all eight SRAMs (passes, and
+       fails when ``clk1`` is put back on the core clock). ``make
+       clock-tree`` on the closing run.
+   * - DR-15
+     - The hand-off budget check found the top taking 8.49 ns of the
+       partition's 8.3 ns input budget at ``U3_col_column_module/I_scan_in[0]``
+       in functional mode. The net crosses the die from the west-edge scan
+       pins to the east copy. Flat slack on the path was +1.404 ns, so only
+       the split was missed.
+     - low
+     - Scan ports carry no data in functional mode and each is one flop
+       from its pin, so their outside share is 9.0 ns of the 11.904 ns
+       period. The partition's repair keeps 0.3 ns of setup in hand, since
+       the change alone moved its routed worst slack from +0.91 to +0.16 ns.
+     - ``make handoff`` (budgets at the four copies) and the partition's
+       sign-off on the closing run.

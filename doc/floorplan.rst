@@ -239,7 +239,7 @@ driver one level up, placed beside that driver, so the long wire has a
 driver of its own and the pin has as many stages as the flops.
 
 Port 1 of every SRAM is unused, and its clock pin is tied low in the RTL
-(design review row R3-7). Up to run t4 the clk1 pins were clocked as well.
+(design review row DR-14). Up to run t4 the clk1 pins were clocked as well.
 They lie up to 1 mm from any leaf, and in run t3 the clk1 pins of L2 and R2
 arrived at 5.26 and 5.14 ns against 4.48 ns for the latest top flop, which
 put the skew over both levels at 1.267 ns.
