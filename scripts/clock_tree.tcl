@@ -37,9 +37,24 @@ set failed 0
 # the insertion is judged on the late arrival.
 set sinks {}
 set unclocked 0
+set tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set ref [get_property [get_property $pin instance] ref_name]
+
+    # Port 1 clocks of the SRAMs are tied low in the RTL. Any other clock pin
+    # on a tie cell is still a failure.
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1
+            && [get_property [get_property $drivers instance] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
+        if {[string match sky130_sram_* $ref] && [get_property $pin lib_pin_name] eq "clk1"} {
+            incr tied
+            continue
+        }
+        puts "FAIL $mode $corner: $name is tied to a constant"
+        set failed 1
+        continue
+    }
     if {[string match sky130_sram_* $ref]} {
         set level sram
     } elseif {[regexp {^(U[0-3]_col_column_module)/} $name -> column]} {
@@ -66,6 +81,7 @@ if {$unclocked} {
     puts "FAIL $mode $corner: $unclocked register clock pins carry no clock"
     set failed 1
 }
+puts "NOTE $mode $corner: $tied SRAM port 1 clock pins tied low, left out"
 
 proc spread {entries} {
     set late [lmap entry $entries { lindex $entry 2 }]
