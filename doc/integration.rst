@@ -684,7 +684,3 @@ Open items
    * - SRAM paths
      - estimates from the typical view with a 10% derate
      - SRAM timing above
-   * - budget of ``U3_col_column_module/I_scan_in[0]``, ``func`` setup at ss
-     - margin -0.190 ns on a clean build of commit 84b5f71 (flat slack of
-       the path +1.404 ns), +0.590 ns on t4
-     - ``signoff/pending``
