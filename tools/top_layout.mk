@@ -2,3 +2,8 @@
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
 # The top's own tree gets 0.3 ns of the 0.8 ns allowed across both levels.
 TOP_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+
+# BUS LAYERS
+# The long buses' plan lives in flow/top/bus_plan.tcl; laypnr holds their
+# nets to the planned layers with a command of its own.
+export NET_LAYERS_TCL := $(CURDIR)/tools/net_layers.tcl
