@@ -4,7 +4,7 @@
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 
 # ANTENNAS
 # The 30% margin covers detailed routes that run longer than the global route.

@@ -79,6 +79,8 @@ export HOLD_SLACK_MARGIN = 0.15
 # slew limit in hand.
 export SLEW_MARGIN = 50
 export MIN_CLK_ROUTING_LAYER = met3
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tie_padding.tcl
+# The long buses are held to the layers of their plan from the first global
+# route on.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/bus_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
 export SKIP_REPORT_METRICS = 1

@@ -9,3 +9,12 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# The density limits of the front-end channel, the north spine and the wrap
+# file go with them. Detailed placement refuses the fixed taps that lie under
+# such a blockage.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}

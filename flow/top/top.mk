@@ -165,18 +165,23 @@ top-clocks: $(TOP)/cts.done
 	done; ! grep -q '^FAIL' $(TOP_CLOCK_LOG).*.log
 
 TOP_LOGS := $(TOP)/orfs/logs/sky130hd/castlegar_bpe_top/base
+TOP_REPORTS := $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base
 
 # GLOBAL ROUTE
 # met1 to met5, then antenna repair on the global routes.
 .PHONY: top-grt top-route top-final top-final-picture
-$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/tie_padding.tcl
+$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/tie_padding.tcl \
+    flow/top/bus_layers.tcl flow/top/bus_plan.tcl tools/net_layers.tcl
+	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
 	touch $@
 
+# The router writes a congestion report only where edges are over capacity,
+# so the old reports go before each run and a missing one reads as none.
 top-grt: $(TOP)/grt.done
 	@grep -E 'GRT-0018|GRT-9010|GRT-9011|^Total' $(TOP_LOGS)/5_1_grt.log | tail -4
 	@SRAM_LEF=$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef COLUMN_LEF=$(COLUMN_ABSTRACT)/column_module.lef \
-	    tclsh flow/top/spines.tcl $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base/congestion.rpt
+	    tclsh flow/top/spines.tcl $(TOP_REPORTS)/congestion_final.rpt $(TOP_LOGS)/5_1_grt.log
 
 # DETAILED ROUTE AND FILLER CELLS
 $(TOP)/route.done: $(TOP)/grt.done
@@ -189,8 +194,10 @@ top-route: $(TOP)/route.done
 # FINAL VIEWS
 # The routed database, DEF, netlist and one SPEF per corner, the merged GDS
 # with the partition's and the SRAMs' layouts, and timing in both modes at
-# both corners on the extracted parasitics.
+# both corners on the extracted parasitics. commit.txt beside them names the
+# commit they were written from and the sources that differed from it.
 TOP_MODES := func shift
+TOP_SOURCES := rtl constraints flow tools Makefile
 
 $(TOP)/final.done: $(TOP)/route.done $(COLUMN_GDS)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -199,6 +206,8 @@ $(TOP)/final.done: $(TOP)/route.done $(COLUMN_GDS)
 	$(TOP_FLOW) do-gds
 	$(PYTHON_EXE) flow/top/pin_datatype.py $(TOP_RESULTS)/6_final.gds $(TOP)/final/castlegar_bpe_top.gds \
 	    > $(TOP)/final/gds.log 2>&1 || (cat $(TOP)/final/gds.log; exit 1)
+	git rev-parse HEAD > $(TOP)/final/commit.txt
+	git status --porcelain --untracked-files=no -- $(TOP_SOURCES) | sed 's/^.../changed /' >> $(TOP)/final/commit.txt
 	touch $@
 
 # $(call stage_timing,DATABASE,SPEF_PREFIX,ESTIMATE,LOG_PREFIX)

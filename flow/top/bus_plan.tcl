@@ -1,0 +1,134 @@
+# LONG BUSES
+# Each bus is found from the drivers at its ends: a partition pin or a
+# register, by instance and pin name, followed through repeaters. The north
+# spine's met3 carries the column wrap, its met1 the load bus, the perf
+# strobes and the bottom-row chain, which hop between stations. The depth
+# chain has the south spine's met3 to itself. Lengths are the longest run
+# between registers. The links and the wrap copy name no drivers and are
+# not held: the links cross their channel between facing met3 pins, and the
+# wrap copy stays in the west strip.
+set ::bus_plan {
+    links {
+        layers met3
+        length 30
+    }
+    wrap {
+        drivers {{{^U3_col_column_module$} {^O_right_}}}
+        layers met3-met4
+        length 3600
+    }
+    wrap_copy {
+        layers met1-met3
+        length 200
+    }
+    load {
+        drivers {
+            {{^U_tile_sequencer_module\.S_root_} .}
+            {{^U_tile_sequencer_module\.U\d_col_sequencer_station_block\.} .}
+        }
+        layers met1-met2
+        length 1900
+    }
+    perf {
+        drivers {{{^U\d_col_column_module$} {^O_perf_}}}
+        layers met1-met2
+        length 2000
+    }
+    bottom_row {
+        drivers {
+            {{^U\d_col_column_module$} {^O_down_}}
+            {{^U_msg_msgstore_module\.U\d_col_msgstore_merge_block\.} .}
+        }
+        layers met1-met2
+        length 830
+    }
+    depth {
+        drivers {
+            {{^U\d_col_column_module$} {^O_depth_}}
+            {{^U_out_depth_module\.U\d_col_depth_merge_block\.} .}
+        }
+        layers met3-met4
+        length 830
+    }
+}
+
+# REPEATERS
+# buf_8 at ss_100C_1v60 keeps the slew within 0.375 ns, half the 0.75 ns
+# limit, over 620 um of met1 or met3 and the next buf_8's input.
+set ::repeater_cell sky130_fd_sc_hd__buf_8
+set ::repeater_spacing 620
+
+proc is_repeater {inst} {
+    regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]
+}
+
+# Nets from one driver pin, through every repeater behind it.
+proc repeated_nets {iterm} {
+    set nets {}
+    set front [list $iterm]
+    while {[llength $front]} {
+        set front [lassign $front driver]
+        set net [$driver getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $nets} {
+            continue
+        }
+        lappend nets $net
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || ![is_repeater [$load getInst]]} {
+                continue
+            }
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend front $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Half perimeter of a net's pins, in microns.
+proc net_span {net} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+        / double([$block getDbUnitsPerMicron])}
+}
+
+# Only the runs between stations, registers and partitions are held; a
+# station's own short nets keep every layer for its pins.
+set ::bus_hold_length 100.0
+
+proc bus_nets {bus} {
+    global bus_plan
+    set block [ord::get_db_block]
+    set nets {}
+    foreach driver [dict get $bus_plan $bus drivers] {
+        lassign $driver inst_pattern pin_pattern
+        foreach inst [$block getInsts] {
+            if {![regexp $inst_pattern [$inst getName]] || [is_repeater $inst]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [regexp $pin_pattern [[$iterm getMTerm] getName]]} {
+                    foreach net [repeated_nets $iterm] {
+                        if {[net_span $net] >= $::bus_hold_length} {
+                            lappend nets $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    lsort -unique $nets
+}
