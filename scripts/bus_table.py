@@ -2,7 +2,9 @@
 import argparse
 import hashlib
 import os
+import math
 import re
+import subprocess
 import sys
 
 COLUMNS = [f"U{i}_col_column_module" for i in range(4)]
@@ -48,6 +50,77 @@ def digest(path):
 def require(text, pattern, what):
     if not re.search(pattern, text, re.S):
         raise TableError(f"RTL no longer shows {what}")
+
+
+# BUS PLAN
+PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "top", "bus_plan.tcl")
+PLAN_DUMP = """
+source [lindex $argv 0]
+foreach {layer spacing} $::repeater_spacing {
+    puts "spacing $layer $spacing"
+}
+foreach bus [dict keys $::bus_plan] {
+    set entry [dict get $::bus_plan $bus]
+    set drivers {}
+    if {[dict exists $entry drivers]} {
+        set drivers [dict get $entry drivers]
+    }
+    puts "bus $bus [dict get $entry layers] [dict get $entry length] [llength $drivers]"
+    foreach driver $drivers {
+        puts "driver $bus [lindex $driver 0] [lindex $driver 1]"
+    }
+}
+"""
+
+
+def bus_plan(path):
+    """Planned layers, longest run and drivers of each bus, read by tclsh
+    from the flow's own plan."""
+    if not os.path.isfile(path):
+        raise TableError(f"missing bus plan {path}")
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin", path], input=PLAN_DUMP, text=True,
+                                capture_output=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise TableError(f"bus plan not read: {error}")
+    if result.returncode:
+        raise TableError(f"bus plan not read: {result.stderr.strip()}")
+    plan = {}
+    spacing = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["spacing"] and len(fields) == 3:
+            spacing[fields[1]] = float(fields[2])
+        elif fields[:1] == ["bus"] and len(fields) == 5:
+            plan[fields[1]] = {"layers": fields[2], "length": float(fields[3]), "drivers": []}
+        elif fields[:1] == ["driver"] and len(fields) == 4 and fields[1] in plan:
+            plan[fields[1]]["drivers"].append((re.compile(fields[2]), re.compile(fields[3])))
+        else:
+            raise TableError(f"unreadable bus plan line: {line}")
+    if not spacing or not plan:
+        raise TableError("bus plan gives no repeater spacing or no bus")
+    for bus, entry in plan.items():
+        layer = entry["layers"].split("-")[0]
+        if layer not in spacing:
+            raise TableError(f"bus plan gives no repeater spacing on {layer} for {bus}")
+        entry["repeaters"] = max(0, math.ceil(entry["length"] / spacing[layer]) - 1)
+        entry["spacing"] = spacing
+    return plan
+
+
+# COMMIT OF THE LAYOUT
+def layout_commit(def_path):
+    """Commit that the final views were written from, from the stamp that
+    the flow leaves beside them."""
+    path = os.path.join(os.path.dirname(def_path), "commit.txt")
+    lines = read(path).split("\n")
+    if not re.fullmatch(r"[0-9a-f]{40}", lines[0].strip()):
+        raise TableError(f"no commit in {path}")
+    changed = [line.split(None, 1)[1] for line in lines[1:] if line.startswith("changed ")]
+    if changed:
+        raise TableError(f"the layout in {os.path.dirname(def_path)} was built with uncommitted "
+                         f"changes to {', '.join(changed)}")
+    return lines[0].strip()[:12]
 
 
 # WIDTHS
@@ -107,6 +180,8 @@ def stations(rtl):
     require(wrap, r"S_word\s*<=\s*I_wrap_msg\s*;", "the wrap written from its input")
     require(wrap, r"O_left_msg\s*<=\s*A_wrap_msg\[", "the wrap copy from a register")
     require(top, r"\.O_left_msg\s*\(S_col_left_msg\[0\]\)", "the wrap copy into column 0")
+    require(top, r"wrap_module\s+U_left_wrap_module\s*\([^;]*\.I_col_depth_valid\s*\(S_col_depth_valid\[0\]\)",
+            "column 0's depth valid starting the wrap copy")
     require(sequencer, r"S_root_data\s*<=", "the load-bus root register")
     stations_found = re.findall(r"sequencer_station_block\s+(U\d)_col_sequencer_station_block", sequencer)
     if sorted(stations_found) != ["U0", "U1", "U2", "U3"]:
@@ -194,8 +269,8 @@ def layers(def_path):
     section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
     if not components or not section:
         raise TableError(f"no COMPONENTS or NETS section in {def_path}")
-    repeaters = {name for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M)
-                 if REPEATER.match(master)}
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M))
+    repeaters = {name for name, master in masters.items() if REPEATER.match(master)}
     nets = []
     net_at = {}
     for statement in section.group(1).split(";"):
@@ -212,8 +287,10 @@ def layers(def_path):
     for index, (pins, _) in enumerate(nets):
         for column, port in pins:
             if column in COLUMNS and port.split("[")[0] in group_of:
-                found.setdefault((column, group_of[port.split("[")[0]]), []).append(follow(index, nets, net_at, repeaters))
-    return found, nets, routed
+                route, passed = follow(index, nets, net_at, repeaters)
+                found.setdefault((column, group_of[port.split("[")[0]]), []).append(
+                    (route, passed, stages(index, nets, net_at, masters)))
+    return found, nets, routed, net_at, masters, repeaters
 
 
 def follow(start, nets, net_at, repeaters):
@@ -238,7 +315,7 @@ def follow(start, nets, net_at, repeaters):
 def layer_text(routes, nets):
     """Layers that carry at least 1% of the wire length, with their share."""
     total = {}
-    for index in set().union(*[route for route, _ in routes]) if routes else ():
+    for index in set().union(*[route[0] for route in routes]) if routes else ():
         for layer, length in nets[index][1].items():
             total[layer] = total.get(layer, 0) + length
     length = sum(total.values())
@@ -246,6 +323,65 @@ def layer_text(routes, nets):
         return "not routed"
     shares = sorted(((value / length, layer) for layer, value in total.items()), reverse=True)
     return ", ".join(f"{layer} {share:.0%}" for share, layer in shares if share >= 0.01)
+
+
+def planned_runs(plan, nets, net_at, components, repeaters):
+    """Every run of a planned bus in the DEF, from one of its drivers
+    through repeaters to the next register: the nets and the repeaters."""
+    runs = {}
+    for bus, entry in plan.items():
+        found = []
+        for index, (pins, _) in enumerate(nets):
+            for component, pin in pins:
+                if component in repeaters or component == "PIN":
+                    continue
+                if any(inst.search(component) and pin_re.search(pin) and is_output(components.get(component), pin)
+                       for inst, pin_re in entry["drivers"]):
+                    route, _ = follow(index, nets, net_at, repeaters)
+                    found.append((route, stages(index, nets, net_at, components)))
+                    break
+        runs[bus] = found
+    return runs
+
+
+STAGE = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_")
+
+
+def stages(start, nets, net_at, masters, memo=None, open_nets=None):
+    """Most buffers and inverters in series from one net to the registers
+    behind it. Hold delay cells are passed through but not counted."""
+    memo = {} if memo is None else memo
+    open_nets = set() if open_nets is None else open_nets
+    if start in memo:
+        return memo[start]
+    open_nets.add(start)
+    most = 0
+    for component, pin in nets[start][0]:
+        master = masters.get(component, "")
+        if pin != "A" or not REPEATER.match(master):
+            continue
+        for output in ("X", "Y"):
+            index = net_at.get((component, output))
+            if index is not None and index not in open_nets:
+                count = stages(index, nets, net_at, masters, memo, open_nets)
+                most = max(most, count + (1 if STAGE.match(master) else 0))
+    open_nets.discard(start)
+    memo[start] = most
+    return most
+
+
+def def_units(def_path):
+    match = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", read(def_path), re.M)
+    if not match:
+        raise TableError(f"no UNITS in {def_path}")
+    return int(match.group(1))
+
+
+def is_output(master, pin):
+    """Partition outputs are named O_, register outputs are Q or Q_N."""
+    if master == "column_module":
+        return pin.startswith("O_")
+    return pin in ("Q", "Q_N")
 
 
 # FLAT TIMING
@@ -279,41 +415,42 @@ def buses(station_counts):
         rows.append({
             "name": f"rightward link {i} to {i + 1}",
             "ends": [(COLUMNS[i + 1], "left_in", rf"^{COLUMNS[i]}/", rf"^{COLUMNS[i + 1]}/")],
-            "stations": "none", "latency": "1", "direct": True,
+            "stations": "none", "latency": "1", "direct": True, "plan": "links",
         })
     for i in range(3):
         rows.append({
             "name": f"leftward link {i + 1} to {i}",
             "ends": [(COLUMNS[i], "right_in", rf"^{COLUMNS[i + 1]}/", rf"^{COLUMNS[i]}/")],
-            "stations": "none", "latency": "1", "direct": True,
+            "stations": "none", "latency": "1", "direct": True, "plan": "links",
         })
     rows.append({
         "name": "column wrap, 3 to the wrap register file",
         "ends": [(COLUMNS[3], "right_out", rf"^{COLUMNS[3]}/", r"^U_left_wrap_module\.")],
-        "stations": "none, written on arrival", "latency": "1", "direct": True,
+        "stations": "none, written on arrival", "latency": "1", "direct": True, "plan": "wrap",
     })
     rows.append({
         "name": "wrap copy into column 0",
         "ends": [(COLUMNS[0], "left_in", r"^U_left_wrap_module\.", rf"^{COLUMNS[0]}/")],
-        "stations": "none", "latency": "1",
+        "stations": "none", "latency": "1", "plan": "wrap_copy",
     })
     station = r"^U_tile_sequencer_module\.U{i}_col_sequencer_station_block\."
     rows.append({
         "name": "load, shared, one valid per column",
         "ends": [(column, "load", station.format(i=i), rf"^{column}/") for i, column in enumerate(COLUMNS)],
         "stations": "root register, one station per column", "latency": "2 from the root",
+        "plan": "load",
     })
     rows.append({
         "name": "control in (tile start, parameters, parity)",
         "ends": [(column, "control_in", station.format(i=i), rf"^{column}/") for i, column in enumerate(COLUMNS)],
         "stations": "root register, one station per column; parity is a constant",
-        "latency": "2 from the root",
+        "latency": "2 from the root", "plan": "load",
     })
     rows.append({
         "name": "control out (perf strobes)",
         "ends": [(column, "control_out", rf"^{column}/", r"^U_stat_perf_module\.S_(read|write)_station")
                  for column in COLUMNS],
-        "stations": "one strobe station", "latency": "2 to the counter",
+        "stations": "one strobe station", "latency": "2 to the counter", "plan": "perf",
     })
     down = station_counts["down"]
     rows.append({
@@ -322,14 +459,18 @@ def buses(station_counts):
                  for i, column in enumerate(COLUMNS)],
         "stations": "merge station per column, " + span(down.values()) + " on the way",
         "latency": span([count + 1 for count in down.values()]) + " to the write buffer",
+        "plan": "bottom_row",
     })
     depth = station_counts["depth"]
     rows.append({
         "name": "depth, shared, to the depth FIFO",
-        "ends": [(column, "depth", rf"^{column}/", rf"^U_out_depth_module\.U{i}_col_depth_merge_block\.")
+        "ends": [(column, "depth", rf"^{column}/", rf"^U_out_depth_module\.U{i}_col_depth_merge_block\."
+                  + (r"|^U_left_wrap_module\." if i == 0 else ""))
                  for i, column in enumerate(COLUMNS)],
-        "stations": "merge station per column, " + span(depth.values()) + " on the way",
+        "stations": "merge station per column, " + span(depth.values()) + " on the way; column 0's "
+                    "valid also starts the wrap copy",
         "latency": span([count + 1 for count in depth.values()]) + " to the FIFO",
+        "plan": "depth",
     })
     return rows
 
@@ -361,7 +502,7 @@ def cell(text):
     return text.replace("\n", " ")
 
 
-def write(args, rows, widths, slacks, found_layers, nets, routed, through):
+def write(args, rows, widths, slacks, found_layers, nets, routed, through, plan, runs, commit, units):
     lines = [
         ".. Generated by scripts/bus_table.py (make bus-table). Edit the generator,",
         "   not this file.",
@@ -383,9 +524,19 @@ def write(args, rows, widths, slacks, found_layers, nets, routed, through):
         "neighbours takes one cycle with no station. A feedthrough is a partition",
         "input that reaches an output through repeaters alone.",
         "",
+        "The planned layers and repeaters come from the flow's bus plan",
+        "(``flow/top/bus_plan.tcl``): the layer pair that the router holds the",
+        "bus to, and the repeaters that its longest run between registers needs",
+        "at the planned spacing. The routed column gives the layers of the runs",
+        "of the bus from the drivers that the plan names (partition pins or",
+        "registers) to the next register, and the median and the largest number",
+        "of buffers and inverters in series on the runs that are longer than the",
+        "planned spacing. Rows that the plan does not hold use their own nets.",
+        "",
         "The generator fails where the worst flat path of a bus does not start and",
-        "end at the registers that the RTL places there, or where an input has",
-        "changed since the flat timing run.",
+        "end at the registers that the RTL places there, where an input has",
+        "changed since the flat timing run, or where the layout was built with",
+        "uncommitted changes.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -393,6 +544,8 @@ def write(args, rows, widths, slacks, found_layers, nets, routed, through):
         "   * - bus",
         "     - width",
         "     - layers",
+        "     - planned layers, repeaters",
+        "     - routed on the planned runs",
         "     - stations",
         "     - feedthroughs",
         "     - latency (cycles)",
@@ -406,16 +559,28 @@ def write(args, rows, widths, slacks, found_layers, nets, routed, through):
                   for route in found_layers.get(key, [])]
         stations_text = row["stations"]
         if row.get("direct"):
-            buffered = sum(1 for _, passed in routes if passed)
+            buffered = sum(1 for _, passed, _ in routes if passed)
             stations_text += f", {buffered} of {len(routes)} bits through top-level repeaters"
         setup = worst(slacks, row["ends"], "setup", "slow")
         hold = worst(slacks, row["ends"], "hold", "fast")
         pins = {f"{column}/{port}" for column, group, _, _ in row["ends"] for port in GROUPS[group]}
         crossing = sorted(f"{a} to {b}" for a, b in through if any(p.endswith("/" + a) for p in pins))
+        if row["plan"] not in plan:
+            raise TableError(f"no entry {row['plan']} in the bus plan for {row['name']}")
+        entry = plan[row["plan"]]
+        planned_runs_found = runs[row["plan"]] if entry["drivers"] else [(route, count) for route, _, count in routes]
+        # Repeaters are counted on the runs long enough to need one.
+        reach = min(spacing for spacing in entry["spacing"].values())
+        counts = sorted(count for route, count in planned_runs_found
+                        if sum(sum(nets[index][1].values()) for index in route) / units >= reach)
+        typical = counts[len(counts) // 2] if counts else 0
+        most = counts[-1] if counts else 0
         lines += [
             f"   * - {row['name']}",
             f"     - {width}",
             f"     - {layer_text(routes, nets)}",
+            f"     - {entry['layers']}, {entry['repeaters']}",
+            f"     - {layer_text(planned_runs_found, nets)}; {typical} repeaters, at most {most}",
             f"     - {stations_text}",
             f"     - {', '.join(crossing) if crossing else 'none'}",
             f"     - {row['latency']}",
@@ -429,6 +594,8 @@ def write(args, rows, widths, slacks, found_layers, nets, routed, through):
         "",
         "Run",
         "---",
+        "",
+        f"The layouts were built from commit ``{commit}``.",
         "",
         f"The slack comes from ``make flat-timing`` with its logs in ``{args.timing}``, the",
         f"layers from ``{args.def_path}`` ({routed} routed nets) and the",
@@ -463,7 +630,14 @@ def main():
         widths = port_widths(args.rtl)
         rows = buses(stations(args.rtl))
         through = feedthroughs(args.column_netlist)
-        found_layers, nets, routed = layers(args.def_path)
+        found_layers, nets, routed, net_at, masters, repeaters = layers(args.def_path)
+        units = def_units(args.def_path)
+        plan = bus_plan(PLAN)
+        runs = planned_runs(plan, nets, net_at, masters, repeaters)
+        for bus, entry in plan.items():
+            if entry["drivers"] and not runs[bus]:
+                raise TableError(f"no net of the planned bus {bus} in {args.def_path}")
+        commit = layout_commit(args.def_path)
         slacks = bus_slacks(args.timing)
         for key in [(column, group) for column in COLUMNS for group in GROUPS]:
             if key in UNUSED:
@@ -471,7 +645,7 @@ def main():
             for check, corner in [("setup", "slow"), ("hold", "fast")]:
                 if (check, corner) + key not in slacks:
                     raise TableError(f"no {check} path at {corner} through {key[0]} {key[1]}")
-        write(args, rows, widths, slacks, found_layers, nets, routed, through)
+        write(args, rows, widths, slacks, found_layers, nets, routed, through, plan, runs, commit, units)
     except TableError as error:
         print(f"FAIL bus table: {error}")
         return 1

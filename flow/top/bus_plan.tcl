@@ -53,10 +53,11 @@ set ::bus_plan {
 }
 
 # REPEATERS
-# buf_8 at ss_100C_1v60 keeps the slew within 0.375 ns, half the 0.75 ns
-# limit, over 620 um of met1 or met3 and the next buf_8's input.
-set ::repeater_cell sky130_fd_sc_hd__buf_8
-set ::repeater_spacing 620
+# Repair builds the long runs from inverters. An inv_4 at ss_100C_1v60 keeps
+# the slew within 0.375 ns, half the 0.75 ns limit, over this much wire of
+# the bus's horizontal layer and the next inv_4's input.
+set ::repeater_cell sky130_fd_sc_hd__inv_4
+set ::repeater_spacing {met1 380 met3 340}
 
 proc is_repeater {inst} {
     regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]
