@@ -96,10 +96,10 @@ rows stop 15 um from every macro side, so a channel has neither rows nor
 taps. The links cross each channel straight on met3 in one cycle.
 
 We sized the spines from the nets that cross each cut between partitions
-in the placed design (``make top-congestion``). A net whose pins lie on both
-sides of a cut and between the south edge and the second SRAM row crosses
-that cut in a spine, and the links between neighbours are left out because
-they cross in the channel.
+in the placed design of run t3 (``make top-congestion``). A net whose pins
+lie on both sides of a cut and between the south edge and the second SRAM
+row crosses that cut in a spine, and the links between neighbours are left
+out because they cross in the channel.
 
 .. list-table::
    :header-rows: 1
@@ -117,23 +117,235 @@ they cross in the channel.
      - 84
      - 212
 
-The south spine offers 296 met1 and 148 met3 horizontal tracks, and the
-north spine 571 and 285. The north spine carries more than the plan's
-count. The partitions' link pins lie in the upper half of their edges, so
-the column wrap runs through the north spine, and the cost unit, which the
-placer puts in the gap west of L1 and R1, feeds the load bus from there.
-At the worst cut the nets take 33% of the met1 and met3 tracks together.
-The trial global route of the placed design, with the clock nets as
-signals, leaves 25 tracks over the adjusted capacity on 25 gcell edges, all
-with free tracks, and 0.1% of the die above 100%. ``flow/top/spines.tcl``
-sums the router's congestion report of the full layout by spine.
+The partitions' link pins lie in the upper half of their edges, so the
+column wrap runs through the north spine, together with the load bus, the
+perf strobes and the bottom-row messages. The depth chain has the south
+spine to itself.
 
-The wrap register file is held in the west strip by a placement region
-around its registers, with the west ends of both spines. Left free, the
-placer put it in the north spine halfway between columns 3 and 0, and the
-trial route overflowed there. The region steers global placement only and
-is dropped before repair and legalization, because the legalizer keeps
-every other cell out of a region.
+Three bands carry buses rather than logic, and their cells are held to 30%
+density during global placement, about half the top's target of 0.55:
+
+* the front-end channel between the SRAM rows, over the whole core width,
+  because between an L and an R SRAM it carries the port-0 data of its own
+  pair and of the pairs east of it;
+* the north spine over the partitions, so that the cost unit and the line
+  buffer stay north of it;
+* the wrap register file's box in the west strip (see below).
+
+The limits are partial placement blockages, created with the floorplan and
+dropped with the regions after global placement, because detailed placement
+refuses the fixed taps under them.
+
+Long buses
+~~~~~~~~~~
+
+Each long bus gets a layer pair, a share of its spine's tracks, a repeater
+distance and its stations. The plan is ``flow/top/bus_plan.tcl``, which the
+flow reads before the first global route and the bus table reads for its
+planned columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits across a cut
+     - spine
+     - layers
+     - longest run between registers (um)
+     - repeaters on that run
+     - stations
+   * - column wrap
+     - 68
+     - north
+     - met3, met4
+     - 3,600
+     - 10
+     - none, one cycle from column 3 to the wrap register file
+   * - load and control in
+     - 80
+     - north
+     - met1, met2
+     - 1,900, root to the station of column 0 or 3
+     - 4
+     - root register, one station per column
+   * - perf strobes
+     - 2 per column
+     - north
+     - met1, met2
+     - 2,000
+     - 5
+     - one strobe station
+   * - bottom-row messages
+     - 67
+     - north
+     - met1, met2
+     - 830 per hop
+     - 2 per hop
+     - merge station per column
+   * - depth
+     - 35
+     - south
+     - met3, met4
+     - 830 per hop
+     - 2 per hop
+     - merge station per column
+   * - links
+     - 68 each way
+     - channel
+     - met3
+     - 30
+     - 0
+     - none
+
+The track budget follows from the spine heights and the router's 20%
+reserve on every layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine
+     - height (um)
+     - met1 tracks, after reserve
+     - met3 tracks, after reserve
+     - planned use
+   * - north
+     - 194.16
+     - 571, 457
+     - 285, 228
+     - met3: wrap 68 (30%); met1: load and control 80, strobes 8,
+       bottom-row chain 67, 155 in all (34%)
+   * - south
+     - 100.64
+     - 296, 237
+     - 148, 118
+     - met3: depth chain 35 (30%)
+
+All four northern buses on met3 would take 223 of its 228 tracks, so one
+of them gets met3 and the others met1. The wrap gets met3 because it is the
+only bus that crosses the whole die in one cycle with no station, and the
+load, strobes and bottom-row chain hop between stations that sit right
+above the partition pins. met1 keeps two thirds of its tracks for the
+stations' own wiring and the pin drops. met5 carries the top's straps every
+13.6 um and is left to the router.
+
+The repeater distance comes from the slew limit at ss_100C_1v60. A run of
+length L on one layer, driven by a repeater and ending on the next one's
+input, reaches the far end with the driver's Liberty output transition at
+the load c L + Cin plus 2.2 r L (c L / 2 + Cin) from the wire itself. r and
+c are the platform's values (``setRC.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r (ohm/um)
+     - c (fF/um)
+     - inv_4 at 0.375 ns (um)
+     - buf_8 at 0.375 ns (um)
+     - buf_8 at 0.75 ns (um)
+   * - met1
+     - 0.893
+     - 0.172
+     - 380
+     - 620
+     - 1,140
+   * - met3
+     - 0.157
+     - 0.215
+     - 340
+     - 620
+     - 1,260
+   * - met4
+     - 0.157
+     - 0.148
+     - 490
+     - 880
+     - 1,770
+
+We plan at 0.375 ns, half the 0.75 ns limit, because repair works to that
+figure (``SLEW_MARGIN``) and antenna diodes load the nets afterwards. Repair
+builds long runs from inv_4 and inv_6 pairs, so the plan counts inv_4
+stages: one every 340 um on met3 and 380 um on met1. Note that at these
+distances the driver's resistance sets the slew, and met3's higher
+capacitance per micron costs as much as met1's higher resistance. The layer
+choice therefore follows the track budget. It still saves wire delay on the
+wrap, where the Elmore delay of a 340 um stage is 2 ps on met3 against 9 ps
+on met1.
+
+Before the first global route, ``flow/top/bus_layers.tcl`` finds each
+planned bus from its drivers (partition pins or registers) through its
+repeaters and holds every net of it that is longer than 100 um to its
+layers, so that a station's own short nets keep every layer for their pins.
+Buffers that repair adds later take the layers over. The router may leave
+the pair to reach a pin. The links and the wrap copy are not held: the
+links run between facing met3 pins, and the wrap copy stays in the west
+strip.
+
+What the router reached in run t5 (``doc/bus_table.rst``):
+
+* wrap: met3 84%, met4 15%, against met1 55% before the plan;
+* load and control: met1 73%, met2 27%;
+* bottom-row chain: met1 81%, met2 18%;
+* depth: met3 79%, met4 17%, the rest in the drops to the partition pins.
+
+Repeaters are left to repair, which places more than the plan on the wrap
+and the load bus: 14 in series on a typical wrap bit (at most 17) against
+10 planned, and 8 (at most 12) from the root to a far station against 4.
+Repair sizes these runs for delay and for the fan-out to four stations as
+well as for slew, so we did not hold the repeaters to the plan.
+
+Stations and register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement regions, found by instance name, hold the registers of each
+station and register file where its data flows. A region steers global
+placement only and is dropped before repair and legalization, because the
+legalizer keeps every other cell out of a region. Gates whose loads all lie
+in a region's group join it, because synthesis leaves them without their
+module's name.
+
+* Each column's load station and bottom-row merge station sit in the north
+  spine across from the column's own pins (20 um beyond the first and last
+  pin, 80 um deep), and its depth merge station sits in the south spine
+  below its depth pins. Left free, the placer drew all twelve towards the
+  middle of the die, up to 1.2 mm from their columns. They start three
+  rows from the partition edge, because the first rows share their gcells
+  with the partition's obstruction.
+* The wrap register file is in the west strip, from the bottom of column
+  0's link pins up to the north spine, where the wrap arrives. Column 0's
+  leftward outputs are open, so the strip beside them is free. Its box is
+  held to 30% because every wrap bit fans out to eight words and returns
+  through an eight-way multiplexer.
+* The depth FIFO is in the east strip, between the last depth station and
+  the depth ports.
+* Each SRAM's select, write enable and address registers are in the rows
+  west of it, level with its west-edge pins.
+
+Congestion
+~~~~~~~~~~
+
+The global route of run t4 left 196 gcell edges 207 tracks over the
+adjusted capacity, against 6 edges in run t3. Rebuilding run t3's commit
+with the present tools gave 142 edges, in the same place as t4, so the rise
+did not come from a change between the two runs. Of the 154 tracks over
+capacity after the first global route in our baseline (commit 4f21b10),
+151 lay in the front-end channel at x 2,000 to 2,200 um, where the channel
+meets L1 and R1. The SRAM data registers and read multiplexers of all
+three banks (``S_write_*``, ``S_copy_*``, ``O_read_*``) sat there at 50 to
+60% density, and their own nets and the port-0 data of L1, R1, L2 and R2
+exceeded the horizontal tracks by up to 4 of 13 to 18 on a gcell edge.
+``flow/top/spines.tcl`` counted all of it as "other", because it only knew
+the spines.
+
+With the channel held to 30% the channel cleared, and the next overflow
+appeared in the north spine, the west strip and the south spine. The
+stations, the wrap file, the depth FIFO and the launch registers were then
+placed as above, and the buses were held to their layers. Every global
+route of the top now ends with no edge over capacity, and the tightest
+area is 97% of what detailed routing can fill. ``make top-grt`` sums the
+last congestion report by band with the channel as a band of its own, and
+removes the old reports before each run, because the router writes none
+when no edge is over capacity.
 
 Pins
 ~~~~
@@ -328,7 +540,8 @@ partition's port buffer and the neighbour's pin load.
 Routing
 ~~~~~~~
 
-Signals route on met1 to met5 and clocks on met3 to met5. Antennas are
+Signals route on met1 to met5 and clocks on met3 to met5, and the long
+buses keep to the layers of their plan. Antennas are
 repaired on the global routes with a margin of 30% below the allowed ratios.
 The detailed router then runs, filler cells are placed, and
 ``make top-final`` writes the DEF, the netlist, one SPEF per corner from the

@@ -110,3 +110,13 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - not recounted
      - :doc:`t3_routed_top`
+   * - t5
+     - castlegar_bpe_top
+     - GDS
+     - +1.015
+     - 0
+     - +0.351 / +0.014
+     - 0 edges (23 in the trial route at placement)
+     - 0
+     - 4,396,135 with macros (67%)
+     - :doc:`t5_buses`
