@@ -122,14 +122,15 @@ column wrap runs through the north spine, together with the load bus, the
 perf strobes and the bottom-row messages. The depth chain has the south
 spine to itself.
 
-Three bands carry buses rather than logic, and their cells are held to 30%
-density during global placement, about half the top's target of 0.55:
+Three areas are held to 30% cell density during global placement, about
+half the top's target of 0.55:
 
 * the front-end channel between the SRAM rows, over the whole core width,
   because between an L and an R SRAM it carries the port-0 data of its own
   pair and of the pairs east of it;
-* the north spine over the partitions, so that the cost unit and the line
-  buffer stay north of it;
+* the north spine over the partitions, which is for the long buses, their
+  stations and repeaters, so that the cost unit and the line buffer stay
+  north of it;
 * the wrap register file's box in the west strip (see below).
 
 The limits are partial placement blockages, created with the floorplan and
@@ -290,7 +291,7 @@ What the router reached in run t5 (``doc/bus_table.rst``):
 
 Repeaters are left to repair, which places more than the plan on the wrap
 and the load bus: 14 in series on a typical wrap bit (at most 17) against
-10 planned, and 8 (at most 12) from the root to a far station against 4.
+10 planned, and 8 on a typical run of the load bus (at most 12) against 4.
 Repair sizes these runs for delay and for the fan-out to four stations as
 well as for slew, so we did not hold the repeaters to the plan.
 
