@@ -275,8 +275,9 @@ on met1.
 
 Before the first global route, ``flow/top/bus_layers.tcl`` finds each
 planned bus from its drivers (partition pins or registers) through its
-repeaters and holds every net of it that is longer than 100 um to its
-layers, so that a station's own short nets keep every layer for their pins.
+repeaters and holds to its layers every net at a partition pin and every
+other net whose cells span 100 um or more, so that a station's own short
+nets keep every layer for their pins.
 Buffers that repair adds later take the layers over. The router may leave
 the pair to reach a pin. The links and the wrap copy are not held: the
 links run between facing met3 pins, and the wrap copy stays in the west

@@ -88,7 +88,8 @@ proc repeated_nets {iterm} {
     return $nets
 }
 
-# Half perimeter of a net's pins, in microns.
+# Half perimeter of the cells on a net, in microns. A partition counts with
+# its whole outline, so a net at a partition pin always reaches the length.
 proc net_span {net} {
     set block [ord::get_db_block]
     set xs {}
@@ -106,8 +107,9 @@ proc net_span {net} {
         / double([$block getDbUnitsPerMicron])}
 }
 
-# Only the runs between stations, registers and partitions are held; a
-# station's own short nets keep every layer for its pins.
+# The runs between stations, registers and partitions are held, and so are
+# the drops to the partition pins. A station's own short nets keep every
+# layer for its cells' pins.
 set ::bus_hold_length 100.0
 
 proc bus_nets {bus} {
