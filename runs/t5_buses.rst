@@ -27,8 +27,11 @@ meets L1 and R1. From t4's report:
        bbox = (2021.7000, 1380.0000) - (2028.6000, 1386.9000) on Layer -
    [INFO GRT-9011] Tightest area (2028.6, 1269.6) (2056.2, 1297.2) um: 110% of what detailed routing can fill; 0.4% of the die is above 100%.
 
-Of the baseline's 154 tracks over capacity after the first route, 151 lay
-at x 2,000 to 2,200 um and y 1,263 to 1,385 um. The nets there are the
+Summed by band with the present ``spines.tcl``, t4's report gives 172
+tracks over on 130 edges in the front-end channel, 8 on 8 in the north
+spine and none in the south spine. Of the baseline's 154 tracks over
+capacity after the first route, 151 lay at x 2,000 to 2,200 um and y 1,263
+to 1,385 um. The nets there are the
 line buffer's read, copy and write data (``O_read_*``, ``S_copy_*``,
 ``S_write_*``) and their repair buffers. The placer had packed the SRAM
 data registers and read multiplexers of all three banks at 50 to 60%
