@@ -3,9 +3,11 @@ t5: long-bus plan and the top's global-route overflow
 
 We rebuilt the top in ``build/h_bus`` from synthesis, first at commit
 4f21b10 (SRAM port-1 clocks tied low) as a baseline, then through a series
-of trials judged at global route, and last from the committed flow at
-681188e with ``make BUILD=build/h_bus top-final``, ``flat-timing`` and
-``bus-table``. Run t5 is that last build.
+of trials judged at global route, and last from the committed flow with
+``make BUILD=build/h_bus top-final``, ``flat-timing`` and ``bus-table``.
+Run t5 is that last build, at 681188e and again at 2ec770f, and a build
+from synthesis in an empty folder at f7aaf87 gave the same figures and
+the same parasitics.
 
 Cause
 -----
@@ -170,7 +172,9 @@ Open and unchecked
   +0.002 ns in the flat run, from ``IO_scan_in[8]`` to the first flop of
   chain 8 (``U_stat_perf_module.O_frames[6]``), whose clock arrives 0.18 ns
   after the port's reference. Repair holds 0.15 ns on estimated wires, and
-  the routed clock took it back. No hold repair runs after routing.
+  the routed clock took it back. No hold repair runs after routing. A
+  second hold repair on the global routes, with the constraints read again,
+  left the path at +0.013 ns and was taken out.
 * Sign-off was not run on this layout, since its configuration reads the
   main build.
 * Repeaters follow repair, not the plan: 14 in series on a typical wrap
@@ -180,5 +184,4 @@ Open and unchecked
 * The trial route at placement (``make top-congestion``) still leaves 23
   edges, because it routes before the clock tree and the repairs.
 * The global route answers strongly to placement: a single change of region
-  depth once moved it from 6 to 177 edges. t5's flow was built twice from
-  the committed files (6754f31 and 681188e) with the same figures.
+  depth once moved it from 6 to 177 edges.
