@@ -52,6 +52,36 @@ repair_design_helper
 
 # TIMING REPAIR
 repair_timing_helper
+
+# HOLD AT INPUT PORTS
+# Hold repair left a scan input at +0.014 ns at ff after routing, although
+# it had the full margin here. Its flop is clocked 0.18 ns after the mean
+# arrival that the port delay counts from, and routing moves both. A load
+# whose path from an input port keeps less than 0.2 ns above the hold margin
+# at the fast corner, and at least 2 ns of setup at the slow one, gets a
+# delay cell in front of it.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.2}]
+set hold_loads {}
+foreach port [all_inputs -no_clocks] {
+    foreach path [find_timing_paths -from $port -path_delay min -corner fast \
+            -group_path_count 64 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set endpoint [get_property $path endpoint]
+        set name [get_full_name $endpoint]
+        if {[string first / $name] < 0} {
+            continue
+        }
+        set setup [find_timing_paths -from $port -to $endpoint -path_delay max -corner slow]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 2.0} {
+            continue
+        }
+        dict set hold_loads $name 1
+    }
+}
+foreach load [dict keys $hold_loads] {
+    insert_buffer -load_pins [get_pins $load] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+        -buffer_name hold_port -net_name hold_port_net
+}
+puts "hold at input ports: [dict size $hold_loads] loads behind a delay cell"
 detailed_placement
 check_placement -verbose
 
