@@ -313,9 +313,9 @@ MESSAGES_ODD_PARAMS = (3, 9, 3, 13)
 MESSAGES_FLAT_PARAMS = (0, 15, 1, 15)
 
 
-def messages_case(seed, params, lowest=9):
-    # Blocks of disparity 9 to 13 with a noisy right image and flat patches in the left one, so
-    # that many decisions rest on the messages.
+def message_pair(seed, lowest):
+    # Blocks of five disparities from the lowest with a noisy right image and flat patches in
+    # the left one, so that many decisions rest on the messages.
     rng = np.random.default_rng(seed)
     blocks = rng.integers(lowest, lowest + 5, (HEIGHT // 8 + 1, WIDTH // 8 + 1))
     y, x = np.mgrid[0:HEIGHT, 0:WIDTH]
@@ -323,6 +323,11 @@ def messages_case(seed, params, lowest=9):
     right = np.clip(right + rng.normal(0.0, 10.0, right.shape), 0, 255).astype(np.uint8)
     patches = rng.random((HEIGHT // 4 + 1, WIDTH // 4 + 1)) < 0.4
     left = np.where(patches[y // 4, x // 4], 128, left).astype(np.uint8)
+    return left, right
+
+
+def messages_case(seed, params, lowest=9):
+    left, right = message_pair(seed, lowest)
 
     stream = Stream(seed)
     stream.parameters(*params)
@@ -364,12 +369,51 @@ def case_messages_odd():
     return messages_case(821, MESSAGES_ODD_PARAMS)
 
 
+EARLY_WRITTEN = (15, 15, 15, 15)
+EARLY_RESET = (2, 6, 1, 15)
+SWEEP_BEATS = 8
+
+
+def case_early_rows():
+    stream = Stream(7)
+    stream.enable(1)
+    left, right = message_pair(119, 0)
+    stream.parameters(*EARLY_WRITTEN)
+    stream.frame(left, right, 1)
+    stream.parameters(*EARLY_RESET)
+    stream.frame(left, right, 1)
+
+    left, right = scene(115)
+    stream.frame(left, right, 8)
+    left, right = scene(116)
+    stream.frame(left, right, 9)
+
+    def check(beats):
+        frames = model.assemble_frames(stream.records)
+        assert [len(frame.lines) for frame in frames] == [HEIGHT, HEIGHT, HEIGHT, 9]
+        # The reset sweep tells the two sets apart by the first beats of frames 1 and 2.
+        first = beats[:SWEEP_BEATS]
+        second = beats[BEATS_PER_FRAME:BEATS_PER_FRAME + SWEEP_BEATS]
+        differing = sum(a != b for a, b in zip(first, second))
+        assert differing * 2 >= SWEEP_BEATS, "the two parameter sets barely differ in the first tiles"
+        return [f"Frames 1 and 2 differ only in their parameter sets, and {differing} of their",
+                f"first {SWEEP_BEATS} beats differ."]
+
+    about = ["Frame 1 (15 for every parameter) and frame 2 (the reset set) each end after",
+             "row 0 of the same image, a noisy pair with flat patches and disparities of 0",
+             "to 4. Frame 3 ends after rows 0 to 7 of a textured pair. Each is completed",
+             "with copies of its last line and produces a whole frame. Frame 4 gives rows",
+             "0 to 8 (tile row 0)."]
+    return stream.records, 3 * BEATS_PER_FRAME + BEATS_PER_TILE_ROW, about, check
+
+
 CASES = {
     "workload": case_workload,
     "wrap": case_wrap,
     "params": case_params,
     "errors": case_errors,
     "early_frame": case_early_frame,
+    "early_rows": case_early_rows,
     "disable": case_disable,
     "messages": case_messages,
     "messages_odd": case_messages_odd,
