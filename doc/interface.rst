@@ -210,13 +210,151 @@ changes nothing. A write to a read-only register is ignored without error.
      - 0
 
 STATUS bits and the read-only figures are copies in the ``apb_clk`` domain of
-core values, refreshed by a handshake. A read may return a value up to a few
-microseconds old. The perf figures are cleared by a core reset, STATUS only
-by an APB reset or a write of 1.
+core values, refreshed by a handshake, so a read may return an old value (see
+crossing times below). The perf figures are cleared by a core reset, STATUS
+only by an APB reset or a write of 1.
 
 A parameter write takes effect at the next frame whose frame-start beat is
 accepted after the write has crossed to the core. Writes during a frame
 never change that frame.
+
+Outputs while not valid
+-----------------------
+
+Every output has a defined value in every cycle. The requirements leave the
+values outside a transfer open, so they are settled from what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - value while not transferring
+   * - ``IO_depth_data``, ``IO_depth_frame_start``
+     - hold the last beat shown with ``IO_depth_valid`` = 1, and are 0 from
+       a core reset until the first beat
+   * - ``IO_apb_pready``
+     - 0 outside the access phase and during an APB reset
+   * - ``IO_apb_prdata``, ``IO_apb_pslverr``
+     - loaded only at the clock edge that ends the setup phase or a wait
+       cycle of an access, and held otherwise. They are 0 during an APB
+       reset. During a write the loaded data has no meaning.
+   * - ``IO_pix_ready``
+     - 0 during a core reset
+
+The testbench checks these values in every cycle of every run.
+
+Times after reset
+-----------------
+
+Edges below are rising edges of the named clock, counted from the release of
+the reset port, so edge 1 is the first edge after it. Each reset is released
+by a two-flop synchronizer (``cell_rstsync``) at edge 2, and the ready or
+response register that it holds can set at edge 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - released
+     - port
+     - high from edge
+     - an access offered at once completes at edge
+     - worst time
+   * - ``IO_core_rst_n``
+     - ``IO_pix_ready``
+     - core 3
+     - core 4
+     - 35.712 ns
+   * - ``IO_apb_rst_n``
+     - ``IO_apb_pready``, any access but a CTRL write
+     - APB 3
+     - APB 4
+     - 120 ns
+   * - ``IO_apb_rst_n`` or ``IO_core_rst_n``
+     - ``IO_apb_pready``, CTRL write
+     - APB 4
+     - APB 5
+     - 160 ns
+
+A CTRL write also waits for the link-ready flag in the ``apb_clk`` domain,
+which is set one edge after the synchronizer of the handshake reset, and
+either port reset clears that synchronizer. After ``IO_core_rst_n`` alone,
+accesses other than a CTRL write are not delayed. The worst time counts from
+the release to the edge where the port rises.
+
+Crossing times
+--------------
+
+The parameter set and the status word each cross in a four-phase handshake
+with a two-flop synchronizer (``cell_sync2``) on each side. The receiving
+side takes the held word after two samples that agree and then raises its
+acknowledge.
+
+A write to CTRL, SMOOTH or COST that completes at APB edge W is sent when the
+handshake is idle. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - counted from
+     - edges
+   * - request rises with the new set
+     - write completes (W)
+     - APB 2
+   * - core shadow takes the set
+     - request rises
+     - core 5
+   * - request falls
+     - shadow takes the set
+     - APB 3
+   * - acknowledge falls
+     - request falls
+     - core 3
+   * - next request may rise
+     - acknowledge falls
+     - APB 3
+
+A pixel beat carries the new enable and parameters when it transfers at the
+sixth core edge after the request rises or later. A write that completes
+while a transfer is in flight goes with the next request, so it waits for the
+rest of that handshake.
+
+Status and figures are sent in one transfer after another. A status request
+is committed into STATUS at the fifth APB edge after it rises. Its request
+falls 3 core edges after the commit, its acknowledge 3 APB edges after that,
+and the next request rises 3 core edges later. An event that the core sees
+at core edge E (a dropped beat that transfers at E, for example) joins the
+pending set at edge E + 2 and leaves with the first request after that edge.
+A STATUS read whose setup phase ends at the sixth APB edge after that request
+returns the event. The figure registers travel in the same transfers.
+
+The worst cases below are taken over every phase of ``IO_apb_clk`` (40 ns)
+against ``IO_core_clk`` (11.904 ns), with the status requests running one
+after another as they do in operation. ``model/crossing_times.py`` computes
+them from the edge counts above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - worst case
+   * - CTRL, SMOOTH or COST write (completes at W) to the first pixel beat
+       that carries it, handshake idle
+     - 151.42 ns
+   * - the same write, behind a transfer whose request rose at W
+     - 351.42 ns
+   * - core event at E to a STATUS read that returns it
+     - the read's setup phase ends at the 14th APB edge after E, at most
+       560 ns
+
+STATUS therefore never lags the core by more than 14 APB cycles.
+
+The testbench holds the design to these edges. The ``apb`` run offers a
+frame start one core edge before and at the edge where enable arrives, alone
+and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
+128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
+meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
+runs check every first access and first pixel beat after a reset.
 
 Partition ports
 ---------------
