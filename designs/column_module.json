@@ -66,8 +66,8 @@
       "+test=errors_tile_row +seed=8",
       "+test=disable_tile_row +seed=9",
       "+test=messages +seed=10",
-      "+test=messages_odd +seed=11",
-      "+test=messages_flat +seed=12"
+      "+test=messages_odd_flat +seed=11",
+      "+test=early_rows +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.U0_col_column_module"

@@ -62,8 +62,11 @@ design as it stands and what is still open.
      - ``errors_tile_row``, ``disable_tile_row`` and ``resets`` in the
        sign-off list, and the whole-frame runs ``errors`` and
        ``early_frame`` of ``make bench-frames``: all pass. Frame starts
-       after rows 100 and 239 are covered; after rows 1 and 8 they are
-       not yet (open).
+       after rows 100 and 239 are covered there. ``early_rows`` in the
+       sign-off list ends a frame after row 0 and checks the whole frame
+       against the model, the input held until the copy of row 239 is
+       written, and FRAMES. ``resets`` ends a frame after row 7 and checks
+       tile rows 0 and 1: both pass.
    * - DR-5
      - After a core reset alone the core's copies return to reset values
        while the APB registers keep the written ones. An APB reset inside
@@ -220,3 +223,19 @@ design as it stands and what is still open.
        the change alone moved its routed worst slack from +0.91 to +0.16 ns.
      - ``make handoff`` (budgets at the four copies) and the partition's
        sign-off on the closing run.
+   * - DR-12
+     - The interface notes gave no number for ready after a reset, for the
+       age of STATUS or for the time a parameter write takes, and left the
+       depth and APB outputs outside a transfer open. A bench that reads
+       STATUS 10 us after an event, or waits 64 cycles for ready, passes a
+       design whose acknowledge is a one-cycle pulse.
+     - medium
+     - Edge counts from the synchronizer depths in :doc:`interface` (times
+       after reset, crossing times, worst cases from
+       ``model/crossing_times.py``). Depth data held while not valid, APB
+       read data loaded only at the end of a setup or wait cycle, both taken
+       from the RTL.
+     - ``apb``, ``resets`` and ``reset_sweep`` assert each count at its
+       edge, and the port checker holds the outputs in every cycle of every
+       run: all pass. Each assertion fails when its count is made one edge
+       shorter.

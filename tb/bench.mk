@@ -17,7 +17,7 @@ BENCH_EXE := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 # reset runs from a random start state. Verilator's random start is not used, because a flop whose
 # asynchronous reset is low from time 0 sees no edge there and keeps its random value until the
 # first clock edge.
-BENCH_RUNS ?= workload:1 wrap:2 backpressure:3 apb:4 resets:5 reset_sweep:6 params_tile_row:7 errors_tile_row:8 disable_tile_row:9 messages:10 messages_odd:11 messages_flat:12
+BENCH_RUNS ?= workload:1 wrap:2 backpressure:3 apb:4 resets:5 reset_sweep:6 params_tile_row:7 errors_tile_row:8 disable_tile_row:9 messages:10 messages_odd_flat:11 early_rows:12
 BENCH_RANDOM_RUNS ?= resets:11:random reset_sweep:12:random
 BENCH_FRAME_RUNS ?= params:10 errors:11 early_frame:12 disable:13
 

@@ -68,6 +68,7 @@ module castlegar_bpe_checker (
     logic        last_pix_ready;
     logic [17:0] last_pix_beat;
     bit          last_valid_sample = 1'b0;
+    logic [32:0] held_depth_beat = 33'h0;       // last beat shown with IO_depth_valid high
 
     always @(negedge core_clk) begin
         if (core_rst_n === 1'b0) core_armed = 1'b1;
@@ -78,6 +79,16 @@ module castlegar_bpe_checker (
             if (core_rst_n !== 1'b1) begin
                 if (pix_ready !== 1'b0) report("IO_pix_ready high during core reset");
                 if (depth_valid !== 1'b0) report("IO_depth_valid high during core reset");
+                held_depth_beat = 33'h0;
+            end
+
+            // Data and frame start hold the last beat while valid is low, and are 0 after a core reset.
+            if (depth_valid === 1'b1) begin
+                held_depth_beat = depth_beat;
+            end else if (depth_beat !== held_depth_beat) begin
+                report($sformatf("depth beat %09h while IO_depth_valid is low, expected the held %09h",
+                                 depth_beat, held_depth_beat));
+                held_depth_beat = depth_beat;
             end
 
             // Valid must stay and data hold while the beat waits for ready.
@@ -109,11 +120,38 @@ module castlegar_bpe_checker (
     end
 
     // APB DOMAIN OUTPUTS
+    // Read data and error are loaded only at the edge that ends a setup phase or a wait cycle, and
+    // hold otherwise. An APB reset clears them.
+    logic [32:0] last_response;
+    logic        last_pready = 1'b0;
+    bit          response_may_change = 1'b1;
+
+    // Select and enable can rise between samples, so the loading edge is judged at the edge itself.
+    always @(posedge apb_clk) begin
+        if (apb_psel === 1'b1 && (apb_penable !== 1'b1 || last_pready !== 1'b1)) response_may_change = 1'b1;
+    end
+
+    always @(apb_rst_n) response_may_change = 1'b1;
+
     always @(negedge apb_clk) begin
         if (apb_rst_n === 1'b0) apb_armed = 1'b1;
         if (apb_armed) begin
             if ($isunknown(apb_pready)) report("IO_apb_pready is unknown");
             if ($isunknown(apb_pslverr)) report("IO_apb_pslverr is unknown");
+
+            if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1)) begin
+                report("IO_apb_pready high outside an access phase");
+            end
+            if (apb_rst_n !== 1'b1 && (apb_pready !== 1'b0 || {apb_pslverr, apb_prdata} !== 33'h0)) begin
+                report("APB outputs not 0 during APB reset");
+            end
+            if (!response_may_change && apb_rst_n === 1'b1 && {apb_pslverr, apb_prdata} !== last_response) begin
+                report($sformatf("IO_apb_prdata or IO_apb_pslverr changed outside an access, %09h to %09h",
+                                 last_response, {apb_pslverr, apb_prdata}));
+            end
+            last_response = {apb_pslverr, apb_prdata};
+            last_pready = apb_pready;
+            response_may_change = (apb_rst_n !== 1'b1);
 
             if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
                 if (apb_rst_n !== 1'b1) begin

@@ -54,7 +54,20 @@ module castlegar_bpe_tb;
     localparam int C_APB_WAIT_LIMIT = 256;
     localparam int C_BEAT_IDLE_LIMIT = 150000;
     localparam int C_DRAIN_CYCLES = 3000;
-    localparam int C_READY_AFTER_RESET = 64;        // core cycles from reset release to the first pixel taken
+
+    // INTERFACE TIMING
+    // Edge counts start at the clock's first rising edge after the event, which is edge 1.
+    localparam int  C_PIXEL_READY_EDGES = 3;        // IO_pix_ready rises after a core reset
+    localparam int  C_APB_READY_EDGES = 3;          // IO_apb_pready rises after an APB reset
+    localparam int  C_CTRL_READY_EDGES = 4;         // IO_apb_pready for a CTRL write after either reset
+    localparam int  C_PARAM_APB_EDGES = 2;          // a completed write to the request flop
+    localparam int  C_PARAM_CORE_EDGES = 5;         // request to the core shadow
+    localparam int  C_PARAM_ACK_APB_EDGES = 3;      // commit to the request falling
+    localparam int  C_PARAM_DROP_CORE_EDGES = 3;    // request falling to the acknowledge falling
+    localparam int  C_PARAM_IDLE_APB_EDGES = 3;     // acknowledge falling to the next request
+    localparam int  C_STATUS_APB_EDGES = 14;        // a core event to the STATUS read that returns it
+    localparam int  C_STATUS_PROBES = 128;
+    localparam int  C_EARLY_STALL_BEATS = 27 * 320; // depth beats before the copies of a frame can end
 
     // CASE STORAGE
     localparam int C_STREAM_REGION = 1 << 19;
@@ -85,8 +98,13 @@ module castlegar_bpe_tb;
     logic   core_rst_n = 1'b1;
     logic   apb_rst_n = 1'b1;
     longint core_cycle = 0;
+    longint apb_cycle = 0;
+    longint core_cycle_at_release = 0;
+    longint apb_cycle_at_release = 0;
+    longint apb_cycle_at_done = 0;
 
     always @(posedge core_clk) core_cycle++;
+    always @(posedge apb_clk) apb_cycle++;
 
     // PORT SIGNALS
     logic        pix_valid = 1'b0;
@@ -378,7 +396,7 @@ module castlegar_bpe_tb;
     int     depth_mode = 0;                         // 0 ready, 1 random with long stalls, 2 held low
     int     stall_left = 0;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) if (depth_mode != 0 || depth_ready !== 1'b1) begin
         #1;
         case (depth_mode)
             0: depth_ready = 1'b1;
@@ -459,7 +477,7 @@ module castlegar_bpe_tb;
         last_count = received_count;
         last_change = core_cycle;
         while (window_beats() < count) begin
-            core_wait(1);
+            core_wait(window_beats() + 16 < count ? 16 : 1);
             if (received_count != last_count) begin
                 last_count = received_count;
                 last_change = core_cycle;
@@ -508,6 +526,7 @@ module castlegar_bpe_tb;
         error = apb_pslverr;
         @(posedge apb_clk);
         #1;
+        apb_cycle_at_done = apb_cycle;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
@@ -566,20 +585,34 @@ module castlegar_bpe_tb;
         end
     endtask
 
-    // Polls STATUS until it reads a value, for at most the settling time of a status transfer.
-    task automatic wait_status(input logic [31:0] expected, input string what);
+    // Reads STATUS with a setup phase that ends at APB edge C_STATUS_APB_EDGES after the core edge of
+    // an event, where the event must show.
+    task automatic check_status_after(input realtime event_edge, input logic [31:0] required,
+                                      input logic [31:0] allowed, input string what);
+        realtime     first_edge;
+        realtime     setup_end;
         logic [31:0] status;
-        realtime     limit;
-        limit = $realtime + C_STATUS_SETTLE_NS;
-        forever begin
-            apb_read(C_ADDR_STATUS, status);
-            if (status === expected) return;
-            if ($realtime > limit) begin
-                fail($sformatf("%s: STATUS reads %02h, expected %02h", what, status, expected));
-                return;
-            end
-            #(100.0);
+        logic        error;
+
+        // the first rising edge of apb_clk comes half a period after its start
+        first_edge = apb_phase_ns + C_APB_PERIOD_NS / 2.0;
+        setup_end = first_edge + C_APB_PERIOD_NS * ($floor((event_edge - first_edge) / C_APB_PERIOD_NS) + C_STATUS_APB_EDGES);
+        if ($realtime > setup_end - C_APB_PERIOD_NS + 1.0) abort({what, ": STATUS read started too late"});
+        #(setup_end - C_APB_PERIOD_NS + 1.0 - $realtime);
+        apb_transfer(1'b0, C_ADDR_STATUS, 32'h0, 1'b1, status, error);
+        if (error !== 1'b0 || (status & required) !== required || (status & ~(required | allowed)) !== 0) begin
+            fail($sformatf("%s: STATUS reads %02h at APB edge %0d, %0.3f ns after the event, bits %02h must be set and only %02h may be",
+                           what, status, C_STATUS_APB_EDGES, setup_end - event_edge, required, required | allowed));
         end
+    endtask
+
+    // Offers a frame-start beat at the core edge that follows `edges` more rising edges, and returns
+    // the time of the edge that took it.
+    task automatic offer_frame_start(input int edges, output realtime taken_edge);
+        repeat (edges) @(posedge core_clk);
+        #1;
+        send_pixel({2'b10, 16'h5A5A});
+        taken_edge = $realtime - 1.0;
     endtask
 
     // STREAM PLAYBACK
@@ -701,6 +734,16 @@ module castlegar_bpe_tb;
         #(length_ns);
         if (core) core_rst_n = 1'b1;
         if (apb) apb_rst_n = 1'b1;
+        core_cycle_at_release = core_cycle;
+        apb_cycle_at_release = apb_cycle;
+    endtask
+
+    // An access started at the release of a reset completes at the edge after IO_apb_pready rises.
+    task automatic check_first_access(input int ready_edges, input string what);
+        if (apb_cycle_at_done - apb_cycle_at_release != ready_edges + 1) begin
+            fail($sformatf("%s: access completed at APB edge %0d after the reset, expected %0d", what,
+                           apb_cycle_at_done - apb_cycle_at_release, ready_edges + 1));
+        end
     endtask
 
     // Power-on: both resets for their minimum length from whatever state the design starts in.
@@ -711,6 +754,7 @@ module castlegar_bpe_tb;
         reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
         monitor_on = 1'b1;
         apb_check(C_ADDR_ID, C_ID_VALUE, "first APB read after power-on reset", 1'b1);
+        check_first_access(C_APB_READY_EDGES, "first APB read after power-on reset");
         core_wait(4);
     endtask
 
@@ -813,6 +857,60 @@ module castlegar_bpe_tb;
         run_complete = 1'b1;
     endtask
 
+    // TEST: SEVERAL CASES, EACH AFTER BOTH RESETS
+    task automatic test_cases(input string names [2]);
+        foreach (names[index]) begin
+            load_case(0, names[index]);
+            start_design();
+            run_case(0, A_stream_count[0], A_expect_count[0]);
+        end
+        run_complete = 1'b1;
+    endtask
+
+    // TEST: A FRAME ENDED AFTER ITS FIRST ROW
+    // Frame 1 of early_rows is completed with 239 copies of row 0. The beat after the next frame
+    // start must wait until the copy of row 239 is written, which the line buffer allows only once
+    // tile row 27 is under way, and the frame must count in FRAMES.
+    task automatic test_early_rows();
+        int          stop;
+        logic [19:0] record;
+        logic [31:0] required;
+        logic [31:0] allowed;
+
+        load_case(0, "early_rows");
+        stop = find_line_end(0, find_frame_start(0, 0), 1);
+        record = stream_record(0, stop + 2);
+        if (record[19:16] != 4'b0000) abort("early_rows: frame 2 does not start with three pixel beats");
+        start_design();
+        open_window(0, 0, C_FRAME_BEATS, 1'b1);
+        play_records(0, 0, stop + 2, 1'b0);
+
+        pix_frame_start = record[17];
+        pix_line_start = record[16];
+        pix_left = record[15:8];
+        pix_right = record[7:0];
+        pix_valid = 1'b1;
+        // Checked every 16 cycles. A beat taken too early would be taken again in every cycle
+        // after it, because valid stays high.
+        while (window_beats() < C_EARLY_STALL_BEATS) begin
+            core_wait(16);
+            if (pix_ready === 1'b1) begin
+                fail($sformatf("pixel input ready after %0d depth beats, before the copies of the early frame end",
+                               window_beats()));
+                break;
+            end
+        end
+        send_pixel(record[17:0]);
+
+        wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
+        close_window(C_FRAME_BEATS, "early_rows frame 1");
+        wait_ns(C_STATUS_SETTLE_NS);
+        predict_status(0, stop + 3, required, allowed);
+        check_status(required, allowed, "early_rows frame 1");
+        apb_check(C_ADDR_FRAMES, 32'h1, "FRAMES after the early frame");
+        run_complete = 1'b1;
+    endtask
+
     // TEST: BACKPRESSURE
     task automatic test_backpressure();
         bit     played;
@@ -872,8 +970,8 @@ module castlegar_bpe_tb;
         logic        error;
         logic [31:0] smooth;
         logic [31:0] cost;
-        longint      event_cycle;
         logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
+        longint      first_probe;
 
         start_design();
         check_reset_values("reset value");
@@ -952,27 +1050,103 @@ module castlegar_bpe_tb;
         apb_write(C_ADDR_STATUS, 32'h12);
         apb_check(C_ADDR_STATUS, 32'h0, "STATUS after clearing bits 1 and 4");
 
+        // parameter handshake, alone and behind another write
+        for (int round = 0; round < 6; round++) begin
+            for (int behind = 0; behind < 2; behind++) begin
+                param_probe(behind, 1'b1, round * 3);
+                param_probe(behind, 1'b0, round * 3 + 1);
+            end
+        end
+
+        // STATUS staleness at shifting phases of the status transfers
+        core_wait(1);
+        reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
+        wait_ns(C_WRITE_SETTLE_NS);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+        first_probe = core_cycle + 10;
+        for (int probe = 0; probe < C_STATUS_PROBES; probe++) begin
+            // Gaps of 101 and 103 cycles, primes, put the events at every offset of the status
+            // transfers and at many phases of apb_clk.
+            while (core_cycle < first_probe - 1) core_wait(1);
+            first_probe += probe % 2 == 0 ? 101 : 103;
+            send_pixel({2'b00, 16'h5555});
+            check_status_after($realtime - 1.0, C_STATUS_DROPPED, 32'h0, $sformatf("dropped beat %0d", probe));
+            apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+        end
+
         // an APB reset returns every register to its reset value
         core_wait(1);
         send_pixel({2'b00, 16'h5555});
-        event_cycle = core_cycle;
-        wait_status(C_STATUS_DROPPED, "STATUS after a dropped beat");
-        $display("status event visible over APB within %0d core cycles", core_cycle - event_cycle);
+        check_status_after($realtime - 1.0, C_STATUS_DROPPED, 32'h0, "STATUS after a dropped beat");
         reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
         check_reset_values("after an APB reset");
         run_complete = 1'b1;
     endtask
 
-    // RESET HELPERS
-    // Accepts one pixel beat in the first cycle after a core reset and measures how long ready takes.
-    task automatic first_pixel_after_reset(input logic [17:0] beat, input string what);
-        longint released;
-        released = core_cycle;
-        send_pixel(beat);
-        $display("%s: first pixel taken %0d cycles after the core reset", what, core_cycle - released);
-        if (core_cycle - released > C_READY_AFTER_RESET) begin
-            fail($sformatf("%s: pixel input took %0d cycles to accept a beat after reset", what, core_cycle - released));
+    // TEST STEP: PARAMETER HANDSHAKE
+    // A frame start taken one core edge before CTRL's enable reaches the core shadow must be dropped,
+    // and one taken at the next edge accepted. Behind a SMOOTH write, the CTRL write waits for the
+    // whole handshake of the first one.
+    task automatic param_probe(input bit behind, input bit early, input int delay);
+        string   what;
+        realtime taken_edge;
+
+        what = early ? "frame start one core edge before enable reaches the core"
+                     : "frame start as enable reaches the core";
+        if (behind) what = {what, ", behind a SMOOTH write"};
+        core_wait(1 + delay);
+        reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
+        wait_ns(C_WRITE_SETTLE_NS);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+
+        if (behind) begin
+            apb_write(C_ADDR_SMOOTH, 32'h0000_0A05);
+            fork
+                begin
+                    repeat (C_PARAM_APB_EDGES) @(posedge apb_clk);
+                    repeat (C_PARAM_CORE_EDGES) @(posedge core_clk);
+                    repeat (C_PARAM_ACK_APB_EDGES) @(posedge apb_clk);
+                    repeat (C_PARAM_DROP_CORE_EDGES) @(posedge core_clk);
+                    repeat (C_PARAM_IDLE_APB_EDGES) @(posedge apb_clk);
+                    offer_frame_start(C_PARAM_CORE_EDGES - early, taken_edge);
+                end
+                apb_write(C_ADDR_CTRL, 32'h1);
+            join
+        end else begin
+            apb_write(C_ADDR_CTRL, 32'h1);
+            repeat (C_PARAM_APB_EDGES) @(posedge apb_clk);
+            offer_frame_start(C_PARAM_CORE_EDGES - early, taken_edge);
         end
+        check_status_after(taken_edge, early ? C_STATUS_DROPPED : 32'h0, 32'h0, what);
+    endtask
+
+    // RESET HELPERS
+    // Offers one pixel beat from the release of a core reset on. It must transfer at the edge after
+    // IO_pix_ready rises.
+    task automatic first_pixel_after_reset(input logic [17:0] beat, input string what);
+        send_pixel(beat);
+        if (core_cycle - core_cycle_at_release != C_PIXEL_READY_EDGES + 1) begin
+            fail($sformatf("%s: first pixel beat taken at core edge %0d after the reset, expected %0d", what,
+                           core_cycle - core_cycle_at_release, C_PIXEL_READY_EDGES + 1));
+        end
+    endtask
+
+    // Plays the first rows of the nth frame of a case and the frame start that ends it early,
+    // without the case's register writes.
+    task automatic play_early_end(input int slot, input int frame, input int rows);
+        int          first;
+        int          stop;
+        logic [19:0] record;
+
+        first = -1;
+        for (int count = 0; count < frame; count++) begin
+            first = find_frame_start(slot, first + 1);
+            if (first < 0) abort($sformatf("%s has no frame %0d", A_case_name[slot], frame));
+        end
+        stop = find_line_end(slot, first, rows);
+        record = stop < A_stream_count[slot] ? stream_record(slot, stop) : 20'h0;
+        if (record[19:17] != 3'b001) abort($sformatf("frame %0d of %s does not end after %0d rows", frame, A_case_name[slot], rows));
+        play_records(slot, first, stop + 1, 1'b1);
     endtask
 
     // Plays image rows 0 to 8 of a case's first frame without its register writes.
@@ -1022,6 +1196,7 @@ module castlegar_bpe_tb;
         window_limit = taken_before;
         reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
         apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
+        check_first_access(C_CTRL_READY_EDGES, "CTRL write in the first APB cycle after a core reset");
         apb_check(C_ADDR_CTRL, 32'h1, "enable written in the first APB cycle after a core reset");
         while (!played) core_wait(100);
         wait_ns(C_STATUS_SETTLE_NS);
@@ -1043,6 +1218,7 @@ module castlegar_bpe_tb;
                 while (pixels_accepted < taken_before + 1500) core_wait(1);
                 reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
                 apb_check(C_ADDR_CTRL, 32'h0, "CTRL read in the first APB cycle after an APB reset", 1'b1);
+                check_first_access(C_APB_READY_EDGES, "CTRL read in the first APB cycle after an APB reset");
                 check_reset_values("after an APB reset in mid-frame", 1'b1, 1'b0);
                 apb_write(C_ADDR_CTRL, 32'h1);
 
@@ -1054,6 +1230,7 @@ module castlegar_bpe_tb;
                 depth_ready = 1'b1;
                 depth_mode = 0;
                 apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
+                check_first_access(C_CTRL_READY_EDGES, "CTRL write in the first APB cycle after an APB reset");
                 apb_check(C_ADDR_CTRL, 32'h1, "enable written in the first APB cycle after an APB reset");
             end
         join_none
@@ -1076,7 +1253,10 @@ module castlegar_bpe_tb;
         core_wait(1);
         reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
         fork
-            apb_check(C_ADDR_ID, C_ID_VALUE, "ID read in the first APB cycle after both resets", 1'b1);
+            begin
+                apb_check(C_ADDR_ID, C_ID_VALUE, "ID read in the first APB cycle after both resets", 1'b1);
+                check_first_access(C_APB_READY_EDGES, "ID read in the first APB cycle after both resets");
+            end
             first_pixel_after_reset({2'b10, 16'h0}, "both resets");
         join
         check_reset_values("after both resets in mid-frame", 1'b0, 1'b1);
@@ -1085,11 +1265,13 @@ module castlegar_bpe_tb;
         check_status(C_STATUS_DROPPED, 32'h0, "a frame start taken before enable after both resets");
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
 
-        open_window(0, 0, C_TILE_ROW_BEATS, 1'b1);
-        play_first_tile_row(0);
-        wait_for_beats(C_TILE_ROW_BEATS, "tile row after both resets");
-        close_window(C_TILE_ROW_BEATS, "tile row after both resets");
-        apb_check(C_ADDR_STATUS, 32'h0, "STATUS after a clean tile row");
+        // Frame 3 of early_rows ends after rows 0 to 7, and its copies complete tile rows 0 and 1.
+        // The rest of that frame keeps coming and is compared until the run ends.
+        load_case(0, "early_rows");
+        open_window(0, 2 * C_FRAME_BEATS, C_FRAME_BEATS, 1'b1);
+        play_early_end(0, 3, 8);
+        wait_for_beats(2 * C_TILE_ROW_BEATS, "frame ended after 8 rows, after both resets");
+        apb_check(C_ADDR_STATUS, C_STATUS_EARLY_END, "STATUS after a frame ended after 8 rows");
         run_complete = 1'b1;
     endtask
 
@@ -1115,6 +1297,7 @@ module castlegar_bpe_tb;
         core_wait(offset);
         reset_pulse(kind != 1, kind != 0, C_RESET_MIN_NS);
         apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
+        check_first_access(C_CTRL_READY_EDGES, {"CTRL write in the first APB cycle after the ", what});
         enabled_at = $realtime;
 
         // An event in flight at a one-sided reset may arrive or be lost. Nothing else may appear.
@@ -1128,7 +1311,7 @@ module castlegar_bpe_tb;
         // the status handshake still works: a beat before the frame start is dropped
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
         send_pixel({2'b00, 16'hF0F0});
-        wait_status(C_STATUS_DROPPED, {what, ", then one dropped beat"});
+        check_status_after($realtime - 1.0, C_STATUS_DROPPED, 32'h0, {what, ", then one dropped beat"});
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
 
         if ($realtime < enabled_at + C_WRITE_SETTLE_NS) #(enabled_at + C_WRITE_SETTLE_NS - $realtime);
@@ -1179,6 +1362,7 @@ module castlegar_bpe_tb;
                 "resets":       watchdog_us = 10000.0;
                 "backpressure": watchdog_us = 20000.0;
                 "reset_sweep":  watchdog_us = 30000.0;
+                "early_rows":   watchdog_us = 20000.0;
                 default:        watchdog_us = 80000.0;
             endcase
         end
@@ -1209,6 +1393,8 @@ module castlegar_bpe_tb;
             "resets":       test_resets();
             "reset_sweep":  test_reset_sweep();
             "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "messages_odd_flat": test_cases('{"messages_odd", "messages_flat"});
+            "early_rows":   test_early_rows();
             "params_tile_row":  test_case_tile_row("params", 1);
             "errors_tile_row":  test_case_tile_row("errors", 1);
             "disable_tile_row": test_case_tile_row("disable", 3);
