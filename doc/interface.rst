@@ -222,7 +222,8 @@ Outputs while not valid
 -----------------------
 
 Every output has a defined value in every cycle. The requirements leave the
-values outside a transfer open, so they are settled from what the RTL does.
+values outside a transfer open, so the table below settles them from what
+the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +239,6 @@ values outside a transfer open, so they are settled from what the RTL does.
      - loaded only at the clock edge that ends the setup phase or a wait
        cycle of an access, and held otherwise. They are 0 during an APB
        reset. During a write the loaded data has no meaning.
-   * - ``IO_pix_ready``
-     - 0 during a core reset
 
 The testbench checks these values in every cycle of every run.
 
