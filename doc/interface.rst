@@ -353,7 +353,8 @@ frame start one core edge before and at the edge where enable arrives, alone
 and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
-runs check every first access and first pixel beat after a reset.
+runs check the first APB access after every reset, and ``resets`` the first
+pixel beat after a core reset.
 
 Partition ports
 ---------------
