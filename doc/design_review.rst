@@ -223,7 +223,7 @@ design as it stands and what is still open.
        the change alone moved its routed worst slack from +0.91 to +0.16 ns.
      - ``make handoff`` (budgets at the four copies) and the partition's
        sign-off on the closing run.
-   * - DR-12
+   * - DR-16
      - The interface notes gave no number for ready after a reset, for the
        age of STATUS or for the time a parameter write takes, and left the
        depth and APB outputs outside a transfer open. A bench that reads
