@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
-reading of the plan added cases R2-1 to R2-3. Each finding below has its
+reading of the plan added cases R2-1 to R2-3, and a review of the routed
+design before closure added DR-12 to DR-22. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
 names are bench runs (``+test=NAME`` of ``tb/castlegar_bpe_tb.sv``) unless a
 flow run or script is named. The last column says what has been run on the
@@ -239,3 +240,70 @@ design as it stands and what is still open.
        edge, and the port checker holds the outputs in every cycle of every
        run: all pass. Each assertion fails when its count is made one edge
        shorter.
+   * - DR-17
+     - The long buses took whatever layers the router left: the column
+       wrap ran 55% on met1 over about 3.3 mm, the load bus 47%, the
+       bottom-row messages 48% and the depth bus 46% on met1.
+     - medium
+     - A plan per bus (layer pair, tracks per spine, repeater distance for
+       the slew limit at ss, stations) in :doc:`floorplan`, held in the flow
+       by ``flow/top/bus_plan.tcl`` and ``flow/top/bus_layers.tcl``. The bus
+       table shows the planned and the routed layers and repeaters.
+     - ``make bus-table`` on t5 and on the closing run r1: wrap met3 84%,
+       load bus met1 73%, bottom-row messages met1 81%, depth met3 79%.
+       Repair places more repeaters than planned (14 against 10 on a wrap
+       bit), which the floorplan notes list.
+   * - DR-18
+     - The top's global route rose from 6 edges over the adjusted capacity
+       in t3 to 196 edges (207 tracks) in t4, and nobody had looked at it.
+       151 of 154 tracks over lay where the front-end channel meets L1 and
+       R1, under line-buffer registers packed at 50 to 60% density.
+     - medium
+     - Density held to 30% in the channel, the north spine and the wrap
+       file's box, stations and launch registers placed by query beside
+       their pins, buses held to their layers (``runs/t5_buses.rst``).
+       ``flow/top/spines.tcl`` reports the channel as a band of its own.
+     - ``make top-grt``: 0 edges in t5. In the closing run r1, after the
+       hold fix of DR-20, 1 edge is 1 track over in the north spine above
+       U2's merge station, with free tracks. Detailed routing: 0
+       violations in both. The single edge stays open.
+   * - DR-19
+     - The notes gave 14,449 placed cells per partition and 27,239 at the
+       top but 63,902 at all levels, which do not add up, because the last
+       figure counts synthesized cells.
+     - low
+     - One table per level in ``runs/synthesis.rst`` and the README, from
+       the sign-off reports: synthesized cells, placed cells without taps
+       and fill, taps, and all levels. The plan's estimates are corrected
+       there with the reasons.
+     - Closing run r1, sign-off figures ``synth_cells``, ``placed_cells``
+       and ``all_levels_cells`` of both levels.
+   * - DR-20
+     - The top's routed hold at ff was +0.014 ns on ``IO_scan_in[8]`` to
+       the first flop of chain 8 (t5). That flop is clocked 0.18 ns after
+       the mean arrival that the port delay counts from, and the path had
+       the full 0.15 ns margin at the tree stage.
+     - medium
+     - After repair, the flow puts a delay cell in front of every load
+       whose path from an input port keeps less than 0.35 ns of hold at ff
+       and at least 2 ns of setup at ss (``flow/common/post_cts.tcl``, 92
+       loads at the top, none in the partition).
+     - Closing run r1: the top's flow timing gives +0.094 ns of hold at ff.
+       Sign-off and flat timing figures in ``runs/r1_closing_run.rst``.
+   * - DR-21
+     - The top's mutant score was 23 of 30 against 26. Early frame ends
+       after rows 1 and 8 were uncovered, and the parameter handshake had
+       no stated time.
+     - medium
+     - ``early_rows`` run, exact crossing times in :doc:`interface`,
+       ``messages_odd`` and ``messages_flat`` merged into one run
+       (``runs/bench_mutants.rst``).
+     - Sign-off ``mutants`` of the closing run r1. The survivors and their
+       reasons are in ``tb/mutants.rst``.
+   * - DR-22
+     - The outlines were frozen without a bound that fails when they grow.
+     - low
+     - The locked limits hold ``die_area_um2`` goals of 433,300 um2 for
+       ``column_module`` and 6,722,000 um2 for ``castlegar_bpe_top``.
+     - Sign-off ``goals`` of the closing run r1: 433,241 and 6,721,831
+       um2, both pass.

@@ -37,5 +37,61 @@ keeps the last five pixels of each of ten rows and a 15-column history of
 right-image census for the disparity window, and in the reset flops that
 the customer's VHDL Code Design Rules, section 5.2.1, ask for.
 
-Placed, with taps, the partition has 13,392 cells and the top 23,630, so the
-design has about 77,200 placed cells against the planned 78,000.
+Cell counts
+-----------
+
+The counts below come from the sign-off reports of the closing run r1
+(``synth_cells``, ``placed_cells``, ``all_levels_cells``) and from the
+routed DEFs of the same run for taps. Placed cells leave out taps, fill,
+decap and macros. ``all_levels_cells`` is the sign-off command's own sum,
+the top's ``logic_cells`` plus four times the partition's (16,086 and
+12,023, four below each level's synthesized count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed, without taps and fill
+     - taps
+     - copies
+   * - ``column_module``
+     - 12,027
+     - 14,274
+     - 5,614
+     - 4
+   * - ``castlegar_bpe_top``, own logic
+     - 16,090
+     - 27,311
+     - 31,888
+     - 1
+   * - all levels
+     - 64,178 (``all_levels_cells``)
+     - 84,407
+     - 54,344
+     -
+
+The flat timing run of r1 reads the same 84,407 cells. Earlier notes gave
+63,902 "at all levels" beside placed counts per level, which mixed the two
+kinds of count.
+
+The plan estimated 17,000 cells per partition and 10,000 for the top, or
+78,000 in all. The corrected estimates at 16 label lanes are 14,300 placed
+per partition and 27,300 placed at the top, 84,400 in all:
+
+* The partition is below its estimate because its register files need no
+  per-bit logic beyond the read multiplexer and a clock gate per word.
+  Placement adds 2,247 cells to its synthesized netlist, mostly repair
+  buffers and inverters, the clock tree and 217 hold delay cells.
+* The top's own logic is above its estimate in synthesis, mostly in the
+  census cost unit, which keeps the last five pixels of each of ten rows
+  and a 15-column history of right-image census for the disparity window,
+  and in the reset flops that the customer's VHDL Code Design Rules,
+  section 5.2.1, ask for.
+* Placement adds 11,221 cells at the top. Of the routed top's cells,
+  10,130 are buffers and inverters and 1,537 clock buffers, because its
+  buses cross up to 3.6 mm of die (14 repeaters in series on a column wrap
+  bit) and its tree spans the whole die. There are 304 hold delay cells.
+
+Nothing was padded or cut to meet the estimates, and the lane count stays
+at 16, the planned value and the largest accepted.
