@@ -120,3 +120,34 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 4,396,135 with macros (67%)
      - :doc:`t5_buses`
+   * - r1
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.785
+     - 0
+     - +0.607 / +0.140
+     - 1 edge, free tracks
+     - 0
+     - 202,741 (50.1%)
+     - :doc:`r1_closing_run`
+   * - r1
+     - castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - +0.863
+     - 0
+     - +0.503 / +0.094
+     - 1 edge, free tracks
+     - 0
+     - 4,357,301 with macros (66.6%)
+     - :doc:`r1_closing_run`
+
+Other records:
+
+* :doc:`synthesis`: both levels' synthesis and the cell counts of r1.
+* :doc:`signoff_column_module` and :doc:`signoff_castlegar_bpe_top`: the
+  whole sign-off runs before r1.
+* :doc:`bench_mutants`: the bench changes that took the top's mutant score
+  from 23 to 26 of 30.
+* :doc:`ir_feed_points`: IR drop fed over every strap against the stated
+  feed points.
+* ``signoff.csv``: the sign-off figures recorded by r1.
