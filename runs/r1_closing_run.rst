@@ -154,7 +154,8 @@ What stays open
   tracks. The run t5 before the hold fix of DR-20 ended with none.
   Detailed routing has 0 violations.
 * Four top-level and three partition mutants survive, with their reasons
-  in ``tb/mutants.rst``. Two partition survivors there are not analysed.
+  in ``tb/mutants.rst``. Two of the reasons come from reading the RTL and
+  are not proved.
 * The SRAM paths rest on the macro's typical view with a 10% derate.
 
 Release runs
