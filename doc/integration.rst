@@ -7,10 +7,10 @@ the hardened partition ``column_module`` and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, routes met1 to met5, and
 carries its power on met4 and met5.
 
-Unless a figure names another run, it comes from the routed databases of
-the sign-off runs c5 (partition) and t4 (top) in ``runs/README.rst``. The top
-RTL changed after t4 (SRAM port 1 clocks tied low), so the top's views must
-be rebuilt with ``make signoff`` before release.
+Unless a figure names another run, it comes from the closing run r1, a
+``make signoff`` from a clean checkout of commit 4f7d39f that rebuilt both
+levels and gave SIGNOFF PASS at ``column_module`` and
+``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``).
 
 Hand-off views
 --------------
@@ -107,31 +107,33 @@ block's clock port.
      - skew (ns)
      - mean at the top's flops (ns)
    * - ``core_clk``, ss_100C_1v60
-     - 4.153 / 4.708
-     - 4.943
-     - 0.555
-     - 4.426
+     - 4.039 / 4.308
+     - 4.524
+     - 0.270
+     - 4.200
    * - ``core_clk``, ff_n40C_1v95
-     - 1.515 / 1.683
-     - 1.767
-     - 0.168
-     - 1.618
+     - 1.488 / 1.617
+     - 1.698
+     - 0.129
+     - 1.562
    * - ``apb_clk``, ss_100C_1v60
-     - 1.047 / 1.101
-     - 1.156
-     - 0.055
-     - 1.092
+     - 0.810 / 0.826
+     - 0.868
+     - 0.016
+     - 0.819
    * - ``apb_clk``, ff_n40C_1v95
-     - 0.400 / 0.436
-     - 0.457
-     - 0.035
-     - 0.429
+     - 0.328 / 0.338
+     - 0.355
+     - 0.010
+     - 0.333
 
-The first three columns come from ``make clock-tree`` (logs
+The first three columns come from ``make clock-tree`` in r1 (logs
 ``build/flat/final/clock.*.log``), which times both levels flat with
 extracted parasitics and takes each arrival midway between early and late.
-The means come from ``make top-final`` (``build/castlegar_bpe_top/final/clocks.*.log``).
-Both modes give the same figures. A chip neighbour that exchanges data
+The 8 clock pins of SRAM port 1 are tied low and are not counted. The means
+come from ``make top-final`` in r1
+(``build/castlegar_bpe_top/final/clocks.*.log``). Both modes give the same
+figures. A chip neighbour that exchanges data
 with the block directly should be balanced to the mean, because the
 port budgets below count from the mean arrival at the top's port registers.
 
@@ -182,17 +184,17 @@ Minimum delays are 0 ns on every port, and hold is fixed inside the block.
      - held at 0
      - held at 1
 
-Flat timing on runs c5 and t4 (``make flat-timing``, logs
+Flat timing in r1 (``make flat-timing``, logs
 ``build/flat/final/timing.*.log``) meets these budgets with a worst setup
-slack of +0.937 ns in ``func`` and +1.653 ns in ``shift`` at ss, and a worst
-hold slack of +0.331 ns at ss and +0.096 ns at ff.
+slack of +0.863 ns in ``func`` and +1.604 ns in ``shift`` at ss, and a worst
+hold slack of +0.503 ns at ss and +0.116 ns at ff.
 
 Pin placement
 -------------
 
 Every signal pin is on met3, on the west or east edge, as
 ``flow/top/pins.tcl`` places them. The spans are pin centres from the
-routed DEF, measured from the die's south edge.
+routed DEF of r1, measured from the die's south edge.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ routed DEF, measured from the die's south edge.
    * - depth stream
      - east, beside the depth FIFO
      - met3
-     - 132.26 to 178.50
+     - 132.26 to 189.38
    * - ``VDD``, ``VSS``
      - met5 straps across the die
      - met5
@@ -280,9 +282,10 @@ is printed beside it. The script stops when either run was fed over its
 pins rather than at the feed points.
 
 Sign-off solves the drop at the typical corner on the power of the workload.
-Each SRAM draws the power of its typical Liberty view on the workload
-(4.66 mW) plus the 4 mW for each SRAM in the top's limits, 8.66 mW in all.
-Each partition copy draws the 10.6 mW of its own run.
+In r1 each SRAM draws the power of its typical Liberty view on the workload
+(2.34 mW, with port 1 idle) plus the 4 mW for each SRAM in the top's
+limits, 6.34 mW in all. Each partition copy draws the 10.67 mW of its own
+run.
 
 .. list-table::
    :header-rows: 1
@@ -293,22 +296,23 @@ Each partition copy draws the 10.6 mW of its own run.
      - top at the partitions
      - sum, with the top's worst
    * - ``VDD``
-     - 0.093 mV (0.005%)
-     - 8.43 mV (0.47%)
-     - 4.84 mV
-     - 8.52 mV (0.47%)
+     - 0.104 mV (0.006%)
+     - 6.92 mV (0.38%)
+     - 4.656 mV
+     - 7.024 mV (0.39%)
    * - ``VSS``
-     - 0.102 mV (0.006%)
-     - 8.68 mV (0.48%)
-     - 5.02 mV
-     - 8.78 mV (0.49%)
+     - 0.094 mV (0.005%)
+     - 6.61 mV (0.37%)
+     - 5.012 mV
+     - 6.704 mV (0.37%)
 
-These figures are from the IR run ir2 on the layouts of c5 and t4, which
-``runs/ir_feed_points.rst`` compares with a feed over every strap. The
-top's worst ``VDD`` drop is at the SRAM of line buffer bank 0 in the second
-row (R0), and its worst ``VSS`` drop is in the north spine at the middle of
-the die, the places farthest from the ring. The top RTL changed after t4,
-so the figures must be taken again on the rebuilt top.
+These figures are from the sign-off ``ir`` check of both levels and
+``make ir-sum`` in r1, at the feed points above.
+``runs/ir_feed_points.rst`` compares them with the runs ir1 and ir2 on the
+layouts of c5 and t4. The top's worst drop on both rails is at the SRAM of
+line buffer bank 0 in the second row (R0), the place farthest from the
+ring. Its drop at the partitions is largest at ``U1_col_column_module``
+on ``VDD`` and at ``U2_col_column_module`` on ``VSS``.
 
 Scan chains
 -----------
@@ -349,9 +353,9 @@ lengths are those written by the top flow (``build/castlegar_bpe_top/scan_chains
      - top APB flops
      - 266
 
-``make scan-shift`` flushed every chain of the routed netlists of c5 and t4
-with no wrong or unknown bit, and measured each length as listed (SCAN PASS
-in ``build/checks/scan/``).
+``make scan-shift`` flushed every chain of the routed netlists of r1 with
+no wrong or unknown bit, and measured each length as listed (SCAN PASS in
+``build/checks/scan/``).
 
 Resets
 ------
@@ -379,7 +383,7 @@ own. With ``IO_scan_mode`` at 1 both synchronizers are bypassed.
 
 What each reset clears is in :doc:`specification` (Resets). The four-state
 check (``make four-state``) applies both resets at 120 ns, together and alone,
-on the RTL and on the routed netlists, and passed.
+on the RTL and on the routed netlists, and passed in r1.
 
 SRAM timing
 -----------
@@ -395,8 +399,10 @@ Partition budgets
 
 Every port of ``column_module`` is registered beside its pin, so the top
 gets 70% of the period outside the partition and the partition keeps 30%.
+The scan ports give the top 9.0 ns (76%) in ``func``, because their nets
+cross the die from the west-edge scan pins to the eastern copies.
 The budgets count from the mean clock arrival at the partition's registers,
-2.296 ns at ss and 0.821 ns at ff on c5. ``make handoff`` writes them as SDC
+2.336 ns at ss and 0.829 ns at ff in r1. ``make handoff`` writes them as SDC
 for each mode and corner, with that arrival added to input delays and taken
 from output delays, so the files need no helper.
 
@@ -514,7 +520,7 @@ handoff``. A row is a bus whose bits share one budget.
    * - ``I_scan_in``
      - 2
      - input
-     - 8.3 / 0.0, 70% / 30%
+     - 9.0 / 0.0, 76% / 24%
      - 28.0 / 0.0, 70% / 30%
      - ``sky130_fd_sc_hd__buf_2``
    * - ``I_scan_mode``
@@ -604,7 +610,7 @@ handoff``. A row is a bus whose bits share one budget.
    * - ``O_scan_out``
      - 2
      - output
-     - 8.3 / 0.0, 70% / 30%
+     - 9.0 / 0.0, 76% / 24%
      - 28.0 / 0.0, 70% / 30%
      - ``0.02 pF``
 
@@ -612,15 +618,15 @@ handoff``. A row is a bus whose bits share one budget.
 
 ``make handoff`` checks the budgets twice:
 
-* The budget SDC alone is read on the routed partition at each corner. The
-  worst port slack was +0.938 ns (setup, ss) and +0.156 ns (hold, ff) in
-  ``func`` (logs ``build/handoff/reports/readback.*.log``).
+* The budget SDC alone is read on the routed partition at each corner. In
+  r1 the worst port slack was +0.815 ns (setup, ss) and +0.147 ns (hold, ff)
+  in ``func`` (logs ``build/handoff/reports/readback.*.log``).
 * Each of the four copies is timed flat at the top. Inputs must arrive
   within the input delay after the copy's own mean clock arrival, and the
   top must leave each output the time that the output delay allows (logs
   ``build/handoff/reports/placements.*.log``).
 
-The margins of the flat check on c5 and t4 are below. A positive margin
+The margins of the flat check in r1 are below. A positive margin
 means the top keeps within the budget. Hold margins are the same in both
 modes. The last column is the worst slack of ``make flat-timing`` on the
 same layouts through the copy's message, load, control, down and depth
@@ -637,29 +643,29 @@ every port but scan and reset.
      - hold, ff, in / out (ns)
      - flat slack of its buses, ``func`` setup ss / hold ff (ns)
    * - ``U0_col_column_module``
-     - 1.528 / 1.637
-     - 6.628 / 6.737
-     - 0.469 / 0.381
-     - 0.170 / 0.130
-     - 6.587 / 0.319
+     - 2.128 / 2.054
+     - 6.528 / 6.454
+     - 0.457 / 0.534
+     - 0.150 / 0.125
+     - 5.423 / 0.358
    * - ``U1_col_column_module``
-     - 0.742 / 1.240
-     - 5.842 / 6.340
-     - 0.443 / 0.503
-     - 0.126 / 0.143
-     - 5.865 / 0.341
+     - 1.808 / 0.664
+     - 6.208 / 5.064
+     - 0.418 / 0.442
+     - 0.146 / 0.109
+     - 6.105 / 0.384
    * - ``U2_col_column_module``
-     - 0.658 / 0.710
-     - 5.758 / 5.810
-     - 0.486 / 0.499
-     - 0.137 / 0.131
-     - 4.984 / 0.314
+     - 0.965 / 1.001
+     - 5.365 / 5.401
+     - 0.518 / 0.611
+     - 0.169 / 0.145
+     - 5.516 / 0.350
    * - ``U3_col_column_module``
-     - 0.590 / 1.138
-     - 5.690 / 6.238
-     - 0.704 / 0.654
-     - 0.219 / 0.181
-     - 3.722 / 0.338
+     - 0.977 / 0.875
+     - 5.378 / 5.275
+     - 0.429 / 0.561
+     - 0.148 / 0.145
+     - 4.246 / 0.429
 
 Some pins carry no timed path in one placement, and the check lists them
 rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
@@ -669,18 +675,27 @@ rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
 Open items
 ----------
 
+``signoff/pending`` is empty after r1. The items below passed their checks
+in r1 but are still open.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
+     - figure in r1
      - where
-   * - mutants caught by the top-level testbench
-     - 76.7% of 30 (23), limit 85%
-     - ``signoff/pending``, survivors and reasons in ``tb/mutants.rst``
-   * - top views after the SRAM port 1 change
-     - t4 predates it
-     - rebuilt by the next ``make signoff``
+   * - mutants that the testbench does not catch
+     - 27 of 30 caught at the partition and 26 of 30 at the top, limit 85%
+     - survivors and reasons in ``tb/mutants.rst``
    * - SRAM paths
      - estimates from the typical view with a 10% derate
      - SRAM timing above
+   * - testbench run time
+     - 44 s for the partition's runs in r1, on a loaded machine, against
+       the 40 s above which sign-off notes that gate simulation and mutants
+       get slow (39 s at the top)
+     - sign-off ``bench`` check of ``column_module``
+   * - top global route
+     - 1 gcell edge 1 track over the adjusted capacity in the north spine,
+       with free tracks, and no detailed routing violation
+     - :doc:`floorplan`, Congestion
