@@ -283,16 +283,17 @@ the pair to reach a pin. The links and the wrap copy are not held: the
 links run between facing met3 pins, and the wrap copy stays in the west
 strip.
 
-What the router reached in run t5 (``doc/bus_table.rst``):
+What the router reached in the closing run r1 (``doc/bus_table.rst``):
 
 * wrap: met3 84%, met4 15%, against met1 55% before the plan;
 * load and control: met1 73%, met2 27%;
-* bottom-row chain: met1 81%, met2 18%;
+* bottom-row chain: met1 82%, met2 18%;
 * depth: met3 79%, met4 17%, the rest in the drops to the partition pins.
 
 Repeaters are left to repair, which places more than the plan on the wrap
-and the load bus: 14 in series on a typical wrap bit (at most 17) against
-10 planned, and 8 on a typical run of the load bus (at most 12) against 4.
+and the load bus. In r1 there are 14 in series on a typical wrap bit (at
+most 17) against 10 planned, and 8 on a typical run of the load bus (at
+most 12) against 4.
 Repair sizes these runs for delay and for the fan-out to four stations as
 well as for slew, so we did not hold the repeaters to the plan.
 
@@ -342,12 +343,27 @@ the spines.
 With the channel held to 30% the channel cleared, and the next overflow
 appeared in the north spine, the west strip and the south spine. The
 stations, the wrap file, the depth FIFO and the launch registers were then
-placed as above, and the buses were held to their layers. Every global
-route of the top now ends with no edge over capacity, and the tightest
-area is 97% of what detailed routing can fill. ``make top-grt`` sums the
-last congestion report by band with the channel as a band of its own, and
-removes the old reports before each run, because the router writes none
-when no edge is over capacity.
+placed as above, and the buses were held to their layers. The global route
+of run t5 ended with no edge over capacity.
+
+In the closing run r1 the first global route of the top ends 2 tracks over
+on 2 gcell edges, and one edge stays 1 track over after repair:
+
+::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The edge is at x 2,429 um and y 676 um in the north spine, above the
+bottom-row merge station of ``U2_col_column_module``. r1 is the first run
+of the top with the hold fix that puts a delay cell in front of 92
+input-port loads after the clock tree (``flow/common/post_cts.tcl``). The
+edge has free tracks and detailed routing ended with 0 violations, so we
+left it. The tightest area of r1 is 100% of what detailed routing can
+fill.
+
+``make top-grt`` sums the last congestion report by band with the channel
+as a band of its own, and removes the old reports before each run, because
+the router writes none when no edge is over capacity.
 
 Pins
 ~~~~
@@ -387,13 +403,13 @@ straps.
 
 One met5 strap has about 65 ohm from end to end (0.0178 ohm/um in the
 platform's RC table), and the chip feeds it only at its two ends (see
-:doc:`integration`, Power feeds). The top draws 81 mA from each rail (145 mW
-at 1.80 V), or 1.22 mA for each of the 66 ``VDD`` straps on met5. A strap
-under a uniform load and fed at both ends drops I x R / 8 at its middle,
-9.9 mV or 0.55% of the supply, against 1.5% for the top. Sign-off gives
-8.43 mV on ``VDD`` and 8.68 mV on ``VSS`` (run ir2), a little under the
-estimate because the met4 straps that reach the south and north edges carry
-part of the current. The grid therefore needs no change.
+:doc:`integration`, Power feeds). In the closing run r1 the top draws
+72 mA from each rail (128.9 mW at 1.80 V), or 1.09 mA for each of the 66
+``VDD`` straps on met5. A strap under a uniform load and fed at both ends
+drops I x R / 8 at its middle, 8.8 mV or 0.49% of the supply, against 1.5%
+for the top. Sign-off in r1 gives 6.92 mV on ``VDD`` and 6.61 mV on ``VSS``,
+under the estimate because the met4 straps that reach the south and north
+edges carry part of the current. The grid therefore needs no change.
 
 Scan chains
 ~~~~~~~~~~~
@@ -425,7 +441,8 @@ chain's scan input on the west edge, closed into a loop and opened again at
 the link nearest the ports, so that both ends lie at the west edge. The
 link is chosen so that the last flop is never a ``_1buf`` flop, which covers
 the first stages of ``cell_sync2`` and ``cell_rstsync`` and the first samples
-of the APB handshakes. Chain 8 has about 82 mm of scan wire.
+of the APB handshakes. In r1 the stitch puts 106,894 um between the
+neighbouring flops of chain 8.
 
 ``make top-place`` writes the order for the scan-shift simulation to
 ``build/castlegar_bpe_top/scan_order.txt`` (chain, position from the scan
@@ -465,9 +482,10 @@ times, so the derates do not count as skew. The limits are 6.0 ns of
 insertion at every flop and SRAM clock pin and 0.8 ns of skew over both
 levels.
 
-The routed top with extracted parasitics gives these arrivals (ns), with
-the partitions' flops taken from the flat timing of both levels
-(``make clock-tree``):
+In the closing run r1, the routed top and partition with extracted
+parasitics give these arrivals (ns) when both levels are timed flat
+(``make clock-tree``, logs ``build/flat/final/clock.*.log``). The 8 clk1
+pins are tied low and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -478,35 +496,31 @@ the partitions' flops taken from the flat timing of both levels
      - ff min
      - ff max
    * - top flops (5,824)
-     - 4.225
-     - 4.524
-     - 1.550
-     - 1.663
+     - 4.052
+     - 4.308
+     - 1.494
+     - 1.617
    * - SRAM clk0 (8)
-     - 4.267
-     - 4.387
-     - 1.544
-     - 1.600
-   * - SRAM clk1 (8)
-     - 4.153
-     - 4.708
-     - 1.515
-     - 1.683
-   * - partition clock pins (4)
-     - 2.018
-     - 2.131
-     - 0.759
-     - 0.802
-   * - partition flops (18,012)
-     - 4.204
-     - 4.483
-     - 1.535
-     - 1.626
+     - 4.039
+     - 4.224
+     - 1.488
+     - 1.545
+   * - partition flops (4 x 4,503)
+     - 4.094
+     - 4.248
+     - 1.496
+     - 1.575
    * - skew over both levels
      -
-     - 0.555
+     - 0.270
      -
-     - 0.168
+     - 0.129
+
+The latest pin at ss is 4.524 ns late, within the 6.0 ns. The spread
+inside each partition copy is 0.129 ns at ss and 0.061 ns at ff, and the
+copies differ by at most 0.026 ns. ``make top-final`` in r1 places the
+partitions' clock pins at 1.870 to 1.905 ns at ss and 0.713 to 0.737 ns at
+ff.
 
 Partition reset
 ~~~~~~~~~~~~~~~
@@ -601,7 +615,8 @@ copies on its own grid.
 
 The outline was first cut at 778.78 by 522.24 um from a six-stage message
 unit (10,683 cells). The seven-stage unit placed at 50.5% in that outline,
-so the outline was recut from its synthesis as above.
+so the outline was recut from its synthesis as above. In the closing run r1
+the partition holds 14,274 placed cells at 50.1% utilization.
 
 Pins
 ~~~~
@@ -697,6 +712,10 @@ routed on that view.
      - 0.120 ns
      - 0.142 ns
 
+The two columns are runs c4 and c5. In the closing run r1 sign-off gives
+the partition +0.840 ns of setup slack at ss and +0.128 ns of hold slack
+at ff.
+
 Note that the nets from the logic to the port registers now run up to 500 um.
 The worst slew inside the partition is 1.36 ns at ss, on the net that feeds
 both ``O_down_valid`` at the north edge and ``O_depth_valid`` at the south
@@ -711,9 +730,9 @@ top crosses them with its met5 straps. Well taps repeat every 14 um in
 alternate rows, inside the kit's 15 um latch-up distance.
 
 The partition is fed only where the top's met5 straps cross its own, every
-27.2 um along each met4 strap. Its 10.6 mW (5.9 mA) enters at 580 vias on
-``VDD`` and 551 on ``VSS``, and sign-off gives at most 0.10 mV of drop (run
-ir2), well within its 1.5%.
+27.2 um along each met4 strap. Its 10.67 mW (5.9 mA) enters at 580 vias
+on ``VDD`` and 551 on ``VSS``, and sign-off in the closing run r1 gives at
+most 0.104 mV of drop, well within its 1.5%.
 
 Scan
 ~~~~
@@ -741,8 +760,9 @@ the others.
 The 6.0 ns insertion and the 0.8 ns skew hold at every flop across both
 levels. The top delivers ``I_core_clk`` early by the partition's own
 insertion, so its trunk to each partition pin gets what the partition leaves.
-The partition figures below are from the routed layout with extracted
-parasitics at ss_100C_1v60.
+The partition figures below are the clock arrival and skew that sign-off
+measures on the routed layout with extracted parasitics at ss_100C_1v60 in
+the closing run r1.
 
 .. list-table::
    :header-rows: 1
@@ -751,16 +771,18 @@ parasitics at ss_100C_1v60.
      - both levels (ns)
      - partition (ns)
      - left for the top (ns)
-   * - insertion, latest register
+   * - insertion
      - 6.0
-     - 2.39
-     - 3.61
+     - 2.35
+     - 3.65
    * - skew
      - 0.8
-     - 0.17
-     - 0.63
+     - 0.15
+     - 0.65
 
-The skew grows from 0.06 ns on placement estimates to 0.17 ns once routed.
+The partition's timing view of r1 gives tree paths of 2.235 to 2.363 ns at
+the same corner. The skew grows from 0.06 ns on placement estimates to
+0.15 ns once routed.
 Routing adds most delay in the middle rows, where the register files and the
 message unit are densest, and the latest registers are register-file words
 behind the deepest gated branches.
@@ -845,10 +867,14 @@ change before the mean clock edge.
      - mode
      - input max / min (ns)
      - output max / min (ns)
-   * - all data and scan ports
+   * - all data ports
      - func (11.904 ns)
      - 8.3 / 0.0
      - 8.3 / 0.0
+   * - ``I_scan_in``, ``O_scan_out``
+     - func (11.904 ns)
+     - 9.0 / 0.0
+     - 9.0 / 0.0
    * - all data and scan ports
      - shift (40 ns)
      - 28.0 / 0.0
@@ -858,6 +884,8 @@ change before the mean clock edge.
      - at most 11.904 to the synchronizer, no hold check
      -
 
-``I_scan_en`` and ``I_scan_mode`` are static in each mode and carry no
-budget. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+The scan ports carry no data in ``func``, and the top's scan nets cross
+the die from the west-edge pins to the eastern copies, so they get 9.0 ns
+(76%) there. ``I_scan_en`` and ``I_scan_mode`` are static in each mode and
+carry no budget. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 20 fF.
