@@ -27,30 +27,37 @@ The top in ir2::
    * - level, rail
      - ir1, over every strap
      - ir2, at the feed points
+     - r1, at the feed points
      - limit
    * - ``column_module``, ``VDD``
      - 0.093 mV (0.0052%)
      - 0.093 mV (0.0052%)
+     - 0.104 mV (0.0058%)
      - 1.5%
    * - ``column_module``, ``VSS``
      - 0.098 mV (0.0054%)
      - 0.102 mV (0.0057%)
+     - 0.094 mV (0.0052%)
      - 1.5%
    * - ``castlegar_bpe_top``, ``VDD``
      - 0.765 mV (0.043%)
      - 8.43 mV (0.468%)
+     - 6.92 mV (0.385%)
      - 1.5%
    * - ``castlegar_bpe_top``, ``VSS``
      - 0.743 mV (0.041%)
      - 8.68 mV (0.482%)
+     - 6.61 mV (0.367%)
      - 1.5%
    * - both levels, ``VDD`` (``make ir-sum``)
      - 0.858 mV (0.048%)
      - 8.52 mV (0.473%)
+     - 7.024 mV (0.390%)
      - 3%
    * - both levels, ``VSS`` (``make ir-sum``)
      - 0.841 mV (0.047%)
      - 8.78 mV (0.488%)
+     - 6.704 mV (0.372%)
      - 3%
 
 The top's drop rose elevenfold, because its current now runs along the met5
@@ -59,6 +66,23 @@ second row and the north spine are farthest from the ring. The partition's
 drop hardly moved: a via every 27.2 um along each of its straps feeds it
 almost as well as the whole strap. Both levels keep more than two thirds of
 their share, so the grid was left as it is and no layout was rebuilt.
+
+The closing run r1 rebuilt both levels at commit 4f7d39f (DEF hashes
+``10a05895cdbc`` and ``4b558b8ef8cf``), with the SRAM port 1 clocks tied
+low, and ran the sign-off ``ir`` check of each level and
+``make ir-sum`` at the same feed points (266 ``VDD`` and 268 ``VSS`` points
+at the top, 580 and 551 at the partition, and ``make power-feeds-check``
+found them up to date). The top's drop fell by about a fifth. With port 1
+idle, each SRAM draws 6.34 mW in the solve against 8.66 mW in ir2, so the
+eight SRAMs draw 18.6 mW less. The top's worst point on both rails is now
+the SRAM of line buffer bank 0 in the second row (sign-off ``ir`` of the
+top, then ``make ir-sum``)::
+
+    drop/VDD 0.38456 % (at most 1.5), 6.92 mV at U_img_linebuf_module.G_bank[0].U_right_linebuf_512x32_dpram.M_buffer_sram (1470.85, 1055.23)
+    drop/VSS 0.36733 % (at most 1.5), 6.61 mV at U_img_linebuf_module.G_bank[0].U_right_linebuf_512x32_dpram.M_buffer_sram (1470.85, 1055.23)
+    net    partition mV  top at partition mV  top worst mV   sum mV   sum %  limit %
+    VDD           0.104                4.656         6.920    7.024   0.390     3.00  PASS  (top at partition: U1_col_column_module)
+    VSS           0.094                5.012         6.610    6.704   0.372     3.00  PASS  (top at partition: U2_col_column_module)
 
 Both project checks were seen to fail on bad inputs:
 
@@ -81,4 +105,3 @@ Not checked:
   strap ends.
 * Current density, which sign-off does not judge. Its segment currents are in
   ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of each folder.
-* The top after the SRAM port 1 change, which came after t4.
