@@ -347,18 +347,13 @@ placed as above, and the buses were held to their layers. The global route
 of run t5 ended with no edge over capacity.
 
 In the closing run r1 the first global route of the top ends 2 tracks over
-on 2 gcell edges, and one edge stays 1 track over after repair:
-
-::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-
-The edge is at x 2,429 um and y 676 um in the north spine, above the
+on 2 gcell edges. After repair one gcell edge stays 1 track over the
+router's adjusted capacity, and the router reports free tracks on it. The
+edge is at x 2,429 um and y 676 um in the north spine, above the
 bottom-row merge station of ``U2_col_column_module``. r1 is the first run
 of the top with the hold fix that puts a delay cell in front of 92
-input-port loads after the clock tree (``flow/common/post_cts.tcl``). The
-edge has free tracks and detailed routing ended with 0 violations, so we
-left it. The tightest area of r1 is 100% of what detailed routing can
+input-port loads after the clock tree (``flow/common/post_cts.tcl``).
+Detailed routing ended with 0 violations, so we left the edge as it is. The tightest area of r1 is 100% of what detailed routing can
 fill.
 
 ``make top-grt`` sums the last congestion report by band with the channel
