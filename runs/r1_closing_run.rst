@@ -20,7 +20,7 @@ project check. It took 2,227 s of wall time and no step failed:
 ``runs/signoff.csv`` and ``doc/bus_table.rst`` in the repository are the
 files that this run wrote, and the routed pictures in ``runs/`` are drawn
 from its layouts. The release runs (``signoff run --release``) of both
-levels follow below.
+levels, which also passed, follow below.
 
 Steps
 -----
@@ -146,8 +146,8 @@ Excerpts from the reports::
 What stays open
 ---------------
 
-* The bench's twelve runs took 44 s together in this run, against the 40 s
-  that the bench must keep to. On an idle machine they take 33.9 s
+* The bench's twelve runs took 39 to 46 s together in these runs, against
+  the 40 s that the bench must keep to. On an idle machine they take 33.9 s
   (``runs/bench_mutants.rst``). Sign-off only notes it.
 * The top's global route ends with one gcell edge one track over the
   adjusted capacity in the north spine above U2's merge station, with free
@@ -161,3 +161,29 @@ What stays open
 Release runs
 ------------
 
+After r1 we ran ``signoff run signoff/NAME.toml --release -j 8`` on each
+level in the same clone, partition first, each into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - wall time (s)
+     - mutants, all / control
+     - bench time (s)
+   * - ``column_module``
+     - SIGNOFF PASS, 29 passed, ``record`` included
+     - 844
+     - 26 of 30 / 18 of 20
+     - 39.4
+   * - ``castlegar_bpe_top``
+     - SIGNOFF PASS, 31 passed, ``levels`` and ``record`` included
+     - 1,495
+     - 26 of 30 / 15 of 20
+     - 45.6
+
+Slack, IR drop and area were the same as in r1. The partition's mutant
+count moved by one between the two runs, because the proof that sets one
+mutant aside finishes within the tool's time limit in one run and not in
+the other (``tb/mutants.rst``).
