@@ -257,3 +257,4 @@ signoff:
 	echo "make signoff: every level and check passed"
 -include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
