@@ -3,9 +3,11 @@ Castlegar-BPE interface
 
 Castlegar-BPE takes a stereo pixel stream on its west edge and sends one depth
 beat per tile column on its east edge. Software sets the smoothness and cost
-parameters over APB3. This page gives every port and register of the top
-level and of the ``column_module`` partition. The arithmetic and the tile
-schedule are in :doc:`specification`.
+parameters over APB3 and can take an interrupt when a frame completes. This
+page gives every port and register of the top level and of the
+``column_module`` partition in release 1.1. Release 1.0 differs only in the
+interrupt and the frame-completed bit (see Release 1.0 below). The arithmetic
+and the tile schedule are in :doc:`specification`.
 
 Top-level ports
 ---------------
@@ -101,6 +103,11 @@ mean clock arrival at their first register.
      - 1
      - apb
      - 1 for an address outside the register map
+   * - ``IO_apb_irq``
+     - out
+     - 1
+     - apb
+     - interrupt, active high, a level from a register
    * - ``IO_depth_valid``
      - out
      - 1
@@ -175,7 +182,8 @@ changes nothing. A write to a read-only register is ignored without error.
      - RW1C
      - [0] short line completed, [1] pixels past 320 dropped, [2] frame
        ended early and completed, [3] lines past 240 dropped, [4] beats
-       dropped while waiting for a frame start or while disabled
+       dropped while waiting for a frame start or while disabled, [5] frame
+       completed
      - 0
    * - 0x00C
      - SMOOTH
@@ -208,15 +216,93 @@ changes nothing. A write to a read-only register is ignored without error.
      - RO
      - [15:0] frames completed on the depth stream
      - 0
+   * - 0x030
+     - IRQ_ENABLE
+     - RW
+     - [5:0] bit n enables STATUS bit n onto ``IO_apb_irq``
+     - 0
 
 STATUS bits and the read-only figures are copies in the ``apb_clk`` domain of
 core values, refreshed by a handshake, so a read may return an old value (see
 crossing times below). The perf figures are cleared by a core reset, STATUS
-only by an APB reset or a write of 1.
+only by an APB reset or a write of 1. IRQ_ENABLE is cleared only by an APB
+reset.
+
+A frame completes when its last depth beat (beat 9,600) transfers on the
+depth stream, which is also when FRAMES counts. STATUS bit 5 is set once for
+any number of frames that complete before software clears it, and FRAMES
+gives their count. FRAMES is carried in the same transfer as bit 5, so a read
+that returns the bit returns a count that includes the frame.
+
+ID stays 0xB9E0_0100 in release 1.1, because the register map only grew.
+Every register of release 1.0 keeps its address, fields and reset value, and
+the interrupt is off after reset, so software written for 1.0 runs unchanged.
+The one exception is software that takes any nonzero STATUS as an error,
+which must now mask bit 5. Software that needs the interrupt tells the
+releases apart by reading IRQ_ENABLE, which release 1.0 answers with
+``IO_apb_pslverr`` = 1. ID changes only when a register changes its address,
+meaning or reset value.
 
 A parameter write takes effect at the next frame whose frame-start beat is
 accepted after the write has crossed to the core. Writes during a frame
 never change that frame.
+
+Interrupt
+---------
+
+``IO_apb_irq`` comes straight from a register in the ``apb_clk`` domain. At
+every APB edge the register takes the OR over the six bits of STATUS AND
+IRQ_ENABLE, so the port follows those two registers one APB edge late. It is
+a level and stays high until software clears the cause. In the table, a
+write completes at the APB edge W that ends its access phase, and a status
+transfer sets its bits at the APB edge C (see crossing times).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ``IO_apb_irq``
+   * - a status transfer sets a STATUS bit whose enable is 1, at C
+     - rises at C + 1
+   * - a write to IRQ_ENABLE sets the enable of a STATUS bit that is 1, at W
+     - rises at W + 1
+   * - a write of 1 to STATUS clears the last bit that is 1 and enabled, at
+       W
+     - falls at W + 1
+   * - a write to IRQ_ENABLE clears the last enable of a bit that is 1, at W
+     - falls at W + 1
+   * - ``IO_apb_rst_n`` is asserted
+     - falls at once, without a clock edge
+   * - ``IO_core_rst_n`` is asserted or released
+     - keeps its level
+
+Requests that meet at one APB edge have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at one edge
+     - outcome
+   * - a write of 1 to a STATUS bit and a transfer that sets the same bit
+     - the bit stays set, so no event is lost. ``IO_apb_irq`` stays high
+       without a low cycle if the bit is enabled.
+   * - a write to IRQ_ENABLE and a transfer that sets a STATUS bit
+     - as if the write came first and the event then: ``IO_apb_irq`` rises
+       at the next edge only if the written enables cover a bit that is 1
+   * - a transfer that sets a STATUS bit and the end of the setup phase of a
+       STATUS read
+     - the read returns the value before the transfer
+
+Resets act on the interrupt as follows:
+
+* An APB reset clears STATUS, IRQ_ENABLE and ``IO_apb_irq`` at once. It also
+  clears the APB copy of FRAMES, which takes the core's count, not 0, with
+  the first transfer after the release.
+* A core reset keeps STATUS, IRQ_ENABLE and ``IO_apb_irq``. It clears the
+  core's counts and their APB copies.
+* Neither reset sets bit 5, and neither does the release of either reset.
+  Bit 5 is set only by a frame that completes after the handshake has left
+  reset in the core, not by a change of FRAMES.
 
 Outputs while not valid
 -----------------------
@@ -324,8 +410,16 @@ falls 3 core edges after the commit, its acknowledge 3 APB edges after that,
 and the next request rises 3 core edges later. An event that the core sees
 at core edge E (a dropped beat that transfers at E, for example) joins the
 pending set at edge E + 2 and leaves with the first request after that edge.
-A STATUS read whose setup phase ends at the sixth APB edge after that request
-returns the event. The figure registers travel in the same transfers.
+STATUS takes it at the fifth APB edge after that request (C above), and a
+STATUS read whose setup phase ends at the sixth APB edge returns it. The
+figure registers travel in the same transfers.
+
+A frame completes at the core edge A at which its last depth beat
+transfers. The depth FIFO registers the frame-done pulse at A itself, so the
+event joins the pending set at A + 1, one edge sooner than bits 0 to 4, and
+leaves with the first request after A + 1. STATUS bit 5 is set at the fifth
+APB edge after that request, and ``IO_apb_irq`` rises at the sixth if bit 5
+is enabled.
 
 The worst cases below are taken over every phase of ``IO_apb_clk`` (40 ns)
 against ``IO_core_clk`` (11.904 ns), with the status requests running one
@@ -345,8 +439,27 @@ them from the edge counts above.
    * - core event at E to a STATUS read that returns it
      - the read's setup phase ends at the 14th APB edge after E, at most
        560 ns
+   * - core event at E to STATUS taking it, bits 0 to 4
+     - the 13th APB edge after E, at most 520 ns
+   * - last depth beat at A to STATUS bit 5 set
+     - the 13th APB edge after A, at most 520 ns
+   * - last depth beat at A to a STATUS read that returns bit 5
+     - the read's setup phase ends at the 14th APB edge after A, at most
+       560 ns
+   * - last depth beat at A to ``IO_apb_irq`` rising, bit 5 enabled
+     - the register is set at the 14th APB edge after A, at most 560 ns
+       before the clock-to-output delay
 
 STATUS therefore never lags the core by more than 14 APB cycles.
+
+Either reset clears both sides of the handshake, so an event that has not
+reached STATUS when a reset is asserted is lost. A frame that completes less
+than 520 ns (13 APB edges) before ``IO_apb_rst_n`` or ``IO_core_rst_n`` is
+asserted may therefore never set bit 5 or raise ``IO_apb_irq``, and one that
+completes earlier always does. Bits 0 to 4 have the same window, counted from
+E. After an APB reset alone the core goes on running, and a frame whose last
+beat transfers while ``IO_apb_rst_n`` is low or at the first core edge after
+its release is lost as well. FRAMES still counts such a frame.
 
 The testbench holds the design to these edges. The ``apb`` run offers a
 frame start one core edge before and at the edge where enable arrives, alone
@@ -354,7 +467,9 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
-pixel beat after a core reset.
+pixel beat after a core reset. The testbench of release 1.1 and the checks
+that it makes of bit 5 and ``IO_apb_irq`` are listed in
+``runs/eco_1_1.rst``.
 
 Partition ports
 ---------------
@@ -400,3 +515,18 @@ Column i's ``O_right_*`` drives column i+1's ``I_left_*`` and column i+1's
 from the wrap register file, column 3's ``I_right_*`` is tied to zero and its
 ``O_right_*`` feeds the wrap register file, and column 0's ``O_left_*`` is
 left open.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from this page as follows:
+
+* It has no ``IO_apb_irq`` port.
+* STATUS has bits [4:0]. Bit 5 reads 0, and frame completion is seen only in
+  FRAMES.
+* 0x030 is outside the register map, so an access to it completes with
+  ``IO_apb_pslverr`` = 1.
+* The status transfer carries 61 bits.
+
+The crossing times of bits 0 to 4 and every other port and register are the
+same in both releases.
