@@ -95,6 +95,17 @@ Clock-domain crossings
 The constraints bound each crossing and each reset port to one core period
 with ``set_max_delay -ignore_clock_latency`` and drop its hold check.
 
+Release 1.1 sends the frame-completed event through the status handshake as
+bit 61 of the set, which grows from 61 to 62 bits. The bit is held in
+``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side and taken
+with the rest of the set when two samples agree, so it needs no crossing of
+its own. It reaches STATUS bit 5 at most 13 APB edges after the last depth
+beat of the frame transfers (:doc:`interface`, Crossing times). The new
+interrupt register is an ordinary ``apb_clk`` register and crosses nothing.
+The existing bound from ``core_clk`` registers to ``apb_clk`` gains one
+endpoint (``S_figure_1buf[61]``). The counts of release 1.1 come from the ECO
+run and are recorded in ``runs/eco_1_1.rst``.
+
 Test modes
 ----------
 
@@ -112,11 +123,19 @@ port straight through. Scan is full scan with muxed flops in ten chains:
      - 2,251 or 2,252 each
      - ``core_clk``
    * - 8
-     - 5,824 top flops
+     - 5,826 top flops (5,824 in release 1.0)
      - ``core_clk``
    * - 9
-     - 266 top flops
+     - 276 top flops (266 in release 1.0)
      - ``apb_clk``
+
+The ECO of release 1.1 puts its two new ``core_clk`` flops
+(``S_event_pending[5]`` and ``S_figure_hold[61]``) into chain 8 and its ten
+new ``apb_clk`` flops into chain 9. These are ``S_figure_1buf[61]``,
+``S_figure_2buf[61]``, STATUS bit 5, the six bits of IRQ_ENABLE and the
+interrupt register. The lengths of release 1.1 are those that the ECO is
+built to give, and the scan chain file of the ECO run confirms them (see
+``runs/eco_1_1.rst``).
 
 No chain mixes clocks or ends on a synchronizer's first stage. ``make
 scan-shift`` flushes every chain of the routed netlists.
