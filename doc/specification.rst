@@ -410,6 +410,10 @@ Every dropped or completed event gives one pulse on ``O_status_event``:
      - once per beat dropped while no frame is accepted, including the
        frame-start beat of a frame that is refused because enable is 0
 
+In release 1.1 a sixth event joins these five in the status transfer as
+STATUS bit 5. It is the depth FIFO's frame-done pulse, one cycle long in the
+cycle after the last beat of a frame transfers (see Performance figures).
+
 The front end keeps two parameter sets, one per frame parity, because the
 line buffer holds rows of at most two frames. The set of frame k + 2 is
 written only after every row of frame k + 1 has been accepted by the line
@@ -601,7 +605,8 @@ Every strobe then passes two registers to the counter, so the fixed delays
 cancel. TURN_MAX is the largest count of the four links. An assertion in
 ``castlegar_bpe_top`` checks every count against the strobes at the column
 ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
-has transferred.
+has transferred. The depth FIFO registers that transfer as the frame-done
+pulse, which increments FRAMES and, in release 1.1, sets STATUS bit 5.
 
 Parameters and the APB domain
 -----------------------------
@@ -624,6 +629,11 @@ a capture therefore cannot leave a mix of old and reset bits.
 
 Status and figures are sent continuously, one transfer after another. Events
 that are still pending in the core when either reset is asserted are lost.
+:doc:`interface` (Crossing times) gives the window before a reset in which
+that can happen.
+
+Release 1.1 adds an interrupt. ``IO_apb_irq`` is registered from STATUS and
+the enables in IRQ_ENABLE, and :doc:`interface` (Interrupt) gives its edges.
 
 The APB slave answers every access in the first access cycle
 (``IO_apb_pready`` 1), except a write to CTRL while the enable bit is held
@@ -642,12 +652,12 @@ Resets
    * - ``IO_core_rst_n``
      - every ``core_clk`` register, the enable bit in both domains, both
        sides of both handshakes, and every frame in progress
-     - APB parameter registers and STATUS
+     - APB parameter registers, STATUS, IRQ_ENABLE and ``IO_apb_irq``
      - 3 ``apb_clk`` periods (120 ns)
    * - ``IO_apb_rst_n``
      - every ``apb_clk`` register (parameters to reset values, enable 0,
-       STATUS 0, figures 0), the enable bit in the core and both sides of
-       both handshakes
+       STATUS 0, IRQ_ENABLE 0, ``IO_apb_irq`` 0, figures 0), the enable bit
+       in the core and both sides of both handshakes
      - the core shadow until the reset set arrives, frames in progress
      - 3 ``apb_clk`` periods (120 ns)
 
@@ -697,7 +707,8 @@ read of ID, a read of an unmapped address and 400 core cycles.
 From the first release on, ``IO_pix_ready``, ``IO_apb_pready``,
 ``IO_apb_pslverr``, ``IO_depth_valid`` and ``IO_depth_frame_start`` are
 sampled in the middle of every cycle of either clock and must never be
-unknown. The two reads must return the ID value and an error. Port 1 of every
+unknown. The check does not sample ``IO_apb_irq``, the output that release
+1.1 adds. The two reads must return the ID value and an error. Port 1 of every
 SRAM must see its chip select at 1 and its clock at 0 at every rising edge of
 the port 0 clock.
 The resets start unknown rather than released, because an RTL assertion
