@@ -10,7 +10,9 @@ carries its power on met4 and met5.
 Unless a figure names another run, it comes from the closing run r1, a
 ``make signoff`` from a clean checkout of commit 4f7d39f that rebuilt both
 levels and gave SIGNOFF PASS at ``column_module`` and
-``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``).
+``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``). That is
+release 1.0. Release 1.1 is an ECO on the top's routed database, and the
+section Release 1.1 below says what it changes at the block's boundary.
 
 Hand-off views
 --------------
@@ -163,7 +165,7 @@ Minimum delays are 0 ns on every port, and hold is fixed inside the block.
      - ``core_clk``
      - 4.8 ns
      - 20.0 ns
-   * - APB3 inputs and outputs
+   * - APB3 inputs and outputs, ``IO_apb_irq`` (out, release 1.1)
      - ``apb_clk``
      - 20.0 ns
      - 20.0 ns
@@ -211,6 +213,10 @@ routed DEF of r1, measured from the die's south edge.
      - west, above the channel
      - met3
      - 1586.10 to 1743.86
+   * - ``IO_apb_irq`` (release 1.1)
+     - west, in the first free slot next to the APB3 pins, at their pitch
+     - met3
+     - from the ECO run, see ``runs/eco_1_1.rst``
    * - depth stream
      - east, beside the depth FIFO
      - met3
@@ -356,6 +362,11 @@ lengths are those written by the top flow (``build/castlegar_bpe_top/scan_chains
 ``make scan-shift`` flushed every chain of the routed netlists of r1 with
 no wrong or unknown bit, and measured each length as listed (SCAN PASS in
 ``build/checks/scan/``).
+
+In release 1.1 chain 8 holds 5,826 flops and chain 9 holds 276, because the
+ECO adds two ``core_clk`` flops and ten ``apb_clk`` flops at the head of
+those chains (:doc:`clocking`, Test modes). The scan shift of the ECO
+netlist is recorded in ``runs/eco_1_1.rst``.
 
 Resets
 ------
@@ -671,6 +682,54 @@ Some pins carry no timed path in one placement, and the check lists them
 rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
 ``O_left_*`` and ``O_perf_write`` are left open, and column 3's
 ``I_right_*`` is tied to zero.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one output, ``IO_apb_irq``, an active-high level interrupt
+from a register on ``apb_clk``. It is placed on the west edge among the APB
+pins and has the APB output budget (20.0 ns outside on ``apb_clk`` in
+``func``, and the same 20.0 ns in ``shift``). The APB reset clears it at
+once, and a core reset leaves it as it is. Its behaviour and the registers
+behind it are in :doc:`interface` (Interrupt). Every other port, clock,
+budget and partition figure is that of release 1.0.
+
+The top's views are written from the ECO database. The partition is not
+touched, so its views are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``column_module/``
+     - ``castlegar_bpe_top/``
+   * - GDS
+     - unchanged
+     - new, from the ECO database
+   * - LEF abstract
+     - unchanged
+     - new, with the ``IO_apb_irq`` pin
+   * - Liberty
+     - unchanged
+     - not written
+   * - netlist
+     - unchanged
+     - new, from the ECO database
+   * - SPEF
+     - unchanged
+     - new, extracted from the ECO database at each corner
+   * - SDC per mode
+     - unchanged
+     - new, with ``IO_apb_irq`` among the APB outputs
+   * - port budgets
+     - unchanged
+     - 
+
+The figures of release 1.1 come only from the ECO run and are kept in
+``runs/eco_1_1.rst``. These are the pin span of ``IO_apb_irq``, the flat
+slack of its budget in both modes, the cell count, the scan lengths as
+measured and the sign-off result of the ECO database. Until that record
+holds them, the figures on this page are those of release 1.0.
 
 Open items
 ----------
