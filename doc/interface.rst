@@ -455,9 +455,9 @@ STATUS therefore never lags the core by more than 14 APB cycles.
 Either reset clears both sides of the handshake, so an event that has not
 reached STATUS when a reset is asserted is lost. A frame that completes less
 than 520 ns (13 APB edges) before ``IO_apb_rst_n`` or ``IO_core_rst_n`` is
-asserted may therefore never set bit 5 or raise ``IO_apb_irq``, and one that
-completes earlier always does. Bits 0 to 4 have the same window, counted from
-E. After an APB reset alone the core goes on running, and a frame whose last
+asserted may therefore never set bit 5 or raise ``IO_apb_irq``. One that
+completes earlier has set bit 5 before the reset. Bits 0 to 4 have the same
+window, counted from E. After an APB reset alone the core goes on running, and a frame whose last
 beat transfers while ``IO_apb_rst_n`` is low or at the first core edge after
 its release is lost as well. FRAMES still counts such a frame.
 
