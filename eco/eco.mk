@@ -25,3 +25,97 @@ $(ECO_SRC)/design.json: $(ECO)/src.sha256
 	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#' -e 's#"tb/#"$(ECO_SRC)/tb/#' \
 	    -e 's#"constraints/#"$(ECO_SRC)/constraints/#' $@
 	! grep -q -e '"rtl/' -e '"tb/' -e '"constraints/' $@
+
+# ECO TESTBENCH
+# The patched copy's bench is built from the files that its design
+# description lists, in a folder of its own, and run with the patched
+# copy's run lists. ECO_BENCH_FRAME_RUNS adds the frame runs of the change
+# to the release's.
+ECO_BENCH_DIR := $(ECO)/bench
+ECO_BENCH_FRAME_RUNS ?= $(BENCH_FRAME_RUNS)
+eco_bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(ECO_SRC)/design.json)
+eco_bench = $(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk BENCH_DIR=$(ECO_BENCH_DIR) \
+    BENCH_SOURCES='$(eco_bench_files)'
+
+.PHONY: eco-bench eco-bench-build eco-bench-frames
+
+eco-bench-build: eco-src
+	$(eco_bench) bench-build
+
+eco-bench: eco-src
+	$(eco_bench) bench
+
+eco-bench-frames: eco-src
+	$(eco_bench) BENCH_FRAME_RUNS='$(ECO_BENCH_FRAME_RUNS)' bench-frames
+
+# PATCHED TOP NETLIST
+# The reference of the equivalence check: the patched RTL synthesized with the
+# released script and views.
+ECO_RTL = $(ECO_SRC)/rtl/castlegar_bpe_top.sv \
+    $(sort $(filter-out $(ECO_SRC)/rtl/column_% $(ECO_SRC)/rtl/castlegar_bpe_top.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_SDC := $(ECO_SRC)/constraints/castlegar_bpe_top.func.sdc
+ECO_NETLIST := $(ECO)/synth/castlegar_bpe_top.v
+
+.PHONY: eco-synth eco-layout eco-final eco-picture
+eco-synth: $(ECO_NETLIST)
+
+$(ECO)/synth/inputs.sha256: $(ECO_SRC)/design.json $(COLUMN_ABSTRACT)/column_module_slow.lib FORCE
+	$(call content_stamp,$@,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl $(COLUMN_ABSTRACT)/column_module_slow.lib)
+
+$(ECO_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(COLUMN_ABSTRACT)/column_module_slow.lib
+$(ECO_NETLIST): $(ECO)/synth/inputs.sha256
+	$(call synthesize,castlegar_bpe_top,$@,$(ECO)/synth/stages,$(ECO_SDC),$(ECO_RTL))
+
+# ECO STAGE
+# Runs on release 1.0's routed top, which make rebuilds from the locked RTL
+# and the released flow. Its result is the filled database of a flow variant
+# of its own, which the flow's final report and GDS merge then take.
+ECO_RESULTS := $(ECO)/orfs/results/sky130hd/castlegar_bpe_top/eco
+ECO_FLOW_SDC := $(ECO)/castlegar_bpe_top.flow.sdc
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(abspath $(ECO))/orfs FLOW_VARIANT=eco \
+    TOP_VIEWS=$(abspath $(TOP_VIEWS)) COLUMN_ABSTRACT=$(abspath $(COLUMN_ABSTRACT)) \
+    TOP_FLOW_SDC=$(abspath $(ECO_FLOW_SDC)) COLUMN_GDS=$(abspath $(COLUMN_GDS)) \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+ECO_LIBS_slow = $(SLOW_LIB) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(COLUMN_ABSTRACT)/column_module_slow.lib
+ECO_LIBS_fast = $(FAST_LIB) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(COLUMN_ABSTRACT)/column_module_fast.lib
+
+$(ECO_FLOW_SDC): $(ECO_SRC)/design.json
+	test $$(grep -c '^set_case_analysis' $(ECO_SDC)) -eq 2
+	sed '/^set_case_analysis/d' $(ECO_SDC) > $@
+
+eco-layout: $(ECO)/layout.done
+
+$(ECO)/layout.sha256: $(TOP)/final.done $(ECO_NETLIST) $(ECO_FLOW_SDC) FORCE
+	$(call content_stamp,$@,$(TOP_RESULTS)/6_final.odb $(ECO_FLOW_SDC) $(TOP)/scan_order.txt $(TOP)/scan_chains.txt \
+	    flow/eco/irq_eco.tcl)
+
+$(ECO)/layout.done: $(ECO)/layout.sha256
+	@mkdir -p $(ECO_RESULTS) $(ECO)/reports
+	ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_OUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$(ECO_FLOW_SDC) \
+	ECO_SLOW_LIBS="$(ECO_LIBS_slow)" ECO_FAST_LIBS="$(ECO_LIBS_fast)" ECO_REPORTS=$(ECO)/reports \
+	ECO_SCAN_ORDER_IN=$(TOP)/scan_order.txt ECO_SCAN_ORDER_OUT=$(ECO)/scan_order.txt \
+	ECO_SCAN_CHAINS_IN=$(TOP)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(ECO)/scan_chains.txt \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(TOP_CONFIG)) \
+	    $(PNR_RUN) flow/eco/irq_eco.tcl > $(ECO)/layout.log 2>&1 || (tail -20 $(ECO)/layout.log; exit 1)
+	cp $(ECO_FLOW_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	@grep '^ECO: [0-9]* cells added' $(ECO)/layout.log
+	touch $@
+
+# FINAL VIEWS OF THE ECO
+eco-final: $(ECO)/final.done
+
+$(ECO)/final.done: $(ECO)/layout.done $(COLUMN_GDS)
+	rm -f $(ECO_RESULTS)/6_final.*
+	cp $(ECO_FLOW_SDC) $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+	@mkdir -p $(ECO)/final
+	TOP_DIR=$(ECO) TOP_RESULTS=$(ECO_RESULTS) TOP_VIEWS=$(TOP_VIEWS) COLUMN_ABSTRACT=$(COLUMN_ABSTRACT) \
+	    $(PNR_RUN) flow/top/final.tcl > $(ECO)/final/final.log 2>&1 || (tail -20 $(ECO)/final/final.log; exit 1)
+	$(ECO_FLOW) do-gds
+	$(PYTHON_EXE) flow/top/pin_datatype.py $(ECO_RESULTS)/6_final.gds $(ECO)/final/castlegar_bpe_top.gds \
+	    > $(ECO)/final/gds.log 2>&1 || (cat $(ECO)/final/gds.log; exit 1)
+	git rev-parse HEAD > $(ECO)/final/commit.txt
+	git status --porcelain --untracked-files=no -- $(TOP_SOURCES) eco | sed 's/^.../changed /' >> $(ECO)/final/commit.txt
+	touch $@
