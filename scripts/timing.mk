@@ -63,8 +63,10 @@ clock-tree: $(FLAT_INPUTS)
 # the flat timing logs of FLAT_RUN.
 BUS_TABLE_DEF ?= $(BUILD)/castlegar_bpe_top/final/castlegar_bpe_top.def
 
+BUS_TABLE_RTL ?= rtl
+
 bus-table:
-	python3 scripts/bus_table.py --rtl rtl --column-netlist $(FLAT_COLUMN_NETLIST) \
+	python3 scripts/bus_table.py --rtl $(BUS_TABLE_RTL) --column-netlist $(FLAT_COLUMN_NETLIST) \
 	    --def $(BUS_TABLE_DEF) --timing $(FLAT_RUN) --output doc/bus_table.rst
 
 # ESTIMATED INPUTS

@@ -135,7 +135,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]

@@ -108,13 +108,16 @@ top-congestion: $(TOP)/place.done
 
 # FLOORPLAN CHECK
 # Holds the placed top and the flow settings to the floorplan and scan rules.
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_CHECK_LOG ?= $(TOP)/check.log
+
 top-check: $(TOP)/place.done
-	$(TOP_ENV) CHECK_DB=$(TOP_RESULTS)/3_place.odb \
+	$(TOP_ENV) CHECK_DB=$(TOP_CHECK_DB) \
 	    SRAM_LEF=$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef COLUMN_LEF=$(COLUMN_ABSTRACT)/column_module.lef \
 	    MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' $(TOP_CONFIG)) \
 	    PLACE_DENSITY=$$(sed -n 's/^export PLACE_DENSITY = //p' $(TOP_CONFIG)) \
-	    $(PNR_RUN) flow/top/check.tcl > $(TOP)/check.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|ERROR)|^PASS all' $(TOP)/check.log; exit $$status
+	    $(PNR_RUN) flow/top/check.tcl > $(TOP_CHECK_LOG) 2>&1; \
+	    status=$$?; grep -E '^(FAIL|ERROR)|^PASS all' $(TOP_CHECK_LOG); exit $$status
 
 # PICTURE
 top-picture: $(TOP)/place.done
