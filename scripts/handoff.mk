@@ -25,9 +25,10 @@ HANDOFF_VIEWS := \
 bare_input_pins = awk '/^  PIN /{input=0; area=0} /DIRECTION INPUT ;/{input=1} /ANTENNAGATEAREA/{area=1} \
     /^  END /{if (input && !area) bare++} END{print bare + 0}' $(1)
 
-.PHONY: handoff handoff-views handoff-budgets handoff-check budget-table
+.PHONY: handoff handoff-views handoff-budgets handoff-sdc handoff-eco-sdc resolved-sdc resolved-sdc-check \
+    handoff-check budget-table
 
-handoff: handoff-views handoff-budgets
+handoff: handoff-views handoff-budgets handoff-sdc
 	$(MAKE) --no-print-directory handoff-check
 
 # VIEWS OF BOTH LEVELS
@@ -53,10 +54,6 @@ handoff-views: column-final column-abstract top-final
 	    cp $$lib $(HANDOFF_COLUMN)/column_module.$$name.lib; \
 	    cp $(COLUMN_FINAL)/column_module.$$short.spef $(HANDOFF_COLUMN)/column_module.$$name.spef; \
 	    cp $(TOP)/final/castlegar_bpe_top.$$short.spef $(HANDOFF_TOP)/castlegar_bpe_top.$$name.spef; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	    cp constraints/column_module.$$mode.sdc $(HANDOFF_COLUMN)/; \
-	    cp constraints/castlegar_bpe_top.$$mode.sdc $(HANDOFF_TOP)/; \
 	done
 	cp $(TOP)/final/castlegar_bpe_top.gds $(TOP)/final/castlegar_bpe_top.v $(HANDOFF_TOP)/
 	ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF_REPORTS)/castlegar_bpe_top.lef \
@@ -92,6 +89,90 @@ handoff-budgets: handoff-views
 	        || status=1; \
 	    grep -E '^(BUDGET|FAIL|PASS)' $(HANDOFF_REPORTS)/placements.$(mode).$(corner).log || status=1;)) \
 	exit $$status
+
+# RESOLVED SDC
+# The constraints source the sign-off command's clock-arrival helper, which
+# chip integration does not have, so each level and mode is read on its
+# routed database and written out with every port budget and collection
+# resolved. The check times each SDC against its own constraints twice. In
+# the router every number is written to 1 fs, so 1 ps is allowed. In the
+# plain timing session on the hand-off netlist the helper picks its own
+# reference register for the port budgets from that tool's clock arrivals,
+# and it may pick a neighbour of the router's at the same mean, so 2 ps is
+# allowed there.
+STA_EXE ?= sta
+SDC_LEVELS ?= column_module castlegar_bpe_top
+SDC_MODES ?= $(HANDOFF_MODES)
+SDC_DB_column_module ?= $(COLUMN_RESULTS)/6_final.odb
+SDC_DB_castlegar_bpe_top ?= $(TOP_RESULTS)/6_final.odb
+SDC_CONSTRAINTS_column_module ?= constraints/column_module.MODE.sdc
+SDC_CONSTRAINTS_castlegar_bpe_top ?= constraints/castlegar_bpe_top.MODE.sdc
+SDC_NETLIST_column_module ?= $(COLUMN_FINAL)/column_module.v
+SDC_NETLIST_castlegar_bpe_top ?= $(TOP)/final/castlegar_bpe_top.v
+SDC_SPEF_column_module ?= $(COLUMN_FINAL)/column_module.CORNER.spef
+SDC_SPEF_castlegar_bpe_top ?= $(TOP)/final/castlegar_bpe_top.CORNER.spef
+SDC_OUT_column_module ?= $(HANDOFF_COLUMN)
+SDC_OUT_castlegar_bpe_top ?= $(HANDOFF_TOP)
+SDC_REPORTS ?= $(HANDOFF_REPORTS)
+SDC_LIBS_column_module_slow := $(SLOW_LIB)
+SDC_LIBS_column_module_fast := $(FAST_LIB)
+SDC_LIBS_castlegar_bpe_top_slow := $(SLOW_LIB) $(FLAT_SRAM_LIB) $(COLUMN_ABSTRACT_DIR)/column_module_slow.lib
+SDC_LIBS_castlegar_bpe_top_fast := $(FAST_LIB) $(FLAT_SRAM_LIB) $(COLUMN_ABSTRACT_DIR)/column_module_fast.lib
+
+# $(call sdc_session,LEVEL,MODE,KIND,SDC,RUNNER,LOG)
+sdc_session = SDC_MODE=$(2) SDC_KIND=$(3) SDC_FILE=$(4) SDC_TOP=$(1) \
+    SDC_LIBS_slow="$(SDC_LIBS_$(1)_slow)" SDC_LIBS_fast="$(SDC_LIBS_$(1)_fast)" SDC_SPEF=$(SDC_SPEF_$(1)) \
+    $(5) scripts/handoff/sdc_timing.tcl > $(6) 2>&1
+
+STA_RUN = $(STA_EXE) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+sdc_original = $(subst MODE,$(2),$(SDC_CONSTRAINTS_$(1)))
+sdc_resolved = $(SDC_OUT_$(1))/$(1).$(2).sdc
+sdc_log = $(SDC_REPORTS)/sdc.$(1).$(2)
+
+# $(call check_sdc,LEVEL,MODE)
+define check_sdc
+	log=$(call sdc_log,$(1),$(2)); original=$(call sdc_original,$(1),$(2)); resolved=$(call sdc_resolved,$(1),$(2)); \
+	SDC_DB=$(SDC_DB_$(1)) $(call sdc_session,$(1),$(2),original,$$original,$(PNR_RUN),$$log.routed.original.log) || status=1; \
+	SDC_DB=$(SDC_DB_$(1)) $(call sdc_session,$(1),$(2),resolved,$$resolved,$(PNR_RUN),$$log.routed.resolved.log) || status=1; \
+	SDC_NETLIST=$(SDC_NETLIST_$(1)) $(call sdc_session,$(1),$(2),original,$$original,$(STA_RUN),$$log.plain.original.log) || status=1; \
+	SDC_NETLIST=$(SDC_NETLIST_$(1)) $(call sdc_session,$(1),$(2),resolved,$$resolved,$(STA_RUN),$$log.plain.resolved.log) || status=1; \
+	grep -h '^FAIL' $$log.*.log; \
+	tclsh scripts/handoff/sdc_compare.tcl 0.001 $$log.routed.original.log $$log.routed.resolved.log || status=1; \
+	tclsh scripts/handoff/sdc_compare.tcl 0.002 $$log.plain.original.log $$log.plain.resolved.log || status=1;
+endef
+
+resolved-sdc:
+	@mkdir -p $(SDC_REPORTS) $(foreach level,$(SDC_LEVELS),$(SDC_OUT_$(level)))
+	@status=0; \
+	$(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),\
+	    SDC_DB=$(SDC_DB_$(level)) SDC_OUT=$(call sdc_resolved,$(level),$(mode)) \
+	    $(call sdc_session,$(level),$(mode),original,$(call sdc_original,$(level),$(mode)),$(PNR_RUN),$(call sdc_log,$(level),$(mode)).write.log) \
+	        || { status=1; tail -5 $(call sdc_log,$(level),$(mode)).write.log; };)) \
+	exit $$status
+
+resolved-sdc-check:
+	@mkdir -p $(SDC_REPORTS)
+	@status=0; \
+	$(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(call check_sdc,$(level),$(mode)))) \
+	exit $$status
+
+handoff-sdc: handoff-views
+	$(MAKE) --no-print-directory resolved-sdc
+	$(MAKE) --no-print-directory resolved-sdc-check
+
+# The ECO's routed top, with its netlist and parasitics beside the database.
+HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
+HANDOFF_ECO_CONSTRAINTS ?= $(BUILD)/eco/src/constraints
+HANDOFF_ECO ?= $(BUILD)/eco/handoff
+handoff_eco_sdc = SDC_LEVELS=castlegar_bpe_top SDC_DB_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.odb \
+    SDC_CONSTRAINTS_castlegar_bpe_top=$(HANDOFF_ECO_CONSTRAINTS)/castlegar_bpe_top.MODE.sdc \
+    SDC_NETLIST_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.v \
+    SDC_SPEF_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.CORNER.spef \
+    SDC_OUT_castlegar_bpe_top=$(HANDOFF_ECO) SDC_REPORTS=$(HANDOFF_ECO)/reports
+
+handoff-eco-sdc:
+	$(MAKE) --no-print-directory resolved-sdc $(handoff_eco_sdc)
+	$(MAKE) --no-print-directory resolved-sdc-check $(handoff_eco_sdc)
 
 # VIEW CHECK
 # Every view must exist and hold data; the list of hashes goes with them.
