@@ -27,8 +27,13 @@ endif
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_COLUMN_NETLIST) \
     $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF) $(FLAT_COLUMN_SPEF)))
 
+# FLAT_SKIP_SPEF leaves out the SPEF of the partition copies that it names,
+# which the flat timing's annotation check must then fail.
+FLAT_SKIP_SPEF ?=
+
 # $(call flat_session,SCRIPT,MODE,CORNER,LOG)
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(FLAT_LIBS_$(3))" FLAT_SDC=$(FLAT_SDC_$(2)) \
+    FLAT_SKIP_SPEF="$(FLAT_SKIP_SPEF)" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_COLUMN_NETLIST=$(FLAT_COLUMN_NETLIST) \
     FLAT_TOP_SPEF=$(subst CORNER,$(3),$(FLAT_TOP_SPEF)) FLAT_COLUMN_SPEF=$(subst CORNER,$(3),$(FLAT_COLUMN_SPEF)) \
     $(PNR_RUN) $(1) > $(4) 2>&1
@@ -43,7 +48,7 @@ define flat_sessions
 	@status=0; start=$$(date +%s); \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    $(call flat_session,$(1),$(mode),$(corner),$(FLAT_RUN)/$(2).$(mode).$(corner).log) || status=1; \
-	    grep -E '^(FIGURE|FAIL|PASS|NOTE|Error)' $(FLAT_RUN)/$(2).$(mode).$(corner).log || status=1;)) \
+	    grep -E '^(FIGURE|FAIL|PASS|NOTE|UNANNOTATED|Error)' $(FLAT_RUN)/$(2).$(mode).$(corner).log || status=1;)) \
 	echo "$(2): $$(( $$(date +%s) - start )) s for $(words $(FLAT_MODES)) modes and $(words $(FLAT_CORNERS)) corners"; \
 	sha256sum --quiet -c $(FLAT_RUN)/inputs.$(2).sha256 || { echo "FAIL $(2): inputs changed during the run"; status=1; }; \
 	exit $$status
