@@ -69,8 +69,30 @@ Notes on the views:
   partition nets. For flat timing, read the partition's SPEF once per copy
   with ``read_spef -path``, as ``scripts/flat_timing.tcl`` does.
 * The project SDC files source the sign-off helper ``sdc.tcl`` for the mean
-  clock arrival that port budgets count from. The budget SDC files need no
-  helper, because they hold that arrival as a number.
+  clock arrival that port budgets count from, so they do not load outside
+  the project. The SDC per mode in the hand-off is therefore written
+  resolved: each level's routed database is read with both corners'
+  parasitics and its constraints, and written out with every port budget,
+  register list and clock as plain commands and names. The clocks are
+  written as propagated. The budget SDC files need no helper either,
+  because they hold the mean arrival as a number.
+* ``make handoff`` times each resolved SDC against the constraints that it
+  came from, in both modes at ss and ff, by worst setup and hold slack and
+  by the number of timed endpoints. In the router, on the routed database,
+  the slacks must agree within 1 ps. In a plain OpenSTA session that reads
+  only the hand-off netlist, Liberty, SPEF and the resolved SDC, reading it
+  must print nothing, no helper may be loaded, and the slacks must agree
+  within 2 ps of those of the original constraints in the same kind of
+  session. The margin is wider there because the helper picks its own
+  reference register for the port budgets from OpenSTA's arrivals. Logs are
+  in ``build/handoff/reports/sdc.*.log``, and the figures of r1 are in
+  ``runs/handoff_sdc_flat.rst``. ``make handoff-eco-sdc`` runs the same
+  recipe on the ECO's routed top.
+* Note that OpenSTA and the router do not take a port delay's reference pin
+  alike. The router uses the early arrival at the reference register with
+  pessimism removal, OpenSTA the late arrival without it, so the
+  partition's worst setup slack in ``func`` at ss reads 0.785 ns in the
+  router and 0.805 ns in OpenSTA from the same SDC.
 * No Liberty view of the top is written. The chip times the block from its
   netlist and SPEF, with the partition netlist for each copy.
 
@@ -190,6 +212,19 @@ Flat timing in r1 (``make flat-timing``, logs
 ``build/flat/final/timing.*.log``) meets these budgets with a worst setup
 slack of +0.863 ns in ``func`` and +1.604 ns in ``shift`` at ss, and a worst
 hold slack of +0.503 ns at ss and +0.116 ns at ff.
+
+Flat timing reads the partition's SPEF once per copy and fails on any
+driver without parasitics outside three kinds, which drive no wire. In r1
+there are 441 at every corner and mode, over 84,407 cells:
+
+* 177 unused outputs of tie cells, which have no net;
+* 8 buffers and inverters that repair left as loads on data nets, whose
+  outputs have no net;
+* 256 read data outputs of the SRAMs' second port (``dout1``), which the
+  wrappers hold deselected, on nets without loads.
+
+This replaces a tolerance of one driver in a hundred cells, which would
+have passed a copy whose boundary nets had no parasitics.
 
 Pin placement
 -------------
