@@ -119,3 +119,28 @@ $(ECO)/final.done: $(ECO)/layout.done $(COLUMN_GDS)
 	git rev-parse HEAD > $(ECO)/final/commit.txt
 	git status --porcelain --untracked-files=no -- $(TOP_SOURCES) eco | sed 's/^.../changed /' >> $(ECO)/final/commit.txt
 	touch $@
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+# The released checks with the ECO's netlist, parasitics, constraints, chain
+# lengths and sign-off run in place of release 1.0's. The partition is
+# release 1.0's own.
+ECO_CHECK_VARIABLES = FLAT_RUN=$(ECO)/flat FLAT_TOP_NETLIST=$(ECO)/final/castlegar_bpe_top.v \
+    FLAT_TOP_SPEF=$(ECO)/final/castlegar_bpe_top.CORNER.spef \
+    FLAT_SDC_func=$(ECO_SRC)/constraints/castlegar_bpe_top.func.sdc \
+    FLAT_SDC_shift=$(ECO_SRC)/constraints/castlegar_bpe_top.shift.sdc \
+    BUS_TABLE_DEF=$(ECO)/final/castlegar_bpe_top.def BUS_TABLE_RTL=$(ECO_SRC)/rtl \
+    TOP_SCAN_NETLIST=$(ECO)/final/castlegar_bpe_top.v TOP_SCAN_CHAINS=$(ECO)/scan_chains.txt CHECKS=$(ECO)/checks \
+    FOUR_STATE_TOP_NETLIST=$(ECO)/final/castlegar_bpe_top.v FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+    TOP_CHECK_DB=$(ECO_RESULTS)/6_final.odb TOP_CHECK_LOG=$(ECO)/check.log \
+    POWER_FEEDS_TOP_DEF=$(ECO)/final/castlegar_bpe_top.def POWER_FEEDS_TOP_CONFIG=signoff/castlegar_bpe_top_irq.toml \
+    IR_SUM_TOP_RUN=$(BUILD)/signoff/castlegar_bpe_top_irq
+ECO_CHECKS := flat-timing clock-tree bus-table scan-shift-top four-state top-check power-feeds-check ir-sum
+
+.PHONY: eco-checks
+eco-checks: $(ECO)/final.done
+	@failed=""; \
+	for step in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARIABLES) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: every check passed on the ECO layout"

@@ -15,6 +15,8 @@ set reports $::env(ECO_REPORTS)
 file mkdir $reports
 set eco_cells {}
 set touched_nets {}
+set anchors [dict create]
+set anchor NULL
 
 proc master {name} {
     set cell [$::db findMaster $name]
@@ -83,6 +85,15 @@ proc out_net {inst} {
     error "ECO: [$inst getName] has no output net"
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "ECO: [$net getName] has no driving cell"
+}
+
 # A gate whose output drives a new net named after it.
 proc gate {name cell inputs} {
     set inst [odb::dbInst_create $::block [master $cell] $name]
@@ -98,6 +109,7 @@ proc gate {name cell inputs} {
     }
     touch $net
     lappend ::eco_cells $inst
+    dict set ::anchors $inst $::anchor
     return $net
 }
 
@@ -114,6 +126,7 @@ proc register {name signal neighbour} {
     [$inst findITerm Q] connect $net
     touch $net
     lappend ::eco_cells $inst
+    dict set ::anchors $inst $::anchor
     return $inst
 }
 
@@ -138,6 +151,7 @@ proc port_net {port} {
     set iterms [$port_net getITerms]
     if {[llength $iterms] == 0} {
         set name "eco_irq_input_[string map {[ _ ] {}} $port]"
+        set ::anchor [$::block findBTerm $port]
         return [gate $name sky130_fd_sc_hd__buf_2 [list A $port_net]]
     }
     if {[llength $iterms] != 1} {
@@ -150,7 +164,56 @@ proc port_net {port} {
 set status_block U_cpu_apb_module.U_figure_apb_status_block
 set slave_block U_cpu_apb_module.U_bus_apb_slave_block
 
-set frame_done [pin_net [flop U_out_depth_module.U_out_depth_beat_fifo.O_frame_done] Q]
+# The frame-done register sits at the east edge, and repair gave its output
+# an inverter chain to FRAMES beside the status block. The event is taken
+# from the copy of its polarity that ends nearest the status block, so the
+# register keeps its load and no new wire crosses the die.
+proc centre_of {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_copy {net target} {
+    set best $net
+    set best_distance [distance [centre_of [driver_of $net]] $target]
+    set inverted 0
+    while {1} {
+        set stages {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__(inv|clkinv|buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend stages [$iterm getInst]
+            }
+        }
+        if {[llength $stages] != 1} {
+            break
+        }
+        set stage [lindex $stages 0]
+        if {[regexp {__(inv|clkinv)_} [[$stage getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [out_net $stage]
+        if {!$inverted} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set here [distance [centre_of [$iterm getInst]] $target]
+                    if {$here < $best_distance} {
+                        set best $net
+                        set best_distance $here
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
+
+set frame_done [nearest_copy [pin_net [flop U_out_depth_module.U_out_depth_beat_fifo.O_frame_done] Q] \
+    [centre_of [flop "$status_block.S_event_pending\[4\]"]]]
+puts "ECO: frame event taken from [$frame_done getName], driven by [[driver_of $frame_done] getName]"
 set figure_req [pin_net [flop "$status_block.S_figure_req"] Q]
 set ack_sync [pin_net [flop "$status_block.U_ack_cell_sync2.S_data_2buf"] Q]
 set req_sync [pin_net [flop "$status_block.U_req_cell_sync2.S_data_2buf"] Q]
@@ -196,6 +259,7 @@ set samples_equal [[lindex $equal_pins 0] getNet]
 puts "ECO: commit gate [$commit_gate getName] ([[$commit_gate getMaster] getName]), sample equality on [$samples_equal getName]"
 
 # CORE SIDE
+set anchor [flop "$status_block.S_event_pending\[4\]"]
 # The frame event waits in S_event_pending[5] and is held in bit 61 of the
 # figure set while a transfer runs, as bits 0 to 4 are.
 set busy [gate eco_irq_busy sky130_fd_sc_hd__or2_1 [list A $figure_req B $ack_sync]]
@@ -209,6 +273,7 @@ set held [out_net $hold_flop]
 drive $hold_flop D [gate eco_irq_hold_next sky130_fd_sc_hd__mux2_1 [list A0 $pending A1 $held S $busy]]
 
 # APB SIDE: TWO AGREEING SAMPLES
+set anchor [flop "$status_block.S_figure_1buf\[60\]"]
 set sampling [gate eco_irq_sampling sky130_fd_sc_hd__and2b_1 [list A_N $figure_ack B $req_sync]]
 set first_flop [register "$status_block.S_figure_1buf\[61\]\$_DFFE_PP0P_" "$status_block.S_figure_1buf\[61\]" \
     [flop "$status_block.S_figure_1buf\[60\]"]]
@@ -235,9 +300,11 @@ drive $all_equal_gate A $rest_equal
 drive $all_equal_gate B $bit_equal
 drive $all_equal_gate X $samples_equal
 lappend eco_cells $all_equal_gate
+dict set anchors $all_equal_gate $anchor
 set commit [gate eco_irq_commit sky130_fd_sc_hd__and3_1 [list A $sampling B $sample_age C $samples_equal]]
 
 # ADDRESS DECODE
+set anchor [flop "$slave_block.S_status_reg\[4\]"]
 # STATUS is word 0x002 and IRQ_ENABLE word 0x00C of paddr[11:2].
 set high_low [gate eco_irq_high_low sky130_fd_sc_hd__nor3_1 [list A $paddr(11) B $paddr(10) C $paddr(9)]]
 set high_high [gate eco_irq_high_high sky130_fd_sc_hd__nor3_1 [list A $paddr(8) B $paddr(7) C $paddr(6)]]
@@ -286,6 +353,7 @@ set output_buffer [odb::dbInst_create $block [master sky130_fd_sc_hd__buf_2] eco
 drive $output_buffer A [out_net $irq_flop]
 drive $output_buffer X $irq_port_net
 lappend eco_cells $output_buffer
+dict set anchors $output_buffer $irq_port
 
 # READ DATA AND ERROR RESPONSE
 # The response registers load in the setup phase and in each wait cycle.
@@ -313,63 +381,58 @@ move_pin $pslverr_flop D [gate eco_irq_pslverr_next sky130_fd_sc_hd__and2b_1 [li
 puts "ECO: [llength $eco_cells] cells added, [llength $touched_nets] nets touched"
 
 # SCAN CHAINS
-# The new flops go to the head of the top's chain of their own clock: chain 8
-# for core_clk and chain 9 for apb_clk, so that no chain mixes clocks.
-# The chain's first link keeps its port buffer and the delay cells behind
-# it, and the new flops follow them.
-set moved_scan_pins {}
-proc head_of_chain {chain flops} {
-    set link [out_net [[lindex [[[$::block findBTerm "IO_scan_in\[$chain\]"] getNet] getITerms] 0] getInst]]
-    while {1} {
-        set loads {}
-        foreach iterm [$link getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "ECO: the scan input of chain $chain reaches [llength $loads] pins"
-        }
-        set load [lindex $loads 0]
-        if {[[[$load getInst] getMaster] isSequential]} {
-            break
-        }
-        set link [out_net [$load getInst]]
+# The new flops go into the top's chain of their own clock, chain 8 for
+# core_clk and chain 9 for apb_clk, so that no chain mixes clocks. They follow
+# each chain's first flop: the scan input's port path, which its delay cells
+# fit to that flop, stays as it is, and the new links run between flops.
+set order [dict create]
+set order_in [open $::env(ECO_SCAN_ORDER_IN)]
+foreach line [split [read $order_in] \n] {
+    if {[llength $line] == 3} {
+        lassign $line chain position name
+        dict set order $chain $position $name
     }
-    set previous $link
+}
+close $order_in
+
+set moved_scan_pins {}
+proc after_first_flop {chain flops} {
+    set second [$::block findInst [dict get $::order $chain 1]]
+    if {$second eq "NULL"} {
+        error "ECO: flop 1 of chain $chain is not in the layout"
+    }
+    set previous [pin_net $second SCD]
     foreach flop $flops {
         drive $flop SCD $previous
         set previous [out_net $flop]
     }
-    move_pin [$load getInst] [[$load getMTerm] getName] $previous
-    lappend ::moved_scan_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    move_pin $second SCD $previous
+    lappend ::moved_scan_pins "[$second getName]/SCD"
 }
-head_of_chain 8 [list $pending_flop $hold_flop]
-head_of_chain 9 [list $first_flop $second_flop $status_flop {*}[lmap bit {0 1 2 3 4 5} {set enable_flop($bit)}] $irq_flop]
-
-# The order file of release 1.0 gets the new heads.
-set order_in [open $::env(ECO_SCAN_ORDER_IN)]
-set order_out [open $::env(ECO_SCAN_ORDER_OUT) w]
-set heads [dict create 8 [list $pending_flop $hold_flop] \
+set inserted [dict create 8 [list $pending_flop $hold_flop] \
     9 [list $first_flop $second_flop $status_flop {*}[lmap bit {0 1 2 3 4 5} {set enable_flop($bit)}] $irq_flop]]
-dict for {chain flops} $heads {
-    set position 0
-    foreach flop $flops {
-        puts $order_out "$chain $position [$flop getName]"
-        incr position
+dict for {chain flops} $inserted {
+    after_first_flop $chain $flops
+}
+
+# The order and chain files of release 1.0 get the new flops.
+set order_out [open $::env(ECO_SCAN_ORDER_OUT) w]
+dict for {chain positions} $order {
+    set shift [expr {[dict exists $inserted $chain] ? [llength [dict get $inserted $chain]] : 0}]
+    dict for {position name} $positions {
+        if {$position > 0} {
+            incr position $shift
+        }
+        puts $order_out "$chain $position $name"
+        if {$position == 0 && $shift} {
+            set step 1
+            foreach flop [dict get $inserted $chain] {
+                puts $order_out "$chain $step [string map {\\\[ \[ \\\] \]} [$flop getName]]"
+                incr step
+            }
+        }
     }
 }
-foreach line [split [read $order_in] \n] {
-    if {[llength $line] != 3} {
-        continue
-    }
-    lassign $line chain position name
-    if {[dict exists $heads $chain]} {
-        incr position [llength [dict get $heads $chain]]
-    }
-    puts $order_out "$chain $position $name"
-}
-close $order_in
 close $order_out
 
 set chains_in [open $::env(ECO_SCAN_CHAINS_IN)]
@@ -379,8 +442,8 @@ foreach line [split [read $chains_in] \n] {
         continue
     }
     lassign $line chain clock scan_in scan_out length owner
-    if {[dict exists $heads $chain]} {
-        incr length [llength [dict get $heads $chain]]
+    if {[dict exists $inserted $chain]} {
+        incr length [llength [dict get $inserted $chain]]
     }
     puts $chains_out "$chain $clock $scan_in $scan_out $length $owner"
 }
@@ -558,20 +621,26 @@ proc take_slot {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A cell goes to the centre of what it joins, held within reach of the
+# register or pin that it serves, so that a net to a far block cannot pull it
+# away from its own block.
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 proc place_cells {cells} {
     set targets [dict create]
     for {set pass 0} {$pass < 4} {incr pass} {
         foreach cell $cells {
             set point [centre $cell $targets]
-            if {[llength $point]} {
-                dict set targets $cell $point
+            if {![llength $point]} {
+                set point [centre_of [dict get $::anchors $cell]]
             }
+            lassign $point x y
+            lassign [centre_of [dict get $::anchors $cell]] anchor_x anchor_y
+            set x [expr {max($anchor_x - $::reach, min($anchor_x + $::reach, $x))}]
+            set y [expr {max($anchor_y - $::reach, min($anchor_y + $::reach, $y))}]
+            dict set targets $cell [list $x $y]
         }
     }
     foreach cell $cells {
-        if {![dict exists $targets $cell]} {
-            error "ECO: [$cell getName] joins no placed cell"
-        }
         take_slot $cell {*}[dict get $targets $cell]
     }
 }
@@ -603,14 +672,6 @@ proc odb_pin {name} {
     return [[$::block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "ECO: [$net getName] has no driving cell"
-}
 
 proc slack {pin kind corner} {
     set target [expr {$pin eq "IO_apb_irq" ? [get_ports $pin] : [get_pins $pin]}]
@@ -633,11 +694,12 @@ report_endpoints "slack at the changed endpoints after placement (ns, setup at s
 # HOLD REPAIR
 # Paths from the APB ports and the new chain links are short. Each endpoint
 # under the flow's hold margin gets delay cells at its pin, as the released
-# input-port paths did.
+# input-port paths did, while it keeps 2 ns of setup for the next one.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_reserve 2.0
 set delay_count 0
 foreach pin $endpoints {
-    for {set round 0} {$round < 4 && [slack $pin min fast] < $hold_margin} {incr round} {
+    for {set round 0} {$round < 4 && [slack $pin min fast] < $hold_margin && [slack $pin max slow] > $setup_reserve} {incr round} {
         incr delay_count
         set load [expr {$pin eq "IO_apb_irq" ? [get_ports $pin] : [get_pins $pin]}]
         insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
@@ -645,6 +707,7 @@ foreach pin $endpoints {
         set delay_cell [driver_of [expr {$pin eq "IO_apb_irq" ? [[$block findBTerm $pin] getNet] : [[odb_pin $pin] getNet]}]]
         $delay_cell setPlacementStatus NONE
         lappend eco_cells $delay_cell
+        dict set anchors $delay_cell [expr {$pin eq "IO_apb_irq" ? [$block findBTerm $pin] : [[odb_pin $pin] getInst]}]
         foreach iterm [$delay_cell getITerms] {
             if {[$iterm getNet] ne "NULL"} {
                 touch [$iterm getNet]
