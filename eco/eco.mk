@@ -144,3 +144,39 @@ eco-checks: $(ECO)/final.done
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed on the ECO layout"
+
+# HAND-OFF OF RELEASE 1.1
+# The top's views come from the ECO database. The partition's are release
+# 1.0's, copied from its hand-off and held to it by their hashes.
+ECO_HANDOFF := $(ECO)/handoff
+ECO_HANDOFF_TOP_VIEWS := $(addprefix $(ECO_HANDOFF)/castlegar_bpe_top/castlegar_bpe_top,.gds .lef .v \
+    $(foreach name,$(corner_names),.$(name).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO)/final.done
+	test -s $(HANDOFF)/views.sha256 || { echo "FAIL release 1.0's hand-off is missing: run make handoff"; exit 1; }
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/castlegar_bpe_top $(ECO_HANDOFF)/reports
+	cp -r $(HANDOFF_COLUMN) $(ECO_HANDOFF)/
+	cp $(ECO)/final/castlegar_bpe_top.gds $(ECO)/final/castlegar_bpe_top.v $(ECO_HANDOFF)/castlegar_bpe_top/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(ECO)/final/castlegar_bpe_top.$${corner%%:*}.spef $(ECO_HANDOFF)/castlegar_bpe_top/castlegar_bpe_top.$${corner#*:}.spef; \
+	done
+	ABSTRACT_DB=$(ECO_RESULTS)/6_final.odb ABSTRACT_LEF=$(ECO_HANDOFF)/reports/castlegar_bpe_top.lef \
+	    $(PNR_RUN) scripts/handoff/top_abstract.tcl > $(ECO_HANDOFF)/reports/top_abstract.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF)/reports/top_abstract.log; exit 1; }
+	awk -v area=$(HANDOFF_GATE_AREA) -f scripts/handoff/gate_area.awk $(ECO_HANDOFF)/reports/castlegar_bpe_top.lef \
+	    > $(ECO_HANDOFF)/castlegar_bpe_top/castlegar_bpe_top.lef
+	test $$($(call bare_input_pins,$(ECO_HANDOFF)/castlegar_bpe_top/castlegar_bpe_top.lef)) -eq 0
+	$(MAKE) --no-print-directory handoff-eco-sdc HANDOFF_ECO_DB=$(ECO_RESULTS)/6_final.odb \
+	    HANDOFF_ECO_FINAL=$(ECO)/final HANDOFF_ECO_CONSTRAINTS=$(ECO_SRC)/constraints HANDOFF_ECO=$(ECO_HANDOFF)
+	@missing=0; \
+	for view in $(ECO_HANDOFF_TOP_VIEWS); do \
+	    [ -s $$view ] || { echo "FAIL hand-off view missing or empty: $$view"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || exit 1
+	grep ' column_module/' $(HANDOFF)/views.sha256 > $(ECO_HANDOFF)/reports/column_release_1_0.sha256
+	test $$(wc -l < $(ECO_HANDOFF)/reports/column_release_1_0.sha256) -eq 15
+	cd $(ECO_HANDOFF) && sha256sum -c reports/column_release_1_0.sha256
+	cd $(ECO_HANDOFF) && sha256sum column_module/* $(patsubst $(ECO_HANDOFF)/%,%,$(ECO_HANDOFF_TOP_VIEWS)) > views.sha256
+	@echo "hand-off 1.1: the partition's 15 views equal release 1.0's, the top's $(words $(ECO_HANDOFF_TOP_VIEWS)) come from the ECO database"

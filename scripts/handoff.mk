@@ -160,15 +160,16 @@ handoff-sdc: handoff-views
 	$(MAKE) --no-print-directory resolved-sdc
 	$(MAKE) --no-print-directory resolved-sdc-check
 
-# The ECO's routed top, with its netlist and parasitics beside the database.
+# The ECO's routed top, with its netlist and parasitics in its final folder.
+HANDOFF_ECO_DB ?= $(BUILD)/eco/orfs/results/sky130hd/castlegar_bpe_top/eco/6_final.odb
 HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
 HANDOFF_ECO_CONSTRAINTS ?= $(BUILD)/eco/src/constraints
 HANDOFF_ECO ?= $(BUILD)/eco/handoff
-handoff_eco_sdc = SDC_LEVELS=castlegar_bpe_top SDC_DB_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.odb \
+handoff_eco_sdc = SDC_LEVELS=castlegar_bpe_top SDC_DB_castlegar_bpe_top=$(HANDOFF_ECO_DB) \
     SDC_CONSTRAINTS_castlegar_bpe_top=$(HANDOFF_ECO_CONSTRAINTS)/castlegar_bpe_top.MODE.sdc \
     SDC_NETLIST_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.v \
     SDC_SPEF_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.CORNER.spef \
-    SDC_OUT_castlegar_bpe_top=$(HANDOFF_ECO) SDC_REPORTS=$(HANDOFF_ECO)/reports
+    SDC_OUT_castlegar_bpe_top=$(HANDOFF_ECO)/castlegar_bpe_top SDC_REPORTS=$(HANDOFF_ECO)/reports
 
 handoff-eco-sdc:
 	$(MAKE) --no-print-directory resolved-sdc $(handoff_eco_sdc)
