@@ -180,3 +180,14 @@ handoff-eco: $(ECO)/final.done
 	cd $(ECO_HANDOFF) && sha256sum -c reports/column_release_1_0.sha256
 	cd $(ECO_HANDOFF) && sha256sum column_module/* $(patsubst $(ECO_HANDOFF)/%,%,$(ECO_HANDOFF_TOP_VIEWS)) > views.sha256
 	@echo "hand-off 1.1: the partition's 15 views equal release 1.0's, the top's $(words $(ECO_HANDOFF_TOP_VIEWS)) come from the ECO database"
+
+# PICTURE OF THE ECO
+# The routed top with the added cells in red: the whole die with the
+# partitions (blue) and SRAMs (brown), and the APB corner at the west edge
+# with the released cells in grey.
+eco-picture: $(ECO)/final.done
+	python3 flow/eco/eco_picture.py --def $(ECO)/final/castlegar_bpe_top.def \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	        $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef \
+	    --changes $(ECO)/reports/change.txt --area 0 1380 200 1780 --output $(ECO)/castlegar_bpe_top_eco.svg
+	convert $(ECO)/castlegar_bpe_top_eco.svg $(ECO)/castlegar_bpe_top_eco.png
