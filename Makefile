@@ -231,7 +231,13 @@ signoff-function:
 column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
-ci: signoff-function ci-flow column-early top-place top-check top-early
+# Release 1.1's patched copy: its design description and bench. The main
+# tree's lock check already holds the released RTL and constraints.
+.PHONY: eco-function
+eco-function: eco-src
+	signoff run signoff/castlegar_bpe_top_irq.toml --only design,bench --out $(BUILD)/signoff/ci-eco-function -j $(SIGNOFF_THREADS)
+
+ci: signoff-function eco-function ci-flow column-early top-place top-check top-early
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each,
