@@ -333,15 +333,19 @@ module castlegar_bpe_tb;
     int frame_pixels = 0;                           // beats taken since the last frame start
     longint first_pixel_cycle = -1;
 
-    task automatic send_pixel(input logic [17:0] beat);
-        int  waited;
-        bit  taken;
+    // A beat with another one right behind it returns at the rising edge that took it, and the
+    // next beat is driven at that edge with nonblocking assignments. The usual 1 ns step would
+    // cost the simulator one more time step per beat.
+    task automatic send_pixel(input logic [17:0] beat, input bit next_follows = 1'b0);
+        int     waited;
+        bit     taken;
+        longint taken_cycle;
 
-        pix_frame_start = beat[17];
-        pix_line_start = beat[16];
-        pix_left = beat[15:8];
-        pix_right = beat[7:0];
-        pix_valid = 1'b1;
+        pix_frame_start <= beat[17];
+        pix_line_start <= beat[16];
+        pix_left <= beat[15:8];
+        pix_right <= beat[7:0];
+        pix_valid <= 1'b1;
 
         waited = 0;
         taken = 1'b0;
@@ -349,17 +353,19 @@ module castlegar_bpe_tb;
             if (core_clk === 1'b1) @(negedge core_clk);
             else #0.01;
             taken = (pix_ready === 1'b1);
+            taken_cycle = core_cycle + 1;
             @(posedge core_clk);
-            #1;
             waited++;
             if (!taken && waited > C_PIXEL_STALL_LIMIT) abort("pixel input stalled without end");
         end
 
-        pix_valid = 1'b0;
         pixels_accepted++;
         frame_pixels = beat[17] ? 1 : frame_pixels + 1;
-        if (first_pixel_cycle < 0) first_pixel_cycle = core_cycle;
+        if (first_pixel_cycle < 0) first_pixel_cycle = taken_cycle;
+        if (next_follows && pixel_gap == 0) return;
 
+        #1;
+        pix_valid = 1'b0;
         if (pixel_gap > 0) begin
             core_wait(pixel_gap);
         end else if (pixel_gap < 0 && random_below(4) == 0) begin
@@ -375,7 +381,7 @@ module castlegar_bpe_tb;
                 logic [7:0] right;
                 left = 8'((row * 37 + column * 11) & 255);
                 right = 8'((row * 37 + column * 11 + 29) & 255);
-                send_pixel({1'b0, column == 0, left, right});
+                send_pixel({1'b0, column == 0, left, right}, row < first_row + rows - 1 || column < C_WIDTH - 1);
             end
         end
     endtask
@@ -470,23 +476,34 @@ module castlegar_bpe_tb;
         return received_count - window_start;
     endfunction
 
+    // Waits on rising edges alone and takes the 1 ns step once at the end, to save a time step in
+    // every 16 cycles of a long wait.
     task automatic wait_for_beats(input int count, input string what);
-        int     last_count;
-        longint last_change;
+        int last_count;
+        int idle_cycles;
+        int step;
+        bit waited;
 
         last_count = received_count;
-        last_change = core_cycle;
+        idle_cycles = 0;
+        waited = 1'b0;
         while (window_beats() < count) begin
-            core_wait(window_beats() + 16 < count ? 16 : 1);
+            step = window_beats() + 16 < count ? 16 : 1;
+            repeat (step) @(posedge core_clk);
+            waited = 1'b1;
             if (received_count != last_count) begin
                 last_count = received_count;
-                last_change = core_cycle;
-            end else if (core_cycle - last_change > C_BEAT_IDLE_LIMIT) begin
-                fail($sformatf("%s: %0d of %0d depth beats, then none for %0d cycles",
-                               what, window_beats(), count, C_BEAT_IDLE_LIMIT));
-                return;
+                idle_cycles = 0;
+            end else begin
+                idle_cycles += step;
+                if (idle_cycles > C_BEAT_IDLE_LIMIT) begin
+                    fail($sformatf("%s: %0d of %0d depth beats, then none for %0d cycles",
+                                   what, window_beats(), count, C_BEAT_IDLE_LIMIT));
+                    break;
+                end
             end
         end
+        if (waited) #1;
     endtask
 
     task automatic close_window(input int count, input string what);
@@ -619,9 +636,11 @@ module castlegar_bpe_tb;
     task automatic play_records(input int slot, input int first, input int stop, input bit skip_writes);
         for (int index = first; index < stop; index++) begin
             logic [19:0] record;
+            logic [19:0] following;                 // a wait record after the last one
             record = stream_record(slot, index);
+            following = index + 1 < stop ? stream_record(slot, index + 1) : {2'd3, 18'h0};
             case (record[19:18])
-                2'd0: send_pixel(record[17:0]);
+                2'd0: send_pixel(record[17:0], following[19:18] == 2'd0);
                 2'd1: begin
                     if (!skip_writes) begin
                         write_parameters(record[15:0]);
@@ -873,6 +892,7 @@ module castlegar_bpe_tb;
     // tile row 27 is under way, and the frame must count in FRAMES.
     task automatic test_early_rows();
         int          stop;
+        int          beats;
         logic [19:0] record;
         logic [31:0] required;
         logic [31:0] allowed;
@@ -890,13 +910,16 @@ module castlegar_bpe_tb;
         pix_left = record[15:8];
         pix_right = record[7:0];
         pix_valid = 1'b1;
-        // Checked every 16 cycles. A beat taken too early would be taken again in every cycle
-        // after it, because valid stays high.
-        while (window_beats() < C_EARLY_STALL_BEATS) begin
-            core_wait(16);
+        // Checked every 16 cycles, at the falling edge so that the check adds no time step. A beat
+        // taken too early would be taken again in every cycle after it, because valid stays high.
+        beats = window_beats();
+        while (beats < C_EARLY_STALL_BEATS) begin
+            repeat (16) @(posedge core_clk);
+            beats = window_beats();
+            @(negedge core_clk);
             if (pix_ready === 1'b1) begin
                 fail($sformatf("pixel input ready after %0d depth beats, before the copies of the early frame end",
-                               window_beats()));
+                               beats));
                 break;
             end
         end
