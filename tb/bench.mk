@@ -60,9 +60,12 @@ bench-list-update:
 $(BENCH_LIST): bench-list-update
 
 # VERILATOR
+# The model is compiled at -O1, as sign-off compiles it, so that the run times printed here are
+# the ones that sign-off holds to its limit. The compiler's default -Os made the runs 30% slower.
 $(BENCH_EXE): $(BENCH_LIST) $(BENCH_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
 	    --top-module $(BENCH_TOP) -j $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	    -f $(BENCH_LIST) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || (grep -A3 '%Error' $(BENCH_DIR)/verilator.log | head -40; exit 1)
 
