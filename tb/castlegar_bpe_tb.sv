@@ -402,20 +402,21 @@ module castlegar_bpe_tb;
     int     depth_mode = 0;                         // 0 ready, 1 random with long stalls, 2 held low
     int     stall_left = 0;
 
+    // Driven at the rising edge with nonblocking assignments, so that the random pattern adds no
+    // time step to the cycle.
     always @(posedge core_clk) if (depth_mode != 0 || depth_ready !== 1'b1) begin
-        #1;
         case (depth_mode)
-            0: depth_ready = 1'b1;
-            2: depth_ready = 1'b0;
+            0: depth_ready <= 1'b1;
+            2: depth_ready <= 1'b0;
             default: begin
                 if (stall_left > 0) begin
                     stall_left--;
-                    depth_ready = 1'b0;
+                    depth_ready <= 1'b0;
                 end else if (random_below(2000) == 0) begin
                     stall_left = 200 + random_below(1500);
-                    depth_ready = 1'b0;
+                    depth_ready <= 1'b0;
                 end else begin
-                    depth_ready = random_below(2) == 1;
+                    depth_ready <= random_below(2) == 1;
                 end
             end
         endcase
