@@ -140,6 +140,36 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 4,357,301 with macros (66.6%)
      - :doc:`r1_closing_run`
+   * - e1
+     - castlegar_bpe_top, ECO
+     - GDS; flat timing
+     - -2.195 (flat)
+     - -11.972
+     - +0.498 / +0.087 (flat)
+     - 0 edges
+     - 0
+     - r1 + 65 cells
+     - :doc:`eco_1_1`
+   * - e2
+     - castlegar_bpe_top, ECO
+     - GDS; flat timing
+     - -2.062 (flat)
+     - -2.062
+     - +0.503 / +0.116 (flat)
+     - 0 edges
+     - 0
+     - r1 + 70 cells
+     - :doc:`eco_1_1`
+   * - e3
+     - castlegar_bpe_top, ECO
+     - GDS, sign-off of the ECO configuration
+     - +0.863 (flat)
+     - 0
+     - +0.503 / +0.116 (flat)
+     - 0 edges
+     - 0
+     - r1 + 66 cells
+     - :doc:`eco_1_1`
 
 Other records:
 
@@ -150,4 +180,5 @@ Other records:
   from 23 to 26 of 30.
 * :doc:`ir_feed_points`: IR drop fed over every strap against the stated
   feed points.
+* :doc:`eco_1_1`: release 1.1's ECO on the routed top, runs e1 to e3.
 * ``signoff.csv``: the sign-off figures recorded by r1.
