@@ -5,7 +5,7 @@
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl constraints tb design.json
+ECO_COPIED := rtl constraints tb design.json scripts/four_state
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/design.json
@@ -17,7 +17,7 @@ $(ECO)/src.sha256: FORCE
 # constraints by their paths from the project's root.
 $(ECO_SRC)/design.json: $(ECO)/src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
@@ -32,8 +32,9 @@ $(ECO_SRC)/design.json: $(ECO)/src.sha256
 # copy's run lists. ECO_BENCH_FRAME_RUNS adds the frame runs of the change
 # to the release's.
 ECO_BENCH_DIR := $(ECO)/bench
-ECO_BENCH_FRAME_RUNS ?= $(BENCH_FRAME_RUNS)
-eco_bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(ECO_SRC)/design.json)
+ECO_BENCH_FRAME_RUNS ?= $(BENCH_FRAME_RUNS) frames_irq:13 frame_loss:14
+eco_design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(ECO_SRC)/design.json)
+eco_bench_files = $(call eco_design_files,d["files"] + d["bench"]["files"])
 eco_bench = $(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bench.mk BENCH_DIR=$(ECO_BENCH_DIR) \
     BENCH_SOURCES='$(eco_bench_files)'
 
@@ -191,3 +192,12 @@ eco-picture: $(ECO)/final.done
 	        $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef \
 	    --changes $(ECO)/reports/change.txt --area 0 1380 200 1780 --output $(ECO)/castlegar_bpe_top_eco.svg
 	convert $(ECO)/castlegar_bpe_top_eco.svg $(ECO)/castlegar_bpe_top_eco.png
+
+# ECO FOUR-STATE RESET
+# The patched copy of the four-state bench also samples IO_apb_irq.
+.PHONY: eco-four-state
+eco-four-state: eco-src
+	$(MAKE) --no-print-directory four-state-rtl FOUR_STATE=$(ECO)/four_state \
+	    FOUR_STATE_RTL='$(call eco_design_files,d["files"])' \
+	    FOUR_STATE_BENCH='$(ECO_SRC)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	    $(ECO_SRC)/scripts/four_state/sram_port1_monitor.sv $(ECO_SRC)/scripts/four_state/four_state_tb.sv'
