@@ -131,7 +131,10 @@ ECO_CHECK_VARIABLES = FLAT_RUN=$(ECO)/flat FLAT_TOP_NETLIST=$(ECO)/final/castleg
     FLAT_SDC_shift=$(ECO_SRC)/constraints/castlegar_bpe_top.shift.sdc \
     BUS_TABLE_DEF=$(ECO)/final/castlegar_bpe_top.def BUS_TABLE_RTL=$(ECO_SRC)/rtl \
     TOP_SCAN_NETLIST=$(ECO)/final/castlegar_bpe_top.v TOP_SCAN_CHAINS=$(ECO)/scan_chains.txt CHECKS=$(ECO)/checks \
-    FOUR_STATE_TOP_NETLIST=$(ECO)/final/castlegar_bpe_top.v FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+    FOUR_STATE=$(ECO)/four_state FOUR_STATE_TOP_NETLIST=$(ECO)/final/castlegar_bpe_top.v \
+    FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+    FOUR_STATE_BENCH="$(ECO_SRC)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+        $(ECO_SRC)/scripts/four_state/sram_port1_monitor.sv $(ECO_SRC)/scripts/four_state/four_state_tb.sv" \
     TOP_CHECK_DB=$(ECO_RESULTS)/6_final.odb TOP_CHECK_LOG=$(ECO)/check.log \
     POWER_FEEDS_TOP_DEF=$(ECO)/final/castlegar_bpe_top.def POWER_FEEDS_TOP_CONFIG=signoff/castlegar_bpe_top_irq.toml \
     IR_SUM_TOP_RUN=$(BUILD)/signoff/castlegar_bpe_top_irq
