@@ -178,6 +178,8 @@ Other records:
   whole sign-off runs before r1.
 * :doc:`bench_mutants`: the bench changes that took the top's mutant score
   from 23 to 26 of 30.
+* :doc:`bench_time`: the bench's twelve sign-off runs from 32.1 s to 29.6 s
+  one after another, with the mutant score kept at 26 of 30.
 * :doc:`ir_feed_points`: IR drop fed over every strap against the stated
   feed points.
 * :doc:`eco_1_1`: release 1.1's ECO on the routed top, runs e1 to e3.
