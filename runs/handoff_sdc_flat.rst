@@ -170,6 +170,64 @@ The check was seen to fail twice:
   the old tolerance, so it would have passed. The new check fails on 136
   partially annotated drivers.
 
+Shared annotation check
+-----------------------
+
+The clock tree and budget sessions still accepted one driver in a hundred
+without parasitics. The SPEF reading, ``FLAT_SKIP_SPEF`` and the three named
+kinds now live in ``scripts/annotation.tcl``, which
+``scripts/flat_timing.tcl``, ``scripts/clock_tree.tcl`` and
+``scripts/handoff/budget_placements.tcl`` source in place of their own
+reading. Flat timing prints the same lines as before, and the other two
+now fail the same way. We ran each on r1's inputs with four threads, with
+logs in ``build/h_annot/``::
+
+    make flat-timing FLOW_THREADS=4 FLAT_RUN=build/h_annot/flat
+    make flat-timing FLOW_THREADS=4 FLAT_RUN=build/h_annot/flat_skip \
+        FLAT_SKIP_SPEF=U2_col_column_module FLAT_MODES=func
+    make clock-tree FLOW_THREADS=4 FLAT_RUN=build/h_annot/clock
+    make clock-tree FLOW_THREADS=4 FLAT_RUN=build/h_annot/clock_skip \
+        FLAT_SKIP_SPEF=U2_col_column_module
+
+``make handoff-budgets`` was not run, because it rebuilds
+``build/handoff/`` first. The four budget placement sessions were run
+instead through a scratch rule that repeats the recipe's ``flat_session``
+calls, with ``BUDGET_LIST`` at the lists already in
+``build/handoff/reports/``, once as they are and once with
+``FLAT_SKIP_SPEF=U2_col_column_module``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - r1 inputs
+     - without the SPEF of U2
+   * - flat timing
+     - passes in 13 s with 441 named drivers, setup +0.863 ns (``func``)
+       and +1.604 ns (``shift``), hold +0.503 ns (ss) and +0.116 ns (ff)
+     - fails at both corners, with the same lines as the earlier run
+   * - clock tree
+     - passes in 13 s, insertion, skew and slew lines as in
+       ``build/flat/final``
+     - fails at all four modes and corners in 4 s
+   * - budget placements
+     - passes in 12 s, ``BUDGET`` lines as in ``build/handoff/reports``
+     - fails at all four before any budget is measured
+
+The failing lines are alike in every session. From the clock tree at
+``func`` ss::
+
+    NOTE func slow: SPEF of U2_col_column_module left out
+    FIGURE func slow 15190 drivers without parasitics over 84407 cells: tie 177, load 8, sram_port1 256, other 14749
+    UNANNOTATED func slow unannotated U2_col_column_module/O_depth_data\[0\]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfrtp_1)
+    (19 more UNANNOTATED lines)
+    FAIL func slow: 14749 drivers without parasitics are of no named kind
+
+Note that the budget recipe in ``scripts/handoff.mk`` passes on only the
+``BUDGET``, ``FAIL`` and ``PASS`` lines, so in a hand-off run the listed
+drivers are seen in the session logs alone. The partition SPEF without
+its port nets was not tried again on the shared file.
+
 Open items
 ----------
 
@@ -178,8 +236,6 @@ Open items
   no parasitics, so the other 324 port nets of U2, which the top drives or
   loads, went unseen. A missing port net inside a copy is therefore caught
   only where two copies meet.
-* ``scripts/clock_tree.tcl`` and ``scripts/handoff/budget_placements.tcl``
-  still accept one driver in a hundred.
 * The partition's netlist has no antenna diodes, while its SPEF names three
   of them on two nets (``I_scan_mode`` and ``net1602``). Flat timing and the OpenSTA
   read-back miss those pin loads, and the reader warns about them.

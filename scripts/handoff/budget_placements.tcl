@@ -5,21 +5,14 @@ foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
 
-# NETLISTS AND PARASITICS
+# NETLISTS
 read_verilog $::env(FLAT_COLUMN_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier castlegar_bpe_top
 set columns {U0_col_column_module U1_col_column_module U2_col_column_module U3_col_column_module}
-read_spef $::env(FLAT_TOP_SPEF)
-foreach column $columns {
-    read_spef -path $column $::env(FLAT_COLUMN_SPEF)
-}
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
-        || $bare > [llength [get_cells -hierarchical *]] / 100} {
-    puts "FAIL $mode $corner: parasitics missing or not read"
-    exit 1
-}
+
+# PARASITICS
+source [file join [file dirname [info script]] .. annotation.tcl]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
