@@ -145,7 +145,9 @@ at the start and end of each set.
      - 29.57 (load 1.19 to 1.40)
 
 The twelve runs of ``make bench`` pass with the new bench in 30.4 s (load
-4.9 to 5.0).
+4.9 to 5.0). ``make bench-4state`` passes them and the two random-start runs
+in the four-state simulator, each with the core cycle count of the Verilator
+run.
 
 Sign-off
 --------
@@ -198,5 +200,5 @@ Open and unchecked
   figure moves by a few seconds with the load and with ``-j``, so its
   before and after values do not show the gain, and none of them is below
   30 s.
-* ``make bench-4state``, ``make bench-frames`` and the gate-level runs were
-  not repeated with this bench.
+* ``make bench-frames`` and the gate-level runs were not repeated with this
+  bench.
