@@ -77,6 +77,17 @@ the step read it, so the order of two processes decided the cycle. The
 count is now updated one step earlier, and the run's hash differs. It still
 passes with the same cycle count.
 
+The two rewritten waits still fail where they should. Mutant 5 of the
+mutant check below (``S_row_cnt[3]`` stuck at 1 in ``pixel_module``) trips
+the stall check of ``early_rows`` at the same beat count as in
+``runs/bench_mutants.rst``, now at the falling edge, and then the idle limit
+of ``wait_for_beats``:
+
+::
+
+    BENCH FAIL 5348883.840 ns pixel input ready after 4184 depth beats, before the copies of the early frame end
+    BENCH FAIL 7508942.016 ns early_rows frame 1: 4480 of 9600 depth beats, then none for 150000 cycles
+
 Results
 -------
 
