@@ -287,7 +287,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          check_status(32'h0, kind == 2 ? 32'h0 : C_STATUS_DROPPED, what);
  
          // the status handshake still works: a beat before the frame start is dropped
-@@ -1368,6 +1403,461 @@
+@@ -1368,6 +1403,466 @@
          run_complete = 1'b1;
      endtask
  
@@ -698,6 +698,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
 +        int      offset_step;
 +        int      offsets;
 +        int      seen [2];
++        int      frames;
 +        longint  done_edge;
 +
 +        if (!$value$plusargs("loss_first=%d", first_offset)) first_offset = 0;
@@ -719,9 +720,12 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
 +            offset = first_offset + step * offset_step;
 +            irq_enable_write(C_STATUS_FRAME_DONE, "frame loss");
 +            rises = irq_rises;
++            frames = frames_done;
++            received_count = 0;
 +            open_window(0, 0, C_FRAME_BEATS, 1'b1);
 +            play_records(0, 0, stop + 3, 1'b0);
 +            wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
++            if (frames_done != frames + 1) abort("early_rows frame 1 did not complete after a core reset");
 +            done_edge = core_cycle;
 +            while (core_cycle < done_edge + offset) core_wait(1);
 +            offset_ns = $realtime - frame_done_time;
@@ -732,7 +736,8 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
 +            apb_read(C_ADDR_STATUS, status);
 +            reported = status[5];
 +            what = $sformatf("core reset %0.3f ns after the last beat", offset_ns);
-+            $display("%s: bit 5 %s", what, reported ? "set" : "lost");
++            if (reported) $display("%s: bit 5 set", what);
++            else $display("%s: bit 5 lost", what);
 +            seen[reported]++;
 +            if (irq_rises != rises + reported) fail($sformatf("%s: IO_apb_irq rose %0d times", what, irq_rises - rises));
 +            if (!reported && offset_ns >= C_LOSS_WINDOW_NS) fail({what, ": frame lost outside the loss window"});
@@ -749,7 +754,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
      // SETTINGS AND CLOCKS
      initial begin
          $timeformat(-9, 3, " ns", 12);
-@@ -1387,6 +1877,7 @@
+@@ -1387,6 +1882,7 @@
                  "backpressure": watchdog_us = 20000.0;
                  "reset_sweep":  watchdog_us = 30000.0;
                  "early_rows":   watchdog_us = 20000.0;
@@ -757,7 +762,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
                  default:        watchdog_us = 80000.0;
              endcase
          end
-@@ -1419,6 +1910,8 @@
+@@ -1419,6 +1915,8 @@
              "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
              "messages_odd_flat": test_cases('{"messages_odd", "messages_flat"});
              "early_rows":   test_early_rows();
