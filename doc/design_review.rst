@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added cases R2-1 to R2-3, and a review of the routed
-design before closure added DR-12 to DR-22. Each finding below has its
+design before closure added DR-12 to DR-22. Release 1.1's ECO (interrupt
+and frame-completed status) added DR-23 to DR-30: the cases that its change
+names and the failures of its first layout runs. Their bench runs are those
+of the patched testbench (``eco/tb.patch``). Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
 names are bench runs (``+test=NAME`` of ``tb/castlegar_bpe_tb.sv``) unless a
 flow run or script is named. The last column says what has been run on the
@@ -307,3 +310,88 @@ design as it stands and what is still open.
        ``column_module`` and 6,722,000 um2 for ``castlegar_bpe_top``.
      - Sign-off ``goals`` of the closing run r1: 433,241 and 6,721,831
        um2, both pass.
+   * - DR-23
+     - Frame completion must reach STATUS from core_clk. Taken from the APB
+       copy of FRAMES, it would be set by the release of an APB reset
+       alone, since that copy restarts at 0 while the core's count does
+       not. A one-cycle pulse sampled in the APB domain can be missed.
+     - high
+     - The frame-done pulse joins the five status events as bit 5 of the
+       status handshake (``S_event_pending[5]``, bit 61 of the figure
+       set), under the same two-sample agreement. Times in
+       :doc:`interface`, derived by ``model/crossing_times.py``: 13 APB
+       edges to STATUS, 14 to ``IO_apb_irq``.
+     - ``early_rows`` checks bit 5 and ``IO_apb_irq`` on its whole frame
+       against the stated counts, ``frames_irq`` (``make
+       eco-bench-frames``) on back-to-back frames. Sign-off ``equiv`` and
+       ``rtl`` prove the ECO layout equal to the patched RTL (run e3).
+   * - DR-24
+     - An APB reset alone, mid-frame, with ``IO_apb_irq`` high: the port
+       must fall at once, STATUS and IRQ_ENABLE must read 0 after it, and
+       its release must not set bit 5.
+     - medium
+     - STATUS, IRQ_ENABLE and the interrupt register are cleared
+       asynchronously by the APB reset. Bit 5 is set only by a committed
+       event, never from FRAMES.
+     - ``resets``: APB reset in mid-frame with the interrupt high, and an
+       access in the first cycle after it.
+   * - DR-25
+     - A core reset alone, mid-frame, clears the status handshake. It must
+       not set bit 5 and must keep IRQ_ENABLE.
+     - medium
+     - IRQ_ENABLE is cleared by the APB reset only. The handshake restarts
+       empty from the link reset.
+     - ``resets``: core reset in mid-frame, IRQ_ENABLE read back and
+       ``IO_apb_irq`` still high for the bit that stays set.
+       ``reset_sweep`` and the four-state check with ``IO_apb_irq`` among
+       the control outputs cover the resets at their minimum length, alone
+       and together.
+   * - DR-26
+     - A write of 1 to a STATUS bit and a new event for that bit at one
+       edge, and a write to IRQ_ENABLE at the edge of an event, have no
+       stated outcome.
+     - medium
+     - The event wins over the write of 1, so the bit stays set. The
+       interrupt register follows STATUS and IRQ_ENABLE one edge later, so
+       the write's outcome comes first and the event's next.
+     - ``apb``: collisions in each order that the crossing can produce,
+       and the rise and fall of ``IO_apb_irq`` for every source with its
+       enable set and clear.
+   * - DR-27
+     - A frame that completes shortly before a reset can be lost or, if a
+       handshake restarts badly, reported twice.
+     - medium
+     - Stated as a loss window of 520 ns (13 APB edges) before either
+       reset is asserted, as for bits 0 to 4.
+     - ``frame_loss`` (``make eco-bench-frames``): a core reset after a
+       frame's last beat at each of 18 offsets through the window; each
+       event is lost or reported once, never twice.
+   * - DR-28
+     - New flops put into any chain can mix clocks in one chain, and put at
+       the head of a chain they take over the scan input's port path, whose
+       delay cells were fitted to the first flop (run e2: -2.062 ns flat
+       setup after four more delay cells).
+     - medium
+     - The two core_clk flops join chain 8 and the ten apb_clk flops chain
+       9, after each chain's first flop.
+     - ``make scan-shift`` on the ECO netlist: chains 8 and 9 at 5,826 and
+       276 flops. Flat timing of run e3 equals release 1.0's.
+   * - DR-29
+     - Taken at the frame-done register on the east edge, the event needs
+       a wire across the die, and the new load cost FRAMES 3 ns (run e1:
+       -2.195 ns flat setup).
+     - high
+     - The event is taken from the copy of frame-done that repair already
+       runs to FRAMES beside the status block, found by following the
+       register's inverter chain.
+     - Flat timing of run e3: +0.863 ns in func, as in release 1.0.
+   * - DR-30
+     - An ECO that moves released cells or removes more than the change
+       needs would no longer be release 1.0's layout.
+     - medium
+     - The ECO configuration keeps outline and placement frozen against
+       release 1.0's routed top. New cells take only the room of fill,
+       which the frozen check does not count, so no exception is listed.
+     - Sign-off ``frozen`` and ``goals`` of the ECO configuration (run e3):
+       0 changes in outline and placement, 66 cells added (at most 200),
+       0 moved, 0 removed, 144 nets rerouted (at most 150).
