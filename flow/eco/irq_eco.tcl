@@ -451,11 +451,12 @@ close $chains_in
 close $chains_out
 
 # PORT PIN
-# IO_apb_irq takes the first free slot at the APB pins' pitch next to them on
-# the west edge, on their layer and with their shape.
+# IO_apb_irq takes the free slot at the APB bus pins' pitch nearest the middle
+# of that group on the west edge, on their layer and with their shape. The
+# APB clock and reset stand with the other clocks and resets, not in it.
 set apb_pins {}
 foreach bterm [$block getBTerms] {
-    if {[string match IO_apb_* [$bterm getName]] && [$bterm getName] ne "IO_apb_irq"} {
+    if {[string match IO_apb_* [$bterm getName]] && [$bterm getName] ni {IO_apb_irq IO_apb_clk IO_apb_rst_n}} {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 lappend apb_pins [list [$box yMin] [$box yMax] [$box xMax] [[$box getTechLayer] getName]]
