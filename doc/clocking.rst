@@ -103,8 +103,9 @@ its own. It reaches STATUS bit 5 at most 13 APB edges after the last depth
 beat of the frame transfers (:doc:`interface`, Crossing times). The new
 interrupt register is an ordinary ``apb_clk`` register and crosses nothing.
 The existing bound from ``core_clk`` registers to ``apb_clk`` gains one
-endpoint (``S_figure_1buf[61]``). The counts of release 1.1 come from the ECO
-run and are recorded in ``runs/eco_1_1.rst``.
+endpoint (``S_figure_1buf[61]``). With the new flops' reset pins, the
+sign-off command counts 13,214 excepted endpoints at the top in the ECO's
+run e3, against 13,178 in release 1.0 (``runs/eco_1_1.rst``).
 
 Test modes
 ----------
@@ -133,9 +134,10 @@ The ECO of release 1.1 puts its two new ``core_clk`` flops
 (``S_event_pending[5]`` and ``S_figure_hold[61]``) into chain 8 and its ten
 new ``apb_clk`` flops into chain 9. These are ``S_figure_1buf[61]``,
 ``S_figure_2buf[61]``, STATUS bit 5, the six bits of IRQ_ENABLE and the
-interrupt register. The lengths of release 1.1 are those that the ECO is
-built to give, and the scan chain file of the ECO run confirms them (see
-``runs/eco_1_1.rst``).
+interrupt register. They follow the chain's first flop, so the scan
+input's port path and its delay cells stay as release 1.0 fitted them. A
+scan shift of the ECO netlist (run e3) measured chains 8 and 9 at 5,826 and
+276 flops.
 
 No chain mixes clocks or ends on a synchronizer's first stage. ``make
 scan-shift`` flushes every chain of the routed netlists.

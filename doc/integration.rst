@@ -249,9 +249,10 @@ routed DEF of r1, measured from the die's south edge.
      - met3
      - 1586.10 to 1743.86
    * - ``IO_apb_irq`` (release 1.1)
-     - west, in the first free slot next to the APB3 pins, at their pitch
+     - west, among the APB3 pins, in the free slot at their pitch nearest
+       the middle of the group
      - met3
-     - from the ECO run, see ``runs/eco_1_1.rst``
+     - 1685.23 to 1685.53
    * - depth stream
      - east, beside the depth FIFO
      - met3
@@ -399,9 +400,9 @@ no wrong or unknown bit, and measured each length as listed (SCAN PASS in
 ``build/checks/scan/``).
 
 In release 1.1 chain 8 holds 5,826 flops and chain 9 holds 276, because the
-ECO adds two ``core_clk`` flops and ten ``apb_clk`` flops at the head of
-those chains (:doc:`clocking`, Test modes). The scan shift of the ECO
-netlist is recorded in ``runs/eco_1_1.rst``.
+ECO adds two ``core_clk`` flops and ten ``apb_clk`` flops after the first
+flop of those chains (:doc:`clocking`, Test modes). The scan shift of the
+ECO netlist measured both lengths (run e3, ``runs/eco_1_1.rst``).
 
 Resets
 ------
@@ -760,11 +761,21 @@ touched, so its views are those of release 1.0.
      - unchanged
      - 
 
-The figures of release 1.1 come only from the ECO run and are kept in
-``runs/eco_1_1.rst``. These are the pin span of ``IO_apb_irq``, the flat
-slack of its budget in both modes, the cell count, the scan lengths as
-measured and the sign-off result of the ECO database. Until that record
-holds them, the figures on this page are those of release 1.0.
+The figures of release 1.1 below come from the ECO's run e3
+(``runs/eco_1_1.rst``).
+
+* ``IO_apb_irq`` is on met3 at the west edge, 0.3 um wide at y = 1,685.23
+  um, among the APB3 pins.
+* Its path from ``S_irq_reg`` through one output buffer meets the 20 ns
+  budget with 17.24 ns of setup and 1.35 ns of hold at ss, in both modes,
+  timed on the hand-off netlist, SPEF and resolved SDC.
+* The ECO adds 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
+  delay cells) and moves none.
+* Scan chains 8 and 9 hold 5,826 and 276 flops.
+* ``make handoff-eco`` writes the views of release 1.1 to
+  ``build/eco/handoff/``. It checks that the partition's 15 views have
+  release 1.0's hashes, and that the top's resolved SDC reads back alone
+  and times as its constraints.
 
 Open items
 ----------

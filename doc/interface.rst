@@ -469,7 +469,7 @@ meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
 pixel beat after a core reset. The testbench of release 1.1 and the checks
 that it makes of bit 5 and ``IO_apb_irq`` are listed in
-``runs/eco_1_1.rst``.
+``runs/eco_bench.rst``.
 
 Partition ports
 ---------------

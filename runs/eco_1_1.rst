@@ -101,8 +101,11 @@ rerouted nets beyond the 121 are neighbours that the router moved while it
 cleared its 29 first-pass violations.
 
 ``IO_apb_irq`` is on met3 at the west edge, 0.3 by 0.8 um at
-y = 1,554.67 um, in the first free slot at the APB pins' 1.36 um pitch
-between the APB pins (1,267.71 to 1,743.71 um).
+y = 1,685.23 um, in the free slot at the APB bus pins' 1.36 um pitch nearest
+the middle of that group (1,585.95 to 1,743.71 um). In e3 the APB clock and
+reset were counted with the group, which put the pin at y = 1,554.67 um,
+31 um below it. The stage was corrected to leave them out, and the closing
+run builds that form.
 
 Timing before and after
 -----------------------
