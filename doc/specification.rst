@@ -707,8 +707,8 @@ read of ID, a read of an unmapped address and 400 core cycles.
 From the first release on, ``IO_pix_ready``, ``IO_apb_pready``,
 ``IO_apb_pslverr``, ``IO_depth_valid`` and ``IO_depth_frame_start`` are
 sampled in the middle of every cycle of either clock and must never be
-unknown. The check does not sample ``IO_apb_irq``, the output that release
-1.1 adds. The two reads must return the ID value and an error. Port 1 of every
+unknown. In release 1.1 the patched copy of the check samples
+``IO_apb_irq`` with them (``eco/four_state.patch``). The two reads must return the ID value and an error. Port 1 of every
 SRAM must see its chip select at 1 and its clock at 0 at every rising edge of
 the port 0 clock.
 The resets start unknown rather than released, because an RTL assertion
