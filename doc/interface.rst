@@ -461,6 +461,13 @@ window, counted from E. After an APB reset alone the core goes on running, and a
 beat transfers while ``IO_apb_rst_n`` is low or at the first core edge after
 its release is lost as well. FRAMES still counts such a frame.
 
+The times above count from an event in steady running. In the first
+transfers after a core reset ends, the two sides of the handshake leave
+reset at different times, and an event can wait for one more transfer. The
+testbench saw a dropped beat four core edges after the release reach STATUS
+a few APB edges after the 14th. This case has no stated bound yet, and the
+testbench waits 2 us after a core reset before it counts edges.
+
 The testbench holds the design to these edges. The ``apb`` run offers a
 frame start one core edge before and at the edge where enable arrives, alone
 and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
