@@ -176,7 +176,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          $display("RUN %s seed %0d: %0d core cycles, %0d errors", test_name, seed, core_cycle, total);
          if (total == 0 && run_complete) begin
              $display("BENCH PASS");
-@@ -579,6 +599,7 @@
+@@ -572,6 +592,7 @@
                  apb_check(A_REG_ADDRESS[index], A_REG_RESET[index], what);
              end
          end
@@ -184,7 +184,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
      endtask
  
      task automatic write_parameters(input logic [15:0] fields);
-@@ -793,8 +814,10 @@
+@@ -784,8 +805,10 @@
  
          wait_ns(C_STATUS_SETTLE_NS);
          predict_status(slot, stop, required, allowed);
@@ -195,7 +195,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          apb_check(C_ADDR_FRAMES, complete_frames(slot, beats), {name, " frames completed"});
      endtask
  
-@@ -903,6 +926,7 @@
+@@ -894,6 +917,7 @@
          record = stream_record(0, stop + 2);
          if (record[19:16] != 4'b0000) abort("early_rows: frame 2 does not start with three pixel beats");
          start_design();
@@ -203,7 +203,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          open_window(0, 0, C_FRAME_BEATS, 1'b1);
          play_records(0, 0, stop + 2, 1'b0);
  
-@@ -927,11 +951,13 @@
+@@ -918,11 +942,13 @@
          send_pixel(record[17:0]);
  
          wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
@@ -218,7 +218,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          run_complete = 1'b1;
      endtask
  
-@@ -994,7 +1020,7 @@
+@@ -985,7 +1011,7 @@
          logic        error;
          logic [31:0] smooth;
          logic [31:0] cost;
@@ -227,7 +227,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          longint      first_probe;
  
          start_design();
-@@ -1087,6 +1113,7 @@
+@@ -1078,6 +1104,7 @@
          reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
          wait_ns(C_WRITE_SETTLE_NS);
          apb_write(C_ADDR_STATUS, C_STATUS_MASK);
@@ -235,7 +235,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          first_probe = core_cycle + 10;
          for (int probe = 0; probe < C_STATUS_PROBES; probe++) begin
              // Gaps of 101 and 103 cycles, primes, put the events at every offset of the status
-@@ -1104,6 +1131,9 @@
+@@ -1095,6 +1122,9 @@
          check_status_after($realtime - 1.0, C_STATUS_DROPPED, 32'h0, "STATUS after a dropped beat");
          reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
          check_reset_values("after an APB reset");
@@ -245,7 +245,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          run_complete = 1'b1;
      endtask
  
-@@ -1216,6 +1246,7 @@
+@@ -1207,6 +1237,7 @@
          apb_read(C_ADDR_TILE_MAX, data);
          if (data[15:0] == 0) fail("TILE_MAX is 0 after three tiles");
          core_wait(1);
@@ -253,7 +253,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          taken_before = window_beats();
          window_limit = taken_before;
          reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
-@@ -1231,7 +1262,8 @@
+@@ -1222,7 +1253,8 @@
          apb_check(C_ADDR_TILE_MAX, 32'h0, "TILE_MAX after a core reset");
          apb_check(C_ADDR_TURN_MAX, 32'h0, "TURN_MAX after a core reset");
          apb_check(C_ADDR_FRAMES, 32'h0, "FRAMES after a core reset");
@@ -263,7 +263,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
  
          // Next frame uses the written set. Two APB resets alone while it runs must not change it,
          // one with a pixel beat and one with a depth beat waiting as the reset ends.
-@@ -1240,6 +1272,7 @@
+@@ -1231,6 +1263,7 @@
          fork
              begin
                  while (pixels_accepted < taken_before + 1500) core_wait(1);
@@ -271,7 +271,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
                  reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
                  apb_check(C_ADDR_CTRL, 32'h0, "CTRL read in the first APB cycle after an APB reset", 1'b1);
                  check_first_access(C_APB_READY_EDGES, "CTRL read in the first APB cycle after an APB reset");
-@@ -1317,6 +1350,7 @@
+@@ -1308,6 +1341,7 @@
          core_wait(8);
  
          write_parameters(fields);
@@ -279,7 +279,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          send_pixel({2'b00, 16'h0F0F});
          core_wait(offset);
          reset_pulse(kind != 1, kind != 0, C_RESET_MIN_NS);
-@@ -1330,6 +1364,7 @@
+@@ -1321,6 +1355,7 @@
          apb_check(C_ADDR_SMOOTH, smooth_expect, what);
          apb_check(C_ADDR_COST, cost_expect, what);
          apb_check(C_ADDR_CTRL, 32'h1, what);
@@ -287,7 +287,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
          check_status(32'h0, kind == 2 ? 32'h0 : C_STATUS_DROPPED, what);
  
          // the status handshake still works: a beat before the frame start is dropped
-@@ -1368,6 +1403,466 @@
+@@ -1359,6 +1394,466 @@
          run_complete = 1'b1;
      endtask
  
@@ -754,7 +754,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
      // SETTINGS AND CLOCKS
      initial begin
          $timeformat(-9, 3, " ns", 12);
-@@ -1387,6 +1882,7 @@
+@@ -1378,6 +1873,7 @@
                  "backpressure": watchdog_us = 20000.0;
                  "reset_sweep":  watchdog_us = 30000.0;
                  "early_rows":   watchdog_us = 20000.0;
@@ -762,7 +762,7 @@ diff -ruN a/tb/castlegar_bpe_tb.sv b/tb/castlegar_bpe_tb.sv
                  default:        watchdog_us = 80000.0;
              endcase
          end
-@@ -1419,6 +1915,8 @@
+@@ -1410,6 +1906,8 @@
              "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
              "messages_odd_flat": test_cases('{"messages_odd", "messages_flat"});
              "early_rows":   test_early_rows();

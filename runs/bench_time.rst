@@ -213,3 +213,37 @@ Open and unchecked
   30 s.
 * ``make bench-frames`` and the gate-level runs were not repeated with this
   bench.
+
+Rising-edge drives withdrawn
+----------------------------
+
+The sign-off power check of the ECO's configuration runs the ``workload``
+test on the routed netlist, with every flop starting at 0 and no cell
+delays, to get the activity. With the pixel beats and ``IO_depth_ready``
+driven at the rising edge, that run failed from the first tile:
+
+.. code-block:: text
+
+   BENCH FAIL 48734.976 ns workload beat 1 (tile row 0, tile 0, column 1): got 011111111, expected 000000000
+
+In a netlist without delays the clock reaches the flops through the clock
+tree's buffers, and the simulator let a flop behind that tree take a value
+driven at the same edge. The RTL runs and the gate-level runs with random
+start states had passed. The two drives are back at 1 ns after the rising
+edge, as in release 1.0, and the wait and early_rows changes stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make bench`` (released bench, load about 5)
+     - all twelve pass, 32.5 s
+   * - sign-off ``power`` of ``castlegar_bpe_top.toml`` on the routed top
+     - PASS, 4 of 4
+   * - sign-off ``bench`` of the ECO's configuration (``-j 4``)
+     - 16 of 16, ``rtl_simulation_s`` 31.95 s
+
+This gives back about 1.5 s of the gain above. The twelve runs stay under
+40 s, with about 8 s in hand under load, but not at the 30 s aimed at. The
+idle time after the change was not measured again.

@@ -333,19 +333,15 @@ module castlegar_bpe_tb;
     int frame_pixels = 0;                           // beats taken since the last frame start
     longint first_pixel_cycle = -1;
 
-    // A beat with another one right behind it returns at the rising edge that took it, and the
-    // next beat is driven at that edge with nonblocking assignments. The usual 1 ns step would
-    // cost the simulator one more time step per beat.
-    task automatic send_pixel(input logic [17:0] beat, input bit next_follows = 1'b0);
-        int     waited;
-        bit     taken;
-        longint taken_cycle;
+    task automatic send_pixel(input logic [17:0] beat);
+        int  waited;
+        bit  taken;
 
-        pix_frame_start <= beat[17];
-        pix_line_start <= beat[16];
-        pix_left <= beat[15:8];
-        pix_right <= beat[7:0];
-        pix_valid <= 1'b1;
+        pix_frame_start = beat[17];
+        pix_line_start = beat[16];
+        pix_left = beat[15:8];
+        pix_right = beat[7:0];
+        pix_valid = 1'b1;
 
         waited = 0;
         taken = 1'b0;
@@ -353,19 +349,17 @@ module castlegar_bpe_tb;
             if (core_clk === 1'b1) @(negedge core_clk);
             else #0.01;
             taken = (pix_ready === 1'b1);
-            taken_cycle = core_cycle + 1;
             @(posedge core_clk);
+            #1;
             waited++;
             if (!taken && waited > C_PIXEL_STALL_LIMIT) abort("pixel input stalled without end");
         end
 
+        pix_valid = 1'b0;
         pixels_accepted++;
         frame_pixels = beat[17] ? 1 : frame_pixels + 1;
-        if (first_pixel_cycle < 0) first_pixel_cycle = taken_cycle;
-        if (next_follows && pixel_gap == 0) return;
+        if (first_pixel_cycle < 0) first_pixel_cycle = core_cycle;
 
-        #1;
-        pix_valid = 1'b0;
         if (pixel_gap > 0) begin
             core_wait(pixel_gap);
         end else if (pixel_gap < 0 && random_below(4) == 0) begin
@@ -381,7 +375,7 @@ module castlegar_bpe_tb;
                 logic [7:0] right;
                 left = 8'((row * 37 + column * 11) & 255);
                 right = 8'((row * 37 + column * 11 + 29) & 255);
-                send_pixel({1'b0, column == 0, left, right}, row < first_row + rows - 1 || column < C_WIDTH - 1);
+                send_pixel({1'b0, column == 0, left, right});
             end
         end
     endtask
@@ -402,21 +396,20 @@ module castlegar_bpe_tb;
     int     depth_mode = 0;                         // 0 ready, 1 random with long stalls, 2 held low
     int     stall_left = 0;
 
-    // Driven at the rising edge with nonblocking assignments, so that the random pattern adds no
-    // time step to the cycle.
     always @(posedge core_clk) if (depth_mode != 0 || depth_ready !== 1'b1) begin
+        #1;
         case (depth_mode)
-            0: depth_ready <= 1'b1;
-            2: depth_ready <= 1'b0;
+            0: depth_ready = 1'b1;
+            2: depth_ready = 1'b0;
             default: begin
                 if (stall_left > 0) begin
                     stall_left--;
-                    depth_ready <= 1'b0;
+                    depth_ready = 1'b0;
                 end else if (random_below(2000) == 0) begin
                     stall_left = 200 + random_below(1500);
-                    depth_ready <= 1'b0;
+                    depth_ready = 1'b0;
                 end else begin
-                    depth_ready <= random_below(2) == 1;
+                    depth_ready = random_below(2) == 1;
                 end
             end
         endcase
@@ -637,11 +630,9 @@ module castlegar_bpe_tb;
     task automatic play_records(input int slot, input int first, input int stop, input bit skip_writes);
         for (int index = first; index < stop; index++) begin
             logic [19:0] record;
-            logic [19:0] following;                 // a wait record after the last one
             record = stream_record(slot, index);
-            following = index + 1 < stop ? stream_record(slot, index + 1) : {2'd3, 18'h0};
             case (record[19:18])
-                2'd0: send_pixel(record[17:0], following[19:18] == 2'd0);
+                2'd0: send_pixel(record[17:0]);
                 2'd1: begin
                     if (!skip_writes) begin
                         write_parameters(record[15:0]);
