@@ -761,13 +761,13 @@ touched, so its views are those of release 1.0.
      - unchanged
      - 
 
-The figures of release 1.1 below come from the ECO's run e3
-(``runs/eco_1_1.rst``).
+The figures of release 1.1 below come from the closing run r2
+(``runs/r2_closing_run.rst``, ECO record in ``runs/eco_1_1.rst``).
 
 * ``IO_apb_irq`` is on met3 at the west edge, 0.3 um wide at y = 1,685.23
   um, among the APB3 pins.
 * Its path from ``S_irq_reg`` through one output buffer meets the 20 ns
-  budget with 17.24 ns of setup and 1.35 ns of hold at ss, in both modes,
+  budget with 17.10 ns of setup and 1.44 ns of hold at ss, in both modes,
   timed on the hand-off netlist, SPEF and resolved SDC.
 * The ECO adds 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
   delay cells) and moves none.
