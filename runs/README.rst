@@ -140,6 +140,26 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 4,357,301 with macros (66.6%)
      - :doc:`r1_closing_run`
+   * - r2
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.785
+     - 0
+     - +0.607 / +0.140
+     - 1 edge, free tracks
+     - 0
+     - 202,741 (50.1%)
+     - :doc:`r2_closing_run`
+   * - r2
+     - castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - +0.863
+     - 0
+     - +0.503 / +0.094
+     - 1 edge, free tracks
+     - 0
+     - 4,357,301 with macros (66.6%)
+     - :doc:`r2_closing_run`
    * - e1
      - castlegar_bpe_top, ECO
      - GDS; flat timing
@@ -170,6 +190,16 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - r1 + 66 cells
      - :doc:`eco_1_1`
+   * - r2
+     - castlegar_bpe_top, ECO
+     - GDS, sign-off of the ECO configuration, from a clean clone
+     - +0.863 (flat)
+     - 0
+     - +0.503 / +0.116 (flat)
+     - 1 edge, free tracks (release 1.0's)
+     - 0
+     - r2 + 66 cells
+     - :doc:`r2_closing_run`
 
 Other records:
 
@@ -183,4 +213,5 @@ Other records:
 * :doc:`ir_feed_points`: IR drop fed over every strap against the stated
   feed points.
 * :doc:`eco_1_1`: release 1.1's ECO on the routed top, runs e1 to e3.
+* :doc:`r2_closing_run`: the closing run of release 1.1.
 * ``signoff.csv``: the sign-off figures recorded by r1.
