@@ -22,7 +22,8 @@ and again on the ECO's. It took 3,745 s of wall time and no step failed:
     make signoff: every level, the ECO and every check passed
 
 ``runs/signoff.csv`` and ``doc/bus_table.rst`` in the repository are the
-files that this run wrote. The release runs follow below.
+files that this run wrote. The release runs of all three configurations,
+which also passed, follow below.
 
 Steps
 -----
@@ -181,9 +182,9 @@ Excerpts from the reports::
 What stays open
 ---------------
 
-* The twelve bench runs took 33 to 37 s in the sign-off runs of r2,
+* The twelve bench runs took 32 to 41 s in r2 and its release runs,
   against 40 s, with other runs going at the same time. Sign-off gives the
-  figure and judges the runs.
+  figure and only notes it.
 * The top's global route, in release 1.0 and so in the ECO, ends with one
   gcell edge one track over the adjusted capacity in the north spine, with
   free tracks. Detailed routing has 0 violations.
@@ -195,3 +196,46 @@ What stays open
 * The router's first pass on the ECO had 30 violations in r2, against the
   29 that the configuration's comment derives its bound of 150 rerouted
   nets from; 144 nets were rerouted.
+
+Release runs
+------------
+
+After r2 we ran ``signoff run signoff/NAME.toml --release -j 8`` on each
+configuration in the same clone, one after another, each into a folder of
+its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - wall time (s)
+     - mutants, all / control
+     - bench time (s)
+   * - ``column_module``
+     - SIGNOFF PASS, 29 passed, ``record`` included
+     - 758
+     - 27 of 30 / 18 of 20
+     - 32.4
+   * - ``castlegar_bpe_top``
+     - SIGNOFF PASS, 31 passed, ``levels`` and ``record`` included
+     - 1,077
+     - 26 of 30 / 15 of 20
+     - 40.8
+   * - ``castlegar_bpe_top_irq``
+     - SIGNOFF PASS, 32 passed, ``frozen``, ``goals``, ``levels`` and
+       ``record`` included
+     - 1,643
+     - 26 of 30 / 15 of 20
+     - 34.2
+
+Slack, IR drop, area and the ECO's figures (66 cells added, 144 nets
+rerouted) were the same as in r2. The release run of release 1.0's top
+measured its twelve bench runs at 40.8 s, over the 40 s, and noted it:
+
+::
+
+    note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+
+Sign-off judges the runs and only notes their time, so the bench time stays
+open. Across r2 and its release runs the twelve runs took 32 to 41 s.
