@@ -159,7 +159,7 @@ Picture
 
 .. image:: castlegar_bpe_top_eco.png
 
-The routed top with the 66 added cells in red (``make eco-picture``): the
-whole die at left, with the partitions in blue and the SRAMs in brown, and
+The routed top of the closing run r2 with the 66 added cells in red
+(``make eco-picture``): the whole die at left, with the partitions in blue and the SRAMs in brown, and
 the APB corner at the west edge (0 to 200 um, 1,380 to 1,780 um) at right,
 with release 1.0's cells in grey.
