@@ -231,39 +231,30 @@ signoff-function:
 column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
-# Release 1.1's patched copy: its design description and bench. The main
-# tree's lock check already holds the released RTL and constraints.
-.PHONY: eco-function
-eco-function: eco-src
-	signoff run signoff/castlegar_bpe_top_irq.toml --only design,bench --out $(BUILD)/signoff/ci-eco-function -j $(SIGNOFF_THREADS)
-
-ci: signoff-function eco-function ci-flow column-early top-place top-check top-early
+ci: signoff-function ci-flow column-early top-place top-check top-early
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# partition first, and the project's own checks; then release 1.1's ECO on
-# the routed top, its sign-off configuration, its hand-off and the same
-# checks on its layout. Every step runs even when an earlier one fails, and
-# make fails at the end if any did.
+# partition first, and the project's own checks. Every step runs even when an
+# earlier one fails, and make fails at the end if any did.
 SIGNOFF_CHECKS := flat-timing clock-tree bus-table exceptions scan-shift four-state check-floorplan top-check power-feeds-check ir-sum
-SIGNOFF_LEVELS := column_module castlegar_bpe_top castlegar_bpe_top_irq
+SIGNOFF_LEVELS := column_module castlegar_bpe_top
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for step in column-final top-final handoff eco-final handoff-eco; do \
+	for step in column-final top-final handoff; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$level"; \
 	done; \
-	for step in $(SIGNOFF_CHECKS) eco-checks; do \
+	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level, the ECO and every check passed"
+	echo "make signoff: every level and every check passed"
 -include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk

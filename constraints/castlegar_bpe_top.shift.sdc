@@ -55,7 +55,7 @@ set apb_in [get_ports {IO_apb_paddr[*] IO_apb_psel IO_apb_penable IO_apb_pwrite
     IO_apb_pwdata[*] IO_scan_in[9]}]
 set_input_delay {*}$apb_outside -max 20.0 $apb_in
 set_input_delay {*}$apb_outside -min 0.0 $apb_in
-set apb_out [get_ports {IO_apb_prdata[*] IO_apb_pready IO_apb_pslverr IO_scan_out[9]}]
+set apb_out [get_ports {IO_apb_prdata[*] IO_apb_pready IO_apb_pslverr IO_apb_irq IO_scan_out[9]}]
 set_output_delay {*}$apb_outside -max 20.0 $apb_out
 set_output_delay {*}$apb_outside -min 0.0 $apb_out
 

@@ -48,6 +48,7 @@
       "rtl/wrap_module.sv",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/castlegar_bpe_checker.sv",
+      "tb/castlegar_bpe_irq_checker.sv",
       "tb/castlegar_bpe_tb.sv"
     ],
     "inc": [],

@@ -15,6 +15,7 @@ module apb_module (
     output logic [31:0] O_apb_prdata,
     output logic        O_apb_pready,
     output logic        O_apb_pslverr,
+    output logic        O_apb_irq,
 
     output logic        O_enable,
     output logic [3:0]  O_cfg_slope,
@@ -22,7 +23,7 @@ module apb_module (
     output logic [3:0]  O_cfg_scale,
     output logic [3:0]  O_cfg_cap,
 
-    input  logic [4:0]  I_status_event,
+    input  logic [5:0]  I_status_event,
     input  logic [15:0] I_tile_last,
     input  logic [15:0] I_tile_max,
     input  logic [7:0]  I_turn_max,
@@ -39,7 +40,7 @@ module apb_module (
 
     // FIGURES IN THE APB DOMAIN
     logic        S_figure_load;
-    logic [4:0]  S_figure_event;
+    logic [5:0]  S_figure_event;
     logic [15:0] S_figure_tile_last;
     logic [15:0] S_figure_tile_max;
     logic [7:0]  S_figure_turn_max;
@@ -57,6 +58,7 @@ module apb_module (
         .O_prdata           (O_apb_prdata),
         .O_pready           (O_apb_pready),
         .O_pslverr          (O_apb_pslverr),
+        .O_irq              (O_apb_irq),
         .O_enable           (S_enable),
         .O_slope            (S_slope),
         .O_trunc            (S_trunc),

@@ -12,6 +12,7 @@ module apb_slave_block (
     output logic [31:0] O_prdata,
     output logic        O_pready,
     output logic        O_pslverr,
+    output logic        O_irq,
 
     output logic        O_enable,
     output logic [3:0]  O_slope,
@@ -21,7 +22,7 @@ module apb_slave_block (
     output logic        O_param_change,
 
     input  logic        I_figure_load,
-    input  logic [4:0]  I_figure_event,
+    input  logic [5:0]  I_figure_event,
     input  logic [15:0] I_figure_tile_last,
     input  logic [15:0] I_figure_tile_max,
     input  logic [7:0]  I_figure_turn_max,
@@ -38,6 +39,7 @@ module apb_slave_block (
     localparam logic [9:0]  C_TILE_MAX_ADDR  = 10'h009;
     localparam logic [9:0]  C_TURN_MAX_ADDR  = 10'h00A;
     localparam logic [9:0]  C_FRAMES_ADDR    = 10'h00B;
+    localparam logic [9:0]  C_IRQ_ENABLE_ADDR = 10'h00C;
     localparam logic [31:0] C_ID_VALUE       = 32'hB9E0_0100;
 
     // RESET VALUES
@@ -48,7 +50,9 @@ module apb_slave_block (
 
     // CPU REGISTERS
     logic        S_ctrl_enable_reg;
-    logic [4:0]  S_status_reg;
+    logic [5:0]  S_status_reg;
+    logic [5:0]  S_irq_enable_reg;
+    logic        S_irq_reg;
     logic [3:0]  S_smooth_slope_reg;
     logic [3:0]  S_smooth_trunc_reg;
     logic [3:0]  S_cost_scale_reg;
@@ -85,7 +89,7 @@ module apb_slave_block (
                 S_read_value[0] = S_ctrl_enable_reg;
             end
             C_STATUS_ADDR: begin
-                S_read_value[4:0] = S_status_reg;
+                S_read_value[5:0] = S_status_reg;
             end
             C_SMOOTH_ADDR: begin
                 S_read_value[3:0]  = S_smooth_slope_reg;
@@ -106,6 +110,9 @@ module apb_slave_block (
             end
             C_FRAMES_ADDR: begin
                 S_read_value[15:0] = S_frames_reg;
+            end
+            C_IRQ_ENABLE_ADDR: begin
+                S_read_value[5:0] = S_irq_enable_reg;
             end
             default: begin
                 S_decode_hit = 1'b0;
@@ -193,12 +200,32 @@ module apb_slave_block (
     // A new event wins over a write of 1 to the same bit in the same cycle.
     always_ff @(posedge I_apb_clk or negedge I_apb_rst_n) begin
         if (!I_apb_rst_n) begin
-            S_status_reg <= 5'd0;
+            S_status_reg <= 6'd0;
         end else begin
-            S_status_reg <= (S_status_reg & ~((S_write_fire && S_word_addr == C_STATUS_ADDR) ? I_pwdata[4:0] : 5'd0))
-                          | (I_figure_load ? I_figure_event : 5'd0);
+            S_status_reg <= (S_status_reg & ~((S_write_fire && S_word_addr == C_STATUS_ADDR) ? I_pwdata[5:0] : 6'd0))
+                          | (I_figure_load ? I_figure_event : 6'd0);
         end
     end
+
+    // INTERRUPT
+    // Only an APB reset clears the enables; a core reset keeps them.
+    always_ff @(posedge I_apb_clk or negedge I_apb_rst_n) begin
+        if (!I_apb_rst_n) begin
+            S_irq_enable_reg <= 6'd0;
+        end else if (S_write_fire && S_word_addr == C_IRQ_ENABLE_ADDR) begin
+            S_irq_enable_reg <= I_pwdata[5:0];
+        end
+    end
+
+    always_ff @(posedge I_apb_clk or negedge I_apb_rst_n) begin
+        if (!I_apb_rst_n) begin
+            S_irq_reg <= 1'b0;
+        end else begin
+            S_irq_reg <= |(S_status_reg & S_irq_enable_reg);
+        end
+    end
+
+    assign O_irq = S_irq_reg;
 
     // PERFORMANCE COPIES
     always_ff @(posedge I_apb_clk or negedge I_link_rst_n) begin

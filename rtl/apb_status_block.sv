@@ -5,25 +5,25 @@ module apb_status_block (
     input  logic        I_apb_clk,
     input  logic        I_apb_link_rst_n,
 
-    input  logic [4:0]  I_status_event,
+    input  logic [5:0]  I_status_event,
     input  logic [15:0] I_tile_last,
     input  logic [15:0] I_tile_max,
     input  logic [7:0]  I_turn_max,
     input  logic [15:0] I_frames,
 
     output logic        O_figure_load,
-    output logic [4:0]  O_figure_event,
+    output logic [5:0]  O_figure_event,
     output logic [15:0] O_figure_tile_last,
     output logic [15:0] O_figure_tile_max,
     output logic [7:0]  O_figure_turn_max,
     output logic [15:0] O_figure_frames
 );
 
-    // Set layout: {frames, turn_max, tile_max, tile_last, events}
-    localparam int C_WIDTH = 61;
+    // Set layout: {frame event, frames, turn_max, tile_max, tile_last, events 4:0}
+    localparam int C_WIDTH = 62;
 
     // CORE SIDE
-    logic [4:0]         S_event_pending;
+    logic [5:0]         S_event_pending;
     logic [C_WIDTH-1:0] S_figure_hold;
     logic               S_figure_req;
     logic               S_ack_sync;
@@ -45,7 +45,7 @@ module apb_status_block (
 
     always_ff @(posedge I_core_clk or negedge I_core_link_rst_n) begin
         if (!I_core_link_rst_n) begin
-            S_event_pending <= 5'd0;
+            S_event_pending <= 6'd0;
             S_figure_hold   <= '0;
             S_figure_req    <= 1'b0;
         end else begin
@@ -55,7 +55,7 @@ module apb_status_block (
                 S_event_pending <= S_event_pending | I_status_event;
             end
             if (S_send) begin
-                S_figure_hold <= {I_frames, I_turn_max, I_tile_max, I_tile_last, S_event_pending};
+                S_figure_hold <= {S_event_pending[5], I_frames, I_turn_max, I_tile_max, I_tile_last, S_event_pending[4:0]};
             end
             if (S_send) begin
                 S_figure_req <= 1'b1;
@@ -111,7 +111,7 @@ module apb_status_block (
     end
 
     assign O_figure_load      = S_commit;
-    assign O_figure_event     = S_figure_2buf[4:0];
+    assign O_figure_event     = {S_figure_2buf[61], S_figure_2buf[4:0]};
     assign O_figure_tile_last = S_figure_2buf[20:5];
     assign O_figure_tile_max  = S_figure_2buf[36:21];
     assign O_figure_turn_max  = S_figure_2buf[44:37];

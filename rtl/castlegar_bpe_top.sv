@@ -24,6 +24,7 @@ module castlegar_bpe_top (
     output logic [31:0] IO_apb_prdata,
     output logic        IO_apb_pready,
     output logic        IO_apb_pslverr,
+    output logic        IO_apb_irq,
 
     output logic        IO_depth_valid,
     input  logic        IO_depth_ready,
@@ -44,6 +45,7 @@ module castlegar_bpe_top (
     logic [3:0]        S_cfg_scale;
     logic [3:0]        S_cfg_cap;
     logic [4:0]        S_status_event;
+    logic [5:0]        S_apb_event;
     logic [15:0]       S_tile_last;
     logic [15:0]       S_tile_max;
     logic [7:0]        S_turn_max;
@@ -141,6 +143,9 @@ module castlegar_bpe_top (
     );
 
     // APB REGISTERS
+    // Frame completion joins the status events as bit 5.
+    assign S_apb_event = {S_frame_done, S_status_event};
+
     apb_module U_cpu_apb_module (
         .I_apb_clk         (IO_apb_clk),
         .I_apb_rst_n       (S_apb_rst_n),
@@ -156,12 +161,13 @@ module castlegar_bpe_top (
         .O_apb_prdata      (IO_apb_prdata),
         .O_apb_pready      (IO_apb_pready),
         .O_apb_pslverr     (IO_apb_pslverr),
+        .O_apb_irq         (IO_apb_irq),
         .O_enable          (S_enable),
         .O_cfg_slope       (S_cfg_slope),
         .O_cfg_trunc       (S_cfg_trunc),
         .O_cfg_scale       (S_cfg_scale),
         .O_cfg_cap         (S_cfg_cap),
-        .I_status_event    (S_status_event),
+        .I_status_event    (S_apb_event),
         .I_tile_last       (S_tile_last),
         .I_tile_max        (S_tile_max),
         .I_turn_max        (S_turn_max),

@@ -25,7 +25,7 @@ HANDOFF_VIEWS := \
 bare_input_pins = awk '/^  PIN /{input=0; area=0} /DIRECTION INPUT ;/{input=1} /ANTENNAGATEAREA/{area=1} \
     /^  END /{if (input && !area) bare++} END{print bare + 0}' $(1)
 
-.PHONY: handoff handoff-views handoff-budgets handoff-sdc handoff-eco-sdc resolved-sdc resolved-sdc-check \
+.PHONY: handoff handoff-views handoff-budgets handoff-sdc resolved-sdc resolved-sdc-check \
     handoff-check budget-table
 
 handoff: handoff-views handoff-budgets handoff-sdc
@@ -160,29 +160,16 @@ handoff-sdc: handoff-views
 	$(MAKE) --no-print-directory resolved-sdc
 	$(MAKE) --no-print-directory resolved-sdc-check
 
-# The ECO's routed top, with its netlist and parasitics in its final folder.
-HANDOFF_ECO_DB ?= $(BUILD)/eco/orfs/results/sky130hd/castlegar_bpe_top/eco/6_final.odb
-HANDOFF_ECO_FINAL ?= $(BUILD)/eco/final
-HANDOFF_ECO_CONSTRAINTS ?= $(BUILD)/eco/src/constraints
-HANDOFF_ECO ?= $(BUILD)/eco/handoff
-handoff_eco_sdc = SDC_LEVELS=castlegar_bpe_top SDC_DB_castlegar_bpe_top=$(HANDOFF_ECO_DB) \
-    SDC_CONSTRAINTS_castlegar_bpe_top=$(HANDOFF_ECO_CONSTRAINTS)/castlegar_bpe_top.MODE.sdc \
-    SDC_NETLIST_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.v \
-    SDC_SPEF_castlegar_bpe_top=$(HANDOFF_ECO_FINAL)/castlegar_bpe_top.CORNER.spef \
-    SDC_OUT_castlegar_bpe_top=$(HANDOFF_ECO)/castlegar_bpe_top SDC_REPORTS=$(HANDOFF_ECO)/reports
-
-handoff-eco-sdc:
-	$(MAKE) --no-print-directory resolved-sdc $(handoff_eco_sdc)
-	$(MAKE) --no-print-directory resolved-sdc-check $(handoff_eco_sdc)
-
 # VIEW CHECK
-# Every view must exist and hold data; the list of hashes goes with them.
+# Every view must exist and hold data, and every top pin must stand on its
+# release 1.1 shape. The list of hashes goes with them.
 handoff-check:
 	@missing=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	    [ -s $$view ] || { echo "FAIL hand-off view missing or empty: $$view"; missing=1; }; \
 	done; \
 	[ $$missing -eq 0 ] || exit 1
+	tclsh scripts/handoff/pin_check.tcl flow/top/pin_table.tcl $(HANDOFF_TOP)/castlegar_bpe_top.lef
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) > views.sha256
 	@echo "hand-off: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 

@@ -77,3 +77,11 @@ max = 13
 [[goal]]
 figure = "die_area_um2"            # frozen outline, 3666.56 x 1833.28 um, twice as wide as tall
 max = 6722000
+
+[[goal]]
+figure = "power_mw"                # release 1.2: at most 104.0 mW on the workload with partitions and SRAMs, 19% below release 1.1's 128.9 mW
+max = 104.0
+
+[[goal]]
+figure = "bench_cycles"            # release 1.2: the workload takes no more core cycles than in release 1.1
+max = 71340

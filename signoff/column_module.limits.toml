@@ -29,3 +29,7 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "die_area_um2"            # frozen outline, 800.40 x 541.28 um, at 50% utilization
 max = 433300
+
+[[goal]]
+figure = "power_mw"                # release 1.2: at most 10.0 mW on the workload, 6% below release 1.1's 10.67 mW
+max = 10.0

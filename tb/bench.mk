@@ -7,7 +7,7 @@ BENCH_THREADS := 4
 BENCH_PERIOD_NS := 11.904
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-    tb/castlegar_bpe_checker.sv tb/castlegar_bpe_tb.sv
+    tb/castlegar_bpe_checker.sv tb/castlegar_bpe_irq_checker.sv tb/castlegar_bpe_tb.sv
 BENCH_LIST := $(BENCH_DIR)/bench.f
 BENCH_EXE := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
@@ -19,7 +19,7 @@ BENCH_EXE := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 # first clock edge.
 BENCH_RUNS ?= workload:1 wrap:2 backpressure:3 apb:4 resets:5 reset_sweep:6 params_tile_row:7 errors_tile_row:8 disable_tile_row:9 messages:10 messages_odd_flat:11 early_rows:12
 BENCH_RANDOM_RUNS ?= resets:11:random reset_sweep:12:random
-BENCH_FRAME_RUNS ?= params:10 errors:11 early_frame:12 disable:13
+BENCH_FRAME_RUNS ?= params:10 errors:11 early_frame:12 disable:13 frames_irq:13 frame_loss:14
 
 # $(call bench_loop,RUNS,LOG_FOLDER,COMMAND,RANDOM_START)
 # The command gets the plusargs, and a run in RUNS with a third field :random gets the random

@@ -82,7 +82,7 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.sha256
 top-place: $(TOP)/place.done
 
 $(TOP)/place.sha256: $(TOP)/floorplan.done FORCE
-	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/release_regions.tcl \
+	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/pin_table.tcl flow/top/release_regions.tcl \
 	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/top/tie_padding.tcl)
 
 $(TOP)/place.done: $(TOP)/place.sha256
