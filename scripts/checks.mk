@@ -168,3 +168,20 @@ IR_SUM_LIMIT_PCT := 3.0
 
 ir-sum:
 	python3 scripts/ir_sum.py --column-run $(IR_SUM_COLUMN_RUN) --top-run $(IR_SUM_TOP_RUN) --limit-pct $(IR_SUM_LIMIT_PCT)
+
+# POWER BY UNIT
+# Both levels' instance power from make signoff, summed by unit and group.
+# Each table fails when its total misses the run's power_mw.
+POWER_TABLE_TOP_RUN ?= $(BUILD)/signoff/castlegar_bpe_top
+POWER_TABLE_COLUMN_RUN ?= $(BUILD)/signoff/column_module
+
+.PHONY: power-table
+
+power-table:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/power_table.py --run $(POWER_TABLE_TOP_RUN) --partition-run $(POWER_TABLE_COLUMN_RUN) \
+	    > $(CHECKS)/power_table.txt; top=$$?; \
+	echo >> $(CHECKS)/power_table.txt; \
+	python3 scripts/power_table.py --run $(POWER_TABLE_COLUMN_RUN) >> $(CHECKS)/power_table.txt; column=$$?; \
+	cat $(CHECKS)/power_table.txt; \
+	[ $$top -eq 0 ] && [ $$column -eq 0 ]
