@@ -14,7 +14,7 @@ TOLERANCE_MW = 0.1
 
 # Clock tree cells are told apart by name, since hold repair and the
 # repeaters use the same clkbuf and inv cells as the tree builder.
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|delaybuf_|sram_clock_leaf_)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|delaybuf_|sram_clock_leaf_|sram_clock_feed_)")
 HOLD = re.compile(r"^(hold|eco_\w*hold)")
 PORT = re.compile(r"^(input\d+|output\d+|port_buffer\d*)$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_cap|max_length|wire|split|fanout|antbuf|antload)\d+$")
