@@ -95,17 +95,18 @@ Clock-domain crossings
 The constraints bound each crossing and each reset port to one core period
 with ``set_max_delay -ignore_clock_latency`` and drop its hold check.
 
-Release 1.1 sends the frame-completed event through the status handshake as
-bit 61 of the set, which grows from 61 to 62 bits. The bit is held in
-``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side and taken
-with the rest of the set when two samples agree, so it needs no crossing of
-its own. It reaches STATUS bit 5 at most 13 APB edges after the last depth
-beat of the frame transfers (:doc:`interface`, Crossing times). The new
-interrupt register is an ordinary ``apb_clk`` register and crosses nothing.
-The existing bound from ``core_clk`` registers to ``apb_clk`` gains one
-endpoint (``S_figure_1buf[61]``). With the new flops' reset pins, the
-sign-off command counts 13,214 excepted endpoints at the top in the ECO's
-run e3, against 13,178 in release 1.0 (``runs/eco_1_1.rst``).
+Since release 1.1 the frame-completed event goes through the status
+handshake as bit 61 of the set, which grew from 61 to 62 bits. The bit is
+held in ``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side
+and taken with the rest of the set when two samples agree, so it needs no
+crossing of its own. It reaches STATUS bit 5 at most 13 APB edges after the
+last depth beat of the frame transfers (:doc:`interface`, Crossing times).
+The interrupt register is an ordinary ``apb_clk`` register and crosses
+nothing. The bound from ``core_clk`` registers to ``apb_clk`` covers one
+endpoint more than in release 1.0 (``S_figure_1buf[61]``). With the new
+flops' reset pins, the sign-off command counted 13,214 excepted endpoints
+at the top of release 1.1 in its ECO run e3, against 13,178 in release 1.0
+(``runs/eco_1_1.rst``).
 
 Test modes
 ----------
@@ -124,20 +125,21 @@ port straight through. Scan is full scan with muxed flops in ten chains:
      - 2,251 or 2,252 each
      - ``core_clk``
    * - 8
-     - 5,826 top flops (5,824 in release 1.0)
+     - top flops
      - ``core_clk``
    * - 9
-     - 276 top flops (266 in release 1.0)
+     - top flops
      - ``apb_clk``
 
-The ECO of release 1.1 puts its two new ``core_clk`` flops
-(``S_event_pending[5]`` and ``S_figure_hold[61]``) into chain 8 and its ten
-new ``apb_clk`` flops into chain 9. These are ``S_figure_1buf[61]``,
-``S_figure_2buf[61]``, STATUS bit 5, the six bits of IRQ_ENABLE and the
-interrupt register. They follow the chain's first flop, so the scan
-input's port path and its delay cells stay as release 1.0 fitted them. A
-scan shift of the ECO netlist (run e3) measured chains 8 and 9 at 5,826 and
-276 flops.
+The interrupt adds two ``core_clk`` flops (``S_event_pending[5]`` and
+``S_figure_hold[61]``) to chain 8 and ten ``apb_clk`` flops to chain 9.
+These are ``S_figure_1buf[61]``, ``S_figure_2buf[61]``, STATUS bit 5, the
+six bits of IRQ_ENABLE and the interrupt register. Release 1.1's ECO put
+them after each chain's first flop, and chains 8 and 9 measured 5,826 and
+276 flops (run e3), against 5,824 and 266 in release 1.0. Release 1.2
+stitches the chains by location from the folded netlist, so the lengths of
+its chains are measured by ``make scan-shift`` and recorded in the run
+record of r3.
 
 No chain mixes clocks or ends on a synchronizer's first stage. ``make
 scan-shift`` flushes every chain of the routed netlists.

@@ -7,12 +7,19 @@ the hardened partition ``column_module`` and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, routes met1 to met5, and
 carries its power on met4 and met5.
 
+Release 1.2 builds both levels from sources that hold the interrupt
+output ``IO_apb_irq``. Release 1.1 introduced it as an ECO on release 1.0's
+routed top, and release 1.2 folds it into the RTL, constraints and pin
+placement. The section Interrupt output below says what it adds at the
+block's boundary.
+
 Unless a figure names another run, it comes from the closing run r1, a
 ``make signoff`` from a clean checkout of commit 4f7d39f that rebuilt both
 levels and gave SIGNOFF PASS at ``column_module`` and
 ``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``). That is
-release 1.0. Release 1.1 is an ECO on the top's routed database, and the
-section Release 1.1 below says what it changes at the block's boundary.
+release 1.0. Figures of release 1.1 name its closing run r2 or its ECO runs
+e1 to e3. Those of release 1.2 will come from its run r3 through the whole
+flow.
 
 Hand-off views
 --------------
@@ -21,8 +28,10 @@ Hand-off views
 from a clean checkout. Its prerequisites are the stage targets
 ``column-final``, ``column-abstract`` and ``top-final``, which build what is
 out of date, and it runs no flow of its own. It
-fails if any view below is missing or empty, and writes ``views.sha256``
-beside them. ``make signoff`` runs it after both levels are built.
+fails if any view below is missing or empty, or if a signal pin of the
+top's LEF is not on its release 1.1 shape (Pin placement), and writes
+``views.sha256`` beside them. ``make signoff`` runs it after both levels
+are built.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +95,7 @@ Notes on the views:
   session. The margin is wider there because the helper picks its own
   reference register for the port budgets from OpenSTA's arrivals. Logs are
   in ``build/handoff/reports/sdc.*.log``, and the figures of r1 are in
-  ``runs/handoff_sdc_flat.rst``. ``make handoff-eco-sdc`` runs the same
-  recipe on the ECO's routed top.
+  ``runs/handoff_sdc_flat.rst``.
 * Note that OpenSTA and the router do not take a port delay's reference pin
   alike. The router uses the early arrival at the reference register with
   pessimism removal, OpenSTA the late arrival without it, so the
@@ -187,7 +195,7 @@ Minimum delays are 0 ns on every port, and hold is fixed inside the block.
      - ``core_clk``
      - 4.8 ns
      - 20.0 ns
-   * - APB3 inputs and outputs, ``IO_apb_irq`` (out, release 1.1)
+   * - APB3 inputs and outputs, ``IO_apb_irq`` (out)
      - ``apb_clk``
      - 20.0 ns
      - 20.0 ns
@@ -229,9 +237,24 @@ have passed a copy whose boundary nets had no parasitics.
 Pin placement
 -------------
 
-Every signal pin is on met3, on the west or east edge, as
-``flow/top/pins.tcl`` places them. The spans are pin centres from the
-routed DEF of r1, measured from the die's south edge.
+Every signal pin is on met3, on the west or east edge. The chip already
+routes to release 1.1's pins, so every top pin of release 1.2 stands on its
+release 1.1 shape:
+
+* ``flow/top/pins.tcl`` places each of the 163 signal pins on the layer and
+  rectangle of ``flow/top/pin_table.tcl``, which
+  ``scripts/handoff/pin_table.py`` generated from release 1.1's top LEF. It
+  stops when a row names no port of the design, or when the numbers of
+  placed pins, rows and signal ports differ.
+* ``make handoff`` compares every signal pin of the new top LEF with the
+  same table (``scripts/handoff/pin_check.tcl``). It fails on a pin that
+  moved or changed layer or size, on a missing pin and on a pin that
+  release 1.1 did not have. The check was seen to fail on a LEF with
+  ``IO_apb_paddr[0]`` moved by 0.14 um, and on release 1.0's LEF, which
+  lacks ``IO_apb_irq``.
+
+The spans below are pin centres in the table, measured from the die's south
+edge. The pins of release 1.0 have the same spans in the routed DEF of r1.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +271,7 @@ routed DEF of r1, measured from the die's south edge.
      - west, above the channel
      - met3
      - 1586.10 to 1743.86
-   * - ``IO_apb_irq`` (release 1.1)
+   * - ``IO_apb_irq``
      - west, among the APB3 pins, in the free slot at their pitch nearest
        the middle of the group
      - met3
@@ -399,10 +422,13 @@ lengths are those written by the top flow (``build/castlegar_bpe_top/scan_chains
 no wrong or unknown bit, and measured each length as listed (SCAN PASS in
 ``build/checks/scan/``).
 
-In release 1.1 chain 8 holds 5,826 flops and chain 9 holds 276, because the
-ECO adds two ``core_clk`` flops and ten ``apb_clk`` flops after the first
-flop of those chains (:doc:`clocking`, Test modes). The scan shift of the
-ECO netlist measured both lengths (run e3, ``runs/eco_1_1.rst``).
+In release 1.1 chain 8 held 5,826 flops and chain 9 held 276, because the
+ECO appended two ``core_clk`` flops and ten ``apb_clk`` flops after the
+first flop of those chains (run e3, ``runs/eco_1_1.rst``). Release 1.2
+stitches the top's chains by location again, from the folded netlist, so
+the interrupt's flops take their places in chains 8 and 9 like any other
+top flop. ``make scan-shift`` measures the length of every chain of release
+1.2, and the lengths are recorded in the run record of r3.
 
 Resets
 ------
@@ -719,68 +745,41 @@ rather than judging them. ``I_column_odd`` is tied in every copy, column 0's
 ``O_left_*`` and ``O_perf_write`` are left open, and column 3's
 ``I_right_*`` is tied to zero.
 
-Release 1.1
------------
+Interrupt output
+----------------
 
-Release 1.1 adds one output, ``IO_apb_irq``, an active-high level interrupt
-from a register on ``apb_clk``. It is placed on the west edge among the APB
-pins and has the APB output budget (20.0 ns outside on ``apb_clk`` in
-``func``, and the same 20.0 ns in ``shift``). The APB reset clears it at
-once, and a core reset leaves it as it is. Its behaviour and the registers
-behind it are in :doc:`interface` (Interrupt). Every other port, clock,
-budget and partition figure is that of release 1.0.
+``IO_apb_irq`` is an active-high level interrupt from a register on
+``apb_clk``. It is placed on the west edge among the APB pins and has the
+APB output budget (20.0 ns outside on ``apb_clk`` in ``func``, and the same
+20.0 ns in ``shift``). The APB reset clears it at once, and a core reset
+leaves it as it is. Its behaviour and the registers behind it are in
+:doc:`interface` (Interrupt).
 
-The top's views are written from the ECO database. The partition is not
-touched, so its views are those of release 1.0.
+Release 1.1 introduced the interrupt as an ECO on release 1.0's routed top.
+Release 1.1's top views were written from the ECO database, and its
+partition views were those of release 1.0. Release 1.2 folds the interrupt into the
+sources, so ``make handoff`` writes the views of both levels from their own
+layouts, as listed under Hand-off views.
 
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - ``column_module/``
-     - ``castlegar_bpe_top/``
-   * - GDS
-     - unchanged
-     - new, from the ECO database
-   * - LEF abstract
-     - unchanged
-     - new, with the ``IO_apb_irq`` pin
-   * - Liberty
-     - unchanged
-     - not written
-   * - netlist
-     - unchanged
-     - new, from the ECO database
-   * - SPEF
-     - unchanged
-     - new, extracted from the ECO database at each corner
-   * - SDC per mode
-     - unchanged
-     - new, with ``IO_apb_irq`` among the APB outputs
-   * - port budgets
-     - unchanged
-     - 
-
-The figures of release 1.1 below come from the closing run r2
-(``runs/r2_closing_run.rst``, ECO record in ``runs/eco_1_1.rst``).
+The figures below are release 1.1's, from its closing run r2
+(``runs/r2_closing_run.rst``, ECO record in ``runs/eco_1_1.rst``). Those of
+release 1.2 will come from r3.
 
 * ``IO_apb_irq`` is on met3 at the west edge, 0.3 um wide at y = 1,685.23
-  um, among the APB3 pins.
+  um, among the APB3 pins. Release 1.2 keeps this shape.
 * Its path from ``S_irq_reg`` through one output buffer meets the 20 ns
   budget with 17.10 ns of setup and 1.44 ns of hold at ss, in both modes,
   timed on the hand-off netlist, SPEF and resolved SDC.
-* The ECO adds 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
-  delay cells) and moves none.
-* Scan chains 8 and 9 hold 5,826 and 276 flops.
-* ``make handoff-eco`` writes the views of release 1.1 to
-  ``build/eco/handoff/``. It checks that the partition's 15 views have
-  release 1.0's hashes, and that the top's resolved SDC reads back alone
-  and times as its constraints.
+* The ECO added 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
+  delay cells) and moved none.
 
 Open items
 ----------
 
-``signoff/pending`` is empty after r1. The items below passed their checks
+``signoff/pending`` was empty after r1 and r2. In release 1.2 it lists the
+power goals of both levels (104.0 mW at the top and 10.0 mW in the
+partition on the workload) against release 1.1's figures from r2 (128.9 and
+10.67 mW), until a layout meets them. The items below passed their checks
 in r1 but are still open.
 
 .. list-table::

@@ -5,8 +5,10 @@ Castlegar-BPE takes a stereo pixel stream on its west edge and sends one depth
 beat per tile column on its east edge. Software sets the smoothness and cost
 parameters over APB3 and can take an interrupt when a frame completes. This
 page gives every port and register of the top level and of the
-``column_module`` partition in release 1.1. Release 1.0 differs only in the
-interrupt and the frame-completed bit (see Release 1.0 below). The arithmetic
+``column_module`` partition in releases 1.1 and 1.2. The interrupt and the
+frame-completed bit came with release 1.1, as an ECO on release 1.0's
+routed top, and are part of the RTL from release 1.2 on. Release 1.0
+differs only in them (see Release 1.0 below). The arithmetic
 and the tile schedule are in :doc:`specification`.
 
 Top-level ports
@@ -234,7 +236,8 @@ any number of frames that complete before software clears it, and FRAMES
 gives their count. FRAMES is carried in the same transfer as bit 5, so a read
 that returns the bit returns a count that includes the frame.
 
-ID stays 0xB9E0_0100 in release 1.1, because the register map only grew.
+ID stays 0xB9E0_0100 in releases 1.1 and 1.2, because the register map only
+grew.
 Every register of release 1.0 keeps its address, fields and reset value, and
 the interrupt is off after reset, so software written for 1.0 runs unchanged.
 The one exception is software that takes any nonzero STATUS as an error,
@@ -474,9 +477,11 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
-pixel beat after a core reset. The testbench of release 1.1 and the checks
-that it makes of bit 5 and ``IO_apb_irq`` are listed in
-``runs/eco_bench.rst``.
+pixel beat after a core reset. The checks of bit 5 and ``IO_apb_irq``
+(``tb/castlegar_bpe_irq_checker.sv``, and the whole-frame runs
+``frames_irq`` and ``frame_loss`` of ``make bench-frames``) were written
+for release 1.1 and are listed in ``runs/eco_bench.rst``. They are part of
+the testbench of both levels from release 1.2 on.
 
 Partition ports
 ---------------

@@ -410,7 +410,7 @@ Every dropped or completed event gives one pulse on ``O_status_event``:
      - once per beat dropped while no frame is accepted, including the
        frame-start beat of a frame that is refused because enable is 0
 
-In release 1.1 a sixth event joins these five in the status transfer as
+Since release 1.1 a sixth event joins these five in the status transfer as
 STATUS bit 5. It is the depth FIFO's frame-done pulse, one cycle long in the
 cycle after the last beat of a frame transfers (see Performance figures).
 
@@ -606,7 +606,7 @@ cancel. TURN_MAX is the largest count of the four links. An assertion in
 ``castlegar_bpe_top`` checks every count against the strobes at the column
 ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
 has transferred. The depth FIFO registers that transfer as the frame-done
-pulse, which increments FRAMES and, in release 1.1, sets STATUS bit 5.
+pulse, which increments FRAMES and sets STATUS bit 5.
 
 Parameters and the APB domain
 -----------------------------
@@ -632,8 +632,10 @@ that are still pending in the core when either reset is asserted are lost.
 :doc:`interface` (Crossing times) gives the window before a reset in which
 that can happen.
 
-Release 1.1 adds an interrupt. ``IO_apb_irq`` is registered from STATUS and
-the enables in IRQ_ENABLE, and :doc:`interface` (Interrupt) gives its edges.
+Release 1.1 added an interrupt as an ECO on release 1.0's routed top, and
+release 1.2 carries it in the RTL. ``IO_apb_irq`` is registered from STATUS
+and the enables in IRQ_ENABLE, and :doc:`interface` (Interrupt) gives its
+edges.
 
 The APB slave answers every access in the first access cycle
 (``IO_apb_pready`` 1), except a write to CTRL while the enable bit is held
@@ -707,8 +709,8 @@ read of ID, a read of an unmapped address and 400 core cycles.
 From the first release on, ``IO_pix_ready``, ``IO_apb_pready``,
 ``IO_apb_pslverr``, ``IO_depth_valid`` and ``IO_depth_frame_start`` are
 sampled in the middle of every cycle of either clock and must never be
-unknown. In release 1.1 the patched copy of the check samples
-``IO_apb_irq`` with them (``eco/four_state.patch``). The two reads must return the ID value and an error. Port 1 of every
+unknown. ``IO_apb_irq`` has been sampled with them since release 1.1. The
+two reads must return the ID value and an error. Port 1 of every
 SRAM must see its chip select at 1 and its clock at 0 at every rising edge of
 the port 0 clock.
 The resets start unknown rather than released, because an RTL assertion
