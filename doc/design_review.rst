@@ -4,10 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. A second
 reading of the plan added cases R2-1 to R2-3, and a review of the routed
-design before closure added DR-12 to DR-22. Release 1.1's ECO (interrupt
-and frame-completed status) added DR-23 to DR-30: the cases that its change
-names and the failures of its first layout runs. Their bench runs are those
-of the patched testbench (``eco/tb.patch``). Each finding below has its
+design before closure added DR-12 to DR-22. Release 1.1 added the interrupt
+and the frame-completed status as an ECO on release 1.0's routed top, and
+DR-23 to DR-30 are the cases that the change names and the failures of its
+layout runs e1 to e3. Release 1.2 folds that change into the sources and
+cuts the power on the workload, and its review added PWR-1 to PWR-5. The
+bench checks of DR-23 to DR-30 came with release 1.1's testbench change and
+are part of the testbench from release 1.2 on. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
 names are bench runs (``+test=NAME`` of ``tb/castlegar_bpe_tb.sv``) unless a
 flow run or script is named. The last column says what has been run on the
@@ -322,9 +325,10 @@ design as it stands and what is still open.
        :doc:`interface`, derived by ``model/crossing_times.py``: 13 APB
        edges to STATUS, 14 to ``IO_apb_irq``.
      - ``early_rows`` checks bit 5 and ``IO_apb_irq`` on its whole frame
-       against the stated counts, ``frames_irq`` (``make
-       eco-bench-frames``) on back-to-back frames. Sign-off ``equiv`` and
-       ``rtl`` prove the ECO layout equal to the patched RTL (run e3).
+       against the stated counts, ``frames_irq`` (``make bench-frames``)
+       on back-to-back frames. Sign-off ``equiv`` and ``rtl`` proved the
+       ECO layout equal to release 1.1's RTL (run e3). On release 1.2's
+       layout they run in r3 (open).
    * - DR-24
      - An APB reset alone, mid-frame, with ``IO_apb_irq`` high: the port
        must fall at once, STATUS and IRQ_ENABLE must read 0 after it, and
@@ -363,7 +367,7 @@ design as it stands and what is still open.
      - medium
      - Stated as a loss window of 520 ns (13 APB edges) before either
        reset is asserted, as for bits 0 to 4.
-     - ``frame_loss`` (``make eco-bench-frames``): a core reset after a
+     - ``frame_loss`` (``make bench-frames``): a core reset after a
        frame's last beat at each of 18 offsets through the window; each
        event is lost or reported once, never twice.
    * - DR-28
@@ -373,9 +377,14 @@ design as it stands and what is still open.
        setup after four more delay cells).
      - medium
      - The two core_clk flops join chain 8 and the ten apb_clk flops chain
-       9, after each chain's first flop.
+       9, after each chain's first flop. From release 1.2 on, the top flow
+       stitches every chain by location from the folded netlist, one clock
+       to a chain, and fits the scan inputs' delay cells in the same run
+       (DR-20).
      - ``make scan-shift`` on the ECO netlist: chains 8 and 9 at 5,826 and
-       276 flops. Flat timing of run e3 equals release 1.0's.
+       276 flops. Flat timing of run e3 equals release 1.0's. On release
+       1.2, ``make scan-shift`` measures every chain of r3 and its run
+       record holds the lengths (open).
    * - DR-29
      - Taken at the frame-done register on the east edge, the event needs
        a wire across the die, and the new load cost FRAMES 3 ns (run e1:
@@ -383,8 +392,11 @@ design as it stands and what is still open.
      - high
      - The event is taken from the copy of frame-done that repair already
        runs to FRAMES beside the status block, found by following the
-       register's inverter chain.
-     - Flat timing of run e3: +0.863 ns in func, as in release 1.0.
+       register's inverter chain. From release 1.2 on, the RTL takes it
+       from ``S_frame_done``, and the layout flow places and repairs
+       that load with the rest.
+     - Flat timing of run e3: +0.863 ns in func, as in release 1.0. Flat
+       timing of release 1.2 in r3 (open).
    * - DR-30
      - An ECO that moves released cells or removes more than the change
        needs would no longer be release 1.0's layout.
@@ -392,6 +404,84 @@ design as it stands and what is still open.
      - The ECO configuration keeps outline and placement frozen against
        release 1.0's routed top. New cells take only the room of fill,
        which the frozen check does not count, so no exception is listed.
+       Release 1.2 builds a new layout and has no ECO configuration. Its
+       pins stay on release 1.1's shapes (PWR-3).
      - Sign-off ``frozen`` and ``goals`` of the ECO configuration (run e3):
        0 changes in outline and placement, 66 cells added (at most 200),
        0 moved, 0 removed, 144 nets rerouted (at most 150).
+   * - PWR-1
+     - Each SRAM's 2.34 mW on the workload was read as access power. The
+       typical view charges 13.81 pJ at both edges of ``clk0`` whatever
+       ``csb0`` and ``web0`` hold, so the figure is 2 x 13.81 pJ x 84 MHz
+       plus leakage, while port 0 is accessed in about 1.5% of cycles. The
+       top's power target was derived without this share.
+     - high
+     - ``clk0`` of every SRAM is gated through the library's integrated
+       gate, enabled by the register that drives the chip select. The top's
+       goal is derived from the breakdown: 128.9 mW in r2, less 18.2 mW of
+       SRAM clocks (8 x 2.28 mW), 2.7 mW from the four partitions at 10.0 mW
+       and 4.0 mW of the top's own 35.5 mW (11%), gives 104.0 mW.
+     - Planned, not yet run: sign-off goals ``power_mw`` of both levels in
+       r3 (104.0 mW at the top, 10.0 mW in the partition), and the power
+       breakdown by ``scripts/power_table.py`` (``make power-table``) in
+       ``runs/power_1_2.rst``. Both goals stand in ``signoff/pending`` at
+       r2's 128.9 and 10.67 mW (open).
+   * - PWR-2
+     - The locked testbench always instantiates the interrupt checker, but
+       release 1.1's ECO added it only to the top's design description. The
+       partition's bench, gate simulation, coverage, mutants and power
+       would not elaborate, the top's ``levels`` check would fail with
+       them, and so would CI at the first landing of the fold.
+     - high
+     - ``tb/castlegar_bpe_irq_checker.sv`` joins the partition's bench list
+       (``designs/column_module.json``) and ``tb/bench.mk`` in the commit
+       that folds the sources. Both configurations must pass the function
+       checks before the first layout run. The power goals stay in
+       ``signoff/pending`` until a layout meets them.
+     - ``signoff run --only lock,design,bench`` on the folded tree passes
+       for both configurations: the top with 16 of 16 bench items
+       (workload 71,340 core cycles, tile 425 cycles, turnaround 9), the
+       partition with 15 of 15. CI's function checks (``make
+       signoff-function``) run them on every landing.
+   * - PWR-3
+     - ``IO_apb_irq`` was missing from the pin script's APB list, and only
+       the ECO stage placed it (met3, west edge, y = 1,685.23 um). A top
+       rebuilt from the folded sources would move it and could move other
+       APB pins, while the chip routes to release 1.1's pins.
+     - medium
+     - ``flow/top/pins.tcl`` places all 163 signal pins on their release
+       1.1 shapes from ``flow/top/pin_table.tcl``, which
+       ``scripts/handoff/pin_table.py`` wrote from release 1.1's top LEF.
+     - ``make handoff`` compares every signal pin of the new top LEF with
+       release 1.1's shapes (``scripts/handoff/pin_check.tcl``) and fails
+       on any difference. It was seen to fail on a LEF with
+       ``IO_apb_paddr[0]`` moved by 0.14 um and on release 1.0's LEF,
+       which lacks ``IO_apb_irq``. On release 1.2's layout it runs in r3
+       (open).
+   * - PWR-4
+     - The twelve sign-off runs of the bench took 32 to 41 s under load in
+       release 1.1's runs, against 40 s. The register-file gates already
+       set the simulator's time steps, so more gated clocks slow the runs
+       further, and the locked bench cannot be shortened.
+     - medium
+     - One unit is gated first and the bench is timed before more gate
+       groups follow. A gate group is left out when the bench time that
+       it adds outweighs the power that it saves. The 40 s limit stays.
+     - Planned, not yet run: bench time before and after each gate group,
+       measured on the same machine load, and sign-off ``bench`` in r3,
+       recorded in ``runs/power_1_2.rst`` (open).
+   * - PWR-5
+     - The top catches 26 of 30 mutants against a bar of 26, and 15 of 20
+       in control logic against 14. Gate enables change the set of
+       mutants, a mutant that holds a gate open changes no output, and the
+       locked bench can take no new test.
+     - medium
+     - Every gated register keeps its own load condition, so a gate saves
+       only clock power. A gate held open then changes no output and is
+       left to the proof, and one held closed is caught by the runs that
+       load the register.
+     - Planned, not yet run: sign-off ``mutants`` of each level on the
+       gated RTL before its layout runs, and a check that every gated
+       register keeps its own load condition, recorded in
+       ``runs/power_1_2.rst`` (open). CI's function checks also run the
+       top's mutants on every landing.
