@@ -134,3 +134,49 @@ exceptions: $(TOP_FLOW_SDC)
 	    $(call exceptions_session,$(session)) || status=1; \
 	    grep -E '^(EXCEPTION|CONSTANT|FIGURE|FAIL|PASS|NOTE|Error)' $(EXCEPTIONS_RUN)/$(session).log || status=1;) \
 	exit $$status
+
+# POWER ESTIMATE
+# Typical corner, estimated wires and the workload's activity from the level's
+# last sign-off run, on a saved stage of each level (POWER_STAGE: 3_place,
+# 4_cts or 5_1_grt). The partition runs first, and the top counts each copy
+# at the partition's estimate. Figures are estimates until sign-off.
+POWER_STAGE ?= 4_cts
+POWER_RUN ?= $(BUILD)/power/$(POWER_STAGE)
+POWER_LEVELS ?= column_module castlegar_bpe_top
+TYP_LIB := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_DB_column_module ?= $(BUILD)/column_module/orfs/results/sky130hd/column_module/base/$(POWER_STAGE).odb
+POWER_DB_castlegar_bpe_top ?= $(BUILD)/castlegar_bpe_top/orfs/results/sky130hd/castlegar_bpe_top/base/$(POWER_STAGE).odb
+POWER_ACTIVITY_column_module ?= $(BUILD)/signoff/column_module/activity/activity.tcl
+POWER_ACTIVITY_castlegar_bpe_top ?= $(BUILD)/signoff/castlegar_bpe_top/activity/activity.tcl
+POWER_LIBS_column_module ?= $(TYP_LIB)
+POWER_LIBS_castlegar_bpe_top ?= $(TYP_LIB) \
+    $(BUILD)/castlegar_bpe_top/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(BUILD)/column_module/abstract/column_module_typ.lib
+POWER_SDC_column_module := constraints/column_module.func.sdc
+POWER_SDC_castlegar_bpe_top := constraints/castlegar_bpe_top.func.sdc
+POWER_PARASITICS ?= $(if $(filter 5_%,$(POWER_STAGE)),global_routing,placement)
+
+# Sign-off adds each SRAM's allowance from the top's limits to its Liberty power.
+POWER_SRAM_MW := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/castlegar_bpe_top.limits.toml)
+POWER_COLUMN_MW ?= $$(sed -n 's/^FIGURE .* power estimate \([0-9.]*\) mW.*/\1/p' $(POWER_RUN)/column_module.log)
+POWER_MACRO_MW_column_module :=
+POWER_MACRO_MW_castlegar_bpe_top = column_module $(POWER_COLUMN_MW) $(POWER_SRAM_MW)
+
+.PHONY: power-estimate
+power-estimate:
+	@mkdir -p $(POWER_RUN)
+	@test -n "$(POWER_SRAM_MW)" || { echo "FAIL power: no macro_mw in signoff/castlegar_bpe_top.limits.toml"; exit 1; }
+	@for level in $(POWER_LEVELS); do \
+	    case $$level in \
+	    column_module) db=$(POWER_DB_column_module); libs="$(POWER_LIBS_column_module)"; \
+	        sdc=$(POWER_SDC_column_module); activity=$(POWER_ACTIVITY_column_module); macros="$(POWER_MACRO_MW_column_module)";; \
+	    castlegar_bpe_top) db=$(POWER_DB_castlegar_bpe_top); libs="$(POWER_LIBS_castlegar_bpe_top)"; \
+	        sdc=$(POWER_SDC_castlegar_bpe_top); activity=$(POWER_ACTIVITY_castlegar_bpe_top); macros="$(POWER_MACRO_MW_castlegar_bpe_top)";; \
+	    esac; \
+	    mkdir -p $(POWER_RUN)/$$level; \
+	    POWER_DB=$$db POWER_LIBS="$$libs" POWER_SDC=$$sdc POWER_ACTIVITY=$$activity POWER_MACRO_MW="$$macros" \
+	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_DIR=$(POWER_RUN)/$$level PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    $(PNR_RUN) scripts/power_estimate.tcl > $(POWER_RUN)/$$level.log 2>&1 \
+	        || { tail -20 $(POWER_RUN)/$$level.log; exit 1; }; \
+	    grep -E '^(NOTE|FIGURE|CELLS)' $(POWER_RUN)/$$level.log; \
+	done
