@@ -35,7 +35,9 @@ COLUMN_RESULTS := $(COLUMN)/orfs/results/sky130hd/column_module/base
 COLUMN_CONFIG := flow/column/config.mk
 COLUMN_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/$(COLUMN_CONFIG) WORK_HOME=$(abspath $(COLUMN))/orfs \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+    CTS_ARGS="$(COLUMN_CTS_ARGS)" OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS)
+
+include tools/column_layout.mk
 
 .PHONY: column-synth column-floorplan column-place column-checks column-equiv
 
@@ -126,7 +128,7 @@ column-cts: $(COLUMN)/cts.done
 
 $(COLUMN)/cts.sha256: $(COLUMN)/place.done FORCE
 	$(call content_stamp,$@,$(COLUMN)/place.sha256 $(COLUMN_FLOW_SDC) \
-	    flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/router_settings.tcl)
+	    flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/router_settings.tcl tools/column_layout.mk)
 
 $(COLUMN)/cts.done: $(COLUMN)/cts.sha256
 	$(COLUMN_FLOW) do-cts
