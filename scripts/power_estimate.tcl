@@ -169,3 +169,17 @@ foreach master [lsort [dict keys $masters]] {
 }
 set sinks [llength [all_registers -clock_pins -edge_triggered]]
 puts [format "FIGURE %s clock cells %d, %d register clock pins" $stage [llength $cells] $sinks]
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 150 ps at this corner, on extracted
+# wires, so a larger leaf cluster must keep clear of it here.
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "FIGURE %s clock pin slew %.1f ps at %s (typical)" $stage [expr {1e3 * $worst_slew}] $worst_pin]
