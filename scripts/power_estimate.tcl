@@ -32,10 +32,20 @@ if {$parasitics in {placement global_routing}} {
 # WORKLOAD ACTIVITY
 # Sign-off's activity file holds one entry per pin of the routed netlist it
 # simulated, as transitions per second and duty, under the pin's name with
-# '.' as the divider. Entries are taken where the name still exists here.
-# Pins of clock buffers and inverters are left out, because the tree is
-# rebuilt with new names and places at every run, so their activity follows
-# from the clock and from the gates' enables instead.
+# '.' as the divider. With POWER_MATCH=all, as on the very netlist that was
+# simulated, every pin takes its entry but the pins of clock buffers, which
+# the tree renames at every build. With POWER_MATCH=rtl, for a new netlist,
+# only cells named from the RTL (registers, gates and macros with a
+# hierarchical name) and ports take theirs, because cells that synthesis
+# numbers (_12345_) or the flow adds are renamed at every run and a name
+# that matches can be another cell. The other pins, and there every pin of
+# the clock network, take the activity that the timer derives: the clock's
+# from the constraints, passed through each clock gate by its enable.
+set match $::env(POWER_MATCH)
+if {$match ni {all rtl}} {
+    puts "FAIL POWER_MATCH must be all or rtl, not '$match'"
+    exit 1
+}
 namespace eval ::workload {}
 set file [open $::env(POWER_ACTIVITY)]
 set entries 0
@@ -51,22 +61,25 @@ if {!$entries} {
     exit 1
 }
 
-proc tree_cell {inst} {
-    set cell [get_lib_cells -of_objects $inst]
-    expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
-}
-
+set generated {^(_[0-9]+_|clkbuf_|clkload|hold|rebuffer|split|place|wire|input|output|port_buffer|sram_clock|ANTENNA|PHY|TAP|FILLER)}
 set groups {}
 set matched 0
-set signal_pins 0
-set tree_pins 0
+set taken 0
+set derived 0
 foreach pin [get_pins -hierarchical *] {
     set inst [get_cells -of_objects $pin]
-    if {[llength [get_property $pin clocks]] && [tree_cell $inst]} {
-        incr tree_pins
+    set cell [get_lib_cells -of_objects $inst]
+    set clocked [llength [get_property $pin clocks]]
+    if {$match eq "all"} {
+        set skip [expr {$clocked && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    } else {
+        set skip [expr {$clocked || [regexp $generated [get_full_name $inst]]}]
+    }
+    if {$skip} {
+        incr derived
         continue
     }
-    incr signal_pins
+    incr taken
     set name [string map {\\ {} / .} [get_full_name $pin]]
     if {[info exists ::workload::activity($name)]} {
         lassign $::workload::activity($name) density duty
@@ -86,8 +99,8 @@ foreach port [get_ports *] {
         set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
     }
 }
-puts [format "NOTE %s: workload activity on %d of %d pins (%.1f%%), %d clock buffer pins follow the clock" \
-    $stage $matched $signal_pins [expr {100.0 * $matched / max(1, $signal_pins)}] $tree_pins]
+puts [format "NOTE %s: workload activity (names: %s) on %d of %d pins (%.1f%%), %d pins derived" \
+    $stage $match $matched $taken [expr {100.0 * $matched / max(1, $taken)}] $derived]
 
 # MACROS
 # Sign-off adds a fixed figure per macro instance (POWER_MACRO_MW, pairs of

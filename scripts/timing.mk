@@ -156,6 +156,10 @@ POWER_SDC_column_module := constraints/column_module.func.sdc
 POWER_SDC_castlegar_bpe_top := constraints/castlegar_bpe_top.func.sdc
 POWER_PARASITICS ?= $(if $(filter 5_%,$(POWER_STAGE)),global_routing,placement)
 
+# all: the stage comes from the very netlist that sign-off simulated. rtl: a
+# new netlist, where only names from the RTL are trusted.
+POWER_MATCH ?= rtl
+
 # Sign-off adds each SRAM's allowance from the top's limits to its Liberty power.
 POWER_SRAM_MW := $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/castlegar_bpe_top.limits.toml)
 POWER_COLUMN_MW ?= $$(sed -n 's/^FIGURE .* power estimate \([0-9.]*\) mW.*/\1/p' $(POWER_RUN)/column_module.log)
@@ -175,7 +179,7 @@ power-estimate:
 	    esac; \
 	    mkdir -p $(POWER_RUN)/$$level; \
 	    POWER_DB=$$db POWER_LIBS="$$libs" POWER_SDC=$$sdc POWER_ACTIVITY=$$activity POWER_MACRO_MW="$$macros" \
-	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_DIR=$(POWER_RUN)/$$level PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_MATCH=$(POWER_MATCH) POWER_DIR=$(POWER_RUN)/$$level PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(PNR_RUN) scripts/power_estimate.tcl > $(POWER_RUN)/$$level.log 2>&1 \
 	        || { tail -20 $(POWER_RUN)/$$level.log; exit 1; }; \
 	    grep -E '^(NOTE|FIGURE|CELLS)' $(POWER_RUN)/$$level.log; \
