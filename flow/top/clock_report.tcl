@@ -90,7 +90,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
     foreach pin {clk0} {
-        dict lappend groups sram [get_pins [get_full_name $cell]/$pin]
+        set pin [get_pins [get_full_name $cell]/$pin]
+        if {![llength [get_property $pin clocks]]} {
+            puts "FAIL [get_full_name $pin] has no clock"
+            continue
+        }
+        dict lappend groups sram $pin
     }
 }
 foreach pin [get_pins *_col_column_module/I_core_clk] {

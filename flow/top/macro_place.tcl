@@ -246,6 +246,16 @@ foreach sram [[ord::get_db_block] getInsts] {
     lassign [pin_box $sram {^(clk0|csb0|web0|addr0\[[2-8]\])$}] - bottom - top
     set wrapper [regsub {\.M_\w+$} [$sram getName] {}]
     set registers "^[string map {. \\. [ \\[ ] \\] \\ \\\\} $wrapper]\\.(S_csb|S_web|S_addr)"
-    hold_in_region launch_[regsub -all {\W+} $wrapper _] $registers \
+    set region launch_[regsub -all {\W+} $wrapper _]
+    hold_in_region $region $registers \
         [list [expr {$west - $pin_reach}] [expr {$bottom - 10}] $west [expr {$top + 10}]]
+
+    # The clock gate in front of clk0 joins them, so that the tree hook only
+    # nudges it beside the pin.
+    set clock_net [[$sram findITerm clk0] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+            [[ord::get_db_block] findGroup $region] addInst [$iterm getInst]
+        }
+    }
 }

@@ -29,12 +29,14 @@ if {[dict size $leaves] == 0} {
     error "clock tree: no leaf net of IO_core_clk found"
 }
 
-# SRAM CLOCK PINS ON A LEAF OF THEIR OWN
-# Each SRAM clock pin gets a copy of the nearest leaf's driver beside it, on
-# that driver's input net, so that the macro is clocked with the flops of its
-# launch and capture registers. Port 1 clocks are tied low in the RTL.
+# SRAM CLOCK ENTRIES ON THE FLOP TREE
+# Each SRAM's clock gate takes the place of a leaf buffer: its clock pin goes
+# on the input net of the nearest leaf driver, and the gate is placed beside
+# the SRAM clock pin, so that the macro is clocked with the flops of its
+# launch and capture registers. An SRAM clock pin without a gate gets a copy
+# of that leaf driver beside it instead. Port 1 clocks are tied low in the RTL.
 # A long wire on the leaf's input net would make every sibling leaf late, so
-# a far pin's leaf copy is fed by a copy of the driver one level up, placed
+# a far pin's entry is fed by a copy of the driver one level up, placed
 # beside that driver, which drives the long wire alone. The pin then has as
 # many stages as the flops.
 proc driver_of {net} {
@@ -72,41 +74,54 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
         continue
     }
-    foreach pin {clk0} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-            error "clock tree: [$inst getName]/$pin is already on [[$iterm getNet] getName]"
+    set pin [$inst findITerm clk0]
+    set gate ""
+    if {[$pin getNet] ne "NULL"} {
+        set gate [driver_of [$pin getNet]]
+        if {$gate eq "" || [[$gate findITerm CLK] getNet] ne "NULL"} {
+            error "clock tree: [$inst getName]/clk0 is already on [[$pin getNet] getName]"
         }
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        dict for {name leaf} $leaves {
-            lassign $leaf net leaf_x leaf_y
-            set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $net
-                set best_gap $gap
-            }
-        }
-        set leaf_driver [driver_of $best]
-        set feed [[$leaf_driver findITerm A] getNet]
-        set fed ""
-        if {$best_gap > $near} {
-            set parent [driver_of $feed]
-            if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-                error "clock tree: [$leaf_driver getName] has no buffer in front of it"
-            }
-            lassign [$parent getLocation] parent_x parent_y
-            set feed [copy_cell $block [$parent getMaster] "sram_clock_feed_$hung" $parent_x $parent_y \
-                [[$parent findITerm A] getNet]]
-            set fed ", fed from a copy of [$parent getName]"
-        }
-        $iterm connect [copy_cell $block [$leaf_driver getMaster] "sram_clock_leaf_$hung" $x $y $feed]
-        puts [format "clock tree: %s/%s on a copy of %s, %.0f um from it%s" [$inst getName] $pin \
-            [$leaf_driver getName] [expr {double($best_gap) / $dbu}] $fed]
-        incr hung
     }
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    dict for {name leaf} $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+        }
+    }
+    set leaf_driver [driver_of $best]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set fed ""
+    if {$best_gap > $near} {
+        set parent [driver_of $feed]
+        if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+            error "clock tree: [$leaf_driver getName] has no buffer in front of it"
+        }
+        lassign [$parent getLocation] parent_x parent_y
+        set feed [copy_cell $block [$parent getMaster] "sram_clock_feed_$hung" $parent_x $parent_y \
+            [[$parent findITerm A] getNet]]
+        set fed ", fed from a copy of [$parent getName]"
+    }
+    if {$gate ne ""} {
+        [$gate findITerm CLK] connect $feed
+        # The smallest gate gave the SRAM clock pin 155 ps of slew at the
+        # typical corner, over sign-off's 150 ps.
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+        $gate setLocation $x $y
+        set_dont_touch [get_cells [$gate getName]]
+        set entry "behind [$gate getName], in place of"
+    } else {
+        $pin connect [copy_cell $block [$leaf_driver getMaster] "sram_clock_leaf_$hung" $x $y $feed]
+        set entry "on a copy of"
+    }
+    puts [format "clock tree: %s/clk0 %s %s, %.0f um from it%s" [$inst getName] $entry \
+        [$leaf_driver getName] [expr {double($best_gap) / $dbu}] $fed]
+    incr hung
 }
-puts "clock tree: $hung SRAM clock pins on leaves of their own"
+puts "clock tree: $hung SRAM clock pins on the flop tree"
 global_connect
 detailed_placement
 
