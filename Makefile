@@ -139,7 +139,8 @@ $(COLUMN)/cts.done: $(COLUMN)/cts.sha256
 column-grt: $(COLUMN)/grt.done
 
 $(COLUMN)/grt.sha256: $(COLUMN)/cts.done FORCE
-	$(call content_stamp,$@,$(COLUMN)/cts.sha256 flow/common/pre_grt.tcl flow/common/post_grt.tcl)
+	$(call content_stamp,$@,$(COLUMN)/cts.sha256 flow/common/pre_grt.tcl flow/common/post_grt.tcl \
+	    flow/common/power_recovery.tcl)
 
 $(COLUMN)/grt.done: $(COLUMN)/grt.sha256
 	$(COLUMN_FLOW) do-5_1_grt

@@ -56,3 +56,5 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# Sizing for power on paths with slack, off until a routed layout exists.
+export POWER_RECOVERY ?= 0

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] power_recovery.tcl]
+
 # ANTENNA REPAIR
 # A margin of 30% below the allowed ratios leaves room for the detours of
 # detailed routing.

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/power_recovery.tcl
+
 # SLEW AFTER HOLD REPAIR
 # Hold repair on the global routes runs after the last slew repair, and one of
 # its buffers drove 570 um of wire at 1.7 ns. Slews are repaired once more.

@@ -83,4 +83,6 @@ export MIN_CLK_ROUTING_LAYER = met3
 # route on.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/bus_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+# Sizing for power on paths with slack, off until a routed layout exists.
+export POWER_RECOVERY ?= 0
 export SKIP_REPORT_METRICS = 1
