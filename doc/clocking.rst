@@ -39,17 +39,69 @@ Clock trees
 The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
 0.8 ns of skew over both levels. We split it as follows:
 
-* The partition builds its own tree from ``I_core_clk`` (about 2.3 ns at
-  ss, 0.22 ns of skew).
+* The partition builds its own tree from ``I_core_clk``. At the clock tree
+  stage of r3's placement it reaches 1.62 to 1.68 ns at ss (58 ps of skew).
 * The top delivers each partition's clock pin early by that insertion, so
-  the partitions' flops arrive with the top's own.
-* The SRAM clock pins of port 0 are hung on the register tree after it is
-  built, so that an SRAM and its launch and capture registers arrive
-  together.
+  the partitions' flops arrive with the top's own. The top's tree keeps
+  0.3 ns of skew.
+* Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
+  clock pin leaves the clock net before the tree is built, and afterwards
+  the gate takes the place of the nearest leaf buffer of the register tree
+  and is placed beside the SRAM's ``clk0`` pin. The SRAM pin then has as
+  many stages as the flops of its launch and capture registers, which is
+  where the balance is kept, because read data arrives half a cycle late.
+  The gate is a ``sdlclkp_4``, since the smallest one gave the pin 155 ps of
+  slew at the typical corner.
 * Port 1 of every SRAM is unused. Its clock pin is tied low with its chip
   select high, so it needs no tree. With ``clk1`` held low the port's
   control never fires a word line, whatever its input latches hold, and the
   static timer sees the pin as constant rather than unclocked.
+
+Both trees fill their leaf clusters up to a slew aim of 0.19 ns at ss,
+rather than to the tree builder's default span, which left the partition's
+leaves at 10 to 17 registers. The aim keeps register clock pins near
+125 ps at the typical corner, where sign-off allows 150 ps. The options are
+in ``tools/``. Estimated at the clock tree stage (``make power-estimate``),
+the settings give the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and design
+     - tree
+     - clock cells
+     - clock power (mW)
+     - total (mW)
+     - insertion at ss (ns)
+   * - partition, r3 placement
+     - default
+     - 512
+     - 3.53
+     - 10.65
+     - 2.23 to 2.30
+   * - partition, r3 placement
+     - slew aim 0.19 ns
+     - 388
+     - 2.84
+     - 10.01
+     - 1.62 to 1.68
+   * - top, gated SRAMs and census unit
+     - default, skew 0.3 ns
+     - 1,014
+     - 10.90
+     - 98.88
+     - 4.23 to 4.53
+   * - top, gated SRAMs and census unit
+     - slew aim 0.19 ns, skew 0.3 ns
+     - 950
+     - 10.30
+     - 98.06
+     - 4.34 to 4.55
+
+The top's totals count each partition at release 1.1's 10.67 mW and use the
+release 1.1 workload for the names that still match, so they are estimates.
+Insertion at the top covers top flops, SRAM pins and the partitions' flops
+through r3's partition views.
 
 The measured figures are in :doc:`floorplan` (clock tree sections) and in
 the run records. ``make clock-tree`` measures both levels flat at each

@@ -406,6 +406,12 @@ for the top. Sign-off in r1 gives 6.92 mV on ``VDD`` and 6.61 mV on ``VSS``,
 under the estimate because the met4 straps that reach the south and north
 edges carry part of the current. The grid therefore needs no change.
 
+Gating the SRAM clocks and the idle top registers lowers the current. At the
+clock tree stage the top is estimated at 98.1 mW (``make power-estimate``,
+release 1.1's workload, partitions at 10.67 mW), 24% under r1's figure, so
+the drop can only fall. The estimate is confirmed by sign-off on the routed
+layout.
+
 Scan chains
 ~~~~~~~~~~~
 
