@@ -225,7 +225,9 @@ module apb_slave_block (
         end
     end
 
-    assign O_irq = S_irq_reg;
+    // The reset also holds the output low, because a simulation that starts
+    // with the reset synchronizer already low gives the register no reset edge.
+    assign O_irq = S_irq_reg & I_apb_rst_n;
 
     // PERFORMANCE COPIES
     always_ff @(posedge I_apb_clk or negedge I_link_rst_n) begin
