@@ -203,6 +203,7 @@ module castlegar_bpe_top (
     linebuf_module U_img_linebuf_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .I_write_valid      (S_write_valid),
         .O_write_ready      (S_write_ready),
         .I_write_copy       (S_write_copy),

@@ -2,6 +2,7 @@
 module linebuf_512x32_dpram (
     input  logic        I_core_clk,
     input  logic        I_rst_n,
+    input  logic        I_scan_en,
 
     input  logic        I_select,
     input  logic        I_write,
@@ -22,6 +23,9 @@ module linebuf_512x32_dpram (
     logic        S_read_sampled;                // macro took a read at the last edge
     logic [31:0] S_dout;
     logic [31:0] S_macro_dout;
+
+    // MACRO CLOCK
+    logic        S_macro_clk;
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -57,10 +61,19 @@ module linebuf_512x32_dpram (
 
     assign O_data = S_dout;
 
+    // The macro draws its clock energy on every edge whatever csb0 is, so its
+    // clock passes only in the cycles that the launch registers hold an access.
+    cell_clkgate U_macro_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (!S_csb),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_macro_clk)
+    );
+
     // Port 1 is unused. Its chip select is held high and its clock low, so
     // its word lines never fire and its pins stay off the clock tree.
     sky130_sram_2kbyte_1rw1r_32x512_8 M_buffer_sram (
-        .clk0   (I_core_clk),
+        .clk0   (S_macro_clk),
         .csb0   (S_csb),
         .web0   (S_web),
         .wmask0 (S_wmask),

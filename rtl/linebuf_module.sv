@@ -2,6 +2,7 @@
 module linebuf_module (
     input  logic        I_core_clk,
     input  logic        I_rst_n,
+    input  logic        I_scan_en,
 
     input  logic        I_write_valid,
     output logic        O_write_ready,
@@ -196,6 +197,7 @@ module linebuf_module (
         linebuf_512x32_dpram U_left_linebuf_512x32_dpram (
             .I_core_clk (I_core_clk),
             .I_rst_n    (I_rst_n),
+            .I_scan_en  (I_scan_en),
             .I_select   (A_select[bank]),
             .I_write    (A_write[bank]),
             .I_mask     (4'hF),
@@ -207,6 +209,7 @@ module linebuf_module (
         linebuf_512x32_dpram U_right_linebuf_512x32_dpram (
             .I_core_clk (I_core_clk),
             .I_rst_n    (I_rst_n),
+            .I_scan_en  (I_scan_en),
             .I_select   (A_select[bank]),
             .I_write    (A_write[bank]),
             .I_mask     (4'hF),

@@ -2,6 +2,7 @@
 module msgstore_512x32_dpram (
     input  logic        I_core_clk,
     input  logic        I_rst_n,
+    input  logic        I_scan_en,
 
     input  logic        I_select,
     input  logic        I_write,
@@ -20,6 +21,9 @@ module msgstore_512x32_dpram (
     logic        S_read_sampled;
     logic [31:0] S_dout;
     logic [31:0] S_macro_dout;
+
+    // MACRO CLOCK
+    logic        S_macro_clk;
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -53,11 +57,20 @@ module msgstore_512x32_dpram (
 
     assign O_data = S_dout;
 
+    // The macro draws its clock energy on every edge whatever csb0 is, so its
+    // clock passes only in the cycles that the launch registers hold an access.
+    cell_clkgate U_macro_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (!S_csb),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_macro_clk)
+    );
+
     // Whole words only, so the mask is tied high. Port 1 is unused. Its chip
     // select is held high and its clock low, so its word lines never fire
     // and its pins stay off the clock tree.
     sky130_sram_2kbyte_1rw1r_32x512_8 M_store_sram (
-        .clk0   (I_core_clk),
+        .clk0   (S_macro_clk),
         .csb0   (S_csb),
         .web0   (S_web),
         .wmask0 (4'b1111),

@@ -225,6 +225,7 @@ module msgstore_module (
     msgstore_512x32_dpram U_low_msgstore_512x32_dpram (
         .I_core_clk (I_core_clk),
         .I_rst_n    (I_rst_n),
+        .I_scan_en  (I_scan_en),
         .I_select   (S_ram_select),
         .I_write    (S_write_issue),
         .I_addr     (S_ram_addr),
@@ -235,6 +236,7 @@ module msgstore_module (
     msgstore_512x32_dpram U_high_msgstore_512x32_dpram (
         .I_core_clk (I_core_clk),
         .I_rst_n    (I_rst_n),
+        .I_scan_en  (I_scan_en),
         .I_select   (S_ram_select),
         .I_write    (S_write_issue),
         .I_addr     (S_ram_addr),
