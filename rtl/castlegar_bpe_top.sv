@@ -223,6 +223,7 @@ module castlegar_bpe_top (
     census_module U_cost_census_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .O_read_valid       (S_read_valid),
         .O_read_slot        (S_read_slot),
         .O_read_word        (S_read_word),

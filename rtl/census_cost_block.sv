@@ -2,6 +2,9 @@
 module census_cost_block (
     input  logic            I_core_clk,
     input  logic            I_rst_n,
+    input  logic            I_scan_en,
+
+    input  logic            I_word_due,         // I_valid may rise next cycle
 
     input  logic            I_hold,
     input  logic            I_valid,
@@ -32,6 +35,10 @@ module census_cost_block (
     logic [15:0][6:0] A_product;
     logic [15:0][3:0] A_cost;
 
+    // CLOCK GATE
+    logic             S_stage_open;
+    logic             S_stage_clk;
+
     function automatic logic [3:0] bit_count(input logic [7:0] value);
         bit_count = 4'd0;
         for (int index = 0; index < 8; index++) begin
@@ -49,17 +56,42 @@ module census_cost_block (
         end
     end
 
+    // STAGE CLOCK
+    // The stage registers hold while their valid is low, and the gate opens
+    // for a word due next cycle or one still in the stages.
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_stage_open <= 1'b0;
+        end else begin
+            S_stage_open <= I_word_due || S_ham_valid;
+        end
+    end
+
+    cell_clkgate U_stage_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_stage_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_stage_clk)
+    );
+
+    // HAMMING STAGE
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_ham_valid <= 1'b0;
-            S_ham_col   <= 2'd0;
-            S_ham_row   <= 3'd0;
-            A_ham       <= '0;
         end else if (!I_hold) begin
             S_ham_valid <= I_valid;
-            S_ham_col   <= I_col;
-            S_ham_row   <= I_row;
-            A_ham       <= A_ham_next;
+        end
+    end
+
+    always_ff @(posedge S_stage_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_ham_col <= 2'd0;
+            S_ham_row <= 3'd0;
+            A_ham     <= '0;
+        end else if (!I_hold && I_valid) begin
+            S_ham_col <= I_col;
+            S_ham_row <= I_row;
+            A_ham     <= A_ham_next;
         end
     end
 
@@ -74,17 +106,24 @@ module census_cost_block (
         end
     end
 
+    // COST STAGE
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_valid <= 1'b0;
-            O_col   <= 2'd0;
-            O_row   <= 3'd0;
-            O_data  <= 64'd0;
         end else if (!I_hold) begin
             O_valid <= S_ham_valid;
-            O_col   <= S_ham_col;
-            O_row   <= S_ham_row;
-            O_data  <= A_cost;
+        end
+    end
+
+    always_ff @(posedge S_stage_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            O_col  <= 2'd0;
+            O_row  <= 3'd0;
+            O_data <= 64'd0;
+        end else if (!I_hold && S_ham_valid) begin
+            O_col  <= S_ham_col;
+            O_row  <= S_ham_row;
+            O_data <= A_cost;
         end
     end
 

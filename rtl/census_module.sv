@@ -2,6 +2,7 @@
 module census_module (
     input  logic             I_core_clk,
     input  logic             I_rst_n,
+    input  logic             I_scan_en,
 
     output logic             O_read_valid,
     output logic [4:0]       O_read_slot,
@@ -138,6 +139,12 @@ module census_module (
     logic [15:0]      S_lane_outside;
     logic [3:0]       S_column_x;
 
+    // CLOCK GATES
+    logic             S_window_clk;
+    logic             S_word_open;              // a push, pop or word step may come next cycle
+    logic             S_word_clk;
+    logic             S_word_due;               // a word may issue next cycle
+
     // TILE ROW READINESS
     // Tile row n needs image rows 8n-1 to 8n+8 clamped to the frame, counted
     // here from the oldest row still kept.
@@ -255,7 +262,16 @@ module census_module (
         S_row_right = {S_new_right[0], A_ring_right[0]};
     end
 
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    // The window loads only on returned rows, which the return pipe announces
+    // from a register.
+    cell_clkgate U_window_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_return_valid),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_window_clk)
+    );
+
+    always_ff @(posedge S_window_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int row = 0; row < C_READ_ROWS; row++) begin
                 A_ring_left[row]  <= '0;
@@ -295,7 +311,26 @@ module census_module (
     assign S_fifo_push = S_return_valid && S_return_census;
     assign S_fifo_pop  = S_w_load;
 
+    // WORD PATH CLOCK
+    // A push needs a census row in the return pipe, a pop needs a full head
+    // entry, and the head fills only by a push, so the enable is set a cycle
+    // ahead from these.
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_word_open <= 1'b0;
+        end else begin
+            S_word_open <= A_return_census[C_READ_LATENCY-2] || S_fifo_push || A_fifo_valid[0] || S_w_valid;
+        end
+    end
+
+    cell_clkgate U_word_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_word_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_word_clk)
+    );
+
+    always_ff @(posedge S_word_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             A_fifo_valid <= '0;
             for (int entry = 0; entry < C_FIFO_DEPTH; entry++) begin
@@ -340,7 +375,7 @@ module census_module (
     assign S_w_issue = S_w_valid && !S_stall;
     assign S_w_load  = A_fifo_valid[0] && (!S_w_valid || (S_w_issue && (S_w_col == 2'd3)));
 
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_word_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_w_valid <= 1'b0;
             S_w_col   <= 2'd0;
@@ -371,6 +406,7 @@ module census_module (
     end
 
     assign S_column_x = {S_tile_index_cnt[1:0], S_w_col};
+    assign S_word_due = A_fifo_valid[0] || S_w_valid;
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
@@ -382,6 +418,8 @@ module census_module (
     census_cost_block U_word_census_cost_block (
         .I_core_clk     (I_core_clk),
         .I_rst_n        (I_rst_n),
+        .I_scan_en      (I_scan_en),
+        .I_word_due     (S_word_due),
         .I_hold         (S_stall),
         .I_valid        (S_w_issue),
         .I_col          (S_w_col),
