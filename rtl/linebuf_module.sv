@@ -230,6 +230,8 @@ module linebuf_module (
     logic [31:0] S_read_right_dout;
     logic [31:0] S_copy_left_dout;
     logic [31:0] S_copy_right_dout;
+    logic        S_return_open;                 // read or copy data arrives next cycle
+    logic        S_return_clk;
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -292,7 +294,23 @@ module linebuf_module (
         endcase
     end
 
+    // RETURN DATA CLOCK
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_return_open <= 1'b0;
+        end else begin
+            S_return_open <= S_read_mid_valid || S_copy_mid_valid;
+        end
+    end
+
+    cell_clkgate U_return_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_return_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_return_clk)
+    );
+
+    always_ff @(posedge S_return_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_read_left_data  <= 32'd0;
             O_read_right_data <= 32'd0;
