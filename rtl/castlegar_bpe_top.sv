@@ -178,6 +178,7 @@ module castlegar_bpe_top (
     pixel_module U_pix_pixel_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .I_pix_valid        (IO_pix_valid),
         .O_pix_ready        (IO_pix_ready),
         .I_pix_left_data    (IO_pix_left_data),

@@ -2,6 +2,7 @@
 module pixel_module (
     input  logic             I_core_clk,
     input  logic             I_rst_n,
+    input  logic             I_scan_en,
 
     input  logic             I_pix_valid,
     output logic             O_pix_ready,
@@ -88,6 +89,10 @@ module pixel_module (
     logic        S_take_ok;
     logic        S_row_end;
     logic        S_last_row;
+
+    // CLOCK GATE
+    logic        S_step_open;                   // a take, copy or frame accept may come next cycle
+    logic        S_step_clk;
 
     // INPUT STAGE
     // A registered ready needs the skid entry for the beat already in flight.
@@ -197,6 +202,26 @@ module pixel_module (
         endcase
     end
 
+    // STEP CLOCK
+    // A take or a frame accept needs a head beat, and a take without one or a
+    // copy needs the pad or copy state, so the enable follows the beats in
+    // flight and these states a cycle ahead.
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_step_open <= 1'b0;
+        end else begin
+            S_step_open <= S_accept || S_skid_valid || S_main_valid ||
+                           (S_mode_st == C_pad_st) || (S_mode_st == C_copy_st);
+        end
+    end
+
+    cell_clkgate U_step_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_step_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_step_clk)
+    );
+
     // FRAME STATE
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -228,7 +253,7 @@ module pixel_module (
     end
 
     // PIXEL ACCUMULATION
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_step_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_acc_left   <= 24'd0;
             S_acc_right  <= 24'd0;
@@ -261,23 +286,28 @@ module pixel_module (
     // WRITE REQUEST
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
-            S_write_valid      <= 1'b0;
+            S_write_valid <= 1'b0;
+        end else if ((S_take && (S_col_cnt[1:0] == 2'd3)) || S_copy_word) begin
+            S_write_valid <= 1'b1;
+        end else if (I_write_ready) begin
+            S_write_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge S_step_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
             S_write_copy       <= 1'b0;
             S_write_word       <= 7'd0;
             S_write_left_data  <= 32'd0;
             S_write_right_data <= 32'd0;
         end else if (S_take && (S_col_cnt[1:0] == 2'd3)) begin
-            S_write_valid      <= 1'b1;
             S_write_copy       <= 1'b0;
             S_write_word       <= S_col_cnt[8:2];
             S_write_left_data  <= {S_take_left, S_acc_left};
             S_write_right_data <= {S_take_right, S_acc_right};
         end else if (S_copy_word) begin
-            S_write_valid <= 1'b1;
-            S_write_copy  <= 1'b1;
-            S_write_word  <= S_col_cnt[6:0];
-        end else if (I_write_ready) begin
-            S_write_valid <= 1'b0;
+            S_write_copy <= 1'b1;
+            S_write_word <= S_col_cnt[6:0];
         end
     end
 
@@ -290,7 +320,7 @@ module pixel_module (
     // FRAME PARAMETERS
     // Two sets are enough because a third frame cannot start before the cost
     // unit has begun the second.
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_step_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_cfg_index <= 1'b0;
             A_frame_cfg <= '0;
