@@ -251,6 +251,7 @@ module castlegar_bpe_top (
     sequencer_module U_tile_sequencer_module (
         .I_core_clk          (IO_core_clk),
         .I_rst_n             (S_core_rst_n),
+        .I_scan_en           (IO_scan_en),
         .I_census_load_valid (S_census_load_valid),
         .I_census_load_col   (S_census_load_col),
         .I_census_load_row   (S_census_load_row),

@@ -2,6 +2,7 @@
 module sequencer_module (
     input  logic             I_core_clk,
     input  logic             I_rst_n,
+    input  logic             I_scan_en,
 
     input  logic             I_census_load_valid,
     input  logic [1:0]       I_census_load_col,
@@ -66,6 +67,9 @@ module sequencer_module (
     logic [1:0]  S_root_kind;
     logic [2:0]  S_root_row;
     logic [63:0] S_root_data;
+    logic        S_root_clk;
+    logic        S_station_open;                 // a root valid is set
+    logic        S_station_clk;
 
     // A cost word is never dropped for a message-store word
     assert property (@(posedge I_core_clk) disable iff (!I_rst_n) I_word_valid |-> !O_census_load_ready);
@@ -149,28 +153,61 @@ module sequencer_module (
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_root_valid <= 4'd0;
-            S_root_kind  <= C_KIND_COST;
-            S_root_row   <= 3'd0;
-            S_root_data  <= 64'd0;
         end else if (I_word_valid) begin
             S_root_valid <= 4'd1 << I_word_col;
-            S_root_kind  <= C_KIND_MESSAGE;
-            S_root_row   <= 3'd0;
-            S_root_data  <= I_word_data;
         end else if (I_census_load_valid) begin
             S_root_valid <= 4'd1 << I_census_load_col;
-            S_root_kind  <= C_KIND_COST;
-            S_root_row   <= I_census_load_row;
-            S_root_data  <= I_census_load_data;
         end else begin
             S_root_valid <= 4'd0;
         end
     end
 
+    // Both valids come straight from registers of their units.
+    cell_clkgate U_root_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (I_word_valid || I_census_load_valid),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_root_clk)
+    );
+
+    always_ff @(posedge S_root_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_root_kind <= C_KIND_COST;
+            S_root_row  <= 3'd0;
+            S_root_data <= 64'd0;
+        end else if (I_word_valid) begin
+            S_root_kind <= C_KIND_MESSAGE;
+            S_root_row  <= 3'd0;
+            S_root_data <= I_word_data;
+        end else if (I_census_load_valid) begin
+            S_root_kind <= C_KIND_COST;
+            S_root_row  <= I_census_load_row;
+            S_root_data <= I_census_load_data;
+        end
+    end
+
     // COLUMN STATIONS
+    // One gate serves the four stations, opened in the cycle after either
+    // valid, when one root valid is set.
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_station_open <= 1'b0;
+        end else begin
+            S_station_open <= I_word_valid || I_census_load_valid;
+        end
+    end
+
+    cell_clkgate U_station_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_station_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_station_clk)
+    );
+
     sequencer_station_block U0_col_sequencer_station_block (
         .I_core_clk   (I_core_clk),
         .I_rst_n      (I_rst_n),
+        .I_load_clk   (S_station_clk),
         .I_tile_start (S_tile_start),
         .I_cfg_slope  (S_cfg_slope),
         .I_cfg_trunc  (S_cfg_trunc),
@@ -190,6 +227,7 @@ module sequencer_module (
     sequencer_station_block U1_col_sequencer_station_block (
         .I_core_clk   (I_core_clk),
         .I_rst_n      (I_rst_n),
+        .I_load_clk   (S_station_clk),
         .I_tile_start (S_tile_start),
         .I_cfg_slope  (S_cfg_slope),
         .I_cfg_trunc  (S_cfg_trunc),
@@ -209,6 +247,7 @@ module sequencer_module (
     sequencer_station_block U2_col_sequencer_station_block (
         .I_core_clk   (I_core_clk),
         .I_rst_n      (I_rst_n),
+        .I_load_clk   (S_station_clk),
         .I_tile_start (S_tile_start),
         .I_cfg_slope  (S_cfg_slope),
         .I_cfg_trunc  (S_cfg_trunc),
@@ -228,6 +267,7 @@ module sequencer_module (
     sequencer_station_block U3_col_sequencer_station_block (
         .I_core_clk   (I_core_clk),
         .I_rst_n      (I_rst_n),
+        .I_load_clk   (S_station_clk),
         .I_tile_start (S_tile_start),
         .I_cfg_slope  (S_cfg_slope),
         .I_cfg_trunc  (S_cfg_trunc),

@@ -2,6 +2,7 @@
 module sequencer_station_block (
     input  logic        I_core_clk,
     input  logic        I_rst_n,
+    input  logic        I_load_clk,             // core clock gated by the root's valids
 
     input  logic        I_tile_start,
     input  logic [3:0]  I_cfg_slope,
@@ -26,17 +27,24 @@ module sequencer_station_block (
             O_cfg_slope  <= 4'd0;
             O_cfg_trunc  <= 4'd0;
             O_load_valid <= 1'b0;
-            O_load_kind  <= 2'd0;
-            O_load_row   <= 3'd0;
-            O_load_data  <= 64'd0;
         end else begin
             O_tile_start <= I_tile_start;
             O_cfg_slope  <= I_cfg_slope;
             O_cfg_trunc  <= I_cfg_trunc;
             O_load_valid <= I_load_valid;
-            O_load_kind  <= I_load_kind;
-            O_load_row   <= I_load_row;
-            O_load_data  <= I_load_data;
+        end
+    end
+
+    // The load word holds between valids
+    always_ff @(posedge I_load_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            O_load_kind <= 2'd0;
+            O_load_row  <= 3'd0;
+            O_load_data <= 64'd0;
+        end else if (I_load_valid) begin
+            O_load_kind <= I_load_kind;
+            O_load_row  <= I_load_row;
+            O_load_data <= I_load_data;
         end
     end
 
