@@ -4,6 +4,7 @@ module depth_merge_block #(
 ) (
     input  logic        I_core_clk,
     input  logic        I_rst_n,
+    input  logic        I_beat_clk,             // core clock gated by the chain's valids
 
     input  logic        I_own_valid,
     input  logic [31:0] I_own_data,
@@ -22,14 +23,19 @@ module depth_merge_block #(
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_valid <= 1'b0;
+        end else begin
+            O_valid <= I_own_valid || I_up_valid;
+        end
+    end
+
+    always_ff @(posedge I_beat_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
             O_index <= 2'd0;
             O_data  <= 32'd0;
         end else if (I_own_valid) begin
-            O_valid <= 1'b1;
             O_index <= C_INDEX;
             O_data  <= I_own_data;
-        end else begin
-            O_valid <= I_up_valid;
+        end else if (I_up_valid) begin
             O_index <= I_up_index;
             O_data  <= I_up_data;
         end

@@ -24,6 +24,19 @@ module depth_module (
     logic [3:0]       S_chain_valid;
     logic [3:0][1:0]  S_chain_index;
     logic [3:0][31:0] S_chain_data;
+    logic             S_chain_busy;
+    logic             S_beat_clk;
+
+    // The valids come straight from the columns' output registers and the
+    // stations, and one gate serves the four stations.
+    assign S_chain_busy = (|I_col_depth_valid) || (|S_chain_valid[2:0]);
+
+    cell_clkgate U_beat_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_chain_busy),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_beat_clk)
+    );
 
     // Runs east from column 0 to column 3 and on to the FIFO.
     depth_merge_block #(
@@ -31,6 +44,7 @@ module depth_module (
     ) U0_col_depth_merge_block (
         .I_core_clk  (I_core_clk),
         .I_rst_n     (I_rst_n),
+        .I_beat_clk  (S_beat_clk),
         .I_own_valid (I_col_depth_valid[0]),
         .I_own_data  (I_col_depth_data[0]),
         .I_up_valid  (1'b0),
@@ -46,6 +60,7 @@ module depth_module (
     ) U1_col_depth_merge_block (
         .I_core_clk  (I_core_clk),
         .I_rst_n     (I_rst_n),
+        .I_beat_clk  (S_beat_clk),
         .I_own_valid (I_col_depth_valid[1]),
         .I_own_data  (I_col_depth_data[1]),
         .I_up_valid  (S_chain_valid[0]),
@@ -61,6 +76,7 @@ module depth_module (
     ) U2_col_depth_merge_block (
         .I_core_clk  (I_core_clk),
         .I_rst_n     (I_rst_n),
+        .I_beat_clk  (S_beat_clk),
         .I_own_valid (I_col_depth_valid[2]),
         .I_own_data  (I_col_depth_data[2]),
         .I_up_valid  (S_chain_valid[1]),
@@ -76,6 +92,7 @@ module depth_module (
     ) U3_col_depth_merge_block (
         .I_core_clk  (I_core_clk),
         .I_rst_n     (I_rst_n),
+        .I_beat_clk  (S_beat_clk),
         .I_own_valid (I_col_depth_valid[3]),
         .I_own_data  (I_col_depth_data[3]),
         .I_up_valid  (S_chain_valid[2]),
