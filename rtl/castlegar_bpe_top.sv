@@ -346,6 +346,7 @@ module castlegar_bpe_top (
     perf_module U_stat_perf_module (
         .I_core_clk       (IO_core_clk),
         .I_rst_n          (S_core_rst_n),
+        .I_scan_en        (IO_scan_en),
         .I_tile_start     (S_tile_start),
         .I_tile_index     (S_start_index),
         .I_frame_done     (S_frame_done),

@@ -2,6 +2,7 @@
 module perf_module (
     input  logic            I_core_clk,
     input  logic            I_rst_n,
+    input  logic            I_scan_en,
 
     input  logic            I_tile_start,
     input  logic [6:0]      I_tile_index,
@@ -37,6 +38,9 @@ module perf_module (
 
     // TILE CYCLES
     logic [15:0]     S_tile_cnt;
+
+    // CLOCK GATE
+    logic            S_record_clk;
 
     // Both strobes of a link pass the same number of registers, so the
     // distance between their arrivals is the distance at the columns.
@@ -117,15 +121,27 @@ module perf_module (
     // wait for that row's image lines, so it is not recorded.
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
-            S_tile_cnt  <= 16'd0;
+            S_tile_cnt <= 16'd0;
+        end else if (I_tile_start) begin
+            S_tile_cnt <= 16'd1;
+        end else if (S_tile_cnt != 16'hFFFF) begin
+            S_tile_cnt <= S_tile_cnt + 16'd1;
+        end
+    end
+
+    // Tile start and frame done come straight from registers of their units.
+    cell_clkgate U_record_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (I_tile_start || I_frame_done),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_record_clk)
+    );
+
+    always_ff @(posedge S_record_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
             O_tile_last <= 16'd0;
             O_tile_max  <= 16'd0;
         end else begin
-            if (I_tile_start) begin
-                S_tile_cnt <= 16'd1;
-            end else if (S_tile_cnt != 16'hFFFF) begin
-                S_tile_cnt <= S_tile_cnt + 16'd1;
-            end
             if (I_tile_start && I_tile_index != 7'd0) begin
                 O_tile_last <= S_tile_cnt;
             end
@@ -136,7 +152,7 @@ module perf_module (
     end
 
     // FRAMES
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_record_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_frames <= 16'd0;
         end else if (I_frame_done) begin
