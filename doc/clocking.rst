@@ -58,10 +58,156 @@ corner and mode and fails where a figure is over.
 Clock gating
 ------------
 
-Each register-file word of the partition and each idle unit has one
-``sky130_fd_sc_hd__sdlclkp_1`` behind ``cell_clkgate``, enabled by the
-word's write. ``IO_scan_en`` opens every gate through its test enable, so
-shift never depends on the functional enables.
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_1`` behind
+``cell_clkgate``. ``IO_scan_en`` opens every gate through its test enable,
+so shift never depends on the functional enables. Each register-file word
+of the partition has one gate, enabled by the word's write. At the top the
+gates serve the SRAM clocks and the registers of the units that load
+rarely.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM's typical view charges 13.81 pJ on every edge of ``clk0``,
+whatever ``csb0`` is, so a free-running ``clk0`` costs 2.32 mW per SRAM at
+84 MHz while port 0 is busy in about 1.5% of cycles. Each wrapper
+(``linebuf_512x32_dpram``, ``msgstore_512x32_dpram``) passes ``clk0``
+through its own gate (``U_macro_cell_clkgate``), enabled by ``!S_csb``, the
+launch register of the chip select. The macro then sees a rising edge only
+at the end of a cycle whose launch registers hold an access.
+
+The gated clock falls with the core clock after every edge that it passes,
+so read data still leaves the macro after that falling edge and the capture
+register takes it at the next rising edge, as with a free-running clock. A cycle without an
+edge is a cycle without an access, as it was with ``csb0`` high. Port 1
+keeps its clock tied low and its chip select high.
+
+Gates of the top
+~~~~~~~~~~~~~~~~
+
+A group of at least eight flops with a common load condition that is rare on
+the workload gets one gate. Every gated register keeps its own load
+condition, so a gate that stays open changes nothing. Every enable is a flop
+output, or an OR of flop outputs with no other logic, so the gate's setup
+has nearly the whole cycle. Where the load condition is decoded in the same
+cycle, the unit registers an enable one cycle ahead that covers every load
+(marked "ahead" below). Asynchronous resets reach the gated flops directly
+and work with the gate shut.
+
+The open fractions are from the ``workload`` run (75,606 core cycles after
+reset), counted at every rising edge by a temporary probe on the gate
+enables, which is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, gate
+     - registers
+     - flops
+     - enable
+     - open
+   * - SRAM wrappers, ``U_macro_cell_clkgate`` (8)
+     - ``clk0`` of the macro
+     - 8 SRAMs
+     - ``!S_csb``
+     - 1.1% to 1.5%
+   * - ``census_module``, ``U_window_cell_clkgate``
+     - pixel window ring, ``S_up_*``, ``S_mid_*``
+     - 992
+     - ``A_return_valid[3]``
+     - 2.1%
+   * - ``census_module``, ``U_word_cell_clkgate``
+     - census FIFO, word stage and history
+     - 1,160
+     - ``S_word_open``, ahead
+     - 7.4%
+   * - ``census_cost_block``, ``U_stage_cell_clkgate``
+     - column, row and data of both stages
+     - 138
+     - ``S_stage_open``, ahead
+     - 7.2%
+   * - ``linebuf_module``, ``U_return_cell_clkgate``
+     - read and copy data
+     - 128
+     - ``S_return_open``, ahead
+     - 2.1%
+   * - ``pixel_module``, ``U_step_cell_clkgate``
+     - accumulation, write request data, frame parameters
+     - 169
+     - ``S_step_open``, ahead
+     - 7.2%
+   * - ``sequencer_module``, ``U_root_cell_clkgate``
+     - load-bus root kind, row and data
+     - 69
+     - ``I_word_valid`` or ``I_census_load_valid``
+     - 7.6%
+   * - ``sequencer_module``, ``U_station_cell_clkgate``
+     - kind, row and data of the four stations
+     - 276
+     - ``S_station_open``, ahead
+     - 7.6%
+   * - ``depth_module``, ``U_beat_cell_clkgate``
+     - index and data of the four merge stations
+     - 136
+     - column depth valids or station valids 0 to 2
+     - 0.85%
+   * - ``perf_module``, ``U_record_cell_clkgate``
+     - TILE_LAST, TILE_MAX, FRAMES
+     - 48
+     - ``I_tile_start`` or ``I_frame_done``
+     - 0.2%
+
+The root and station words, the merge-station words and the cost stages'
+column, row and data hold while their valid is low. Every reader takes
+them only with the valid.
+
+At 3.2 uW of clock-pin power per flop and 2.32 mW per free-running SRAM
+clock (typical corner, 84 MHz), these open fractions give an estimated
+saving of 9.4 mW in the top's flops and 18.3 mW in the SRAMs, without the
+clock buffers behind the gates. The sign-off power check gives the
+measured figure.
+
+Gates left out
+~~~~~~~~~~~~~~
+
+* The launch registers in the SRAM wrappers load with the bank select, which
+  is decoded in the same cycle from the cost unit's read and the pixel
+  unit's write. A registered enable would need new ports from both units.
+  The capture registers stay as they are.
+* The pixel unit's input stage and write valid follow the port's valid and
+  ready every cycle.
+* The turnaround figures of ``perf_module`` (32 flops) load with a write
+  strobe, which arrives in 17% of the workload's cycles. The saving (about
+  0.09 mW) does not pay for a gate in the bench's time.
+* The tile counter, the turnaround counters and the station copies of the
+  tile start and parameters load every cycle.
+
+Bench time
+~~~~~~~~~~
+
+Each gate is a cell model with a latch that the simulator evaluates at
+every core-clock edge, so gates cost bench time. We timed the twelve
+sign-off runs (``make bench``) with and without the top gates, alternately
+on the same shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - gates at the top
+     - three runs, total s
+   * - without the top gates
+     - 0
+     - 30.01, 31.85, 30.33
+   * - with the top gates
+     - 17
+     - 31.63, 33.49, 31.76
+
+The gates add about 1.6 s (5%). Separate gates for the four stations and
+the four merge stations and a gate for the turnaround figures (24 gates in
+all) took 33.2 to 33.9 s against 30.4 to 30.9 s. We merged the station gates,
+since one enable covers them with little loss, and left the turnaround
+figures out.
 
 Resets
 ------

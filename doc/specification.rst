@@ -48,6 +48,11 @@ ports ``I_`` and ``O_``, internal signals ``S_``, constants and parameters
 levels start with ``cell_`` (``cell_clkgate``, ``cell_sync2``,
 ``cell_rstsync``).
 
+Registers of the top's units that load rarely run on gated clocks. Every
+such register keeps its own load condition, so the gates change no value.
+The groups and their enables are listed in :doc:`clocking` (Gates of the
+top).
+
 Arithmetic
 ----------
 
@@ -456,6 +461,9 @@ registers of chip select, write enable, mask, address and data and the
 capture register of ``dout0``. Port 1 is unused, with its chip select held high and its clock held low.
 A request at the wrapper input in cycle k is launched at the end of cycle k, sampled by the macro at
 the end of cycle k + 1, and its data is captured at the end of cycle k + 2.
+The macro's ``clk0`` passes a clock gate opened by the chip-select launch
+register, so the macro sees a rising edge only at the end of a cycle that
+carries an access. ``msgstore_512x32_dpram`` is built the same way.
 ``linebuf_module`` adds an output register, so read data reaches the cost
 unit four cycles after its request.
 
@@ -564,7 +572,8 @@ all four columns with the same latency.
 
 Control and load leave a launch register at the root and pass one register
 station beside each column, so they reach every column port two cycles after
-the decision. The tile start also frees the cost unit's bank
+the decision. Between valid words the kind, row and data at a column port
+hold the last word that the column's station took. The tile start also frees the cost unit's bank
 (``I_bank_free``). An assertion checks at each column port that a kind 1
 word has arrived since the last tile start.
 
@@ -583,7 +592,8 @@ distance. ``IO_depth_frame_start`` is 1 on the first beat of a frame. A beat
 transfers when ``IO_depth_valid`` and ``IO_depth_ready`` are both high.
 
 The depth bus carries 35 bits (valid, column index and beat) and runs east in
-the same way as the down-message bus. The FIFO has eight slots in two groups
+the same way as the down-message bus. A merge station's index and beat hold
+between valid beats. The FIFO has eight slots in two groups
 of four. A tile start reserves the next group, and a tile may start only
 while at most four slots are reserved or full. The port registers
 (``IO_depth_valid``, ``IO_depth_data``, ``IO_depth_frame_start``) form one
