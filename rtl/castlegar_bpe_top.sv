@@ -178,6 +178,7 @@ module castlegar_bpe_top (
     pixel_module U_pix_pixel_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .I_pix_valid        (IO_pix_valid),
         .O_pix_ready        (IO_pix_ready),
         .I_pix_left_data    (IO_pix_left_data),
@@ -203,6 +204,7 @@ module castlegar_bpe_top (
     linebuf_module U_img_linebuf_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .I_write_valid      (S_write_valid),
         .O_write_ready      (S_write_ready),
         .I_write_copy       (S_write_copy),
@@ -222,6 +224,7 @@ module castlegar_bpe_top (
     census_module U_cost_census_module (
         .I_core_clk         (IO_core_clk),
         .I_rst_n            (S_core_rst_n),
+        .I_scan_en          (IO_scan_en),
         .O_read_valid       (S_read_valid),
         .O_read_slot        (S_read_slot),
         .O_read_word        (S_read_word),
@@ -248,6 +251,7 @@ module castlegar_bpe_top (
     sequencer_module U_tile_sequencer_module (
         .I_core_clk          (IO_core_clk),
         .I_rst_n             (S_core_rst_n),
+        .I_scan_en           (IO_scan_en),
         .I_census_load_valid (S_census_load_valid),
         .I_census_load_col   (S_census_load_col),
         .I_census_load_row   (S_census_load_row),
@@ -342,6 +346,7 @@ module castlegar_bpe_top (
     perf_module U_stat_perf_module (
         .I_core_clk       (IO_core_clk),
         .I_rst_n          (S_core_rst_n),
+        .I_scan_en        (IO_scan_en),
         .I_tile_start     (S_tile_start),
         .I_tile_index     (S_start_index),
         .I_frame_done     (S_frame_done),
