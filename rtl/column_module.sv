@@ -136,7 +136,6 @@ module column_module #(
     assign S_load_bank = S_tile_start_buf ? S_cost_bank : !S_cost_bank;
 
     // SEQUENCER
-    logic       S_seq_busy;
     logic       S_clear;
     logic       S_tile_done;
     logic       S_read_valid;
@@ -160,7 +159,6 @@ module column_module #(
         .I_column_odd  (S_column_odd_buf),
         .I_left_write  (S_left_valid_buf),
         .I_right_write (S_right_valid_buf),
-        .O_busy        (S_seq_busy),
         .O_clear       (S_clear),
         .O_tile_done   (S_tile_done),
         .O_read_valid  (S_read_valid),
@@ -333,24 +331,16 @@ module column_module #(
     );
 
     // MESSAGE UNIT
-    logic       S_msg_clk;
     logic       S_wta_valid;
     logic [2:0] S_wta_row;
     logic [3:0] S_wta_label;
-
-    cell_clkgate U_msg_cell_clkgate (
-        .I_clk         (I_core_clk),
-        .I_enable      (S_seq_busy),
-        .I_test_enable (I_scan_en),
-        .O_gated_clk   (S_msg_clk)
-    );
 
     column_msg_block #(
         .C_LANES (C_LANES)
     ) U_unit_column_msg_block (
         .I_core_clk    (I_core_clk),
-        .I_msg_clk     (S_msg_clk),
         .I_rst_n       (S_rst_n),
+        .I_scan_en     (I_scan_en),
         .I_read_valid  (S_read_valid),
         .I_read_wta    (S_read_wta),
         .I_read_target (S_read_target),

@@ -3,8 +3,8 @@ module column_msg_block #(
     parameter int C_LANES = 16
 ) (
     input  logic        I_core_clk,
-    input  logic        I_msg_clk,             // gated while the column is idle
     input  logic        I_rst_n,
+    input  logic        I_scan_en,
 
     input  logic        I_read_valid,
     input  logic        I_read_wta,
@@ -86,10 +86,57 @@ module column_msg_block #(
         return V_pick;
     endfunction
 
-    // TAG PIPELINE
-    // Tags run on the free clock so that no stale valid survives an idle gap of the data clock.
+    // STAGE CLOCKS
+    // Stage s loads only when stage s-1 holds a read. Three gates serve the sum stage, the two
+    // minimum stages and the three prefix stages, each opened by a flop that is high while any
+    // of its stages loads. Registers of an empty stage keep stale values that no output takes,
+    // because every output is qualified by the valid of its own stage.
     logic [6:1] S_stage_valid;
     logic [6:1] S_stage_wta;
+    logic [6:1] S_stage_load;
+    logic       S_minimum_open;
+    logic       S_prefix_open;
+    logic       S_sum_clk;
+    logic       S_minimum_clk;
+    logic       S_prefix_clk;
+
+    assign S_stage_load = {S_stage_valid[5:1], I_read_valid};
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_minimum_open <= 1'b0;
+            S_prefix_open  <= 1'b0;
+        end else begin
+            S_minimum_open <= I_read_valid || S_stage_valid[1];
+            S_prefix_open  <= S_stage_valid[2] || S_stage_valid[3] || S_stage_valid[4];
+        end
+    end
+
+    cell_clkgate U_sum_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (I_read_valid),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_sum_clk)
+    );
+
+    cell_clkgate U_minimum_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_minimum_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_minimum_clk)
+    );
+
+    cell_clkgate U_prefix_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_prefix_open),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_prefix_clk)
+    );
+
+    // TAG PIPELINE
+    // Valid and decision tags run on the free clock so that an empty stage is marked as such.
+    // Pass, target and row travel with the data of their stage.
+    logic [5:0] A_stage_tag    [0:6];          // pass, target, row
     logic [6:1] S_stage_pass;
     logic [1:0] A_stage_target [1:6];
     logic [2:0] A_stage_row    [1:6];
@@ -98,24 +145,39 @@ module column_msg_block #(
         if (!I_rst_n) begin
             S_stage_valid <= '0;
             S_stage_wta   <= '0;
-            S_stage_pass  <= '0;
-            for (int s = 1; s <= 6; s++) begin
-                A_stage_target[s] <= '0;
-                A_stage_row[s]    <= '0;
-            end
         end else begin
-            S_stage_valid     <= {S_stage_valid[5:1], I_read_valid};
-            S_stage_wta       <= {S_stage_wta[5:1], I_read_wta};
-            S_stage_pass      <= {S_stage_pass[5:1], I_read_pass};
-            A_stage_target[1] <= I_read_target;
-            A_stage_row[1]    <= I_read_row;
-            for (int s = 2; s <= 6; s++) begin
-                A_stage_target[s] <= A_stage_target[s-1];
-                A_stage_row[s]    <= A_stage_row[s-1];
-            end
+            S_stage_valid <= {S_stage_valid[5:1], I_read_valid};
+            S_stage_wta   <= {S_stage_wta[5:1], I_read_wta};
         end
     end
 
+    assign A_stage_tag[0] = {I_read_pass, I_read_target, I_read_row};
+
+    for (genvar s = 1; s <= 6; s++) begin : G_stage_tag
+        logic       S_tag_clk;
+        logic [5:0] S_tag;
+
+        if (s == 1) begin : G_sum
+            assign S_tag_clk = S_sum_clk;
+        end else if (s <= 3) begin : G_minimum
+            assign S_tag_clk = S_minimum_clk;
+        end else begin : G_prefix
+            assign S_tag_clk = S_prefix_clk;
+        end
+
+        always_ff @(posedge S_tag_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                S_tag <= '0;
+            end else if (S_stage_load[s]) begin
+                S_tag <= A_stage_tag[s-1];
+            end
+        end
+
+        assign A_stage_tag[s]    = S_tag;
+        assign S_stage_pass[s]   = S_tag[5];
+        assign A_stage_target[s] = S_tag[4:3];
+        assign A_stage_row[s]    = S_tag[2:0];
+    end
 
     // SLOPE STEPS
     // Entry j holds slope * 2^j saturated at 15 and its limit 15 - step, so no multiply sits in
@@ -171,12 +233,12 @@ module column_msg_block #(
         end
     end
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_sum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int k = 0; k < 16; k++) begin
                 A_sum[k] <= '0;
             end
-        end else begin
+        end else if (S_stage_load[1]) begin
             for (int k = 0; k < 16; k++) begin
                 A_sum[k] <= (7'(A_outer_sum[k]) + 7'(A_inner_sum[k])) + 7'(I_left_word[4*k +: 4] & {4{!S_mask_left}});
             end
@@ -213,7 +275,7 @@ module column_msg_block #(
         end
     end
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_minimum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int k = 0; k < 16; k++) begin
                 A_sum_held[k] <= '0;
@@ -221,7 +283,7 @@ module column_msg_block #(
             S_group_min   <= '0;
             S_group_trunc <= '0;
             S_group_index <= '0;
-        end else begin
+        end else if (S_stage_load[2]) begin
             for (int k = 0; k < 16; k++) begin
                 A_sum_held[k] <= A_sum[k];
             end
@@ -263,13 +325,13 @@ module column_msg_block #(
         end
     end
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_minimum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int k = 0; k < 16; k++) begin
                 A_clamp[k] <= '0;
             end
             S_label <= '0;
-        end else begin
+        end else if (S_stage_load[3]) begin
             for (int k = 0; k < 16; k++) begin
                 A_clamp[k] <= A_clamp_next[k];
             end
@@ -322,13 +384,13 @@ module column_msg_block #(
         end
     end
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int l = 0; l < C_LANES; l++) begin
                 A_fwd_near[l] <= '0;
                 A_bwd_near[l] <= '0;
             end
-        end else begin
+        end else if (S_stage_load[4]) begin
             for (int l = 0; l < C_LANES; l++) begin
                 A_fwd_near[l] <= A_fwd_near_next[l];
                 A_bwd_near[l] <= A_bwd_near_next[l];
@@ -340,13 +402,13 @@ module column_msg_block #(
     logic [3:0] A_fwd_two [C_LANES];
     logic [3:0] A_bwd_two [C_LANES];
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int l = 0; l < C_LANES; l++) begin
                 A_fwd_two[l] <= '0;
                 A_bwd_two[l] <= '0;
             end
-        end else begin
+        end else if (S_stage_load[5]) begin
             for (int l = 0; l < C_LANES; l++) begin
                 if (l >= 2) begin
                     A_fwd_two[l] <= relax(A_fwd_near[l], A_fwd_near[l-2], A_fwd_step[1], A_fwd_limit[1]);
@@ -366,13 +428,13 @@ module column_msg_block #(
     logic [3:0] A_fwd_mid [C_LANES];
     logic [3:0] A_bwd_mid [C_LANES];
 
-    always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int l = 0; l < C_LANES; l++) begin
                 A_fwd_mid[l] <= '0;
                 A_bwd_mid[l] <= '0;
             end
-        end else begin
+        end else if (S_stage_load[6]) begin
             for (int l = 0; l < C_LANES; l++) begin
                 if (l >= 4) begin
                     A_fwd_mid[l] <= relax(A_fwd_two[l], A_fwd_two[l-4], A_fwd_step[2], A_fwd_limit[2]);
@@ -405,6 +467,7 @@ module column_msg_block #(
     end else begin : G_finish_half
         // Pass 0 leaves the finished forward values of labels 0-7 and backward values of labels
         // 8-15 in the hold registers; pass 1 extends its own halves across the boundary with them.
+        logic       S_hold_clk;
         logic [3:0] A_carry_step  [1:8];
         logic [3:0] A_carry_limit [1:8];
         logic [3:0] A_fwd_hold    [8];
@@ -424,13 +487,22 @@ module column_msg_block #(
             end
         end
 
-        always_ff @(posedge I_msg_clk or negedge I_rst_n) begin
+        // The two passes of a message are read back to back, so the hold registers need to load
+        // only while stage 6 holds a read.
+        cell_clkgate U_hold_cell_clkgate (
+            .I_clk         (I_core_clk),
+            .I_enable      (S_stage_valid[6]),
+            .I_test_enable (I_scan_en),
+            .O_gated_clk   (S_hold_clk)
+        );
+
+        always_ff @(posedge S_hold_clk or negedge I_rst_n) begin
             if (!I_rst_n) begin
                 for (int l = 0; l < 8; l++) begin
                     A_fwd_hold[l] <= '0;
                     A_bwd_hold[l] <= '0;
                 end
-            end else begin
+            end else if (S_stage_valid[6]) begin
                 for (int l = 0; l < 8; l++) begin
                     A_fwd_hold[l] <= A_fwd_mid[l];
                     A_bwd_hold[l] <= A_bwd_mid[l];

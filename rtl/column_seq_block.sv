@@ -13,7 +13,6 @@ module column_seq_block #(
     input  logic       I_left_write,
     input  logic       I_right_write,
 
-    output logic       O_busy,
     output logic       O_clear,
     output logic       O_tile_done,
 
@@ -139,7 +138,6 @@ module column_seq_block #(
         end
     end
 
-    assign O_busy      = (S_seq_st == C_phase_st) || (S_seq_st == C_wta_st);
     assign O_clear     = (S_seq_st == C_init_st) || ((S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
     assign O_tile_done = (S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_LAST));
 
