@@ -120,6 +120,7 @@ module column_module #(
     logic       S_load_bank;
     logic [3:0] S_slope_tile;
     logic [3:0] S_trunc_tile;
+    logic       S_param_new;
 
     always_ff @(posedge I_core_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
@@ -130,6 +131,14 @@ module column_module #(
             S_cost_bank  <= !S_cost_bank;
             S_slope_tile <= S_cfg_slope_buf;
             S_trunc_tile <= S_cfg_trunc_buf;
+        end
+    end
+
+    always_ff @(posedge I_core_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_param_new <= 1'b0;
+        end else begin
+            S_param_new <= S_tile_start_buf;
         end
     end
 
@@ -353,6 +362,7 @@ module column_module #(
         .I_right_word  (S_right_word),
         .I_slope       (S_slope_tile),
         .I_trunc       (S_trunc_tile),
+        .I_param_new   (S_param_new),
         .O_msg_valid   (S_msg_valid),
         .O_msg_target  (S_msg_target),
         .O_msg_row     (S_msg_row),
@@ -427,8 +437,18 @@ module column_module #(
         end
     end
 
-    // DEPTH AND STROBE OUTPUTS
-    always_ff @(posedge I_core_clk or negedge S_rst_n) begin
+    // DEPTH OUTPUT
+    // The decision valid is a flop of the message unit, so it opens the gate directly.
+    logic S_depth_clk;
+
+    cell_clkgate U_depth_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_wta_valid),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_depth_clk)
+    );
+
+    always_ff @(posedge S_depth_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
             O_depth_data <= '0;
         end else begin
@@ -440,6 +460,7 @@ module column_module #(
         end
     end
 
+    // STROBE OUTPUTS
     always_ff @(posedge I_core_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
             O_left_valid  <= 1'b0;

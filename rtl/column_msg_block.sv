@@ -20,6 +20,7 @@ module column_msg_block #(
 
     input  logic [3:0]  I_slope,
     input  logic [3:0]  I_trunc,
+    input  logic        I_param_new,           // slope and trunc took new values at the last edge
 
     output logic        O_msg_valid,
     output logic [1:0]  O_msg_target,
@@ -92,7 +93,7 @@ module column_msg_block #(
     // of its stages loads. Registers of an empty stage keep stale values that no output takes,
     // because every output is qualified by the valid of its own stage.
     logic [6:1] S_stage_valid;
-    logic [6:1] S_stage_wta;
+    logic [6:1] S_stage_wta;                   // a decision read is in the stage
     logic [6:1] S_stage_load;
     logic       S_minimum_open;
     logic       S_prefix_open;
@@ -147,7 +148,7 @@ module column_msg_block #(
             S_stage_wta   <= '0;
         end else begin
             S_stage_valid <= {S_stage_valid[5:1], I_read_valid};
-            S_stage_wta   <= {S_stage_wta[5:1], I_read_wta};
+            S_stage_wta   <= {S_stage_wta[5:1], I_read_valid && I_read_wta};
         end
     end
 
@@ -182,11 +183,21 @@ module column_msg_block #(
     // SLOPE STEPS
     // Entry j holds slope * 2^j saturated at 15 and its limit 15 - step, so no multiply sits in
     // the prefix levels. Forward and backward passes keep their own copies to halve the fanout.
+    // The steps reload one cycle after the tile parameters. Limits reset to 15, the value for the
+    // reset slope of 0.
+    logic       S_param_clk;
     logic [3:0] A_fwd_step  [C_LEVELS];
     logic [3:0] A_fwd_limit [C_LEVELS];
     logic [3:0] A_bwd_step  [C_LEVELS];
     logic [3:0] A_bwd_limit [C_LEVELS];
     logic [3:0] A_span_step [C_LEVELS];
+
+    cell_clkgate U_param_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (I_param_new),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_param_clk)
+    );
 
     always_comb begin
         for (int j = 0; j < C_LEVELS; j++) begin
@@ -194,15 +205,15 @@ module column_msg_block #(
         end
     end
 
-    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+    always_ff @(posedge S_param_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int j = 0; j < C_LEVELS; j++) begin
                 A_fwd_step[j]  <= '0;
-                A_fwd_limit[j] <= '0;
+                A_fwd_limit[j] <= 4'd15;
                 A_bwd_step[j]  <= '0;
-                A_bwd_limit[j] <= '0;
+                A_bwd_limit[j] <= 4'd15;
             end
-        end else begin
+        end else if (I_param_new) begin
             for (int j = 0; j < C_LEVELS; j++) begin
                 A_fwd_step[j]  <= A_span_step[j];
                 A_fwd_limit[j] <= 4'd15 - A_span_step[j];
@@ -339,7 +350,7 @@ module column_msg_block #(
         end
     end
 
-    assign O_wta_valid = S_stage_valid[3] && S_stage_wta[3];
+    assign O_wta_valid = S_stage_wta[3];
     assign O_wta_row   = A_stage_row[3];
     assign O_wta_label = S_label;
 
@@ -473,13 +484,13 @@ module column_msg_block #(
         logic [3:0] A_fwd_hold    [8];
         logic [3:0] A_bwd_hold    [8];
 
-        always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        always_ff @(posedge S_param_clk or negedge I_rst_n) begin
             if (!I_rst_n) begin
                 for (int d = 1; d <= 8; d++) begin
                     A_carry_step[d]  <= '0;
-                    A_carry_limit[d] <= '0;
+                    A_carry_limit[d] <= 4'd15;
                 end
-            end else begin
+            end else if (I_param_new) begin
                 for (int d = 1; d <= 8; d++) begin
                     A_carry_step[d]  <= (8'(I_slope) * 8'(d) > 8'd15) ? 4'd15 : 4'(I_slope * 4'(d));
                     A_carry_limit[d] <= (8'(I_slope) * 8'(d) > 8'd15) ? 4'd0 : 4'd15 - 4'(I_slope * 4'(d));
