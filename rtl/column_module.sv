@@ -90,11 +90,7 @@ module column_module #(
             S_load_row_buf    <= '0;
             S_load_data_buf   <= '0;
             S_left_valid_buf  <= 1'b0;
-            S_left_row_buf    <= '0;
-            S_left_msg_buf    <= '0;
             S_right_valid_buf <= 1'b0;
-            S_right_row_buf   <= '0;
-            S_right_msg_buf   <= '0;
         end else begin
             S_tile_start_buf  <= I_tile_start;
             S_column_odd_buf  <= I_column_odd;
@@ -105,11 +101,51 @@ module column_module #(
             S_load_row_buf    <= I_load_row;
             S_load_data_buf   <= I_load_data;
             S_left_valid_buf  <= I_left_valid;
-            S_left_row_buf    <= I_left_row;
-            S_left_msg_buf    <= I_left_msg;
             S_right_valid_buf <= I_right_valid;
-            S_right_row_buf   <= I_right_row;
-            S_right_msg_buf   <= I_right_msg;
+        end
+    end
+
+    // LINK INPUT REGISTERS
+    // Messages from the neighbours arrive only in the link windows of the phase sequencer. Each
+    // window is a flop that both opens the gate and is the register's load condition, so the
+    // valid port, which has 30% of the period inside the partition, does not fan out to the data
+    // flops.
+    logic S_left_window;
+    logic S_right_window;
+    logic S_left_in_clk;
+    logic S_right_in_clk;
+
+    cell_clkgate U_left_in_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_left_window),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_left_in_clk)
+    );
+
+    cell_clkgate U_right_in_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_right_window),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_right_in_clk)
+    );
+
+    always_ff @(posedge S_left_in_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_left_row_buf <= '0;
+            S_left_msg_buf <= '0;
+        end else if (S_left_window) begin
+            S_left_row_buf <= I_left_row;
+            S_left_msg_buf <= I_left_msg;
+        end
+    end
+
+    always_ff @(posedge S_right_in_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_right_row_buf <= '0;
+            S_right_msg_buf <= '0;
+        end else if (S_right_window) begin
+            S_right_row_buf <= I_right_row;
+            S_right_msg_buf <= I_right_msg;
         end
     end
 
@@ -176,6 +212,8 @@ module column_module #(
         .O_read_row    (S_read_row),
         .O_read_pass   (S_read_pass),
         .O_read_select (A_read_select),
+        .O_left_window (S_left_window),
+        .O_right_window(S_right_window),
         .O_perf_read   (S_perf_read),
         .O_perf_write  (S_perf_write)
     );
@@ -489,6 +527,13 @@ module column_module #(
     // PROTOCOL CHECKS
     // The clear is high throughout reset and never while a message is in flight. The reset
     // port term covers a start from random state, as in the phase sequencer.
+    // A link message outside its window would be lost behind a closed gate.
+    a_left_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_left_valid |-> S_left_window);
+
+    a_right_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_right_valid |-> S_right_window);
+
     a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (!I_rst_n || S_clear)
         $past(O_perf_read, C_TURNAROUND - 3) |-> O_right_valid);
 

@@ -23,6 +23,9 @@ module column_seq_block #(
     output logic       O_read_pass,
     output logic [7:0] O_read_select [C_SELECT_COPIES],
 
+    output logic       O_left_window,                // a left or right link message may be at the port
+    output logic       O_right_window,
+
     output logic       O_perf_read,
     output logic       O_perf_write
 );
@@ -140,6 +143,37 @@ module column_seq_block #(
 
     assign O_clear     = (S_seq_st == C_init_st) || ((S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
     assign O_tile_done = (S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_LAST));
+
+    // LINK WINDOWS
+    // Each window is high in the cycles in which a neighbour's message may be at the partition's
+    // input port, one cycle ahead of the write that the checks below allow. It is decoded from
+    // the next state and registered, so it can open the clock gate of the link input register.
+    // The left window is also open while the column is idle, for the column wrap, and both
+    // windows are open in reset and in the init state.
+    localparam int C_LINK_FIRST = C_TURNAROUND - 2;
+
+    logic [5:0] S_link_cnt_next;
+    logic       S_link_due_next;
+    logic       S_left_window_next;
+    logic       S_right_window_next;
+
+    assign S_link_cnt_next     = S_cycle_cnt_next - 6'(C_LINK_FIRST);
+    assign S_link_due_next     = (S_seq_st_next == C_phase_st) && (S_cycle_cnt_next >= 6'(C_LINK_FIRST));
+    assign S_left_window_next  = (S_seq_st_next == C_init_st) || (S_seq_st_next == C_idle_st)
+                              || ((S_seq_st_next == C_wta_st) && (S_cycle_cnt_next == 6'(C_WTA_LAST)))
+                              || (S_link_due_next && (S_link_cnt_next % 6'(4 * C_SLOT_CYCLES) == 6'(3 * C_SLOT_CYCLES)));
+    assign S_right_window_next = (S_seq_st_next == C_init_st)
+                              || (S_link_due_next && (S_link_cnt_next % 6'(4 * C_SLOT_CYCLES) == 6'(2 * C_SLOT_CYCLES)));
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            O_left_window  <= 1'b1;
+            O_right_window <= 1'b1;
+        end else begin
+            O_left_window  <= S_left_window_next;
+            O_right_window <= S_right_window_next;
+        end
+    end
 
     // PERFORMANCE STROBES
     assign O_perf_read  = (S_seq_st == C_phase_st) && (S_cycle_cnt == 6'(3 * C_SLOT_CYCLES));
