@@ -106,16 +106,21 @@ module column_seq_block #(
     // READ CONTROL
     // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4. The read controls
     // are decoded from the next state and registered, so the register-file read mux starts at a
-    // flop. The one-hot row select is
-    // replicated to keep the fanout of each copy near one word per bit.
+    // flop. The one-hot row select is replicated to keep the fanout of each copy near one word
+    // per bit. After the last read of a phase or a decision the slot and row stay at their last
+    // values, so the read muxes and the sum stage do not toggle while nothing is read.
+    logic       S_reads_done_next;
     logic [3:0] S_slot_next;
     logic       S_read_wta_next;
+    logic [2:0] S_wta_row_next;
     logic [2:0] S_read_row_next;
     logic       S_read_valid_next;
 
-    assign S_slot_next       = S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
+    assign S_reads_done_next = (S_cycle_cnt_next >= 6'(C_READ_CYCLES));
+    assign S_slot_next       = S_reads_done_next ? 4'd15 : S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
     assign S_read_wta_next   = (S_seq_st_next == C_wta_st);
-    assign S_read_row_next   = S_read_wta_next ? S_cycle_cnt_next[2:0] : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
+    assign S_wta_row_next    = (S_cycle_cnt_next >= 6'(C_WTA_READS)) ? 3'd7 : S_cycle_cnt_next[2:0];
+    assign S_read_row_next   = S_read_wta_next ? S_wta_row_next : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
     assign S_read_valid_next = ((S_seq_st_next == C_phase_st) && (S_cycle_cnt_next < 6'(C_READ_CYCLES)))
                             || (S_read_wta_next && (S_cycle_cnt_next < 6'(C_WTA_READS)));
 
