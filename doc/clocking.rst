@@ -58,10 +58,144 @@ corner and mode and fails where a figure is over.
 Clock gating
 ------------
 
-Each register-file word of the partition and each idle unit has one
-``sky130_fd_sc_hd__sdlclkp_1`` behind ``cell_clkgate``, enabled by the
-word's write. ``IO_scan_en`` opens every gate through its test enable, so
-shift never depends on the functional enables.
+Every gate is a ``sky130_fd_sc_hd__sdlclkp_1`` behind ``cell_clkgate``.
+``IO_scan_en`` opens every gate through its test enable, so shift never
+depends on the functional enables. Each gate's enable comes from a flop (or
+from a decode of flops for the older word gates), and every register behind a
+gate keeps its own load condition in the RTL. A gate stuck open then changes
+no value, and one stuck shut loses a load that the testbench sees.
+
+Each register-file word has its own gate, enabled by the word's write. The
+partition's other gates are listed below. Open fractions are counted at
+``U0_col_column_module`` over the testbench's ``workload`` run (75,618 core
+cycles, reset included), with a counting probe in a scratch copy of the
+bench. The savings are estimates at 3.2 uW for a scan flop clocked in every
+cycle, against release 1.1, in which the message stages sat behind one gate
+open while the column was busy (87% of the run) and the other registers below
+were clocked in every cycle.
+
+.. list-table:: Partition clock gates besides the register-file words
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable (flop)
+     - open
+     - saving, estimate
+   * - ``U_sum_cell_clkgate``
+     - stage 1 sums and tags
+     - 118
+     - read valid (``O_read_valid`` of the phase sequencer)
+     - 55.9%
+     - 0.12 mW
+   * - ``U_minimum_cell_clkgate``
+     - stages 2 and 3 and their tags
+     - 256
+     - ``S_minimum_open``, a read in stage 1 or 2
+     - 59.5%
+     - 0.23 mW
+   * - ``U_prefix_cell_clkgate``
+     - stages 4 to 6 and their tags
+     - 402
+     - ``S_prefix_open``, a read in stage 3, 4 or 5
+     - 63.1%
+     - 0.31 mW
+   * - ``U_param_cell_clkgate``
+     - slope steps and limits (80 at 8 lanes)
+     - 64
+     - ``S_param_new``, tile parameters loaded in the cycle before
+     - 0.21%
+     - 0.20 mW
+   * - ``U_depth_cell_clkgate``
+     - ``O_depth_data``
+     - 32
+     - ``S_stage_wta[3]``, a decision in stage 3
+     - 1.69%
+     - 0.10 mW
+   * - ``U_left_in_cell_clkgate``
+     - ``S_left_msg_buf``, ``S_left_row_buf``
+     - 67
+     - ``O_left_window`` of the phase sequencer
+     - 26.8%
+     - 0.16 mW
+   * - ``U_right_in_cell_clkgate``
+     - ``S_right_msg_buf``, ``S_right_row_buf``
+     - 67
+     - ``O_right_window`` of the phase sequencer
+     - 13.6%
+     - 0.18 mW
+   * - ``U_hold_cell_clkgate`` (8 lanes only)
+     - pass-0 hold registers of the last stage
+     - 64
+     - ``S_stage_valid[6]``
+     - not run by the testbench
+     -
+   * - ``U_local_cell_clkgate``
+     - local message register
+     - 69
+     - decode of the stage 6 valid and target
+     - not counted
+     -
+   * - ``U_next_cell_clkgate``
+     - next-tile top message
+     - 64
+     - decode of the load input registers
+     - not counted
+     -
+   * - ``U_left_cell_clkgate``, ``U_right_cell_clkgate``
+     - link output registers
+     - 67 each
+     - decode of the stage 6 valid and target
+     - not counted
+     -
+   * - ``U_down_cell_clkgate``
+     - ``O_down_msg``
+     - 64
+     - decode of the local message register
+     - not counted
+     -
+
+The seven new gates add up to an estimated 1.30 mW of clock power saved in
+the partition on the workload, from 1,006 flops. The five new enable and
+window flops and the six more gate cells cost about 0.05 mW of it, and the
+layout's clock tree and wires will give back part of the rest.
+
+Notes on the message stages:
+
+* Stage s loads when stage s-1 holds a read. The minimum and prefix gates
+  each serve several stages, so their flops are high while any of those
+  stages loads. This opens them for one and two cycles more per burst of
+  reads than a gate per stage would, and saves three gates.
+* An empty stage keeps stale values. Every output of the message unit is
+  qualified by the valid of its own stage, so the port values are the same
+  as with free-running stages in every cycle.
+* The link windows are decoded from the sequencer's next state and cover the
+  cycles in which the link checks of the phase sequencer allow a write, one
+  cycle earlier at the port, plus the init and idle states (the column wrap)
+  and the last decision cycle. Checks in ``column_module`` fail on a link
+  valid outside its window.
+
+Registers left on the free clock:
+
+* The load input registers (69 flops). The top loads a column at its own
+  pace, so no flop inside the partition knows a load a cycle ahead, and an
+  enable taken from the port would leave the gate 30% of the period.
+* The tile parameters (9 flops, about 0.03 mW). A gate costs about 1% of the
+  testbench's simulation time, which is worth more here than the saving.
+* Stage valids, decision tags, the sequencer and the port strobes, which
+  change in most cycles or are too few for a gate.
+
+Each gate adds to the simulation time of the testbench, because the
+simulator schedules every gated clock as a clock of its own. We counted
+instructions of the ``workload`` run with ``valgrind --tool=callgrind`` on
+the testbench build of ``make bench``: 7.39 G for release 1.1, 7.16 G for the
+same registers with load conditions and no new gates, and 7.76 G (5.1% over
+release 1.1) with the seven gates, four copies of each in the top. Driving
+all six message stages from six gates instead of three cost 3.3% more. The
+twelve sign-off runs of ``make bench`` took 30.1 to 31.0 s for release 1.1
+and 31.9 to 32.6 s with the gates, three runs of each taken in turn on the
+same machine (load 3 to 4.5).
 
 Resets
 ------

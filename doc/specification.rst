@@ -275,6 +275,10 @@ The message unit has seven stages from the register-file read to the output
 register at the port. The read controls and a one-hot row select (four
 copies) come from registers in the phase sequencer, so the read mux starts at
 a flop. The decision of a WTA read is taken from the stage 3 register.
+A stage register loads only when the stage before it holds a read, and three
+clock gates (sum, minimum, prefix) stop the stages while they are empty
+(:doc:`clocking`). Between reads the read slot and row hold their last
+values, so the read muxes do not toggle.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +334,14 @@ six cycles of about 9.7 ns usable. The seventh stage makes T 9, so a phase
 takes 25 cycles and a tile 413 at the column ports, 16 cycles more than with
 six stages and well within the limits of 13 and 500.
 
-At 16 lanes the column has 12,003 cells, 4,503 flops and 156,400 um2 of
-cells before scan insertion.
+The slacks in the table predate the stage gates. The load condition that
+every gated stage register keeps put a select in front of its flop, which
+took 0.3 to 0.6 ns from stages 1, 3, 4 and 6 in a static timing run at ss on
+the netlists of ``make column-synth`` before and after.
+
+At 16 lanes ``make column-synth`` gives 13,157 cells, 4,508 flops and
+164,400 um2 of cells before scan insertion, against 12,027 cells and
+156,200 um2 before the stage gates.
 
 Reset and storage
 ~~~~~~~~~~~~~~~~~
