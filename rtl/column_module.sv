@@ -90,11 +90,7 @@ module column_module #(
             S_load_row_buf    <= '0;
             S_load_data_buf   <= '0;
             S_left_valid_buf  <= 1'b0;
-            S_left_row_buf    <= '0;
-            S_left_msg_buf    <= '0;
             S_right_valid_buf <= 1'b0;
-            S_right_row_buf   <= '0;
-            S_right_msg_buf   <= '0;
         end else begin
             S_tile_start_buf  <= I_tile_start;
             S_column_odd_buf  <= I_column_odd;
@@ -105,11 +101,51 @@ module column_module #(
             S_load_row_buf    <= I_load_row;
             S_load_data_buf   <= I_load_data;
             S_left_valid_buf  <= I_left_valid;
-            S_left_row_buf    <= I_left_row;
-            S_left_msg_buf    <= I_left_msg;
             S_right_valid_buf <= I_right_valid;
-            S_right_row_buf   <= I_right_row;
-            S_right_msg_buf   <= I_right_msg;
+        end
+    end
+
+    // LINK INPUT REGISTERS
+    // Messages from the neighbours arrive only in the link windows of the phase sequencer. Each
+    // window is a flop that both opens the gate and is the register's load condition, so the
+    // valid port, which has 30% of the period inside the partition, does not fan out to the data
+    // flops.
+    logic S_left_window;
+    logic S_right_window;
+    logic S_left_in_clk;
+    logic S_right_in_clk;
+
+    cell_clkgate U_left_in_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_left_window),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_left_in_clk)
+    );
+
+    cell_clkgate U_right_in_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_right_window),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_right_in_clk)
+    );
+
+    always_ff @(posedge S_left_in_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_left_row_buf <= '0;
+            S_left_msg_buf <= '0;
+        end else if (S_left_window) begin
+            S_left_row_buf <= I_left_row;
+            S_left_msg_buf <= I_left_msg;
+        end
+    end
+
+    always_ff @(posedge S_right_in_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_right_row_buf <= '0;
+            S_right_msg_buf <= '0;
+        end else if (S_right_window) begin
+            S_right_row_buf <= I_right_row;
+            S_right_msg_buf <= I_right_msg;
         end
     end
 
@@ -120,6 +156,7 @@ module column_module #(
     logic       S_load_bank;
     logic [3:0] S_slope_tile;
     logic [3:0] S_trunc_tile;
+    logic       S_param_new;
 
     always_ff @(posedge I_core_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
@@ -133,10 +170,17 @@ module column_module #(
         end
     end
 
+    always_ff @(posedge I_core_clk or negedge S_rst_n) begin
+        if (!S_rst_n) begin
+            S_param_new <= 1'b0;
+        end else begin
+            S_param_new <= S_tile_start_buf;
+        end
+    end
+
     assign S_load_bank = S_tile_start_buf ? S_cost_bank : !S_cost_bank;
 
     // SEQUENCER
-    logic       S_seq_busy;
     logic       S_clear;
     logic       S_tile_done;
     logic       S_read_valid;
@@ -160,7 +204,6 @@ module column_module #(
         .I_column_odd  (S_column_odd_buf),
         .I_left_write  (S_left_valid_buf),
         .I_right_write (S_right_valid_buf),
-        .O_busy        (S_seq_busy),
         .O_clear       (S_clear),
         .O_tile_done   (S_tile_done),
         .O_read_valid  (S_read_valid),
@@ -169,6 +212,8 @@ module column_module #(
         .O_read_row    (S_read_row),
         .O_read_pass   (S_read_pass),
         .O_read_select (A_read_select),
+        .O_left_window (S_left_window),
+        .O_right_window(S_right_window),
         .O_perf_read   (S_perf_read),
         .O_perf_write  (S_perf_write)
     );
@@ -333,24 +378,16 @@ module column_module #(
     );
 
     // MESSAGE UNIT
-    logic       S_msg_clk;
     logic       S_wta_valid;
     logic [2:0] S_wta_row;
     logic [3:0] S_wta_label;
-
-    cell_clkgate U_msg_cell_clkgate (
-        .I_clk         (I_core_clk),
-        .I_enable      (S_seq_busy),
-        .I_test_enable (I_scan_en),
-        .O_gated_clk   (S_msg_clk)
-    );
 
     column_msg_block #(
         .C_LANES (C_LANES)
     ) U_unit_column_msg_block (
         .I_core_clk    (I_core_clk),
-        .I_msg_clk     (S_msg_clk),
         .I_rst_n       (S_rst_n),
+        .I_scan_en     (I_scan_en),
         .I_read_valid  (S_read_valid),
         .I_read_wta    (S_read_wta),
         .I_read_target (S_read_target),
@@ -363,6 +400,7 @@ module column_module #(
         .I_right_word  (S_right_word),
         .I_slope       (S_slope_tile),
         .I_trunc       (S_trunc_tile),
+        .I_param_new   (S_param_new),
         .O_msg_valid   (S_msg_valid),
         .O_msg_target  (S_msg_target),
         .O_msg_row     (S_msg_row),
@@ -437,8 +475,18 @@ module column_module #(
         end
     end
 
-    // DEPTH AND STROBE OUTPUTS
-    always_ff @(posedge I_core_clk or negedge S_rst_n) begin
+    // DEPTH OUTPUT
+    // The decision valid is a flop of the message unit, so it opens the gate directly.
+    logic S_depth_clk;
+
+    cell_clkgate U_depth_cell_clkgate (
+        .I_clk         (I_core_clk),
+        .I_enable      (S_wta_valid),
+        .I_test_enable (I_scan_en),
+        .O_gated_clk   (S_depth_clk)
+    );
+
+    always_ff @(posedge S_depth_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
             O_depth_data <= '0;
         end else begin
@@ -450,6 +498,7 @@ module column_module #(
         end
     end
 
+    // STROBE OUTPUTS
     always_ff @(posedge I_core_clk or negedge S_rst_n) begin
         if (!S_rst_n) begin
             O_left_valid  <= 1'b0;
@@ -478,6 +527,13 @@ module column_module #(
     // PROTOCOL CHECKS
     // The clear is high throughout reset and never while a message is in flight. The reset
     // port term covers a start from random state, as in the phase sequencer.
+    // A link message outside its window would be lost behind a closed gate.
+    a_left_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_left_valid |-> S_left_window);
+
+    a_right_window : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_right_valid |-> S_right_window);
+
     a_right_turnaround : assert property (@(posedge I_core_clk) disable iff (!I_rst_n || S_clear)
         $past(O_perf_read, C_TURNAROUND - 3) |-> O_right_valid);
 

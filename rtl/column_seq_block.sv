@@ -13,7 +13,6 @@ module column_seq_block #(
     input  logic       I_left_write,
     input  logic       I_right_write,
 
-    output logic       O_busy,
     output logic       O_clear,
     output logic       O_tile_done,
 
@@ -23,6 +22,9 @@ module column_seq_block #(
     output logic [2:0] O_read_row,
     output logic       O_read_pass,
     output logic [7:0] O_read_select [C_SELECT_COPIES],
+
+    output logic       O_left_window,                // a left or right link message may be at the port
+    output logic       O_right_window,
 
     output logic       O_perf_read,
     output logic       O_perf_write
@@ -104,16 +106,21 @@ module column_seq_block #(
     // READ CONTROL
     // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4. The read controls
     // are decoded from the next state and registered, so the register-file read mux starts at a
-    // flop. The one-hot row select is
-    // replicated to keep the fanout of each copy near one word per bit.
+    // flop. The one-hot row select is replicated to keep the fanout of each copy near one word
+    // per bit. After the last read of a phase or a decision the slot and row stay at their last
+    // values, so the read muxes and the sum stage do not toggle while nothing is read.
+    logic       S_reads_done_next;
     logic [3:0] S_slot_next;
     logic       S_read_wta_next;
+    logic [2:0] S_wta_row_next;
     logic [2:0] S_read_row_next;
     logic       S_read_valid_next;
 
-    assign S_slot_next       = S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
+    assign S_reads_done_next = (S_cycle_cnt_next >= 6'(C_READ_CYCLES));
+    assign S_slot_next       = S_reads_done_next ? 4'd15 : S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
     assign S_read_wta_next   = (S_seq_st_next == C_wta_st);
-    assign S_read_row_next   = S_read_wta_next ? S_cycle_cnt_next[2:0] : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
+    assign S_wta_row_next    = (S_cycle_cnt_next >= 6'(C_WTA_READS)) ? 3'd7 : S_cycle_cnt_next[2:0];
+    assign S_read_row_next   = S_read_wta_next ? S_wta_row_next : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
     assign S_read_valid_next = ((S_seq_st_next == C_phase_st) && (S_cycle_cnt_next < 6'(C_READ_CYCLES)))
                             || (S_read_wta_next && (S_cycle_cnt_next < 6'(C_WTA_READS)));
 
@@ -139,9 +146,39 @@ module column_seq_block #(
         end
     end
 
-    assign O_busy      = (S_seq_st == C_phase_st) || (S_seq_st == C_wta_st);
     assign O_clear     = (S_seq_st == C_init_st) || ((S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_CLEAR)));
     assign O_tile_done = (S_seq_st == C_wta_st) && (S_cycle_cnt == 6'(C_WTA_LAST));
+
+    // LINK WINDOWS
+    // Each window is high in the cycles in which a neighbour's message may be at the partition's
+    // input port, one cycle ahead of the write that the checks below allow. It is decoded from
+    // the next state and registered, so it can open the clock gate of the link input register.
+    // The left window is also open while the column is idle, for the column wrap, and both
+    // windows are open in reset and in the init state.
+    localparam int C_LINK_FIRST = C_TURNAROUND - 2;
+
+    logic [5:0] S_link_cnt_next;
+    logic       S_link_due_next;
+    logic       S_left_window_next;
+    logic       S_right_window_next;
+
+    assign S_link_cnt_next     = S_cycle_cnt_next - 6'(C_LINK_FIRST);
+    assign S_link_due_next     = (S_seq_st_next == C_phase_st) && (S_cycle_cnt_next >= 6'(C_LINK_FIRST));
+    assign S_left_window_next  = (S_seq_st_next == C_init_st) || (S_seq_st_next == C_idle_st)
+                              || ((S_seq_st_next == C_wta_st) && (S_cycle_cnt_next == 6'(C_WTA_LAST)))
+                              || (S_link_due_next && (S_link_cnt_next % 6'(4 * C_SLOT_CYCLES) == 6'(3 * C_SLOT_CYCLES)));
+    assign S_right_window_next = (S_seq_st_next == C_init_st)
+                              || (S_link_due_next && (S_link_cnt_next % 6'(4 * C_SLOT_CYCLES) == 6'(2 * C_SLOT_CYCLES)));
+
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            O_left_window  <= 1'b1;
+            O_right_window <= 1'b1;
+        end else begin
+            O_left_window  <= S_left_window_next;
+            O_right_window <= S_right_window_next;
+        end
+    end
 
     // PERFORMANCE STROBES
     assign O_perf_read  = (S_seq_st == C_phase_st) && (S_cycle_cnt == 6'(3 * C_SLOT_CYCLES));
