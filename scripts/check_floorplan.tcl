@@ -151,6 +151,25 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
+# Repair may put buffers on a link, so a link is followed back through
+# buffers and delay cells, never through an inverter or logic.
+proc link_source {net} {
+    for {set hops 0} {$hops < 8} {incr hops} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} \
+                [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
 set in_chains 0
 set broken 0
 foreach chain [dict keys $chains] {
@@ -159,13 +178,13 @@ foreach chain [dict keys $chains] {
     set previous [[$block findBTerm "I_scan_in\[$chain\]"] getNet]
     foreach name $members {
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst findITerm SCD] getNet] ne $previous} {
+        if {$inst eq "NULL" || [link_source [[$inst findITerm SCD] getNet]] ne $previous} {
             incr broken
             break
         }
         set previous [[$inst findITerm Q] getNet]
     }
-    if {[[$block findBTerm "O_scan_out\[$chain\]"] getNet] ne $previous} {
+    if {[link_source [[$block findBTerm "O_scan_out\[$chain\]"] getNet]] ne $previous} {
         incr broken
     }
     check [expr {![string match *_1buf* [lindex $members end]]}] \
