@@ -2,6 +2,7 @@
 module apb_module (
     input  logic        I_apb_clk,
     input  logic        I_apb_rst_n,
+    input  logic        I_scan_mode,
     input  logic        I_apb_link_rst_n,
     input  logic        I_core_clk,
     input  logic        I_core_rst_n,
@@ -49,6 +50,7 @@ module apb_module (
     apb_slave_block U_bus_apb_slave_block (
         .I_apb_clk          (I_apb_clk),
         .I_apb_rst_n        (I_apb_rst_n),
+        .I_scan_mode        (I_scan_mode),
         .I_link_rst_n       (I_apb_link_rst_n),
         .I_paddr            (I_apb_paddr),
         .I_psel             (I_apb_psel),

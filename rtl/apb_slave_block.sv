@@ -2,6 +2,7 @@
 module apb_slave_block (
     input  logic        I_apb_clk,
     input  logic        I_apb_rst_n,
+    input  logic        I_scan_mode,
     input  logic        I_link_rst_n,
 
     input  logic [11:0] I_paddr,
@@ -227,7 +228,9 @@ module apb_slave_block (
 
     // The reset also holds the output low, because a simulation that starts
     // with the reset synchronizer already low gives the register no reset edge.
-    assign O_irq = S_irq_reg & I_apb_rst_n;
+    // Scan mode takes the reset out of the term, since there the reset is the
+    // port itself and would time straight through to IO_apb_irq.
+    assign O_irq = S_irq_reg & (I_apb_rst_n | I_scan_mode);
 
     // PERFORMANCE COPIES
     always_ff @(posedge I_apb_clk or negedge I_link_rst_n) begin

@@ -149,6 +149,7 @@ module castlegar_bpe_top (
     apb_module U_cpu_apb_module (
         .I_apb_clk         (IO_apb_clk),
         .I_apb_rst_n       (S_apb_rst_n),
+        .I_scan_mode       (IO_scan_mode),
         .I_apb_link_rst_n  (S_apb_link_rst_n),
         .I_core_clk        (IO_core_clk),
         .I_core_rst_n      (S_core_rst_n),
