@@ -465,10 +465,11 @@ def buses(station_counts):
     rows.append({
         "name": "depth, shared, to the depth FIFO",
         "ends": [(column, "depth", rf"^{column}/", rf"^U_out_depth_module\.U{i}_col_depth_merge_block\."
+                  + r"|^U_out_depth_module\.U_beat_cell_clkgate\."
                   + (r"|^U_left_wrap_module\." if i == 0 else ""))
                  for i, column in enumerate(COLUMNS)],
-        "stations": "merge station per column, " + span(depth.values()) + " on the way; column 0's "
-                    "valid also starts the wrap copy",
+        "stations": "merge station per column, " + span(depth.values()) + " on the way; every "
+                    "column's valid also opens the stations' clock gate, and column 0's starts the wrap copy",
         "latency": span([count + 1 for count in depth.values()]) + " to the FIFO",
         "plan": "depth",
     })
