@@ -98,8 +98,9 @@ handoff-budgets: handoff-views
 # the router every number is written to 1 fs, so 1 ps is allowed. In the
 # plain timing session on the hand-off netlist the helper picks its own
 # reference register for the port budgets from that tool's clock arrivals,
-# and it may pick a neighbour of the router's at the same mean, so 2 ps is
-# allowed there.
+# often a neighbour of the router's at the same mean. That session reports
+# how far apart the two registers' arrivals lie, and 2 ps beyond that gap
+# is allowed there (the gap was 3.3 ps in r4 and 4.6 ps in r3).
 STA_EXE ?= sta
 SDC_LEVELS ?= column_module castlegar_bpe_top
 SDC_MODES ?= $(HANDOFF_MODES)
@@ -119,8 +120,11 @@ SDC_LIBS_column_module_fast := $(FAST_LIB)
 SDC_LIBS_castlegar_bpe_top_slow := $(SLOW_LIB) $(FLAT_SRAM_LIB) $(COLUMN_ABSTRACT_DIR)/column_module_slow.lib
 SDC_LIBS_castlegar_bpe_top_fast := $(FAST_LIB) $(FLAT_SRAM_LIB) $(COLUMN_ABSTRACT_DIR)/column_module_fast.lib
 
+# The helper that the constraints source for their port budgets.
+SDC_HELPER ?= /opt/signoff/sdc.tcl
+
 # $(call sdc_session,LEVEL,MODE,KIND,SDC,RUNNER,LOG)
-sdc_session = SDC_MODE=$(2) SDC_KIND=$(3) SDC_FILE=$(4) SDC_TOP=$(1) \
+sdc_session = SDC_MODE=$(2) SDC_KIND=$(3) SDC_FILE=$(4) SDC_TOP=$(1) SDC_HELPER=$(SDC_HELPER) \
     SDC_LIBS_slow="$(SDC_LIBS_$(1)_slow)" SDC_LIBS_fast="$(SDC_LIBS_$(1)_fast)" SDC_SPEF=$(SDC_SPEF_$(1)) \
     $(5) scripts/handoff/sdc_timing.tcl > $(6) 2>&1
 
@@ -138,7 +142,7 @@ define check_sdc
 	SDC_NETLIST=$(SDC_NETLIST_$(1)) $(call sdc_session,$(1),$(2),resolved,$$resolved,$(STA_RUN),$$log.plain.resolved.log) || status=1; \
 	grep -h '^FAIL' $$log.*.log; \
 	tclsh scripts/handoff/sdc_compare.tcl 0.001 $$log.routed.original.log $$log.routed.resolved.log || status=1; \
-	tclsh scripts/handoff/sdc_compare.tcl 0.002 $$log.plain.original.log $$log.plain.resolved.log || status=1;
+	tclsh scripts/handoff/sdc_compare.tcl 0.002 $$log.plain.original.log $$log.plain.resolved.log reference || status=1;
 endef
 
 resolved-sdc:

@@ -1,7 +1,9 @@
 # ARGUMENTS
 # Tolerance in ns, then the logs of the session with the original
-# constraints and of the one with the resolved SDC.
-lassign $argv tolerance original_log resolved_log
+# constraints and of the one with the resolved SDC. With 'reference', the
+# resolved log must report the arrival gap between the router's reference
+# registers and the session's own, and the gap is allowed on top.
+lassign $argv tolerance original_log resolved_log reference
 
 proc slack_lines {log} {
     set figures {}
@@ -21,6 +23,33 @@ if {![dict size $original]} {
     puts "FAIL no slack figures in $original_log"
     exit 1
 }
+
+# REFERENCE GAP
+set gap 0.0
+if {$reference eq "reference"} {
+    set gaps 0
+    set file [open $resolved_log]
+    foreach line [split [read $file] \n] {
+        if {[string match "REFERENCE *" $line]} {
+            if {[llength $line] != 6 || ![string is double -strict [lindex $line 5]]} {
+                puts "FAIL unreadable line in $resolved_log: $line"
+                exit 1
+            }
+            set gap [expr {max($gap, [lindex $line 5])}]
+            incr gaps
+        }
+    }
+    close $file
+    if {!$gaps} {
+        puts "FAIL no reference gap in $resolved_log"
+        exit 1
+    }
+    puts [format "FIGURE reference registers %.4f ns apart at most, over %d" $gap $gaps]
+} elseif {$reference ne ""} {
+    puts "FAIL unknown argument $reference"
+    exit 1
+}
+set tolerance [expr {$tolerance + $gap}]
 
 # WORST SLACK AND ENDPOINTS
 set failed 0
@@ -43,4 +72,4 @@ dict for {key figure} $original {
 if {$failed} {
     exit 1
 }
-puts "PASS [file tail $resolved_log] within $tolerance ns of [file tail $original_log]"
+puts [format "PASS %s within %.4f ns of %s" [file tail $resolved_log] $tolerance [file tail $original_log]]

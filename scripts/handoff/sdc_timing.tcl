@@ -66,6 +66,46 @@ foreach corner $corners {
     }
 }
 
+# REFERENCE REGISTERS
+# The resolved SDC names the registers that the router's session found
+# nearest the mean clock arrival. A plain session picks its own from its own
+# arrivals, so every port budget moves by the difference of the two
+# registers' arrivals here, which is reported for the comparison.
+proc rising_arrival {corner pin clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+            || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in $corner"
+    }
+    return [list $early $late]
+}
+
+if {$plain && $resolved} {
+    set named {}
+    set handle [open $::env(SDC_FILE)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+            dict set named $clock $pin 1
+        }
+    }
+    close $handle
+    set ::clock_tree_built 1
+    source $::env(SDC_HELPER)
+    dict for {clock pins} $named {
+        set own [lindex [at_mean_arrival $clock] end]
+        foreach pin [dict keys $pins] {
+            set gap 0.0
+            foreach corner $corners {
+                foreach named_time [rising_arrival $corner [get_pins $pin] $clock] \
+                        own_time [rising_arrival $corner $own $clock] {
+                    set gap [expr {max($gap, abs($named_time - $own_time))}]
+                }
+            }
+            puts [format "REFERENCE %s %s %s %s %.6f" $mode $clock $pin [get_full_name $own] $gap]
+        }
+    }
+}
+
 # RESOLVED SDC
 # Every collection and helper result is written as plain names and numbers.
 if {[info exists ::env(SDC_OUT)]} {
