@@ -200,6 +200,106 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - r2 + 66 cells
      - :doc:`r2_closing_run`
+   * - r3
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.785
+     - 0
+     - +0.607 / +0.140
+     - 6 edges, free tracks
+     - 0
+     - 202,741 (50.1%)
+     - :doc:`r3_folded_run`
+   * - r3
+     - castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - +1.188 (flat)
+     - 0
+     - +0.492 / +0.118 (flat)
+     - 1 edge, free tracks
+     - 0
+     - 351,123 without macros (66.6%)
+     - :doc:`r3_folded_run`
+   * - p1
+     - column_module
+     - GDS, sign-off, trial build
+     - +0.810
+     - 0
+     - +0.615 / +0.136
+     - 7 edges, free tracks
+     - 0
+     - 199,440 (49.3%)
+     - :doc:`power_1_2`
+   * - p1
+     - castlegar_bpe_top
+     - GDS, sign-off, trial build
+     - +0.810 (flat)
+     - 0
+     - +0.403 / +0.136 (flat)
+     - 5 edges, free tracks
+     - 0
+     - 352,883 without macros (66.6%)
+     - :doc:`power_1_2`
+   * - p2
+     - column_module
+     - GDS, sign-off power only, trial build
+     - +0.685
+     - 0
+     - +0.554 / +0.126
+     - 41 edges, free tracks
+     - 0
+     - 210,642 (52.0%)
+     - :doc:`power_1_2`
+   * - r4
+     - both levels
+     - GDS, stopped after the hand-off failed
+     - as r5
+     - 0
+     - as r5
+     - as r5
+     - 0
+     - as r5
+     - :doc:`r6_closing_run`
+   * - r5
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.685
+     - 0
+     - +0.554 / +0.126
+     - 41 edges, free tracks
+     - 0
+     - 210,642 (52.0%)
+     - :doc:`r6_closing_run`
+   * - r5
+     - castlegar_bpe_top
+     - GDS, sign-off (antenna failed), from a clean clone
+     - +0.685 (flat)
+     - 0
+     - +0.497 / +0.119 (flat)
+     - 1 edge, free tracks
+     - 0
+     - 357,294 without macros (66.7%)
+     - :doc:`r6_closing_run`
+   * - r6
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.685
+     - 0
+     - +0.554 / +0.126
+     - 41 edges, free tracks
+     - 0
+     - 210,642 (52.0%)
+     - :doc:`r6_closing_run`
+   * - r6
+     - castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - +0.685 (flat)
+     - 0
+     - +0.489 / +0.118 (flat)
+     - 1 edge, free tracks
+     - 0
+     - 357,293 without macros (66.7%)
+     - :doc:`r6_closing_run`
 
 Other records:
 
@@ -214,4 +314,8 @@ Other records:
   feed points.
 * :doc:`eco_1_1`: release 1.1's ECO on the routed top, runs e1 to e3.
 * :doc:`r2_closing_run`: the closing run of release 1.1.
-* ``signoff.csv``: the sign-off figures recorded by r1.
+* :doc:`r3_folded_run`: release 1.2's folded tree before any power measure.
+* :doc:`power_1_2`: where the power went, the measures and what was
+  dropped, with the trial builds p1 and p2.
+* :doc:`r6_closing_run`: the closing run of release 1.2, with r4 and r5.
+* ``signoff.csv``: the sign-off figures recorded by r6.

@@ -55,8 +55,12 @@ the mean clock arrival. The resolved SDC names the register that the
 router's session found nearest the mean. The plain session computes that
 register's arrival 4.6 ps away from its own mean, so the two sessions
 disagree about the reference, not about the constraint. In the router's
-session the same SDC timed within 0.1 ps. This stays open for the next
-layout.
+session the same SDC timed within 0.1 ps. Because ``handoff-sdc`` failed,
+``make handoff`` stopped before its view and pin check, so the pin shapes
+were not compared in r3. The trial run r4 failed the same way by 3.3 ps.
+The check now takes the arrival gap between the two sessions' reference
+registers into account (commit ``67ce1b9``), and the pin check ran from
+p1 on.
 
 Figures against r2
 ------------------
