@@ -421,11 +421,13 @@ design as it stands and what is still open.
        goal is derived from the breakdown: 128.9 mW in r2, less 18.2 mW of
        SRAM clocks (8 x 2.28 mW), 2.7 mW from the four partitions at 10.0 mW
        and 4.0 mW of the top's own 35.5 mW (11%), gives 104.0 mW.
-     - Planned, not yet run: sign-off goals ``power_mw`` of both levels in
-       r3 (104.0 mW at the top, 10.0 mW in the partition), and the power
-       breakdown by ``scripts/power_table.py`` (``make power-table``) in
-       ``runs/power_1_2.rst``. Both goals stand in ``signoff/pending`` at
-       r2's 128.9 and 10.67 mW (open).
+     - Sign-off goals ``power_mw`` of both levels. r3 measured 129.49 and
+       10.655 mW on the folded tree, and ``make power-table``
+       (``scripts/power_table.py``) split them by unit and group
+       (``runs/r3_folded_run.rst``). With the SRAM clock gates the SRAMs'
+       Liberty power fell from 18.70 to 0.38 mW in p1. The closing run r6
+       measured 78.49 mW at the top and 7.31 mW in the partition, and
+       both goals pass (``runs/power_1_2.rst``).
    * - PWR-2
      - The locked testbench always instantiates the interrupt checker, but
        release 1.1's ECO added it only to the top's design description. The
@@ -456,8 +458,8 @@ design as it stands and what is still open.
        release 1.1's shapes (``scripts/handoff/pin_check.tcl``) and fails
        on any difference. It was seen to fail on a LEF with
        ``IO_apb_paddr[0]`` moved by 0.14 um and on release 1.0's LEF,
-       which lacks ``IO_apb_irq``. On release 1.2's layout it runs in r3
-       (open).
+       which lacks ``IO_apb_irq``. It passed on release 1.2's layouts in
+       p1, r5 and r6: 163 signal pins at release 1.1's shapes.
    * - PWR-4
      - The twelve sign-off runs of the bench took 32 to 41 s under load in
        release 1.1's runs, against 40 s. The register-file gates already
@@ -467,9 +469,12 @@ design as it stands and what is still open.
      - One unit is gated first and the bench is timed before more gate
        groups follow. A gate group is left out when the bench time that
        it adds outweighs the power that it saves. The 40 s limit stays.
-     - Planned, not yet run: bench time before and after each gate group,
-       measured on the same machine load, and sign-off ``bench`` in r3,
-       recorded in ``runs/power_1_2.rst`` (open).
+     - The twelve runs took 30.0 to 31.9 s before the gates, 31.6 to
+       33.5 s with the top's 17 gates and 31.9 to 32.6 s with the
+       partition's, each set timed against the unmodified tree under the
+       same load. A gate per station and per message stage cost more than
+       it saved and was merged (``runs/power_1_2.rst``). Sign-off
+       ``bench`` measured 34.1 s in the top's run in r6, against 40 s.
    * - PWR-5
      - The top catches 26 of 30 mutants against a bar of 26, and 15 of 20
        in control logic against 14. Gate enables change the set of
@@ -480,8 +485,10 @@ design as it stands and what is still open.
        only clock power. A gate held open then changes no output and is
        left to the proof, and one held closed is caught by the runs that
        load the register.
-     - Planned, not yet run: sign-off ``mutants`` of each level on the
-       gated RTL before its layout runs, and a check that every gated
-       register keeps its own load condition, recorded in
-       ``runs/power_1_2.rst`` (open). CI's function checks also run the
-       top's mutants on every landing.
+     - Sign-off ``mutants`` on the gated RTL before the layouts: the top
+       caught 26 of 30 (15 of 20 in control logic), the partition 28 of 30
+       (18 of 20). In the top's draw an enable held open was proved
+       equivalent and enables held shut were caught. The closing run r6
+       gives 26 of 30 (15 of 20 in control logic) at the top and 28 of 30 (18 of 20) in the partition, with the survivors listed in
+       ``tb/mutants.rst``. CI's function checks run the top's mutants on
+       every landing.

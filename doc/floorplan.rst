@@ -407,10 +407,10 @@ under the estimate because the met4 straps that reach the south and north
 edges carry part of the current. The grid therefore needs no change.
 
 Gating the SRAM clocks and the idle top registers lowers the current. At the
-clock tree stage the top is estimated at 98.1 mW (``make power-estimate``,
-release 1.1's workload, partitions at 10.67 mW), 24% under r1's figure, so
-the drop can only fall. The estimate is confirmed by sign-off on the routed
-layout.
+clock tree stage the top was estimated at 98.1 mW (``make power-estimate``,
+release 1.1's workload, partitions at 10.67 mW). Sign-off in the closing
+run r6 gives 78.49 mW with the partitions at 7.31 mW, and a drop
+of 3.79 mV (0.21%) at the top, so the grid needs no change.
 
 Scan chains
 ~~~~~~~~~~~
@@ -617,7 +617,12 @@ copies on its own grid.
 The outline was first cut at 778.78 by 522.24 um from a six-stage message
 unit (10,683 cells). The seven-stage unit placed at 50.5% in that outline,
 so the outline was recut from its synthesis as above. In the closing run r1
-the partition holds 14,274 placed cells at 50.1% utilization.
+the partition holds 14,274 placed cells at 50.1% utilization. Release 1.2
+keeps the outline. Its clock gates keep every gated register's own load
+condition, which adds a select in front of 1,006 flops, and synthesis grows
+to 13,157 cells and 164,411 um2. In r6 the partition is placed at 49.7%
+(``make check-floorplan``, at most 50%) and routed at 52.0% with
+taps, hold cells and the tree.
 
 Pins
 ~~~~
@@ -733,7 +738,8 @@ alternate rows, inside the kit's 15 um latch-up distance.
 The partition is fed only where the top's met5 straps cross its own, every
 27.2 um along each met4 strap. Its 10.67 mW (5.9 mA) enters at 580 vias
 on ``VDD`` and 551 on ``VSS``, and sign-off in the closing run r1 gives at
-most 0.104 mV of drop, well within its 1.5%.
+most 0.104 mV of drop, well within its 1.5%. In release 1.2 it draws
+7.31 mW, with 0.117 mV (0.0065%) of drop in r6.
 
 Scan
 ~~~~

@@ -350,7 +350,11 @@ Sign-off solves the drop at the typical corner on the power of the workload.
 In r1 each SRAM draws the power of its typical Liberty view on the workload
 (2.34 mW, with port 1 idle) plus the 4 mW for each SRAM in the top's
 limits, 6.34 mW in all. Each partition copy draws the 10.67 mW of its own
-run.
+run. From release 1.2 each SRAM's ``clk0`` is gated by its chip select, so
+in r6 the eight SRAMs draw 0.384 mW from their Liberty view besides the
+fixed 32 mW, each partition copy draws 7.31 mW and the whole top
+78.49 mW. The table below is r1's. The drops of r6 are in the table
+of targets in the README and in ``runs/power_1_2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -776,11 +780,10 @@ release 1.2 will come from r3.
 Open items
 ----------
 
-``signoff/pending`` was empty after r1 and r2. In release 1.2 it lists the
-power goals of both levels (104.0 mW at the top and 10.0 mW in the
-partition on the workload) against release 1.1's figures from r2 (128.9 and
-10.67 mW), until a layout meets them. The items below passed their checks
-in r1 but are still open.
+``signoff/pending`` is empty. Release 1.2 added power goals for both
+levels (104.0 mW at the top and 10.0 mW in the partition on the workload),
+which the closing run r6 meets with 78.49 and 7.31 mW. The items
+below passed their checks in r1 but are still open.
 
 .. list-table::
    :header-rows: 1
