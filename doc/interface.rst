@@ -253,9 +253,11 @@ never change that frame.
 Interrupt
 ---------
 
-``IO_apb_irq`` comes straight from a register in the ``apb_clk`` domain. At
-every APB edge the register takes the OR over the six bits of STATUS AND
-IRQ_ENABLE, so the port follows those two registers one APB edge late. It is
+``IO_apb_irq`` comes from a register in the ``apb_clk`` domain, through one
+gate that also holds it low while the APB reset is asserted (outside scan
+mode). At every APB edge the register takes the OR over the six bits of
+STATUS AND IRQ_ENABLE, so the port follows those two registers one APB edge
+late. It is
 a level and stays high until software clears the cause. In the table, a
 write completes at the APB edge W that ends its access phase, and a status
 transfer sets its bits at the APB edge C (see crossing times).
