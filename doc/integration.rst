@@ -773,7 +773,10 @@ release 1.2 will come from r3.
   um, among the APB3 pins. Release 1.2 keeps this shape.
 * Its path from ``S_irq_reg`` through one output buffer meets the 20 ns
   budget with 17.10 ns of setup and 1.44 ns of hold at ss, in both modes,
-  timed on the hand-off netlist, SPEF and resolved SDC.
+  timed on the hand-off netlist, SPEF and resolved SDC. In release 1.2 the
+  path also passes the gate that holds the port low during the APB reset,
+  and r6 gives 16.28 ns of setup in func, 17.34 ns in shift and 1.26 ns of
+  hold in both, timed the same way.
 * The ECO added 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
   delay cells) and moved none.
 
