@@ -141,7 +141,18 @@ twelve sign-off runs took 34.1 s in the top's run.
 Release runs
 ------------
 
-The release runs (``signoff run --release``) of both levels were started on the build of r6 after it ended.
+We then ran ``signoff run --release`` on the build of r6, one level after
+the other, with nothing else running:
+
+::
+
+    SIGNOFF PASS column_module: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS castlegar_bpe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's run took 924 s and the top's 1,260 s. Both add the
+``record`` check, which held every figure to the file that r6 wrote. The
+bench's twelve runs took 34.2 s in the partition's run and 38.2 s in the
+top's, against 40 s.
 
 What is open
 ------------
@@ -156,3 +167,5 @@ What is open
   routing has 0 violations at both levels.
 * The partition is routed at 52.0% with taps, hold cells and the tree, in
   the outline that was sized for 50% at release 1.0 (placed 49.7%).
+* The bench's twelve runs took 34.1 to 38.2 s across r6 and its release
+  runs, against 40 s, so the margin is small.
