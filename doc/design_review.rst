@@ -474,7 +474,8 @@ design as it stands and what is still open.
        partition's, each set timed against the unmodified tree under the
        same load. A gate per station and per message stage cost more than
        it saved and was merged (``runs/power_1_2.rst``). Sign-off
-       ``bench`` measured 34.1 s in the top's run in r6, against 40 s.
+       ``bench`` measured 34.1 s in the top's run of r6 and 34.2 and
+       38.2 s in its release runs, against 40 s.
    * - PWR-5
      - The top catches 26 of 30 mutants against a bar of 26, and 15 of 20
        in control logic against 14. Gate enables change the set of

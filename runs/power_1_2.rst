@@ -165,7 +165,9 @@ of the four merge stations and the turnaround figures. One gate now serves
 each set of stations, and the turnaround figures stay ungated (0.09 mW for
 32 flops). In the partition, one gate for each of the six message stages
 cost 3.3% more simulation than three gates for about 0.12 mW, so three were
-kept. Sign-off measured the twelve runs at 34.1 s in the top's run of r6 and 34.7 s in the partition's run of r5, which built the same partition.
+kept. Sign-off measured the twelve runs at 34.1 s in the top's run of r6, 34.7 s in
+the partition's run of r5, which built the same partition, and 34.2 and
+38.2 s in the release runs of r6, against 40 s.
 
 Tried and dropped
 -----------------
