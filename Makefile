@@ -84,7 +84,7 @@ column-checks: $(COLUMN)/place.done
 	    RESULTS_DIR=$(COLUMN_RESULTS) CHECK_SDC=constraints/column_module.$$mode.sdc \
 	    FAST_LIB=$(FAST_LIB) \
 	    $(PNR_RUN) flow/common/checks.tcl > $(COLUMN)/checks.$$mode.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|PASS|FIGURE)' $(COLUMN)/checks.$$mode.log; \
+	    status=$$?; grep -E '^(FAIL|PASS|FIGURE|SPARES)' $(COLUMN)/checks.$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
@@ -215,7 +215,7 @@ check-floorplan: $(COLUMN)/place.done
 	RESULTS_DIR=$(COLUMN_RESULTS) \
 	ROUTING_TOP=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' $(COLUMN_CONFIG)) \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(COLUMN)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|PASS|ERROR)' $(COLUMN)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E '^(FAIL|PASS|ERROR|SPARES)' $(COLUMN)/check_floorplan.log; exit $$status
 
 ci-flow: column-place column-checks check-floorplan column-equiv
 

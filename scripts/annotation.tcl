@@ -20,12 +20,16 @@ foreach column $columns {
 #    that it loads.
 #  - sram_port1: the read data of the SRAMs' second port, which the wrappers
 #    hold deselected and leave open. The nets have no loads.
+#  - spare: an output of a spare cell, with no net or on a net without loads.
+#    A spare is found by its name (spare_<cluster>_<n>_<cell>), and the name
+#    must end in its own master.
 # Anything else, boundary nets included, fails the run. Note that the report
 # only lists a driver whose own piece of the net lacks parasitics. A copy
 # whose SPEF misses its port nets is therefore seen only at the nets between
 # two copies, not at those that the top drives or loads.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set kinds {tie 0 load 0 sram_port1 0 other 0}
+set kinds {tie 0 load 0 sram_port1 0 spare 0 other 0}
+set spare_cell {(^|/)spare_[^/]+_[0-9]+_(nand2_2|nor2_2|inv_2|mux2_2|xor2_2|a21oi_2|o21ai_2|sdfrtp_1|sdfstp_1|buf_4|dlygate4sd3_1|conb_1)$}
 set others {}
 set section ""
 foreach line [split $annotation \n] {
@@ -43,7 +47,11 @@ foreach line [split $annotation \n] {
     set inputs [llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]
     set outputs [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]
     set master [get_property $cell ref_name]
-    if {$section eq "unannotated" && $net eq "" && $inputs == 0} {
+    if {$section eq "unannotated" && [regexp $spare_cell [get_full_name $cell] -> - spare]
+            && $master eq "sky130_fd_sc_hd__$spare"
+            && ($net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+        set kind spare
+    } elseif {$section eq "unannotated" && $net eq "" && $inputs == 0} {
         set kind tie
     } elseif {$section eq "unannotated" && $net eq "" && $inputs == 1 && $outputs == 1} {
         set kind load
@@ -66,6 +74,7 @@ set reported [expr {[dict get $found unannotated] + [dict get $found "partially 
 set cells [llength [get_cells -hierarchical *]]
 puts [format "FIGURE %s %s %d drivers without parasitics over %d cells: %s" $mode $corner $reported $cells \
     [join [lmap {kind count} $kinds { string cat $kind " " $count }] ", "]]
+puts "SPARES $mode $corner: [dict get $kinds spare] open spare outputs without parasitics"
 if {$listed != $reported} {
     puts "FAIL $mode $corner: $reported drivers reported without parasitics, $listed listed"
     exit 1

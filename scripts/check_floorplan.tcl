@@ -145,12 +145,25 @@ if {[file exists $chain_file]} {
 }
 check [expr {[dict size $chains] == 2}] "[dict size $chains] scan chains (2 wanted)"
 
-set scan_flops 0
+# Spare flops are on no chain. A spare is found by its name, and its name
+# must end in its own master.
+set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    set master_name [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__sdf* $master_name]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} $name -> kind]
+            && $master_name eq "sky130_fd_sc_hd__$kind"} {
+        dict set spare_flops $name 1
+    } else {
+        dict set scan_flops $name 1
     }
 }
+puts "SPARES [dict size $spare_flops] spare flops, kept off the chains"
+
 # Repair may put buffers on a link, so a link is followed back through
 # buffers and delay cells, never through an inverter or logic.
 proc link_source {net} {
@@ -170,27 +183,55 @@ proc link_source {net} {
     return $net
 }
 
-set in_chains 0
+set listed 0
 set broken 0
+set chained {}
 foreach chain [dict keys $chains] {
     set members [dict get $chains $chain]
-    incr in_chains [llength $members]
+    incr listed [llength $members]
+    foreach name $members {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            dict set chained [$inst getName] 1
+        }
+    }
     set previous [[$block findBTerm "I_scan_in\[$chain\]"] getNet]
+    set intact 1
     foreach name $members {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [link_source [[$inst findITerm SCD] getNet]] ne $previous} {
-            incr broken
+            set intact 0
             break
         }
         set previous [[$inst findITerm Q] getNet]
     }
-    if {[link_source [[$block findBTerm "O_scan_out\[$chain\]"] getNet]] ne $previous} {
-        incr broken
+    if {$intact && [link_source [[$block findBTerm "O_scan_out\[$chain\]"] getNet]] ne $previous} {
+        set intact 0
     }
+    incr broken [expr {!$intact}]
     check [expr {![string match *_1buf* [lindex $members end]]}] \
         "chain $chain ends on [lindex $members end]"
 }
-check [expr {$in_chains == $scan_flops && $scan_flops > 0}] "$in_chains of $scan_flops scan flops in chains"
+
+set off_chain {}
+foreach name [lsort [dict keys $scan_flops]] {
+    if {![dict exists $chained $name]} {
+        lappend off_chain $name
+    }
+}
+foreach name [lrange $off_chain 0 9] {
+    puts "  $name is on no chain"
+}
+set in_chains [expr {[dict size $scan_flops] - [llength $off_chain]}]
+check [expr {$in_chains == [dict size $scan_flops] && $listed == $in_chains && $in_chains > 0}] \
+    "$in_chains of [dict size $scan_flops] scan flops in chains, $listed chain entries"
+set chained_spares 0
+foreach name [dict keys $spare_flops] {
+    if {[dict exists $chained $name]} {
+        incr chained_spares
+    }
+}
+check [expr {$chained_spares == 0}] "$chained_spares spare flops in chains"
 check [expr {$broken == 0}] "$broken chains with a broken link"
 
 if {$failures > 0} {

@@ -31,17 +31,24 @@ set failed 0
 set sinks {}
 set unclocked 0
 set tied 0
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set ref [get_property [get_property $pin instance] ref_name]
 
-    # Port 1 clocks of the SRAMs are tied low in the RTL. Any other clock pin
-    # on a tie cell is still a failure.
+    # Port 1 clocks of the SRAMs are tied low in the RTL, and spare flops on
+    # their cluster's tie. A spare is found by its name, and the name must end
+    # in its own master. Any other clock pin on a tie cell is still a failure.
     set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] == 1
             && [get_property [get_property $drivers instance] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
         if {[string match sky130_sram_* $ref] && [get_property $pin lib_pin_name] eq "clk1"} {
             incr tied
+            continue
+        }
+        if {[regexp {(^|/)spare_[^/]+_[0-9]+_(sdfrtp_1|sdfstp_1)/CLK$} $name -> - kind]
+                && $ref eq "sky130_fd_sc_hd__$kind"} {
+            incr spares
             continue
         }
         puts "FAIL $mode $corner: $name is tied to a constant"
@@ -75,6 +82,7 @@ if {$unclocked} {
     set failed 1
 }
 puts "NOTE $mode $corner: $tied SRAM port 1 clock pins tied low, left out"
+puts "SPARES $mode $corner: $spares spare flop clock pins tied low, left out"
 
 proc spread {entries} {
     set late [lmap entry $entries { lindex $entry 2 }]

@@ -87,7 +87,7 @@ handoff-budgets: handoff-views
 	    BUDGET_LIST=$(HANDOFF_REPORTS)/column_module.budget.$(mode).txt \
 	    $(call flat_session,scripts/handoff/budget_placements.tcl,$(mode),$(corner),$(HANDOFF_REPORTS)/placements.$(mode).$(corner).log) \
 	        || status=1; \
-	    grep -E '^(BUDGET|FAIL|PASS)' $(HANDOFF_REPORTS)/placements.$(mode).$(corner).log || status=1;)) \
+	    grep -E '^(BUDGET|FAIL|PASS|SPARES)' $(HANDOFF_REPORTS)/placements.$(mode).$(corner).log || status=1;)) \
 	exit $$status
 
 # RESOLVED SDC

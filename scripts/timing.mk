@@ -48,7 +48,7 @@ define flat_sessions
 	@status=0; start=$$(date +%s); \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	    $(call flat_session,$(1),$(mode),$(corner),$(FLAT_RUN)/$(2).$(mode).$(corner).log) || status=1; \
-	    grep -E '^(FIGURE|FAIL|PASS|NOTE|UNANNOTATED|Error)' $(FLAT_RUN)/$(2).$(mode).$(corner).log || status=1;)) \
+	    grep -E '^(FIGURE|FAIL|PASS|NOTE|SPARES|UNANNOTATED|Error)' $(FLAT_RUN)/$(2).$(mode).$(corner).log || status=1;)) \
 	echo "$(2): $$(( $$(date +%s) - start )) s for $(words $(FLAT_MODES)) modes and $(words $(FLAT_CORNERS)) corners"; \
 	sha256sum --quiet -c $(FLAT_RUN)/inputs.$(2).sha256 || { echo "FAIL $(2): inputs changed during the run"; status=1; }; \
 	exit $$status

@@ -76,13 +76,43 @@ if {[catch {read_sdc $env(CHECK_SDC)} message]} {
 # UNCONSTRAINED ENDPOINTS AND CHECK_SETUP
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
+
+# Spare flops have their clock tied, so their clock pins are unclocked and
+# their inputs unconstrained. Pins of spare flops are left out of those two
+# warnings. Every other warning, pin or line fails.
 with_output_to_variable setup_text {check_setup -verbose}
-set warnings [regexp -all -line {^Warning} $setup_text]
-if {$warnings > 0} {
-    fail "check_setup: [string range $setup_text 0 400]"
-} elseif {[string trim $setup_text] ne ""} {
-    fail "check_setup printed an unexpected report: [string range $setup_text 0 200]"
-} else {
+set spare_warning {^There (is|are) \d+ (unclocked register/latch pins?|unconstrained endpoints?)\.$}
+set warning ""
+set spare_pins 0
+set faults 0
+foreach line [split $setup_text \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+        if {![regexp $spare_warning $warning]} {
+            fail "check_setup: $warning"
+            incr faults
+        }
+        continue
+    }
+    if {$warning eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} {
+        fail "check_setup printed an unexpected line: [string range $line 0 200]"
+        incr faults
+        continue
+    }
+    if {[regexp $spare_warning $warning]
+            && [regexp {^(spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1))/[A-Z_]+$} $pin -> inst kind]
+            && [get_property [get_cells $inst] ref_name] eq "sky130_fd_sc_hd__$kind"} {
+        incr spare_pins
+        continue
+    }
+    if {[incr faults] <= 10} {
+        fail "check_setup: $pin in '$warning'"
+    }
+}
+puts "SPARES $spare_pins spare flop pins left out of check_setup"
+if {$faults == 0} {
     puts "PASS check_setup is clean"
 }
 

@@ -7,18 +7,39 @@ set dbu [$block getDbUnitsPerMicron]
 set band [expr {20 * $dbu}]
 
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match sky130_fd_sc_hd__sdf* $master_name]} {
         continue
     }
+    set name [$inst getName]
+
+    # Spare flops have their clock and scan enable tied and stay off the
+    # chains. Only the name pattern with its own master counts as a spare.
+    if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} $name -> kind]
+            && $master_name eq "sky130_fd_sc_hd__$kind"} {
+        incr spares
+        continue
+    }
+
     # A falling-edge flop would need a lockup latch, which no chain has.
     if {[regexp {_(rtn|bbn)_} $master_name]} {
-        error "scan stitch: [$inst getName] is a falling-edge flop"
+        error "scan stitch: $name is a falling-edge flop"
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        error "scan stitch: $name has no clock net"
+    }
+    foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] in {HI LO}} {
+            error "scan stitch: $name has its clock tied to [[$iterm getInst] getName]"
+        }
     }
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
 }
+puts "scan stitch: $spares spare flops left out of the chains"
 if {[llength $flops] < 4} {
     error "scan stitch: only [llength $flops] scan flops found"
 }

@@ -117,14 +117,59 @@ foreach bterm [$block getBTerms] {
 verdict 1 "pin sides checked for [llength [$block getBTerms]] ports"
 
 # SCAN FLOPS
+# Every scan flop of the top is on chain 8 or 9 of the order that the stitch
+# wrote beside the database. Spare flops are on no chain. A spare is found by
+# its name, and its name must end in its own master.
+set order_file [file join [file dirname $::env(CHECK_DB)] scan_order.txt]
+set chained {}
+set entries 0
+set strangers 0
+if {[file exists $order_file]} {
+    set handle [open $order_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign $line chain position name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $chain ni {8 9}} {
+            if {[incr strangers] <= 10} {
+                puts "  scan order entry '$line' is no top flop on chain 8 or 9"
+            }
+            continue
+        }
+        dict set chained [$inst getName] $chain
+        incr entries
+    }
+    close $handle
+    verdict [expr {$strangers == 0}] "$strangers scan order entries that are no top flop on chain 8 or 9"
+} else {
+    verdict 0 "no scan order $order_file"
+}
+
 set plain 0
 set scan 0
+set spares 0
+set chained_spares 0
+set off_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [$inst getName]
     if {[regexp {^sky130_fd_sc_hd__df} $master]} { incr plain }
-    if {[regexp {^sky130_fd_sc_hd__sdf} $master]} { incr scan }
+    if {![regexp {^sky130_fd_sc_hd__sdf} $master]} continue
+    if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} $name -> kind] && $master eq "sky130_fd_sc_hd__$kind"} {
+        incr spares
+        if {[dict exists $chained $name]} { incr chained_spares }
+        continue
+    }
+    incr scan
+    if {![dict exists $chained $name]} { lappend off_chain $name }
 }
+puts "SPARES $spares spare flops, kept off the chains"
 verdict [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
+foreach name [lrange [lsort $off_chain] 0 9] {
+    puts "  $name is on no chain"
+}
+verdict [expr {[llength $off_chain] == 0 && $entries == $scan}] \
+    "[expr {$scan - [llength $off_chain]}] of $scan scan flops on chains 8 and 9, $entries chain entries"
+verdict [expr {$chained_spares == 0}] "$chained_spares spare flops in chains"
 
 # UTILIZATION OF THE TOP'S ROWS
 set row_area 0.0

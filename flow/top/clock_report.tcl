@@ -72,7 +72,22 @@ proc middle {pin} {
 }
 
 # GROUPS
+# A spare flop's clock pin is on its cluster's tie and is counted apart. A
+# spare is found by its name, and its name must end in its own master.
+proc spare_on_tie {pin} {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {![regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} [get_full_name $cell] -> kind]
+            || $ref ne "sky130_fd_sc_hd__$kind"} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    expr {[llength $drivers] == 1
+        && [get_property [get_property $drivers instance] ref_name] eq "sky130_fd_sc_hd__conb_1"}
+}
+
 set groups {core {} apb {} sram {} column {}}
+set spares 0
 foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
     if {![string match sky130_fd_sc_hd__sdf* [get_property $cell ref_name]]} {
@@ -84,10 +99,13 @@ foreach pin [get_pins -hierarchical */CLK] {
         dict lappend groups core $pin
     } elseif {$name eq "apb_clk"} {
         dict lappend groups apb $pin
+    } elseif {[spare_on_tie $pin]} {
+        incr spares
     } else {
         puts "FAIL [get_full_name $pin] has no clock"
     }
 }
+puts "SPARES $spares spare flop clock pins on their ties, left out"
 foreach cell [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
     foreach pin {clk0} {
         set pin [get_pins [get_full_name $cell]/$pin]

@@ -10,11 +10,21 @@ source [file join [file dirname [info script]] clock_port.tcl]
 # FLOPS BY CLOCK
 set chain_clock {8 IO_core_clk 9 IO_apb_clk}
 set members {8 {} 9 {}}
+set spares 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match sky130_fd_sc_hd__sdf* $master_name]} {
         continue
     }
+
+    # Spare flops have their clock and scan enable tied and stay off the
+    # chains. Only the name pattern with its own master counts as a spare.
+    if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} [$inst getName] -> kind]
+            && $master_name eq "sky130_fd_sc_hd__$kind"} {
+        incr spares
+        continue
+    }
+
     # A falling-edge flop would need a lockup latch, which no chain has.
     if {[regexp {_(rtn|bbn)_} $master_name]} {
         error "scan stitch: [$inst getName] is a falling-edge flop"
@@ -33,6 +43,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict lappend members $chain [list $inst $x $y]
 }
+puts "scan stitch: $spares spare flops left out of the chains"
 
 proc distance {x0 y0 x1 y1} {
     expr {abs($x0 - $x1) + abs($y0 - $y1)}

@@ -117,7 +117,7 @@ top-check: $(TOP)/place.done
 	    MAX_ROUTING_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER = //p' $(TOP_CONFIG)) \
 	    PLACE_DENSITY=$$(sed -n 's/^export PLACE_DENSITY = //p' $(TOP_CONFIG)) \
 	    $(PNR_RUN) flow/top/check.tcl > $(TOP_CHECK_LOG) 2>&1; \
-	    status=$$?; grep -E '^(FAIL|ERROR)|^PASS all' $(TOP_CHECK_LOG); exit $$status
+	    status=$$?; grep -E '^(FAIL|ERROR|SPARES)|^PASS all' $(TOP_CHECK_LOG); exit $$status
 
 # PICTURE
 top-picture: $(TOP)/place.done
@@ -164,7 +164,7 @@ top-clocks: $(TOP)/cts.done
 	    COLUMN_LIB=$(COLUMN_ABSTRACT)/column_module_$$corner.lib \
 	    $(PNR_RUN) flow/top/clock_report.tcl > $(TOP_CLOCK_LOG).$$corner.log 2>&1 \
 	        || { tail -20 $(TOP_CLOCK_LOG).$$corner.log; exit 1; }; \
-	    sed -n '/^corner/,/^PASS apb/p' $(TOP_CLOCK_LOG).$$corner.log; \
+	    awk '/^corner/ {shown = 1} shown || /^(FAIL|SPARES)/ {print} /^PASS apb/ {shown = 0}' $(TOP_CLOCK_LOG).$$corner.log; \
 	done; ! grep -q '^FAIL' $(TOP_CLOCK_LOG).*.log
 
 TOP_LOGS := $(TOP)/orfs/logs/sky130hd/castlegar_bpe_top/base

@@ -45,17 +45,30 @@ proc edge_values {pin property} {
 # The middle of early and late at every register of the copy, as the
 # partition's own budgets count from its mean arrival.
 set registers [all_registers -clock_pins -edge_triggered]
+# Spare flops have their clock pin tied and no arrival, so they are counted
+# apart. Any other register without a finite arrival fails.
 foreach column $columns {
     set middles {}
+    set spares 0
     foreach pin $registers {
-        if {[string match $column/* [get_full_name $pin]]} {
-            set late [get_property $pin arrival_max_rise]
-            set early [get_property $pin arrival_min_rise]
-            if {[string is double -strict $late] && [string is double -strict $early]} {
-                lappend middles [expr {($late + $early) / 2}]
-            }
+        set name [get_full_name $pin]
+        if {![string match $column/* $name]} {
+            continue
         }
+        if {[string match $column/spare_* $name]} {
+            incr spares
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]
+            || abs($late) == Inf || abs($early) == Inf} {
+            puts "FAIL $mode $corner $name: no clock arrival"
+            exit 1
+        }
+        lappend middles [expr {($late + $early) / 2}]
     }
+    puts "SPARES $mode $corner $column: $spares spare clock pins left out"
     if {![llength $middles]} {
         puts "FAIL $mode $corner $column: no clocked register found"
         exit 1
