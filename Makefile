@@ -26,6 +26,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# SPARE COUNT
+# $(call spare_check,PLAN,DATABASE,LOG)
+define spare_check
+	SPARE_PLAN=$(1) CHECK_DB=$(2) $(PNR_RUN) scripts/spare_check.tcl > $(3) 2>&1 \
+	    || { grep -E '^(FAIL|cluster|spares)' $(3) | head -40; exit 1; }
+	@grep -E '^(spares|PASS)' $(3)
+endef
+
 # COLUMN PARTITION
 COLUMN := $(BUILD)/column_module
 COLUMN_RTL ?= rtl/column_module.sv $(sort $(wildcard rtl/column_*_block.sv) $(wildcard rtl/cell_*.sv))
@@ -68,10 +76,13 @@ column-place: $(COLUMN)/place.done
 
 $(COLUMN)/place.sha256: $(COLUMN)/floorplan.done FORCE
 	$(call content_stamp,$@,$(COLUMN)/floorplan.sha256 flow/column/post_global_place.tcl \
-	    flow/column/port_cells.tcl flow/column/port_cells_fix.tcl flow/common/scan_stitch.tcl)
+	    flow/column/port_cells.tcl flow/column/port_cells_fix.tcl flow/common/scan_stitch.tcl \
+	    flow/common/spares.tcl flow/column/spares.tcl flow/column/spare_plan.tcl flow/common/tie_padding.tcl \
+	    flow/column/pre_detail_place.tcl)
 
 $(COLUMN)/place.done: $(COLUMN)/place.sha256
 	$(COLUMN_FLOW) do-place
+	$(call spare_check,flow/column/spare_plan.tcl,$(COLUMN_RESULTS)/3_place.odb,$(COLUMN)/spares.place.log)
 	RESULTS_DIR=$(COLUMN_RESULTS) $(PNR_RUN) flow/common/write_def.tcl > $(COLUMN)/write_def.log 2>&1
 	touch $@
 
@@ -132,6 +143,7 @@ $(COLUMN)/cts.sha256: $(COLUMN)/place.done FORCE
 
 $(COLUMN)/cts.done: $(COLUMN)/cts.sha256
 	$(COLUMN_FLOW) do-cts
+	$(call spare_check,flow/column/spare_plan.tcl,$(COLUMN_RESULTS)/4_cts.odb,$(COLUMN)/spares.cts.log)
 	$(call column_timing,cts,$(COLUMN_RESULTS)/4_cts.odb,placement)
 	touch $@
 
@@ -162,6 +174,7 @@ column-final: $(COLUMN)/final.done $(COLUMN)/abstract.done $(COLUMN)/column_modu
 
 $(COLUMN)/final.done: $(COLUMN)/route.done flow/column/extract.tcl flow/common/gds_pins.py
 	$(COLUMN_FLOW) do-finish do-gds
+	$(call spare_check,flow/column/spare_plan.tcl,$(COLUMN_RESULTS)/6_final.odb,$(COLUMN)/spares.final.log)
 	@mkdir -p $(COLUMN_FINAL)
 	cp $(COLUMN_RESULTS)/6_final.def $(COLUMN_FINAL)/column_module.def
 	cp $(COLUMN_RESULTS)/6_final.v $(COLUMN_FINAL)/column_module.v

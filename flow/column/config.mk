@@ -35,6 +35,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/column/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/column/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/column/port_cells_fix.tcl
 
 # CLOCK TREE

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] .. common tie_padding.tcl]
 source [file join [file dirname [info script]] bus_plan.tcl]
 
 # LAYERS OF THE LONG BUSES

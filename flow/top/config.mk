@@ -63,7 +63,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # netlist still has synthesis's reset net whole.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/reset_branch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
 
 # CLOCK TREE
 # The flow's constraints leave IO_scan_en and IO_scan_mode free, so that the

@@ -83,10 +83,12 @@ top-place: $(TOP)/place.done
 
 $(TOP)/place.sha256: $(TOP)/floorplan.done FORCE
 	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/pin_table.tcl flow/top/release_regions.tcl \
-	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/top/tie_padding.tcl)
+	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/common/tie_padding.tcl \
+	    flow/common/spares.tcl flow/top/spares.tcl flow/top/spare_plan.tcl)
 
 $(TOP)/place.done: $(TOP)/place.sha256
 	$(TOP_FLOW) do-place
+	$(call spare_check,flow/top/spare_plan.tcl,$(TOP_RESULTS)/3_place.odb,$(TOP)/spares.place.log)
 	tclsh flow/top/scan_chains.tcl $(TOP_RESULTS)/scan_order.txt $(COLUMN_RESULTS)/scan_chains.txt \
 	    $(TOP)/scan_chains.txt $(TOP)/scan_order.txt
 	$(TOP_ENV) $(PNR_RUN) flow/top/write_def.tcl > $(TOP)/write_def.log 2>&1 || (tail -20 $(TOP)/write_def.log; exit 1)
@@ -143,6 +145,7 @@ $(TOP)/cts.sha256: $(TOP)/place.done FORCE
 
 $(TOP)/cts.done: $(TOP)/cts.sha256
 	$(TOP_FLOW) do-cts
+	$(call spare_check,flow/top/spare_plan.tcl,$(TOP_RESULTS)/4_cts.odb,$(TOP)/spares.cts.log)
 	touch $@
 
 # CLOCK ARRIVALS
@@ -173,7 +176,7 @@ TOP_REPORTS := $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base
 # GLOBAL ROUTE
 # met1 to met5, then antenna repair on the global routes.
 .PHONY: top-grt top-route top-final top-final-picture
-$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/tie_padding.tcl flow/common/power_recovery.tcl \
+$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
     flow/top/bus_layers.tcl flow/top/bus_plan.tcl tools/net_layers.tcl
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
@@ -204,6 +207,7 @@ TOP_SOURCES := rtl constraints flow tools Makefile
 
 $(TOP)/final.done: $(TOP)/route.done $(COLUMN_GDS)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call spare_check,flow/top/spare_plan.tcl,$(TOP_RESULTS)/6_final.odb,$(TOP)/spares.final.log)
 	@mkdir -p $(TOP)/final
 	$(TOP_ENV) $(PNR_RUN) flow/top/final.tcl > $(TOP)/final/final.log 2>&1 || (tail -20 $(TOP)/final/final.log; exit 1)
 	$(TOP_FLOW) do-gds

@@ -1,0 +1,147 @@
+# SPARE COUNT
+# Every planned spare must be present with its own master, its inputs on its
+# cluster's tie, its outputs open and its dont-touch mark, and lie within
+# reach of the registers or pins that its region was found from.
+source [file join [file dirname [info script]] .. flow common spares.tcl]
+source $env(SPARE_PLAN)
+read_db $env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+# Distance limits in um: the APB group must be within 60 um of the APB
+# registers, other clusters within 100 um of their region.
+set reach(apb) 60
+set reach(general) 100
+
+proc region_points {query} {
+    set block [ord::get_db_block]
+    set points {}
+    switch -- [lindex $query 0] {
+        registers {
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {![string match spare_* $name] && [regexp -- [lindex $query 1] $name] && [spare_is_register $inst]} {
+                    lappend points [$inst getLocation]
+                }
+            }
+        }
+        pins {
+            lassign [lrange $query 1 2] inst_name pattern
+            foreach iterm [[$block findInst $inst_name] getITerms] {
+                if {[regexp -- $pattern [[$iterm getMTerm] getName]]} {
+                    lassign [$iterm getAvgXY] found x y
+                    if {$found} {
+                        lappend points [list $x $y]
+                    }
+                }
+            }
+        }
+    }
+    return $points
+}
+
+# EXPECTED SPARES
+set expected {}
+set total_cells 0
+set total_area 0.0
+set total_flops 0
+foreach entry $spare_plan {
+    lassign $entry cluster kind query
+    set points [region_points $query]
+    if {[llength $points] == 0} {
+        fail "$cluster: no register or pin matches its region"
+        continue
+    }
+    set cells [spare_cluster_cells $cluster $kind]
+    set ties {}
+    foreach cell $cells {
+        lassign $cell name master_name tie
+        if {$master_name eq "conb_1"} {
+            dict set ties $tie $name
+        }
+    }
+    set area 0.0
+    set farthest 0.0
+    set flops 0
+    foreach cell $cells {
+        lassign $cell name master_name tie
+        dict set expected $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "$name missing"
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master getName] ne "${::spare_library}__$master_name"} {
+            fail "$name is [$master getName]"
+        }
+        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
+            fail "$name is [$inst getPlacementStatus]"
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set is_flop [string match sdf* $master_name]
+        incr flops $is_flop
+        if {[$inst isDoNotTouch] == $is_flop} {
+            fail "$name dont-touch is [$inst isDoNotTouch]"
+        }
+
+        # Ties and open outputs
+        set tie_inst [$block findInst [dict get $ties $tie]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                set want [spare_tie_level $pin]
+                if {$net eq "NULL" || $tie_inst eq "NULL" || [[$tie_inst findITerm $want] getNet] ne $net} {
+                    fail "$name/$pin is not on [dict get $ties $tie]/$want"
+                }
+            } elseif {[$iterm isOutputSignal] && $master_name ne "conb_1"} {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    fail "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+                }
+            }
+        }
+
+        # Reach
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach point $points {
+            set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+        }
+    }
+    if {$farthest > $reach($kind)} {
+        fail "$cluster: a spare lies [format %.1f $farthest] um from its region, over $reach($kind) um"
+    }
+    puts [format "cluster %-9s %3d cells %2d flops %7.1f um2, farthest %5.1f um from its region" \
+        $cluster [llength $cells] $flops $area $farthest]
+    incr total_cells [llength $cells]
+    incr total_flops $flops
+    set total_area [expr {$total_area + $area}]
+}
+
+# UNPLANNED SPARES
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+        fail "[$inst getName] is not in the plan"
+    }
+}
+
+puts [format "spares %d cells, %d flops, %.1f um2 in %d clusters" $total_cells $total_flops $total_area [llength $spare_plan]]
+if {$failures > 0} {
+    puts "FAIL spares: $failures faults in $env(CHECK_DB)"
+    exit 1
+}
+puts "PASS spares in $env(CHECK_DB)"
