@@ -274,3 +274,4 @@ signoff:
 	echo "make signoff: every level and every check passed"
 -include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/spares.mk

@@ -780,6 +780,302 @@ release 1.2 will come from r3.
 * The ECO added 66 cells (12 flops, 41 gates, 2 port buffers and 11 hold
   delay cells) and moved none.
 
+Metal-only changes
+------------------
+
+Release 1.3 places spare cells at both levels, so that a later functional
+change can be made in the metal layers alone on the released base layers.
+The RTL, the pins, both outlines and every target are those of release 1.2.
+The spares are not in the RTL, so the synthesized cell counts leave them out
+and sign-off's equivalence check compares them with nothing.
+
+Every spare is named ``spare_<cluster>_<n>_<cell>``, where ``<cell>`` is the
+``sky130_fd_sc_hd`` cell without its prefix (``spare_apb_17_sdfstp_1``), and
+scripts find spares by that pattern. A cluster holds one of two mixes. The
+APB group ``apb`` lies within 60 um of the APB registers and is sized from
+release 1.1's interrupt. Every other cluster is a general one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - general cluster
+     - APB group
+     - use
+   * - ``sdfrtp_1``, ``sdfstp_1``
+     - 1, 1
+     - 6, 6
+     - registers that reset to 0 and to 1, with scan pins
+   * - ``mux2_2``
+     - 1
+     - 10
+     - register load, read select
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 4, 2, 2
+     - 12, 8, 8
+     - logic and polarity
+   * - ``xor2_2``
+     - 1
+     - 4
+     - compare, parity
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1, 1
+     - 4, 4
+     - AND-OR terms
+   * - ``buf_4``
+     - 1
+     - 2
+     - drive
+   * - ``dlygate4sd3_1``
+     - 1
+     - 12
+     - hold
+   * - ``conb_1``
+     - 1
+     - 4
+     - the cluster's ties
+   * - all
+     - 17 cells, 176.4 um2
+     - 80 cells, 943.4 um2
+     -
+
+Every input of a spare is tied through its cluster's ``conb_1``. Reset and
+set pins go to the high output and all other inputs to the low one, clock
+pins included, and outputs are left open. Spare flops are unclocked and on
+no scan chain. The logic spares are marked dont-touch, and
+the flops are not, because a dont-touch flop stops the clock tree builder.
+
+Where the spares lie, with the leaf nets of each clock and clock gate within
+reach of each cluster, is generated from the routed layouts by ``make
+spare-report`` (``scripts/spare_report.tcl``) and listed under Spares of the
+partition and Spares of the top below. The head of each generated file names
+the database that it was read from. At this commit that is a trial build of
+release 1.3 from the working tree, not yet its closing run, so the tables
+must be generated again once the closing run has routed both levels.
+
+Rules for a change
+~~~~~~~~~~~~~~~~~~
+
+A change is first made in the RTL and resynthesized, and the new netlist says
+which registers and gates it needs. It is then built from spares on the
+released layout and checked against that netlist.
+
+* Each new cell comes from the cluster nearest to what it joins and stays
+  within 60 um of the register or pin that it serves, as in release 1.1.
+  Take a signal from a copy near the cluster rather than from its far
+  driver. In release 1.1's run e1 a new gate 0.4 pF of wire away from its
+  source cost 2.2 ns.
+* A used spare's inputs are taken off its tie and connected. Inputs that the
+  new function does not need stay tied, and unused spares keep all their
+  ties.
+* The spares hold NAND, NOR, inverters, one XOR and the two AND-OR forms.
+  Any other gate of the new netlist is built from them, and a ``mux2_2``
+  with one input on a tie makes a 2-input AND or OR in one cell.
+* A change in the partition changes all four copies, because one master
+  serves them.
+
+A spare flop takes its clock as follows:
+
+* It takes a leaf net of the clock gate that the new register has in the
+  resynthesized netlist, or a free-running leaf of its own clock when that
+  register has no gate, and never a leaf only because it is the nearest.
+  Most of the partition's leaves are behind gates, and at the top the APB
+  group lies among leaves of both clocks, where a register on the wrong
+  clock fails the crossing check.
+* The tables list the leaves within 100 um of each cluster. A branch of
+  100 um on met3 adds about 21 fF to the leaf (0.215 fF/um in the platform's
+  wire model), the load of about nine ``sdfrtp_1`` clock pins (2.34 fF at
+  ss), so the leaf's own flops must be timed again after the change.
+* The partition's arrivals are timed on the partition alone, from
+  ``I_core_clk``. In flat timing the top's arrival at each copy's clock pin
+  comes on top of them.
+
+The register's reset value sets the cell:
+
+* A register that resets to 0 takes ``sdfrtp_1``, with ``RESET_B`` on the
+  reset net that the register has in the new netlist.
+* A register that resets to 1 takes ``sdfstp_1``, with ``SET_B`` on that
+  net.
+* A register is never stored as its complement through inverters, because
+  sign-off's equivalence check compares each register's reset and set.
+
+Scan and hold:
+
+* A new register joins the chain of its own clock by rewiring its scan pins.
+  Its ``SCE`` goes to the scan enable that its chain neighbours use, its
+  ``SCD`` to the ``Q`` of the flop that it follows, and its ``Q`` to the
+  ``SCD`` of the flop that followed that one. It follows a chain's first
+  flop and never heads a chain, since the scan input's delay cells are
+  fitted to the first flop (release 1.1's run e2). The chain files that the
+  scan shift check reads must then be updated with the new lengths.
+* No chain may mix clocks or end on a synchronizer's first stage.
+* A metal-only change cannot add a buffer, so hold is fixed with the
+  cluster's ``dlygate4sd3_1`` between the driver and the pin that misses,
+  and a long wire is driven by the cluster's ``buf_4``.
+
+Worked example: release 1.1's interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took the interrupt of release 1.1 (``runs/eco_1_1.rst``, Cells and nets)
+as a change of the size that the APB group is meant to hold, and mapped it
+on paper onto the group's spares. The ECO added 12 scan flops, 41 gates,
+2 port buffers and 11 hold delay cells. Every one of the 12 flops resets to
+0 on its domain's reset, and none sits behind a clock gate. Release 1.2
+folded these registers into the RTL, and in the layout that the tables come
+from ``S_event_pending[5]`` and ``S_figure_hold[61]`` sit on the
+free-running ``core_clk`` leaf ``clknet_leaf_233_IO_core_clk`` and the ten
+``apb_clk`` registers on free-running ``apb_clk`` leaves.
+
+The clocks of the new flops therefore come from the ``apb`` table below:
+
+* The two ``core_clk`` flops take free-running leaves 21 to 23 um from the
+  group's centre, ``clknet_leaf_232_IO_core_clk`` to
+  ``clknet_leaf_234_IO_core_clk``, which hold 6 or 7 flops each. The leaf
+  at 54.6 um is behind ``U_stat_perf_module.U_record_cell_clkgate``, which
+  is open in 0.2% of the workload's cycles, so a flop there would load
+  only when the performance figures do.
+* ``apb_clk`` has no clock gate. Its four leaves within 22 um of the
+  centre (``clknet_leaf_3_IO_apb_clk``, ``clknet_leaf_4_IO_apb_clk``,
+  ``clknet_leaf_8_IO_apb_clk`` and ``clknet_leaf_9_IO_apb_clk``) hold 19 to
+  23 flops each. The ten flops are shared out among them, so that no leaf
+  grows by more than three pins.
+
+Only 9 of the 41 gates are muxes. The other 32 (``a21o``, ``and2``,
+``and3``, ``a22o`` and the rest) have no spare of their own and were built
+from the spare kinds, with inverted signals pushed through where that saves
+a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the change
+     - release 1.1 gates
+     - spare cells
+   * - frame event on the core side
+     - ``or2``, ``a21o``, ``mux2``
+     - 1 ``nor2_2``, 2 ``inv_2``, 1 ``a21oi_2``, 1 ``mux2_2``
+   * - two agreeing samples and the commit
+     - ``and2b``, 2 ``mux2``, ``xnor2``, ``and2``, ``and3``
+     - 1 ``nand2_2``, 3 ``nor2_2``, 3 ``inv_2``, 1 ``xor2_2``, 2 ``mux2_2``
+   * - decode of STATUS and IRQ_ENABLE
+     - 2 ``nor3``, ``and4bb``, ``nor4b``, 2 ``and3``
+     - 5 ``nand2_2``, 6 ``nor2_2``, 1 ``inv_2``
+   * - writes and STATUS bit 5
+     - ``and4``, ``and2``, ``and3``, ``and2b``, ``a21o``
+     - 7 ``nand2_2``, 3 ``nor2_2``, 1 ``inv_2``
+   * - IRQ_ENABLE
+     - 6 ``mux2``
+     - 6 ``mux2_2``
+   * - interrupt
+     - 3 ``a22o``, ``or3``
+     - 7 ``nand2_2``, 2 ``a21oi_2``
+   * - read data and PSLVERR
+     - ``nand2``, 2 ``and2``, ``and3``, 5 ``a21o``, ``a211o``, ``and2b``
+     - 13 ``nand2_2``, 5 ``nor2_2``, 7 ``inv_2``, 1 ``a21oi_2``
+   * - all
+     - 41
+     - 79: 33 ``nand2_2``, 18 ``nor2_2``, 14 ``inv_2``, 4 ``a21oi_2``,
+       1 ``xor2_2``, 9 ``mux2_2``
+
+The group's other spares can stand in for part of the rest. An ``o21ai_2``
+with ``B1`` tied high is a NOR, an ``xor2_2`` with one input tied high is an
+inverter, and the tenth ``mux2_2``, with one data input tied low, makes the
+IRQ_ENABLE write strobe in place of an inverter and a NOR. Against the group
+the change then comes out as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - in the group
+     - taken
+     - left
+     - still needed
+   * - ``sdfrtp_1``
+     - 6
+     - 6
+     - 0
+     - 6
+   * - ``sdfstp_1``
+     - 6
+     - 0
+     - 6
+     - 0
+   * - ``mux2_2``
+     - 10
+     - 10
+     - 0
+     - 0
+   * - ``nand2_2``
+     - 12
+     - 12
+     - 0
+     - 21
+   * - ``nor2_2``, and ``o21ai_2`` as NOR
+     - 8 and 4
+     - 12
+     - 0
+     - 5
+   * - ``inv_2``, and ``xor2_2`` as inverter
+     - 8 and 3
+     - 11
+     - 0
+     - 2
+   * - ``xor2_2`` as XOR
+     - 1 of the 4
+     - 1
+     - 0
+     - 0
+   * - ``a21oi_2``
+     - 4
+     - 4
+     - 0
+     - 0
+   * - ``dlygate4sd3_1``
+     - 12
+     - 11
+     - 1
+     - 0
+   * - ``buf_4``, as the two port buffers
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``conb_1``
+     - 4
+     - 0
+     - 4, as the ties of the unused inputs
+     - 0
+
+The APB group therefore does not hold a change of release 1.1's size. It
+holds the muxes, the delay cells and the port buffers, with one delay cell
+left. The twelve flops all reset to 0, and the group has six ``sdfrtp_1``,
+while its six ``sdfstp_1`` stay unused. The 32 other gates need 69 cells of
+the spare kinds against the 40 small gates and one mux that the group
+offers. Six flops and 28 gates are missing. The nearest general clusters
+are ``wrap1`` and ``pix0``, 940 and 991 um from the group's centre
+(Manhattan distance between the centres in the top's spare table), far
+beyond the 60 um that release 1.1's cells kept from what they joined. Such
+a change needs six more ``sdfrtp_1`` and about 21 ``nand2_2``, 5
+``nor2_2`` and 2 ``inv_2`` more in the group.
+
+Changes of the kinds that the group was planned for are smaller. An APB
+control bit with its read path takes one flop, a mux for its load, one or
+two gates into the read multiplexer and a delay cell, and a new STATUS
+event takes about five flops on the two clocks with their handshake gates.
+The group holds two or three such changes at once. Release 1.1's whole
+interrupt, with its new port, needs the group enlarged as above.
+
+Spares of the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: spares_column_module.rst
+
+Spares of the top
+~~~~~~~~~~~~~~~~~
+
+.. include:: spares_castlegar_bpe_top.rst
+
 Open items
 ----------
 

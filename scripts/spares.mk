@@ -1,0 +1,34 @@
+# SPARE CELLS
+# The spare clusters of each routed level and the clock leaves within reach of
+# each, written to doc/ as the generated tables that the integration notes
+# include. The target reads the layouts as they stand and builds nothing, so a
+# missing database or parasitics file fails it.
+SPARE_REACH := 100
+SPARE_COLUMN_DB ?= $(COLUMN_RESULTS)/6_final.odb
+SPARE_COLUMN_SPEF ?= $(COLUMN_FINAL)/column_module.slow.spef
+SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SPARE_TOP_SPEF ?= $(TOP)/final/castlegar_bpe_top.slow.spef
+SPARE_TOP_LIBS ?= $(SLOW_LIB) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(COLUMN_ABSTRACT)/column_module_slow.lib
+
+# $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS)
+define spare_report
+	@output=$$(SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_SPEF=$(3) SPARE_LIBS="$(strip $(4))" \
+	    SPARE_SDC=constraints/$(1).func.sdc SPARE_CLOCKS="$(5)" SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_OUT=doc/spares_$(1).rst $(PNR_RUN) scripts/spare_report.tcl 2>&1); \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! echo "$$output" | grep -q '^PASS'; then \
+	    echo "$$output" | tail -20; echo "spare report $(1): FAIL (exit $$status)"; exit 1; \
+	fi; \
+	echo "$$output" | grep '^PASS'
+endef
+
+.PHONY: spare-report spare-report-column spare-report-top
+
+spare-report: spare-report-column spare-report-top
+
+spare-report-column:
+	$(call spare_report,column_module,$(SPARE_COLUMN_DB),$(SPARE_COLUMN_SPEF),$(SLOW_LIB),core_clk)
+
+spare-report-top:
+	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk)
