@@ -44,6 +44,17 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
 * The top delivers each partition's clock pin early by that insertion, so
   the partitions' flops arrive with the top's own. The top's tree keeps
   0.3 ns of skew.
+* The tree builder balances on its own wire estimates, and the top's
+  branches that cross a partition or run the length of the front-end
+  channel arrive late once routed, because they detour through the
+  channels. In the trial build s2 they put the latest ``core_clk`` pin at
+  6.040 ns (late arrival at ss), over the budget. After global routing,
+  ``flow/top/clock_trim.tcl`` therefore upsizes, one step at a time, the
+  weakest tree buffer on the way to the latest top flop, until no top flop
+  lies more than 0.15 ns after the median on the global routes, and setup
+  and hold are then repaired again. In the trial build s6 it upsized 4
+  buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
+  both levels.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree
@@ -477,6 +488,16 @@ record of r3.
 
 No chain mixes clocks or ends on a synchronizer's first stage. ``make
 scan-shift`` flushes every chain of the routed netlists.
+
+Release 1.3 adds spare flops, 44 at the top and 8 in each partition
+(``sdfrtp_1`` and ``sdfstp_1``). Their clock, data, scan input and scan
+enable pins are tied low and their reset or set pin high, so they are
+unclocked, load no clock tree and are on no chain. They are created after
+the scan stitch. The stitch, the floorplan checks, the clock tree reports
+and flat timing count them on lines of their own and fail on any other flop
+that is off a chain or has a tied clock. A metal-only change that uses a
+spare flop gives it a leaf of its own clock and joins it to a chain of that
+clock (integration notes, Metal-only changes).
 
 Timing exceptions
 -----------------

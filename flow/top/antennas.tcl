@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/common/power_recovery.tcl
 # Hold repair on the global routes runs after the last slew repair, and one of
 # its buffers drove 570 um of wire at 1.7 ns. Slews are repaired once more.
 global_route -start_incremental
+source [file join [file dirname [info script]] clock_trim.tcl]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # PARTITION CLOCK PINS
