@@ -445,6 +445,9 @@ the first stages of ``cell_sync2`` and ``cell_rstsync`` and the first samples
 of the APB handshakes. In r1 the stitch puts 106,894 um between the
 neighbouring flops of chain 8.
 
+The 44 spare flops of the top and the 8 of each partition are created after
+the stitch and are on no chain (see Spare cells).
+
 ``make top-place`` writes the order for the scan-shift simulation to
 ``build/castlegar_bpe_top/scan_order.txt`` (chain, position from the scan
 input, flop) and the lengths to ``scan_chains.txt`` beside it. The layout
@@ -567,6 +570,59 @@ partition's and the SRAMs' layouts. The pin shapes of every cell are copied
 from datatype 16 to 20 in the GDS, so that the top's wires that end on a
 partition pin meet drawn metal. ``make top-final`` also times both modes at
 both corners on the extracted parasitics.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 places 17 clusters of spare cells at the top for later
+metal-only changes: the APB group of 80 cells and 16 general clusters of 17
+cells each. How a change uses them is described in the integration notes
+(Metal-only changes). ``flow/top/spare_plan.tcl`` names the regions, and
+each is found by query from the unit's own registers after global
+placement, at the median of their locations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - region
+     - registers or pins queried
+   * - ``apb``
+     - APB block, west strip
+     - every register of ``U_cpu_apb_module``
+   * - ``pix0``, ``pix1``
+     - pixel input, front-end channel
+     - the western and eastern half of ``U_pix_pixel_module``'s registers
+   * - ``census0`` to ``census2``
+     - census cost unit, front-end channel
+     - thirds of ``U_cost_census_module``'s registers along x
+   * - ``seq``
+     - sequencer, front-end channel
+     - the sequencer's own registers, stations left out
+   * - ``station0`` to ``station3``
+     - north spine, above each column
+     - column i's load station and message-store merge station
+   * - ``depth0``, ``depth1``
+     - south spine
+     - the depth merge stations of columns 0 and 1, and of 2 and 3
+   * - ``fifo``, ``out``
+     - east strip
+     - the depth FIFO's storage and pointers, and its output registers
+   * - ``wrap0``
+     - east strip, on the wrap's route
+     - column 3's ``O_right_*`` pins, 30 um east of them
+   * - ``wrap1``
+     - west strip
+     - the wrap register file
+
+The clusters are created after the scan stitch, so no chain takes a spare,
+and detailed placement legalizes them with the tie padding of the other
+stages. Fill and decap come after them. ``scripts/spare_check.tcl`` checks
+every spare after placement, the tree and routing, and requires the APB
+group within 60 um of an APB register and every other cluster within
+100 um of its region. In the trial build s1 the farthest spare lay 15.9 um
+from an APB register and 35.0 um from its region (``wrap0``). The spares
+add 3,766 um2, and the top's placed utilization stays near 16%.
 
 Column partition
 ----------------
@@ -896,3 +952,40 @@ the die from the west-edge pins to the eastern copies, so they get 9.0 ns
 (76%) there. ``I_scan_en`` and ``I_scan_mode`` are static in each mode and
 carry no budget. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 20 fF.
+
+Spare cells
+~~~~~~~~~~~
+
+The partition holds four general clusters of spare cells, 68 cells and
+705.7 um2 in all (``flow/column/spare_plan.tcl``). Most of its registers sit
+behind clock gates, so each cluster is placed at the median of registers on
+the clock port's own net before the tree is built, where a spare flop can
+take a free-running leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - beside
+   * - ``phase``
+     - the phase sequencer ``U_phase_column_seq_block``
+   * - ``msg``
+     - the message unit's stage valids (``S_stage_valid``, ``S_stage_wta``)
+   * - ``load0``, ``load1``
+     - the western and eastern half of the load input registers on the north
+       edge
+
+The ``phase`` and ``msg`` clusters lie in the message unit, where the
+partition's global route is most crowded, so each spare keeps four free
+sites after it when it is created and a cluster's density stays near the
+rows' 50%. With two free sites the first global route of the trial build s1
+ran 281 gcell edges over the adjusted capacity, against 36 with four (trial
+build s2) and 40 with no spares at all. Any placement padding changes how the whole partition
+legalizes, and with the tie padding an east-edge port register landed
+31.5 um from its pin, over the 30 um that the port cells are held to.
+``flow/column/pre_detail_place.tcl`` therefore legalizes and holds the port
+cells first, and the padded pass places the rest around them. The
+floorplan check counts the spares like every other cell. In the trial
+build s1 the partition was placed at 49.9% with its spares (49.7% in r6,
+without them), within the 50%.
+

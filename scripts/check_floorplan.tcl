@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-check [expr {$utilization <= 50.0}] [format "placed utilization %.1f%% (at most 50%%)" $utilization]
+check [expr {$utilization <= 50.0}] [format "placed utilization %.2f%% (at most 50%%)" $utilization]
 
 # KEEP-OUTS
 # The ring between core and die edge stays free of cells, so that
