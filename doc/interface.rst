@@ -455,7 +455,8 @@ them from the edge counts above.
      - the register is set at the 14th APB edge after A, at most 560 ns
        before the clock-to-output delay
 
-STATUS therefore never lags the core by more than 14 APB cycles.
+In steady running STATUS therefore never lags the core by more than 14 APB
+cycles.
 
 Either reset clears both sides of the handshake, so an event that has not
 reached STATUS when a reset is asserted is lost. A frame that completes less
@@ -466,12 +467,35 @@ window, counted from E. After an APB reset alone the core goes on running, and a
 beat transfers while ``IO_apb_rst_n`` is low or at the first core edge after
 its release is lost as well. FRAMES still counts such a frame.
 
-The times above count from an event in steady running. In the first
-transfers after a core reset ends, the two sides of the handshake leave
-reset at different times, and an event can wait for one more transfer. The
-testbench saw a dropped beat four core edges after the release reach STATUS
-a few APB edges after the 14th. This case has no stated bound yet, and the
-testbench waits 2 us after a core reset before it counts edges.
+The times above count from an event in steady running. After a reset the
+handshake starts from idle, and its first two transfers have edges of their
+own. They are counted from the release of the reset, or from the later
+release where both resets were asserted, with the first edge of each clock
+after it as edge 1. The counts are the same for ``IO_core_rst_n``,
+``IO_apb_rst_n`` and both, because either port reset holds both sides of
+the handshake through their own synchronizers.
+
+* Both sides leave reset at edge 2 of their clock. The first status request
+  rises at core edge 3 and carries no event, because it takes the pending
+  set as reset left it.
+* The APB side samples that request from its edge 3 on and commits it at
+  APB edge 7.
+* The second request rises at core edge 33 to 37, depending on the phase of
+  the clocks, and is committed at APB edge 15.
+
+An event that the core sees at core edge E and that joins the pending set
+before the second request rises goes with that request. STATUS takes it at
+APB edge 15 after the release, which can be the 15th APB edge after E, and
+a STATUS read whose setup phase ends at APB edge 16 returns it.
+``IO_apb_irq`` rises at APB edge 16 if the bit is enabled. Later events
+follow the table above. After the release of a
+reset, STATUS thus takes an event by the later of APB edge 15 after the
+release and the 13th APB edge after E, and a read returns it once its setup
+phase ends at the later of APB edge 16 and the 14th APB edge after E.
+``model/crossing_times.py`` derives these edges over every phase of both
+clocks and every position of the release between core edges. An event of
+the second transfer is lost if a reset is asserted before APB edge 15 after
+the release.
 
 The testbench holds the design to these edges. The ``apb`` run offers a
 frame start one core edge before and at the edge where enable arrives, alone
@@ -479,7 +503,13 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
-pixel beat after a core reset. The checks of bit 5 and ``IO_apb_irq``
+pixel beat after a core reset. The ``resets`` run also drops one beat at
+each core edge from 4 to 44 after a core reset alone, and at every fourth
+edge after an APB reset alone (from edge 1) and after both resets (from
+edge 4), and reads STATUS at the later of APB edge 16 after the release and
+the 14th APB edge after the beat. Only bit 4 is tested in this way, with
+the interrupt disabled, because no sign-off run completes a frame or ends a
+line in the first transfers after a reset. The checks of bit 5 and ``IO_apb_irq``
 (``tb/castlegar_bpe_irq_checker.sv``, and the whole-frame runs
 ``frames_irq`` and ``frame_loss`` of ``make bench-frames``) were written
 for release 1.1 and are listed in ``runs/eco_bench.rst``. They are part of

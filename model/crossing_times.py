@@ -5,6 +5,8 @@ CORE_NS = 11.904
 APB_NS = 40.0
 PHASES = 4000
 TRANSFERS = 400
+RELEASE_PHASES = 400
+RELEASES = 40
 
 # Pending edge of each kind of status event, in core edges after the edge E that
 # the RTL counts from. STATUS bits 0 to 4 pass O_status_event of pixel_module,
@@ -14,7 +16,7 @@ PIXEL_PENDING = 2
 FRAME_PENDING = 1
 
 
-def worst_at(phase):
+def edges(phase):
     # Core edge k lies at k * CORE_NS and APB edge j at phase + j * APB_NS. Edges are
     # handled by index, so that no edge is compared with itself in floating point.
     def core(apb_edge, count):
@@ -25,6 +27,16 @@ def worst_at(phase):
 
     def span(core_edge, apb_edge):
         return phase + apb_edge * APB_NS - core_edge * CORE_NS
+
+    return core, apb, span
+
+
+def following(request, core, apb):
+    return core(apb(core(apb(request, 5), 3), 3), 3)
+
+
+def worst_at(phase):
+    core, apb, span = edges(phase)
 
     # A write completes at APB edge W = 0. Its request rises two APB edges later when the
     # handshake is idle, and beats carry the set from the sixth core edge after that.
@@ -42,7 +54,7 @@ def worst_at(phase):
     # core edges on.
     requests = [1]
     for _ in range(TRANSFERS):
-        requests.append(core(apb(core(apb(requests[-1], 5), 3), 3), 3))
+        requests.append(following(requests[-1], core, apb))
 
     # An event leaves with the first request after its pending edge. STATUS takes it at the
     # fifth APB edge after that request, which is also the last edge at which either reset
@@ -61,6 +73,40 @@ def worst_at(phase):
             set_edges = max(set_edges, taken - apb(event, 0))
         worst[kind] = (set_time, set_edges, set_time + APB_NS, set_edges + 1)
     return idle, behind, worst
+
+
+# RESET RELEASE
+# A reset is released at time release, between core edges 0 and 1. Both sides of the
+# status handshake leave reset at the second edge of their own clock after it, so the
+# first request rises at core edge 3 and the APB side samples it from its third edge
+# on. That request takes the pending set as reset left it, and an event that would
+# join the set before edge 3 is lost. Events up to the second request go with it,
+# later ones with requests that follow each other as in steady running. Edges are
+# counted from the release, the first edge after it being edge 1.
+def after_release(phase, release):
+    core, apb, _ = edges(phase)
+    first_apb = math.floor((release - phase) / APB_NS) + 1
+
+    requests = [3]
+    sample = max(first_apb + 2, apb(requests[0], 1))
+    commit = sample + 4
+    requests.append(core(apb(core(commit, 3), 3), 3))
+    for _ in range(3):
+        requests.append(following(requests[-1], core, apb))
+
+    first_taken = 0
+    later_edges = 0
+    for pending in (PIXEL_PENDING, FRAME_PENDING):
+        for event in range(requests[0] - pending, requests[-2]):
+            carrier = 0
+            while requests[carrier] <= event + pending:
+                carrier += 1
+            taken = apb(requests[carrier], 5)
+            if carrier == 1:
+                first_taken = max(first_taken, taken - first_apb + 1)
+            else:
+                later_edges = max(later_edges, taken - apb(event, 0))
+    return commit - first_apb + 1, first_taken, later_edges
 
 
 def nanoseconds(value):
@@ -93,6 +139,21 @@ def main():
     print(f"last depth beat to a STATUS read      {frame[3]:8d} APB edges")
     print(f"last depth beat to IO_apb_irq rising  {nanoseconds(frame[2])}")
     print(f"last depth beat to IO_apb_irq rising  {frame[3]:8d} APB edges")
+
+    first_commit = 0
+    first_taken = 0
+    later_edges = 0
+    for index in range(RELEASE_PHASES):
+        phase = (index + 0.5) * APB_NS / RELEASE_PHASES
+        for step in range(RELEASES):
+            commit, taken, later = after_release(phase, (step + 0.5) * CORE_NS / RELEASES)
+            first_commit = max(first_commit, commit)
+            first_taken = max(first_taken, taken)
+            later_edges = max(later_edges, later)
+    print(f"reset to the first status commit      {first_commit:8d} APB edges")
+    print(f"reset to STATUS set, second transfer  {first_taken:8d} APB edges")
+    print(f"reset to STATUS read, second transfer {first_taken + 1:8d} APB edges")
+    print(f"later event to STATUS set after reset {later_edges:8d} APB edges")
 
 
 if __name__ == "__main__":

@@ -49,7 +49,7 @@ define bench_loop
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: bench bench-build bench-random bench-frames bench-4state bench-list-update
+.PHONY: bench bench-build bench-random bench-frames bench-4state bench-list-update bench-census-proof
 
 bench-list-update:
 	@mkdir -p $(BENCH_DIR)
@@ -80,3 +80,10 @@ bench-frames: $(BENCH_EXE)
 # FOUR-STATE SIMULATOR
 bench-4state: $(BENCH_LIST)
 	$(call bench_loop,$(BENCH_RUNS) $(BENCH_RANDOM_RUNS),$(BENCH_DIR)/logs4,$(call four_state_run,$(BENCH_LIST),$(BENCH_TOP),$$seed),$(call four_state_random_start,$$seed,castlegar_bpe_top))
+
+# CENSUS STALL PROOF
+# The cost stages of the census hold only while the load bus refuses a word. The proof shows
+# that the bus never refuses one, so no run can reach that hold (Surviving mutants, Release 1.3).
+bench-census-proof:
+	@mkdir -p $(BENCH_DIR)
+	cd tb/formal && sby -f -d $(abspath $(BENCH_DIR))/census_stall census_stall.sby

@@ -68,6 +68,8 @@ module castlegar_bpe_tb;
     localparam int  C_PARAM_DROP_CORE_EDGES = 3;    // request falling to the acknowledge falling
     localparam int  C_PARAM_IDLE_APB_EDGES = 3;     // acknowledge falling to the next request
     localparam int  C_STATUS_APB_EDGES = 14;        // a core event to the STATUS read that returns it
+    localparam int  C_RESET_STATUS_EDGES = 16;      // a reset release to that read, second status transfer
+    localparam int  C_RESET_PROBE_EDGES = 44;       // beats dropped up to this core edge after a reset
     localparam int  C_STATUS_PROBES = 128;
     localparam int  C_EARLY_STALL_BEATS = 27 * 320; // depth beats before the copies of a frame can end
 
@@ -103,6 +105,7 @@ module castlegar_bpe_tb;
     longint apb_cycle = 0;
     longint core_cycle_at_release = 0;
     longint apb_cycle_at_release = 0;
+    realtime released_at = 0.0;
     longint apb_cycle_at_done = 0;
 
     always @(posedge core_clk) core_cycle++;
@@ -638,6 +641,31 @@ module castlegar_bpe_tb;
         end
     endtask
 
+    // The same read for an event after the release of a reset. It ends at the later of APB edge
+    // C_RESET_STATUS_EDGES after the release and edge C_STATUS_APB_EDGES after the event.
+    task automatic check_status_after_reset(input realtime event_edge, input logic [31:0] required,
+                                            input logic [31:0] allowed, input string what);
+        realtime     first_edge;
+        realtime     release_end;
+        realtime     event_end;
+        realtime     setup_end;
+        logic [31:0] status;
+        logic        error;
+
+        first_edge = apb_phase_ns + C_APB_PERIOD_NS / 2.0;
+        release_end = first_edge + C_APB_PERIOD_NS * ($floor((released_at - first_edge) / C_APB_PERIOD_NS) + C_RESET_STATUS_EDGES);
+        event_end = first_edge + C_APB_PERIOD_NS * ($floor((event_edge - first_edge) / C_APB_PERIOD_NS) + C_STATUS_APB_EDGES);
+        setup_end = release_end > event_end ? release_end : event_end;
+        if ($realtime > setup_end - C_APB_PERIOD_NS + 1.0) abort({what, ": STATUS read started too late"});
+        #(setup_end - C_APB_PERIOD_NS + 1.0 - $realtime);
+        apb_transfer(1'b0, C_ADDR_STATUS, 32'h0, 1'b1, status, error);
+        if (error !== 1'b0 || (status & required) !== required || (status & ~(required | allowed)) !== 0) begin
+            fail($sformatf("%s: STATUS reads %02h at APB edge %0.0f after the release, %0.3f ns after the event, bits %02h must be set and only %02h may be",
+                           what, status, (setup_end - release_end) / C_APB_PERIOD_NS + C_RESET_STATUS_EDGES,
+                           setup_end - event_edge, required, required | allowed));
+        end
+    endtask
+
     // Offers a frame-start beat at the core edge that follows `edges` more rising edges, and returns
     // the time of the edge that took it.
     task automatic offer_frame_start(input int edges, output realtime taken_edge);
@@ -768,6 +796,7 @@ module castlegar_bpe_tb;
         if (apb) apb_rst_n = 1'b1;
         core_cycle_at_release = core_cycle;
         apb_cycle_at_release = apb_cycle;
+        released_at = $realtime;
     endtask
 
     // An access started at the release of a reset completes at the edge after IO_apb_pready rises.
@@ -1176,6 +1205,25 @@ module castlegar_bpe_tb;
         end
     endtask
 
+    // Drops one beat at core edge `beat_edge` after the release of a reset, or at the first edge
+    // after it that takes a beat, and reads STATUS at the bound. Kind 0 is the core reset alone, 1
+    // the APB reset alone and 2 both.
+    task automatic reset_event_probe(input int kind, input int beat_edge);
+        string what;
+        string reset_name;
+
+        if (kind == 0) reset_name = "a core reset";
+        else if (kind == 1) reset_name = "an APB reset";
+        else reset_name = "both resets";
+        what = $sformatf("beat dropped at core edge %0d after %s", beat_edge, reset_name);
+        core_wait(1 + beat_edge % 3);
+        reset_pulse(kind != 1, kind != 0, C_RESET_MIN_NS);
+        while (core_cycle - core_cycle_at_release < beat_edge - 1) core_wait(1);
+        send_pixel({2'b00, 16'h3C3C});
+        check_status_after_reset($realtime - 1.0, C_STATUS_DROPPED, 32'h0, what);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+    endtask
+
     // Plays the first rows of the nth frame of a case and the frame start that ends it early,
     // without the case's register writes.
     task automatic play_early_end(input int slot, input int frame, input int rows);
@@ -1312,6 +1360,17 @@ module castlegar_bpe_tb;
         wait_ns(C_WRITE_SETTLE_NS);
         check_status(C_STATUS_DROPPED, 32'h0, "a frame start taken before enable after both resets");
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+
+        // Events of the first status transfers after each reset, and a few that follow them
+        for (int beat_edge = C_PIXEL_READY_EDGES + 1; beat_edge <= C_RESET_PROBE_EDGES; beat_edge++) begin
+            reset_event_probe(0, beat_edge);
+        end
+        for (int beat_edge = 1; beat_edge <= C_RESET_PROBE_EDGES; beat_edge += 4) begin
+            reset_event_probe(1, beat_edge);
+            reset_event_probe(2, beat_edge + C_PIXEL_READY_EDGES);
+        end
+        apb_write(C_ADDR_CTRL, 32'h1);
+        wait_ns(C_WRITE_SETTLE_NS);
 
         // Frame 3 of early_rows ends after rows 0 to 7, and its copies complete tile rows 0 and 1.
         // The rest of that frame keeps coming and is compared until the run ends.
