@@ -52,7 +52,7 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   ``flow/top/clock_trim.tcl`` therefore upsizes, one step at a time, the
   weakest tree buffer on the way to the latest top flop, until no top flop
   lies more than 0.15 ns after the median on the global routes, and setup
-  and hold are then repaired again. In the trial build s6 it upsized 4
+  and hold are then repaired again. In the closing run r7 it upsized 4
   buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
   both levels.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's

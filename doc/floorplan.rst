@@ -620,9 +620,10 @@ and detailed placement legalizes them with the tie padding of the other
 stages. Fill and decap come after them. ``scripts/spare_check.tcl`` checks
 every spare after placement, the tree and routing, and requires the APB
 group within 60 um of an APB register and every other cluster within
-100 um of its region. In the trial build s1 the farthest spare lay 15.9 um
-from an APB register and 35.0 um from its region (``wrap0``). The spares
-add 3,766 um2, and the top's placed utilization stays near 16%.
+100 um of its region. In the closing run r7 the farthest spare lay 15.1 um
+from an APB register and 35.9 um from its region (``wrap0``). The spares
+add 3,766 um2, and the top's routed cells fill 16.9% of its rows with them
+and 16.8% without (``doc/spares_castlegar_bpe_top.rst``).
 
 Column partition
 ----------------
@@ -985,7 +986,8 @@ legalizes, and with the tie padding an east-edge port register landed
 31.5 um from its pin, over the 30 um that the port cells are held to.
 ``flow/column/pre_detail_place.tcl`` therefore legalizes and holds the port
 cells first, and the padded pass places the rest around them. The
-floorplan check counts the spares like every other cell. In the trial
-build s1 the partition was placed at 49.9% with its spares (49.7% in r6,
-without them), within the 50%.
+floorplan check counts the spares like every other cell. In the closing
+run r7 the partition was placed at 49.87% with its spares (49.7% in r6,
+without them), within the 50%, and routed at 52.11% with taps, the tree
+and repair (51.94% without the spares).
 

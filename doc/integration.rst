@@ -11,15 +11,17 @@ Release 1.2 builds both levels from sources that hold the interrupt
 output ``IO_apb_irq``. Release 1.1 introduced it as an ECO on release 1.0's
 routed top, and release 1.2 folds it into the RTL, constraints and pin
 placement. The section Interrupt output below says what it adds at the
-block's boundary.
+block's boundary. Release 1.3 adds spare cells at both levels for later
+metal-only changes, with the same RTL, pins and outlines (Metal-only
+changes below).
 
 Unless a figure names another run, it comes from the closing run r1, a
 ``make signoff`` from a clean checkout of commit 4f7d39f that rebuilt both
 levels and gave SIGNOFF PASS at ``column_module`` and
 ``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``). That is
 release 1.0. Figures of release 1.1 name its closing run r2 or its ECO runs
-e1 to e3. Those of release 1.2 will come from its run r3 through the whole
-flow.
+e1 to e3, those of release 1.2 its runs r3 to r6, and those of release 1.3
+its closing run r7 (``runs/r7_closing_run.rst``).
 
 Hand-off views
 --------------
@@ -849,9 +851,9 @@ Where the spares lie, with the leaf nets of each clock and clock gate within
 reach of each cluster, is generated from the routed layouts by ``make
 spare-report`` (``scripts/spare_report.tcl``) and listed under Spares of the
 partition and Spares of the top below. The head of each generated file names
-the database that it was read from. At this commit that is a trial build of
-release 1.3 from the working tree, not yet its closing run, so the tables
-must be generated again once the closing run has routed both levels.
+the database that it was read from. The tables in the repository were read
+from a build of commit ``2a1ddd2``, whose routed DEFs and SPEFs equal those
+of the closing run r7 by hash.
 
 Rules for a change
 ~~~~~~~~~~~~~~~~~~
@@ -1081,7 +1083,8 @@ Open items
 
 ``signoff/pending`` is empty. Release 1.2 added power goals for both
 levels (104.0 mW at the top and 10.0 mW in the partition on the workload),
-which the closing run r6 meets with 78.49 and 7.31 mW. The items
+which the closing run r6 meets with 78.49 and 7.31 mW, and release 1.3's
+closing run r7 with 78.22 and 7.27 mW. The items
 below passed their checks in r1 but are still open.
 
 .. list-table::

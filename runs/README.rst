@@ -301,6 +301,67 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 357,293 without macros (66.7%)
      - :doc:`r6_closing_run`
 
+   * - s1
+     - column_module
+     - GDS, trial with spares
+     - +0.652
+     - 0
+     - +0.503 / +0.119
+     - 52 edges, free tracks
+     - 0
+     - not recorded
+     - :doc:`r7_closing_run`
+   * - s1
+     - castlegar_bpe_top
+     - GDS, trial with spares
+     - +1.155
+     - 0
+     - +0.564 / +0.133
+     - 3 edges, free tracks
+     - 0
+     - not recorded
+     - :doc:`r7_closing_run`
+   * - s2
+     - column_module
+     - GDS, trial, four free sites per spare
+     - +0.694
+     - 0
+     - +0.569 / +0.139
+     - 20 edges, free tracks
+     - 0
+     - not recorded
+     - :doc:`r7_closing_run`
+   * - s6
+     - castlegar_bpe_top
+     - GDS, trial, clock trim
+     - +0.830
+     - 0
+     - +0.422 / +0.101
+     - 44 edges, free tracks
+     - 0
+     - not recorded
+     - :doc:`r7_closing_run`
+   * - r7
+     - column_module
+     - GDS, sign-off, from a clean clone
+     - +0.694
+     - 0
+     - +0.569 / +0.139
+     - 20 edges, free tracks
+     - 0
+     - 211,141 (52.1%)
+     - :doc:`r7_closing_run`
+   * - r7
+     - castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - +0.922 (flat)
+     - 0
+     - +0.505 / +0.101 (flat)
+     - 44 edges, free tracks
+     - 0
+     - 360,487 without macros (66.8%)
+     - :doc:`r7_closing_run`
+
 Other records:
 
 * :doc:`synthesis`: both levels' synthesis and the cell counts of r1.
@@ -318,4 +379,6 @@ Other records:
 * :doc:`power_1_2`: where the power went, the measures and what was
   dropped, with the trial builds p1 and p2.
 * :doc:`r6_closing_run`: the closing run of release 1.2, with r4 and r5.
-* ``signoff.csv``: the sign-off figures recorded by r6.
+* :doc:`r7_closing_run`: the spare cells of release 1.3, with the trial
+  builds s1 to s6, and its closing run.
+* ``signoff.csv``: the sign-off figures recorded by r7.
