@@ -218,6 +218,14 @@ and tied at each stage of r7:
      - 352
      - 15.1 um from an APB register (``apb``), 35.9 um (``wrap0``)
 
+``make spare-pictures`` draws each level's placed spares with the macros
+alone (``runs/column_module_spares.png``,
+``runs/castlegar_bpe_top_spares.png``).
+
+.. image:: castlegar_bpe_top_spares.png
+   :width: 700
+   :alt: the top's spare clusters among its SRAMs and partitions
+
 Every partition cluster has a free-running ``core_clk`` leaf within 10 um.
 At the top ``wrap0`` has no leaf within 100 um (the nearest is 181.4 um
 away), and the nearest free-running ``core_clk`` leaf lies 266.2, 132.7 and

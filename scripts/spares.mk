@@ -32,3 +32,16 @@ spare-report-column:
 
 spare-report-top:
 	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk)
+
+# PICTURES OF THE SPARES
+# Each level's placed DEF with its spares and macros alone.
+.PHONY: spare-pictures
+spare-pictures:
+	PICTURE_LEFS= PICTURE_DEF=$(COLUMN_RESULTS)/3_place.def PICTURE_PNG=$(COLUMN)/column_module_spares.png \
+	PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/spare_picture.tcl > $(COLUMN)/spare_picture.log 2>&1 || (tail -20 $(COLUMN)/spare_picture.log; exit 1)
+	PICTURE_LEFS="$(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef" \
+	PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(TOP)/castlegar_bpe_top_spares.png PICTURE_RESOLUTION=2.0 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    flow/common/spare_picture.tcl > $(TOP)/spare_picture.log 2>&1 || (tail -20 $(TOP)/spare_picture.log; exit 1)
+	@ls -l $(COLUMN)/column_module_spares.png $(TOP)/castlegar_bpe_top_spares.png
