@@ -232,6 +232,21 @@ away), and the nearest free-running ``core_clk`` leaf lies 266.2, 132.7 and
 163.9 um from ``census2``, ``depth0`` and ``depth1``, which have gated
 leaves only within reach.
 
+Release runs
+------------
+
+We then ran ``signoff run --release`` on the build of r7, one level after
+the other, with nothing else running:
+
+::
+
+    SIGNOFF PASS column_module: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS castlegar_bpe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 1,058 and 1,265 s. The ``record`` check compared each with the
+figures that r7 had recorded, and the bench's twelve runs took 35.4 and
+37.3 s.
+
 Not checked
 -----------
 
