@@ -351,7 +351,11 @@ design as it stands and what is still open.
        ``IO_apb_irq`` still high for the bit that stays set.
        ``reset_sweep`` and the four-state check with ``IO_apb_irq`` among
        the control outputs cover the resets at their minimum length, alone
-       and together.
+       and together. From release 1.3 the ``resets`` run also drops a beat
+       in the first status transfers after each reset and reads STATUS at
+       the bound that the interface notes state (Crossing times): 41 probes
+       after a core reset, 11 after an APB reset and 11 after both, which
+       pass in r7.
    * - DR-26
      - A write of 1 to a STATUS bit and a new event for that bit at one
        edge, and a write to IRQ_ENABLE at the edge of an event, have no
