@@ -923,24 +923,33 @@ as a change of the size that the APB group is meant to hold, and mapped it
 on paper onto the group's spares. The ECO added 12 scan flops, 41 gates,
 2 port buffers and 11 hold delay cells. Every one of the 12 flops resets to
 0 on its domain's reset, and none sits behind a clock gate. Release 1.2
-folded these registers into the RTL, and in the layout that the tables come
-from ``S_event_pending[5]`` and ``S_figure_hold[61]`` sit on the
-free-running ``core_clk`` leaf ``clknet_leaf_233_IO_core_clk`` and the ten
-``apb_clk`` registers on free-running ``apb_clk`` leaves.
+folded these registers into the RTL. In r7's routed DEF, from which the
+tables come, ``S_event_pending[5]`` and ``S_figure_hold[61]`` sit on the
+free-running ``core_clk`` leaf ``clknet_leaf_70_IO_core_clk``, and the ten
+``apb_clk`` registers on free-running ``apb_clk`` leaves: eight on
+``clknet_leaf_4_IO_apb_clk``, more than 100 um from the group's centre,
+and one each on ``clknet_leaf_3_IO_apb_clk`` and
+``clknet_leaf_5_IO_apb_clk``.
 
-The clocks of the new flops therefore come from the ``apb`` table below:
+Leaf names are given anew at every build of the tree. A change list
+therefore takes its clock and reset nets from the tables generated from
+its own start database, never from an earlier build or from this example.
+The names below are those of r7's layout, in the ``apb`` table below:
 
-* The two ``core_clk`` flops take free-running leaves 21 to 23 um from the
-  group's centre, ``clknet_leaf_232_IO_core_clk`` to
-  ``clknet_leaf_234_IO_core_clk``, which hold 6 or 7 flops each. The leaf
-  at 54.6 um is behind ``U_stat_perf_module.U_record_cell_clkgate``, which
-  is open in 0.2% of the workload's cycles, so a flop there would load
-  only when the performance figures do.
-* ``apb_clk`` has no clock gate. Its four leaves within 22 um of the
-  centre (``clknet_leaf_3_IO_apb_clk``, ``clknet_leaf_4_IO_apb_clk``,
-  ``clknet_leaf_8_IO_apb_clk`` and ``clknet_leaf_9_IO_apb_clk``) hold 19 to
-  23 flops each. The ten flops are shared out among them, so that no leaf
-  grows by more than three pins.
+* The nearest leaf of any clock is the free-running ``core_clk`` leaf
+  ``clknet_leaf_71_IO_core_clk``, 6.4 um from the group's centre, with 17
+  flops. The two ``core_clk`` flops take it, and the next free-running
+  leaf is ``clknet_leaf_73_IO_core_clk`` at 34.3 um (18 flops). The
+  nearest gated leaf, ``clknet_leaf_0__01457_`` at 72.1 um, is behind
+  ``U_stat_perf_module.U_record_cell_clkgate``, which is open in 0.2% of
+  the workload's cycles, so a flop there would load only when the
+  performance figures do.
+* ``apb_clk`` has no clock gate. Only one of its leaves lies within 22 um
+  of the group's centre: ``clknet_leaf_5_IO_apb_clk`` at 18.6 um, with 26
+  flops. The next are ``clknet_leaf_11_IO_apb_clk`` at 27.6 um and
+  ``clknet_leaf_2_IO_apb_clk`` at 41.0 um (23 flops each). For no leaf to
+  grow by more than three pins, the ten flops need four leaves, and the
+  fourth is ``clknet_leaf_7_IO_apb_clk`` at 45.1 um (23 flops).
 
 Only 9 of the 41 gates are muxes. The other 32 (``a21o``, ``and2``,
 ``and3``, ``a22o`` and the rest) have no spare of their own and were built

@@ -5,11 +5,14 @@ Castlegar-BPE takes a stereo pixel stream on its west edge and sends one depth
 beat per tile column on its east edge. Software sets the smoothness and cost
 parameters over APB3 and can take an interrupt when a frame completes. This
 page gives every port and register of the top level and of the
-``column_module`` partition in releases 1.1 and 1.2. The interrupt and the
+``column_module`` partition in release 1.4. The interrupt and the
 frame-completed bit came with release 1.1, as an ECO on release 1.0's
-routed top, and are part of the RTL from release 1.2 on. Release 1.0
-differs only in them (see Release 1.0 below). The arithmetic
-and the tile schedule are in :doc:`specification`.
+routed top, and are part of the RTL from release 1.2 on. Release 1.3 has
+release 1.2's RTL and adds only spare cells. Release 1.4 is a metal-only
+change on release 1.3 that adds the interrupt test register IRQ_TEST, with
+which software and the chip's own tests can raise the interrupt without a
+frame. Earlier releases below lists how releases 1.0 to 1.3 differ from
+this page. The arithmetic and the tile schedule are in :doc:`specification`.
 
 Top-level ports
 ---------------
@@ -223,12 +226,18 @@ changes nothing. A write to a read-only register is ignored without error.
      - RW
      - [5:0] bit n enables STATUS bit n onto ``IO_apb_irq``
      - 0
+   * - 0x034
+     - IRQ_TEST
+     - RW
+     - [0] force: ``IO_apb_irq`` is asserted while 1
+     - 0
 
 STATUS bits and the read-only figures are copies in the ``apb_clk`` domain of
 core values, refreshed by a handshake, so a read may return an old value (see
 crossing times below). The perf figures are cleared by a core reset, STATUS
-only by an APB reset or a write of 1. IRQ_ENABLE is cleared only by an APB
-reset.
+only by an APB reset or a write of 1. IRQ_ENABLE and IRQ_TEST are cleared
+only by an APB reset. IRQ_ENABLE and STATUS bit 5 came with release 1.1 and
+IRQ_TEST with release 1.4. Every other register is release 1.0's.
 
 A frame completes when its last depth beat (beat 9,600) transfers on the
 depth stream, which is also when FRAMES counts. STATUS bit 5 is set once for
@@ -236,15 +245,15 @@ any number of frames that complete before software clears it, and FRAMES
 gives their count. FRAMES is carried in the same transfer as bit 5, so a read
 that returns the bit returns a count that includes the frame.
 
-ID stays 0xB9E0_0100 in releases 1.1 and 1.2, because the register map only
-grew.
-Every register of release 1.0 keeps its address, fields and reset value, and
-the interrupt is off after reset, so software written for 1.0 runs unchanged.
-The one exception is software that takes any nonzero STATUS as an error,
-which must now mask bit 5. Software that needs the interrupt tells the
-releases apart by reading IRQ_ENABLE, which release 1.0 answers with
-``IO_apb_pslverr`` = 1. ID changes only when a register changes its address,
-meaning or reset value.
+ID stays 0xB9E0_0100 in releases 1.0 to 1.4, because the register map only
+grew. Every register of an earlier release keeps its address, fields and
+reset value, and the interrupt is off after reset, so software written for
+1.0 runs unchanged. The one exception is software that takes any nonzero
+STATUS as an error, which must mask bit 5 from release 1.1 on. Software
+tells the releases apart by reading a register that earlier releases answer
+with ``IO_apb_pslverr`` = 1. A read of IRQ_ENABLE completes without an
+error from release 1.1 on, and a read of IRQ_TEST from release 1.4 on. ID
+changes only when a register changes its address, meaning or reset value.
 
 A parameter write takes effect at the next frame whose frame-start beat is
 accepted after the write has crossed to the core. Writes during a frame
@@ -255,12 +264,12 @@ Interrupt
 
 ``IO_apb_irq`` comes from a register in the ``apb_clk`` domain, through one
 gate that also holds it low while the APB reset is asserted (outside scan
-mode). At every APB edge the register takes the OR over the six bits of
-STATUS AND IRQ_ENABLE, so the port follows those two registers one APB edge
-late. It is
-a level and stays high until software clears the cause. In the table, a
-write completes at the APB edge W that ends its access phase, and a status
-transfer sets its bits at the APB edge C (see crossing times).
+mode). At every APB edge the register takes force (IRQ_TEST bit 0) OR the
+OR over the six bits of STATUS AND IRQ_ENABLE, so the port follows those
+registers one APB edge late. It is a level and stays high until software
+has cleared every cause. In the table, a write completes at the APB edge W
+that ends its access phase, and a status transfer sets its bits at the APB
+edge C (see crossing times).
 
 .. list-table::
    :header-rows: 1
@@ -271,13 +280,25 @@ transfer sets its bits at the APB edge C (see crossing times).
      - rises at C + 1
    * - a write to IRQ_ENABLE sets the enable of a STATUS bit that is 1, at W
      - rises at W + 1
+   * - a write of 1 to IRQ_TEST bit 0, at W
+     - rises at W + 1
    * - a write of 1 to STATUS clears the last bit that is 1 and enabled, at
-       W
+       W, while force is 0
      - falls at W + 1
-   * - a write to IRQ_ENABLE clears the last enable of a bit that is 1, at W
+   * - a write to IRQ_ENABLE clears the last enable of a bit that is 1, at
+       W, while force is 0
      - falls at W + 1
+   * - a write of 0 to IRQ_TEST bit 0, at W, while no STATUS bit is both 1
+       and enabled
+     - falls at W + 1
+   * - a write of 0 to IRQ_TEST bit 0, at W, while a STATUS bit is 1 and
+       enabled
+     - stays high
+   * - a write to STATUS or IRQ_ENABLE while force is 1
+     - stays high
    * - ``IO_apb_rst_n`` is asserted
-     - falls at once, without a clock edge
+     - falls at once, without a clock edge, and stays low after the
+       release until a new cause
    * - ``IO_core_rst_n`` is asserted or released
      - keeps its level
 
@@ -294,17 +315,29 @@ Requests that meet at one APB edge have these outcomes:
    * - a write to IRQ_ENABLE and a transfer that sets a STATUS bit
      - as if the write came first and the event then: ``IO_apb_irq`` rises
        at the next edge only if the written enables cover a bit that is 1
+   * - a write to IRQ_TEST and a transfer that sets a STATUS bit
+     - both take effect, and at the next edge ``IO_apb_irq`` takes the
+       written force OR the new STATUS AND IRQ_ENABLE. A write of 0 that
+       meets a transfer setting an enabled bit leaves ``IO_apb_irq`` high
+       without a low cycle. A write of 0 that meets a transfer setting a
+       bit that is not enabled lets it fall at the next edge, unless another
+       enabled bit is 1.
    * - a transfer that sets a STATUS bit and the end of the setup phase of a
        STATUS read
      - the read returns the value before the transfer
 
 Resets act on the interrupt as follows:
 
-* An APB reset clears STATUS, IRQ_ENABLE and ``IO_apb_irq`` at once. It also
-  clears the APB copy of FRAMES, which takes the core's count, not 0, with
-  the first transfer after the release.
-* A core reset keeps STATUS, IRQ_ENABLE and ``IO_apb_irq``. It clears the
-  core's counts and their APB copies.
+* An APB reset clears STATUS, IRQ_ENABLE, force and ``IO_apb_irq`` at once.
+  It also clears the APB copy of FRAMES, which takes the core's count, not
+  0, with the first transfer after the release.
+* A core reset keeps STATUS, IRQ_ENABLE, force and ``IO_apb_irq``. It
+  clears the core's counts and their APB copies.
+* No access completes while ``IO_apb_rst_n`` is low, because
+  ``IO_apb_pready`` is held at 0 (Times after reset gives the first access
+  after the release). A core reset does not reach IRQ_TEST, so an access
+  to it, like every access but a CTRL write, completes during a core reset
+  and sets or clears force as at any other time.
 * Neither reset sets bit 5, and neither does the release of either reset.
   Bit 5 is set only by a frame that completes after the handshake has left
   reset in the core, not by a change of FRAMES.
@@ -560,10 +593,19 @@ from the wrap register file, column 3's ``I_right_*`` is tied to zero and its
 ``O_right_*`` feeds the wrap register file, and column 0's ``O_left_*`` is
 left open.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-Release 1.0 differs from this page as follows:
+Releases 1.1 to 1.3 differ from this page as follows:
+
+* 0x034 is outside the register map, so an access to it completes with
+  ``IO_apb_pslverr`` = 1 and changes nothing.
+* The interrupt register takes only the OR over STATUS AND IRQ_ENABLE, and
+  the rows on IRQ_TEST and force under Interrupt do not apply.
+* Scan chain 9 (the ``apb_clk`` chain) has one flop fewer, because release
+  1.4 adds the force register to it after its first flop.
+
+Release 1.0 differs from release 1.3 as follows:
 
 * It has no ``IO_apb_irq`` port.
 * STATUS has bits [4:0]. Bit 5 reads 0, and frame completion is seen only in
@@ -573,4 +615,4 @@ Release 1.0 differs from this page as follows:
 * The status transfer carries 61 bits.
 
 The crossing times of bits 0 to 4 and every other port and register are the
-same in both releases.
+same in releases 1.0 to 1.4.
