@@ -1,4 +1,6 @@
 source flow/common/open_placed.tcl
+source flow/eco/change_list.tcl
+set used [change_list_used]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -146,9 +148,11 @@ if {[file exists $chain_file]} {
 check [expr {[dict size $chains] == 2}] "[dict size $chains] scan chains (2 wanted)"
 
 # Spare flops are on no chain. A spare is found by its name, and its name
-# must end in its own master.
+# must end in its own master. A spare flop that the change list in
+# SPARE_CHANGES uses is a scan flop like any other.
 set scan_flops {}
 set spare_flops {}
+set used_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![string match sky130_fd_sc_hd__sdf* $master_name]} {
@@ -156,13 +160,17 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} $name -> kind]
-            && $master_name eq "sky130_fd_sc_hd__$kind"} {
+            && $master_name eq "sky130_fd_sc_hd__$kind" && ![dict exists $used $name]} {
         dict set spare_flops $name 1
     } else {
         dict set scan_flops $name 1
+        incr used_flops [dict exists $used $name]
     }
 }
 puts "SPARES [dict size $spare_flops] spare flops, kept off the chains"
+if {[dict size $used]} {
+    puts "SPARES $used_flops used spare flops, counted as scan flops"
+}
 
 # Repair may put buffers on a link, so a link is followed back through
 # buffers and delay cells, never through an inverter or logic.

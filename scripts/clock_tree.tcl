@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] .. flow eco change_list.tcl]
+set used [change_list_used]
+
 # LIBRARIES
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -32,6 +35,7 @@ set sinks {}
 set unclocked 0
 set tied 0
 set spares 0
+set used_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     set ref [get_property [get_property $pin instance] ref_name]
@@ -39,6 +43,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     # Port 1 clocks of the SRAMs are tied low in the RTL, and spare flops on
     # their cluster's tie. A spare is found by its name, and the name must end
     # in its own master. Any other clock pin on a tie cell is still a failure.
+    # A spare flop that the change list uses is timed like any other flop, and
+    # once a list is given, a spare flop must be on its tie unless listed.
+    set spare [expr {[regexp {^(spare_[^/]+_[0-9]+_(sdfrtp_1|sdfstp_1))/CLK$} $name -> cell kind]
+        && $ref eq "sky130_fd_sc_hd__$kind"}]
+    set listed [expr {$spare && [dict exists $used $cell]}]
     set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $drivers] == 1
             && [get_property [get_property $drivers instance] ref_name] eq "sky130_fd_sc_hd__conb_1"} {
@@ -47,13 +56,19 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
             continue
         }
         if {[regexp {(^|/)spare_[^/]+_[0-9]+_(sdfrtp_1|sdfstp_1)/CLK$} $name -> - kind]
-                && $ref eq "sky130_fd_sc_hd__$kind"} {
+                && $ref eq "sky130_fd_sc_hd__$kind" && !$listed} {
             incr spares
             continue
         }
         puts "FAIL $mode $corner: $name is tied to a constant"
         set failed 1
         continue
+    }
+    if {$listed} {
+        incr used_flops
+    } elseif {$spare && [dict size $used]} {
+        puts "FAIL $mode $corner: spare $name is clocked but not in the change list"
+        set failed 1
     }
     if {[string match sky130_sram_* $ref]} {
         set level sram
@@ -83,6 +98,9 @@ if {$unclocked} {
 }
 puts "NOTE $mode $corner: $tied SRAM port 1 clock pins tied low, left out"
 puts "SPARES $mode $corner: $spares spare flop clock pins tied low, left out"
+if {[dict size $used]} {
+    puts "SPARES $mode $corner: $used_flops used spare flop clock pins timed as sinks"
+}
 
 proc spread {entries} {
     set late [lmap entry $entries { lindex $entry 2 }]

@@ -48,6 +48,34 @@ foreach side $checks {
     }
 }
 
+# USED SPARES
+# A spare flop that the change list uses is a register like any other: it
+# must be clocked and timed at its data or scan data pin.
+set used [change_list_used]
+foreach cell [dict keys $used] {
+    if {![regexp {_(sdfrtp_1|sdfstp_1)$} $cell]} {
+        continue
+    }
+    set clocks [lmap clock [get_property [get_pins $cell/CLK] clocks] { get_name $clock }]
+    if {![llength $clocks]} {
+        puts "FAIL $mode $corner: used spare $cell has no clock"
+        set failed 1
+        continue
+    }
+    foreach side $checks {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths -path_delay $side -to [get_pins "$cell/D $cell/SCD"] -group_path_count 1]
+        if {![llength $paths]} {
+            puts "FAIL $mode $corner $check: no path to $cell/D or $cell/SCD"
+            set failed 1
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "SPARES %s %s %s used spare %s on %s, slack %.3f ns at %s" $mode $corner $check \
+            $cell [join $clocks ,] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # PARTITION BOUNDARY
 # Each group is one bus at one copy. The bus table reads these lines.
 set groups {

@@ -1,9 +1,13 @@
 # SPARE COUNT
 # Every planned spare must be present with its own master, its inputs on its
 # cluster's tie, its outputs open and its dont-touch mark, and lie within
-# reach of the registers or pins that its region was found from.
+# reach of the registers or pins that its region was found from. A spare that
+# the change list in SPARE_CHANGES uses must instead be connected exactly as
+# listed and carry no dont-touch mark, and every tie net keeps its mark.
 source [file join [file dirname [info script]] .. flow common spares.tcl]
+source [file join [file dirname [info script]] .. flow eco change_list.tcl]
 source $env(SPARE_PLAN)
+set used [change_list_used]
 read_db $env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +55,9 @@ set expected {}
 set total_cells 0
 set total_area 0.0
 set total_flops 0
+set used_cells 0
+set used_flops 0
+set unused_cells 0
 foreach entry $spare_plan {
     lassign $entry cluster kind query
     set points [region_points $query]
@@ -87,24 +94,75 @@ foreach entry $spare_plan {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         set is_flop [string match sdf* $master_name]
         incr flops $is_flop
-        if {[$inst isDoNotTouch] == $is_flop} {
-            fail "$name dont-touch is [$inst isDoNotTouch]"
-        }
-
-        # Ties and open outputs
         set tie_inst [$block findInst [dict get $ties $tie]]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
+
+        # Used spares
+        if {[dict exists $used $name]} {
+            incr used_cells
+            incr used_flops $is_flop
+            if {[$inst isDoNotTouch]} {
+                fail "$name is used and still dont-touch"
+            }
+            set listed [dict get $used $name pins]
+            set changed 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
-                set want [spare_tie_level $pin]
-                if {$net eq "NULL" || $tie_inst eq "NULL" || [[$tie_inst findITerm $want] getNet] ne $net} {
-                    fail "$name/$pin is not on [dict get $ties $tie]/$want"
+                set net_name [expr {$net eq "NULL" ? "" : [change_list_name [$net getName]]}]
+                if {![dict exists $listed $pin]} {
+                    fail "$name/$pin is not in the change list"
+                } elseif {$net_name ne [dict get $listed $pin]} {
+                    fail "$name/$pin is on '$net_name', listed on [dict get $listed $pin]"
                 }
-            } elseif {[$iterm isOutputSignal] && $master_name ne "conb_1"} {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                    fail "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+                if {[$iterm isInputSignal]} {
+                    if {$tie_inst eq "NULL" || $net ne [[$tie_inst findITerm [spare_tie_level $pin]] getNet]} {
+                        set changed 1
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    set changed 1
+                }
+            }
+            foreach pin [dict keys $listed] {
+                if {[$inst findITerm $pin] eq "NULL"} {
+                    fail "$name has no pin $pin, which the change list names"
+                }
+            }
+            if {!$changed} {
+                fail "$name is in the change list but still on its ties with open outputs"
+            }
+        } else {
+            incr unused_cells
+            if {[$inst isDoNotTouch] == $is_flop} {
+                fail "$name dont-touch is [$inst isDoNotTouch]"
+            }
+
+            # Ties and open outputs
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set pin [[$iterm getMTerm] getName]
+                    set net [$iterm getNet]
+                    set want [spare_tie_level $pin]
+                    if {$net eq "NULL" || $tie_inst eq "NULL" || [[$tie_inst findITerm $want] getNet] ne $net} {
+                        fail "$name/$pin is not on [dict get $ties $tie]/$want"
+                    }
+                } elseif {[$iterm isOutputSignal] && $master_name ne "conb_1"} {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        fail "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+                    }
+                }
+            }
+        }
+
+        # Tie nets keep their dont-touch mark after a change.
+        if {[dict size $used] && $master_name eq "conb_1"} {
+            foreach level {HI LO} {
+                set net [[$inst findITerm $level] getNet]
+                if {$net eq "NULL" || ![$net isDoNotTouch]} {
+                    fail "$name/$level net is not dont-touch"
                 }
             }
         }
@@ -139,7 +197,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+foreach name [dict keys $used] {
+    if {![dict exists $expected $name]} {
+        fail "$name is in the change list but is no planned spare"
+    }
+}
+
 puts [format "spares %d cells, %d flops, %.1f um2 in %d clusters" $total_cells $total_flops $total_area [llength $spare_plan]]
+if {[dict size $used]} {
+    puts "spares used $used_cells cells, $used_flops flops, as $env(SPARE_CHANGES) lists"
+    puts "spares unused $unused_cells cells"
+}
 if {$failures > 0} {
     puts "FAIL spares: $failures faults in $env(CHECK_DB)"
     exit 1

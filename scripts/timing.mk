@@ -69,10 +69,11 @@ clock-tree: $(FLAT_INPUTS)
 BUS_TABLE_DEF ?= $(BUILD)/castlegar_bpe_top/final/castlegar_bpe_top.def
 
 BUS_TABLE_RTL ?= rtl
+BUS_TABLE_OUTPUT ?= doc/bus_table.rst
 
 bus-table:
 	python3 scripts/bus_table.py --rtl $(BUS_TABLE_RTL) --column-netlist $(FLAT_COLUMN_NETLIST) \
-	    --def $(BUS_TABLE_DEF) --timing $(FLAT_RUN) --output doc/bus_table.rst
+	    --def $(BUS_TABLE_DEF) --timing $(FLAT_RUN) --output $(BUS_TABLE_OUTPUT)
 
 # ESTIMATED INPUTS
 # Netlists and parasitics estimated from the latest saved stage of each level.

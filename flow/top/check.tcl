@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] .. eco change_list.tcl]
+set used [change_list_used]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -118,9 +120,14 @@ verdict 1 "pin sides checked for [llength [$block getBTerms]] ports"
 
 # SCAN FLOPS
 # Every scan flop of the top is on chain 8 or 9 of the order that the stitch
-# wrote beside the database. Spare flops are on no chain. A spare is found by
-# its name, and its name must end in its own master.
+# wrote beside the database, or of CHECK_SCAN_ORDER after a metal-only
+# change. Spare flops are on no chain. A spare is found by its name, and its
+# name must end in its own master. A spare flop that the change list uses is
+# a scan flop like any other.
 set order_file [file join [file dirname $::env(CHECK_DB)] scan_order.txt]
+if {[info exists ::env(CHECK_SCAN_ORDER)] && $::env(CHECK_SCAN_ORDER) ne ""} {
+    set order_file $::env(CHECK_SCAN_ORDER)
+}
 set chained {}
 set entries 0
 set strangers 0
@@ -147,6 +154,7 @@ if {[file exists $order_file]} {
 set plain 0
 set scan 0
 set spares 0
+set used_flops 0
 set chained_spares 0
 set off_chain {}
 foreach inst [$block getInsts] {
@@ -155,14 +163,21 @@ foreach inst [$block getInsts] {
     if {[regexp {^sky130_fd_sc_hd__df} $master]} { incr plain }
     if {![regexp {^sky130_fd_sc_hd__sdf} $master]} continue
     if {[regexp {^spare_.+_[0-9]+_(sdfrtp_1|sdfstp_1)$} $name -> kind] && $master eq "sky130_fd_sc_hd__$kind"} {
-        incr spares
-        if {[dict exists $chained $name]} { incr chained_spares }
-        continue
+        if {[dict exists $used $name]} {
+            incr used_flops
+        } else {
+            incr spares
+            if {[dict exists $chained $name]} { incr chained_spares }
+            continue
+        }
     }
     incr scan
     if {![dict exists $chained $name]} { lappend off_chain $name }
 }
 puts "SPARES $spares spare flops, kept off the chains"
+if {[dict size $used]} {
+    puts "SPARES $used_flops used spare flops, counted as scan flops"
+}
 verdict [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
 foreach name [lrange [lsort $off_chain] 0 9] {
     puts "  $name is on no chain"
