@@ -1,6 +1,10 @@
 # ADDRESS DECODE
-use spare_apb_56_nor2_2 address_decode A=IO_apb_paddr[3] B=_01797_ Y=eco_irq_test_old_miss
-use spare_apb_48_nand2_2 address_decode A=IO_apb_paddr[5] B=_01589_ Y=eco_irq_test_upper_n
+# Address bits 3 and 5 are taken at their ports through buffers of their own,
+# because the block's buffered copies are too slow with the new branch.
+use spare_apb_78_buf_4 port_buffer A=IO_apb_paddr[3] X=eco_irq_test_paddr_3
+use spare_apb_79_buf_4 port_buffer A=IO_apb_paddr[5] X=eco_irq_test_paddr_5
+use spare_apb_56_nor2_2 address_decode A=eco_irq_test_paddr_3 B=_01797_ Y=eco_irq_test_old_miss
+use spare_apb_48_nand2_2 address_decode A=eco_irq_test_paddr_5 B=_01589_ Y=eco_irq_test_upper_n
 use spare_apb_46_nand2_2 address_decode A=eco_irq_test_old_miss B=net2810 Y=eco_irq_test_old_miss_n
 use spare_apb_49_nor2_2 address_decode A=eco_irq_test_upper_n B=eco_irq_test_old_miss_n Y=eco_irq_test_hit
 

@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 26                           # the change list's touched nets: 10 new, 7 cut, 9 extended
+max = 29                           # the change list's touched nets: 12 new, 8 cut, 9 extended
 
 # MODES
 [[mode]]
