@@ -446,9 +446,10 @@ held in ``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side
 and taken with the rest of the set when two samples agree, so it needs no
 crossing of its own. It reaches STATUS bit 5 at most 13 APB edges after the
 last depth beat of the frame transfers (:doc:`interface`, Crossing times).
-The interrupt register is an ordinary ``apb_clk`` register and crosses
-nothing. The bound from ``core_clk`` registers to ``apb_clk`` covers one
-endpoint more than in release 1.0 (``S_figure_1buf[61]``). With the new
+The interrupt register, and the force register that release 1.4 adds in
+front of it, are ordinary ``apb_clk`` registers and cross nothing. The bound
+from ``core_clk`` registers to ``apb_clk`` covers one endpoint more than in
+release 1.0 (``S_figure_1buf[61]``). With the new
 flops' reset pins, the sign-off command counted 13,214 excepted endpoints
 at the top of release 1.1 in its ECO run e3, against 13,178 in release 1.0
 (``runs/eco_1_1.rst``).
@@ -498,6 +499,17 @@ and flat timing count them on lines of their own and fail on any other flop
 that is off a chain or has a tied clock. A metal-only change that uses a
 spare flop gives it a leaf of its own clock and joins it to a chain of that
 clock (integration notes, Metal-only changes).
+
+Release 1.4 uses one spare flop, ``spare_apb_3_sdfrtp_1``, as the force
+register of IRQ_TEST. It takes the free-running leaf
+``clknet_leaf_5_IO_apb_clk``, so ``apb_clk`` clocks 277 flops at the top
+against 276 in release 1.3, and 43 spare flops stay tied. It joins chain 9
+after that chain's first flop
+(``U_sys_reset_module.U_apb_cell_rstsync.S_rst_1buf``), and chain 9 grows
+from 276 to 277 flops. Chain 8 (5,831 flops) and the
+partitions' chains are release 1.3's. The clock report of the changed top
+fails unless ``core_clk`` keeps every sink of release 1.3 and ``apb_clk``
+gains this one alone.
 
 Timing exceptions
 -----------------

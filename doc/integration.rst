@@ -851,9 +851,12 @@ Where the spares lie, with the leaf nets of each clock and clock gate within
 reach of each cluster, is generated from the routed layouts by ``make
 spare-report`` (``scripts/spare_report.tcl``) and listed under Spares of the
 partition and Spares of the top below. The head of each generated file names
-the database that it was read from. The tables in the repository were read
-from a build of commit ``2a1ddd2``, whose routed DEFs and SPEFs equal those
-of the closing run r7 by hash.
+the database that it was read from. The partition's table was read from a
+build of commit ``2a1ddd2``, whose routed DEFs and SPEFs equal those of the
+closing run r7 by hash. The top's table is read from release 1.4's changed
+layout with its change list, so it shows the spares that the change took
+and those that remain (``make spare-report SPARE_TOP_LAYOUT=start`` writes
+release 1.3's table again).
 
 Rules for a change
 ~~~~~~~~~~~~~~~~~~
@@ -934,7 +937,8 @@ and one each on ``clknet_leaf_3_IO_apb_clk`` and
 Leaf names are given anew at every build of the tree. A change list
 therefore takes its clock and reset nets from the tables generated from
 its own start database, never from an earlier build or from this example.
-The names below are those of r7's layout, in the ``apb`` table below:
+The names below are those of r7's layout, before release 1.4 took a
+spare flop onto ``clknet_leaf_5_IO_apb_clk``:
 
 * The nearest leaf of any clock is the free-running ``core_clk`` leaf
   ``clknet_leaf_71_IO_core_clk``, 6.4 um from the group's centre, with 17
@@ -1076,6 +1080,274 @@ two gates into the read multiplexer and a delay cell, and a new STATUS
 event takes about five flops on the two clocks with their handshake gates.
 The group holds two or three such changes at once. Release 1.1's whole
 interrupt, with its new port, needs the group enlarged as above.
+
+Release 1.4: interrupt test register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds IRQ_TEST (0x034, bit 0 force), so that software can raise
+``IO_apb_irq`` without a frame (:doc:`interface`, Register map). It is the
+first change built on release 1.3's spares. Only the top's metal changes.
+No cell is added, removed, resized or moved, fill stays, and the partition,
+the SRAMs, the pins and both outlines are release 1.3's. The change is
+written as a list of spare uses and pin moves in ``eco/irq_test.changes``,
+and the ECO stage applies it to release 1.3's routed top. The figures below
+come from the ECO build of that list at commit ``733e963``.
+
+In the resynthesized netlist the change is one ``apb_clk`` register on the
+APB reset with its load, the decode of word address 0x00D, read bit 0, and
+one more term into the interrupt register. It takes 12 spares of the APB
+group:
+
+* Two ``buf_4`` take address bits 3 and 5 at their ports, and four gates
+  decode 0x034 from them and three existing decode nets.
+* A mux ORs that hit into the block's own decode hit (``_01797_``), and the
+  error response (``_21785_``) and the write fire (``_12075_``) move to the
+  result, so an access to 0x034 completes without ``IO_apb_pslverr``.
+* A mux with one input on the tie ANDs the write fire (``_01827_``) with the
+  hit into the write strobe, and a second mux loads ``IO_apb_pwdata[0]``
+  (``net257``) into the force register on that strobe.
+* A mux ORs force into the interrupt register's input (``_11735_``), and
+  another selects force for read data bit 0 at 0x034.
+
+.. list-table:: Spares used by release 1.4
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - role
+     - pins and nets
+   * - ``spare_apb_78_buf_4``
+     - ``buf_4``
+     - ``port_buffer``
+     - ``A=IO_apb_paddr[3]``, ``X=eco_irq_test_paddr_3``
+   * - ``spare_apb_79_buf_4``
+     - ``buf_4``
+     - ``port_buffer``
+     - ``A=IO_apb_paddr[5]``, ``X=eco_irq_test_paddr_5``
+   * - ``spare_apb_56_nor2_2``
+     - ``nor2_2``
+     - ``address_decode``
+     - ``A=eco_irq_test_paddr_3``, ``B=_01797_``, ``Y=eco_irq_test_old_miss``
+   * - ``spare_apb_48_nand2_2``
+     - ``nand2_2``
+     - ``address_decode``
+     - ``A=eco_irq_test_paddr_5``, ``B=_01589_``, ``Y=eco_irq_test_upper_n``
+   * - ``spare_apb_46_nand2_2``
+     - ``nand2_2``
+     - ``address_decode``
+     - ``A=eco_irq_test_old_miss``, ``B=net2810``, ``Y=eco_irq_test_old_miss_n``
+   * - ``spare_apb_49_nor2_2``
+     - ``nor2_2``
+     - ``address_decode``
+     - ``A=eco_irq_test_upper_n``, ``B=eco_irq_test_old_miss_n``,
+       ``Y=eco_irq_test_hit``
+   * - ``spare_apb_14_mux2_2``
+     - ``mux2_2``
+     - ``decode_hit``
+     - ``A0=_01797_``, ``A1=eco_irq_test_hit``, ``S=eco_irq_test_hit``,
+       ``X=eco_irq_test_decode_hit``
+   * - ``spare_apb_19_mux2_2``
+     - ``mux2_2``
+     - ``write_strobe``
+     - ``A0=spare_apb_0_conb_1_lo``, ``A1=_01827_``, ``S=eco_irq_test_hit``,
+       ``X=eco_irq_test_write``
+   * - ``spare_apb_15_mux2_2``
+     - ``mux2_2``
+     - ``force_load``
+     - ``A0=eco_irq_test_force``, ``A1=net257``, ``S=eco_irq_test_write``,
+       ``X=eco_irq_test_force_next``
+   * - ``spare_apb_3_sdfrtp_1``
+     - ``sdfrtp_1``
+     - ``force_register``
+     - ``D=eco_irq_test_force_next``, ``Q=eco_irq_test_force``,
+       ``RESET_B=net4338``, ``CLK=clknet_leaf_5_IO_apb_clk``,
+       ``SCD=net11155``, ``SCE=net6152``
+   * - ``spare_apb_16_mux2_2``
+     - ``mux2_2``
+     - ``interrupt_input``
+     - ``A0=_11735_``, ``A1=eco_irq_test_force``, ``S=eco_irq_test_force``,
+       ``X=eco_irq_test_irq_next``
+   * - ``spare_apb_17_mux2_2``
+     - ``mux2_2``
+     - ``read_data``
+     - ``A0=net14112``, ``A1=eco_irq_test_force``, ``S=eco_irq_test_hit``,
+       ``X=eco_irq_test_read_bit``
+
+.. list-table:: Pins moved by release 1.4
+   :header-rows: 1
+
+   * - pin
+     - from
+     - to
+   * - ``_21785_/A2`` (error response)
+     - ``_01797_``
+     - ``eco_irq_test_decode_hit``
+   * - ``_12075_/B`` (write fire)
+     - ``_01797_``
+     - ``eco_irq_test_decode_hit``
+   * - ``S_irq_reg$_DFF_PP0_/D``
+     - ``_11735_``
+     - ``eco_irq_test_irq_next``
+   * - ``remap14115/A`` (read data bit 0)
+     - ``net14112``
+     - ``eco_irq_test_read_bit``
+   * - ``S_figure_2buf[30]$_DFFE_PP0P_/SCD``
+     - ``net11155``
+     - ``eco_irq_test_force``
+
+The two registers are in ``U_cpu_apb_module.U_bus_apb_slave_block`` and
+``U_cpu_apb_module.U_figure_apb_status_block``. No hold fix was needed, so
+every delay cell of the group is left.
+
+Clock, reset and scan nets:
+
+* The force register takes ``clknet_leaf_5_IO_apb_clk``. In the table
+  generated from release 1.3's layout it is the only ``apb_clk`` leaf within
+  22 um of the group's centre (18.6 um, 26 flops), and ``apb_clk`` has no
+  clock gate. The ECO stage checks every listed clock net before it edits,
+  and fails unless the net traces to ``IO_apb_clk`` through no clock gate
+  and lies within 22 um of its spare. This one passes through three buffers,
+  and its nearest flop (``S_figure_2buf[6]``) lies 9.6 um from the spare.
+* ``RESET_B`` takes ``net4338``, which resets the APB block's STATUS and
+  parameter registers, so that only an APB reset clears force.
+* ``SCE`` takes ``net6152``, the scan enable of the flops around it on
+  chain 9.
+* The register joins chain 9 after its first flop
+  (``U_sys_reset_module.U_apb_cell_rstsync.S_rst_1buf``). ``SCD`` takes that
+  flop's buffered output ``net11155``, which fed ``S_figure_2buf[30]``, and
+  ``Q`` now feeds ``S_figure_2buf[30]/SCD``. Chain 9 grows from 276 to 277
+  flops, and the chain files of the change give that length.
+
+The address bits come through buffers of their own because sign-off's
+electrical check wants a buffer between a port and logic. The block's
+buffered copies of the two bits (from ``input248`` and ``input250``) were
+too slow with the new branch, so the two ``buf_4`` of the group sit on the
+port nets beside those input buffers.
+
+The release leaves 68 spares (815.8 um2) in the APB group and 340
+(3,638.5 um2) at the top. The 16 general clusters are untouched. The group
+has no ``buf_4`` left, and the nearest general clusters lie about 940 um
+from it (worked example above).
+
+.. list-table:: APB group after release 1.4
+   :header-rows: 1
+
+   * - cell
+     - in the group
+     - used
+     - left
+   * - ``sdfrtp_1``, ``sdfstp_1``
+     - 6, 6
+     - 1, 0
+     - 5, 6
+   * - ``mux2_2``
+     - 10
+     - 5
+     - 5
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 12, 8, 8
+     - 2, 2, 0
+     - 10, 6, 8
+   * - ``xor2_2``, ``a21oi_2``, ``o21ai_2``
+     - 4, 4, 4
+     - 0, 0, 0
+     - 4, 4, 4
+   * - ``buf_4``
+     - 2
+     - 2
+     - 0
+   * - ``dlygate4sd3_1``
+     - 12
+     - 0
+     - 12
+   * - ``conb_1``
+     - 4
+     - 0
+     - 4
+   * - all
+     - 80, 943.4 um2
+     - 12, 127.6 um2
+     - 68, 815.8 um2
+
+The top's table under Spares of the top is generated from the changed layout
+with the list and shows the same split. Its leaf names are release 1.3's,
+and ``clknet_leaf_5_IO_apb_clk`` there counts the force register (27
+flops). ``make spare-report SPARE_TOP_LAYOUT=start`` writes release 1.3's
+table again. The report fails on a listed spare that is still tied and on
+an unlisted spare that is not.
+
+The change touches 29 nets:
+
+.. list-table:: Touched nets
+   :header-rows: 1
+
+   * - kind
+     - nets
+     - routed
+   * - new (12)
+     - the twelve ``eco_irq_test_*`` nets
+     - whole
+   * - cut (8)
+     - ``_01797_``, ``_11735_``, ``net11155``, ``net14112``, and the tie nets
+       ``spare_apb_0_conb_1_hi``, ``spare_apb_0_conb_1_lo``,
+       ``spare_apb_40_conb_1_lo``, ``spare_apb_60_conb_1_lo``
+     - whole
+   * - extended (9)
+     - ``IO_apb_paddr[3]``, ``IO_apb_paddr[5]``, ``_01589_``, ``_01827_``,
+       ``clknet_leaf_5_IO_apb_clk``, ``net257``, ``net2810``, ``net4338``,
+       ``net6152``
+     - one branch each, from the nearest pin
+
+The stage clears the dont-touch mark on the 12 spares and the 4 tie nets,
+edits the connections and marks the tie nets again. The touched nets are
+routed in a scratch session read from the edited DEF, in which every other
+net is held as special wiring, so the router cannot move a neighbour or a
+clock trunk. An extended net keeps its wiring and gains a branch from its
+pin nearest the new one. The routed wiring is then spliced back into the
+changed DEF. The spliced layout had antenna violations on
+``IO_apb_paddr[3]``, ``IO_apb_paddr[5]`` and ``eco_irq_test_decode_hit``,
+which the router cured with metal jumpers, and then had no antenna
+violation and no wiring fault.
+
+Exactly the 29 touched nets have new wiring, and the 29,654 other nets are
+identical to release 1.3's. The change is wired in met1 to met3. On the held
+layers, ``net11155`` lost its 6 via3 and 9 met4 shapes, because a cut net is
+rerouted whole. No net gained a shape on via3, met4, via4 or met5. li1
+changes only on touched nets (75 shapes added, 63 removed), where the new
+and rerouted wires reach the cells' li1 pins.
+
+.. list-table:: Top before and after release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - cells
+     - 317,828
+     - 317,828
+   * - ``apb_clk`` sinks
+     - 276
+     - 277
+   * - chain 9
+     - 276 flops
+     - 277 flops
+   * - ``clknet_leaf_5_IO_apb_clk``, flops and arrival at ss
+     - 26, 1.128 ns
+     - 27, 1.137 ns
+   * - worst setup at ss, ``func`` / ``shift`` (ns)
+     - +0.830 / +2.065
+     - +0.830 / +2.065
+   * - worst hold at ss / ff (ns)
+     - +0.422 / +0.101
+     - +0.422 / +0.101
+   * - worst slack through a touched net, setup at ss / hold at ff (ns)
+     -
+     - +8.666 / +0.276
+
+The whole-top slacks are from the final timing of both layouts, in both
+modes. The slack through a touched net is the worst over the paths through
+each of the 29 nets in both modes. The arrival is at the leaf's flop nearest
+the group's centre, from the spare tables.
 
 Spares of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,10 +8,16 @@ set level $::env(SPARE_LEVEL)
 set database $::env(SPARE_DB)
 set parasitics $::env(SPARE_SPEF)
 set reach $::env(SPARE_REACH)
-foreach path [list $database $parasitics $::env(SPARE_SDC) {*}$::env(SPARE_LIBS)] {
+set changes $::env(SPARE_CHANGES)
+foreach path [list $database $parasitics $::env(SPARE_SDC) {*}$::env(SPARE_LIBS) {*}$changes] {
     if {![file isfile $path]} {
         fail "$path is missing"
     }
+}
+
+source [file join [file dirname [info script]] .. flow eco change_list.tcl]
+if {[catch {change_list_used} used]} {
+    fail $used
 }
 
 foreach lib $::env(SPARE_LIBS) {
@@ -53,27 +59,118 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         fail "spare $name is not placed"
     }
-    dict lappend clusters $cluster $inst
+    dict lappend clusters $cluster [list $number $inst]
 }
 if {![dict size $clusters]} {
     fail "no spare_* instance in $database"
 }
 
+# Each cluster in the order that its spares were created, ties first.
+dict for {cluster entries} $clusters {
+    dict set clusters $cluster [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]
+}
+
+# USED AND UNUSED SPARES
+# An unused spare has every input on a tie of its own cluster, reset and set
+# pins on the high output and all others on the low one, and no output that
+# reaches another pin. A spare that the change list uses must differ from that.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc tie_level {pin} {
+    expr {$pin in {RESET_B SET_B} ? "HI" : "LO"}
+}
+
+proc loose_pins {inst cluster} {
+    set loose {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}]
+        if {[$iterm isInputSignal]} {
+            set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+            if {$driver eq "" || ![regexp "^spare_${cluster}_\[0-9\]+_conb_1\$" [[$driver getInst] getName]]
+                    || [[$driver getMTerm] getName] ne [tie_level $pin]} {
+                lappend loose "$pin on $net_name"
+            }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend loose "$pin drives $net_name"
+        }
+    }
+    return $loose
+}
+
+set faults {}
+foreach name [dict keys $used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        lappend faults "$name is in the change list but is no spare of $database"
+    } elseif {[string match *_conb_1 $name]} {
+        lappend faults "$name is in the change list but is a tie"
+    }
+}
+dict for {cluster insts} $clusters {
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[string match *_conb_1 $name]} {
+            continue
+        }
+        set loose [loose_pins $inst $cluster]
+        if {[dict exists $used $name] && ![llength $loose]} {
+            lappend faults "$name is in the change list but still tied, with its outputs open"
+        } elseif {![dict exists $used $name] && [llength $loose]} {
+            lappend faults "$name is not in the change list but is not tied: [join $loose {, }]"
+        }
+    }
+}
+if {[llength $faults]} {
+    foreach fault $faults {
+        puts "ERROR $fault"
+    }
+    fail "[llength $faults] spares disagree with [expr {$changes eq "" ? "no change list" : "the change list $changes"}]"
+}
+
+# CLUSTERS
 set rows {}
 set totals {}
+set remaining_totals {}
 set spare_area 0.0
+set used_area 0.0
+set taken {}
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set insts [dict get $clusters $cluster]
     set cells {}
+    set remaining {}
     set area 0.0
+    set cluster_used_area 0.0
+    set used_count 0
     set xs {}
     set ys {}
     foreach inst $insts {
         set master [$inst getMaster]
         regsub {^sky130_fd_sc_hd__} [$master getName] {} cell
+        set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         dict incr cells $cell
         dict incr totals $cell
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set area [expr {$area + $size}]
+        set name [$inst getName]
+        if {[dict exists $used $name]} {
+            set cluster_used_area [expr {$cluster_used_area + $size}]
+            dict set taken $name [list $cluster $cell [dict get $used $name role] $size]
+            incr used_count
+        } else {
+            dict incr remaining $cell
+            dict incr remaining_totals $cell
+        }
         set box [$inst getBBox]
         lappend xs [microns [$box xMin]] [microns [$box xMax]]
         lappend ys [microns [$box yMin]] [microns [$box yMax]]
@@ -84,7 +181,9 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set top [tcl::mathfunc::max {*}$ys]
     set centre($cluster) [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
     set spare_area [expr {$spare_area + $area}]
-    lappend rows [list $cluster $centre($cluster) [expr {$right - $left}] [expr {$top - $bottom}] $cells [llength $insts] $area]
+    set used_area [expr {$used_area + $cluster_used_area}]
+    lappend rows [list $cluster $centre($cluster) [expr {$right - $left}] [expr {$top - $bottom}] $cells [llength $insts] $area \
+        $used_count $cluster_used_area $remaining]
 }
 
 # UTILIZATION
@@ -104,22 +203,15 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set before [expr {100.0 * ($cell_area - $spare_area) / $row_area}]
+# A used spare is an ordinary cell of the change.
+set unused_area [expr {$spare_area - $used_area}]
+set before [expr {100.0 * ($cell_area - $unused_area) / $row_area}]
 set after [expr {100.0 * $cell_area / $row_area}]
 
 # CLOCK LEAVES
 # A leaf is a net that reaches the clock pin of a standard-cell flop. Each
 # leaf is followed upstream through buffers and inverters to the first clock
 # gate, or to the clock port, which makes it free-running.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc clock_source {net} {
     for {set hops 0} {$hops < 100} {incr hops} {
         if {[llength [$net getBTerms]]} {
@@ -185,6 +277,18 @@ foreach clock_name $clock_names {
             lappend sinks [list [microns $x] [microns $y] $pin]
         }
     }
+}
+
+foreach clock_name $clock_names {
+    set sinks 0
+    set nets 0
+    dict for {net_name leaf} $leaves {
+        if {[dict get $leaf clock] eq $clock_name} {
+            incr sinks [llength [dict get $leaf sinks]]
+            incr nets
+        }
+    }
+    puts "clock $clock_name: $sinks flop clock pins on $nets leaf nets"
 }
 
 # Late rising arrival at a sink, with the derates of the constraints. A
@@ -325,28 +429,68 @@ proc gate_name {source} {
 
 set text ".. Generated by [relative [info script]] (make spare-report) from the routed\n"
 append text "   database [relative $database]\n"
-append text "   and its parasitics [relative $parasitics].\n"
+if {[dict size $used]} {
+    append text "   and its parasitics [relative $parasitics],\n"
+    append text "   with the spares that the change list [relative $changes] uses.\n"
+} else {
+    append text "   and its parasitics [relative $parasitics].\n"
+}
 append text "   Do not edit: run make spare-report again after a new layout.\n\n"
 
 set total_cells [tcl::mathop::+ {*}[dict values $totals]]
 append text [format "The routed \`\`%s\`\` holds %d spare cells in %d clusters, %.1f um2 in all.\n" \
     $level $total_cells [dict size $clusters] $spare_area]
+if {[dict size $used]} {
+    append text [format "The change list %s uses %d of them (%.1f um2), which are now ordinary cells,\n" \
+        [relative $changes] [dict size $used] $used_area]
+    append text [format "and %d remain (%.1f um2).\n" [expr {$total_cells - [dict size $used]}] $unused_area]
+}
 append text "A cluster's centre and extent are those of the bounding box of its cells.\n"
 
 set spare_rows {}
-foreach entry $rows {
-    lassign $entry cluster position width height cells count area
-    lappend spare_rows [list "``$cluster``" [format "%.1f, %.1f" {*}$position] [format "%.1f x %.1f" $width $height] \
-        $count [format "%.1f" $area] [mix $cells]]
+if {[dict size $used]} {
+    foreach entry $rows {
+        lassign $entry cluster position width height cells count area used_count cluster_used_area remaining
+        lappend spare_rows [list "``$cluster``" [format "%.1f, %.1f" {*}$position] [format "%.1f x %.1f" $width $height] \
+            $count [format "%.1f" $area] $used_count [format "%.1f" $cluster_used_area] [expr {$count - $used_count}] \
+            [format "%.1f" [expr {$area - $cluster_used_area}]] [mix $remaining]]
+    }
+    lappend spare_rows [list total "" "" $total_cells [format "%.1f" $spare_area] [dict size $used] [format "%.1f" $used_area] \
+        [expr {$total_cells - [dict size $used]}] [format "%.1f" $unused_area] [mix $remaining_totals]]
+    append text [table "Spare clusters of ``$level``" {cluster "centre x, y (um)" "extent (um)" count "area (um2)" \
+        used "used area (um2)" left "left area (um2)" "cells left"} $spare_rows]
+} else {
+    foreach entry $rows {
+        lassign $entry cluster position width height cells count area
+        lappend spare_rows [list "``$cluster``" [format "%.1f, %.1f" {*}$position] [format "%.1f x %.1f" $width $height] \
+            $count [format "%.1f" $area] [mix $cells]]
+    }
+    lappend spare_rows [list total "" "" $total_cells [format "%.1f" $spare_area] [mix $totals]]
+    append text [table "Spare clusters of ``$level``" {cluster "centre x, y (um)" "extent (um)" count "area (um2)" cells} $spare_rows]
 }
-lappend spare_rows [list total "" "" $total_cells [format "%.1f" $spare_area] [mix $totals]]
-append text [table "Spare clusters of ``$level``" {cluster "centre x, y (um)" "extent (um)" count "area (um2)" cells} $spare_rows]
+
+# Used spares in the order of the list, one table for each cluster.
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set used_rows {}
+    dict for {name entry} $used {
+        lassign [dict get $taken $name] spare_cluster cell role size
+        if {$spare_cluster eq $cluster} {
+            lappend used_rows [list "``$name``" $cell $role [format "%.1f" $size]]
+        }
+    }
+    if {[llength $used_rows]} {
+        append text [table "Spares of ``$cluster`` used by the change" {instance cell role "area (um2)"} $used_rows]
+    }
+}
 
 append text "\nUtilization counts every cell but macros and fill, taps included, over the\n"
 append text "area of the rows, as the floorplan check does on the placed database. Read\n"
 append text "here from the routed one, it also counts the clock tree and later repair.\n"
+if {[dict size $used]} {
+    append text "The used spares count as ordinary cells in both columns.\n"
+}
 append text [table "Utilization of ``$level``" {figure "without spares" "with spares"} [list \
-    [list "cell area (um2)" [format "%.1f" [expr {$cell_area - $spare_area}]] [format "%.1f" $cell_area]] \
+    [list "cell area (um2)" [format "%.1f" [expr {$cell_area - $unused_area}]] [format "%.1f" $cell_area]] \
     [list "row area (um2)" [format "%.1f" $row_area] [format "%.1f" $row_area]] \
     [list utilization [format "%.2f%%" $before] [format "%.2f%%" $after]]]]
 
@@ -378,6 +522,9 @@ append text "nearest flop clock pin lies within $reach um of the cluster's centr
 append text "distance), and the nearest leaf of a clock or gate that has none within that\n"
 append text "reach. The arrival is the late rising arrival at that pin at ss_100C_1v60 in\n"
 append text "\`\`func\`\`, derates included.\n"
+if {[dict size $used]} {
+    append text "A used spare flop is a sink of its leaf like any other flop.\n"
+}
 if {[llength $out_of_reach]} {
     append text "\nNo leaf lies within reach of [join $out_of_reach {, }].\n"
 } else {
@@ -402,5 +549,6 @@ set handle [open $::env(SPARE_OUT).new w]
 puts -nonewline $handle $text
 close $handle
 file rename -force $::env(SPARE_OUT).new $::env(SPARE_OUT)
-puts "PASS $level: $total_cells spares in [dict size $clusters] clusters, [format {%.2f%% to %.2f%%} $before $after],\
-    [llength $out_of_reach] without a leaf within $reach um, report in $::env(SPARE_OUT)"
+puts "PASS $level: $total_cells spares in [dict size $clusters] clusters, [dict size $used] used,\
+    [format {%.2f%% to %.2f%%} $before $after], [llength $out_of_reach] without a leaf within $reach um,\
+    report in $::env(SPARE_OUT)"

@@ -6,21 +6,37 @@
 SPARE_REACH := 100
 SPARE_COLUMN_DB ?= $(COLUMN_RESULTS)/6_final.odb
 SPARE_COLUMN_SPEF ?= $(COLUMN_FINAL)/column_module.slow.spef
-SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-SPARE_TOP_SPEF ?= $(TOP)/final/castlegar_bpe_top.slow.spef
 SPARE_TOP_LIBS ?= $(SLOW_LIB) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(COLUMN_ABSTRACT)/column_module_slow.lib
 
-# $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS)
+# The top's table is read from release 1.4's changed layout with its change
+# list. SPARE_TOP_LAYOUT=start reads release 1.3's routed top with no list.
+SPARE_TOP_LAYOUT ?= changed
+ifeq ($(SPARE_TOP_LAYOUT),start)
+SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SPARE_TOP_SPEF ?= $(TOP)/final/castlegar_bpe_top.slow.spef
+SPARE_TOP_SDC ?= $(TOP_SDC)
+SPARE_TOP_CHANGES ?=
+else ifeq ($(SPARE_TOP_LAYOUT),changed)
+SPARE_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_TOP_SPEF ?= $(ECO)/final/castlegar_bpe_top.slow.spef
+SPARE_TOP_SDC ?= $(ECO_SDC)
+SPARE_TOP_CHANGES ?= $(ECO_CHANGES)
+else
+$(error SPARE_TOP_LAYOUT is '$(SPARE_TOP_LAYOUT)', not changed or start)
+endif
+
+# $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS,SDC,CHANGES)
 define spare_report
 	@output=$$(SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_SPEF=$(3) SPARE_LIBS="$(strip $(4))" \
-	    SPARE_SDC=constraints/$(1).func.sdc SPARE_CLOCKS="$(5)" SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_SDC=$(6) SPARE_CLOCKS="$(5)" SPARE_CHANGES="$(strip $(7))" SPARE_REACH=$(SPARE_REACH) \
 	    SPARE_OUT=doc/spares_$(1).rst $(PNR_RUN) scripts/spare_report.tcl 2>&1); \
 	status=$$?; \
 	if [ $$status -ne 0 ] || ! echo "$$output" | grep -q '^PASS'; then \
-	    echo "$$output" | tail -20; echo "spare report $(1): FAIL (exit $$status)"; exit 1; \
+	    echo "$$output" | grep '^ERROR' | head -40; echo "$$output" | grep -v '^ERROR' | tail -10; \
+	    echo "spare report $(1): FAIL (exit $$status)"; exit 1; \
 	fi; \
-	echo "$$output" | grep '^PASS'
+	echo "$$output" | grep -E '^(clock|PASS)'
 endef
 
 .PHONY: spare-report spare-report-column spare-report-top
@@ -28,10 +44,10 @@ endef
 spare-report: spare-report-column spare-report-top
 
 spare-report-column:
-	$(call spare_report,column_module,$(SPARE_COLUMN_DB),$(SPARE_COLUMN_SPEF),$(SLOW_LIB),core_clk)
+	$(call spare_report,column_module,$(SPARE_COLUMN_DB),$(SPARE_COLUMN_SPEF),$(SLOW_LIB),core_clk,$(COLUMN_SDC),)
 
 spare-report-top:
-	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk)
+	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk,$(SPARE_TOP_SDC),$(SPARE_TOP_CHANGES))
 
 # PICTURES OF THE SPARES
 # Each level's placed DEF with its spares and macros alone.
