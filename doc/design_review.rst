@@ -10,7 +10,8 @@ DR-23 to DR-30 are the cases that the change names and the failures of its
 layout runs e1 to e3. Release 1.2 folds that change into the sources and
 cuts the power on the workload, and its review added PWR-1 to PWR-5.
 Release 1.3 adds spare cells at both levels, and the review of its plan
-added SPR-1 to SPR-7. The
+added SPR-1 to SPR-7. Release 1.4 is the first metal-only change on those
+spares, and the review of its plan added MOC-1 to MOC-3. The
 bench checks of DR-23 to DR-30 came with release 1.1's testbench change and
 are part of the testbench from release 1.2 on. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
@@ -585,3 +586,41 @@ design as it stands and what is still open.
      - Spare count in r7: ``wrap0`` within 35.9 um of column 3's
        ``O_right_*`` pins and ``wrap1`` within 13.3 um of the wrap file's
        registers.
+   * - MOC-1
+     - The ECO stage cannot connect a spare pin, because release 1.3 marks
+       the logic spares and every tie net dont-touch and the database
+       refuses a connection on either.
+     - high
+     - The stage clears the mark on the listed spares and their tie nets,
+       makes the connections and marks the tie nets again. The spare count
+       of the changed top wants no mark on a used spare and the mark on
+       every tie net.
+     - The stage's log in r8 (each clear, connection and mark). The spare
+       count on the changed top (``make eco-checks``), seen to fail on a
+       spare changed outside the list and on a tie net without its mark.
+   * - MOC-2
+     - Rerouting the touched nets on the whole database moves neighbours
+       and clock trunks onto held masks, as release 1.1's ECO rerouted 144
+       nets for 121 touched.
+     - high
+     - The touched nets are routed in a scratch session from the DEF in
+       which every other net is special wiring, and their wiring is spliced
+       back. A net that only gains pins keeps its wiring and gains a branch.
+       The sign-off goal on rerouted nets equals the touched-net count.
+     - r8: 29 nets rerouted for 29 touched, every untouched net's wiring
+       equal to release 1.3's, via4 and met5 held by the frozen check. li1
+       changes at every new pin, and ``net11155`` (the chain 9 link that is
+       cut) loses its met4 route. The clock report and hold at ff after the
+       change (``runs/eco_1_4.rst``).
+   * - MOC-3
+     - The integration notes' worked example names clock leaves of another
+       build, so a list written from it clocks the flop far away or on the
+       wrong clock.
+     - medium
+     - The list takes its nets from the table generated from the start
+       database. The stage checks each clock net (it exists, traces to
+       ``IO_apb_clk`` through no gate, lies within 22 um of its spare) and
+       stops otherwise. The worked example is corrected from r7's table.
+     - The stage's check, seen to fail on ``clknet_leaf_71_IO_core_clk``
+       and on ``clknet_leaf_11_IO_apb_clk`` (39.2 um). Sign-off
+       ``crossings`` on the changed top in r8.

@@ -20,8 +20,9 @@ Unless a figure names another run, it comes from the closing run r1, a
 levels and gave SIGNOFF PASS at ``column_module`` and
 ``castlegar_bpe_top`` (record in ``runs/r1_closing_run.rst``). That is
 release 1.0. Figures of release 1.1 name its closing run r2 or its ECO runs
-e1 to e3, those of release 1.2 its runs r3 to r6, and those of release 1.3
-its closing run r7 (``runs/r7_closing_run.rst``).
+e1 to e3, those of release 1.2 its runs r3 to r6, those of release 1.3
+its closing run r7 (``runs/r7_closing_run.rst``), and those of release 1.4
+its closing run r8 or its ECO builds m1 and m2 (``runs/eco_1_4.rst``).
 
 Hand-off views
 --------------
@@ -1091,7 +1092,8 @@ No cell is added, removed, resized or moved, fill stays, and the partition,
 the SRAMs, the pins and both outlines are release 1.3's. The change is
 written as a list of spare uses and pin moves in ``eco/irq_test.changes``,
 and the ECO stage applies it to release 1.3's routed top. The figures below
-come from the ECO build of that list at commit ``733e963``.
+come from the closing run r8 of commit ``3ef6167``, whose changed layout
+equals that of the working build m2 by hash (``runs/eco_1_4.rst``).
 
 In the resynthesized netlist the change is one ``apb_clk`` register on the
 APB reset with its load, the decode of word address 0x00D, read bit 0, and

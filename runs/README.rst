@@ -361,6 +361,46 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 360,487 without macros (66.8%)
      - :doc:`r7_closing_run`
+   * - m1
+     - castlegar_bpe_top, release 1.4 change
+     - metal-only change, sign-off
+     - +1.039 (sign-off)
+     - 0
+     - +0.405 / +0.027 (sign-off)
+     - not run (touched nets only)
+     - 0
+     - 360,487 without macros, 0 cells added
+     - :doc:`eco_1_4`
+   * - m2
+     - castlegar_bpe_top, release 1.4 change
+     - metal-only change, sign-off of the changed checks
+     - +0.922 (flat)
+     - 0
+     - +0.505 / +0.101 (flat)
+     - not run (touched nets only)
+     - 0
+     - 360,487 without macros, 0 cells added
+     - :doc:`eco_1_4`
+   * - r8
+     - column_module, castlegar_bpe_top
+     - GDS, sign-off, from a clean clone
+     - as r7
+     - 0
+     - as r7
+     - as r7
+     - 0
+     - as r7
+     - :doc:`r8_closing_run`
+   * - r8
+     - castlegar_bpe_top, release 1.4 change
+     - metal-only change, sign-off, from a clean clone
+     - +0.922 (flat)
+     - 0
+     - +0.505 / +0.101 (flat)
+     - not run (touched nets only)
+     - 0
+     - 360,487 without macros, 0 cells added
+     - :doc:`r8_closing_run`
 
 Other records:
 
@@ -381,4 +421,8 @@ Other records:
 * :doc:`r6_closing_run`: the closing run of release 1.2, with r4 and r5.
 * :doc:`r7_closing_run`: the spare cells of release 1.3, with the trial
   builds s1 to s6, and its closing run.
-* ``signoff.csv``: the sign-off figures recorded by r7.
+* :doc:`eco_1_4`: release 1.4's metal-only change on the spares, builds
+  m1 and m2, with the cause of the top's hold gap between the flow and
+  sign-off.
+* :doc:`r8_closing_run`: the closing run of release 1.4.
+* ``signoff.csv``: the sign-off figures recorded by r8.

@@ -72,8 +72,9 @@ set area [list [expr {$x0 / $dbu - $margin}] [expr {$y0 / $dbu - $margin}] \
 
 # MARKS
 # Group 0 holds the used spares, group 1 the rest of the APB group, group 2
-# the cells whose input pins were moved and group 3 the touched nets. Each
-# used spare carries a number, and the log gives the number's spare and role.
+# the cells whose input pins were moved and group 3 the nets that the list
+# names. Each used spare carries a number, and the log gives the number's
+# spare and role.
 foreach name $group {
     if {![dict exists $used $name]} {
         gui::highlight_inst $name 1
@@ -112,5 +113,5 @@ gui::set_display_controls "Layers/mcon" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
 puts "eco picture: [dict size $used] used spares of [llength $group], [dict size $moved] cells with moved pins,\
-    [dict size $nets] touched nets, window $area"
+    [dict size $nets] nets named in the list, window $area"
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
