@@ -157,8 +157,10 @@ diode.
        ``clknet_leaf_5_IO_apb_clk``
      - li1 to met3, ``net257`` also via3 and met4, which stay as they were
 
-Every touched net's layers before and after are in
-``build/eco/reports/touched_nets.tsv``. Two held layers change, and the
+Every touched net's pins, layers before and after, and shape counts on
+the held layers are in ``runs/eco_1_4_touched_nets.tsv``, copied from r8's
+``build/eco/reports/touched_nets.tsv`` (written by
+``flow/eco/net_changes.py``). Two held layers change, and the
 frozen check holds only via4 and met5:
 
 * li1: every new pin lands an mcon via on the cell's li1 pin, which the
