@@ -278,8 +278,9 @@ What was not checked
 
 * The default mutant draw of the sign-off command holds no mutant in the
   new logic. The bench was shown to catch fifteen faults patched into the
-  force logic by hand, and a second draw is recorded in
-  ``tb/mutants.rst``.
+  force logic by hand. Four further draws (seeds 2 to 5) take nothing
+  from it either, and three of them fall below the bar on release 1.3's
+  logic (``tb/mutants.rst``).
 * The extended nets' branches end on a pin drawn over their own wire, so
   the scratch route reports 24 violations that exist only there, which the
   splice allows by name and count and fails on any other.
