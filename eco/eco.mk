@@ -65,7 +65,7 @@ ECO_HELD_LAYERS := li1 via3 met4 via4 met5
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 ECO_LEFS = $(ECO_TECH_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
     $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(COLUMN_ABSTRACT)/column_module.lef
-ECO_SCRIPTS := flow/eco/irq_test_eco.tcl flow/eco/irq_test_route.tcl flow/eco/irq_test_final.tcl \
+ECO_SCRIPTS := flow/eco/edit.tcl flow/eco/route.tcl flow/eco/final.tcl \
     flow/eco/def_nets.py flow/eco/scratch_def.py flow/eco/splice_def.py tools/wiring_check.tcl tools/eco_layout.mk
 ECO_FILES = ECO_START_DB=$(ECO_START_DB) ECO_CHANGES=$(ECO_CHANGES) ECO_REPORTS=$(ECO_REPORTS) \
     ECO_START_CELLS=$(ECO_WORK)/start_cells.txt ECO_TOUCHED=$(ECO_WORK)/touched.txt ECO_MARKS=$(ECO_WORK)/marks.txt \
@@ -111,17 +111,17 @@ $(ECO)/layout.sha256: $(if $(wildcard $(ECO_START_DB)),,$(TOP)/final.done) $(ECO
 $(ECO)/layout.done: $(ECO)/layout.sha256 $(ECO)/equiv.done
 	rm -rf $(ECO_WORK) $(ECO_REPORTS) $(ECO_RESULTS)
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS) $(ECO_RESULTS)
-	$(ECO_FILES) $(PNR_RUN) flow/eco/irq_test_eco.tcl > $(ECO_WORK)/edit.log 2>&1 \
+	$(ECO_FILES) $(PNR_RUN) flow/eco/edit.tcl > $(ECO_WORK)/edit.log 2>&1 \
 	    || { grep -E '^FAIL' $(ECO_WORK)/edit.log || tail -20 $(ECO_WORK)/edit.log; exit 1; }
 	@grep -E '^ECO: (names|clock|[0-9]+ nets touched)' $(ECO_WORK)/edit.log
 	python3 -B flow/eco/scratch_def.py --def $(ECO_WORK)/edited.def --touched $(ECO_WORK)/touched.txt \
 	    --tech-lef $(ECO_TECH_LEF) --output $(ECO_WORK)/scratch.def --branches $(ECO_WORK)/branches.txt
-	$(ECO_FILES) $(PNR_RUN) flow/eco/irq_test_route.tcl > $(ECO_WORK)/route.log 2>&1 \
+	$(ECO_FILES) $(PNR_RUN) flow/eco/route.tcl > $(ECO_WORK)/route.log 2>&1 \
 	    || { grep -E '^FAIL' $(ECO_WORK)/route.log || tail -20 $(ECO_WORK)/route.log; exit 1; }
 	python3 -B flow/eco/splice_def.py --edited $(ECO_WORK)/edited.def --routed $(ECO_WORK)/scratch_routed.def \
 	    --touched $(ECO_WORK)/touched.txt --branches $(ECO_WORK)/branches.txt \
 	    --violations $(ECO_REPORTS)/scratch_route_drc.rpt --tech-lef $(ECO_TECH_LEF) --output $(ECO_WORK)/spliced.def
-	$(ECO_FILES) $(PNR_RUN) flow/eco/irq_test_final.tcl > $(ECO_WORK)/final.log 2>&1 \
+	$(ECO_FILES) $(PNR_RUN) flow/eco/final.tcl > $(ECO_WORK)/final.log 2>&1 \
 	    || { grep -E '^(FAIL|ECO: changed)' $(ECO_WORK)/final.log || tail -20 $(ECO_WORK)/final.log; exit 1; }
 	@grep -E '^ECO: [0-9]+ cells added' $(ECO_WORK)/final.log
 	cp $(ECO_FLOW_SDC) $(ECO_RESULTS)/6_1_fill.sdc
@@ -133,7 +133,7 @@ $(ECO)/layout.done: $(ECO)/layout.sha256 $(ECO)/equiv.done
 # the start's, and timing in both modes at both corners: the worst slack of
 # the whole top and that of the paths through each touched net.
 ECO_FINAL_SCRIPTS := flow/top/final.tcl flow/top/pin_datatype.py flow/top/stage_timing.tcl \
-    flow/eco/net_changes.py flow/eco/irq_test_timing.tcl
+    flow/eco/net_changes.py flow/eco/touched_timing.tcl
 
 eco-final: $(ECO)/final.done
 
@@ -164,7 +164,7 @@ $(ECO)/final.done: $(ECO)/final.sha256 $(if $(wildcard $(COLUMN_GDS)),,$(COLUMN_
 	    TIMING_SPEF=$(ECO)/final/castlegar_bpe_top.$$corner.spef ECO_TOUCHED=$(ECO_WORK)/touched.txt \
 	    TIMING_LIBS="$$([ $$corner = slow ] && echo $(SLOW_LIB) || echo $(FAST_LIB)) \
 	        $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(COLUMN_ABSTRACT)/column_module_$$corner.lib" \
-	    $(PNR_RUN) flow/eco/irq_test_timing.tcl > $(ECO)/final/touched_timing.$$mode.$$corner.log 2>&1 \
+	    $(PNR_RUN) flow/eco/touched_timing.tcl > $(ECO)/final/touched_timing.$$mode.$$corner.log 2>&1 \
 	        || { grep -E '^FAIL' $(ECO)/final/touched_timing.$$mode.$$corner.log \
 	             || tail -20 $(ECO)/final/touched_timing.$$mode.$$corner.log; exit 1; }; \
 	done; done
