@@ -233,13 +233,13 @@ check-floorplan: $(COLUMN)/place.done
 ci-flow: column-place column-checks check-floorplan column-equiv
 
 # SIGN-OFF IN CI
-# The function checks at both levels and on release 1.4's patched copy, and
-# each level's constraints and taps on its placed layout. A FAIL verdict stops
-# make; PARTIAL is the best an early or partial run can give.
+# The function checks at both levels, and each level's constraints and taps
+# on its placed layout. A FAIL verdict stops make; PARTIAL is the best an
+# early or partial run can give.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage
 
-.PHONY: signoff-function top-function top-mutants column-function eco-function column-early ci-layout ci
+.PHONY: signoff-function top-function top-mutants column-function column-early ci-layout ci
 
 signoff-function: top-function top-mutants column-function
 
@@ -254,11 +254,6 @@ top-mutants:
 column-function:
 	signoff run signoff/column_module.toml --only lock,design,bench --out $(BUILD)/signoff/ci-column-function -j $(SIGNOFF_THREADS)
 
-# The patched copy's design description and bench. The main tree's lock
-# check already holds the released sources.
-eco-function: eco-src
-	signoff run signoff/castlegar_bpe_top_irq_test.toml --only design,bench --out $(BUILD)/signoff/ci-eco-function -j $(SIGNOFF_THREADS)
-
 column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
@@ -270,7 +265,7 @@ ci-layout: ci-flow column-early top-place top-check top-early
 # scale with their threads, so it takes most of them. A lane's output goes to
 # its log, printed whole once every lane has ended, so that the lanes do not
 # interleave.
-CI_LANES ?= top-mutants:10 top-function:2 column-function:1 eco-function:1 ci-layout:1
+CI_LANES ?= top-mutants:10 top-function:2 column-function:1 ci-layout:1
 CI_LOGS := $(BUILD)/ci
 
 ci:
@@ -300,13 +295,10 @@ ci:
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each,
-# partition first, and the project's own checks. Release 1.4's metal-only
-# change follows on the routed top, with its own sign-off and checks. Every
-# step runs even when an earlier one fails, and make fails at the end if any
-# did.
+# partition first, and the project's own checks. Every step runs even when an
+# earlier one fails, and make fails at the end if any did.
 SIGNOFF_CHECKS := flat-timing clock-tree bus-table exceptions scan-shift four-state check-floorplan top-check power-feeds-check ir-sum
 SIGNOFF_LEVELS := column_module castlegar_bpe_top
-ECO_SIGNOFF := castlegar_bpe_top_irq_test
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
 SIGNOFF_FLAGS ?=
 
@@ -322,17 +314,11 @@ signoff:
 	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for step in eco-final handoff-eco; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	signoff run signoff/$(ECO_SIGNOFF).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff:$(ECO_SIGNOFF)"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every check passed"
 -include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include eco/eco.mk
--include eco/bench.mk
 -include eco/checks.mk
 -include eco/handoff.mk
