@@ -1,39 +1,32 @@
 # PROJECT CHECKS ON THE CHANGED TOP
-# The released checks read the changed layout, the patched sources, the
-# chain files of the change and its list of used spares in place of release
-# 1.3's. The partition is release 1.3's own. The checks never rebuild the
-# released levels, so their layout stamps are taken as they stand.
+# The project's checks read the changed layout, the chain files of the change
+# and its list of used spares in place of the start's. The partition is the
+# start's own. The checks never rebuild the released levels, so their layout
+# stamps are taken as they stand. The IR sum is not among them, because it
+# reads the sign-off run of the change's own configuration.
 ECO_CHECK_DB ?= $(ECO_RESULTS)/6_final.odb
 ECO_CHECK_FINAL ?= $(ECO)/final
-ECO_CHECK_CONFIG ?= signoff/castlegar_bpe_top_irq_test.toml
-ECO_CHECK_RUN := $(ECO)/checks
+ECO_CHECK_RUN = $(ECO)/checks
 ECO_CHECK_LAYOUT = $(ECO_CHECK_DB) \
-    $(addprefix $(ECO_CHECK_FINAL)/castlegar_bpe_top.,def v gds slow.spef typ.spef fast.spef)
-ECO_SCAN_CHAIN := 9
+    $(addprefix $(ECO_CHECK_FINAL)/castlegar_bpe_top.,def v gds slow.spef typ.spef fast.spef) \
+    $(addprefix $(ECO_START)/castlegar_bpe_top.,odb slow.spef fast.spef)
 
 ECO_CHECK_VARIABLES = SPARE_CHANGES=$(ECO_CHANGES) \
     FLAT_RUN=$(ECO)/flat FLAT_TOP_NETLIST=$(ECO_CHECK_FINAL)/castlegar_bpe_top.v \
     FLAT_TOP_SPEF=$(ECO_CHECK_FINAL)/castlegar_bpe_top.CORNER.spef \
-    FLAT_SDC_func=$(ECO_SRC)/constraints/castlegar_bpe_top.func.sdc \
-    FLAT_SDC_shift=$(ECO_SRC)/constraints/castlegar_bpe_top.shift.sdc \
-    BUS_TABLE_DEF=$(ECO_CHECK_FINAL)/castlegar_bpe_top.def BUS_TABLE_RTL=$(ECO_SRC)/rtl \
-    BUS_TABLE_OUTPUT=$(ECO_CHECK_RUN)/bus_table.rst \
+    BUS_TABLE_DEF=$(ECO_CHECK_FINAL)/castlegar_bpe_top.def BUS_TABLE_OUTPUT=$(ECO_CHECK_RUN)/bus_table.rst \
     TOP_SCAN_NETLIST=$(ECO_CHECK_FINAL)/castlegar_bpe_top.v TOP_SCAN_CHAINS=$(ECO)/scan_chains.txt \
     CHECKS=$(ECO_CHECK_RUN) FOUR_STATE=$(ECO_CHECK_RUN)/four_state \
     FOUR_STATE_TOP_NETLIST=$(ECO_CHECK_FINAL)/castlegar_bpe_top.v \
-    FOUR_STATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
-    FOUR_STATE_BENCH="$(ECO_SRC)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-        $(ECO_SRC)/scripts/four_state/sram_port1_monitor.sv $(ECO_SRC)/scripts/four_state/four_state_tb.sv" \
     TOP_CHECK_DB=$(ECO_CHECK_DB) TOP_CHECK_LOG=$(ECO_CHECK_RUN)/top_check.log \
     CHECK_SCAN_ORDER=$(ECO)/scan_order.top.txt \
-    POWER_FEEDS_TOP_DEF=$(ECO_CHECK_FINAL)/castlegar_bpe_top.def POWER_FEEDS_TOP_CONFIG=$(ECO_CHECK_CONFIG) \
-    IR_SUM_TOP_RUN=$(BUILD)/signoff/$(basename $(notdir $(ECO_CHECK_CONFIG)))
+    POWER_FEEDS_TOP_DEF=$(ECO_CHECK_FINAL)/castlegar_bpe_top.def
 ECO_CHECKS := eco-spares eco-clock-report flat-timing clock-tree bus-table scan-shift-top four-state \
-    check-floorplan top-check power-feeds-check ir-sum
+    check-floorplan top-check power-feeds-check
 
 .PHONY: eco-checks eco-layout-files eco-spares eco-clock-report eco-scan-files
 
-eco-checks: eco-layout-files eco-scan-files $(ECO_SRC)/design.json
+eco-checks: eco-layout-files eco-scan-files
 	@failed=""; \
 	for step in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory -o $(TOP)/place.done -o $(COLUMN)/place.done $$step $(ECO_CHECK_VARIABLES) \
@@ -50,15 +43,15 @@ eco-layout-files:
 	exit $$missing
 
 # SCAN CHAIN FILES OF THE CHANGE
-# The top check reads the top's own chains from the order alone.
+# A new flop takes its place before the flop whose scan input the list moves
+# onto it. The top check reads the top's own chains from the order alone.
 eco-scan-files: $(ECO)/scan_chains.txt $(ECO)/scan_order.top.txt
 
 $(ECO)/scan_chains.txt $(ECO)/scan_order.txt &: $(ECO_CHANGES) $(TOP)/scan_chains.txt $(TOP)/scan_order.txt \
     flow/eco/scan_files.py
 	@mkdir -p $(ECO)
 	python3 flow/eco/scan_files.py --chains $(TOP)/scan_chains.txt --order $(TOP)/scan_order.txt \
-	    --changes $(ECO_CHANGES) --chain $(ECO_SCAN_CHAIN) \
-	    --chains-out $(ECO)/scan_chains.txt --order-out $(ECO)/scan_order.txt
+	    --changes $(ECO_CHANGES) --chains-out $(ECO)/scan_chains.txt --order-out $(ECO)/scan_order.txt
 
 $(ECO)/scan_order.top.txt: $(ECO)/scan_order.txt
 	awk '$$1 == 8 || $$1 == 9' $< > $@
@@ -70,16 +63,13 @@ eco-spares:
 	@mkdir -p $(ECO_CHECK_RUN)
 	$(call spare_check,flow/top/spare_plan.tcl,$(ECO_CHECK_DB),$(ECO_CHECK_RUN)/spares.log)
 
-# CLOCK LOADS AGAINST RELEASE 1.3
-# Each corner reads release 1.3's routed top first and writes its leaf table,
-# which the changed top is then held to: core_clk keeps every sink, and
-# apb_clk gains the force register alone. Leaves whose load moved by more
-# than 0.5 fF, a fifth of one flop's clock pin at ss, are listed with the
-# change, which is coupling to the new wires.
-ECO_CLOCK_SINKS_ADDED := core_clk 0 apb_clk 1
+# CLOCK LOADS AGAINST THE START
+# Each corner reads the start layout first and writes its leaf table, which
+# the changed top is then held to: each clock gains the used spare flops on
+# the leaves that the list names, and no other sink. Leaves whose load moved
+# by more than 0.5 fF, a fifth of one flop's clock pin at ss, are listed with
+# the change, which is coupling to the new wires.
 ECO_CLOCK_LOAD_FF := 0.5
-ECO_CLOCK_START_DB ?= $(ECO_START_DB)
-ECO_CLOCK_START_SPEF ?= $(TOP)/final/castlegar_bpe_top
 
 # $(call eco_clock_session,CORNER,DATABASE,SPEF_PREFIX,SDC,LOG,EXTRA)
 eco_clock_session = CLOCK_CORNER=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3).$(1).spef CLOCK_SDC=$(4) \
@@ -87,22 +77,22 @@ eco_clock_session = CLOCK_CORNER=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3).$(1).spef CL
     CLOCK_LIBS="$(CORNER_LIB_$(1)) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
         $(COLUMN_ABSTRACT)/column_module_$(1).lib" \
     COLUMN_LIB=$(COLUMN_ABSTRACT)/column_module_$(1).lib CLOCK_LOAD_TOLERANCE=$(ECO_CLOCK_LOAD_FF) \
-    CLOCK_SINKS_ADDED="$(ECO_CLOCK_SINKS_ADDED)" $(6) \
+    $(6) \
     $(PNR_RUN) flow/top/clock_report.tcl > $(5) 2>&1
 
 eco-clock-report:
 	@mkdir -p $(ECO_CHECK_RUN)/clocks
 	@status=0; \
 	$(foreach corner,slow fast,\
-	    $(call eco_clock_session,$(corner),$(ECO_CLOCK_START_DB),$(ECO_CLOCK_START_SPEF),$(TOP_SDC),\
+	    $(call eco_clock_session,$(corner),$(ECO_START)/castlegar_bpe_top.odb,$(ECO_START)/castlegar_bpe_top,$(TOP_SDC),\
 	        $(ECO_CHECK_RUN)/clocks/start.$(corner).log,\
 	        SPARE_CHANGES= CLOCK_LEAVES=$(ECO_CHECK_RUN)/clocks/start.$(corner).leaves) || status=1; \
-	    $(call eco_clock_session,$(corner),$(ECO_CHECK_DB),$(ECO_CHECK_FINAL)/castlegar_bpe_top,$(ECO_SDC),\
+	    $(call eco_clock_session,$(corner),$(ECO_CHECK_DB),$(ECO_CHECK_FINAL)/castlegar_bpe_top,$(TOP_SDC),\
 	        $(ECO_CHECK_RUN)/clocks/eco.$(corner).log,\
 	        SPARE_CHANGES=$(ECO_CHANGES) CLOCK_BASELINE=$(ECO_CHECK_RUN)/clocks/start.$(corner).leaves \
 	        CLOCK_LEAVES=$(ECO_CHECK_RUN)/clocks/eco.$(corner).leaves) || status=1; \
 	    echo "corner $(corner)"; \
-	    grep -E '^(leaves|SPARES|FAIL)' $(ECO_CHECK_RUN)/clocks/start.$(corner).log | sed 's/^/  release 1.3: /'; \
+	    grep -E '^(leaves|SPARES|FAIL)' $(ECO_CHECK_RUN)/clocks/start.$(corner).log | sed 's/^/  start: /'; \
 	    grep -E '^(leaves|SPARES|FAIL|PASS|core_clk|apb |  (core|apb)_clk leaf)' $(ECO_CHECK_RUN)/clocks/eco.$(corner).log | sed 's/^/  changed: /'; \
 	    grep -q '^PASS core_clk [0-9]* sinks' $(ECO_CHECK_RUN)/clocks/eco.$(corner).log || status=1; \
 	    grep -q '^PASS apb_clk [0-9]* sinks' $(ECO_CHECK_RUN)/clocks/eco.$(corner).log || status=1;) \

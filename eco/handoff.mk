@@ -1,12 +1,12 @@
-# HAND-OFF OF RELEASE 1.4
-# The top's views come from the changed database of the metal-only change.
-# The partition is not touched by it, so its views are release 1.3's, copied
-# from that hand-off and held to it by their hashes. The target reads the
-# ECO's results as they stand and builds nothing.
-ECO_HANDOFF := $(ECO)/handoff
-ECO_HANDOFF_TOP := $(ECO_HANDOFF)/castlegar_bpe_top
-ECO_HANDOFF_REPORTS := $(ECO_HANDOFF)/reports
-ECO_HANDOFF_DB ?= $(ECO)/orfs/results/sky130hd/castlegar_bpe_top/eco/6_final.odb
+# HAND-OFF OF A METAL-ONLY CHANGE
+# The top's views come from the changed database. The partition is not
+# touched by the change, so its views are those of the start's hand-off,
+# copied from it and held to it by their hashes. The target reads the
+# change's results as they stand and builds nothing.
+ECO_HANDOFF = $(ECO)/handoff
+ECO_HANDOFF_TOP = $(ECO_HANDOFF)/castlegar_bpe_top
+ECO_HANDOFF_REPORTS = $(ECO_HANDOFF)/reports
+ECO_HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
 ECO_HANDOFF_FINAL ?= $(ECO)/final
 
 ECO_HANDOFF_COLUMN_VIEWS := $(filter $(HANDOFF_COLUMN)/%,$(HANDOFF_VIEWS))
@@ -14,7 +14,7 @@ ECO_HANDOFF_TOP_VIEWS := $(addprefix $(ECO_HANDOFF_TOP)/castlegar_bpe_top,.gds .
     $(foreach name,$(corner_names),.$(name).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 ECO_HANDOFF_INPUTS := $(ECO_HANDOFF_DB) $(HANDOFF)/views.sha256 $(ECO_HANDOFF_COLUMN_VIEWS) \
     $(addprefix $(ECO_HANDOFF_FINAL)/castlegar_bpe_top,.gds .v $(foreach corner,$(HANDOFF_CORNERS),.$(firstword $(subst :, ,$(corner))).spef)) \
-    $(foreach mode,$(HANDOFF_MODES),$(ECO_SRC)/constraints/castlegar_bpe_top.$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),constraints/castlegar_bpe_top.$(mode).sdc)
 
 .PHONY: handoff-eco handoff-eco-sdc eco-picture
 
@@ -27,9 +27,9 @@ handoff-eco:
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)/column_module $(ECO_HANDOFF_TOP) $(ECO_HANDOFF_REPORTS)
 	cp $(ECO_HANDOFF_COLUMN_VIEWS) $(ECO_HANDOFF)/column_module/
-	grep ' column_module/' $(HANDOFF)/views.sha256 > $(ECO_HANDOFF_REPORTS)/column_release_1_3.sha256
-	test $$(wc -l < $(ECO_HANDOFF_REPORTS)/column_release_1_3.sha256) -eq $(words $(ECO_HANDOFF_COLUMN_VIEWS))
-	cd $(ECO_HANDOFF) && sha256sum --check --strict $(notdir $(ECO_HANDOFF_REPORTS))/column_release_1_3.sha256
+	grep ' column_module/' $(HANDOFF)/views.sha256 > $(ECO_HANDOFF_REPORTS)/column_start.sha256
+	test $$(wc -l < $(ECO_HANDOFF_REPORTS)/column_start.sha256) -eq $(words $(ECO_HANDOFF_COLUMN_VIEWS))
+	cd $(ECO_HANDOFF) && sha256sum --check --strict $(notdir $(ECO_HANDOFF_REPORTS))/column_start.sha256
 	cp $(ECO_HANDOFF_FINAL)/castlegar_bpe_top.gds $(ECO_HANDOFF_FINAL)/castlegar_bpe_top.v $(ECO_HANDOFF_TOP)/
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(ECO_HANDOFF_FINAL)/castlegar_bpe_top.$${corner%%:*}.spef $(ECO_HANDOFF_TOP)/castlegar_bpe_top.$${corner#*:}.spef; \
@@ -49,14 +49,14 @@ handoff-eco:
 	[ $$missing -eq 0 ]
 	cd $(ECO_HANDOFF) && sha256sum $(patsubst $(ECO_HANDOFF)/%,%,$(ECO_HANDOFF_TOP_VIEWS)) \
 	    $(addprefix column_module/,$(notdir $(ECO_HANDOFF_COLUMN_VIEWS))) > views.sha256
-	@echo "hand-off 1.4: the partition's $(words $(ECO_HANDOFF_COLUMN_VIEWS)) views equal release 1.3's," \
+	@echo "hand-off of $(ECO_NAME): the partition's $(words $(ECO_HANDOFF_COLUMN_VIEWS)) views equal the start's," \
 	    "the top's $(words $(ECO_HANDOFF_TOP_VIEWS)) come from the changed database"
 
 # RESOLVED SDC OF THE CHANGED TOP
-# The patched copy's constraints, written and checked on the changed
+# The constraints of the sources, written and checked on the changed
 # database, its netlist and its parasitics as for a release.
 handoff_eco_sdc = SDC_LEVELS=castlegar_bpe_top SDC_DB_castlegar_bpe_top=$(ECO_HANDOFF_DB) \
-    SDC_CONSTRAINTS_castlegar_bpe_top=$(ECO_SRC)/constraints/castlegar_bpe_top.MODE.sdc \
+    SDC_CONSTRAINTS_castlegar_bpe_top=constraints/castlegar_bpe_top.MODE.sdc \
     SDC_NETLIST_castlegar_bpe_top=$(ECO_HANDOFF_FINAL)/castlegar_bpe_top.v \
     SDC_SPEF_castlegar_bpe_top=$(ECO_HANDOFF_FINAL)/castlegar_bpe_top.CORNER.spef \
     SDC_OUT_castlegar_bpe_top=$(ECO_HANDOFF_TOP) SDC_REPORTS=$(ECO_HANDOFF_REPORTS)
@@ -66,12 +66,13 @@ handoff-eco-sdc:
 	$(MAKE) --no-print-directory resolved-sdc-check $(handoff_eco_sdc)
 
 # PICTURE OF THE CHANGE
-# The APB group in the changed layout, with the spares that the change list
-# uses marked and numbered, and the log naming each number's spare and role.
+# The clusters that the change takes spares from, in the changed layout, with
+# the used spares marked and numbered, and the log naming each number's spare
+# and role.
 # The open layout viewer highlights only in its GUI mode, so it runs there
 # off screen, and the picture is then scaled down for the repository.
 ECO_PICTURE_DEF ?= $(ECO_HANDOFF_FINAL)/castlegar_bpe_top.def
-ECO_PICTURE_CHANGES ?= eco/irq_test.changes
+ECO_PICTURE_CHANGES ?= $(ECO_CHANGES)
 ECO_PICTURE_WIDTH := 1000
 
 eco-picture:

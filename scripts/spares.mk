@@ -9,22 +9,25 @@ SPARE_COLUMN_SPEF ?= $(COLUMN_FINAL)/column_module.slow.spef
 SPARE_TOP_LIBS ?= $(SLOW_LIB) $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(COLUMN_ABSTRACT)/column_module_slow.lib
 
-# The top's table is read from release 1.4's changed layout with its change
-# list. SPARE_TOP_LAYOUT=start reads release 1.3's routed top with no list.
-SPARE_TOP_LAYOUT ?= changed
-ifeq ($(SPARE_TOP_LAYOUT),start)
+# The top's table is read from its own routed layout. SPARE_TOP_LAYOUT=changed
+# reads the changed top of a metal-only change instead, with its change list,
+# and takes ECO_START_DEF and ECO_CHANGES as the change's targets do.
+SPARE_TOP_LAYOUT ?= routed
+ifeq ($(SPARE_TOP_LAYOUT),routed)
 SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 SPARE_TOP_SPEF ?= $(TOP)/final/castlegar_bpe_top.slow.spef
-SPARE_TOP_SDC ?= $(TOP_SDC)
 SPARE_TOP_CHANGES ?=
 else ifeq ($(SPARE_TOP_LAYOUT),changed)
+ifeq ($(strip $(ECO_CHANGES)),)
+$(error SPARE_TOP_LAYOUT=changed needs ECO_CHANGES, the change list of the changed top)
+endif
 SPARE_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
 SPARE_TOP_SPEF ?= $(ECO)/final/castlegar_bpe_top.slow.spef
-SPARE_TOP_SDC ?= $(ECO_SDC)
 SPARE_TOP_CHANGES ?= $(ECO_CHANGES)
 else
-$(error SPARE_TOP_LAYOUT is '$(SPARE_TOP_LAYOUT)', not changed or start)
+$(error SPARE_TOP_LAYOUT is '$(SPARE_TOP_LAYOUT)', not routed or changed)
 endif
+SPARE_TOP_SDC ?= $(TOP_SDC)
 
 # $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS,SDC,CHANGES)
 define spare_report

@@ -25,10 +25,12 @@ set used [dict get $changes uses]
 
 # USED SPARES AND TOUCHED NETS
 set nets {}
+set clusters {}
 dict for {spare use} $used {
-    if {![string match spare_apb_* $spare]} {
-        error "eco picture: $spare is not a spare of the APB group"
+    if {![regexp {^spare_([a-z0-9]+)_[0-9]+_} $spare - cluster]} {
+        error "eco picture: $spare is not named as a spare"
     }
+    dict set clusters $cluster 1
     if {[find_in_block Inst $spare] eq "NULL"} {
         error "eco picture: $spare is not in $::env(PICTURE_DEF)"
     }
@@ -48,15 +50,16 @@ foreach move [dict get $changes moves] {
 }
 
 # VIEW
-# The window holds the APB group and a margin around it. Touched nets and
-# moved cells beyond it are cut off at its edge.
+# The window holds the clusters that the change takes spares from and a
+# margin around them. Touched nets and moved cells beyond it are cut off at
+# its edge.
 set x0 inf
 set y0 inf
 set x1 -inf
 set y1 -inf
 set group {}
 foreach inst [$block getInsts] {
-    if {[string match spare_apb_* [$inst getName]]} {
+    if {[regexp {^spare_([a-z0-9]+)_[0-9]+_} [$inst getName] - cluster] && [dict exists $clusters $cluster]} {
         lappend group [$inst getName]
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
@@ -71,7 +74,7 @@ set area [list [expr {$x0 / $dbu - $margin}] [expr {$y0 / $dbu - $margin}] \
     [expr {$x1 / $dbu + $margin}] [expr {$y1 / $dbu + $margin}]]
 
 # MARKS
-# Group 0 holds the used spares, group 1 the rest of the APB group, group 2
+# Group 0 holds the used spares, group 1 the rest of their clusters, group 2
 # the cells whose input pins were moved and group 3 the nets that the list
 # names. Each used spare carries a number, and the log gives the number's
 # spare and role.

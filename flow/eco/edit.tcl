@@ -94,18 +94,18 @@ if {![llength $uses] && ![llength $moves]} {
 log "[llength $uses] spares used, [llength $moves] pins moved, from $::env(ECO_CHANGES)"
 
 # NAME CHECKS
-# A spare of release 1.3 is named spare_apb_<n>_<cell> after its own master,
-# has every input on one of its cluster's tie nets and every output open.
-set tie_pattern {^spare_apb_[0-9]+_conb_1_(hi|lo)$}
+# A spare is named spare_<cluster>_<n>_<cell> after its own master, has every
+# input on one of its own cluster's tie nets and every output open.
 set spares {}
 set tie_nets {}
 set drivers [dict create]
 set loads [dict create]
 foreach use $uses {
     lassign $use line_number name role pins
-    if {![regexp {^spare_apb_[0-9]+_([a-z0-9]+_[0-9]+)$} $name - kind] || $kind eq "conb_1"} {
-        fail "line $line_number: $name is not a logic or register spare of the apb cluster"
+    if {![regexp {^spare_([a-z0-9]+)_[0-9]+_([a-z0-9]+_[0-9]+)$} $name - cluster kind] || $kind eq "conb_1"} {
+        fail "line $line_number: $name is not named as a logic or register spare"
     }
+    set tie_pattern "^spare_${cluster}_\[0-9\]+_conb_1_(hi|lo)\$"
     set inst [find_object inst $name]
     if {$inst eq "NULL"} {
         fail "line $line_number: no spare $name in the start database"
@@ -131,7 +131,7 @@ foreach use $uses {
                 fail "line $line_number: $name/$pin already drives [$net getName], the spare is in use"
             }
         } elseif {$net eq "NULL" || ![regexp $tie_pattern [$net getName]]} {
-            fail "line $line_number: $name/$pin is not on a tie net, the spare is in use"
+            fail "line $line_number: $name/$pin is not on a tie net of cluster $cluster, the spare is in use"
         } elseif {[lsearch -exact $tie_nets $net] < 0} {
             lappend tie_nets $net
         }
@@ -209,11 +209,14 @@ foreach net_name [lsort -unique [concat [dict keys $drivers] [dict keys $loads]]
 log "names checked: [llength $spares] spares unused and fully listed, [llength $tie_nets] tie nets"
 
 # CLOCK NETS
-# A used register takes a free-running apb_clk leaf: the net exists, reaches
-# IO_apb_clk through buffers and inverters alone, and already has a flop clock
-# pin within 22 um of the spare's own, so that the branch stays short and
-# the leaf's arrival holds.
-set clock_port IO_apb_clk
+# A used register takes a free-running leaf: the net exists, reaches one of
+# the clock ports of the constraints through buffers and inverters alone, and
+# already has a flop clock pin within 22 um of the spare's own, so that the
+# branch stays short and the leaf's arrival holds.
+set clock_ports $::env(ECO_CLOCK_PORTS)
+if {![llength $clock_ports]} {
+    fail "no clock port given in ECO_CLOCK_PORTS"
+}
 set clock_reach [expr {22.0 * $dbu}]
 foreach use $uses {
     lassign $use line_number name role pins
@@ -262,8 +265,8 @@ foreach use $uses {
         lappend path "[$stage getName] ($cell)"
         set net [[$stage findITerm A] getNet]
     }
-    if {$port ne $clock_port} {
-        fail "line $line_number: $leaf_name comes from port $port, not $clock_port"
+    if {$port ni $clock_ports} {
+        fail "line $line_number: $leaf_name comes from port $port, which is no clock port ([join $clock_ports {, }])"
     }
     set spare_xy [pin_xy [$inst findITerm CLK]]
     set nearest ""
@@ -290,9 +293,9 @@ foreach use $uses {
 }
 
 # EDITS
-# Release 1.3 marks the logic spares and the tie nets dont-touch, and the
-# database refuses to connect or disconnect on them. The mark comes off the
-# listed spares and their tie nets for the edit and goes back on the tie nets.
+# The logic spares and the tie nets are dont-touch, and the database refuses
+# to connect or disconnect on them. The mark comes off the listed spares and
+# their tie nets for the edit and goes back on the tie nets.
 foreach inst $spares {
     if {[$inst isDoNotTouch]} {
         $inst setDoNotTouch 0

@@ -196,9 +196,9 @@ report_check_types -max_slew -violators
 
 # LEAF LOADS
 # Sinks and load of every net that drives a clock pin of a group, written to
-# CLOCK_LEAVES. With CLOCK_BASELINE, the table of the start layout, each
-# clock must gain the sinks that CLOCK_SINKS_ADDED gives it, all of them used
-# spare flops on the leaves that the change list names, and every other leaf
+# CLOCK_LEAVES. With CLOCK_BASELINE, the table of the start layout, each leaf
+# that the change list names for a used spare flop must gain exactly those
+# flops, each clock must gain them and no other sink, and every other leaf
 # must keep its sinks. A leaf whose load moved by more than
 # CLOCK_LOAD_TOLERANCE fF is listed. The load includes coupling, so new wires
 # that pass beside a leaf show here without any new sink; their delay is
@@ -241,7 +241,6 @@ if {[env_given CLOCK_LEAVES] || [env_given CLOCK_BASELINE]} {
 
     if {[env_given CLOCK_BASELINE]} {
         set load_tolerance [expr {$::env(CLOCK_LOAD_TOLERANCE) / 1000.0}]
-        set sinks_added $::env(CLOCK_SINKS_ADDED)
         set baseline {}
         set file [open $::env(CLOCK_BASELINE)]
         foreach line [split [string trim [read $file]] \n] {
@@ -255,12 +254,21 @@ if {[env_given CLOCK_LEAVES] || [env_given CLOCK_BASELINE]} {
         }
         close $file
 
-        # Leaves that take a used spare flop, from the change list.
+        # Leaves that take a used spare flop, from the change list, and the
+        # sinks that each clock gains by them.
         set joined {}
         dict for {cell use} $used {
             if {[dict exists $use pins CLK]} {
                 dict incr joined [dict get $use pins CLK]
             }
+        }
+        set sinks_added {core_clk 0 apb_clk 0}
+        dict for {net count} $joined {
+            if {![dict exists $baseline $net]} {
+                puts "FAIL $net, which the change list names as a clock, is no leaf of the start layout"
+                continue
+            }
+            dict incr sinks_added [lindex [dict get $baseline $net] 0] $count
         }
         foreach clock {core_clk apb_clk} {
             set before 0
