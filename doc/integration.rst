@@ -854,10 +854,11 @@ spare-report`` (``scripts/spare_report.tcl``) and listed under Spares of the
 partition and Spares of the top below. The head of each generated file names
 the database that it was read from. The partition's table was read from a
 build of commit ``2a1ddd2``, whose routed DEFs and SPEFs equal those of the
-closing run r7 by hash. The top's table is read from release 1.4's changed
+closing run r7 by hash. The top's table was read from release 1.4's changed
 layout with its change list, so it shows the spares that the change took
-and those that remain (``make spare-report SPARE_TOP_LAYOUT=start`` writes
-release 1.3's table again).
+and those that remain. ``make spare-report`` reads the top's own routed
+layout, and ``SPARE_TOP_LAYOUT=changed`` with ``ECO_CHANGES`` reads the
+changed top of a metal-only change with its list.
 
 Rules for a change
 ~~~~~~~~~~~~~~~~~~
@@ -918,6 +919,112 @@ Scan and hold:
 * A metal-only change cannot add a buffer, so hold is fixed with the
   cluster's ``dlygate4sd3_1`` between the driver and the pin that misses,
   and a long wire is driven by the cluster's ``buf_4``.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A metal-only change of the top is made on the routed top of a release by
+the ECO stage (``eco/eco.mk``, scripts in ``flow/eco/``). The changed RTL is
+in the sources, and their synthesis (``make top-synth``) is the reference
+that the change is proved against. The stage takes two settings, which have
+no default because they belong to one change alone. Every target of the
+stage stops make with a message when either is unset or names a file that
+does not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - what it names
+     - release 1.4
+   * - ``ECO_START_DEF``
+     - the routed top DEF of the release that the change starts from. The
+       partition abstract and SRAM views of the build must be that
+       release's.
+     - ``build/castlegar_bpe_top/final/castlegar_bpe_top.def`` of release
+       1.3
+   * - ``ECO_CHANGES``
+     - the change list
+     - ``runs/eco_1_4.changes``
+
+The list's file name names the change. Its files are written to
+``build/eco/<name>/`` and its changed database to the flow variant
+``<name>`` (``build/eco/orfs/results/sky130hd/castlegar_bpe_top/<name>/``),
+so two changes never share a folder.
+
+The list holds one statement a line, and ``#`` starts a comment:
+
+* ``use <spare> <role> <PIN>=<net> ...`` takes a spare for a role and
+  lists every signal pin of its cell. An input that the function does not
+  need names its tie net. A net whose name starts with ``eco_`` is new and
+  must have exactly one driver, the output of a used spare. An existing net
+  never gets a second driver.
+* ``move <instance>/<pin> <net>`` moves an input pin of an existing cell to
+  another net. A new flop joins its chain by a move of the next flop's
+  ``SCD`` onto its ``Q``.
+
+Net and instance names are written as in the netlist, with plain brackets.
+Clock, reset and scan enable nets are read from the spare table generated
+from the start layout, because leaf names change at every tree build.
+
+``make eco-final ECO_START_DEF=... ECO_CHANGES=...`` runs the steps below in
+order. Each step reruns only when the content of its inputs changes, and the
+start is stamped, never rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+     - stops on
+   * - ``eco-start``
+     - reads the start DEF with the build's LEF views, marks every logic
+       spare, tie and tie net dont-touch again (DEF carries no mark), and
+       writes the start's netlist, database and parasitics at ss and ff
+     - a start without spares
+   * - ``eco-equiv``
+     - applies the list to the start's netlist and proves the result equal
+       to the synthesis of the sources, register by register, with scan
+       held off
+     - a difference, or no verdict
+   * - ``eco-layout``
+     - checks the list against the start, clears the marks of the listed
+       spares and their tie nets, edits the connections, marks the tie nets
+       again, routes the touched nets on met1 to met3 in a scratch session
+       where every other net is held as special wiring, splices their
+       wiring back, cures antennas with metal jumpers and checks the wiring
+     - a spare that is in use, not on its own cluster's ties or not fully
+       listed, a clock leaf that does not reach a clock port of the
+       constraints through buffers alone or lies over 22 um from its spare,
+       a wiring fault, and any cell added, removed, resized or moved
+   * - ``eco-final``
+     - the flow's final report and GDS merge on the changed database, the
+       final DEF, netlist and parasitics, the touched nets' layers against
+       the start, and timing of the whole top and through each touched net
+       in both modes at ss and ff
+     - an untouched net whose wiring differs from the start's, a path
+       through a touched net with negative slack
+
+After ``eco-final`` come the project's checks and the hand-off, with the
+same two settings:
+
+* ``make eco-checks`` writes the chain files of the change and runs the
+  spare count with the list (used spares connected as listed and unmarked,
+  unused spares on their ties and marked, every tie net marked), the clock
+  loads against the start (each clock gains exactly the used flops on the
+  leaves that the list names), flat timing, the clock tree, the bus table,
+  scan shift of the top's chains, the four-state check, the floorplan and
+  top checks and the power feeds on the changed top.
+* ``make handoff-eco`` writes the hand-off views with the top's from the
+  changed database and the partition's copied from the start's hand-off
+  and held to it by hash.
+* ``make eco-picture`` draws the clusters that the change takes spares from,
+  with the used spares numbered.
+
+The stage does not write the change's own sign-off configuration. Each
+change needs one, with the locked limits and a ``[frozen]`` table for its
+start, and the IR sum of the changed top (``make ir-sum``) reads that run.
+Release 1.4's configuration is kept at its commit (``3ef6167``).
 
 Worked example: release 1.1's interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1090,10 +1197,13 @@ Release 1.4 adds IRQ_TEST (0x034, bit 0 force), so that software can raise
 first change built on release 1.3's spares. Only the top's metal changes.
 No cell is added, removed, resized or moved, fill stays, and the partition,
 the SRAMs, the pins and both outlines are release 1.3's. The change is
-written as a list of spare uses and pin moves in ``eco/irq_test.changes``,
-and the ECO stage applies it to release 1.3's routed top. The figures below
-come from the closing run r8 of commit ``3ef6167``, whose changed layout
-equals that of the working build m2 by hash (``runs/eco_1_4.rst``).
+written as a list of spare uses and pin moves, kept as
+``runs/eco_1_4.changes``, and the ECO stage applies it to release 1.3's
+routed top. The figures below come from the closing run r8 of commit
+``3ef6167``, whose changed layout equals that of the working build m2 by
+hash (``runs/eco_1_4.rst``). The sources now hold IRQ_TEST, and the
+generic stage rebuilds the same changed DEF from release 1.3's routed top
+and this list (``runs/eco_stage_generic.rst``).
 
 In the resynthesized netlist the change is one ``apb_clk`` register on the
 APB reset with its load, the decode of word address 0x00D, read bit 0, and
@@ -1274,9 +1384,8 @@ from it (worked example above).
 The top's table under Spares of the top is generated from the changed layout
 with the list and shows the same split. Its leaf names are release 1.3's,
 and ``clknet_leaf_5_IO_apb_clk`` there counts the force register (27
-flops). ``make spare-report SPARE_TOP_LAYOUT=start`` writes release 1.3's
-table again. The report fails on a listed spare that is still tied and on
-an unlisted spare that is not.
+flops). The report fails on a listed spare that is still tied and on an
+unlisted spare that is not.
 
 The change touches 29 nets:
 

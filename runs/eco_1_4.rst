@@ -13,6 +13,11 @@ pins. ``make eco-final`` proves the list equal to the patched synthesis
 ``6_final.odb``, and writes the variant's final views. The partition and its
 sign-off are release 1.3's.
 
+The files named here are those of commit ``3ef6167``. Since the change was
+folded into the sources, the patches are gone, the list is kept as
+``runs/eco_1_4.changes``, and the stage's scripts are ``flow/eco/edit.tcl``,
+``route.tcl`` and ``final.tcl`` (``runs/eco_stage_generic.rst``).
+
 Two builds of the list decided its form (m1 and m2, on the release 1.3
 database of the lead build, which equals r7's by hash). The figures below
 are from the closing run r8, which rebuilt both levels and the change from
