@@ -401,6 +401,16 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 360,487 without macros, 0 cells added
      - :doc:`r8_closing_run`
+   * - g1
+     - castlegar_bpe_top, release 1.4 change on the generic stage
+     - metal-only change, project checks, hand-off
+     - +0.922 (flat)
+     - 0
+     - +0.505 / +0.101 (flat)
+     - not run (touched nets only)
+     - 0
+     - 360,487 without macros, 0 cells added
+     - :doc:`eco_stage_generic`
 
 Other records:
 
@@ -425,4 +435,7 @@ Other records:
   m1 and m2, with the cause of the top's hold gap between the flow and
   sign-off.
 * :doc:`r8_closing_run`: the closing run of release 1.4.
+* :doc:`eco_stage_generic`: the ECO stage made generic after the fold of
+  release 1.4, and run g1, which rebuilds release 1.4's changed DEF from
+  release 1.3's routed top and ``eco_1_4.changes``.
 * ``signoff.csv``: the sign-off figures recorded by r8.
