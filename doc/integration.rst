@@ -939,8 +939,9 @@ does not exist.
      - release 1.4
    * - ``ECO_START_DEF``
      - the routed top DEF of the release that the change starts from. The
-       partition abstract and SRAM views of the build must be that
-       release's.
+       build's partition (abstract, netlist and parasitics), SRAM views and
+       top chain files must be that release's, because the stage and the
+       checks read them from the build.
      - ``build/castlegar_bpe_top/final/castlegar_bpe_top.def`` of release
        1.3
    * - ``ECO_CHANGES``

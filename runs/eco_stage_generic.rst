@@ -1,5 +1,5 @@
 Generic ECO stage: release 1.4's change rebuilt (g1)
-===================================================
+====================================================
 
 Release 1.4 made IRQ_TEST as a metal-only change on release 1.3's routed
 top, with a stage that knew only that change: the reference was the
