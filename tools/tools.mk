@@ -31,3 +31,12 @@ define equivalence
 	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; tail -5 equiv.log; exit $$status
 endef
+
+# SYNTHESIS ENDPOINTS
+# $(call synth_endpoints,NETLIST,TOP,SDC,LIST)
+# Setup slack of every endpoint of a synthesized netlist, with synthesis's
+# own wire estimate. The list's lines read "Endpoint PIN, slack NS, from PIN".
+define synth_endpoints
+	SLOW_LIB=$(SLOW_LIB) FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) tools/synth_endpoints.tcl $(1) $(2) $(3) $(4) \
+	    > $(4:.txt=.log) 2>&1 || (tail -20 $(4:.txt=.log); exit 1)
+endef
