@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/top/top.mk
 -include scripts/timing.mk
+include scripts/trial.mk
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each
