@@ -103,3 +103,83 @@ trial-timing: trial-top
 	    | grep -E '^(FIGURE|CLASS|STAGE|FAIL)' > $(TRIAL_TIMING)/summary.txt; \
 	grep -E '^(FIGURE|STAGE|FAIL)' $(TRIAL_TIMING)/summary.txt; \
 	exit $$status
+
+# POWER
+# The workload's activity at the trial period comes from the sign-off
+# command's power check on each placed level, run alone from a configuration
+# and a design description written here. The bench takes its core period
+# from the description, so that is where the trial period goes. The check
+# itself then stops at extraction, since a placed DEF has no routed net, and
+# only its activity file is used. The estimate gives every pin the activity
+# simulated on the very same netlist, with placement's wire estimate, at the
+# typical corner.
+TRIAL_SIGNOFF := $(TRIAL)/signoff
+TRIAL_SIGNOFF_OUT ?= $(TRIAL_SIGNOFF)/runs
+TRIAL_POWER := $(TRIAL)/power
+TRIAL_SIGNOFF_THREADS ?= $(FLOW_THREADS)
+TRIAL_DEF_column := $(TRIAL_COLUMN_RESULTS)/3_place.def
+TRIAL_DEF_top := $(TRIAL_TOP)/placed.def
+
+# $(call trial_design,COMMITTED,GENERATED)
+define trial_design
+	@mkdir -p $(dir $(2))
+	sed -e '0,/"period_ns": [0-9.]*,/s//"period_ns": $(TRIAL_PERIOD_NS),/' \
+	    -e '0,/"target_ns": [0-9.]*/s//"target_ns": $(TRIAL_PERIOD_NS)/' $(1) > $(2)
+	test $$(grep -c '"period_ns": $(TRIAL_PERIOD_NS),' $(2)) -eq 1
+endef
+
+$(TRIAL_SIGNOFF)/column_module.json: designs/column_module.json
+	$(call trial_design,$<,$@)
+
+$(TRIAL_SIGNOFF)/castlegar_bpe_top.json: design.json
+	$(call trial_design,$<,$@)
+
+$(TRIAL_SIGNOFF)/column_module.toml: $(TRIAL_SDC)/column_module.func.sdc $(TRIAL_SIGNOFF)/column_module.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' 'include = "signoff/column_module.limits.toml"' 'design = "$(TRIAL_SIGNOFF)/column_module.json"' \
+	    'patience = 2' '' '[files]' 'synth = "$(TRIAL_COLUMN)/synth/column_module.v"' 'def = "$(TRIAL_DEF_column)"' \
+	    '' '[[mode]]' 'name = "func"' 'sdc = ["$(word 1,$^)"]' '' '[[inserted]]' 'hold = { I_scan_en = 0, I_scan_mode = 0 }' \
+	    'ports = ["I_scan_in*", "O_scan_out*"]' 'stage = "layout"' \
+	    'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' > $@
+	signoff validate $@
+
+$(TRIAL_SIGNOFF)/castlegar_bpe_top.toml: $(TRIAL_SDC)/castlegar_bpe_top.func.sdc $(TRIAL_SIGNOFF)/castlegar_bpe_top.json
+	@mkdir -p $(dir $@)
+	printf '%s\n' 'include = "signoff/castlegar_bpe_top.limits.toml"' 'design = "$(TRIAL_SIGNOFF)/castlegar_bpe_top.json"' \
+	    'patience = 4' '' '[files]' 'synth = "$(TRIAL_TOP)/synth/castlegar_bpe_top.v"' 'def = "$(TRIAL_DEF_top)"' \
+	    '' '[[mode]]' 'name = "func"' 'sdc = ["$(word 1,$^)"]' '' \
+	    '[[macro]]' 'name = "sky130_sram_2kbyte_1rw1r_32x512_8"' \
+	    'lef = "$(TRIAL_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"' \
+	    'model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]' '' \
+	    '[[macro]]' 'name = "column_module"' 'lef = "$(TRIAL_ABSTRACT)/column_module.lef"' \
+	    'lib = { slow = "$(TRIAL_ABSTRACT)/column_module_slow.lib", typical = "$(TRIAL_ABSTRACT)/column_module_typ.lib", fast = "$(TRIAL_ABSTRACT)/column_module_fast.lib" }' \
+	    '' '[[inserted]]' 'hold = { IO_scan_en = 0, IO_scan_mode = 0 }' 'ports = ["IO_scan_in*", "IO_scan_out*"]' \
+	    'stage = "layout"' 'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' > $@
+	signoff validate $@
+
+# $(call trial_activity,LEVEL)
+define trial_activity
+	signoff run $(TRIAL_SIGNOFF)/$(1).toml --only power --out $(TRIAL_SIGNOFF_OUT)/$(1) \
+	    -j $(TRIAL_SIGNOFF_THREADS) > $(TRIAL_SIGNOFF)/$(1).log 2>&1; \
+	test -s $@ || { tail -20 $(TRIAL_SIGNOFF)/$(1).log; exit 1; }
+	grep -q 'period_ns=$(TRIAL_PERIOD_NS) ' $(dir $@)run.log.cmd \
+	    || { echo "FAIL trial-power: $(1) workload not run at $(TRIAL_PERIOD_NS) ns"; exit 1; }
+	grep -q '^BENCH PASS' $(dir $@)run.log || { echo "FAIL trial-power: $(1) workload failed"; exit 1; }
+endef
+
+$(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl: $(TRIAL_SIGNOFF)/column_module.toml $(TRIAL_DEF_column)
+	$(call trial_activity,column_module)
+
+$(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl: $(TRIAL_SIGNOFF)/castlegar_bpe_top.toml $(TRIAL_DEF_top)
+	$(call trial_activity,castlegar_bpe_top)
+
+trial-power: trial-top
+	$(MAKE) --no-print-directory $(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl \
+	    $(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl
+	$(MAKE) --no-print-directory power-estimate POWER_STAGE=3_place POWER_RUN=$(TRIAL_POWER) POWER_MATCH=all \
+	    POWER_DB_column_module=$(TRIAL_DB_column) POWER_DB_castlegar_bpe_top=$(TRIAL_DB_top) \
+	    POWER_ACTIVITY_column_module=$(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl \
+	    POWER_ACTIVITY_castlegar_bpe_top=$(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl \
+	    POWER_LIBS_castlegar_bpe_top="$(TYP_LIB) $(TRIAL_SRAM_LIB) $(TRIAL_ABSTRACT)/column_module_typ.lib" \
+	    POWER_SDC_column_module=$(TRIAL_SDC)/column_module.func.sdc \
+	    POWER_SDC_castlegar_bpe_top=$(TRIAL_SDC)/castlegar_bpe_top.func.sdc

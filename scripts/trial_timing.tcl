@@ -127,7 +127,7 @@ proc bus_in {name} {
         {^(I_left_|I_right_|S_left_|S_right_)} "column links"
         {^(I_load_|S_load_)} "load bus"
         {^(I_tile_start|I_column_odd|I_cfg_|S_tile_start_buf|S_column_odd_buf|S_cfg_)} "control bus"
-        {^(I_rst_n|U_core_cell_rstsync)} "APB, crossings and resets"
+        {^(I_rst_n|U_core_cell_rstsync)} "resets"
         {^I_scan_} "scan ports"
     } {
         if {[regexp $pattern $name]} {
@@ -160,9 +160,9 @@ proc top_class {start end} {
     if {[regexp {_sram/[a-z]} $end]} {
         return "SRAM write"
     }
-    if {[regexp {^(IO_apb_|IO_core_rst_n|IO_apb_rst_n)} $start] || [regexp {^IO_apb_} $end]
+    if {[regexp {^IO_apb_} $start] || [regexp {^IO_apb_} $end]
             || [regexp {^U_(cpu_apb_module|sys_reset_module)} $start] || [regexp {^U_(cpu_apb_module|sys_reset_module)} $end]} {
-        return "APB, crossings and resets"
+        return "APB and crossings"
     }
     if {[regexp {^IO_scan_} $start] || [regexp {^IO_scan_} $end]} {
         return "scan ports"
@@ -205,6 +205,9 @@ proc class_of {path} {
     set end [get_full_name [get_property $path endpoint]]
     lassign [column_of $start] start_column start_name
     lassign [column_of $end] end_column end_name
+    if {[regexp {/(RESET_B|SET_B)$|I_rst_n$} $end] || [regexp {^IO_(core|apb)_rst_n$|^I_rst_n$} $start]} {
+        return "resets"
+    }
     if {$view eq "column"} {
         return [partition_class $start $end]
     }
