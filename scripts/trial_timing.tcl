@@ -187,8 +187,7 @@ proc top_class {start end} {
     return "top, other"
 }
 
-# The output pin of a partition copy that a path leaves by, in the top view,
-# where the path starts at the copy's clock pin.
+# The output pin by which a path leaves a partition copy in the top view.
 proc output_pin {path} {
     foreach point [get_property $path points] {
         set name [get_full_name [get_property $point pin]]
