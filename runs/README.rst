@@ -401,6 +401,46 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 360,487 without macros, 0 cells added
      - :doc:`r8_closing_run`
+   * - g1
+     - column_module
+     - placement, trial at 10.416 ns
+     - +0.947
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 209,163 (49.96%)
+     - :doc:`trial_96mhz`
+   * - g1
+     - castlegar_bpe_top
+     - placement, trial at 10.416 ns
+     - -0.996, flat -0.996
+     - -5.028, flat -2.893
+     - not timed
+     - not run
+     - not run
+     - 338,497 without macros and taps
+     - :doc:`trial_96mhz`
+   * - g2
+     - column_module
+     - placement, trial at 11.904 ns
+     - +1.290
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 208,783 (49.87%)
+     - :doc:`trial_96mhz`
+   * - g2
+     - castlegar_bpe_top
+     - placement, trial at 11.904 ns
+     - +0.104, flat +0.102
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 337,128 without macros and taps
+     - :doc:`trial_96mhz`
 
 Other records:
 
@@ -425,4 +465,7 @@ Other records:
   m1 and m2, with the cause of the top's hold gap between the flow and
   sign-off.
 * :doc:`r8_closing_run`: the closing run of release 1.4.
+* :doc:`trial_96mhz`: both levels of release 1.4's sources placed at
+  10.416 ns (g1) and 11.904 ns (g2), with the failing paths by class and the
+  power estimate at 96 MHz.
 * ``signoff.csv``: the sign-off figures recorded by r8.
