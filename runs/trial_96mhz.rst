@@ -50,7 +50,9 @@ rounded down to 0.1 ns (8.333 to 8.3, 7.291 to 7.2). A scan port gives the
 top at least three quarters of the period, so its share is 75% rounded up
 to 0.1 ns (8.928 to 9.0, 7.812 to 7.9). The generator checks each committed
 figure against that rule before it writes the new one, and stops on a file
-that does not follow it.
+that does not follow it. Given a copy of the partition's constraints with
+an 8.4 ns data budget, or of the top's with a 20 ns crossing bound, it
+stopped and named the figure.
 
 How it was timed
 ----------------
