@@ -411,6 +411,46 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - 360,487 without macros, 0 cells added
      - :doc:`eco_stage_generic`
+   * - v1
+     - column_module
+     - placement, trial at 10.416 ns
+     - +0.947
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 209,163 (49.96%)
+     - :doc:`trial_96mhz`
+   * - v1
+     - castlegar_bpe_top
+     - placement, trial at 10.416 ns
+     - -0.996, flat -0.996
+     - -5.028, flat -2.893
+     - not timed
+     - not run
+     - not run
+     - 338,497 without macros and taps
+     - :doc:`trial_96mhz`
+   * - v2
+     - column_module
+     - placement, trial at 11.904 ns
+     - +1.290
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 208,783 (49.87%)
+     - :doc:`trial_96mhz`
+   * - v2
+     - castlegar_bpe_top
+     - placement, trial at 11.904 ns
+     - +0.104, flat +0.102
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 337,128 without macros and taps
+     - :doc:`trial_96mhz`
 
 Other records:
 
@@ -438,4 +478,7 @@ Other records:
 * :doc:`eco_stage_generic`: the ECO stage made generic after the fold of
   release 1.4, and run g1, which rebuilds release 1.4's changed DEF from
   release 1.3's routed top and ``eco_1_4.changes``.
+* :doc:`trial_96mhz`: both levels of release 1.4's sources placed at
+  10.416 ns (v1) and 11.904 ns (v2), with the failing paths by class and the
+  power estimate at 96 MHz.
 * ``signoff.csv``: the sign-off figures recorded by r8.
