@@ -11,3 +11,10 @@ four_state_random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # Gate-level runs take the kit's cell models without their timing.
 four_state_netlist_options = -nospecify
+
+# WORKLOAD TRACE
+# $(call four_state_trace,FILE)
+# The dump holds every signal of the run from time 0 to its end, the pins of
+# the kit's cells included, so a gate-level run gives each cell pin its own
+# activity. A placed partition's run writes about 3.5 GB.
+four_state_trace = -vcd $(1)
