@@ -30,77 +30,110 @@ if {$parasitics in {placement global_routing}} {
 }
 
 # WORKLOAD ACTIVITY
-# Sign-off's activity file holds one entry per pin of the routed netlist it
-# simulated, as transitions per second and duty, under the pin's name with
-# '.' as the divider. With POWER_MATCH=all, as on the very netlist that was
-# simulated, every pin takes its entry but the pins of clock buffers, which
-# the tree renames at every build. With POWER_MATCH=rtl, for a new netlist,
-# only cells named from the RTL (registers, gates and macros with a
-# hierarchical name) and ports take theirs, because cells that synthesis
-# numbers (_12345_) or the flow adds are renamed at every run and a name
-# that matches can be another cell. The other pins, and there every pin of
-# the clock network, take the activity that the timer derives: the clock's
-# from the constraints, passed through each clock gate by its enable.
-set match $::env(POWER_MATCH)
-if {$match ni {all rtl}} {
-    puts "FAIL POWER_MATCH must be all or rtl, not '$match'"
+set activity $::env(POWER_ACTIVITY)
+if {![file isfile $activity] || ![file size $activity]} {
+    puts "FAIL $stage: no activity in '$activity'"
     exit 1
 }
-namespace eval ::workload {}
-set file [open $::env(POWER_ACTIVITY)]
-set entries 0
-while {[gets $file line] >= 0} {
-    if {[string match {set "::so::activity(*} $line]} {
-        namespace eval ::workload [string map {::so:: ::workload::} $line]
-        incr entries
+if {[file extension $activity] eq ".vcd"} {
+    # A trace of the workload on this very netlist names every pin of the
+    # level under the bench's instance. Pins on the clock network take the
+    # clock of the constraints.
+    set scope $::env(POWER_SCOPE)
+    if {$scope eq ""} {
+        puts "FAIL $stage: no POWER_SCOPE for the trace $activity"
+        exit 1
     }
-}
-close $file
-if {!$entries} {
-    puts "FAIL $::env(POWER_ACTIVITY): no activity entry read"
-    exit 1
-}
+    read_vcd -scope $scope $activity
+    set origins {}
+    foreach pin [get_pins -hierarchical *] {
+        dict incr origins [lindex [get_property $pin activity] 2]
+    }
+    set total [tcl::mathop::+ 0 {*}[dict values $origins]]
+    set clocked [expr {[dict exists $origins clock] ? [dict get $origins clock] : 0}]
+    set traced [expr {[dict exists $origins vcd] ? [dict get $origins vcd] : 0}]
+    set share [expr {100.0 * $traced / max(1, $total - $clocked)}]
+    puts [format "NOTE %s: workload trace at %s on %d of %d pins (%.1f%%), %d pins on the clock" \
+        $stage $scope $traced [expr {$total - $clocked}] $share $clocked]
+    # Below 95% the trace does not belong to this netlist or scope.
+    if {$share < 95.0} {
+        puts "FAIL $stage: the trace $activity gives only $traced pins their activity ($origins)"
+        exit 1
+    }
+} else {
+    # Sign-off's activity file holds one entry per pin of the routed netlist
+    # it simulated, as transitions per second and duty, under the pin's name
+    # with '.' as the divider. With POWER_MATCH=all, as on the very netlist
+    # that was simulated, every pin takes its entry but the pins of clock
+    # buffers, which the tree renames at every build. With POWER_MATCH=rtl,
+    # for a new netlist, only cells named from the RTL (registers, gates and
+    # macros with a hierarchical name) and ports take theirs, because cells
+    # that synthesis numbers (_12345_) or the flow adds are renamed at every
+    # run and a name that matches can be another cell. The other pins, and
+    # there every pin of the clock network, take the activity that the timer
+    # derives: the clock's from the constraints, passed through each clock
+    # gate by its enable.
+    set match $::env(POWER_MATCH)
+    if {$match ni {all rtl}} {
+        puts "FAIL POWER_MATCH must be all or rtl, not '$match'"
+        exit 1
+    }
+    namespace eval ::workload {}
+    set file [open $::env(POWER_ACTIVITY)]
+    set entries 0
+    while {[gets $file line] >= 0} {
+        if {[string match {set "::so::activity(*} $line]} {
+            namespace eval ::workload [string map {::so:: ::workload::} $line]
+            incr entries
+        }
+    }
+    close $file
+    if {!$entries} {
+        puts "FAIL $::env(POWER_ACTIVITY): no activity entry read"
+        exit 1
+    }
 
-set generated {^(_[0-9]+_|clkbuf_|clkload|hold|rebuffer|split|place|wire|input|output|port_buffer|sram_clock|ANTENNA|PHY|TAP|FILLER)}
-set groups {}
-set matched 0
-set taken 0
-set derived 0
-foreach pin [get_pins -hierarchical *] {
-    set inst [get_cells -of_objects $pin]
-    set cell [get_lib_cells -of_objects $inst]
-    set clocked [llength [get_property $pin clocks]]
-    if {$match eq "all"} {
-        set skip [expr {$clocked && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
-    } else {
-        set skip [expr {$clocked || [regexp $generated [get_full_name $inst]]}]
+    set generated {^(_[0-9]+_|clkbuf_|clkload|hold|rebuffer|split|place|wire|input|output|port_buffer|sram_clock|ANTENNA|PHY|TAP|FILLER)}
+    set groups {}
+    set matched 0
+    set taken 0
+    set derived 0
+    foreach pin [get_pins -hierarchical *] {
+        set inst [get_cells -of_objects $pin]
+        set cell [get_lib_cells -of_objects $inst]
+        set clocked [llength [get_property $pin clocks]]
+        if {$match eq "all"} {
+            set skip [expr {$clocked && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+        } else {
+            set skip [expr {$clocked || [regexp $generated [get_full_name $inst]]}]
+        }
+        if {$skip} {
+            incr derived
+            continue
+        }
+        incr taken
+        set name [string map {\\ {} / .} [get_full_name $pin]]
+        if {[info exists ::workload::activity($name)]} {
+            lassign $::workload::activity($name) density duty
+            dict lappend groups [list [expr {$density * 1e-9}] $duty] $pin
+            incr matched
+        }
     }
-    if {$skip} {
-        incr derived
-        continue
+    dict for {key pins} $groups {
+        lassign $key density duty
+        set_power_activity -pins $pins -density $density -duty $duty
     }
-    incr taken
-    set name [string map {\\ {} / .} [get_full_name $pin]]
-    if {[info exists ::workload::activity($name)]} {
-        lassign $::workload::activity($name) density duty
-        dict lappend groups [list [expr {$density * 1e-9}] $duty] $pin
-        incr matched
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[info exists ::workload::activity($name)] && [get_property $port direction] eq "input"
+                && ![llength [get_property $port clocks]]} {
+            lassign $::workload::activity($name) density duty
+            set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
+        }
     }
+    puts [format "NOTE %s: workload activity (names: %s) on %d of %d pins (%.1f%%), %d pins derived" \
+        $stage $match $matched $taken [expr {100.0 * $matched / max(1, $taken)}] $derived]
 }
-dict for {key pins} $groups {
-    lassign $key density duty
-    set_power_activity -pins $pins -density $density -duty $duty
-}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[info exists ::workload::activity($name)] && [get_property $port direction] eq "input"
-            && ![llength [get_property $port clocks]]} {
-        lassign $::workload::activity($name) density duty
-        set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
-    }
-}
-puts [format "NOTE %s: workload activity (names: %s) on %d of %d pins (%.1f%%), %d pins derived" \
-    $stage $match $matched $taken [expr {100.0 * $matched / max(1, $taken)}] $derived]
 
 # MACROS
 # Sign-off adds a fixed figure per macro instance (POWER_MACRO_MW, pairs of

@@ -137,9 +137,11 @@ exceptions: $(TOP_FLOW_SDC)
 	exit $$status
 
 # POWER ESTIMATE
-# Typical corner, estimated wires and the workload's activity from the level's
-# last sign-off run, on a saved stage of each level (POWER_STAGE: 3_place,
-# 4_cts or 5_1_grt). The partition runs first, and the top counts each copy
+# Typical corner, estimated wires and the workload's activity, on a saved
+# stage of each level (POWER_STAGE: 3_place, 4_cts or 5_1_grt). The activity
+# is the level's last sign-off run's, or a trace (.vcd) of the workload run
+# on the very netlist of that stage, read at the bench's instance of the
+# level (POWER_SCOPE). The partition runs first, and the top counts each copy
 # at the partition's estimate. Figures are estimates until sign-off.
 POWER_STAGE ?= 4_cts
 POWER_RUN ?= $(BUILD)/power/$(POWER_STAGE)
@@ -174,12 +176,14 @@ power-estimate:
 	@for level in $(POWER_LEVELS); do \
 	    case $$level in \
 	    column_module) db=$(POWER_DB_column_module); libs="$(POWER_LIBS_column_module)"; \
-	        sdc=$(POWER_SDC_column_module); activity=$(POWER_ACTIVITY_column_module); macros="$(POWER_MACRO_MW_column_module)";; \
+	        sdc=$(POWER_SDC_column_module); activity=$(POWER_ACTIVITY_column_module); macros="$(POWER_MACRO_MW_column_module)"; \
+	        scope=$(POWER_SCOPE_column_module);; \
 	    castlegar_bpe_top) db=$(POWER_DB_castlegar_bpe_top); libs="$(POWER_LIBS_castlegar_bpe_top)"; \
-	        sdc=$(POWER_SDC_castlegar_bpe_top); activity=$(POWER_ACTIVITY_castlegar_bpe_top); macros="$(POWER_MACRO_MW_castlegar_bpe_top)";; \
+	        sdc=$(POWER_SDC_castlegar_bpe_top); activity=$(POWER_ACTIVITY_castlegar_bpe_top); macros="$(POWER_MACRO_MW_castlegar_bpe_top)"; \
+	        scope=$(POWER_SCOPE_castlegar_bpe_top);; \
 	    esac; \
 	    mkdir -p $(POWER_RUN)/$$level; \
-	    POWER_DB=$$db POWER_LIBS="$$libs" POWER_SDC=$$sdc POWER_ACTIVITY=$$activity POWER_MACRO_MW="$$macros" \
+	    POWER_DB=$$db POWER_LIBS="$$libs" POWER_SDC=$$sdc POWER_ACTIVITY=$$activity POWER_SCOPE=$$scope POWER_MACRO_MW="$$macros" \
 	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_MATCH=$(POWER_MATCH) POWER_DIR=$(POWER_RUN)/$$level PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	    $(PNR_RUN) scripts/power_estimate.tcl > $(POWER_RUN)/$$level.log 2>&1 \
 	        || { tail -20 $(POWER_RUN)/$$level.log; exit 1; }; \

@@ -85,16 +85,31 @@ trial_session = TRIAL_VIEW=$(1) TRIAL_MODE=$(2) TRIAL_LIBS="$(TRIAL_LIBS_$(1))" 
     FLAT_COLUMN_SPEF=$(TRIAL_TIMING)/column_module.spef \
     $(PNR_RUN) scripts/trial_timing.tcl > $(TRIAL_TIMING)/$(1).$(2).log 2>&1
 
+# PLACED NETLISTS
+# Each placed level's netlist and its estimated wires as SPEF, for the flat
+# view and for the workload trace.
+TRIAL_NETLISTS := $(TRIAL_TIMING)/column_module.v $(TRIAL_TIMING)/castlegar_bpe_top.v
+
+# $(call trial_netlist,LEVEL,LIBS,DATABASE)
+define trial_netlist
+	@mkdir -p $(TRIAL_TIMING)
+	ESTIMATE_LIBS="$(2)" ESTIMATE_DB=$(3) ESTIMATE_SPEF=$(TRIAL_TIMING)/$(1).spef \
+	    ESTIMATE_NETLIST=$(TRIAL_TIMING)/$(1).v $(PNR_RUN) scripts/flat_estimate.tcl \
+	    > $(TRIAL_TIMING)/$(1).estimate.log 2>&1 || (tail -20 $(TRIAL_TIMING)/$(1).estimate.log; exit 1)
+endef
+
+$(TRIAL_TIMING)/column_module.v $(TRIAL_TIMING)/column_module.spef &: $(TRIAL_DB_column) scripts/flat_estimate.tcl
+	$(call trial_netlist,column_module,$(TRIAL_LIBS_column),$(TRIAL_DB_column))
+
+$(TRIAL_TIMING)/castlegar_bpe_top.v $(TRIAL_TIMING)/castlegar_bpe_top.spef &: $(TRIAL_DB_top) $(TRIAL_ABSTRACT)/abstract.done \
+        scripts/flat_estimate.tcl
+	$(call trial_netlist,castlegar_bpe_top,$(TRIAL_LIBS_top),$(TRIAL_DB_top))
+
 trial-timing: trial-top
 	@mkdir -p $(TRIAL_TIMING)
 	$(call synth_endpoints,$(TRIAL_COLUMN)/synth/column_module.v,column_module,$(TRIAL_SDC)/column_module.func.sdc,$(TRIAL_TIMING)/synthesis.endpoints.txt)
 	tclsh scripts/trial_synthesis.tcl "synthesis func" $(TRIAL_TIMING)/synthesis.endpoints.txt > $(TRIAL_TIMING)/synthesis.func.log
-	ESTIMATE_LIBS="$(SLOW_LIB)" ESTIMATE_DB=$(TRIAL_DB_column) ESTIMATE_SPEF=$(TRIAL_TIMING)/column_module.spef \
-	    ESTIMATE_NETLIST=$(TRIAL_TIMING)/column_module.v $(PNR_RUN) scripts/flat_estimate.tcl \
-	    > $(TRIAL_TIMING)/column_module.estimate.log 2>&1 || (tail -20 $(TRIAL_TIMING)/column_module.estimate.log; exit 1)
-	ESTIMATE_LIBS="$(TRIAL_LIBS_top)" ESTIMATE_DB=$(TRIAL_DB_top) ESTIMATE_SPEF=$(TRIAL_TIMING)/castlegar_bpe_top.spef \
-	    ESTIMATE_NETLIST=$(TRIAL_TIMING)/castlegar_bpe_top.v $(PNR_RUN) scripts/flat_estimate.tcl \
-	    > $(TRIAL_TIMING)/castlegar_bpe_top.estimate.log 2>&1 || (tail -20 $(TRIAL_TIMING)/castlegar_bpe_top.estimate.log; exit 1)
+	$(MAKE) --no-print-directory $(TRIAL_NETLISTS)
 	@status=0; \
 	$(foreach view,column top flat,$(foreach mode,$(TRIAL_MODES),\
 	    $(call trial_session,$(view),$(mode)) || { status=1; tail -5 $(TRIAL_TIMING)/$(view).$(mode).log; }; \
@@ -105,81 +120,54 @@ trial-timing: trial-top
 	exit $$status
 
 # POWER
-# The workload's activity at the trial period comes from the sign-off
-# command's power check on each placed level, run alone from a configuration
-# and a design description written here. The bench takes its core period
-# from the description, so that is where the trial period goes. The check
-# itself then stops at extraction, since a placed DEF has no routed net, and
-# only its activity file is used. The estimate gives every pin the activity
-# simulated on the very same netlist, with placement's wire estimate, at the
+# The bench's workload run is simulated on each placed level's netlist at the
+# trial period, with the kit's cell models, and traced from time 0 to its
+# end. The partition's netlist runs as all four copies under the top's RTL
+# and is traced at the first copy. The top's netlist runs with the
+# partition's RTL. The estimate gives every pin of the placed level the
+# activity traced on that netlist, with placement's wire estimate, at the
 # typical corner.
-TRIAL_SIGNOFF := $(TRIAL)/signoff
-TRIAL_SIGNOFF_OUT ?= $(TRIAL_SIGNOFF)/runs
+TRIAL_ACTIVITY := $(TRIAL)/activity
 TRIAL_POWER := $(TRIAL)/power
-TRIAL_SIGNOFF_THREADS ?= $(FLOW_THREADS)
-TRIAL_DEF_column := $(TRIAL_COLUMN_RESULTS)/3_place.def
-TRIAL_DEF_top := $(TRIAL_TOP)/placed.def
+TRIAL_SIM_THREADS ?= 4
+TRIAL_WORKLOAD ?= +test=workload +seed=1
+TRIAL_TRACES := $(TRIAL_ACTIVITY)/column_module.vcd $(TRIAL_ACTIVITY)/castlegar_bpe_top.vcd
+TRIAL_SOURCES_column_module = $(filter-out rtl/column_%,$(BENCH_SOURCES))
+TRIAL_SOURCES_castlegar_bpe_top = $(filter rtl/column_% rtl/cell_%,$(BENCH_SOURCES)) $(filter-out rtl/%,$(BENCH_SOURCES))
 
-# $(call trial_design,COMMITTED,GENERATED)
-define trial_design
-	@mkdir -p $(dir $(2))
-	sed -e '0,/"period_ns": [0-9.]*,/s//"period_ns": $(TRIAL_PERIOD_NS),/' \
-	    -e '0,/"target_ns": [0-9.]*/s//"target_ns": $(TRIAL_PERIOD_NS)/' $(1) > $(2)
-	test $$(grep -c '"period_ns": $(TRIAL_PERIOD_NS),' $(2)) -eq 1
-endef
+# The traces are run again when the plusargs change.
+$(TRIAL_ACTIVITY)/plusargs.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TRIAL_WORKLOAD) +period_ns=$(TRIAL_PERIOD_NS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TRIAL_SIGNOFF)/column_module.json: designs/column_module.json
-	$(call trial_design,$<,$@)
-
-$(TRIAL_SIGNOFF)/castlegar_bpe_top.json: design.json
-	$(call trial_design,$<,$@)
-
-$(TRIAL_SIGNOFF)/column_module.toml: $(TRIAL_SDC)/column_module.func.sdc $(TRIAL_SIGNOFF)/column_module.json
-	@mkdir -p $(dir $@)
-	printf '%s\n' 'include = "signoff/column_module.limits.toml"' 'design = "$(TRIAL_SIGNOFF)/column_module.json"' \
-	    'patience = 2' '' '[files]' 'synth = "$(TRIAL_COLUMN)/synth/column_module.v"' 'def = "$(TRIAL_DEF_column)"' \
-	    '' '[[mode]]' 'name = "func"' 'sdc = ["$(word 1,$^)"]' '' '[[inserted]]' 'hold = { I_scan_en = 0, I_scan_mode = 0 }' \
-	    'ports = ["I_scan_in*", "O_scan_out*"]' 'stage = "layout"' \
-	    'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' > $@
-	signoff validate $@
-
-$(TRIAL_SIGNOFF)/castlegar_bpe_top.toml: $(TRIAL_SDC)/castlegar_bpe_top.func.sdc $(TRIAL_SIGNOFF)/castlegar_bpe_top.json
-	@mkdir -p $(dir $@)
-	printf '%s\n' 'include = "signoff/castlegar_bpe_top.limits.toml"' 'design = "$(TRIAL_SIGNOFF)/castlegar_bpe_top.json"' \
-	    'patience = 4' '' '[files]' 'synth = "$(TRIAL_TOP)/synth/castlegar_bpe_top.v"' 'def = "$(TRIAL_DEF_top)"' \
-	    '' '[[mode]]' 'name = "func"' 'sdc = ["$(word 1,$^)"]' '' \
-	    '[[macro]]' 'name = "sky130_sram_2kbyte_1rw1r_32x512_8"' \
-	    'lef = "$(TRIAL_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"' \
-	    'model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]' '' \
-	    '[[macro]]' 'name = "column_module"' 'lef = "$(TRIAL_ABSTRACT)/column_module.lef"' \
-	    'lib = { slow = "$(TRIAL_ABSTRACT)/column_module_slow.lib", typical = "$(TRIAL_ABSTRACT)/column_module_typ.lib", fast = "$(TRIAL_ABSTRACT)/column_module_fast.lib" }' \
-	    '' '[[inserted]]' 'hold = { IO_scan_en = 0, IO_scan_mode = 0 }' 'ports = ["IO_scan_in*", "IO_scan_out*"]' \
-	    'stage = "layout"' 'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' > $@
-	signoff validate $@
-
-# $(call trial_activity,LEVEL)
-define trial_activity
-	signoff run $(TRIAL_SIGNOFF)/$(1).toml --only power --out $(TRIAL_SIGNOFF_OUT)/$(1) \
-	    -j $(TRIAL_SIGNOFF_THREADS) > $(TRIAL_SIGNOFF)/$(1).log 2>&1; \
-	test -s $@ || { tail -20 $(TRIAL_SIGNOFF)/$(1).log; exit 1; }
-	grep -q 'period_ns=$(TRIAL_PERIOD_NS) ' $(dir $@)run.log.cmd \
-	    || { echo "FAIL trial-power: $(1) workload not run at $(TRIAL_PERIOD_NS) ns"; exit 1; }
-	grep -q '^BENCH PASS' $(dir $@)run.log || { echo "FAIL trial-power: $(1) workload failed"; exit 1; }
-endef
-
-$(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl: $(TRIAL_SIGNOFF)/column_module.toml $(TRIAL_DEF_column)
-	$(call trial_activity,column_module)
-
-$(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl: $(TRIAL_SIGNOFF)/castlegar_bpe_top.toml $(TRIAL_DEF_top)
-	$(call trial_activity,castlegar_bpe_top)
+# A trace is kept only from a run that exits 0, passes, and printed the trial
+# period as its core clock. The bench takes the first +period_ns it is given.
+$(TRIAL_TRACES): FOUR_STATE_THREADS = $(TRIAL_SIM_THREADS)
+$(TRIAL_ACTIVITY)/%.vcd: $(TRIAL_TIMING)/%.v $(BENCH_SOURCES) $(TRIAL_ACTIVITY)/plusargs.txt
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(TRIAL_SOURCES_$*) $< \
+	    -v $(BENCH_CELLS)/primitives.v -v $(BENCH_CELLS)/sky130_fd_sc_hd.v > $(@D)/$*.f
+	@rm -f $@ $@.part
+	$(call four_state_run,$(@D)/$*.f,$(BENCH_TOP),1,$(four_state_netlist_options) $(call four_state_trace,$@.part) \
+	    $(TRIAL_WORKLOAD) +period_ns=$(TRIAL_PERIOD_NS)) > $(@D)/$*.log 2>&1 \
+	    || { tail -5 $(@D)/$*.log; echo "FAIL trial-power: $* workload run exited with an error"; exit 1; }
+	@grep -E '^(RUN|FIGURE|BENCH)' $(@D)/$*.log
+	@! grep -q 'BENCH FAIL' $(@D)/$*.log && [ "$$(grep '^BENCH ' $(@D)/$*.log | tail -1)" = "BENCH PASS" ] \
+	    || { echo "FAIL trial-power: $* workload run did not pass"; exit 1; }
+	@period=$$(sed -n 's/^RUN .*: core clock \([0-9.]*\) ns.*/\1/p' $(@D)/$*.log); \
+	awk -v simulated="$$period" -v trial=$(TRIAL_PERIOD_NS) 'BEGIN { exit !(simulated != "" && (simulated - trial) ^ 2 < 1e-8) }' \
+	    || { echo "FAIL trial-power: $* workload ran at '$$period' ns, not at the trial period $(TRIAL_PERIOD_NS) ns"; exit 1; }
+	@test -s $@.part || { echo "FAIL trial-power: $* workload run left no trace"; exit 1; }
+	mv $@.part $@
 
 trial-power: trial-top
-	$(MAKE) --no-print-directory $(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl \
-	    $(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl
-	$(MAKE) --no-print-directory power-estimate POWER_STAGE=3_place POWER_RUN=$(TRIAL_POWER) POWER_MATCH=all \
+	$(MAKE) --no-print-directory $(TRIAL_TRACES)
+	$(MAKE) --no-print-directory power-estimate POWER_STAGE=3_place POWER_RUN=$(TRIAL_POWER) \
 	    POWER_DB_column_module=$(TRIAL_DB_column) POWER_DB_castlegar_bpe_top=$(TRIAL_DB_top) \
-	    POWER_ACTIVITY_column_module=$(TRIAL_SIGNOFF_OUT)/column_module/activity/activity.tcl \
-	    POWER_ACTIVITY_castlegar_bpe_top=$(TRIAL_SIGNOFF_OUT)/castlegar_bpe_top/activity/activity.tcl \
+	    POWER_ACTIVITY_column_module=$(TRIAL_ACTIVITY)/column_module.vcd \
+	    POWER_ACTIVITY_castlegar_bpe_top=$(TRIAL_ACTIVITY)/castlegar_bpe_top.vcd \
+	    POWER_SCOPE_column_module=$(BENCH_TOP)/dut/U0_col_column_module POWER_SCOPE_castlegar_bpe_top=$(BENCH_TOP)/dut \
 	    POWER_LIBS_castlegar_bpe_top="$(TYP_LIB) $(TRIAL_SRAM_LIB) $(TRIAL_ABSTRACT)/column_module_typ.lib" \
 	    POWER_SDC_column_module=$(TRIAL_SDC)/column_module.func.sdc \
 	    POWER_SDC_castlegar_bpe_top=$(TRIAL_SDC)/castlegar_bpe_top.func.sdc
