@@ -480,5 +480,5 @@ Other records:
   release 1.3's routed top and ``eco_1_4.changes``.
 * :doc:`trial_96mhz`: both levels of release 1.4's sources placed at
   10.416 ns (v1) and 11.904 ns (v2), with the failing paths by class and the
-  power estimate at 96 MHz.
+  power estimate at 96 MHz from the workload traced on the placed netlists.
 * ``signoff.csv``: the sign-off figures recorded by r8.

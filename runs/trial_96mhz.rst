@@ -349,13 +349,26 @@ Power
 
 Power is estimated at the typical corner on the placed netlists, with the
 placer's wire estimate and the activity of the bench's ``workload`` run
-simulated on those very netlists at the trial's period (``make
-trial-power``). The run took 71,340 core cycles at 10.416 ns, or 743,077 ns,
-and passed. Each SRAM adds the specification's 4 mW to its Liberty power,
-and the top counts each partition copy at the partition's estimate, as
-sign-off does. Placement has no clock tree, so the estimate leaves out the
-tree's buffers and wires and the routed wires, which is why we set it
-against v2 and r8.
+(seed 1) simulated on those very netlists at the trial's period (``make
+trial-power``). The simulator runs the gate-level netlist with the kit's
+cell models and no cell delay, so glitches are not counted. The partition's
+netlist runs as all four copies under the top's RTL, and the top's netlist
+runs with the partition's RTL. The whole run is dumped as VCD, from time 0
+to its end, and the estimate reads it with ``read_vcd`` at the level's
+instance in the bench (``castlegar_bpe_tb/dut/U0_col_column_module`` for the
+partition, ``castlegar_bpe_tb/dut`` for the top). Each SRAM adds the
+specification's 4 mW to its Liberty power, and the top counts each partition
+copy at the partition's estimate, as sign-off does. Placement has no clock
+tree, so the estimate leaves out the tree's buffers and wires and the routed
+wires, which is why we set it against v2 and r8.
+
+The run passed at 10.416 ns. The stream took 71,340 core cycles and the
+whole traced run 75,806 (789.6 us). A trace is kept only when the run exits
+0, its last ``BENCH`` line is ``BENCH PASS`` and the core clock that the
+bench prints is the trial period. The trace gives its own activity to every
+pin off the clock network, 64,721 in the partition and 102,443 at the top.
+The 228 and 2,009 pins on the ideal clock take the clock of the
+constraints. The estimate stops when that share is under 95%.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +403,61 @@ The projection adds the back end's share that r8 showed at 84 MHz, scaled
 by 96/84: 1.83 mW per partition and 7.45 mW in the top's own cells (r8
 against v2). Both levels stay well inside their goals. The projection is
 an estimate until the layout is routed and signed off at 96 MHz.
+
+Activity before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first estimates of v1 and v2 took their activity from sign-off's power
+check, run alone on a configuration and design description written for the
+trial. That check then failed at extraction, since a placed DEF has no
+routed net, so the flow depended on a sign-off failure. The target now runs
+the workload itself, as described above, and the estimates were taken again
+on the same placed layouts (at each period the placed DEFs of both levels
+are equal by hash to those of v1 and v2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW, placement
+     - activity from sign-off's power check
+     - activity from the workload trace
+   * - ``column_module``, v1
+     - 6.26
+     - 6.26
+   * - ``castlegar_bpe_top``, v1
+     - 68.08
+     - 68.08
+   * - ``column_module``, v2
+     - 5.44
+     - 5.44
+   * - ``castlegar_bpe_top``, v2
+     - 63.45
+     - 63.45
+
+Every figure and every group (clock, sequential, combinational, macro) is
+the same, because both simulations ran the same bench run on the same
+placed netlist at the same period with cell models that have no delay, so
+every net toggles as often and stays high as long in both. A second run of
+the target wrote both v1 traces again equal by hash.
+
+Each check of the target was seen to fail on a bad input:
+
+* With ``TRIAL_WORKLOAD='+test=workload +seed=1 +period_ns=11.904'`` at
+  ``TRIAL_PERIOD_NS=10.416`` the bench took the first period it was given,
+  ran and passed at 11.904 ns, and the target kept no trace::
+
+      FAIL trial-power: column_module workload ran at '11.904' ns, not at the trial period 10.416 ns
+
+* The partition's estimate given the top's trace at the top's scope::
+
+      NOTE 3_place: workload trace at castlegar_bpe_tb/dut on 13665 of 64721 pins (21.1%), 228 pins on the clock
+      FAIL 3_place: the trace build/trial-10.416/activity/castlegar_bpe_top.vcd gives only 13665 pins their activity (propagated 50833 clock 228 vcd 13665 constant 223)
+
+  The 13,665 pins belong to cells whose generated names (``_07333_``) occur
+  at both levels, so a matching name alone shows nothing. The share is what
+  tells a wrong trace.
+* A missing trace: ``FAIL 3_place: no activity in
+  'build/trial-10.416/activity/column_module.vcd'``.
 
 Proposed fixes
 --------------
@@ -450,12 +518,10 @@ Not timed or estimated
   not see the partition's insertion delay.
 * SRAM paths rest on the typical view with a 10% derate, so they are
   estimates.
-* Sign-off's checks other than its power check, whose own figure stops at
-  extraction on a placed DEF, as expected, and the bench at 10.416 ns beyond
-  the workload run that gave the activity. The first activity run came out
-  at 11.904 ns, because the bench takes its period from the design
-  description, so the target now writes a description at the trial period
-  and fails when the run's period is not the trial's.
+* Sign-off's checks, none of which was run on the trial, and the bench at
+  10.416 ns beyond the workload run that gave the activity.
+* The activity of partition copies 1 to 3. The partition is traced at copy
+  0 alone, and every copy counts at its estimate.
 
 Commands
 --------
@@ -463,15 +529,42 @@ Commands
 ::
 
     make trial TRIAL_PERIOD_NS=10.416 FLOW_THREADS=6
-    make -j2 trial-power TRIAL_PERIOD_NS=10.416 FLOW_THREADS=6 TRIAL_SIGNOFF_THREADS=3
     make trial TRIAL_PERIOD_NS=11.904 FLOW_THREADS=6
-    make -j2 trial-power TRIAL_PERIOD_NS=11.904 FLOW_THREADS=6 TRIAL_SIGNOFF_THREADS=3
+    make trial TRIAL_PERIOD_NS=10.416 FLOW_THREADS=4
+    make trial-power TRIAL_PERIOD_NS=10.416 FLOW_THREADS=4
+    make trial TRIAL_PERIOD_NS=11.904 FLOW_THREADS=4
+    make trial-power TRIAL_PERIOD_NS=11.904 FLOW_THREADS=4
 
-The commands ran with three other jobs on the machine. From empty trial
-folders ``make trial`` took 55 s at 10.416 ns and 54 s at 11.904 ns (both
-levels synthesized and placed, the partition's three views, the top and
-every timing session). ``make -j2 trial-power`` with
-``TRIAL_SIGNOFF_THREADS=3`` took 560 s and 545 s, nearly all of it
-building and running the two workload simulations side by side. The
-estimate itself takes 2 s. The same targets run earlier from other empty
-folders gave placed DEFs equal by hash and the same figures.
+The first two built v1 and v2 from empty trial folders with three other
+jobs on the machine, in 55 s and 54 s (both levels synthesized and placed,
+the partition's three views, the top and every timing session). Their
+first power estimates came from sign-off's power check, which took 560 s
+and 545 s with two levels side by side and three threads each.
+
+The other four ran from empty trial folders, each pinned to four cores,
+and gave the same placed DEFs, timing figures and power figures. ``make
+trial`` took 52 s and 46 s. ``make trial-power`` took 224 s at 10.416 ns
+and 243 s at 11.904 ns, one level after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, 10.416 ns / 11.904 ns
+     - time (s)
+     - trace (GB)
+   * - partition's workload run, four simulator threads
+     - 37 / 39
+     - 3.51 / 3.48
+   * - top's workload run, four simulator threads
+     - 9 / 9
+     - 0.64 / 0.63
+   * - partition's estimate
+     - 154 / 161
+     -
+   * - top's estimate
+     - 24 / 34
+     -
+
+Nearly all of each estimate is the reading of its trace. The traces stay
+in ``build/trial-PERIOD/activity/`` and are run again only when a netlist,
+a source or the run's plusargs change.
