@@ -440,6 +440,12 @@ module castlegar_bpe_tb;
         endcase
     end
 
+    // The sink takes a beat at the falling edge and the design at the next rising edge, so
+    // IO_depth_ready may change only while the clock is high.
+    always @(depth_ready) begin
+        if (monitor_on && core_clk === 1'b0) fail("IO_depth_ready changed between a falling and a rising edge");
+    end
+
     function automatic string beat_place(input int index);
         int in_frame;
         in_frame = index % C_FRAME_BEATS;
@@ -1350,7 +1356,6 @@ module castlegar_bpe_tb;
                 for (int cycle = 0; cycle < 2000 && depth_valid !== 1'b1; cycle++) core_wait(1);
                 if (depth_valid !== 1'b1) fail("no depth beat waiting for the second APB reset");
                 reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
-                depth_ready = 1'b1;
                 depth_mode = 0;
                 apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
                 check_first_access(C_CTRL_READY_EDGES, "CTRL write in the first APB cycle after an APB reset");
