@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 import math
+import sys
 
-CORE_NS = 11.904
+CORE_PERIODS_NS = (11.904, 10.416)
 APB_NS = 40.0
 PHASES = 4000
 TRANSFERS = 400
@@ -16,17 +17,17 @@ PIXEL_PENDING = 2
 FRAME_PENDING = 1
 
 
-def edges(phase):
-    # Core edge k lies at k * CORE_NS and APB edge j at phase + j * APB_NS. Edges are
+def edges(core_ns, phase):
+    # Core edge k lies at k * core_ns and APB edge j at phase + j * APB_NS. Edges are
     # handled by index, so that no edge is compared with itself in floating point.
     def core(apb_edge, count):
-        return math.floor((phase + apb_edge * APB_NS) / CORE_NS) + count
+        return math.floor((phase + apb_edge * APB_NS) / core_ns) + count
 
     def apb(core_edge, count):
-        return math.floor((core_edge * CORE_NS - phase) / APB_NS) + count
+        return math.floor((core_edge * core_ns - phase) / APB_NS) + count
 
     def span(core_edge, apb_edge):
-        return phase + apb_edge * APB_NS - core_edge * CORE_NS
+        return phase + apb_edge * APB_NS - core_edge * core_ns
 
     return core, apb, span
 
@@ -35,19 +36,19 @@ def following(request, core, apb):
     return core(apb(core(apb(request, 5), 3), 3), 3)
 
 
-def worst_at(phase):
-    core, apb, span = edges(phase)
+def worst_at(core_ns, phase):
+    core, apb, span = edges(core_ns, phase)
 
     # A write completes at APB edge W = 0. Its request rises two APB edges later when the
     # handshake is idle, and beats carry the set from the sixth core edge after that.
-    idle = core(2, 6) * CORE_NS - phase
+    idle = core(2, 6) * core_ns - phase
 
     # Behind a request that rose at W itself, the next request waits for the commit (five
     # core edges), the fall of the request (three APB), the fall of the acknowledge (three
     # core) and three more APB edges.
     commit = core(0, 5)
     request = apb(core(apb(commit, 3), 3), 3)
-    behind = core(request, 6) * CORE_NS - phase
+    behind = core(request, 6) * core_ns - phase
 
     # Status requests follow each other: commit at the fifth APB edge, request falls three
     # core edges later, acknowledge falls three APB edges after that, next request three
@@ -55,6 +56,7 @@ def worst_at(phase):
     requests = [1]
     for _ in range(TRANSFERS):
         requests.append(following(requests[-1], core, apb))
+    transfer = max(later - earlier for earlier, later in zip(requests, requests[1:]))
 
     # An event leaves with the first request after its pending edge. STATUS takes it at the
     # fifth APB edge after that request, which is also the last edge at which either reset
@@ -72,7 +74,7 @@ def worst_at(phase):
             set_time = max(set_time, span(event, taken))
             set_edges = max(set_edges, taken - apb(event, 0))
         worst[kind] = (set_time, set_edges, set_time + APB_NS, set_edges + 1)
-    return idle, behind, worst
+    return idle, behind, worst, transfer
 
 
 # RESET RELEASE
@@ -83,8 +85,8 @@ def worst_at(phase):
 # join the set before edge 3 is lost. Events up to the second request go with it,
 # later ones with requests that follow each other as in steady running. Edges are
 # counted from the release, the first edge after it being edge 1.
-def after_release(phase, release):
-    core, apb, _ = edges(phase)
+def after_release(core_ns, phase, release):
+    core, apb, _ = edges(core_ns, phase)
     first_apb = math.floor((release - phase) / APB_NS) + 1
 
     requests = [3]
@@ -106,29 +108,33 @@ def after_release(phase, release):
                 first_taken = max(first_taken, taken - first_apb + 1)
             else:
                 later_edges = max(later_edges, taken - apb(event, 0))
-    return commit - first_apb + 1, first_taken, later_edges
+    return commit - first_apb + 1, first_taken, later_edges, requests[1]
 
 
 def nanoseconds(value):
     return f"{math.ceil(value * 1000) / 1000:8.3f} ns"
 
 
-def main():
+def report(core_ns):
     idle = 0.0
     behind = 0.0
+    transfer = 0
     worst = {"pixel": (0.0, 0, 0.0, 0), "frame": (0.0, 0, 0.0, 0)}
     for index in range(PHASES):
         # half a step off the grid, so that no two edges coincide
-        phase_idle, phase_behind, phase_worst = worst_at((index + 0.5) * APB_NS / PHASES)
+        phase_idle, phase_behind, phase_worst, phase_transfer = worst_at(core_ns, (index + 0.5) * APB_NS / PHASES)
         idle = max(idle, phase_idle)
         behind = max(behind, phase_behind)
+        transfer = max(transfer, phase_transfer)
         for kind in worst:
             worst[kind] = tuple(max(a, b) for a, b in zip(worst[kind], phase_worst[kind]))
 
     pixel = worst["pixel"]
     frame = worst["frame"]
+    print(f"core_clk {core_ns:.3f} ns, apb_clk {APB_NS:.1f} ns, {APB_NS / core_ns:.2f} core cycles per APB cycle")
     print(f"parameter write to beats, idle        {nanoseconds(idle)}")
     print(f"parameter write to beats, behind      {nanoseconds(behind)}")
+    print(f"status request to the next request    {transfer:8d} core edges")
     print(f"core event to a STATUS read           {nanoseconds(pixel[2])}")
     print(f"core event to a STATUS read           {pixel[3]:8d} APB edges")
     print(f"core event to STATUS set, loss window {nanoseconds(pixel[0])}")
@@ -143,17 +149,28 @@ def main():
     first_commit = 0
     first_taken = 0
     later_edges = 0
+    second = []
     for index in range(RELEASE_PHASES):
         phase = (index + 0.5) * APB_NS / RELEASE_PHASES
         for step in range(RELEASES):
-            commit, taken, later = after_release(phase, (step + 0.5) * CORE_NS / RELEASES)
+            commit, taken, later, request = after_release(core_ns, phase, (step + 0.5) * core_ns / RELEASES)
             first_commit = max(first_commit, commit)
             first_taken = max(first_taken, taken)
             later_edges = max(later_edges, later)
+            second.append(request)
     print(f"reset to the first status commit      {first_commit:8d} APB edges")
+    print(f"reset to the second status request    {min(second):5d} to {max(second)} core edges")
     print(f"reset to STATUS set, second transfer  {first_taken:8d} APB edges")
     print(f"reset to STATUS read, second transfer {first_taken + 1:8d} APB edges")
     print(f"later event to STATUS set after reset {later_edges:8d} APB edges")
+
+
+def main():
+    periods = [float(value) for value in sys.argv[1:]] or CORE_PERIODS_NS
+    for index, core_ns in enumerate(periods):
+        if index > 0:
+            print()
+        report(core_ns)
 
 
 if __name__ == "__main__":
