@@ -71,7 +71,6 @@ module castlegar_bpe_tb;
     localparam int  C_PARAM_IDLE_APB_EDGES = 3;     // acknowledge falling to the next request
     localparam int  C_STATUS_APB_EDGES = 14;        // a core event to the STATUS read that returns it
     localparam int  C_RESET_STATUS_EDGES = 16;      // a reset release to that read, second status transfer
-    localparam int  C_RESET_PROBE_EDGES = 44;       // beats dropped up to this core edge after a reset
     localparam int  C_STATUS_PROBES = 128;
     localparam int  C_EARLY_STALL_BEATS = 27 * 320; // depth beats before the copies of a frame can end
 
@@ -97,6 +96,11 @@ module castlegar_bpe_tb;
     int    pixel_gap;                               // idle cycles after each pixel beat, -1 for random
     int    sweep_cycles;
     int    sweep_beats;
+
+    // EDGES OF ONE CLOCK FOR EVENTS ON THE OTHER
+    int    status_transfer_edges;                   // core edges from one status request to the next
+    int    reset_probe_edges;                       // beats dropped up to this core edge after a reset
+    int    transfer_core_edges;                     // random start of a force collision's beat
 
     // CLOCKS AND RESETS
     logic   core_clk = 1'b0;
@@ -861,6 +865,15 @@ module castlegar_bpe_tb;
         return find_line_end(slot, first, C_FIRST_TILE_ROW_LINES);
     endfunction
 
+    // CORE PERIOD AS SIMULATED
+    task automatic print_core_period();
+        realtime first_edge;
+        @(posedge core_clk);
+        first_edge = $realtime;
+        @(posedge core_clk);
+        $display("FIGURE core_period_ps %0d", longint'(($realtime - first_edge) * 1000.0));
+    endtask
+
     // TEST: WORKLOAD
     task automatic test_workload();
         logic [31:0] tile_max;
@@ -873,6 +886,9 @@ module castlegar_bpe_tb;
 
         load_case(0, "workload");
         start_design();
+        fork
+            print_core_period();
+        join_none
         run_case(0, A_stream_count[0], A_expect_count[0]);
 
         // Tile starts within a tile row, seen at the port. The depth path has a fixed latency,
@@ -1402,10 +1418,10 @@ module castlegar_bpe_tb;
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
 
         // Events of the first status transfers after each reset, and a few that follow them
-        for (int beat_edge = C_PIXEL_READY_EDGES + 1; beat_edge <= C_RESET_PROBE_EDGES; beat_edge++) begin
+        for (int beat_edge = C_PIXEL_READY_EDGES + 1; beat_edge <= reset_probe_edges; beat_edge++) begin
             reset_event_probe(0, beat_edge);
         end
-        for (int beat_edge = 1; beat_edge <= C_RESET_PROBE_EDGES; beat_edge += 4) begin
+        for (int beat_edge = 1; beat_edge <= reset_probe_edges; beat_edge += 4) begin
             reset_event_probe(1, beat_edge);
             reset_event_probe(2, beat_edge + C_PIXEL_READY_EDGES);
         end
@@ -1502,7 +1518,6 @@ module castlegar_bpe_tb;
     localparam int C_FRAME_IRQ_FIRST = 6;           // earliest such edge, after a request that follows the beat
     localparam int C_COLLISION_TRIALS = 40;
     localparam int C_FORCE_COLLISION_TRIALS = 64;
-    localparam int C_TRANSFER_CORE_EDGES = 36;      // about one status transfer
 
     logic [5:0] irq_enable_value = 6'h0;            // IRQ_ENABLE as last written
     logic       irq_level = 1'b0;
@@ -1794,7 +1809,7 @@ module castlegar_bpe_tb;
         // The beat of a force collision starts at a random core edge within about one status
         // transfer, because that outcome does not show which edge the transfer took.
         if (kind == 3) irq_write_check(C_ADDR_IRQ_TEST, 32'h1, 1'b0, 1'b1, "force set before a collision");
-        if (kind >= 3) core_wait(random_below(C_TRANSFER_CORE_EDGES));
+        if (kind >= 3) core_wait(random_below(transfer_core_edges));
         rises = irq_rises;
         falls = irq_falls;
         send_pixel({2'b00, 16'h7777});
@@ -2094,8 +2109,17 @@ module castlegar_bpe_tb;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 11.904;
+
+        // A status transfer takes eight APB periods and two core edges, rounded up, and the second
+        // status request after a reset rises by ten APB periods and three core edges. The crossing
+        // model gives the same counts at 3.36 and 3.84 core cycles per APB cycle. A reset sweep
+        // covers the beat's pending edges, one whole transfer that it may wait for and the one that
+        // carries it, and four edges more.
+        status_transfer_edges = int'($ceil(8.0 * C_APB_PERIOD_NS / period_ns)) + 2;
+        reset_probe_edges = int'($ceil(10.0 * C_APB_PERIOD_NS / period_ns)) + 3 + 7;
+        transfer_core_edges = status_transfer_edges + 7;
         if (!$value$plusargs("pixel_gap=%d", pixel_gap)) pixel_gap = 0;
-        if (!$value$plusargs("sweep_cycles=%d", sweep_cycles)) sweep_cycles = 64;
+        if (!$value$plusargs("sweep_cycles=%d", sweep_cycles)) sweep_cycles = 2 + 2 * status_transfer_edges + 4;
         if (!$value$plusargs("sweep_beats=%d", sweep_beats)) sweep_beats = 8;
         if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
             case (test_name)
@@ -2117,6 +2141,8 @@ module castlegar_bpe_tb;
         apb_phase_ns = (1001 + 2 * ((seed * 7919) % 18000)) / 1000.0;
         $display("RUN %s seed %0d: core clock %0.3f ns, APB clock %0.1f ns from %0.3f ns",
                  test_name, seed, period_ns, C_APB_PERIOD_NS, apb_phase_ns);
+        $display("RUN %s: status transfer %0d core edges, reset probes to core edge %0d, reset sweep over %0d core cycles",
+                 test_name, status_transfer_edges, reset_probe_edges, sweep_cycles);
 
         fork
             forever #(period_ns / 2.0) core_clk = ~core_clk;
