@@ -4,12 +4,20 @@ include tools/simulator.mk
 BENCH_DIR := build/bench
 BENCH_TOP := castlegar_bpe_tb
 BENCH_THREADS := 4
-BENCH_PERIOD_NS := 11.904
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
     tb/castlegar_bpe_checker.sv tb/castlegar_bpe_irq_checker.sv tb/castlegar_bpe_tb.sv
 BENCH_LIST := $(BENCH_DIR)/bench.f
 BENCH_EXE := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+# CLOCK PERIODS
+# The bench must pass at both core periods of the pair. It runs at the first clock's period in the
+# design description, and the targets named other-period at the other one.
+BENCH_DESIGN ?= design.json
+BENCH_PERIODS_NS := 10.416 11.904
+BENCH_DESIGN_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_DESIGN))
+BENCH_PERIOD_NS = $(BENCH_DESIGN_PERIOD_NS)
+BENCH_OTHER_PERIOD_NS = $(if $(filter $(BENCH_DESIGN_PERIOD_NS),$(BENCH_PERIODS_NS)),$(filter-out $(BENCH_DESIGN_PERIOD_NS),$(BENCH_PERIODS_NS)),$(error $(BENCH_DESIGN) gives $(BENCH_DESIGN_PERIOD_NS) ns, which is not one of $(BENCH_PERIODS_NS)))
 
 # RUNS
 # Each run is test:seed, and the first list holds the sign-off runs. The cases that hold whole
@@ -31,7 +39,7 @@ define bench_loop
 	for run in $(1); do \
 	    test=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); \
 	    start_options=""; name=$$test; \
-	    if [ "$$(echo $$run | cut -d: -f3)" = random ]; then start_options="$(4)"; name=$$test-random; fi; \
+	    if [ "$$(echo $$run | cut -d: -f3)" = random ]; then start_options="$(4)"; name=$$test-random-$$seed; fi; \
 	    log=$(2)/$$name.log; start=$$(date +%s.%N); \
 	    $(3) $$start_options +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err; \
 	    status=$$?; \
@@ -50,6 +58,7 @@ define bench_loop
 endef
 
 .PHONY: bench bench-build bench-random bench-frames bench-4state bench-list-update bench-census-proof
+.PHONY: bench-other-period bench-random-other-period bench-signoff-other-period
 
 bench-list-update:
 	@mkdir -p $(BENCH_DIR)
@@ -77,9 +86,36 @@ bench: $(BENCH_EXE)
 bench-frames: $(BENCH_EXE)
 	$(call bench_loop,$(BENCH_FRAME_RUNS),$(BENCH_DIR)/logs,$(BENCH_EXE),)
 
+bench-other-period: BENCH_PERIOD_NS = $(BENCH_OTHER_PERIOD_NS)
+bench-other-period: $(BENCH_EXE)
+	$(call bench_loop,$(BENCH_RUNS),$(BENCH_DIR)/logs-$(BENCH_PERIOD_NS),$(BENCH_EXE),)
+
 # FOUR-STATE SIMULATOR
 bench-4state: $(BENCH_LIST)
 	$(call bench_loop,$(BENCH_RUNS) $(BENCH_RANDOM_RUNS),$(BENCH_DIR)/logs4,$(call four_state_run,$(BENCH_LIST),$(BENCH_TOP),$$seed),$(call four_state_random_start,$$seed,castlegar_bpe_top))
+
+# RANDOM START
+# The resets run from a random two-state start, one run per seed.
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+bench_random_runs = $(foreach seed,$(BENCH_RANDOM_SEEDS),resets:$(seed):random)
+
+bench-random: $(BENCH_LIST)
+	$(call bench_loop,$(bench_random_runs),$(BENCH_DIR)/logs4-random-$(BENCH_PERIOD_NS),$(call four_state_run,$(BENCH_LIST),$(BENCH_TOP),$$seed),$(call four_state_random_start,$$seed,castlegar_bpe_top))
+
+bench-random-other-period: BENCH_PERIOD_NS = $(BENCH_OTHER_PERIOD_NS)
+bench-random-other-period: bench-random
+
+# SIGN-OFF AT THE OTHER PERIOD
+# The design and bench checks of both levels, from copies of the design descriptions and sign-off
+# configurations whose first clock runs at the other period. The committed files keep theirs.
+BENCH_SIGNOFF_THREADS ?= 4
+BENCH_VARIANT_DIR = build/period-$(BENCH_OTHER_PERIOD_NS)
+
+bench-signoff-other-period:
+	python3 scripts/period_variant.py --config signoff/castlegar_bpe_top.toml --period-ns $(BENCH_OTHER_PERIOD_NS) --out $(BENCH_VARIANT_DIR)
+	python3 scripts/period_variant.py --config signoff/column_module.toml --period-ns $(BENCH_OTHER_PERIOD_NS) --out $(BENCH_VARIANT_DIR)
+	signoff run $(BENCH_VARIANT_DIR)/castlegar_bpe_top.toml --only design,bench --out $(BENCH_VARIANT_DIR)/signoff-castlegar_bpe_top -j $(BENCH_SIGNOFF_THREADS)
+	signoff run $(BENCH_VARIANT_DIR)/column_module.toml --only design,bench --out $(BENCH_VARIANT_DIR)/signoff-column_module -j $(BENCH_SIGNOFF_THREADS)
 
 # CENSUS STALL PROOF
 # The cost stages of the census hold only while the load bus refuses a word. The proof shows
