@@ -440,6 +440,15 @@ Clock-domain crossings
 The constraints bound each crossing and each reset port to one core period
 with ``set_max_delay -ignore_clock_latency`` and drop its hold check.
 
+That bound is 11.904 ns at 84 MHz and becomes 10.416 ns with the clock in
+release 1.5. Every step of the handshakes and synchronizers counts edges of
+one clock, so the steps are the same at 3.36 and 3.84 core cycles per APB
+cycle, and only their sums in time move. A reset of the minimum length
+(120 ns) lasts 10.1 core cycles at 84 MHz and 11.5 at 96 MHz, more than
+the two edges that each synchronizer needs. The crossing times at both
+ratios are in :doc:`interface` (Crossing times), and the testbench's bounds
+in :doc:`specification` (Clock ratio).
+
 Since release 1.1 the frame-completed event goes through the status
 handshake as bit 61 of the set, which grew from 61 to 62 bits. The bit is
 held in ``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side

@@ -386,7 +386,7 @@ response register that it holds can set at edge 3.
      - ``IO_pix_ready``
      - core 3
      - core 4
-     - 35.712 ns
+     - 35.712 ns (31.248 ns at 10.416 ns)
    * - ``IO_apb_rst_n``
      - ``IO_apb_pready``, any access but a CTRL write
      - APB 3
@@ -460,9 +460,12 @@ APB edge after that request, and ``IO_apb_irq`` rises at the sixth if bit 5
 is enabled.
 
 The worst cases below are taken over every phase of ``IO_apb_clk`` (40 ns)
-against ``IO_core_clk`` (11.904 ns), with the status requests running one
-after another as they do in operation. ``model/crossing_times.py`` computes
-them from the edge counts above.
+against ``IO_core_clk`` at 11.904 ns (3.36 core cycles per APB cycle), with
+the status requests running one after another as they do in operation.
+``model/crossing_times.py`` computes them from the edge counts above. At
+10.416 ns (3.84 core cycles per APB cycle) the two parameter crossings take
+142.50 and 342.50 ns, and every other row is the same in APB edges and in
+nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +516,9 @@ the handshake through their own synchronizers.
   set as reset left it.
 * The APB side samples that request from its edge 3 on and commits it at
   APB edge 7.
-* The second request rises at core edge 33 to 37, depending on the phase of
-  the clocks, and is committed at APB edge 15.
+* The second request rises at core edge 33 to 37 at 11.904 ns and 37 to 42
+  at 10.416 ns, depending on the phase of the clocks, and is committed at
+  APB edge 15.
 
 An event that the core sees at core edge E and that joins the pending set
 before the second request rises goes with that request. STATUS takes it at
@@ -537,9 +541,9 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
 pixel beat after a core reset. The ``resets`` run also drops one beat at
-each core edge from 4 to 44 after a core reset alone, and at every fourth
-edge after an APB reset alone (from edge 1) and after both resets (from
-edge 4), and reads STATUS at the later of APB edge 16 after the release and
+each core edge from 4 to 44 (49 at 10.416 ns) after a core reset alone,
+and at every fourth edge after an APB reset alone (from edge 1) and after
+both resets (from edge 4), and reads STATUS at the later of APB edge 16 after the release and
 the 14th APB edge after the beat. Only bit 4 is tested in this way, with
 the interrupt disabled, because no sign-off run completes a frame or ends a
 line in the first transfers after a reset. The checks of bit 5 and ``IO_apb_irq``

@@ -691,6 +691,65 @@ during a core reset, and ``IO_apb_pready`` is held low for a write to CTRL
 until the clear of enable by a core reset has been released in the
 ``apb_clk`` domain.
 
+Clock ratio
+-----------
+
+``apb_clk`` runs at 40 ns, and ``core_clk`` at 11.904 ns in release 1.4 and
+at 10.416 ns (96 MHz) from release 1.5 on, so an APB cycle holds 3.36 or
+3.84 core cycles. A bound that counts edges of one clock for an event on
+the other depends on that ratio. The testbench must pass every run at both
+periods, so it takes ``core_clk`` from ``+period_ns`` and ``apb_clk`` from
+its own 40 ns and derives each such bound from the two. The counts below come from ``model/crossing_times.py``
+(run with both periods, every phase of the clocks) and the formulas
+reproduce them, with T_a and T_c the APB and core periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - 3.36 (84 MHz)
+     - 3.84 (96 MHz)
+     - testbench
+   * - core event to the STATUS read that returns it
+     - 14 APB edges
+     - 14 APB edges
+     - ``C_STATUS_APB_EDGES``
+   * - release of a reset to that read, second status transfer
+     - 16 APB edges
+     - 16 APB edges
+     - ``C_RESET_STATUS_EDGES``
+   * - last depth beat of a frame to ``IO_apb_irq``
+     - 6 to 14 APB edges
+     - 6 to 14 APB edges
+     - ``C_FRAME_IRQ_FIRST``, ``C_FRAME_IRQ_EDGES``
+   * - one status request to the next
+     - 29 core edges
+     - 33 core edges
+     - ``ceil(8 T_a / T_c) + 2``
+   * - release of a reset to the second status request
+     - core edge 33 to 37
+     - core edge 37 to 42
+     - ``ceil(10 T_a / T_c) + 3`` for the latest
+   * - beats dropped after a reset (``resets``), up to core edge
+     - 44
+     - 49
+     - the latest second request and 7 edges
+   * - reset offsets after a dropped beat (``reset_sweep``)
+     - 0 to 63 core cycles
+     - 0 to 71 core cycles
+     - 2 pending edges, two status transfers and 4 edges
+   * - random start of the beat in a force collision (``apb``)
+     - 0 to 35 core edges
+     - 0 to 39 core edges
+     - one status transfer and 7 edges
+
+The APB-edge counts are the same at both ratios, because every step of the
+handshakes is a fixed count of edges of one clock and the core steps are
+short against an APB cycle. Bounds within one clock (ready after a reset,
+the steps of the parameter handshake) do not depend on the ratio. The
+``workload`` run prints the period that it simulates as ``FIGURE
+core_period_ps``, which sign-off reports as ``bench_core_period_ps``.
+
 Scan shift and reset checks
 ---------------------------
 
