@@ -732,10 +732,10 @@ does not read.
 The reset bounds are the only exceptions within one clock, from a port timed
 on a clock to registers of that clock. They rest on the testbench.
 ``resets`` applies each reset alone and both together in mid-traffic, and
-``reset_sweep`` applies each alone at 64 core-cycle offsets across the
-parameter and status transfers (both together at every eighth). ``make
-scan-shift`` holds both reset ports high through every shift. There is no
-multicycle path.
+``reset_sweep`` applies each alone at every core-cycle offset across the
+parameter and status transfers, 64 at 84 MHz and 72 at 96 MHz (both
+together at every eighth). ``make scan-shift`` holds both reset ports high
+through every shift. There is no multicycle path.
 
 We saw ``make exceptions`` fail on a scratch copy of the partition's
 ``func`` constraints in which the hold cut was written as ``-to [get_cells

@@ -1466,9 +1466,11 @@ module castlegar_bpe_tb;
         reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
         core_wait(8);
 
-        write_parameters(fields);
+        // The parameters are written last, so that the transfer that carries them is under way
+        // as the beat is dropped at either clock ratio.
         irq_enable_write(C_STATUS_DROPPED, what);
         apb_write(C_ADDR_IRQ_TEST, 32'h1);
+        write_parameters(fields);
         send_pixel({2'b00, 16'h0F0F});
         core_wait(offset);
         reset_pulse(kind != 1, kind != 0, C_RESET_MIN_NS);
