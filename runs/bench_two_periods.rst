@@ -149,8 +149,10 @@ The bounds within one clock (ready and first access after each reset, the
 steps of the parameter handshake in ``param_probe``) do not depend on the
 ratio and are unchanged. The ``frame_loss`` run of ``make bench-frames``
 still asserts its core resets at 0 to 51 core edges after the last beat in
-steps of 3, which is 531 ns at 10.416 ns and still past the 520 ns loss
-window. We did not run the frame runs at 10.416 ns.
+steps of 3. That reaches 607 ns at 11.904 ns and 532 ns at 10.416 ns, so
+three resets fall after the 520 ns loss window at 84 MHz and only one at
+96 MHz. It is not a sign-off run and we left it as it is, but its offsets
+should come from the periods too. This is open.
 
 Reset offsets in the transfers
 ------------------------------
@@ -330,12 +332,20 @@ falls (commit ``a33dbf7``). The ``resets`` run is the same in ``f47a16d``.
      - 15 pass
      - 15 pass
 
+Other runs at both periods
+--------------------------
+
+After the last change to the bench (``f47a16d``) we also ran:
+
+* ``make bench-4state``, every sign-off run in the four-state simulator and
+  ``resets`` and ``reset_sweep`` from a random start (seeds 11 and 12): all
+  14 pass at 11.904 ns and, with ``BENCH_PERIOD_NS=10.416``, at 10.416 ns.
+* ``make bench-frames`` at 10.416 ns: the six whole-frame runs pass.
+  ``frame_loss`` saw both a lost and a reported frame, as it must.
+
 Not run
 -------
 
-* The whole-frame runs of ``make bench-frames`` (``frames_irq``,
-  ``frame_loss`` and the others) at 10.416 ns.
-* ``make bench-4state`` (every sign-off run in the four-state simulator and
-  ``reset_sweep`` from a random start) at either period after these
-  changes. Only the ``resets`` run was repeated from a random start.
+* ``make bench-frames`` at 11.904 ns after these changes.
+* ``reset_sweep`` from a random start with more than one seed.
 * The twelve runs on a quiet machine.
