@@ -440,6 +440,15 @@ Clock-domain crossings
 The constraints bound each crossing and each reset port to one core period
 with ``set_max_delay -ignore_clock_latency`` and drop its hold check.
 
+That bound is 11.904 ns at 84 MHz and becomes 10.416 ns with the clock in
+release 1.5. Every step of the handshakes and synchronizers counts edges of
+one clock, so the steps are the same at 3.36 and 3.84 core cycles per APB
+cycle, and only their sums in time move. A reset of the minimum length
+(120 ns) lasts 10.1 core cycles at 84 MHz and 11.5 at 96 MHz, more than
+the two edges that each synchronizer needs. The crossing times at both
+ratios are in :doc:`interface` (Crossing times), and the testbench's bounds
+in :doc:`specification` (Clock ratio).
+
 Since release 1.1 the frame-completed event goes through the status
 handshake as bit 61 of the set, which grew from 61 to 62 bits. The bit is
 held in ``S_event_pending[5]`` and ``S_figure_hold[61]`` on the core side
@@ -723,10 +732,10 @@ does not read.
 The reset bounds are the only exceptions within one clock, from a port timed
 on a clock to registers of that clock. They rest on the testbench.
 ``resets`` applies each reset alone and both together in mid-traffic, and
-``reset_sweep`` applies each alone at 64 core-cycle offsets across the
-parameter and status transfers (both together at every eighth). ``make
-scan-shift`` holds both reset ports high through every shift. There is no
-multicycle path.
+``reset_sweep`` applies each alone at every core-cycle offset across the
+parameter and status transfers, 64 at 84 MHz and 72 at 96 MHz (both
+together at every eighth). ``make scan-shift`` holds both reset ports high
+through every shift. There is no multicycle path.
 
 We saw ``make exceptions`` fail on a scratch copy of the partition's
 ``func`` constraints in which the hold cut was written as ``-to [get_cells
