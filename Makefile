@@ -240,7 +240,7 @@ ci-flow: column-place column-checks check-floorplan column-equiv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage
 
-.PHONY: signoff-function top-function top-mutants column-function column-early ci-layout ci
+.PHONY: signoff-function top-function top-mutants column-function other-period-function column-early ci-layout ci
 
 signoff-function: top-function top-mutants column-function
 
@@ -258,6 +258,11 @@ column-function:
 column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
 
+# Both levels' bench runs again at the other core period of the pair, from
+# generated copies of the design descriptions and configurations.
+other-period-function:
+	$(MAKE) --no-print-directory bench-signoff-other-period BENCH_SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+
 ci-layout: ci-flow column-early top-place top-check top-early
 
 # CI LANES
@@ -266,7 +271,7 @@ ci-layout: ci-flow column-early top-place top-check top-early
 # scale with their threads, so it takes most of them. A lane's output goes to
 # its log, printed whole once every lane has ended, so that the lanes do not
 # interleave.
-CI_LANES ?= top-mutants:10 top-function:2 column-function:1 ci-layout:1
+CI_LANES ?= top-mutants:9 top-function:2 column-function:1 other-period-function:2 ci-layout:1
 CI_LOGS := $(BUILD)/ci
 
 ci:
