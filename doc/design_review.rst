@@ -11,7 +11,11 @@ layout runs e1 to e3. Release 1.2 folds that change into the sources and
 cuts the power on the workload, and its review added PWR-1 to PWR-5.
 Release 1.3 adds spare cells at both levels, and the review of its plan
 added SPR-1 to SPR-7. Release 1.4 is the first metal-only change on those
-spares, and the review of its plan added MOC-1 to MOC-3. The
+spares, and the review of its plan added MOC-1 to MOC-3. Release 1.5 is
+to close the block at 96 MHz, and the review of its plan added SPD-1 to
+SPD-6. Its groundwork (the bench at both core periods and a trial of the
+folded sources at 96 MHz through placement) covers SPD-1 and SPD-3 here,
+and the rows for release 1.5 say so. The
 bench checks of DR-23 to DR-30 came with release 1.1's testbench change and
 are part of the testbench from release 1.2 on. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
@@ -624,3 +628,78 @@ design as it stands and what is still open.
      - The stage's check, seen to fail on ``clknet_leaf_71_IO_core_clk``
        and on ``clknet_leaf_11_IO_apb_clk`` (39.2 um). Sign-off
        ``crossings`` on the changed top in r8.
+   * - SPD-1
+     - The bench's reset and crossing cases count offsets in core cycles
+       and some bounds in edges of one clock, sized at 84 MHz. At 10.416 ns
+       the ``resets`` run lost one depth beat from the bench's view (34
+       mismatches from beat 117 of the params case), and the other eleven
+       runs passed.
+     - high
+     - Traced to the bench: after an APB reset alone it raised
+       ``IO_depth_ready`` between the sink's falling-edge sample and the
+       design's rising edge, so the design took a beat that the sink did
+       not record. Ready now follows a core edge, and a new check fails on
+       any change of ready while ``core_clk`` is low. Offsets into a
+       transfer and bounds across the clocks are derived from the run's two
+       periods, and no check is loosened. No RTL line changed.
+     - ``runs/spd1_resets_trace.rst`` (the trace, and the ``resets`` run at
+       28 periods from 10.0 to 12.5 ns before and after the fix).
+       ``runs/bench_two_periods.rst``: the twelve sign-off runs of both
+       levels at 10.416 and 11.904 ns, ``make bench`` and ``make
+       bench-other-period``, both in CI.
+   * - SPD-2
+     - The bench's clock comes from the design description, which is not
+       locked, so a workload run left at 11.904 ns would read switching
+       power 12.5% low and exercise the crossings at the old ratio.
+     - medium
+     - The bench prints the simulated ``core_clk`` period, measured between
+       two edges of the workload run, as ``FIGURE core_period_ps``.
+       Release 1.5's limits hold it at 10.416 ns.
+     - The figure ``bench_core_period_ps`` in the sign-off runs at both
+       periods (``runs/bench_two_periods.rst``). The goal on it comes with
+       release 1.5's limits.
+   * - SPD-3
+     - An eighth message stage was to be added only if the rebalanced
+       pipeline missed 5% of the period at placement, which lets a
+       negative message path go into routing with the RTL frozen.
+     - medium
+     - The eighth stage is added unless every message stage keeps
+       non-negative setup slack at placement at ss, with scan flops, clock
+       gates, OCV and uncertainty in.
+     - Trial v1 (``runs/trial_96mhz.rst``): each of the seven stages keeps
+       positive slack at placement at 10.416 ns before any rebalancing
+       (stage 1 worst at +1.099 ns, stage 7 +1.178 ns), and stage 1 keeps
+       +0.218 ns at synthesis. The placement run that decides belongs to
+       release 1.5, on the rebalanced pipeline.
+   * - SPD-4
+     - Re-placed spare clusters were to get a free-running leaf within
+       100 um, but the ECO stage's clock check accepts a net within 22 um
+       of its spare, and spare flops were counted as new sinks.
+     - medium
+     - Each cluster sits among the flops of a free-running leaf of its
+       clock, within the reach that the ECO stage checks, or the reach is
+       derived again and the check follows it. Spares are not sinks.
+     - Release 1.5: ``make spare-report`` on the routed layouts. Not run
+       here, since the base layers are unchanged. ``wrap0`` still has no
+       leaf within 100 um (README, open items).
+   * - SPD-5
+     - The flow repairs hold to a margin for sign-off's extraction, but
+       setup has none, so a long top net closed near zero in the flow can
+       fail in sign-off.
+     - low
+     - The flow's and sign-off's setup and hold are compared on the worst
+       routed paths of each level, and the repair margins are set from the
+       gaps.
+     - Release 1.5: the run record of its first routed run. Trial v2 gives
+       the back end's shift at 84 MHz as a first figure: the partition lost
+       0.57 ns of setup from placement to sign-off in r8, and the top
+       gained, since its repair after the tree rebuilds long repeater
+       chains (``runs/trial_96mhz.rst``).
+   * - SPD-6
+     - The throughput bound called 96/84 a 14.3% gain in time. It is 14.3%
+       in rate and 12.5% in time.
+     - low
+     - Wording corrected. The bound of 786,000 ns stands (75,460 cycles at
+       10.416 ns, one added message stage and about 1,560 cycles more).
+     - Release 1.5: sign-off ``goals``. The workload takes 71,340 cycles,
+       743,077 ns at 10.416 ns in trial v1's workload run.
