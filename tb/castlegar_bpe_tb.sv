@@ -103,6 +103,7 @@ module castlegar_bpe_tb;
     logic   apb_clk = 1'b0;
     logic   core_rst_n = 1'b1;
     logic   apb_rst_n = 1'b1;
+    logic   test_mode = 1'b0;                       // IO_scan_mode, with IO_scan_en held low
     longint core_cycle = 0;
     longint apb_cycle = 0;
     longint core_cycle_at_release = 0;
@@ -142,7 +143,7 @@ module castlegar_bpe_tb;
         .IO_apb_clk           (apb_clk),
         .IO_apb_rst_n         (apb_rst_n),
         .IO_scan_en           (1'b0),
-        .IO_scan_mode         (1'b0),
+        .IO_scan_mode         (test_mode),
         .IO_scan_in           (10'b0),
         .IO_scan_out          (scan_out),
         .IO_pix_valid         (pix_valid),
@@ -863,6 +864,7 @@ module castlegar_bpe_tb;
         longint interval;
         longint interval_max;
         longint interval_last;
+        longint interval_min;
         int tiles;
 
         load_case(0, "workload");
@@ -874,10 +876,12 @@ module castlegar_bpe_tb;
         tiles = A_expect_count[0] / 4;
         interval_max = 0;
         interval_last = 0;
+        interval_min = 0;
         for (int tile = 1; tile < tiles; tile++) begin
             if (tile % 80 != 0) begin
                 interval = A_received_cycle[window_start + 4 * tile] - A_received_cycle[window_start + 4 * tile - 4];
                 if (interval > interval_max) interval_max = interval;
+                if (interval < interval_min || interval_min == 0) interval_min = interval;
                 interval_last = interval;
             end
         end
@@ -898,7 +902,35 @@ module castlegar_bpe_tb;
             fail($sformatf("TILE_LAST %0d disagrees with the last tile period at the port, %0d", tile_last[15:0], interval_last));
         end
         if (turn_max[7:0] == 0) fail("TURN_MAX is 0 after two tile rows");
+        check_turnaround(turn_max[7:0], interval_min, interval_max, "workload");
         run_complete = 1'b1;
+    endtask
+
+    // TURNAROUND AGAINST THE TILE PERIOD
+    // A tile is 16 phases of 16k + T cycles, with k = 16 / C_LANES cycles a message, followed by the
+    // decision, the clear and the hand-over. The column alone takes 14 of those cycles before it
+    // accepts the next tile start (Partition behaviour, Port timing), and the 500-cycle tile at the
+    // largest T, 13, leaves at most 36 for all of them. TURN_MAX must be the T for which the tile
+    // periods seen at the depth port fit both bounds. The lane count is not visible at the ports,
+    // so k may be 1 or 2.
+    localparam int C_TILE_HANDOVER_MIN = 14;
+    localparam int C_TILE_HANDOVER_MAX = 500 - 16 * (16 + 13);
+
+    task automatic check_turnaround(input int turn, input longint period_min, input longint period_max,
+                                    input string what);
+        bit fits;
+
+        fits = 1'b0;
+        for (int k = 1; k <= 2; k++) begin
+            longint phases;
+            phases = 16 * (16 * k + turn);
+            if (period_min >= phases + C_TILE_HANDOVER_MIN && period_max <= phases + C_TILE_HANDOVER_MAX) fits = 1'b1;
+        end
+        $display("%s: TURN_MAX %0d, tile periods at the depth port %0d to %0d", what, turn, period_min, period_max);
+        if (!fits) begin
+            fail($sformatf("%s: TURN_MAX %0d does not fit tile periods of %0d to %0d cycles, which need 16 x (16k + T) + %0d to %0d",
+                           what, turn, period_min, period_max, C_TILE_HANDOVER_MIN, C_TILE_HANDOVER_MAX));
+        end
     endtask
 
     // TEST: ONE CASE AGAINST THE MODEL
@@ -1404,6 +1436,7 @@ module castlegar_bpe_tb;
             reset_event_probe(1, beat_edge);
             reset_event_probe(2, beat_edge + C_PIXEL_READY_EDGES);
         end
+        test_mode_resets();
         apb_write(C_ADDR_CTRL, 32'h1);
         wait_ns(C_WRITE_SETTLE_NS);
 
@@ -1415,6 +1448,93 @@ module castlegar_bpe_tb;
         wait_for_beats(2 * C_TILE_ROW_BEATS, "frame ended after 8 rows, after both resets");
         apb_check(C_ADDR_STATUS, C_STATUS_EARLY_END, "STATUS after a frame ended after 8 rows");
         run_complete = 1'b1;
+    endtask
+
+    // TEST STEP: RESETS IN TEST MODE
+    // IO_scan_mode bypasses every reset synchronizer to its port, so each port opens two edges
+    // sooner after a reset than in functional mode. A core reset must still clear every column: one
+    // in mid-tile is followed by tiles that must match the model. Slot 0 holds the workload case.
+    localparam int C_BYPASS_EDGES = 2;
+    localparam int C_TEST_MODE_BEATS = 16;
+
+    task automatic test_mode_resets();
+        bit played;
+        int taken_before;
+
+        core_wait(1);
+        test_mode = 1'b1;
+
+        // core reset alone
+        core_wait(1);
+        reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
+        fork
+            begin
+                apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
+                check_first_access(C_CTRL_READY_EDGES - C_BYPASS_EDGES, "CTRL write in the first APB cycle after a core reset in test mode");
+            end
+            begin
+                send_pixel({2'b00, 16'hC3C3});
+                if (core_cycle - core_cycle_at_release != C_PIXEL_READY_EDGES - C_BYPASS_EDGES + 1) begin
+                    fail($sformatf("first pixel beat taken at core edge %0d after a core reset in test mode, expected %0d",
+                                   core_cycle - core_cycle_at_release, C_PIXEL_READY_EDGES - C_BYPASS_EDGES + 1));
+                end
+            end
+        join
+
+        // APB reset alone, with written values to clear
+        apb_write(C_ADDR_SMOOTH, 32'h0000_0A05);
+        apb_write(C_ADDR_COST, 32'h0000_0C03);
+        irq_enable_write(6'h3F, "before an APB reset in test mode");
+        reset_pulse(1'b0, 1'b1, C_RESET_MIN_NS);
+        apb_check(C_ADDR_SMOOTH, C_SMOOTH_RESET, "SMOOTH read in the first APB cycle after an APB reset in test mode", 1'b1);
+        check_first_access(C_APB_READY_EDGES - C_BYPASS_EDGES, "SMOOTH read in the first APB cycle after an APB reset in test mode");
+        check_reset_values("after an APB reset in test mode", 1'b1, 1'b0);
+
+        // core reset alone in mid-tile
+        apb_write(C_ADDR_CTRL, 32'h1);
+        wait_ns(C_WRITE_SETTLE_NS);
+        open_window(0, 0, A_expect_count[0], 1'b1);
+        played = 1'b0;
+        fork
+            begin
+                play_first_tile_row(0);
+                played = 1'b1;
+            end
+        join_none
+        while (window_beats() < 8) core_wait(1);
+        core_wait(200);
+        while (!played) core_wait(1);
+        taken_before = window_beats();
+        window_limit = taken_before;
+        reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
+        wait_ns(C_WRITE_SETTLE_NS);
+        if (window_beats() != taken_before) fail("depth beats after a core reset in mid-tile in test mode");
+        apb_check(C_ADDR_TURN_MAX, 32'h0, "TURN_MAX after a core reset in mid-tile in test mode");
+        apb_check(C_ADDR_TILE_MAX, 32'h0, "TILE_MAX after a core reset in mid-tile in test mode");
+
+        apb_write(C_ADDR_CTRL, 32'h1);
+        wait_ns(C_WRITE_SETTLE_NS);
+        open_window(0, 0, C_TEST_MODE_BEATS, 1'b1);
+        core_wait(1);
+        play_first_tile_row(0);
+        wait_for_beats(C_TEST_MODE_BEATS, "tile row after a core reset in mid-tile in test mode");
+        compare_on = 1'b0;
+
+        // functional mode again, where the synchronizers count their edges
+        core_wait(1);
+        test_mode = 1'b0;
+        core_wait(1);
+        reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
+        fork
+            begin
+                apb_check(C_ADDR_ID, C_ID_VALUE, "ID read in the first APB cycle after both resets, out of test mode", 1'b1);
+                check_first_access(C_APB_READY_EDGES, "ID read in the first APB cycle after both resets, out of test mode");
+            end
+            first_pixel_after_reset({2'b00, 16'hC3C3}, "both resets, out of test mode");
+        join
+        wait_ns(C_STATUS_SETTLE_NS);
+        check_status(C_STATUS_DROPPED, 32'h0, "a beat taken before enable after both resets, out of test mode");
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK);
     endtask
 
     // TEST: RESETS ACROSS A PARAMETER AND A STATUS TRANSFER
