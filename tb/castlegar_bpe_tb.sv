@@ -45,6 +45,9 @@ module castlegar_bpe_tb;
     localparam int C_HEIGHT = 240;
     localparam int C_LINEBUF_ROWS = 18;
     localparam int C_FIRST_TILE_ROW_LINES = 9;      // image rows 0 to 8 complete tile row 0
+    // Beats the input can hold once the line buffer is full: one word at its write port, three
+    // pixels of the next word and the two entries of the skid buffer.
+    localparam int C_INPUT_HELD_BEATS = 4 + 3 + 2;
     localparam int C_TILE_ROW_BEATS = 320;
     localparam int C_FRAME_BEATS = 9600;
 
@@ -969,6 +972,8 @@ module castlegar_bpe_tb;
     // Frame 1 of early_rows is completed with 239 copies of row 0. The beat after the next frame
     // start must wait until the copy of row 239 is written, which the line buffer allows only once
     // tile row 27 is under way, and the frame must count in FRAMES.
+    localparam int C_LAST_BEAT_WAIT = 20;
+
     task automatic test_early_rows();
         int          stop;
         int          beats;
@@ -1005,6 +1010,14 @@ module castlegar_bpe_tb;
         end
         send_pixel(record[17:0]);
 
+        // The last beat waits at the port with IO_depth_ready low, so its frame flag must hold.
+        wait_for_beats(C_FRAME_BEATS - 1, "early_rows frame 1");
+        depth_mode = 2;
+        depth_ready = 1'b0;
+        for (int cycle = 0; cycle < 2000 && depth_valid !== 1'b1; cycle++) core_wait(1);
+        if (depth_valid !== 1'b1) fail("no last depth beat of early_rows frame 1 waiting");
+        core_wait(C_LAST_BEAT_WAIT);
+        depth_mode = 0;
         wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
         irq_frame_done_check("early_rows frame 1");
         close_window(C_FRAME_BEATS, "early_rows frame 1");
@@ -1050,7 +1063,7 @@ module castlegar_bpe_tb;
         end
         taken = frame_pixels;
         $display("input stalled after %0d beats of the frame", taken);
-        if (taken < C_LINEBUF_ROWS * C_WIDTH || taken > C_LINEBUF_ROWS * C_WIDTH + 16) begin
+        if (taken < C_LINEBUF_ROWS * C_WIDTH || taken > C_LINEBUF_ROWS * C_WIDTH + C_INPUT_HELD_BEATS) begin
             fail($sformatf("input stalled after %0d beats, expected %0d (18 rows) with tile row 0 unfinished",
                            taken, C_LINEBUF_ROWS * C_WIDTH));
         end
