@@ -314,10 +314,17 @@ not. TILE_LAST and TILE_MAX are such flops, behind
 ``U_record_cell_clkgate`` of ``perf_module``. We did not trace the wrong
 depth beats of the other seeds to a register. The netlist's cells clear on the reset's level, so this
 is the simulator's event order and not a fault of the design, and the RTL
-is unchanged. The bench's start now applies both resets a second time once
-every synchronizer has released (4 core edges for the top's and the
-partitions' synchronizers, 2 APB edges), so that every synchronized reset
-falls (commit ``a33dbf7``). The ``resets`` run is the same in ``f47a16d``.
+is unchanged.
+
+The bench's start first applied both resets a second time once every
+synchronizer had released (commit ``a33dbf7``), so that every synchronized
+reset falls. That left no run that checks a single power-on reset from a
+random start, in the simulator or in sign-off's gate-level runs, which use
+the same bench. The start now keeps one power-on reset and holds
+``IO_scan_en`` high inside it, up to 1 ns before the release. That opens
+every clock gate, so the flops behind them see clock edges while the reset
+is low and are cleared as the netlist clears them. With ``IO_scan_en`` held
+low in the same bench, seeds 4 and 7 fail again.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +338,11 @@ falls (commit ``a33dbf7``). The ``resets`` run is the same in ``f47a16d``.
    * - bench of ``a33dbf7``, the second reset added
      - 15 pass
      - 15 pass
+   * - merged bench with the mutant tests, one reset with ``IO_scan_en``
+       high inside it (``make bench-random``, ``make
+       bench-random-other-period``)
+     - 15 pass (284 s)
+     - 15 pass (297 s)
 
 Other runs at both periods
 --------------------------
