@@ -110,8 +110,7 @@ module castlegar_bpe_tb;
     logic   apb_clk = 1'b0;
     logic   core_rst_n = 1'b1;
     logic   apb_rst_n = 1'b1;
-    logic   test_mode = 1'b0;                       // IO_scan_mode
-    logic   scan_enable = 1'b0;                     // IO_scan_en, high only in the power-on reset
+    logic   test_mode = 1'b0;                       // IO_scan_mode, with IO_scan_en held low
     longint core_cycle = 0;
     longint apb_cycle = 0;
     longint core_cycle_at_release = 0;
@@ -150,7 +149,7 @@ module castlegar_bpe_tb;
         .IO_core_rst_n        (core_rst_n),
         .IO_apb_clk           (apb_clk),
         .IO_apb_rst_n         (apb_rst_n),
-        .IO_scan_en           (scan_enable),
+        .IO_scan_en           (1'b0),
         .IO_scan_mode         (test_mode),
         .IO_scan_in           (10'b0),
         .IO_scan_out          (scan_out),
@@ -830,17 +829,18 @@ module castlegar_bpe_tb;
     // time 0 gives no edge and so clears nothing until the clocks run.
     task automatic start_design();
         #0.5;
+        reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
 
         // The simulator clears an RTL flop on the falling edge of its reset, where the netlist
-        // clears it while the reset is low. A synchronized reset that starts low never falls, so
-        // the flops behind a shut clock gate would keep their start values. IO_scan_en opens every
-        // gate while the power-on reset is low, which gives those flops clock edges inside it, and
-        // falls before the release.
-        scan_enable = 1'b1;
+        // clears it while the reset is low. A synchronized reset that starts low never falls, and
+        // the flops behind a shut clock gate keep their start values. Both resets are therefore
+        // applied again once every synchronizer has released, the partitions' two edges later.
         fork
-            reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
-            #(C_RESET_MIN_NS - 1.0) scan_enable = 1'b0;
+            repeat (4) @(posedge core_clk);
+            repeat (2) @(posedge apb_clk);
         join
+        #1;
+        reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
         monitor_on = 1'b1;
         apb_check(C_ADDR_ID, C_ID_VALUE, "first APB read after power-on reset", 1'b1);
         check_first_access(C_APB_READY_EDGES, "first APB read after power-on reset");
