@@ -39,7 +39,7 @@ define bench_loop
 	for run in $(1); do \
 	    test=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); \
 	    start_options=""; name=$$test; \
-	    if [ "$$(echo $$run | cut -d: -f3)" = random ]; then start_options="$(4)"; name=$$test-random-$$seed; fi; \
+	    if [ "$$(echo $$run | cut -d: -f3)" = random ]; then start_options="$(4) +random_start"; name=$$test-random-$$seed; fi; \
 	    log=$(2)/$$name.log; start=$$(date +%s.%N); \
 	    $(3) $$start_options +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.err; \
 	    status=$$?; \

@@ -832,15 +832,19 @@ module castlegar_bpe_tb;
         reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
 
         // The simulator clears an RTL flop on the falling edge of its reset, where the netlist
-        // clears it while the reset is low. A synchronized reset that starts low never falls, and
-        // the flops behind a shut clock gate keep their start values. Both resets are therefore
-        // applied again once every synchronizer has released, the partitions' two edges later.
-        fork
-            repeat (4) @(posedge core_clk);
-            repeat (2) @(posedge apb_clk);
-        join
-        #1;
-        reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
+        // clears it while the reset is low. From a random start a synchronized reset that starts
+        // low never falls, and the flops behind a shut clock gate keep their start values. Such a
+        // run (+random_start) applies both resets again once every synchronizer has released, the
+        // partitions' two edges later. Every other run, netlists from random starts included,
+        // keeps a single power-on reset.
+        if ($test$plusargs("random_start")) begin
+            fork
+                repeat (4) @(posedge core_clk);
+                repeat (2) @(posedge apb_clk);
+            join
+            #1;
+            reset_pulse(1'b1, 1'b1, C_RESET_MIN_NS);
+        end
         monitor_on = 1'b1;
         apb_check(C_ADDR_ID, C_ID_VALUE, "first APB read after power-on reset", 1'b1);
         check_first_access(C_APB_READY_EDGES, "first APB read after power-on reset");
