@@ -284,11 +284,29 @@ the same ``early_rows`` took 16.1 to 19.5 s alone and 21.8 s in the top's
 run at 11.904 ns. The runs at both levels are the same twelve runs on the
 same bench and sources.
 
-On a quiet machine r8 measured 35.8 s at 11.904 ns, which puts 10.416 ns
-near 37.2 s. We did not have a quiet machine, and on this one the runs at
-either period, and the unchanged bench of ``73b8d91``, went over 40 s in
-some measurements. The margin to the limit is thin at both periods, and
-the time at 10.416 ns on a quiet machine is open.
+On a quiet machine r8 measured 35.8 s at 11.904 ns. With the mutant
+tests merged and the second power-on reset limited to random starts
+(commit ``c2a6417``), ``make bench`` and ``make bench-other-period``
+ran one after another, alternating, with nothing else on the machine (load
+about 1), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 11.904 ns
+     - 10.416 ns
+   * - first
+     - 36.53 s
+     - 36.56 s
+   * - second
+     - 36.91 s
+     - 40.21 s
+
+The same machine ran the unchanged bench of ``73b8d91`` in 42.1 to 46.5 s
+in the same hour, so its times vary by several seconds from one pass to
+the next. The twelve runs stay near the 40 s limit at both periods, and
+one pass at 10.416 ns went over it.
 
 Random start
 ------------
@@ -316,15 +334,17 @@ depth beats of the other seeds to a register. The netlist's cells clear on the r
 is the simulator's event order and not a fault of the design, and the RTL
 is unchanged.
 
-The bench's start first applied both resets a second time once every
-synchronizer had released (commit ``a33dbf7``), so that every synchronized
-reset falls. That left no run that checks a single power-on reset from a
-random start, in the simulator or in sign-off's gate-level runs, which use
-the same bench. The start now keeps one power-on reset and holds
-``IO_scan_en`` high inside it, up to 1 ns before the release. That opens
-every clock gate, so the flops behind them see clock edges while the reset
-is low and are cleared as the netlist clears them. With ``IO_scan_en`` held
-low in the same bench, seeds 4 and 7 fail again.
+The bench's start first applied both resets a second time in every run
+once every synchronizer had released (commit ``a33dbf7``), so that every
+synchronized reset falls. That left no run that checks a single power-on
+reset, in the simulator or in sign-off's gate-level runs from random
+starts, which use the same bench. Holding ``IO_scan_en`` high inside a
+single power-on reset also cleared the flops behind the gates, but a
+non-constant ``IO_scan_en`` reaches every clock gate and made the twelve
+runs about 10% slower. The second reset is now applied only in runs from a
+random start, which the random-start targets mark with ``+random_start``.
+Every sign-off run keeps a single power-on reset. Without the plusarg,
+seeds 4 and 7 fail again.
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +355,14 @@ low in the same bench, seeds 4 and 7 fail again.
    * - bench of ``23d2a3e``, one reset at the start
      - 9 pass, seeds 1, 4, 7, 8, 11 and 13 fail
      - 9 pass, seeds 1, 4, 7, 8, 11 and 13 fail
-   * - bench of ``a33dbf7``, the second reset added
+   * - bench of ``a33dbf7``, the second reset in every run
      - 15 pass
      - 15 pass
-   * - merged bench with the mutant tests, one reset with ``IO_scan_en``
-       high inside it (``make bench-random``, ``make
+   * - bench on main with the mutant tests, the second reset only with
+       ``+random_start`` (``make bench-random``, ``make
        bench-random-other-period``)
-     - 15 pass (284 s)
-     - 15 pass (297 s)
+     - 15 pass (265 s)
+     - 15 pass (258 s)
 
 Other runs at both periods
 --------------------------
@@ -360,4 +380,3 @@ Not run
 
 * ``make bench-frames`` at 11.904 ns after these changes.
 * ``reset_sweep`` from a random start with more than one seed.
-* The twelve runs on a quiet machine.
