@@ -475,6 +475,12 @@ Other records:
   m1 and m2, with the cause of the top's hold gap between the flow and
   sign-off.
 * :doc:`r8_closing_run`: the closing run of release 1.4.
+* :doc:`fold_1_4`: release 1.4's change folded into the sources, its
+  synthesis equal to the patched synthesis.
+* :doc:`spd1_resets_trace`: the ``resets`` run at 10.416 ns traced to the
+  bench, with the run at 28 periods before and after the fix.
+* :doc:`bench_two_periods`: the bench at 10.416 and 11.904 ns, the checks
+  derived from both periods, the random start and the run times.
 * :doc:`eco_stage_generic`: the ECO stage made generic after the fold of
   release 1.4, and run g1, which rebuilds release 1.4's changed DEF from
   release 1.3's routed top and ``eco_1_4.changes``.
