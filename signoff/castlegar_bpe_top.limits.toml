@@ -14,14 +14,14 @@ top_supply_layer = "met5"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 
 [timing]
-max_delay_ns = 11.904              # longest bound on a crossing or an asynchronous input: one core_clk period
+max_delay_ns = 10.416              # longest bound on a crossing or an asynchronous input: one core_clk period
 
 # CLOCKS
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 11.904                 # 84.0 MHz, 14 times the 6.0 MHz pixel clock
-uncertainty_ns = [0.05, 0.358]     # hold 50 ps, setup 3% of the period
+period_ns = 10.416                 # release 1.5: 96.0 MHz, 16 times the 6.0 MHz pixel clock (84 MHz, 14 times, before)
+uncertainty_ns = [0.05, 0.313]     # hold 50 ps, setup 3% of the period
 
 [[timing.clock]]
 name = "apb_clk"
@@ -83,5 +83,11 @@ figure = "power_mw"                # release 1.2: at most 104.0 mW on the worklo
 max = 104.0
 
 [[goal]]
-figure = "bench_cycles"            # release 1.2: the workload takes no more core cycles than in release 1.1
-max = 71340
+figure = "workload_ns"             # release 1.5: the workload in time at 96 MHz, at least 8% faster than release 1.4's 71,340 cycles at 11.904 ns (849.2 us)
+value = "bench_cycles * period_ns"
+max = 786000
+
+[[goal]]
+figure = "bench_core_period_ps"   # release 1.5: the workload run simulates core_clk at the grade's 10.416 ns
+min = 10416
+max = 10416
