@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "IO_core_clk",
-      "period_ns": 11.904,
-      "target_ns": 11.904
+      "period_ns": 10.416,
+      "target_ns": 10.416
     },
     {
       "port": "IO_apb_clk",

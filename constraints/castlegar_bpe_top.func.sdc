@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 11.904 [get_ports IO_core_clk]
-set_clock_uncertainty -setup 0.358 [get_clocks core_clk]
+create_clock -name core_clk -period 10.416 [get_ports IO_core_clk]
+set_clock_uncertainty -setup 0.313 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name apb_clk -period 40.0 [get_ports IO_apb_clk]
@@ -88,10 +88,10 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports IO_scan_out[9]]
 # only one checked there. A plain -to would end a path at every falling edge.
 set reset_pins [concat [all_registers -async_pins] [get_pins U*_col_column_module/I_rst_n]]
 set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
+set_max_delay 10.416 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_false_path -hold -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
+set_max_delay 10.416 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 
 # APB CROSSING
@@ -102,7 +102,7 @@ set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 # domain are bounded with the resets.
 set apb_registers [all_registers -clock apb_clk]
 set core_registers [all_registers -clock core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_max_delay 10.416 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_max_delay 10.416 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
 set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
 set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

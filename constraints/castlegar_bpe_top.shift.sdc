@@ -71,10 +71,10 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_out
 # path into the partitions' resets needs 8.8 ns of it flat.
 set reset_pins [concat [all_registers -async_pins] [get_pins U*_col_column_module/I_rst_n]]
 set_input_delay 0.0 -clock core_clk [get_ports IO_core_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
+set_max_delay 10.416 -ignore_clock_latency -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_false_path -hold -from [get_ports IO_core_rst_n] -rise_to $reset_pins
 set_input_delay 0.0 -clock apb_clk [get_ports IO_apb_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
+set_max_delay 10.416 -ignore_clock_latency -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 
 # APB CROSSING
@@ -83,7 +83,7 @@ set_false_path -hold -from [get_ports IO_apb_rst_n] -rise_to $reset_pins
 # functional bound of one core period, and hold between them is meaningless.
 set apb_registers [all_registers -clock apb_clk]
 set core_registers [all_registers -clock core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
-set_max_delay 11.904 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
+set_max_delay 10.416 -ignore_clock_latency -from $apb_registers -to [get_clocks core_clk]
+set_max_delay 10.416 -ignore_clock_latency -from $core_registers -to [get_clocks apb_clk]
 set_false_path -hold -from $apb_registers -to [get_clocks core_clk]
 set_false_path -hold -from $core_registers -to [get_clocks apb_clk]

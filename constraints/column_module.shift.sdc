@@ -41,5 +41,5 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # -to would end a path at every falling edge.
 set reset_pins [all_registers -async_pins]
 set_input_delay {*}$outside 0.0 [get_ports I_rst_n]
-set_max_delay 11.904 -ignore_clock_latency -from [get_ports I_rst_n] -rise_to $reset_pins
+set_max_delay 10.416 -ignore_clock_latency -from [get_ports I_rst_n] -rise_to $reset_pins
 set_false_path -hold -from [get_ports I_rst_n] -rise_to $reset_pins

@@ -13,8 +13,8 @@
   "clocks": [
     {
       "port": "I_core_clk",
-      "period_ns": 11.904,
-      "target_ns": 11.904
+      "period_ns": 10.416,
+      "target_ns": 10.416
     }
   ],
   "reset": {

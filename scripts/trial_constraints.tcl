@@ -27,7 +27,7 @@ proc core_period {text} {
 # RULES
 # Every figure below is checked against the committed file first, so that a
 # changed SDC stops the generator instead of giving a wrong trial.
-set committed_period 11.904
+set committed_period 10.416
 set picoseconds [expr {round($period * 1000)}]
 set committed_picoseconds [expr {round($committed_period * 1000)}]
 

@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-    localparam real C_CORE_PERIOD_NS = 11.904;
+    localparam real C_CORE_PERIOD_NS = 10.416;
     localparam real C_APB_PERIOD_NS = 40.0;
     localparam real C_RESET_NS = 3 * C_APB_PERIOD_NS;   // minimum length of either reset
     localparam int C_SRAMS = 8;
