@@ -44,7 +44,7 @@ top-synth: $(TOP_NETLIST)
 $(TOP)/synth/inputs.sha256: top-views $(COLUMN_ABSTRACT)/column_module_slow.lib $(COLUMN_ABSTRACT)/column_module.lef FORCE
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(COLUMN_ABSTRACT)/column_module_slow.lib)
 
-$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+$(TOP_NETLIST): private export SYNTH_MACRO_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(COLUMN_ABSTRACT)/column_module_slow.lib
 $(TOP_NETLIST): $(TOP)/synth/inputs.sha256
 	$(call synthesize,castlegar_bpe_top,$@,$(TOP)/synth/stages,$(TOP_SDC),$(TOP_RTL))
