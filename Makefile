@@ -190,24 +190,33 @@ column-timing: $(COLUMN)/final.done
 	$(call column_timing,final,$(COLUMN_RESULTS)/6_final.odb,$(COLUMN_FINAL))
 
 # Partition views for the top from the routed design: abstract LEF and one
-# Liberty per corner, each written in a session of its own from its own
+# Liberty per corner, each written in sessions of its own from its own
 # parasitics. The views keep the scan arcs, so the constraints leave the scan
-# controls free as in the flow.
+# enable free as in the flow. Each corner is written once with the reset
+# synchronizer in use and once through the scan bypass, and the bypass
+# session's arcs at I_rst_n join the first view under I_scan_mode.
 COLUMN_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+COLUMN_VIEW_SDC := constraints/column_module.scan_free.sdc constraints/column_module.view.sdc
 
 column-abstract: $(COLUMN)/abstract.done
 
-$(COLUMN)/abstract.done: $(COLUMN)/final.done flow/column/abstract.tcl $(COLUMN_FLOW_SDC)
+$(COLUMN)/abstract.done: $(COLUMN)/final.done flow/column/abstract.tcl flow/column/reset_arcs.py \
+        $(COLUMN_FLOW_SDC) $(COLUMN_VIEW_SDC)
 	@mkdir -p $(COLUMN_ABSTRACT_DIR)
 	rm -f $(COLUMN_ABSTRACT_DIR)/column_module*.lib $(COLUMN_ABSTRACT_DIR)/column_module.lef
 	grep -v set_driving_cell $(COLUMN_SDC) > $(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc
 	! grep -q set_driving_cell $(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc
 	for corner in $(COLUMN_CORNERS); do \
-	    ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib \
-	    ABSTRACT_SDC="$(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc constraints/column_module.scan_free.sdc" \
-	    RESULTS_DIR=$(COLUMN_RESULTS) SPEF_DIR=$(COLUMN_FINAL) ABSTRACT_DIR=$(COLUMN_ABSTRACT_DIR) \
-	    $(PNR_RUN) flow/column/abstract.tcl > $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.log 2>&1 \
-	        || { tail -20 $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.log; exit 1; }; \
+	    for reset in functional bypass; do \
+	        ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib \
+	        ABSTRACT_SDC="$(COLUMN_ABSTRACT_DIR)/column_module.abstract.sdc $(COLUMN_VIEW_SDC)" ABSTRACT_RESET=$$reset \
+	        RESULTS_DIR=$(COLUMN_RESULTS) SPEF_DIR=$(COLUMN_FINAL) ABSTRACT_DIR=$(COLUMN_ABSTRACT_DIR) \
+	        $(PNR_RUN) flow/column/abstract.tcl > $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.$$reset.log 2>&1 \
+	            || { tail -20 $(COLUMN_ABSTRACT_DIR)/$${corner%%:*}.$$reset.log; exit 1; }; \
+	    done; \
+	    $(PYTHON_EXE) flow/column/reset_arcs.py $(COLUMN_ABSTRACT_DIR)/column_module_$${corner%%:*}.lib \
+	        $(COLUMN_ABSTRACT_DIR)/column_module_$${corner%%:*}.bypass.lib || exit 1; \
+	    rm $(COLUMN_ABSTRACT_DIR)/column_module_$${corner%%:*}.bypass.lib; \
 	done
 	ls -l $(COLUMN_ABSTRACT_DIR)
 	touch $@

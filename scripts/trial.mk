@@ -39,17 +39,24 @@ TRIAL_CORNERS := slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
 trial-abstract: trial-column
 	$(MAKE) --no-print-directory $(TRIAL_ABSTRACT)/abstract.done
 
-$(TRIAL_ABSTRACT)/abstract.done: $(TRIAL_COLUMN)/place.done scripts/trial_abstract.tcl $(TRIAL_SDC)/column_module.func.sdc
+$(TRIAL_ABSTRACT)/abstract.done: $(TRIAL_COLUMN)/place.done scripts/trial_abstract.tcl flow/column/reset_arcs.py \
+        $(TRIAL_SDC)/column_module.func.sdc $(TRIAL_SDC)/column_module.view.sdc
 	@mkdir -p $(TRIAL_ABSTRACT)
 	rm -f $(TRIAL_ABSTRACT)/column_module*.lib $(TRIAL_ABSTRACT)/column_module.lef
 	grep -v set_driving_cell $(TRIAL_SDC)/column_module.func.sdc > $(TRIAL_ABSTRACT)/column_module.abstract.sdc
 	! grep -q set_driving_cell $(TRIAL_ABSTRACT)/column_module.abstract.sdc
 	for corner in $(TRIAL_CORNERS); do \
-	    ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib \
-	    ABSTRACT_SDC="$(TRIAL_ABSTRACT)/column_module.abstract.sdc $(TRIAL_SDC)/column_module.scan_free.sdc" \
-	    ABSTRACT_DB=$(TRIAL_COLUMN_RESULTS)/3_place.odb ABSTRACT_DIR=$(TRIAL_ABSTRACT) \
-	    $(PNR_RUN) scripts/trial_abstract.tcl > $(TRIAL_ABSTRACT)/$${corner%%:*}.log 2>&1 \
-	        || { tail -20 $(TRIAL_ABSTRACT)/$${corner%%:*}.log; exit 1; }; \
+	    for reset in functional bypass; do \
+	        ABSTRACT_CORNER=$${corner%%:*} ABSTRACT_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$${corner#*:}.lib ABSTRACT_RESET=$$reset \
+	        ABSTRACT_SDC="$(TRIAL_ABSTRACT)/column_module.abstract.sdc $(TRIAL_SDC)/column_module.scan_free.sdc \
+	            $(TRIAL_SDC)/column_module.view.sdc" \
+	        ABSTRACT_DB=$(TRIAL_COLUMN_RESULTS)/3_place.odb ABSTRACT_DIR=$(TRIAL_ABSTRACT) \
+	        $(PNR_RUN) scripts/trial_abstract.tcl > $(TRIAL_ABSTRACT)/$${corner%%:*}.$$reset.log 2>&1 \
+	            || { tail -20 $(TRIAL_ABSTRACT)/$${corner%%:*}.$$reset.log; exit 1; }; \
+	    done; \
+	    $(PYTHON_EXE) flow/column/reset_arcs.py $(TRIAL_ABSTRACT)/column_module_$${corner%%:*}.lib \
+	        $(TRIAL_ABSTRACT)/column_module_$${corner%%:*}.bypass.lib || exit 1; \
+	    rm $(TRIAL_ABSTRACT)/column_module_$${corner%%:*}.bypass.lib; \
 	    test -s $(TRIAL_ABSTRACT)/column_module_$${corner%%:*}.lib || exit 1; \
 	done
 	test -s $(TRIAL_ABSTRACT)/column_module.lef

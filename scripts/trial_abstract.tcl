@@ -18,7 +18,24 @@ foreach sdc $env(ABSTRACT_SDC) {
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name column_module_$corner $env(ABSTRACT_DIR)/column_module_$corner.lib
-if {$corner eq "slow"} {
+# RESET ARCS
+# As for the routed views: once with the reset synchronizer in use, and once
+# through the scan bypass for the arcs at I_rst_n alone.
+switch $env(ABSTRACT_RESET) {
+    functional {
+        set_case_analysis 0 [get_ports I_scan_mode]
+        set model $env(ABSTRACT_DIR)/column_module_$corner.lib
+    }
+    bypass {
+        set_case_analysis 1 [get_ports I_scan_mode]
+        set model $env(ABSTRACT_DIR)/column_module_$corner.bypass.lib
+    }
+    default {
+        error "trial abstract: unknown reset view '$env(ABSTRACT_RESET)'"
+    }
+}
+
+write_timing_model -library_name column_module_$corner $model
+if {$corner eq "slow" && $env(ABSTRACT_RESET) eq "functional"} {
     write_abstract_lef -bloat_occupied_layers $env(ABSTRACT_DIR)/column_module.lef
 }
