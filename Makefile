@@ -189,6 +189,23 @@ $(COLUMN)/final.done: $(COLUMN)/route.done flow/column/extract.tcl flow/common/g
 column-timing: $(COLUMN)/final.done
 	$(call column_timing,final,$(COLUMN_RESULTS)/6_final.odb,$(COLUMN_FINAL))
 
+# FLOW AGAINST SIGN-OFF
+# The flow's slack on the routed partition against sign-off's, endpoint by
+# endpoint, on sign-off's worst setup paths at ss and hold paths at ff. It
+# reads a sign-off slack run of the same layout, given as COLUMN_GAP_SIGNOFF.
+COLUMN_GAP_SIGNOFF ?= $(BUILD)/signoff/g_slack
+COLUMN_GAP_COUNT ?= 40
+
+.PHONY: column-slack-gap
+column-slack-gap: $(COLUMN)/final.done
+	for mode in $(COLUMN_MODES); do \
+	    GAP_MODE=$$mode GAP_DB=$(COLUMN_RESULTS)/6_final.odb GAP_PARASITICS=$(COLUMN_FINAL) \
+	    GAP_SDC=constraints/column_module.$$mode.sdc GAP_SIGNOFF=$(COLUMN_GAP_SIGNOFF)/timing GAP_COUNT=$(COLUMN_GAP_COUNT) \
+	    SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) $(PNR_RUN) flow/column/slack_gap.tcl > $(COLUMN)/slack_gap.$$mode.log 2>&1 \
+	        || { tail -5 $(COLUMN)/slack_gap.$$mode.log; exit 1; }; \
+	    grep '^FIGURE' $(COLUMN)/slack_gap.$$mode.log; \
+	done
+
 # Partition views for the top from the routed design: abstract LEF and one
 # Liberty per corner, each written in sessions of its own from its own
 # parasitics. The views keep the scan arcs, so the constraints leave the scan

@@ -42,9 +42,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/column/port_cells_fix.tcl
 # From the tree on, the flow reads the functional constraints with the scan
 # controls left free, so that shift paths get hold repair too.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair margins cover what the flow loses from repair to the routed layout
+# and what sign-off's extraction takes on top of that (make column-slack-gap).
+# On runs g2 and g3 the routed hold at ff came out up to 23 ps under the
+# margin and sign-off read up to 18 ps less again, 41 ps in all. Setup lost
+# up to 38 ps and sign-off up to 27 ps more, 65 ps. Repair also keeps 0.3 ns
+# of setup in hand, because a change of port budgets alone once moved the
+# routed worst slack from +0.91 to +0.16 ns.
 export HOLD_SLACK_MARGIN = 0.15
-# Repair keeps 0.3 ns of setup in hand. A change of port budgets alone moved
-# the routed worst slack from +0.91 to +0.16 ns.
 export SETUP_SLACK_MARGIN = 0.3
 export MIN_CLK_ROUTING_LAYER = met3
 export CONSTRAINTS_SDC = $(SDC_FILE) $(PROJECT_DIR)/constraints/column_module.scan_free.sdc
