@@ -681,6 +681,76 @@ to 13,157 cells and 164,411 um2. In r6 the partition is placed at 49.7%
 (``make check-floorplan``, at most 50%) and routed at 52.0% with
 taps, hold cells and the tree.
 
+Width at 96 MHz
+~~~~~~~~~~~~~~~
+
+Release 1.5 may widen the partition to keep its placed utilization at or
+below 50% with the spares. The height stays 541.28 um, because it would come
+out of the top's north spine, so growth goes into the width and is taken
+from the top's west and east strips. For a core of n sites the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value for n core sites
+     - 800.40 um (n = 1,716)
+     - 815.12 um (n = 1,748)
+   * - partition width W (um)
+     - 0.46 n + 11.04
+     - 800.40
+     - 815.12
+   * - core area (um2)
+     - 243.984 n
+     - 418,677
+     - 426,484
+   * - die area (um2), at most 454,900
+     - 541.28 W
+     - 433,241
+     - 441,208
+   * - each of the top's strips (um), at least 100
+     - (3,645.96 - 89.70 - 4 W) / 2, rounded down to a site
+     - 177.10
+     - 147.66
+   * - column i's x at the top (um)
+     - 10.12 + strip + i (W + 29.90)
+     - 187.22 + 830.30 i
+     - 157.78 + 845.02 i
+
+The top's core is 3,645.96 um wide (7,926 sites from x = 10.12 um), and the
+three channels stay 29.90 um. The die-area limit allows at most 1,802 sites
+(W = 839.96 um), but the top's outline script stops when a strip is under
+100 um, which allows at most 1,799 sites (W = 838.58 um).
+
+The smallest width that gives room for 2% more cells follows from the
+placed cell area A at 50%: n = A x 1.02 / 121.992, rounded up. On this
+release's placement (49.92% of 418,677 um2, run g7) that is 1,748 sites,
+W = 815.12 um. The trial build g6 at that width placed at 49.04%, and it
+routed with no detailed-routing violation and no antenna violation, at
++0.423 ns of setup (ss) and +0.136 ns of hold (ff). The committed outline
+stays at 800.40 um, because the partition places at 49.92% in it.
+
+A wider partition needs no edit of the partition's scripts, since pins,
+port cells, scan halves, spares and the reset tree are placed from the die
+and by query. Each link keeps its y, so the links still face each other
+across every channel on met3. The north pins move by half the growth
+within the partition. At the top:
+
+* ``flow/top/outline.tcl`` reads W from the partition's LEF and derives the
+  strips and the column positions, so it needs no edit up to 838.58 um.
+* ``flow/top/macro_place.tcl`` takes the channel blockages, the north
+  spine's density box and the wrap register file's box from the column
+  positions. The wrap file's box and the depth FIFO's strip shrink with the
+  strips (147.66 um each at 815.12 um), so their 30% density needs a new
+  check at global route.
+* The column wrap from column 3 to the west strip grows by about four times
+  the growth in width.
+* The top's pins stay on their release 1.1 shapes. The partition's power
+  feeds must be written again (``make power-feeds``) from both routed
+  levels, because the partition gains met4 straps.
+* The top's figures in this section (partition band, strips, station
+  boxes) must be measured again.
+
 Pins
 ~~~~
 
@@ -851,6 +921,50 @@ Routing adds most delay in the middle rows, where the register files and the
 message unit are densest, and the latest registers are register-file words
 behind the deepest gated branches.
 
+Reset tree
+~~~~~~~~~~
+
+Every register reset hangs on the scan bypass multiplexer of the reset
+synchronizer, 1,434 reset pins in all. In shift mode the path from
+``I_rst_n`` through the multiplexer to those pins shares one core period
+with the top's path from ``IO_core_rst_n`` to the partition pin, so the
+partition's half has to be short. Placement repair had grown the net into
+chains of up to eleven buffers, and the partition's half took 6.15 ns at ss
+once routed.
+
+``flow/column/reset_tree.tcl`` rebuilds the net after global placement:
+
+* the port buffer stays at the north pin, and the multiplexer and a
+  ``buf_16`` root are put seven rows inside it;
+* the reset pins are split in halves along the wider spread until each
+  group holds at most 24, and each group gets a buffer at its centre;
+* the buffers are grouped the same way, four to a group, up to the root;
+* each buffer is sized from its pin load and a wire of 1.5 times its
+  group's half perimeter at 0.2 fF/um, which gave 73 ``buf_4`` and
+  11 ``buf_8``.
+
+The tree from the root down is then held against repair. Repair sizes it
+down wherever the partition's own bound leaves slack, and it cannot see the
+top's half of that bound. Released after placement, the tree lost its root
+to a ``buf_2`` and took 4.48 ns. Placement repair also split the long upper
+nets as crosstalk victims ahead of reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``I_rst_n`` to the last reset pin, ss
+     - repair's chains (g2)
+     - reset tree (g7)
+   * - placement
+     - 5.3 ns of repeaters
+     - 2.96 ns
+   * - routed
+     - 6.15 ns
+     - 3.29 ns
+   * - buffers, area at placement
+     - 114, 903 um2
+     - 85, 741 um2
+
 Repair after the tree reads the functional constraints together with
 ``constraints/column_module.scan_free.sdc``, which lifts the case analysis
 on ``I_scan_en`` and ``I_scan_mode``. Hold repair then sees the shift paths
@@ -911,9 +1025,53 @@ Hand-off views
    * - ``build/column_module/abstract/column_module.lef``
      - abstract for the top
    * - ``build/column_module/abstract/column_module_CORNER.lib``
-     - timing model of one corner (slow, typ, fast), each written in a
-       session with that corner alone and from constraints without
-       ``set_driving_cell``, with the scan arcs kept
+     - timing model of one corner (slow, typ, fast), each written in
+       sessions with that corner alone and from constraints without
+       ``set_driving_cell``, with the scan arcs kept and one reset arc for
+       each value of ``I_scan_mode`` (see below)
+
+The timing model leaves out exceptions given with ``-to``. The reset bound
+was given that way, so the slow view of the trial v1 timed the top's
+synchronized reset into ``I_rst_n`` against the whole bypass tree, a setup
+of 5.617 ns at placement. ``constraints/column_module.view.sdc`` gives the
+bound again from ``I_rst_n`` alone, which the model keeps. Note that the
+model still writes a clocked setup arc: with the bound set to 8.0 ns the
+arc did not change, and only the hold check is dropped. The mode is what
+the arc must follow, so each corner is written twice (``flow/column/abstract.tcl``):
+
+* with ``I_scan_mode`` at 0 on the propagated clock, where ``I_rst_n``
+  reaches the synchronizer's two flops alone;
+* with ``I_scan_mode`` at 1 and ideal clocks, where it reaches every reset
+  pin through the tree, because the top bounds that path without clock
+  latency.
+
+``flow/column/reset_arcs.py`` puts the second session's arc at ``I_rst_n``
+into the first view under ``when : "I_scan_mode"`` and the first one's under
+``when : "!I_scan_mode"``. It stops on a view that already has a condition,
+on a hold arc at ``I_rst_n`` and on a view without the pin. The trial at
+placement (run g5) then gives the flat figure at every partition copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst path into ``U2_col_column_module/I_rst_n``, placement, ss
+     - top view, old
+     - top view, new
+     - flat
+   * - ``func``, from the top's synchronizer
+     - +1.64 ns
+     - +4.468 ns
+     - +4.468 ns
+   * - ``shift``, from ``IO_core_rst_n``
+     - +1.94 ns
+     - +1.95 ns
+     - +1.949 ns
+
+The old view of that column is the same placed partition written without
+the view constraints. With a routed partition the old view would also have
+credited the partition's clock insertion (about 2.5 ns at ss) to the shift
+path. Where the top leaves ``IO_scan_mode`` free, as in its layout flow,
+both arcs apply.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -932,25 +1090,25 @@ change before the mean clock edge.
      - input max / min (ns)
      - output max / min (ns)
    * - all data ports
-     - func (11.904 ns)
-     - 8.3 / 0.0
-     - 8.3 / 0.0
+     - func (10.416 ns)
+     - 7.2 / 0.0
+     - 7.2 / 0.0
    * - ``I_scan_in``, ``O_scan_out``
-     - func (11.904 ns)
-     - 9.0 / 0.0
-     - 9.0 / 0.0
+     - func (10.416 ns)
+     - 7.9 / 0.0
+     - 7.9 / 0.0
    * - all data and scan ports
      - shift (40 ns)
      - 28.0 / 0.0
      - 28.0 / 0.0
    * - ``I_rst_n``
      - both
-     - at most 11.904 to the synchronizer, no hold check
+     - at most 10.416 to every reset pin, no hold check
      -
 
 The scan ports carry no data in ``func``, and the top's scan nets cross
-the die from the west-edge pins to the eastern copies, so they get 9.0 ns
-(76%) there. ``I_scan_en`` and ``I_scan_mode`` are static in each mode and
+the die from the west-edge pins to the eastern copies, so they get 7.9 ns
+(75.8%) there. ``I_scan_en`` and ``I_scan_mode`` are static in each mode and
 carry no budget. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
 loaded with 20 fF.
 

@@ -451,6 +451,46 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - not run
      - 337,128 without macros and taps
      - :doc:`trial_96mhz`
+   * - g2
+     - column_module
+     - routed, main line rebuilt as w1
+     - +0.262
+     - 0
+     - +0.614 / +0.127
+     - not read
+     - 0
+     - placed at 49.96%
+     - :doc:`g_column_flow`
+   * - g3, g7
+     - column_module
+     - routed, reset tree
+     - +0.387
+     - 0
+     - +0.568 / +0.138
+     - 29 edges
+     - 0
+     - placed at 49.92%
+     - :doc:`g_column_flow`
+   * - g5
+     - both levels
+     - placement, trial at 10.416 ns with the new views
+     - +0.947, top -0.874, flat -0.876
+     - -0.874 (top)
+     - not timed
+     - not run
+     - not run
+     - not read
+     - :doc:`g_column_flow`
+   * - g6
+     - column_module
+     - routed at 815.12 um wide
+     - +0.423
+     - 0
+     - +0.591 / +0.136
+     - 22 edges
+     - 0
+     - placed at 49.04%
+     - :doc:`g_column_flow`
 
 Other records:
 
@@ -487,4 +527,7 @@ Other records:
 * :doc:`trial_96mhz`: both levels of release 1.4's sources placed at
   10.416 ns (v1) and 11.904 ns (v2), with the failing paths by class and the
   power estimate at 96 MHz from the workload traced on the placed netlists.
+* :doc:`g_column_flow`: the partition at 96 MHz, with its reset tree, its
+  views' reset arcs, a wider outline and the flow against sign-off, runs g2
+  to g8.
 * ``signoff.csv``: the sign-off figures recorded by r8.
