@@ -91,8 +91,8 @@ Reset in the partition's views
 The top's view of v1 gave -0.924 ns at ``I_rst_n`` in ``func`` where flat
 timing met. Two things caused it:
 
-* The timing model leaves out exceptions given with ``-to``, and warns
-  ``write_timing_model leaves out path exceptions with -through or -to``.
+* The timing model leaves out exceptions given with ``-to``, with a
+  warning in each view's log.
 * The views were written with ``I_scan_mode`` free, so the arc at
   ``I_rst_n`` was the bypass tree's even in ``func``, where the top holds
   it at 0 and the pin reaches the synchronizer alone.
@@ -258,7 +258,9 @@ Before and after
      - 49.96%
      - 49.92%
 
-In g7 ``make check-floorplan`` passes every check, ``make column-early``
+In g7 ``make check-floorplan`` and ``make column-checks`` pass every
+check, the placed netlist is proved equal to the RTL (``make
+column-equiv``), ``make column-early``
 passes lock, placement, exceptions, constrained and sdc, and sign-off's
 electrical check passes 13 of 13 items. The partition's port budgets in
 the integration notes were written again by ``scripts/handoff/budgets.tcl``
