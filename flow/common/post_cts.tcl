@@ -45,6 +45,17 @@ foreach port [all_outputs] {
     }
 }
 
+# Repair can fold a port buffer into the gate behind it, which leaves the
+# port on logic. The buffer next to every port is kept as it is.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set cell [$pin instance]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            set_dont_touch $cell
+        }
+    }
+}
+
 # SCAN ENABLE TREE
 # Under case analysis the scan enable net kept its placement buffering. With
 # the case lifted it is repaired like any other signal.
