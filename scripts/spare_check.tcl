@@ -1,9 +1,3 @@
-# SPARE COUNT
-# Every planned spare must be present with its own master, its inputs on its
-# cluster's tie, its outputs open and its dont-touch mark, and lie within
-# reach of the registers or pins that its region was found from. A spare that
-# the change list in SPARE_CHANGES uses must instead be connected exactly as
-# listed and carry no dont-touch mark, and every tie net keeps its mark.
 source [file join [file dirname [info script]] .. flow common spares.tcl]
 source [file join [file dirname [info script]] .. flow eco change_list.tcl]
 source $env(SPARE_PLAN)
@@ -18,10 +12,14 @@ proc fail {message} {
     incr failures
 }
 
-# Distance limits in um: the APB group must be within 60 um of the APB
-# registers, other clusters within 100 um of their region.
+# REACH
+# The APB group must lie within 60 um of the APB registers, other clusters
+# within 100 um of their region. Every unused spare flop must also have a
+# flop on a free-running leaf of its cluster's first clock within the ECO
+# stage's clock reach, and enough of them one of each further clock.
 set reach(apb) 60
 set reach(general) 100
+set free_pins {}
 
 proc region_points {query} {
     set block [ord::get_db_block]
@@ -59,7 +57,18 @@ set used_cells 0
 set used_flops 0
 set unused_cells 0
 foreach entry $spare_plan {
-    lassign $entry cluster kind query
+    lassign $entry cluster kind clocks query
+    set reached {}
+    foreach clock_port $clocks {
+        if {![dict exists $free_pins $clock_port]} {
+            dict set free_pins $clock_port [spare_free_running_pins $clock_port]
+            puts "clock $clock_port: [llength [dict get $free_pins $clock_port]] free-running flop clock pins"
+        }
+        if {![llength [dict get $free_pins $clock_port]]} {
+            fail "$cluster: no flop on a free-running leaf of $clock_port"
+        }
+        dict set reached $clock_port 0
+    }
     set points [region_points $query]
     if {[llength $points] == 0} {
         fail "$cluster: no register or pin matches its region"
@@ -76,6 +85,8 @@ foreach entry $spare_plan {
     set area 0.0
     set farthest 0.0
     set flops 0
+    set leaf_farthest 0.0
+    set leaf_name ""
     foreach cell $cells {
         lassign $cell name master_name tie
         dict set expected $name 1
@@ -167,6 +178,42 @@ foreach entry $spare_plan {
             }
         }
 
+        # Leaves of an unused spare flop
+        if {$is_flop && ![dict exists $used $name]} {
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            if {!$found} {
+                fail "$name has no clock pin shape"
+                continue
+            }
+            foreach clock_port $clocks {
+                set leaf ""
+                foreach pin [dict get $free_pins $clock_port] {
+                    set distance [expr {(abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)) / double($dbu)}]
+                    if {$leaf eq "" || $distance < [lindex $leaf 0]} {
+                        set leaf [list $distance [lindex $pin 3] [[lindex $pin 2] getName]]
+                    }
+                }
+                if {$leaf eq ""} {
+                    continue
+                }
+                lassign $leaf distance leaf_net flop
+                puts [format "leaf %-9s %-26s %5.1f um to %s on %s" $cluster $name $distance $flop $leaf_net]
+                if {$distance <= $::spare_clock_reach} {
+                    dict incr reached $clock_port
+                }
+                if {$clock_port ne [lindex $clocks 0]} {
+                    continue
+                }
+                if {$distance > $leaf_farthest} {
+                    set leaf_farthest $distance
+                    set leaf_name $leaf_net
+                }
+                if {$distance > $::spare_clock_reach} {
+                    fail "$name: nearest free-running $clock_port flop lies [format %.1f $distance] um away, over $::spare_clock_reach um"
+                }
+            }
+        }
+
         # Reach
         lassign [$inst getLocation] x y
         set nearest ""
@@ -180,11 +227,17 @@ foreach entry $spare_plan {
             set farthest $nearest
         }
     }
+    foreach clock_port [lrange $clocks 1 end] {
+        if {[dict get $reached $clock_port] < $::spare_other_clock_flops} {
+            fail "$cluster: [dict get $reached $clock_port] spare flops within $::spare_clock_reach um of a free-running $clock_port flop, fewer than $::spare_other_clock_flops"
+        }
+    }
     if {$farthest > $reach($kind)} {
         fail "$cluster: a spare lies [format %.1f $farthest] um from its region, over $reach($kind) um"
     }
-    puts [format "cluster %-9s %3d cells %2d flops %7.1f um2, farthest %5.1f um from its region" \
-        $cluster [llength $cells] $flops $area $farthest]
+    set counts [join [lmap clock_port $clocks { format "%d on %s" [dict get $reached $clock_port] $clock_port }] ", "]
+    puts [format "cluster %-9s %3d cells %2d flops %7.1f um2, farthest %5.1f um from its region, spare flops within %4.1f um of %s (%s)" \
+        $cluster [llength $cells] $flops $area $farthest $leaf_farthest $leaf_name $counts]
     incr total_cells [llength $cells]
     incr total_flops $flops
     set total_area [expr {$total_area + $area}]
