@@ -9,13 +9,15 @@ set database $::env(SPARE_DB)
 set parasitics $::env(SPARE_SPEF)
 set reach $::env(SPARE_REACH)
 set changes $::env(SPARE_CHANGES)
-foreach path [list $database $parasitics $::env(SPARE_SDC) {*}$::env(SPARE_LIBS) {*}$changes] {
+foreach path [list $database $parasitics $::env(SPARE_SDC) $::env(SPARE_PLAN) {*}$::env(SPARE_LIBS) {*}$changes] {
     if {![file isfile $path]} {
         fail "$path is missing"
     }
 }
 
+source [file join [file dirname [info script]] .. flow common spares.tcl]
 source [file join [file dirname [info script]] .. flow eco change_list.tcl]
+source $::env(SPARE_PLAN)
 if {[catch {change_list_used} used]} {
     fail $used
 }
@@ -226,7 +228,7 @@ proc clock_source {net} {
         if {[string match *dlclkp* $cell]} {
             return [plain [$inst getName]]
         }
-        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $cell]} {
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|bufbuf|bufinv|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $cell]} {
             fail "clock net [$net getName] is driven by [$inst getName] ($cell), neither a buffer, an inverter nor a clock gate"
         }
         set input ""
@@ -274,7 +276,7 @@ foreach clock_name $clock_names {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         dict with leaves $net_name {
-            lappend sinks [list [microns $x] [microns $y] $pin]
+            lappend sinks [list [microns $x] [microns $y] $pin [plain [$inst getName]]]
         }
     }
 }
@@ -300,6 +302,83 @@ proc arrival {pin} {
         fail "no arrival at [get_full_name $pin]"
     }
     return $value
+}
+
+# LEAVES OF THE SPARE FLOPS
+# For each unused spare flop, the nearest flop clock pin on a free-running
+# leaf, measured from the spare's own clock pin as the ECO stage measures
+# it. Every cluster is listed on the clock of its plan, and on another clock
+# where that one also lies within the ECO stage's reach.
+set own_clock {}
+foreach entry $spare_plan {
+    lassign $entry cluster kind clocks
+    set clock_port [lindex $clocks 0]
+    set clock_name ""
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $clock_port} {
+                set clock_name [get_name $clock]
+            }
+        }
+    }
+    if {$clock_name eq "" || $clock_name ni $clock_names} {
+        fail "cluster $cluster: no clock of [join $clock_names {, }] on port $clock_port"
+    }
+    dict set own_clock $cluster [list $kind $clock_name]
+}
+foreach cluster [dict keys $clusters] {
+    if {![dict exists $own_clock $cluster]} {
+        fail "cluster $cluster is not in $::env(SPARE_PLAN)"
+    }
+}
+
+set flop_rows {}
+set short {}
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    lassign [dict get $own_clock $cluster] kind cluster_clock
+    foreach inst [dict get $clusters $cluster] {
+        set name [$inst getName]
+        if {![string match *_sdf* $name] || [dict exists $used $name]} {
+            continue
+        }
+        lassign [[$inst findITerm CLK] getAvgXY] valid sx sy
+        if {!$valid} {
+            fail "spare $name has no clock pin shape"
+        }
+        set sx [microns $sx]
+        set sy [microns $sy]
+        foreach clock_name $clock_names {
+            set best ""
+            dict for {net_name leaf} $leaves {
+                if {[dict get $leaf clock] ne $clock_name || [dict get $leaf source] ne "free-running"} {
+                    continue
+                }
+                foreach sink [dict get $leaf sinks] {
+                    lassign $sink x y pin flop
+                    if {[string match spare_* $flop]} {
+                        continue
+                    }
+                    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $net_name $pin $flop]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                fail "no free-running leaf of $clock_name"
+            }
+            lassign $best distance net_name pin flop
+            if {$clock_name ne $cluster_clock && $distance > $::spare_clock_reach} {
+                continue
+            }
+            if {$clock_name eq $cluster_clock && $distance > $::spare_clock_reach} {
+                dict lappend short $cluster $name
+            }
+            lappend flop_rows [list "``$cluster``" "``$name``" "``$clock_name``" "``[plain $net_name]``" \
+                [llength [dict get $leaves $net_name sinks]] "``$flop``" \
+                [format "%.1f" $distance] [format "%.3f" [arrival $pin]]]
+        }
+    }
 }
 
 # LEAVES NEAR EACH CLUSTER
@@ -517,6 +596,21 @@ foreach clock_name $clock_names {
     }
 }
 append text "\n[join $parts {, and }].\n"
+set reach_text [format "%g" $::spare_clock_reach]
+append text "A change clocks a spare flop from a free-running leaf only, one that already\n"
+append text "has a flop clock pin within $reach_text um of the spare's own (Manhattan distance),\n"
+append text "because that is what the ECO stage's clock check accepts. The table gives,\n"
+append text "for each unused spare flop, the nearest such pin on the clock of its cluster,\n"
+append text "and on another clock where that one lies within $reach_text um as well.\n"
+if {[dict size $short]} {
+    set names [lmap cluster [lsort -dictionary [dict keys $short]] { format "``%s`` (%d)" $cluster [llength [dict get $short $cluster]] }]
+    append text "\nSpare flops without a free-running leaf of their clock within $reach_text um: [join $names {, }].\n"
+} else {
+    append text "\nEvery unused spare flop has a free-running leaf of its cluster's clock within $reach_text um.\n"
+}
+append text [table "Free-running leaves of the spare flops of ``$level``" \
+    {cluster "spare flop" clock "leaf net" flops "nearest flop" "distance (um)" "arrival (ns)"} $flop_rows]
+append text "\n"
 append text "For each cluster, the tables below list every leaf of each clock and gate whose\n"
 append text "nearest flop clock pin lies within $reach um of the cluster's centre (Manhattan\n"
 append text "distance), and the nearest leaf of a clock or gate that has none within that\n"
@@ -551,4 +645,5 @@ close $handle
 file rename -force $::env(SPARE_OUT).new $::env(SPARE_OUT)
 puts "PASS $level: $total_cells spares in [dict size $clusters] clusters, [dict size $used] used,\
     [format {%.2f%% to %.2f%%} $before $after], [llength $out_of_reach] without a leaf within $reach um,\
+    [dict size $short] with a spare flop beyond [format %g $::spare_clock_reach] um of a free-running leaf,\
     report in $::env(SPARE_OUT)"

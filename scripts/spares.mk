@@ -29,10 +29,10 @@ $(error SPARE_TOP_LAYOUT is '$(SPARE_TOP_LAYOUT)', not routed or changed)
 endif
 SPARE_TOP_SDC ?= $(TOP_SDC)
 
-# $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS,SDC,CHANGES)
+# $(call spare_report,LEVEL,DATABASE,PARASITICS,LIBERTY,CLOCKS,SDC,CHANGES,PLAN)
 define spare_report
 	@output=$$(SPARE_LEVEL=$(1) SPARE_DB=$(2) SPARE_SPEF=$(3) SPARE_LIBS="$(strip $(4))" \
-	    SPARE_SDC=$(6) SPARE_CLOCKS="$(5)" SPARE_CHANGES="$(strip $(7))" SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_SDC=$(6) SPARE_CLOCKS="$(5)" SPARE_CHANGES="$(strip $(7))" SPARE_PLAN=$(8) SPARE_REACH=$(SPARE_REACH) \
 	    SPARE_OUT=doc/spares_$(1).rst $(PNR_RUN) scripts/spare_report.tcl 2>&1); \
 	status=$$?; \
 	if [ $$status -ne 0 ] || ! echo "$$output" | grep -q '^PASS'; then \
@@ -47,10 +47,10 @@ endef
 spare-report: spare-report-column spare-report-top
 
 spare-report-column:
-	$(call spare_report,column_module,$(SPARE_COLUMN_DB),$(SPARE_COLUMN_SPEF),$(SLOW_LIB),core_clk,$(COLUMN_SDC),)
+	$(call spare_report,column_module,$(SPARE_COLUMN_DB),$(SPARE_COLUMN_SPEF),$(SLOW_LIB),core_clk,$(COLUMN_SDC),,flow/column/spare_plan.tcl)
 
 spare-report-top:
-	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk,$(SPARE_TOP_SDC),$(SPARE_TOP_CHANGES))
+	$(call spare_report,castlegar_bpe_top,$(SPARE_TOP_DB),$(SPARE_TOP_SPEF),$(SPARE_TOP_LIBS),core_clk apb_clk,$(SPARE_TOP_SDC),$(SPARE_TOP_CHANGES),flow/top/spare_plan.tcl)
 
 # PICTURES OF THE SPARES
 # Each level's placed DEF with its spares and macros alone.
