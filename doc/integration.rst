@@ -795,8 +795,10 @@ and sign-off's equivalence check compares them with nothing.
 Every spare is named ``spare_<cluster>_<n>_<cell>``, where ``<cell>`` is the
 ``sky130_fd_sc_hd`` cell without its prefix (``spare_apb_17_sdfstp_1``), and
 scripts find spares by that pattern. A cluster holds one of two mixes. The
-APB group ``apb`` lies within 60 um of the APB registers and is sized from
-release 1.1's interrupt. Every other cluster is a general one.
+APB group ``apb`` lies within 60 um of the APB registers and holds a change
+of release 1.1's size (Worked example below). Every other cluster is a
+general one. Release 1.5 enlarges the APB group from 80 to 117 cells and
+leaves the general mix as it was.
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +809,7 @@ release 1.1's interrupt. Every other cluster is a general one.
      - use
    * - ``sdfrtp_1``, ``sdfstp_1``
      - 1, 1
-     - 6, 6
+     - 12, 6
      - registers that reset to 0 and to 1, with scan pins
    * - ``mux2_2``
      - 1
@@ -815,7 +817,7 @@ release 1.1's interrupt. Every other cluster is a general one.
      - register load, read select
    * - ``nand2_2``, ``nor2_2``, ``inv_2``
      - 4, 2, 2
-     - 12, 8, 8
+     - 33, 13, 10
      - logic and polarity
    * - ``xor2_2``
      - 1
@@ -827,7 +829,7 @@ release 1.1's interrupt. Every other cluster is a general one.
      - AND-OR terms
    * - ``buf_4``
      - 1
-     - 2
+     - 3
      - drive
    * - ``dlygate4sd3_1``
      - 1
@@ -835,11 +837,11 @@ release 1.1's interrupt. Every other cluster is a general one.
      - hold
    * - ``conb_1``
      - 1
-     - 4
+     - 6
      - the cluster's ties
    * - all
      - 17 cells, 176.4 um2
-     - 80 cells, 943.4 um2
+     - 117 cells, 1,316.3 um2
      -
 
 Every input of a spare is tied through its cluster's ``conb_1``. Reset and
@@ -848,17 +850,45 @@ pins included, and outputs are left open. Spare flops are unclocked and on
 no scan chain. The logic spares are marked dont-touch, and
 the flops are not, because a dont-touch flop stops the clock tree builder.
 
-Where the spares lie, with the leaf nets of each clock and clock gate within
-reach of each cluster, is generated from the routed layouts by ``make
-spare-report`` (``scripts/spare_report.tcl``) and listed under Spares of the
-partition and Spares of the top below. The head of each generated file names
-the database that it was read from. The partition's table was read from a
-build of commit ``2a1ddd2``, whose routed DEFs and SPEFs equal those of the
-closing run r7 by hash. The top's table was read from release 1.4's changed
-layout with its change list, so it shows the spares that the change took
-and those that remain. ``make spare-report`` reads the top's own routed
-layout, and ``SPARE_TOP_LAYOUT=changed`` with ``ECO_CHANGES`` reads the
-changed top of a metal-only change with its list.
+Each cluster is placed after global placement and the scan stitch. It is
+anchored on a flop of its own unit whose clock pin is reached from the
+cluster's clock port through buffers and inverters alone, so on a
+free-running leaf once the tree is built. The spare flops go into the rows
+just above and below the anchor, each centred on the anchor's clock pin,
+and the other spares into rows beyond them. The anchor's own row gets no
+spare, because detailed placement moved an anchor that the spares covered
+by over 20 um (run k5). A general cluster takes the free-running flop of
+its unit nearest to the median of its group (``wrap0``: nearest to column
+3's east link pins), preferring one with at least two free-running
+neighbours within 15 um, and no two anchors lie within 40 um of each
+other. The APB group is anchored on an ``apb_clk`` flop that
+has ``core_clk`` flops around it as well.
+
+A change can clock a spare flop only from a free-running leaf that already
+has a flop clock pin within 22 um (Manhattan distance) of the spare's own
+clock pin, because that is what the ECO stage's clock check accepts. The
+spare check (``scripts/spare_check.tcl``) holds the clusters to it after
+placement, after the tree and after routing:
+
+* every unused spare flop has a flop on a free-running leaf of its
+  cluster's clock within 22 um (``core_clk`` for a general cluster,
+  ``apb_clk`` for the APB group);
+* at least two spare flops of the APB group have one of ``core_clk``
+  within 22 um, for the core side of a status event, as release 1.1's
+  change had two ``core_clk`` registers;
+* the APB group lies within 60 um of an APB register, and every other
+  cluster within 100 um of its unit's registers.
+
+Where the spares lie, with the leaf nets of each clock and clock gate near
+each cluster, is generated from the routed layouts by ``make spare-report``
+(``scripts/spare_report.tcl``) and listed under Spares of the partition and
+Spares of the top below. The head of each generated file names the database
+that it was read from. Both tables were read from run k8 of release 1.5
+(``runs/k_spares.rst``). Each table also gives, for every spare flop, the
+free-running leaf nearest to its clock pin with the distance that the ECO
+stage measures. ``make spare-report`` reads each level's own routed layout,
+and ``SPARE_TOP_LAYOUT=changed`` with ``ECO_CHANGES`` reads the changed top
+of a metal-only change with its list.
 
 Rules for a change
 ~~~~~~~~~~~~~~~~~~
@@ -883,16 +913,20 @@ released layout and checked against that netlist.
 
 A spare flop takes its clock as follows:
 
-* It takes a leaf net of the clock gate that the new register has in the
-  resynthesized netlist, or a free-running leaf of its own clock when that
-  register has no gate, and never a leaf only because it is the nearest.
-  Most of the partition's leaves are behind gates, and at the top the APB
-  group lies among leaves of both clocks, where a register on the wrong
-  clock fails the crossing check.
-* The tables list the leaves within 100 um of each cluster. A branch of
-  100 um on met3 adds about 21 fF to the leaf (0.215 fF/um in the platform's
-  wire model), the load of about nine ``sdfrtp_1`` clock pins (2.34 fF at
-  ss), so the leaf's own flops must be timed again after the change.
+* It takes a free-running leaf of its own clock, one that the spare table
+  of the start layout lists within 22 um of that spare, and never a leaf
+  only because it is the nearest. At the top the APB group lies among
+  leaves of both clocks, where a register on the wrong clock fails the
+  crossing check.
+* The ECO stage's clock check refuses a leaf behind a clock gate. A
+  register that the resynthesized netlist puts behind a gate therefore
+  cannot be built from a spare flop. Most of the partition's leaves are
+  gated. The tables still list the gated leaves near each cluster, which
+  such a register would need.
+* A branch of 22 um on met3 adds about 4.7 fF to the leaf (0.215 fF/um in
+  the platform's wire model), the load of two ``sdfrtp_1`` clock pins
+  (2.34 fF each at ss), so the leaf's own flops must be timed again after
+  the change.
 * The partition's arrivals are timed on the partition alone, from
   ``I_core_clk``. In flat timing the top's arrival at each copy's clock pin
   comes on top of them.
@@ -1101,94 +1135,84 @@ a cell:
      - 79: 33 ``nand2_2``, 18 ``nor2_2``, 14 ``inv_2``, 4 ``a21oi_2``,
        1 ``xor2_2``, 9 ``mux2_2``
 
-The group's other spares can stand in for part of the rest. An ``o21ai_2``
+The group's other kinds stand in for part of the rest. An ``o21ai_2``
 with ``B1`` tied high is a NOR, an ``xor2_2`` with one input tied high is an
-inverter, and the tenth ``mux2_2``, with one data input tied low, makes the
-IRQ_ENABLE write strobe in place of an inverter and a NOR. Against the group
-the change then comes out as below.
+inverter, and a tenth ``mux2_2``, with one data input tied low, makes the
+IRQ_ENABLE write strobe in place of an inverter and a NOR. The 32 gates
+other than muxes then take 33 ``nand2_2``, 17 NOR, 13 inverters, 4
+``a21oi_2``, one XOR and the tenth mux. Release 1.3's group of 80 cells
+held the muxes, the delay cells and the port buffers, but only six
+``sdfrtp_1`` and 40 small gates against the 12 flops and 68 small gates
+that the change needs. Release 1.5 sizes the group from the change as
+below, and keeps the six ``sdfstp_1`` for registers that reset to 1.
 
 .. list-table::
    :header-rows: 1
 
    * - spare
+     - release 1.1's change takes
      - in the group
-     - taken
      - left
-     - still needed
    * - ``sdfrtp_1``
-     - 6
-     - 6
+     - 12, its flops
+     - 12
      - 0
-     - 6
    * - ``sdfstp_1``
-     - 6
      - 0
      - 6
-     - 0
+     - 6
    * - ``mux2_2``
+     - 10: 9 muxes and the write strobe
      - 10
-     - 10
-     - 0
      - 0
    * - ``nand2_2``
-     - 12
-     - 12
+     - 33
+     - 33
      - 0
-     - 21
    * - ``nor2_2``, and ``o21ai_2`` as NOR
-     - 8 and 4
-     - 12
+     - 17
+     - 13 and 4
      - 0
-     - 5
    * - ``inv_2``, and ``xor2_2`` as inverter
-     - 8 and 3
-     - 11
+     - 13
+     - 10 and 3
      - 0
-     - 2
    * - ``xor2_2`` as XOR
-     - 1 of the 4
      - 1
-     - 0
+     - 1 of the 4
      - 0
    * - ``a21oi_2``
      - 4
      - 4
      - 0
-     - 0
    * - ``dlygate4sd3_1``
-     - 12
      - 11
+     - 12
      - 1
-     - 0
-   * - ``buf_4``, as the two port buffers
-     - 2
-     - 2
-     - 0
-     - 0
+   * - ``buf_4``
+     - 2 port buffers
+     - 3
+     - 1, for a long wire
    * - ``conb_1``
-     - 4
-     - 0
-     - 4, as the ties of the unused inputs
-     - 0
+     - ties of the unused inputs
+     - 6
+     - 6
 
-The APB group therefore does not hold a change of release 1.1's size. It
-holds the muxes, the delay cells and the port buffers, with one delay cell
-left. The twelve flops all reset to 0, and the group has six ``sdfrtp_1``,
-while its six ``sdfstp_1`` stay unused. The 32 other gates need 69 cells of
-the spare kinds against the 40 small gates and one mux that the group
-offers. Six flops and 28 gates are missing. The nearest general clusters
-are ``wrap1`` and ``pix0``, 940 and 991 um from the group's centre
-(Manhattan distance between the centres in the top's spare table), far
-beyond the 60 um that release 1.1's cells kept from what they joined. Such
-a change needs six more ``sdfrtp_1`` and about 21 ``nand2_2``, 5
-``nor2_2`` and 2 ``inv_2`` more in the group.
+The group therefore holds release 1.1's whole interrupt, with one delay
+cell, one ``buf_4`` and the six ``sdfstp_1`` left. It adds 37 cells and
+372.9 um2 to release 1.3's group. The top has room for them (16.95% of its
+rows with the spares in run k8), and the partition's spares are unchanged.
 
-Changes of the kinds that the group was planned for are smaller. An APB
-control bit with its read path takes one flop, a mux for its load, one or
-two gates into the read multiplexer and a delay cell, and a new STATUS
+The clocks of those twelve flops are within reach in run k8. Every one of
+the group's 18 spare flops has an ``apb_clk`` flop clock pin on a
+free-running leaf within 22 um (21.7 um at most), and 16 of them have a
+``core_clk`` one, where the change needs two.
+
+Changes of the kinds that the group was first planned for are smaller. An
+APB control bit with its read path takes one flop, a mux for its load, one
+or two gates into the read multiplexer and a delay cell, and a new STATUS
 event takes about five flops on the two clocks with their handshake gates.
-The group holds two or three such changes at once. Release 1.1's whole
-interrupt, with its new port, needs the group enlarged as above.
+The group holds several such changes at once.
 
 Release 1.4: interrupt test register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
