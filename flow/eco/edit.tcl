@@ -256,7 +256,7 @@ foreach use $uses {
         }
         set stage [$driver getInst]
         set cell [[$stage getMaster] getName]
-        if {![regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|bufbuf)_[0-9]+$} $cell - function]} {
+        if {![regexp {__(clkbuf|buf|clkinv|inv|clkinvlp|bufbuf|bufinv)_[0-9]+$} $cell - function]} {
             fail "line $line_number: $leaf_name is driven through [$stage getName] ($cell), not a buffer or inverter"
         }
         if {[string match *inv* $function]} {
