@@ -628,6 +628,12 @@ ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
 has transferred. The depth FIFO registers that transfer as the frame-done
 pulse, which increments FRAMES and sets STATUS bit 5.
 
+The frame-done pulse crosses the die from the depth FIFO, so it only selects
+the new count. The count plus one is added a cycle ahead in a register
+beside FRAMES, which follows FRAMES one cycle late. That is safe because two
+pulses are at least a tile's four beats apart, and assertions in
+``perf_module`` check the spacing and every step of the count.
+
 Parameters and the APB domain
 -----------------------------
 

@@ -39,6 +39,9 @@ module perf_module (
     // TILE CYCLES
     logic [15:0]     S_tile_cnt;
 
+    // FRAMES
+    logic [15:0]     S_frames_plus;              // O_frames + 1, one cycle late
+
     // CLOCK GATE
     logic            S_record_clk;
 
@@ -152,12 +155,31 @@ module perf_module (
     end
 
     // FRAMES
+    // The frame strobe arrives from across the die, so it only selects the
+    // count plus one, which is added a cycle ahead. The sum is one cycle
+    // late after each count, which is safe because two strobes are at least
+    // a tile's four beats apart.
+    always_ff @(posedge I_core_clk or negedge I_rst_n) begin
+        if (!I_rst_n) begin
+            S_frames_plus <= 16'd1;
+        end else begin
+            S_frames_plus <= O_frames + 16'd1;
+        end
+    end
+
     always_ff @(posedge S_record_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             O_frames <= 16'd0;
         end else if (I_frame_done) begin
-            O_frames <= O_frames + 16'd1;
+            O_frames <= S_frames_plus;
         end
     end
+
+    // FRAME COUNT CHECKS
+    a_frame_strobe_apart : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_frame_done |=> !I_frame_done);
+
+    a_frame_count_step : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        I_frame_done |=> (O_frames == $past(O_frames) + 16'd1));
 
 endmodule
