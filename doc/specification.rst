@@ -485,7 +485,9 @@ order it computes the 32 cost words and sends them on the load bus, then
 reports the tile as loaded. It starts on the next tile once the sequencer has
 started the tile it loaded last (the inactive bank is then free). It takes
 ``cost_scale`` and ``cost_cap`` from the set captured with the frame, and
-switches when it begins the frame's first tile. The columns switch ``slope``
+switches when it begins the frame's first tile. Each of the 16 lanes has its
+own copy of ``cost_scale``, loaded together, so that no buffer tree stands
+between the register and the lane's product. The columns switch ``slope``
 and ``trunc`` at that tile's ``I_tile_start``.
 
 A tile is loaded in these steps:

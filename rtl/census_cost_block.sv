@@ -13,7 +13,7 @@ module census_cost_block (
     input  logic [7:0]      I_left_census,
     input  logic [15:0][7:0] I_right_census,    // lane d holds the right census at x - d
     input  logic [15:0]     I_lane_outside,     // x - d < 0
-    input  logic [3:0]      I_scale,
+    input  logic [15:0][3:0] I_scale,           // one copy per lane
     input  logic [3:0]      I_cap,
 
     output logic            O_valid,
@@ -97,7 +97,7 @@ module census_cost_block (
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
-            A_product[lane] = {3'd0, A_ham[lane]} * {3'd0, I_scale};
+            A_product[lane] = {3'd0, A_ham[lane]} * {3'd0, I_scale[lane]};
             if (A_product[lane] > {3'd0, I_cap}) begin
                 A_cost[lane] = I_cap;
             end else begin

@@ -81,7 +81,7 @@ module census_module (
     // FRAME PARAMETERS
     logic [3:0]  S_slope;
     logic [3:0]  S_trunc;
-    logic [3:0]  S_scale;
+    logic [15:0][3:0] A_scale;                  // one copy per lane
     logic [3:0]  S_cap;
 
     // READ SEQUENCE
@@ -427,7 +427,7 @@ module census_module (
         .I_left_census  (A_w_left[0]),
         .I_right_census (S_lane_right),
         .I_lane_outside (S_lane_outside),
-        .I_scale        (S_scale),
+        .I_scale        (A_scale),
         .I_cap          (S_cap),
         .O_valid        (O_load_valid),
         .O_col          (O_load_col),
@@ -477,16 +477,18 @@ module census_module (
     end
 
     // FRAME PARAMETERS
+    // The scale is kept once per lane, so that each copy drives its own
+    // lane's product directly and no buffer tree stands before the cost.
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             S_slope <= 4'd0;
             S_trunc <= 4'd0;
-            S_scale <= 4'd0;
+            A_scale <= '0;
             S_cap   <= 4'd0;
         end else if (S_start && (S_tile_row_cnt == 5'd0) && (S_tile_index_cnt == 7'd0)) begin
             S_slope <= I_frame_cfg[S_frame_parity][3:0];
             S_trunc <= I_frame_cfg[S_frame_parity][7:4];
-            S_scale <= I_frame_cfg[S_frame_parity][11:8];
+            A_scale <= {16{I_frame_cfg[S_frame_parity][11:8]}};
             S_cap   <= I_frame_cfg[S_frame_parity][15:12];
         end
     end
