@@ -457,7 +457,9 @@ slots and are always accessed together, so the buffer acts as three banks of
 * The cost unit gives the sequence number of the oldest row it still needs
   (``O_free_seq``). Row q may be written while ``q - free < 18``. The test is
   registered, and because the free number only grows, a late value only
-  delays a write.
+  delays a write. The difference takes its carries from a parallel prefix
+  network whose levels synthesis must keep, because the ripple of full
+  adders that it builds otherwise was the longest path of the line buffer.
 * A row is complete when the write of its word 79 is granted. The sequence
   number of the row being written (``O_write_seq``) tells the cost unit how
   many rows are complete.

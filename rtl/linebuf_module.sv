@@ -55,7 +55,13 @@ module linebuf_module (
     logic [8:0]  S_write_seq;
     logic [4:0]  S_write_slot;
     logic [4:0]  S_source_slot;
+    logic [8:0]  S_seq_generate;
+    logic [8:0]  S_seq_propagate;
+    (* keep *) logic [4:0][8:0] A_prefix_generate;  // level k spans 2^k bits
+    (* keep *) logic [4:0][8:0] A_prefix_propagate;
     logic [8:0]  S_seq_distance;
+    logic        S_slot_free_now;               // for the row being written
+    logic        S_slot_free_next;              // for the row after it
     logic        S_row_free;                    // the row being written has a free slot
 
     // COPY
@@ -93,9 +99,36 @@ module linebuf_module (
     logic [31:0] A_left_dout [3];
     logic [31:0] A_right_dout [3];
 
+    // SLOT DISTANCE
+    // The distance to the oldest row still needed, modulo 512, takes its
+    // carries from a parallel prefix network. Every level is kept, because
+    // synthesis otherwise folds the network into a ripple of full adders,
+    // which was the longest path of the slot test.
+    assign S_seq_generate  = S_write_seq & ~I_free_seq;
+    assign S_seq_propagate = ~(S_write_seq ^ I_free_seq);
+
+    assign A_prefix_generate[0]  = {S_seq_generate[8:1], S_seq_generate[0] | S_seq_propagate[0]};  // carry in of the negation
+    assign A_prefix_propagate[0] = S_seq_propagate;
+
+    for (genvar level = 0; level < 4; level++) begin : G_prefix
+        for (genvar index = 0; index < 9; index++) begin : G_bit
+            if (index >= (1 << level)) begin : G_join
+                assign A_prefix_generate[level + 1][index]  = A_prefix_generate[level][index]
+                                                            | (A_prefix_propagate[level][index] & A_prefix_generate[level][index - (1 << level)]);
+                assign A_prefix_propagate[level + 1][index] = A_prefix_propagate[level][index] & A_prefix_propagate[level][index - (1 << level)];
+            end else begin : G_pass
+                assign A_prefix_generate[level + 1][index]  = A_prefix_generate[level][index];
+                assign A_prefix_propagate[level + 1][index] = A_prefix_propagate[level][index];
+            end
+        end
+    end
+
+    assign S_seq_distance = S_seq_propagate ^ {A_prefix_generate[4][7:0], 1'b1};
+
     // SLOT STATE
-    assign S_seq_distance = S_write_seq - I_free_seq;
-    assign S_source_slot  = (S_write_slot == 5'd0) ? 5'(C_SLOTS - 1) : S_write_slot - 5'd1;
+    assign S_slot_free_now  = S_seq_distance < 9'(C_SLOTS);
+    assign S_slot_free_next = (S_seq_distance < 9'(C_SLOTS - 1)) || (S_seq_distance == 9'h1FF);  // distance + 1 wraps to 0
+    assign S_source_slot    = (S_write_slot == 5'd0) ? 5'(C_SLOTS - 1) : S_write_slot - 5'd1;
 
     assign S_read_bank   = slot_bank(I_read_slot);
     assign S_read_addr   = slot_addr(I_read_slot, I_read_word);
@@ -123,11 +156,15 @@ module linebuf_module (
         if (!I_rst_n) begin
             S_row_free <= 1'b0;
         end else if (S_row_done) begin
-            S_row_free <= (S_seq_distance + 9'd1) < 9'(C_SLOTS);
+            S_row_free <= S_slot_free_next;
         end else begin
-            S_row_free <= S_seq_distance < 9'(C_SLOTS);
+            S_row_free <= S_slot_free_now;
         end
     end
+
+    // SLOT TEST CHECK
+    a_seq_distance : assert property (@(posedge I_core_clk) disable iff (!I_rst_n)
+        S_seq_distance == 9'(S_write_seq - I_free_seq));
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
