@@ -260,6 +260,8 @@ Checks
        - ``errors``
        - ``a_frame_strobe_apart`` and ``a_frame_count_step`` fail. The bench
          alone prints BENCH PASS, because FRAMES still reads 1
+* ``make top-check`` passed on b4's top (floorplan, pins, spares and scan
+  chains).
 * Sign-off's checks on b4's top, run alone:
 
   .. list-table::
