@@ -457,7 +457,9 @@ slots and are always accessed together, so the buffer acts as three banks of
 * The cost unit gives the sequence number of the oldest row it still needs
   (``O_free_seq``). Row q may be written while ``q - free < 18``. The test is
   registered, and because the free number only grows, a late value only
-  delays a write.
+  delays a write. The difference takes its carries from a parallel prefix
+  network whose levels synthesis must keep, because the ripple of full
+  adders that it builds otherwise was the longest path of the line buffer.
 * A row is complete when the write of its word 79 is granted. The sequence
   number of the row being written (``O_write_seq``) tells the cost unit how
   many rows are complete.
@@ -485,7 +487,9 @@ order it computes the 32 cost words and sends them on the load bus, then
 reports the tile as loaded. It starts on the next tile once the sequencer has
 started the tile it loaded last (the inactive bank is then free). It takes
 ``cost_scale`` and ``cost_cap`` from the set captured with the frame, and
-switches when it begins the frame's first tile. The columns switch ``slope``
+switches when it begins the frame's first tile. Each of the 16 lanes has its
+own copy of ``cost_scale``, loaded together, so that no buffer tree stands
+between the register and the lane's product. The columns switch ``slope``
 and ``trunc`` at that tile's ``I_tile_start``.
 
 A tile is loaded in these steps:
@@ -627,6 +631,12 @@ cancel. TURN_MAX is the largest count of the four links. An assertion in
 ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
 has transferred. The depth FIFO registers that transfer as the frame-done
 pulse, which increments FRAMES and sets STATUS bit 5.
+
+The frame-done pulse crosses the die from the depth FIFO, so it only selects
+the new count. The count plus one is added a cycle ahead in a register
+beside FRAMES, which follows FRAMES one cycle late. That is safe because two
+pulses are at least a tile's four beats apart, and assertions in
+``perf_module`` check the spacing and every step of the count.
 
 Parameters and the APB domain
 -----------------------------
