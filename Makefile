@@ -79,7 +79,7 @@ $(COLUMN)/place.sha256: $(COLUMN)/floorplan.done FORCE
 	$(call content_stamp,$@,$(COLUMN)/floorplan.sha256 flow/column/post_global_place.tcl \
 	    flow/column/port_cells.tcl flow/column/port_cells_fix.tcl flow/column/reset_tree.tcl flow/common/scan_stitch.tcl \
 	    flow/common/spares.tcl flow/column/spares.tcl flow/column/spare_plan.tcl flow/common/tie_padding.tcl \
-	    flow/column/pre_detail_place.tcl)
+	    flow/column/pre_detail_place.tcl flow/common/spare_hold.tcl)
 
 $(COLUMN)/place.done: $(COLUMN)/place.sha256
 	$(COLUMN_FLOW) do-place

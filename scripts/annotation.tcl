@@ -19,6 +19,8 @@ foreach column $columns {
 #  - load: the output of a buffer or inverter that repair left as a load on
 #    a data net. The output has no net, and the input is annotated on the net
 #    that it loads.
+#  - open: one output of a two-output cell (a full adder's carry) that has
+#    no net, where repair's rebuild of an adder left it without a load.
 #  - sram_port1: the read data of the SRAMs' second port, which the wrappers
 #    hold deselected and leave open. The nets have no loads.
 #  - spare: an output of a spare cell, with no net or on a net without loads.
@@ -31,7 +33,7 @@ foreach column $columns {
 # two copies, not at those that the top drives or loads.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set used_spares [change_list_used]
-set kinds {tie 0 load 0 sram_port1 0 spare 0 other 0}
+set kinds {tie 0 load 0 open 0 sram_port1 0 spare 0 other 0}
 set spare_cell {(^|/)spare_[^/]+_[0-9]+_(nand2_2|nor2_2|inv_2|mux2_2|xor2_2|a21oi_2|o21ai_2|sdfrtp_1|sdfstp_1|buf_4|dlygate4sd3_1|conb_1)$}
 set others {}
 set section ""
@@ -58,6 +60,8 @@ foreach line [split $annotation \n] {
         set kind tie
     } elseif {$section eq "unannotated" && $net eq "" && $inputs == 1 && $outputs == 1} {
         set kind load
+    } elseif {$section eq "unannotated" && $net eq "" && $inputs > 0 && $outputs > 1} {
+        set kind open
     } elseif {$section eq "unannotated" && [string match sky130_sram_* $master]
             && [string match {dout1\[*\]} [get_property $pin lib_pin_name]]
             && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {

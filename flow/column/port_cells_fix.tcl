@@ -29,3 +29,6 @@ while {[gets $record line] >= 0} {
 }
 close $record
 puts [format "port cells: %d cells held, the farthest %.1f um from its pin" $count $farthest]
+
+set ::spare_plan_file [file join [file dirname [info script]] spare_plan.tcl]
+source [file join [file dirname [info script]] .. common spare_hold.tcl]

@@ -64,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/reset_branch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # CLOCK TREE
 # The flow's constraints leave IO_scan_en and IO_scan_mode free, so that the
