@@ -259,3 +259,33 @@ foreach sram [[ord::get_db_block] getInsts] {
         }
     }
 }
+
+# SRAM CAPTURE REGISTERS
+# Read data leaves an SRAM after the falling edge, so its capture register
+# has half a period. Drawn towards their readers, the capture registers of
+# bank 0's right image spread up to 1.5 mm east of R0, behind 1.3 ns of
+# repeaters. Each SRAM's capture registers and their read flag sit in the
+# channel in front of its dout0 pins, with the multiplexers that hold them.
+set capture_gap 15.0            ;# from the macro edge, for the launch registers' pin wiring
+set capture_depth 40.0
+set capture_margin 10.0         ;# beyond the first and last pin
+foreach sram [[ord::get_db_block] getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_master} {
+        continue
+    }
+    lassign [pin_box $sram {^dout0\[}] west bottom east top
+    set box [$sram getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$top < $middle} {
+        set capture_y [list [expr {$bottom - $capture_gap - $capture_depth}] [expr {$bottom - $capture_gap}]]
+    } else {
+        set capture_y [list [expr {$top + $capture_gap}] [expr {$top + $capture_gap + $capture_depth}]]
+    }
+    set wrapper [regsub {\.M_\w+$} [$sram getName] {}]
+    set registers "^[string map {. \\. [ \\[ ] \\] \\ \\\\} $wrapper]\\.(S_dout|S_read_sampled)"
+    set region capture_[regsub -all {\W+} $wrapper _]
+    hold_in_region $region $registers \
+        [list [expr {$west - $capture_margin}] [lindex $capture_y 0] \
+            [expr {$east + $capture_margin}] [lindex $capture_y 1]]
+    add_driving_gates $region
+}
