@@ -19,3 +19,7 @@ foreach bus [dict keys $::bus_plan] {
     hold_nets_to_layers $nets $layers
     puts "bus layers: $bus, [llength $nets] nets on $layers"
 }
+
+# The scan ports' nets were held after global placement. Repair has added
+# repeaters since, so they are found and held again.
+source [file join [file dirname [info script]] port_layers.tcl]

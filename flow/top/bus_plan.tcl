@@ -52,6 +52,25 @@ set ::bus_plan {
     }
 }
 
+# PORT NETS
+# Scan chains 0 to 7 run between the west-edge pins and the partitions'
+# north pins, up to 3.7 mm, and a port keeps only what its 5.4 ns budget
+# leaves of the period. At placement repair had built them from 5 to 8 cells
+# of every size (3.97 ns on IO_scan_in[4]), and on the global routes it put
+# weak cells into them again, so the stage count, not the wire, set the
+# delay. Each net gets a chain of its own after global placement, one inv_16
+# about every 800 um, which keeps the slew under 0.2 ns at ss on met4 and
+# met5, and the nets are held to those layers. The bus table reads only the
+# buses above, since these nets start at a port.
+set ::port_plan {
+    scan {
+        ports {^IO_scan_(in|out)\[[0-7]\]$}
+        layers met4-met5
+        repeater sky130_fd_sc_hd__inv_16
+        spacing 800
+    }
+}
+
 # REPEATERS
 # Repair builds the long runs from inverters. An inv_4 at ss_100C_1v60 keeps
 # the slew within 0.375 ns, half the 0.75 ns limit, over this much wire of
@@ -132,6 +151,59 @@ proc bus_nets {bus} {
                 }
             }
         }
+    }
+    lsort -unique $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Nets between a port and the first register or partition pin, through
+# every repeater on the way, each at least the hold length long.
+proc port_nets {entry} {
+    set block [ord::get_db_block]
+    set pattern [dict get $::port_plan $entry ports]
+    set nets {}
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} {
+            continue
+        }
+        incr ports
+        set net [$bterm getNet]
+        set start [net_driver $net]
+        while {$start ne "" && [is_repeater [$start getInst]]} {
+            set net [[[$start getInst] findITerm A] getNet]
+            set start [net_driver $net]
+        }
+        if {$start ne ""} {
+            set found [repeated_nets $start]
+        } else {
+            set found [list $net]
+            foreach load [$net getITerms] {
+                if {[is_repeater [$load getInst]]} {
+                    foreach output [[$load getInst] getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend found {*}[repeated_nets $output]
+                        }
+                    }
+                }
+            }
+        }
+        foreach net $found {
+            if {[net_span $net] >= $::bus_hold_length} {
+                lappend nets $net
+            }
+        }
+    }
+    if {$ports == 0} {
+        error "port nets: no port matches $pattern"
     }
     lsort -unique $nets
 }

@@ -84,7 +84,7 @@ top-place: $(TOP)/place.done
 $(TOP)/place.sha256: $(TOP)/floorplan.done FORCE
 	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/pin_table.tcl flow/top/release_regions.tcl \
 	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/common/tie_padding.tcl \
-	    flow/common/spares.tcl flow/top/spares.tcl flow/top/spare_plan.tcl)
+	    flow/common/spares.tcl flow/top/spares.tcl flow/top/spare_plan.tcl flow/top/port_repeaters.tcl flow/top/port_layers.tcl flow/top/bus_plan.tcl tools/net_layers.tcl)
 
 $(TOP)/place.done: $(TOP)/place.sha256
 	$(TOP_FLOW) do-place
@@ -177,7 +177,7 @@ TOP_REPORTS := $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base
 # met1 to met5, then antenna repair on the global routes.
 .PHONY: top-grt top-route top-final top-final-picture
 $(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/clock_trim.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
-    flow/top/bus_layers.tcl flow/top/bus_plan.tcl tools/net_layers.tcl
+    flow/top/bus_layers.tcl flow/top/bus_plan.tcl flow/top/port_layers.tcl tools/net_layers.tcl
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
 	touch $@
