@@ -256,3 +256,88 @@ foreach entry [dict keys $::port_plan] {
     puts "port repeaters: $entry, $built ports, $cells repeaters"
 }
 
+# PARTITION RESET FEEDS
+# The net from each feed beside the reset copy to its partition's driver
+# crosses the die in the same way. Its chain runs from the feed to the middle
+# of the north spine, along it and up to the driver above the reset pin.
+if {![info exists ::env(NET_LAYERS_TCL)]} {
+    error "port repeaters: NET_LAYERS_TCL names no file that holds nets to layers"
+}
+source $::env(NET_LAYERS_TCL)
+set master [[ord::get_db] findMaster [dict get $::port_plan scan repeater]]
+set spacing [dict get $::port_plan scan spacing]
+set built 0
+foreach driver [$block getInsts] {
+    if {![regexp {^column_reset_U\d$} [$driver getName]]} {
+        continue
+    }
+    set feed [$block findInst [$driver getName]_feed]
+    if {$feed eq "NULL"} {
+        error "port repeaters: [$driver getName] has no feed"
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[net_driver $net] ne [$feed findITerm X] || [llength [$net getITerms]] != 2} {
+        error "port repeaters: [$net getName] no longer joins [$feed getName] to [$driver getName] alone"
+    }
+    unset_dont_touch [get_cells [list [$feed getName] [$driver getName]]]
+    unset_dont_touch [get_nets [$net getName]]
+    [$driver findITerm A] disconnect
+    set column [[lindex [[[$driver findITerm X] getNet] getITerms] 0] getInst]
+    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set column [$iterm getInst]
+        }
+    }
+    set sram_bottom ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+            lassign [um_point 0 [[$inst getBBox] yMin]] - y
+            if {$sram_bottom eq "" || $y < $sram_bottom} {
+                set sram_bottom $y
+            }
+        }
+    }
+    lassign [um_point 0 [[$column getBBox] yMax]] - column_top
+    set spine_y [expr {($column_top + $sram_bottom) / 2}]
+    # Global placement drew the feed to its driver. It goes back beside the
+    # copy, which leaves the copy's own net short.
+    set copy [[net_driver [[$feed findITerm A] getNet]] getInst]
+    lassign [$copy getLocation] x y
+    $feed setLocation $x $y
+    lassign [um_point $x $y] feed_x feed_y
+    lassign [$driver getLocation] x y
+    lassign [um_point $x $y] driver_x driver_y
+    set path [list [list $feed_x $feed_y] [list $feed_x $spine_y] [list $driver_x $spine_y] \
+        [list $driver_x $driver_y]]
+    set length [path_length $path]
+    set count [expr {max(2, int(ceil($length / $spacing)))}]
+    if {$count % 2} {
+        incr count
+    }
+    set distances {}
+    for {set i 1} {$i <= $count} {incr i} {
+        lappend distances [expr {$i * $length / ($count + 1)}]
+    }
+    set held [list $net]
+    set index 0
+    foreach point [points_along $path $distances] {
+        lassign $point x y
+        set repeater [odb::dbInst_create $block $master [$driver getName]_repeater_$index]
+        $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        incr index
+        set net [odb::dbNet_create $block [$driver getName]_chain_$index]
+        [$repeater findITerm Y] connect $net
+        lappend held $net
+        set_dont_touch [get_cells [$repeater getName]]
+    }
+    [$driver findITerm A] connect $net
+    set_dont_touch [get_cells [list [$feed getName] [$driver getName]]]
+    hold_nets_to_layers $held [dict get $::port_plan scan layers]
+    incr built
+    puts [format "port repeaters: %s, %.0f um, %d repeaters" [$driver getName] $length $count]
+}
+if {$built != 4} {
+    error "port repeaters: $built partition reset feeds, expected 4"
+}

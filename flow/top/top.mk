@@ -84,7 +84,7 @@ top-place: $(TOP)/place.done
 $(TOP)/place.sha256: $(TOP)/floorplan.done FORCE
 	$(call content_stamp,$@,$(TOP)/floorplan.sha256 flow/top/pins.tcl flow/top/pin_table.tcl flow/top/release_regions.tcl \
 	    flow/top/post_global_place.tcl flow/top/scan_stitch.tcl flow/top/reset_branch.tcl flow/top/column_outputs.tcl flow/top/clock_port.tcl flow/common/tie_padding.tcl \
-	    flow/common/spares.tcl flow/top/spares.tcl flow/top/spare_plan.tcl flow/top/port_repeaters.tcl flow/top/port_layers.tcl flow/top/bus_plan.tcl tools/net_layers.tcl)
+	    flow/common/spares.tcl flow/top/spares.tcl flow/top/spare_plan.tcl flow/top/port_repeaters.tcl flow/top/port_layers.tcl flow/top/reset_tree.tcl flow/top/bus_plan.tcl tools/net_layers.tcl)
 
 $(TOP)/place.done: $(TOP)/place.sha256
 	$(TOP_FLOW) do-place
