@@ -72,7 +72,12 @@ export CONSTRAINTS_SDC = $(TOP_FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Sign-off extracts the DEF again. Before this margin its setup at ss was up
+# to 0.130 ns below the flow's on the long nets to the partition pins, and
+# its hold at ff up to 0.053 ns below (run f8), so repair keeps 0.15 ns of
+# each in hand.
 export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.15
 
 # ROUTING
 # Antenna diodes load nets after their repair, so repair keeps half of every
