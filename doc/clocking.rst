@@ -54,7 +54,8 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   lies more than 0.15 ns after the median on the global routes, and setup
   and hold are then repaired again. In the closing run r7 it upsized 4
   buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
-  both levels.
+  both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
+  latest pin came to 5.483 ns with 0.342 ns of skew.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree
@@ -419,6 +420,16 @@ restarts both handshakes. The partitions re-register the top's synchronized
 core reset in two flops of their own, so all four leave reset in the same
 cycle. What each reset clears and its minimum length are in
 :doc:`specification` (Resets).
+
+At the top the synchronized core reset is distributed by two trees that the
+flow builds itself (:doc:`floorplan`, Reset trees). The partitions' four
+reset pins hang on a copy of the reset multiplexer beside
+``IO_core_rst_n``, so that the bypass in shift mode reaches them over one
+repeater chain each, and the other 5,716 reset pins hang on a tree of leaf
+and region drivers built from their placed positions. Both trees take the
+same two inputs as the multiplexer, so in ``func`` every reset pin still
+releases from the synchronizer's second flop. The bound of one core period
+on each reset port counts from the port through either tree.
 
 Clock-domain crossings
 ----------------------

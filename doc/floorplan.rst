@@ -297,6 +297,46 @@ most 12) against 4.
 Repair sizes these runs for delay and for the fan-out to four stations as
 well as for slew, so we did not hold the repeaters to the plan.
 
+Scan port nets
+~~~~~~~~~~~~~~
+
+Scan chains 0 to 7 run between the west-edge pins and the partitions' north
+pins, 2.0 to 3.7 mm of path. Once its 5.4 ns budget is taken, a scan
+input leaves the top's half about 2.5 ns in run f9, because the budget
+counts from the mean arrival of the top's flops while the partition's clock
+pin is delivered early by the partition's own tree. These nets are not buses
+between stations, so they stand in a plan of their own in
+``flow/top/bus_plan.tcl`` (``port_plan``), which the bus table does not
+read.
+
+After global placement ``flow/top/port_repeaters.tcl`` takes out whatever
+synthesis and the placer put on each net and builds a chain along a fixed
+path: along the front-end channel at the port's height, down the gap
+between second-row SRAMs nearest the partition pin, along the middle of the
+north spine and down to a point 20 um above the pin. There is one
+``inv_16`` at the driving end and one about every 800 um, an even number in
+all, and the chain ends 20 um above the partition, clear of the two gcell
+rows that share their tracks with its obstruction. The nets are held to
+met4 and met5 and the repeaters are kept from repair.
+
+We tried the other ways first, all on the same sources at 10.416 ns:
+
+* Left to repair (run f1), the chains had 5 to 8 cells of every size at
+  placement (3.97 ns of repeaters on ``IO_scan_in[4]``, -0.281 ns), and the
+  repair after the tree rebuilt them from ``inv_16`` pairs (+1.01 ns or
+  more once routed).
+* Held to met4 and met5 alone (run f4), placement improved, but on the
+  global routes repair put a ``buf_1`` and two wire buffers into
+  ``IO_scan_out[7]``'s chain, which ended at -0.014 ns routed. Note that on
+  these layers the capacitance per micron is no lower than on met2, so at
+  these lengths the stage count sets the delay, not the wire.
+* Chains of ``buf_16`` (run f5) took about 0.4 ns a stage against 0.25 ns
+  for ``inv_16``, and ``IO_scan_in[7]`` ended at +0.235 ns.
+
+The ``inv_16`` chains keep +1.708 ns at placement and +0.741 ns or more
+routed in run f9 (``IO_scan_in[7]``). Sign-off reads that input 0.242 ns
+lower, the largest gap between the flow and sign-off on the routed top.
+
 Stations and register files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -323,6 +363,16 @@ module's name.
   the depth ports.
 * Each SRAM's select, write enable and address registers are in the rows
   west of it, level with its west-edge pins.
+* Each SRAM's capture registers (``S_dout``) and read flag
+  (``S_read_sampled``) are in the channel in front of its ``dout0`` pins,
+  10 um beyond the first and last pin and 15 to 55 um from the macro edge,
+  with the multiplexers that hold them. Read data leaves the macro after
+  the falling edge, so the capture path has half a period. Left free, bank
+  0's right-image capture registers were drawn up to 1.5 mm east of R0,
+  behind 1.3 ns of repeaters. The 15 um from the edge stay to the launch
+  registers' wiring into the bottom-edge pins, because with the band at the
+  edge the global route of run f6 ended 2 tracks over at the channel's
+  corner under L1.
 
 Congestion
 ~~~~~~~~~~
@@ -355,6 +405,20 @@ of the top with the hold fix that puts a delay cell in front of 92
 input-port loads after the clock tree (``flow/common/post_cts.tcl``).
 Detailed routing ended with 0 violations, so we left the edge as it is. The tightest area of r1 is 100% of what detailed routing can
 fill.
+
+At 10.416 ns the global route of the top ends with edges over capacity in
+every run we made. The baseline (run f1) ends with 1 edge in the north
+spine above ``U1_col_column_module``'s east end, where rebuffered
+bottom-row chain bits run on met1 in the first rows above the partition.
+Run f9 ends with 8 edges, 9 tracks over, 5 of them in the channel at the
+south-west corner of L1 (x 2,022 to 2,036 um), where the launch registers'
+nets to L1's bottom-edge pins, the line buffer's read data and repair's
+chains along the channel's top row meet. Every edge has free tracks, the
+trial route of the placed design ends 1 edge over, and detailed routing
+ends with 0 violations. Leaving three empty rows along every macro edge
+(run f7) cleared the channel but put 9 edges into the spines beside the
+partitions, so the tap rows were left as they are. The target of no edge
+over capacity is not met.
 
 ``make top-grt`` sums the last congestion report by band with the channel
 as a band of its own, and removes the old reports before each run, because
@@ -526,17 +590,51 @@ copies differ by at most 0.026 ns. ``make top-final`` in r1 places the
 partitions' clock pins at 1.870 to 1.905 ns at ss and 0.713 to 0.737 ns at
 ff.
 
-Partition reset
-~~~~~~~~~~~~~~~
+At 10.416 ns (run f9, ``make clock-tree`` on the routed levels) the 23,871
+``core_clk`` pins arrive at 4.880 to 5.222 ns at ss, with the latest late
+arrival at 5.483 ns and 0.342 ns of skew over both levels, and at 1.741 to
+1.868 ns at ff (0.127 ns of skew). The clock trim on the global routes
+upsized 11 buffers. The baseline of run f1 read 4.323 to 4.630 ns at ss
+with 0.308 ns of skew (``make top-final``). The tree moved later with the new reset
+and scan cells around it, and both figures stay within the 6.0 ns and
+0.8 ns.
 
-The synchronized core reset reaches 5,800 top flops and the four partitions.
-In shift mode ``IO_scan_mode`` bypasses the synchronizer, and the path from
-``IO_core_rst_n`` to the partitions' ``I_rst_n`` must stay within one core
-period. With the partitions deep in the top's reset tree, whose
-multiplexer sits at the middle of its loads, that path missed by 0.6 ns at
-the slow corner. The partitions therefore get a copy of the bypass
-multiplexer of their own, on the same inputs, before global placement
-(``flow/top/reset_branch.tcl``).
+Reset trees
+~~~~~~~~~~~
+
+The synchronized core reset reaches 5,716 top reset pins and the four
+partitions. In shift mode ``IO_scan_mode`` bypasses the synchronizer, and
+the path from ``IO_core_rst_n`` through the partition to its flops must stay
+within one core period. Repair buffers a net of this size along its Steiner
+tree, so at placement the far pins sat behind long chains: 8.72 ns of
+repeaters to the line buffer's chip-select flops west of L1, 9.38 ns to the
+cost unit's flops in the north-east, and 5.3 ns to the partitions' pins,
+which left -0.803 ns flat in shift. Both parts are built by the flow:
+
+* Before global placement the partitions get a copy of the reset
+  multiplexer on the same inputs (``flow/top/reset_branch.tcl``), held in
+  the west strip beside ``IO_core_rst_n``. The copy drives four feeds
+  beside it, and each feed drives the driver of one partition, which sits
+  in the spine 20 to 40 um above the partition's reset pin. After global
+  placement the net from each feed to its driver gets an ``inv_16`` chain
+  like the scan port nets, held to met4 and met5
+  (``flow/top/port_repeaters.tcl``).
+* After global placement every other reset pin of the tree, the SRAM
+  registers among them, gets a tree built from the placed pins
+  (``flow/top/reset_tree.tcl``): a ``buf_8`` leaf driver for every cluster
+  of up to 40 pins in a 150 um tile, a region driver for the leaves of
+  each 600 um tile, and a feed beside the root for each region driver.
+
+Repair removes plain buffers that nothing holds, so the tree's cells and
+the nets between the copy, the feeds and the drivers are kept from it. A
+single net from the root to all 20 region drivers was buffered along its
+Steiner tree again, with up to 25 buffers to the far regions, which is why
+each region driver has a feed of its own. Held to met4 and met5, those
+feeds put 13 tracks of overflow into the south spine, so they are left to
+the router on every layer.
+
+In the trial of run f9 at placement the reset class in ``func`` keeps
++2.573 ns flat and the partitions' branch in ``shift`` +1.810 ns flat.
 
 Partition ports
 ~~~~~~~~~~~~~~~
