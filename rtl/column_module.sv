@@ -43,7 +43,7 @@ module column_module #(
 );
 
     localparam int C_TURNAROUND    = (C_LANES == 16) ? 9 : 10;
-    localparam int C_SELECT_COPIES = 4;        // cost, above and below, left, right
+    localparam int C_SELECT_GROUPS = 2;        // lanes 0-7 and 8-15 of every register file
 
     localparam logic [1:0] C_target_up    = 2'd0;
     localparam logic [1:0] C_target_down  = 2'd1;
@@ -153,6 +153,7 @@ module column_module #(
     // A cost load in the tile-start cycle already belongs to the next tile, so it goes to the
     // bank that is inactive after the swap.
     logic       S_cost_bank;
+    logic       S_next_cost_bank;
     logic       S_load_bank;
     logic [3:0] S_slope_tile;
     logic [3:0] S_trunc_tile;
@@ -178,7 +179,8 @@ module column_module #(
         end
     end
 
-    assign S_load_bank = S_tile_start_buf ? S_cost_bank : !S_cost_bank;
+    assign S_load_bank      = S_tile_start_buf ? S_cost_bank : !S_cost_bank;
+    assign S_next_cost_bank = S_tile_start_buf ? !S_cost_bank : S_cost_bank;
 
     // SEQUENCER
     logic       S_clear;
@@ -190,12 +192,16 @@ module column_module #(
     logic       S_read_pass;
     logic       S_perf_read;
     logic       S_perf_write;
-    logic [7:0] A_read_select [C_SELECT_COPIES];
+    logic [15:0] A_cost_select  [C_SELECT_GROUPS];
+    logic [7:0]  A_above_select [C_SELECT_GROUPS];
+    logic [6:0]  A_below_select [C_SELECT_GROUPS];
+    logic [7:0]  A_left_select  [C_SELECT_GROUPS];
+    logic [7:0]  A_right_select [C_SELECT_GROUPS];
 
     column_seq_block #(
         .C_LANES         (C_LANES),
         .C_TURNAROUND    (C_TURNAROUND),
-        .C_SELECT_COPIES (C_SELECT_COPIES)
+        .C_SELECT_GROUPS (C_SELECT_GROUPS)
     ) U_phase_column_seq_block (
         .I_core_clk    (I_core_clk),
         .I_rst_n       (S_rst_n),
@@ -204,6 +210,7 @@ module column_module #(
         .I_column_odd  (S_column_odd_buf),
         .I_left_write  (S_left_valid_buf),
         .I_right_write (S_right_valid_buf),
+        .I_next_cost_bank (S_next_cost_bank),
         .O_clear       (S_clear),
         .O_tile_done   (S_tile_done),
         .O_read_valid  (S_read_valid),
@@ -211,7 +218,11 @@ module column_module #(
         .O_read_target (S_read_target),
         .O_read_row    (S_read_row),
         .O_read_pass   (S_read_pass),
-        .O_read_select (A_read_select),
+        .O_cost_select (A_cost_select),
+        .O_above_select(A_above_select),
+        .O_below_select(A_below_select),
+        .O_left_select (A_left_select),
+        .O_right_select(A_right_select),
         .O_left_window (S_left_window),
         .O_right_window(S_right_window),
         .O_perf_read   (S_perf_read),
@@ -322,58 +333,63 @@ module column_module #(
     assign S_right_data = S_right_msg_buf & {64{!S_clear}};
 
     column_regfile_block #(
-        .C_WORDS (16)
+        .C_WORDS  (16),
+        .C_GROUPS (C_SELECT_GROUPS)
     ) U_cost_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_cost_write),
         .I_write_data   (S_load_data_buf),
-        .I_read_select  ({A_read_select[0] & {8{S_cost_bank}}, A_read_select[0] & {8{!S_cost_bank}}}),
+        .I_read_select  (A_cost_select),
         .O_read_data    (S_cost_word)
     );
 
     column_regfile_block #(
-        .C_WORDS (8)
+        .C_WORDS  (8),
+        .C_GROUPS (C_SELECT_GROUPS)
     ) U_above_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_above_write),
         .I_write_data   (S_above_data),
-        .I_read_select  (A_read_select[1]),
+        .I_read_select  (A_above_select),
         .O_read_data    (S_above_word)
     );
 
     // Row 7 has no pixel below it in the tile, so its B word is the constant zero.
     column_regfile_block #(
-        .C_WORDS (7)
+        .C_WORDS  (7),
+        .C_GROUPS (C_SELECT_GROUPS)
     ) U_below_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_below_write),
         .I_write_data   (S_below_data),
-        .I_read_select  (A_read_select[1][6:0]),
+        .I_read_select  (A_below_select),
         .O_read_data    (S_below_word)
     );
 
     column_regfile_block #(
-        .C_WORDS (8)
+        .C_WORDS  (8),
+        .C_GROUPS (C_SELECT_GROUPS)
     ) U_left_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_left_write),
         .I_write_data   (S_left_data),
-        .I_read_select  (A_read_select[2]),
+        .I_read_select  (A_left_select),
         .O_read_data    (S_left_word)
     );
 
     column_regfile_block #(
-        .C_WORDS (8)
+        .C_WORDS  (8),
+        .C_GROUPS (C_SELECT_GROUPS)
     ) U_right_column_regfile_block (
         .I_core_clk     (I_core_clk),
         .I_scan_en      (I_scan_en),
         .I_write_enable (S_right_write),
         .I_write_data   (S_right_data),
-        .I_read_select  (A_read_select[3]),
+        .I_read_select  (A_right_select),
         .O_read_data    (S_right_word)
     );
 

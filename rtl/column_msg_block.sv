@@ -32,11 +32,6 @@ module column_msg_block #(
     output logic [3:0]  O_wta_label
 );
 
-    localparam logic [1:0] C_target_up    = 2'd0;
-    localparam logic [1:0] C_target_down  = 2'd1;
-    localparam logic [1:0] C_target_left  = 2'd2;
-    localparam logic [1:0] C_target_right = 2'd3;
-
     localparam int C_LEVELS = (C_LANES == 16) ? 4 : 3;
 
     // One relaxation step, min(keep, value + step) with the sum saturated at 15. The sum
@@ -223,24 +218,17 @@ module column_msg_block #(
         end
     end
 
-    // STAGE 1: MASK AND SUM
-    logic       S_mask_above;
-    logic       S_mask_below;
-    logic       S_mask_left;
-    logic       S_mask_right;
+    // STAGE 1: SUM
+    // The phase sequencer masks the target's own message in the read select, so its word reads
+    // as zero here.
     logic [4:0] A_outer_sum [16];
     logic [4:0] A_inner_sum [16];
     logic [6:0] A_sum       [16];
 
-    assign S_mask_above = !I_read_wta && (I_read_target == C_target_up);
-    assign S_mask_below = !I_read_wta && (I_read_target == C_target_down);
-    assign S_mask_left  = !I_read_wta && (I_read_target == C_target_left);
-    assign S_mask_right = !I_read_wta && (I_read_target == C_target_right);
-
     always_comb begin
         for (int k = 0; k < 16; k++) begin
-            A_outer_sum[k] = {1'b0, I_cost_word[4*k +: 4]} + {1'b0, I_right_word[4*k +: 4] & {4{!S_mask_right}}};
-            A_inner_sum[k] = {1'b0, I_above_word[4*k +: 4] & {4{!S_mask_above}}} + {1'b0, I_below_word[4*k +: 4] & {4{!S_mask_below}}};
+            A_outer_sum[k] = {1'b0, I_cost_word[4*k +: 4]} + {1'b0, I_right_word[4*k +: 4]};
+            A_inner_sum[k] = {1'b0, I_above_word[4*k +: 4]} + {1'b0, I_below_word[4*k +: 4]};
         end
     end
 
@@ -251,7 +239,7 @@ module column_msg_block #(
             end
         end else if (S_stage_load[1]) begin
             for (int k = 0; k < 16; k++) begin
-                A_sum[k] <= (7'(A_outer_sum[k]) + 7'(A_inner_sum[k])) + 7'(I_left_word[4*k +: 4] & {4{!S_mask_left}});
+                A_sum[k] <= (7'(A_outer_sum[k]) + 7'(A_inner_sum[k])) + 7'(I_left_word[4*k +: 4]);
             end
         end
     end

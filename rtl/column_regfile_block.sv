@@ -1,6 +1,7 @@
 // Register file of 64-bit words with one clock gate per word.
 module column_regfile_block #(
-    parameter int C_WORDS = 8
+    parameter int C_WORDS  = 8,
+    parameter int C_GROUPS = 2
 ) (
     input  logic                  I_core_clk,
     input  logic                  I_scan_en,
@@ -8,7 +9,7 @@ module column_regfile_block #(
     input  logic [C_WORDS-1:0]    I_write_enable,
     input  logic [63:0]           I_write_data,
 
-    input  logic [C_WORDS-1:0]    I_read_select,          // one-hot, all zero reads zero
+    input  logic [C_WORDS-1:0]    I_read_select [C_GROUPS],   // one-hot, all zero reads zero
     output logic [63:0]           O_read_data
 );
 
@@ -35,10 +36,16 @@ module column_regfile_block #(
     end
 
     // READ MUX
+    // Each copy of the select drives one lane group's bits of every word.
+    localparam int C_GROUP_BITS = 64 / C_GROUPS;
+
     always_comb begin
         O_read_data = '0;
-        for (int w = 0; w < C_WORDS; w++) begin
-            O_read_data = O_read_data | (A_word[w] & {64{I_read_select[w]}});
+        for (int g = 0; g < C_GROUPS; g++) begin
+            for (int w = 0; w < C_WORDS; w++) begin
+                O_read_data[g*C_GROUP_BITS +: C_GROUP_BITS] = O_read_data[g*C_GROUP_BITS +: C_GROUP_BITS]
+                    | (A_word[w][g*C_GROUP_BITS +: C_GROUP_BITS] & {C_GROUP_BITS{I_read_select[g][w]}});
+            end
         end
     end
 

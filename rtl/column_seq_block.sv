@@ -1,8 +1,8 @@
 // Phase sequencer of one column: message slots, decision reads and the clear.
 module column_seq_block #(
-    parameter int C_LANES      = 16,
+    parameter int C_LANES         = 16,
     parameter int C_TURNAROUND    = 9,
-    parameter int C_SELECT_COPIES = 4
+    parameter int C_SELECT_GROUPS = 2
 ) (
     input  logic       I_core_clk,
     input  logic       I_rst_n,
@@ -12,6 +12,7 @@ module column_seq_block #(
     input  logic       I_column_odd,
     input  logic       I_left_write,
     input  logic       I_right_write,
+    input  logic       I_next_cost_bank,             // cost bank that is active from the next cycle
 
     output logic       O_clear,
     output logic       O_tile_done,
@@ -20,8 +21,12 @@ module column_seq_block #(
     output logic       O_read_wta,
     output logic [1:0] O_read_target,
     output logic [2:0] O_read_row,
-    output logic       O_read_pass,
-    output logic [7:0] O_read_select [C_SELECT_COPIES],
+    output logic        O_read_pass,
+    output logic [15:0] O_cost_select  [C_SELECT_GROUPS],
+    output logic [7:0]  O_above_select [C_SELECT_GROUPS],
+    output logic [6:0]  O_below_select [C_SELECT_GROUPS],
+    output logic [7:0]  O_left_select  [C_SELECT_GROUPS],
+    output logic [7:0]  O_right_select [C_SELECT_GROUPS],
 
     output logic       O_left_window,                // a left or right link message may be at the port
     output logic       O_right_window,
@@ -106,15 +111,19 @@ module column_seq_block #(
     // READ CONTROL
     // Slot j of a phase is row 2*(j/4) of the active colour, direction j mod 4. The read controls
     // are decoded from the next state and registered, so the register-file read mux starts at a
-    // flop. The one-hot row select is replicated to keep the fanout of each copy near one word
-    // per bit. After the last read of a phase or a decision the slot and row stay at their last
-    // values, so the read muxes and the sum stage do not toggle while nothing is read.
+    // flop. Every bank gets its own one-hot row select, one copy per lane group, with the target's
+    // own message and the inactive cost bank already masked out, so the sum stage sees zero words
+    // and needs no mask of its own. After the last read of a phase or a decision the slot and row
+    // stay at their last values, so the read muxes and the sum stage do not toggle while nothing
+    // is read.
     logic       S_reads_done_next;
     logic [3:0] S_slot_next;
     logic       S_read_wta_next;
     logic [2:0] S_wta_row_next;
     logic [2:0] S_read_row_next;
     logic       S_read_valid_next;
+    logic [7:0] S_row_select_next;
+    logic [3:0] S_bank_open_next;              // up, down, left, right: the bank is read
 
     assign S_reads_done_next = (S_cycle_cnt_next >= 6'(C_READ_CYCLES));
     assign S_slot_next       = S_reads_done_next ? 4'd15 : S_cycle_cnt_next[C_SLOT_CYCLES+2 : C_SLOT_CYCLES-1];
@@ -123,6 +132,13 @@ module column_seq_block #(
     assign S_read_row_next   = S_read_wta_next ? S_wta_row_next : {S_slot_next[3:2], S_phase_cnt_next[0] ^ I_column_odd};
     assign S_read_valid_next = ((S_seq_st_next == C_phase_st) && (S_cycle_cnt_next < 6'(C_READ_CYCLES)))
                             || (S_read_wta_next && (S_cycle_cnt_next < 6'(C_WTA_READS)));
+    assign S_row_select_next = 8'(1) << S_read_row_next;
+
+    always_comb begin
+        for (int d = 0; d < 4; d++) begin
+            S_bank_open_next[d] = S_read_wta_next || (S_slot_next[1:0] != 2'(d));
+        end
+    end
 
     always_ff @(posedge I_core_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -131,8 +147,12 @@ module column_seq_block #(
             O_read_target <= '0;
             O_read_row    <= '0;
             O_read_pass   <= 1'b0;
-            for (int c = 0; c < C_SELECT_COPIES; c++) begin
-                O_read_select[c] <= '0;
+            for (int g = 0; g < C_SELECT_GROUPS; g++) begin
+                O_cost_select[g]  <= '0;
+                O_above_select[g] <= '0;
+                O_below_select[g] <= '0;
+                O_left_select[g]  <= '0;
+                O_right_select[g] <= '0;
             end
         end else begin
             O_read_valid  <= S_read_valid_next;
@@ -140,8 +160,12 @@ module column_seq_block #(
             O_read_target <= S_slot_next[1:0];
             O_read_row    <= S_read_row_next;
             O_read_pass   <= (C_SLOT_CYCLES == 2) && S_cycle_cnt_next[0];
-            for (int c = 0; c < C_SELECT_COPIES; c++) begin
-                O_read_select[c] <= 8'(1) << S_read_row_next;
+            for (int g = 0; g < C_SELECT_GROUPS; g++) begin
+                O_cost_select[g]  <= {S_row_select_next & {8{I_next_cost_bank}}, S_row_select_next & {8{!I_next_cost_bank}}};
+                O_above_select[g] <= S_row_select_next & {8{S_bank_open_next[0]}};
+                O_below_select[g] <= S_row_select_next[6:0] & {7{S_bank_open_next[1]}};
+                O_left_select[g]  <= S_row_select_next & {8{S_bank_open_next[2]}};
+                O_right_select[g] <= S_row_select_next & {8{S_bank_open_next[3]}};
             end
         end
     end

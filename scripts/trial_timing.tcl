@@ -102,7 +102,7 @@ source [file join [file dirname [info script]] trial_stages.tcl]
 
 proc partition_class {start end} {
     set stage [stage_of $end]
-    if {[regexp {column_regfile_block|O_read_select|S_cost_bank} $start] && $stage == 1} {
+    if {[regexp {column_regfile_block|O_\w+_select|S_cost_bank} $start] && $stage == 1} {
         return "register-file read"
     }
     if {$stage} {
