@@ -32,7 +32,7 @@ module column_msg_block #(
     output logic [3:0]  O_wta_label
 );
 
-    localparam int C_LEVELS = (C_LANES == 16) ? 4 : 3;
+    localparam int C_LEVELS = 3;               // prefix distances 1, 2 and 4
 
     // One relaxation step, min(keep, value + step) with the sum saturated at 15. The sum
     // saturates exactly when value is above the tile constant 15 - step, and then keep wins, so
@@ -44,8 +44,8 @@ module column_msg_block #(
         return ((V_value <= V_limit) && (V_sum < V_keep)) ? V_sum : V_keep;
     endfunction
 
-    // Last prefix level and the minimum of both passes in one step, min(first, second,
-    // value + step), with the three compares side by side.
+    // Boundary extension of the 8-lane second pass and the minimum of both passes in one step,
+    // min(first, second, value + step), with the three compares side by side.
     function automatic logic [3:0] relax_pair(input logic [3:0] V_first, input logic [3:0] V_second,
                                               input logic [3:0] V_value, input logic [3:0] V_step,
                                               input logic [3:0] V_limit);
@@ -424,43 +424,83 @@ module column_msg_block #(
     end
 
     // STAGE 6: PREFIX DISTANCE 4
-    logic [3:0] A_fwd_mid [C_LANES];
-    logic [3:0] A_bwd_mid [C_LANES];
+    logic [3:0] A_fwd_mid_next [C_LANES];
+    logic [3:0] A_bwd_mid_next [C_LANES];
 
-    always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
-        if (!I_rst_n) begin
-            for (int l = 0; l < C_LANES; l++) begin
-                A_fwd_mid[l] <= '0;
-                A_bwd_mid[l] <= '0;
+    always_comb begin
+        for (int l = 0; l < C_LANES; l++) begin
+            if (l >= 4) begin
+                A_fwd_mid_next[l] = relax(A_fwd_two[l], A_fwd_two[l-4], A_fwd_step[2], A_fwd_limit[2]);
+            end else begin
+                A_fwd_mid_next[l] = A_fwd_two[l];
             end
-        end else if (S_stage_load[6]) begin
-            for (int l = 0; l < C_LANES; l++) begin
-                if (l >= 4) begin
-                    A_fwd_mid[l] <= relax(A_fwd_two[l], A_fwd_two[l-4], A_fwd_step[2], A_fwd_limit[2]);
-                end else begin
-                    A_fwd_mid[l] <= A_fwd_two[l];
-                end
-                if (l + 4 < C_LANES) begin
-                    A_bwd_mid[l] <= relax(A_bwd_two[l], A_bwd_two[l+4], A_bwd_step[2], A_bwd_limit[2]);
-                end else begin
-                    A_bwd_mid[l] <= A_bwd_two[l];
-                end
+            if (l + 4 < C_LANES) begin
+                A_bwd_mid_next[l] = relax(A_bwd_two[l], A_bwd_two[l+4], A_bwd_step[2], A_bwd_limit[2]);
+            end else begin
+                A_bwd_mid_next[l] = A_bwd_two[l];
             end
         end
     end
 
-    // STAGE 7: LAST PREFIX LEVEL AND BOTH PASSES
+    // STAGE 7: LAST PREFIX LEVEL
     assign O_msg_valid  = S_stage_valid[6] && !S_stage_wta[6] && (C_LANES == 16 || S_stage_pass[6]);
     assign O_msg_target = A_stage_target[6];
     assign O_msg_row    = A_stage_row[6];
 
     if (C_LANES == 16) begin : G_finish_full
         // Labels 8-15 take the forward term from eight labels down, labels 0-7 the backward term
-        // from eight labels up; the other pass already covers its whole range there.
+        // from eight labels up; the other pass already covers its whole range there. Stage 6
+        // keeps the minimum of both passes of every label and the eight far terms, so stage 7 is
+        // one relaxation step. Each group of four labels has its own copy of the step.
+        logic       S_far_over;
+        logic [3:0] S_far_step;
+        logic [3:0] A_group_step  [4];
+        logic [3:0] A_group_limit [4];
+        logic [3:0] A_pass_min    [16];
+        logic [3:0] A_fwd_low     [8];         // forward values of labels 0-7
+        logic [3:0] A_bwd_high    [8];         // backward values of labels 8-15
+
+        assign S_far_over = (8'(I_slope) << 3) > 8'd15;
+        assign S_far_step = S_far_over ? 4'd15 : 4'(I_slope << 3);
+
+        always_ff @(posedge S_param_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int g = 0; g < 4; g++) begin
+                    A_group_step[g]  <= '0;
+                    A_group_limit[g] <= 4'd15;
+                end
+            end else if (I_param_new) begin
+                for (int g = 0; g < 4; g++) begin
+                    A_group_step[g]  <= S_far_step;
+                    A_group_limit[g] <= 4'd15 - S_far_step;
+                end
+            end
+        end
+
+        always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int l = 0; l < 16; l++) begin
+                    A_pass_min[l] <= '0;
+                end
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_low[l]  <= '0;
+                    A_bwd_high[l] <= '0;
+                end
+            end else if (S_stage_load[6]) begin
+                for (int l = 0; l < 16; l++) begin
+                    A_pass_min[l] <= (A_bwd_mid_next[l] < A_fwd_mid_next[l]) ? A_bwd_mid_next[l] : A_fwd_mid_next[l];
+                end
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_low[l]  <= A_fwd_mid_next[l];
+                    A_bwd_high[l] <= A_bwd_mid_next[l+8];
+                end
+            end
+        end
+
         always_comb begin
             for (int l = 0; l < 8; l++) begin
-                O_msg_data[4*l +: 4]    = relax_pair(A_fwd_mid[l], A_bwd_mid[l], A_bwd_mid[l+8], A_bwd_step[3], A_bwd_limit[3]);
-                O_msg_data[4*l+32 +: 4] = relax_pair(A_fwd_mid[l+8], A_bwd_mid[l+8], A_fwd_mid[l], A_fwd_step[3], A_fwd_limit[3]);
+                O_msg_data[4*l +: 4]    = relax(A_pass_min[l], A_bwd_high[l], A_group_step[l/4], A_group_limit[l/4]);
+                O_msg_data[4*l+32 +: 4] = relax(A_pass_min[l+8], A_fwd_low[l], A_group_step[2+l/4], A_group_limit[2+l/4]);
             end
         end
     end else begin : G_finish_half
@@ -471,6 +511,22 @@ module column_msg_block #(
         logic [3:0] A_carry_limit [1:8];
         logic [3:0] A_fwd_hold    [8];
         logic [3:0] A_bwd_hold    [8];
+        logic [3:0] A_fwd_mid     [8];
+        logic [3:0] A_bwd_mid     [8];
+
+        always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_mid[l] <= '0;
+                    A_bwd_mid[l] <= '0;
+                end
+            end else if (S_stage_load[6]) begin
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_mid[l] <= A_fwd_mid_next[l];
+                    A_bwd_mid[l] <= A_bwd_mid_next[l];
+                end
+            end
+        end
 
         always_ff @(posedge S_param_clk or negedge I_rst_n) begin
             if (!I_rst_n) begin

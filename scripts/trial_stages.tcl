@@ -7,7 +7,7 @@ proc stage_of {name} {
         3 {U_unit_column_msg_block\.(A_clamp|S_label)\[}
         4 {U_unit_column_msg_block\.A_(fwd|bwd)_near\[}
         5 {U_unit_column_msg_block\.A_(fwd|bwd)_two\[}
-        6 {U_unit_column_msg_block\.A_(fwd|bwd)_mid\[}
+        6 {U_unit_column_msg_block\.(G_finish_\w+\.)?A_(fwd_mid|bwd_mid|pass_min|fwd_low|bwd_high)\[}
         7 {(O_left_msg|O_right_msg|S_local_msg)\[}
     }
     foreach {stage pattern} $stages {
