@@ -294,18 +294,20 @@ module column_msg_block #(
         end
     end
 
-    // STAGE 3: LAST MINIMUM LEVEL AND CLAMP
+    // STAGE 3: LAST MINIMUM LEVEL
     // Every label is compared with, and subtracted from, all four candidates for the minimum
-    // while the last level picks one of them, so the clamp waits only for the pick. A clamped
+    // while the last level picks one of them. The stage keeps the picked difference and whether
+    // the label lies above the minimum plus trunc, and stage 4 applies the clamp. A clamped
     // value is at most trunc, so only the low four bits of each difference are needed.
     logic [3:0]      S_final_pick;
     logic [3:0]      S_label_next;
     logic [3:0]      A_above_trunc [16];
     logic [3:0][3:0] A_difference  [16];
+    logic [3:0]      A_offset_next [16];
+    logic [15:0]     S_clip_next;
     logic [3:0]      A_offset      [16];
-    logic [3:0]      A_clamp_next  [16];
-    logic [3:0]  A_clamp       [16];
-    logic [3:0]  S_label;
+    logic [15:0]     S_clip;                   // the label clamps to trunc
+    logic [3:0]      S_label;
 
     always_comb begin
         S_final_pick = first_minimum(S_group_min);
@@ -314,26 +316,28 @@ module column_msg_block #(
             S_label_next = S_label_next | ({2'(g), S_group_index[g]} & {4{S_final_pick[g]}});
         end
         for (int k = 0; k < 16; k++) begin
-            A_offset[k] = '0;
+            A_offset_next[k] = '0;
             for (int g = 0; g < 4; g++) begin
                 A_above_trunc[k][g] = A_sum_held[k] > S_group_trunc[g];
                 A_difference[k][g]  = A_sum_held[k][3:0] - S_group_min[g][3:0];
-                A_offset[k]         = A_offset[k] | (A_difference[k][g] & {4{S_final_pick[g]}});
+                A_offset_next[k]    = A_offset_next[k] | (A_difference[k][g] & {4{S_final_pick[g]}});
             end
-            A_clamp_next[k] = |(A_above_trunc[k] & S_final_pick) ? I_trunc : A_offset[k];
+            S_clip_next[k] = |(A_above_trunc[k] & S_final_pick);
         end
     end
 
     always_ff @(posedge S_minimum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int k = 0; k < 16; k++) begin
-                A_clamp[k] <= '0;
+                A_offset[k] <= '0;
             end
+            S_clip  <= '0;
             S_label <= '0;
         end else if (S_stage_load[3]) begin
             for (int k = 0; k < 16; k++) begin
-                A_clamp[k] <= A_clamp_next[k];
+                A_offset[k] <= A_offset_next[k];
             end
+            S_clip  <= S_clip_next;
             S_label <= S_label_next;
         end
     end
@@ -342,13 +346,20 @@ module column_msg_block #(
     assign O_wta_row   = A_stage_row[3];
     assign O_wta_label = S_label;
 
-    // STAGE 4: PREFIX DISTANCE 1
+    // STAGE 4: CLAMP AND PREFIX DISTANCE 1
+    logic [3:0] A_clamp         [16];
     logic [3:0] A_fwd_start     [C_LANES];
     logic [3:0] A_bwd_start     [C_LANES];
     logic [3:0] A_fwd_near_next [C_LANES];
     logic [3:0] A_bwd_near_next [C_LANES];
     logic [3:0] A_fwd_near      [C_LANES];
     logic [3:0] A_bwd_near      [C_LANES];
+
+    always_comb begin
+        for (int k = 0; k < 16; k++) begin
+            A_clamp[k] = S_clip[k] ? I_trunc : A_offset[k];
+        end
+    end
 
     // With 8 lanes, pass 0 runs the forward pass over labels 0-7 and the backward pass over
     // labels 8-15; pass 1 runs the other two halves.

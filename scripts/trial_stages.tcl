@@ -4,7 +4,7 @@ proc stage_of {name} {
     set stages {
         1 {U_unit_column_msg_block\.A_sum\[}
         2 {U_unit_column_msg_block\.(A_sum_held|S_group_min|S_group_trunc|S_group_index)\[}
-        3 {U_unit_column_msg_block\.(A_clamp|S_label)\[}
+        3 {U_unit_column_msg_block\.(A_offset|S_clip|S_label)\[}
         4 {U_unit_column_msg_block\.A_(fwd|bwd)_near\[}
         5 {U_unit_column_msg_block\.A_(fwd|bwd)_two\[}
         6 {U_unit_column_msg_block\.(G_finish_\w+\.)?A_(fwd_mid|bwd_mid|pass_min|fwd_low|bwd_high)\[}
