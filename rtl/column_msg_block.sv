@@ -44,6 +44,15 @@ module column_msg_block #(
         return ((V_value <= V_limit) && (V_sum < V_keep)) ? V_sum : V_keep;
     endfunction
 
+    // The same step with the carry of a 5-bit sum in place of the limit test. It is slower by
+    // the carry, and is used where a stage has the time, because it needs no limit register.
+    function automatic logic [3:0] relax_carry(input logic [3:0] V_keep, input logic [3:0] V_value,
+                                               input logic [3:0] V_step);
+        logic [4:0] V_sum;
+        V_sum = {1'b0, V_value} + {1'b0, V_step};
+        return (!V_sum[4] && (V_sum[3:0] < V_keep)) ? V_sum[3:0] : V_keep;
+    endfunction
+
     // Boundary extension of the 8-lane second pass and the minimum of both passes in one step,
     // min(first, second, value + step), with the three compares side by side.
     function automatic logic [3:0] relax_pair(input logic [3:0] V_first, input logic [3:0] V_second,
@@ -465,11 +474,10 @@ module column_msg_block #(
         // one relaxation step. Each group of four labels has its own copy of the step.
         logic       S_far_over;
         logic [3:0] S_far_step;
-        logic [3:0] A_group_step  [4];
-        logic [3:0] A_group_limit [4];
-        logic [3:0] A_pass_min    [16];
-        logic [3:0] A_fwd_low     [8];         // forward values of labels 0-7
-        logic [3:0] A_bwd_high    [8];         // backward values of labels 8-15
+        logic [3:0] A_group_step [4];
+        logic [3:0] A_pass_min   [16];
+        logic [3:0] A_fwd_low    [8];          // forward values of labels 0-7
+        logic [3:0] A_bwd_high   [8];          // backward values of labels 8-15
 
         assign S_far_over = (8'(I_slope) << 3) > 8'd15;
         assign S_far_step = S_far_over ? 4'd15 : 4'(I_slope << 3);
@@ -477,13 +485,11 @@ module column_msg_block #(
         always_ff @(posedge S_param_clk or negedge I_rst_n) begin
             if (!I_rst_n) begin
                 for (int g = 0; g < 4; g++) begin
-                    A_group_step[g]  <= '0;
-                    A_group_limit[g] <= 4'd15;
+                    A_group_step[g] <= '0;
                 end
             end else if (I_param_new) begin
                 for (int g = 0; g < 4; g++) begin
-                    A_group_step[g]  <= S_far_step;
-                    A_group_limit[g] <= 4'd15 - S_far_step;
+                    A_group_step[g] <= S_far_step;
                 end
             end
         end
@@ -510,8 +516,8 @@ module column_msg_block #(
 
         always_comb begin
             for (int l = 0; l < 8; l++) begin
-                O_msg_data[4*l +: 4]    = relax(A_pass_min[l], A_bwd_high[l], A_group_step[l/4], A_group_limit[l/4]);
-                O_msg_data[4*l+32 +: 4] = relax(A_pass_min[l+8], A_fwd_low[l], A_group_step[2+l/4], A_group_limit[2+l/4]);
+                O_msg_data[4*l +: 4]    = relax_carry(A_pass_min[l], A_bwd_high[l], A_group_step[l/4]);
+                O_msg_data[4*l+32 +: 4] = relax_carry(A_pass_min[l+8], A_fwd_low[l], A_group_step[2+l/4]);
             end
         end
     end else begin : G_finish_half
