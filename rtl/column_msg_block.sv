@@ -229,17 +229,9 @@ module column_msg_block #(
 
     // STAGE 1: SUM
     // The phase sequencer masks the target's own message in the read select, so its word reads
-    // as zero here.
-    logic [4:0] A_outer_sum [16];
-    logic [4:0] A_inner_sum [16];
-    logic [6:0] A_sum       [16];
-
-    always_comb begin
-        for (int k = 0; k < 16; k++) begin
-            A_outer_sum[k] = {1'b0, I_cost_word[4*k +: 4]} + {1'b0, I_right_word[4*k +: 4]};
-            A_inner_sum[k] = {1'b0, I_above_word[4*k +: 4]} + {1'b0, I_below_word[4*k +: 4]};
-        end
-    end
+    // as zero here. The five terms are added in one expression, so that synthesis builds a
+    // single carry-save tree with one carry chain at its end.
+    logic [6:0] A_sum [16];
 
     always_ff @(posedge S_sum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -248,7 +240,8 @@ module column_msg_block #(
             end
         end else if (S_stage_load[1]) begin
             for (int k = 0; k < 16; k++) begin
-                A_sum[k] <= (7'(A_outer_sum[k]) + 7'(A_inner_sum[k])) + 7'(I_left_word[4*k +: 4]);
+                A_sum[k] <= 7'(I_cost_word[4*k +: 4]) + 7'(I_above_word[4*k +: 4]) + 7'(I_below_word[4*k +: 4])
+                          + 7'(I_left_word[4*k +: 4]) + 7'(I_right_word[4*k +: 4]);
             end
         end
     end
