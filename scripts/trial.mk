@@ -171,3 +171,17 @@ trial-power: trial-top
 	    POWER_LIBS_castlegar_bpe_top="$(TYP_LIB) $(TRIAL_SRAM_LIB) $(TRIAL_ABSTRACT)/column_module_typ.lib" \
 	    POWER_SDC_column_module=$(TRIAL_SDC)/column_module.func.sdc \
 	    POWER_SDC_castlegar_bpe_top=$(TRIAL_SDC)/castlegar_bpe_top.func.sdc
+
+# MESSAGE STAGES AFTER ROUTING
+# Worst setup slack of each message stage of the routed partition at ss in
+# func, with the built tree and the extracted wires of the slow corner.
+ROUTED_COLUMN := $(BUILD)/column_module
+
+.PHONY: column-stages
+
+column-stages: $(ROUTED_COLUMN)/final.done scripts/routed_stages.tcl scripts/trial_stages.tcl
+	STAGE_DB=$(ROUTED_COLUMN)/orfs/results/sky130hd/column_module/base/6_final.odb \
+	    STAGE_SPEF=$(ROUTED_COLUMN)/final/column_module.slow.spef STAGE_SDC=constraints/column_module.func.sdc \
+	    STAGE_SLACK_LIMIT=$(TRIAL_PERIOD_NS) $(PNR_RUN) scripts/routed_stages.tcl \
+	    > $(ROUTED_COLUMN)/stages.final.log 2>&1 || { tail -5 $(ROUTED_COLUMN)/stages.final.log; exit 1; }
+	@grep -E '^(STAGE|FAIL|PASS)' $(ROUTED_COLUMN)/stages.final.log
