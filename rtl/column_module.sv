@@ -43,7 +43,7 @@ module column_module #(
 );
 
     localparam int C_TURNAROUND    = (C_LANES == 16) ? 9 : 10;
-    localparam int C_SELECT_GROUPS = 2;        // lanes 0-7 and 8-15 of every register file
+    localparam int C_SELECT_GROUPS = 4;        // four labels each, in every register file
 
     localparam logic [1:0] C_target_up    = 2'd0;
     localparam logic [1:0] C_target_down  = 2'd1;
