@@ -277,9 +277,12 @@ Message pipeline
 ~~~~~~~~~~~~~~~~
 
 The message unit has seven stages from the register-file read to the output
-register at the port. The read controls and a one-hot row select (four
-copies) come from registers in the phase sequencer, so the read mux starts at
-a flop. The decision of a WTA read is taken from the stage 3 register.
+register at the port. The read controls come from registers in the phase
+sequencer, so the read mux starts at a flop. Each register file has its own
+one-hot row select, in four copies of four labels each. In a message read the
+sequencer clears the select of the target's own message, and it always clears
+the select of the inactive cost bank, so those words read as zero and the sum
+needs no mask. The decision of a WTA read is taken from the stage 3 register.
 A stage register loads only when the stage before it holds a read, and three
 clock gates (sum, minimum, prefix) stop the stages while they are empty
 (:doc:`clocking`). Between reads the read slot and row hold their last
@@ -290,63 +293,73 @@ values, so the read muxes do not toggle.
 
    * - stage
      - logic
-     - slack at 16 lanes (ns)
-     - slack at 8 lanes (ns)
+     - slack at placement (ns), a9
+     - slack after routing (ns), a9
    * - 1
-     - read mux, mask of the target's own message, sum of the four terms
-     - 2.24
-     - 2.21
+     - read mux, sum of the five words in one carry-save tree
+     - 1.477
+     - 0.695
    * - 2
      - first level of the minimum (four groups of four, six compares each),
        every label plus ``trunc``
-     - 3.93
-     - 3.43
+     - 2.313
+     - 1.681
    * - 3
-     - last level of the minimum and the clamp, each label compared with and
-       subtracted from all four group minima while the level picks one
-     - 2.00
-     - 3.03
+     - last level of the minimum, each label compared with and subtracted
+       from all four group minima while the level picks one; the picked
+       difference and a flag for a label above the minimum plus ``trunc``
+       are kept
+     - 2.108
+     - 1.824
    * - 4
-     - prefix distance 1 (at 8 lanes after the pass select)
-     - 4.21
-     - 2.98
+     - the clamp (the flag selects ``trunc``), prefix distance 1 (at 8
+       lanes after the pass select)
+     - 1.918
+     - 1.098
    * - 5
      - prefix distance 2
-     - 4.37
-     - 4.48
+     - 3.074
+     - 2.577
    * - 6
-     - prefix distance 4
-     - 4.51
-     - 4.73
+     - prefix distance 4, and at 16 lanes the minimum of both passes of
+       every label
+     - 1.015
+     - 0.548
    * - 7
-     - prefix distance 8 and the minimum of both passes in one three-way
-       step (at 8 lanes the boundary extension), into the port register
-     - 2.88
-     - 3.10
+     - prefix distance 8 as one step into the port register (at 8 lanes the
+       boundary extension and the minimum of both passes in one three-way
+       step)
+     - 2.153
+     - 1.960
+
+Each figure is the worst setup slack of the stage at ss_100C_1v60 in
+``func`` with ``core_clk`` at 10.416 ns, 16 lanes, the scan flops, the clock
+gates' enable checks, the 5% derates and 0.313 ns of uncertainty. The
+placement figures come from ``make trial`` with ideal clocks and the
+placer's wire estimate, the routed ones from ``make column-stages`` on the
+layout of ``make column-final``, with the built tree and extracted wires.
+Run a9 is kept in the run record *a1 to a9: message stages rebalanced at
+96 MHz*. Every stage keeps positive slack at placement, so the unit stays at
+seven stages and T at 9 (:doc:`design_review`, SPD-3). The 8-lane unit was
+not synthesized or timed at 10.416 ns.
 
 A saturating prefix step ``min(keep, min(value + step, 15))`` is built as a
 4-bit add beside a compare of value against ``15 - step``. The steps
-``slope * 2^j`` and their limits are registered once per tile, with one copy
-for each pass.
+``slope * 2^j`` of distances 1, 2 and 4 and their limits are registered once
+per tile, with one copy for each pass. At 16 lanes stage 6 takes the minimum
+of both passes after the distance-4 step of each. Stage 7 tests the carry of a 5-bit sum in place of the limit, which is
+slower but needs no limit register, and its step ``slope * 8`` has one copy
+for each group of four labels.
 
-The slacks are from synthesis at ss_100C_1v60 with the functional
-constraints, the 5% derate and 0.2 ns more setup uncertainty for the scan
-flops that the layout puts in. The target is 10% of the period (1.19 ns) for
-every stage. We could not reach it with six stages. At the slow corner a
-prefix step takes about 5 ns and a four-way minimum level about 5 ns, so the
-sum, the two minimum levels, the clamp and the four prefix steps do not fit
-six cycles of about 9.7 ns usable. The seventh stage makes T 9, so a phase
-takes 25 cycles and a tile 413 at the column ports, 16 cycles more than with
-six stages and well within the limits of 13 and 500.
+Seven stages are needed because at the slow corner a prefix step takes about
+5 ns and a four-way minimum level about 5 ns, so the sum, the two minimum
+levels, the clamp and the four prefix steps do not fit six cycles. The
+seventh stage makes T 9, so a phase takes 25 cycles and a tile 413 at the
+column ports, 16 cycles more than with six stages and well within the limits
+of 13 and 500.
 
-The slacks in the table predate the stage gates. The load condition that
-every gated stage register keeps put a select in front of its flop, which
-took 0.3 to 0.6 ns from stages 1, 3, 4 and 6 in a static timing run at ss on
-the netlists of ``make column-synth`` before and after.
-
-At 16 lanes ``make column-synth`` gives 13,157 cells, 4,508 flops and
-164,400 um2 of cells before scan insertion, against 12,027 cells and
-156,200 um2 before the stage gates.
+At 16 lanes ``make column-synth`` gives 13,458 cells, 4,680 flops and
+167,900 um2 of cells before scan insertion (a9).
 
 Reset and storage
 ~~~~~~~~~~~~~~~~~
