@@ -230,6 +230,33 @@ partition (``--only slack,electrical``). Sign-off reads setup +0.532 ns
 (worst from ``I_scan_in[0]``, stage 6 at +0.677 ns) and hold +0.125 ns,
 8 ps under the flow's setup figure.
 
+With a9's partition the top was routed as well (``make top-final``), and
+flat timing and the clock tree were read across both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - a9, routed
+     - figure
+   * - top, setup at ss / hold at ff (ns)
+     - +0.549 / +0.130
+   * - flat ``func``, setup at ss (ns)
+     - +0.548
+   * - flat ``func``, hold at ss / ff (ns)
+     - +0.424 / +0.135
+   * - flat ``shift``, setup at ss (ns)
+     - +1.204
+   * - ``core_clk`` insertion at ss, min / max / late (ns)
+     - 4.175 / 4.516 / 4.742
+   * - ``core_clk`` skew at ss (ns)
+     - 0.341
+
+The global routers' last congestion lines, total for the top and the
+partition::
+
+    Total          2051719        423498           20.64%             1 /  0 /  6
+    Total           241005        120044           49.81%             2 /  3 / 38
+
 Eighth stage
 ------------
 
@@ -276,17 +303,18 @@ Open
 * Synthesis's own estimate has stage 6 at -0.352 ns (a9), where placement
   gives +1.015 ns and routing +0.548 ns. Synthesis maps the pass minimum as a
   chain of majority cells behind the distance-4 step.
-* The top level was placed in every trial but not routed, and flat timing
-  was not run. At placement the top's worst path moved between -0.537 and
-  -1.636 ns over a3 to a9 (reset tree, scan ports, pixel input, performance
-  counters) with its sources unchanged. We take the partition's views,
-  which change with each netlist, to be the cause, but did not trace it.
+* At placement the top's worst path moved between -0.537 and -1.636 ns
+  over a3 to a9 (reset tree, scan ports, pixel input, performance counters)
+  with its sources unchanged. We take the partition's views, which change
+  with each netlist, to be the cause, but did not trace it. The top was
+  routed only in a9, where it closes.
 * Hold was read at ff after routing only. The shift mode was timed by the
   flow (a9: setup +1.723 ns, hold +0.125 ns at ff) but not at placement
   stage by stage.
 * The 8-lane unit was checked only by the random comparison. It was not
   synthesized, placed or timed.
-* Sign-off ran only its ``slack`` and ``electrical`` checks.
+* Sign-off ran only its ``slack`` and ``electrical`` checks, on the
+  partition alone. The top's sign-off was not run.
 
 Commands
 --------
@@ -301,6 +329,9 @@ Commands
     make bench-other-period
     make column-equiv FLOW_THREADS=3
     signoff run signoff/column_module.toml --only slack,electrical --out build/signoff/a9_slack -j 3
+    make top-final FLOW_THREADS=3
+    make flat-timing FLOW_THREADS=3
+    make clock-tree FLOW_THREADS=3
 
-The trial took 50 to 70 s and the routed partition 42 to 72 s, with other
-jobs on the machine.
+The trial took 50 to 70 s, the routed partition 42 to 72 s and the routed
+top 99 s, with other jobs on the machine.
