@@ -32,12 +32,7 @@ module column_msg_block #(
     output logic [3:0]  O_wta_label
 );
 
-    localparam logic [1:0] C_target_up    = 2'd0;
-    localparam logic [1:0] C_target_down  = 2'd1;
-    localparam logic [1:0] C_target_left  = 2'd2;
-    localparam logic [1:0] C_target_right = 2'd3;
-
-    localparam int C_LEVELS = (C_LANES == 16) ? 4 : 3;
+    localparam int C_LEVELS = 3;               // prefix distances 1, 2 and 4
 
     // One relaxation step, min(keep, value + step) with the sum saturated at 15. The sum
     // saturates exactly when value is above the tile constant 15 - step, and then keep wins, so
@@ -49,8 +44,17 @@ module column_msg_block #(
         return ((V_value <= V_limit) && (V_sum < V_keep)) ? V_sum : V_keep;
     endfunction
 
-    // Last prefix level and the minimum of both passes in one step, min(first, second,
-    // value + step), with the three compares side by side.
+    // The same step with the carry of a 5-bit sum in place of the limit test. It is slower by
+    // the carry, and is used where a stage has the time, because it needs no limit register.
+    function automatic logic [3:0] relax_carry(input logic [3:0] V_keep, input logic [3:0] V_value,
+                                               input logic [3:0] V_step);
+        logic [4:0] V_sum;
+        V_sum = {1'b0, V_value} + {1'b0, V_step};
+        return (!V_sum[4] && (V_sum[3:0] < V_keep)) ? V_sum[3:0] : V_keep;
+    endfunction
+
+    // Boundary extension of the 8-lane second pass and the minimum of both passes in one step,
+    // min(first, second, value + step), with the three compares side by side.
     function automatic logic [3:0] relax_pair(input logic [3:0] V_first, input logic [3:0] V_second,
                                               input logic [3:0] V_value, input logic [3:0] V_step,
                                               input logic [3:0] V_limit);
@@ -223,26 +227,11 @@ module column_msg_block #(
         end
     end
 
-    // STAGE 1: MASK AND SUM
-    logic       S_mask_above;
-    logic       S_mask_below;
-    logic       S_mask_left;
-    logic       S_mask_right;
-    logic [4:0] A_outer_sum [16];
-    logic [4:0] A_inner_sum [16];
-    logic [6:0] A_sum       [16];
-
-    assign S_mask_above = !I_read_wta && (I_read_target == C_target_up);
-    assign S_mask_below = !I_read_wta && (I_read_target == C_target_down);
-    assign S_mask_left  = !I_read_wta && (I_read_target == C_target_left);
-    assign S_mask_right = !I_read_wta && (I_read_target == C_target_right);
-
-    always_comb begin
-        for (int k = 0; k < 16; k++) begin
-            A_outer_sum[k] = {1'b0, I_cost_word[4*k +: 4]} + {1'b0, I_right_word[4*k +: 4] & {4{!S_mask_right}}};
-            A_inner_sum[k] = {1'b0, I_above_word[4*k +: 4] & {4{!S_mask_above}}} + {1'b0, I_below_word[4*k +: 4] & {4{!S_mask_below}}};
-        end
-    end
+    // STAGE 1: SUM
+    // The phase sequencer masks the target's own message in the read select, so its word reads
+    // as zero here. The five terms are added in one expression, so that synthesis builds a
+    // single carry-save tree with one carry chain at its end.
+    logic [6:0] A_sum [16];
 
     always_ff @(posedge S_sum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
@@ -251,7 +240,8 @@ module column_msg_block #(
             end
         end else if (S_stage_load[1]) begin
             for (int k = 0; k < 16; k++) begin
-                A_sum[k] <= (7'(A_outer_sum[k]) + 7'(A_inner_sum[k])) + 7'(I_left_word[4*k +: 4] & {4{!S_mask_left}});
+                A_sum[k] <= 7'(I_cost_word[4*k +: 4]) + 7'(I_above_word[4*k +: 4]) + 7'(I_below_word[4*k +: 4])
+                          + 7'(I_left_word[4*k +: 4]) + 7'(I_right_word[4*k +: 4]);
             end
         end
     end
@@ -306,18 +296,20 @@ module column_msg_block #(
         end
     end
 
-    // STAGE 3: LAST MINIMUM LEVEL AND CLAMP
+    // STAGE 3: LAST MINIMUM LEVEL
     // Every label is compared with, and subtracted from, all four candidates for the minimum
-    // while the last level picks one of them, so the clamp waits only for the pick. A clamped
+    // while the last level picks one of them. The stage keeps the picked difference and whether
+    // the label lies above the minimum plus trunc, and stage 4 applies the clamp. A clamped
     // value is at most trunc, so only the low four bits of each difference are needed.
     logic [3:0]      S_final_pick;
     logic [3:0]      S_label_next;
     logic [3:0]      A_above_trunc [16];
     logic [3:0][3:0] A_difference  [16];
+    logic [3:0]      A_offset_next [16];
+    logic [15:0]     S_clip_next;
     logic [3:0]      A_offset      [16];
-    logic [3:0]      A_clamp_next  [16];
-    logic [3:0]  A_clamp       [16];
-    logic [3:0]  S_label;
+    logic [15:0]     S_clip;                   // the label clamps to trunc
+    logic [3:0]      S_label;
 
     always_comb begin
         S_final_pick = first_minimum(S_group_min);
@@ -326,26 +318,28 @@ module column_msg_block #(
             S_label_next = S_label_next | ({2'(g), S_group_index[g]} & {4{S_final_pick[g]}});
         end
         for (int k = 0; k < 16; k++) begin
-            A_offset[k] = '0;
+            A_offset_next[k] = '0;
             for (int g = 0; g < 4; g++) begin
                 A_above_trunc[k][g] = A_sum_held[k] > S_group_trunc[g];
                 A_difference[k][g]  = A_sum_held[k][3:0] - S_group_min[g][3:0];
-                A_offset[k]         = A_offset[k] | (A_difference[k][g] & {4{S_final_pick[g]}});
+                A_offset_next[k]    = A_offset_next[k] | (A_difference[k][g] & {4{S_final_pick[g]}});
             end
-            A_clamp_next[k] = |(A_above_trunc[k] & S_final_pick) ? I_trunc : A_offset[k];
+            S_clip_next[k] = |(A_above_trunc[k] & S_final_pick);
         end
     end
 
     always_ff @(posedge S_minimum_clk or negedge I_rst_n) begin
         if (!I_rst_n) begin
             for (int k = 0; k < 16; k++) begin
-                A_clamp[k] <= '0;
+                A_offset[k] <= '0;
             end
+            S_clip  <= '0;
             S_label <= '0;
         end else if (S_stage_load[3]) begin
             for (int k = 0; k < 16; k++) begin
-                A_clamp[k] <= A_clamp_next[k];
+                A_offset[k] <= A_offset_next[k];
             end
+            S_clip  <= S_clip_next;
             S_label <= S_label_next;
         end
     end
@@ -354,13 +348,20 @@ module column_msg_block #(
     assign O_wta_row   = A_stage_row[3];
     assign O_wta_label = S_label;
 
-    // STAGE 4: PREFIX DISTANCE 1
+    // STAGE 4: CLAMP AND PREFIX DISTANCE 1
+    logic [3:0] A_clamp         [16];
     logic [3:0] A_fwd_start     [C_LANES];
     logic [3:0] A_bwd_start     [C_LANES];
     logic [3:0] A_fwd_near_next [C_LANES];
     logic [3:0] A_bwd_near_next [C_LANES];
     logic [3:0] A_fwd_near      [C_LANES];
     logic [3:0] A_bwd_near      [C_LANES];
+
+    always_comb begin
+        for (int k = 0; k < 16; k++) begin
+            A_clamp[k] = S_clip[k] ? I_trunc : A_offset[k];
+        end
+    end
 
     // With 8 lanes, pass 0 runs the forward pass over labels 0-7 and the backward pass over
     // labels 8-15; pass 1 runs the other two halves.
@@ -436,43 +437,80 @@ module column_msg_block #(
     end
 
     // STAGE 6: PREFIX DISTANCE 4
-    logic [3:0] A_fwd_mid [C_LANES];
-    logic [3:0] A_bwd_mid [C_LANES];
+    logic [3:0] A_fwd_mid_next [C_LANES];
+    logic [3:0] A_bwd_mid_next [C_LANES];
 
-    always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
-        if (!I_rst_n) begin
-            for (int l = 0; l < C_LANES; l++) begin
-                A_fwd_mid[l] <= '0;
-                A_bwd_mid[l] <= '0;
+    always_comb begin
+        for (int l = 0; l < C_LANES; l++) begin
+            if (l >= 4) begin
+                A_fwd_mid_next[l] = relax(A_fwd_two[l], A_fwd_two[l-4], A_fwd_step[2], A_fwd_limit[2]);
+            end else begin
+                A_fwd_mid_next[l] = A_fwd_two[l];
             end
-        end else if (S_stage_load[6]) begin
-            for (int l = 0; l < C_LANES; l++) begin
-                if (l >= 4) begin
-                    A_fwd_mid[l] <= relax(A_fwd_two[l], A_fwd_two[l-4], A_fwd_step[2], A_fwd_limit[2]);
-                end else begin
-                    A_fwd_mid[l] <= A_fwd_two[l];
-                end
-                if (l + 4 < C_LANES) begin
-                    A_bwd_mid[l] <= relax(A_bwd_two[l], A_bwd_two[l+4], A_bwd_step[2], A_bwd_limit[2]);
-                end else begin
-                    A_bwd_mid[l] <= A_bwd_two[l];
-                end
+            if (l + 4 < C_LANES) begin
+                A_bwd_mid_next[l] = relax(A_bwd_two[l], A_bwd_two[l+4], A_bwd_step[2], A_bwd_limit[2]);
+            end else begin
+                A_bwd_mid_next[l] = A_bwd_two[l];
             end
         end
     end
 
-    // STAGE 7: LAST PREFIX LEVEL AND BOTH PASSES
+    // STAGE 7: LAST PREFIX LEVEL
     assign O_msg_valid  = S_stage_valid[6] && !S_stage_wta[6] && (C_LANES == 16 || S_stage_pass[6]);
     assign O_msg_target = A_stage_target[6];
     assign O_msg_row    = A_stage_row[6];
 
     if (C_LANES == 16) begin : G_finish_full
         // Labels 8-15 take the forward term from eight labels down, labels 0-7 the backward term
-        // from eight labels up; the other pass already covers its whole range there.
+        // from eight labels up; the other pass already covers its whole range there. Stage 6
+        // keeps the minimum of both passes of every label and the eight far terms, so stage 7 is
+        // one relaxation step. Each group of four labels has its own copy of the step.
+        logic       S_far_over;
+        logic [3:0] S_far_step;
+        logic [3:0] A_group_step [4];
+        logic [3:0] A_pass_min   [16];
+        logic [3:0] A_fwd_low    [8];          // forward values of labels 0-7
+        logic [3:0] A_bwd_high   [8];          // backward values of labels 8-15
+
+        assign S_far_over = (8'(I_slope) << 3) > 8'd15;
+        assign S_far_step = S_far_over ? 4'd15 : 4'(I_slope << 3);
+
+        always_ff @(posedge S_param_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int g = 0; g < 4; g++) begin
+                    A_group_step[g] <= '0;
+                end
+            end else if (I_param_new) begin
+                for (int g = 0; g < 4; g++) begin
+                    A_group_step[g] <= S_far_step;
+                end
+            end
+        end
+
+        always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int l = 0; l < 16; l++) begin
+                    A_pass_min[l] <= '0;
+                end
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_low[l]  <= '0;
+                    A_bwd_high[l] <= '0;
+                end
+            end else if (S_stage_load[6]) begin
+                for (int l = 0; l < 16; l++) begin
+                    A_pass_min[l] <= (A_bwd_mid_next[l] < A_fwd_mid_next[l]) ? A_bwd_mid_next[l] : A_fwd_mid_next[l];
+                end
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_low[l]  <= A_fwd_mid_next[l];
+                    A_bwd_high[l] <= A_bwd_mid_next[l+8];
+                end
+            end
+        end
+
         always_comb begin
             for (int l = 0; l < 8; l++) begin
-                O_msg_data[4*l +: 4]    = relax_pair(A_fwd_mid[l], A_bwd_mid[l], A_bwd_mid[l+8], A_bwd_step[3], A_bwd_limit[3]);
-                O_msg_data[4*l+32 +: 4] = relax_pair(A_fwd_mid[l+8], A_bwd_mid[l+8], A_fwd_mid[l], A_fwd_step[3], A_fwd_limit[3]);
+                O_msg_data[4*l +: 4]    = relax_carry(A_pass_min[l], A_bwd_high[l], A_group_step[l/4]);
+                O_msg_data[4*l+32 +: 4] = relax_carry(A_pass_min[l+8], A_fwd_low[l], A_group_step[2+l/4]);
             end
         end
     end else begin : G_finish_half
@@ -483,6 +521,22 @@ module column_msg_block #(
         logic [3:0] A_carry_limit [1:8];
         logic [3:0] A_fwd_hold    [8];
         logic [3:0] A_bwd_hold    [8];
+        logic [3:0] A_fwd_mid     [8];
+        logic [3:0] A_bwd_mid     [8];
+
+        always_ff @(posedge S_prefix_clk or negedge I_rst_n) begin
+            if (!I_rst_n) begin
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_mid[l] <= '0;
+                    A_bwd_mid[l] <= '0;
+                end
+            end else if (S_stage_load[6]) begin
+                for (int l = 0; l < 8; l++) begin
+                    A_fwd_mid[l] <= A_fwd_mid_next[l];
+                    A_bwd_mid[l] <= A_bwd_mid_next[l];
+                end
+            end
+        end
 
         always_ff @(posedge S_param_clk or negedge I_rst_n) begin
             if (!I_rst_n) begin
