@@ -19,7 +19,7 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlr* sky130_fd_s
 
 # FLOORPLAN
 # Outline and its derivation: the floorplan notes, partition section.
-export COLUMN_WIDTH ?= 800.40
+export COLUMN_WIDTH ?= 815.12
 export COLUMN_HEIGHT ?= 541.28
 export DIE_AREA = 0 0 $(COLUMN_WIDTH) $(COLUMN_HEIGHT)
 export CORE_AREA = 5.52 5.44 $(shell echo "$(COLUMN_WIDTH) - 5.52" | bc) $(shell echo "$(COLUMN_HEIGHT) - 5.44" | bc)
