@@ -3,8 +3,9 @@ Castlegar-BPE specification
 
 Castlegar-BPE labels every pixel of a rectified 320 x 240 stereo pair with one
 of 16 disparities by min-sum belief propagation on the 4-connected grid. It
-runs at 84 MHz in sky130hd. The frame is processed in raster-ordered tiles of
-4 columns by 8 rows, with 8 checkerboard iterations per tile. The design has
+runs at 96 MHz (``core_clk`` 10.416 ns) in sky130hd, and releases 1.0 to 1.4
+ran at 84 MHz. The frame is processed in raster-ordered tiles of 4 columns
+by 8 rows, with 8 checkerboard iterations per tile. The design has
 two levels: one hardened partition, ``column_module``, placed four times, and
 the top level, ``castlegar_bpe_top``.
 
@@ -178,6 +179,25 @@ neighbour column's register file. A phase lasts
 sees the last write of this one. The tile takes 16 phases plus the WTA, the
 hand-over and the control latency. The limit is 500 cycles for a tile and 13
 cycles for T.
+
+Both limits count cycles, so they stay as they were when the clock moved
+from 84 to 96 MHz. At 10.416 ns a tile of 500 cycles takes 5,208 ns, and a
+frame of 2,400 such tiles 12.50 ms, or 80 frames per second.
+
+The testbench's ``workload`` run (160 tiles) must take at most 786,000 ns,
+its cycle count times the core period. We derive the bound as follows:
+
+* Release 1.4 took 71,340 cycles at 11.904 ns, 849.2 us. The bound asks
+  for at least 8% more throughput (849.2 / 786.0 = 1.080).
+* The new clock gives 14.3% more clock rate and 12.5% less period
+  (96 / 84 = 1.143, 10.416 / 11.904 = 0.875).
+* At 10.416 ns the bound is 75,460 cycles (786,000 / 10.416). An added
+  message stage costs 16 cycles a tile, 2,560 cycles over the workload
+  (3.6%). The bound leaves room for one such stage and about 1,560 cycles
+  more, but not for a second.
+
+Run b8 (``runs/b_top_logic.rst``) took 71,340 cycles at 10.416 ns, which is
+743,077 ns, with 425 cycles for the longest tile and a turnaround of 9.
 
 Partition behaviour
 -------------------
@@ -704,21 +724,26 @@ until the clear of enable by a core reset has been released in the
 Clock ratio
 -----------
 
-``apb_clk`` runs at 40 ns, and ``core_clk`` at 11.904 ns in release 1.4 and
-at 10.416 ns (96 MHz) from release 1.5 on, so an APB cycle holds 3.36 or
-3.84 core cycles. A bound that counts edges of one clock for an event on
-the other depends on that ratio. The testbench must pass every run at both
-periods, so it takes ``core_clk`` from ``+period_ns`` and ``apb_clk`` from
-its own 40 ns and derives each such bound from the two. The counts below come from ``model/crossing_times.py``
-(run with both periods, every phase of the clocks) and the formulas
-reproduce them, with T_a and T_c the APB and core periods.
+``apb_clk`` runs at 40 ns and ``core_clk`` at 10.416 ns, so an APB cycle
+holds 3.84 core cycles (40 / 10.416). A part that passes at 96 MHz also
+serves an 84 MHz socket, where ``core_clk`` runs at 11.904 ns and an APB
+cycle holds 3.36 core cycles. The testbench must pass every run at both
+periods. ``make bench`` runs it at 10.416 ns and ``make
+bench-other-period`` at 11.904 ns.
+
+A bound that counts edges of one clock for an event on the other depends on
+the ratio. The testbench takes ``core_clk`` from ``+period_ns`` and
+``apb_clk`` from its own 40 ns and derives each such bound from the two.
+The counts below come from ``model/crossing_times.py`` (run with both
+periods, every phase of the clocks) and the formulas reproduce them, with
+T_a and T_c the APB and core periods.
 
 .. list-table::
    :header-rows: 1
 
    * - bound
-     - 3.36 (84 MHz)
-     - 3.84 (96 MHz)
+     - 3.84 (10.416 ns)
+     - 3.36 (11.904 ns)
      - testbench
    * - core event to the STATUS read that returns it
      - 14 APB edges
@@ -733,32 +758,37 @@ reproduce them, with T_a and T_c the APB and core periods.
      - 6 to 14 APB edges
      - ``C_FRAME_IRQ_FIRST``, ``C_FRAME_IRQ_EDGES``
    * - one status request to the next
-     - 29 core edges
      - 33 core edges
+     - 29 core edges
      - ``ceil(8 T_a / T_c) + 2``
    * - release of a reset to the second status request
-     - core edge 33 to 37
      - core edge 37 to 42
+     - core edge 33 to 37
      - ``ceil(10 T_a / T_c) + 3`` for the latest
    * - beats dropped after a reset (``resets``), up to core edge
-     - 44
      - 49
+     - 44
      - the latest second request and 7 edges
    * - reset offsets after a dropped beat (``reset_sweep``)
-     - 0 to 63 core cycles
      - 0 to 71 core cycles
+     - 0 to 63 core cycles
      - 2 pending edges, two status transfers and 4 edges
    * - random start of the beat in a force collision (``apb``)
-     - 0 to 35 core edges
      - 0 to 39 core edges
+     - 0 to 35 core edges
      - one status transfer and 7 edges
+
+At 10.416 ns, for example, one status request follows the last after
+ceil(320 / 10.416) + 2 = 33 core edges, and the latest second request after
+a reset comes at ceil(400 / 10.416) + 3 = 42.
 
 The APB-edge counts are the same at both ratios, because every step of the
 handshakes is a fixed count of edges of one clock and the core steps are
 short against an APB cycle. Bounds within one clock (ready after a reset,
 the steps of the parameter handshake) do not depend on the ratio. The
 ``workload`` run prints the period that it simulates as ``FIGURE
-core_period_ps``, which sign-off reports as ``bench_core_period_ps``.
+core_period_ps``, which sign-off reports as ``bench_core_period_ps`` and
+holds at 10,416 ps.
 
 Scan shift and reset checks
 ---------------------------
