@@ -20,18 +20,23 @@ Clocks
      - uncertainty, setup / hold
    * - ``core_clk``
      - ``IO_core_clk``
-     - 11.904 ns (84.0 MHz)
+     - 10.416 ns (96.0 MHz)
      - 40 ns
-     - 0.358 / 0.05 ns in ``func``, 1.2 / 0.05 ns in ``shift``
+     - 0.313 / 0.05 ns in ``func``, 1.2 / 0.05 ns in ``shift``
    * - ``apb_clk``
      - ``IO_apb_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 / 0.05 ns
 
+``core_clk`` is 16 times the 6.0 MHz pixel clock, and its setup
+uncertainty is 3% of the period. Releases 1.0 to 1.4 ran it at 11.904 ns
+(84 MHz, 14 times the pixel clock) with 0.358 ns of setup uncertainty.
+
 Setup is closed at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95, with 5% derates early and late on cells and nets and 10% on
-the SRAMs, whose only view is typical.
+the SRAMs. The SRAMs' only view is typical, so every slack on a path to or
+from an SRAM is an estimate.
 
 Clock trees
 -----------
@@ -40,7 +45,8 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
 0.8 ns of skew over both levels. We split it as follows:
 
 * The partition builds its own tree from ``I_core_clk``. At the clock tree
-  stage of r3's placement it reaches 1.62 to 1.68 ns at ss (58 ps of skew).
+  stage of r3's placement (release 1.2) it reached 1.62 to 1.68 ns at ss
+  (58 ps of skew).
 * The top delivers each partition's clock pin early by that insertion, so
   the partitions' flops arrive with the top's own. The top's tree keeps
   0.3 ns of skew.
@@ -55,7 +61,10 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   and hold are then repaired again. In the closing run r7 it upsized 4
   buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
   both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
-  latest pin came to 5.483 ns with 0.342 ns of skew.
+  latest pin came to 5.483 ns with 0.342 ns of skew. In run w6, which
+  builds both levels with the partition's flow, the spares, the top's
+  logic fixes and the top's flow of release 1.5, the latest pin is at
+  5.570 ns and the skew is 0.357 ns.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree
@@ -110,10 +119,13 @@ the settings give the following:
      - 98.06
      - 4.34 to 4.55
 
-The top's totals count each partition at release 1.1's 10.67 mW and use the
-release 1.1 workload for the names that still match, so they are estimates.
-Insertion at the top covers top flops, SRAM pins and the partitions' flops
-through r3's partition views.
+These figures are release 1.2's, at 84 MHz. The top's totals count each
+partition at release 1.1's 10.67 mW, take the SRAMs from their typical
+view and use the release 1.1 workload for the names that still match, so
+they are estimates. Insertion at the top covers top flops, SRAM pins and
+the partitions' flops through r3's partition views. The trees have not been
+estimated again at 96 MHz. ``make power-estimate`` at the clock tree stage
+of the release 1.5 closing run will give those figures.
 
 The measured figures are in :doc:`floorplan` (clock tree sections) and in
 the run records. ``make clock-tree`` measures both levels flat at each
@@ -134,8 +146,9 @@ SRAM clocks
 ~~~~~~~~~~~
 
 The SRAM's typical view charges 13.81 pJ on every edge of ``clk0``,
-whatever ``csb0`` is, so a free-running ``clk0`` costs 2.32 mW per SRAM at
-84 MHz while port 0 is busy in about 1.5% of cycles. Each wrapper
+whatever ``csb0`` is, so a free-running ``clk0`` would cost an estimated
+2.65 mW per SRAM at 96 MHz (13.81 pJ x 2 edges x 96 MHz), while port 0 is
+busy in about 1.5% of cycles. Each wrapper
 (``linebuf_512x32_dpram``, ``msgstore_512x32_dpram``) passes ``clk0``
 through its own gate (``U_macro_cell_clkgate``), enabled by ``!S_csb``, the
 launch register of the chip select. The macro then sees a rising edge only
@@ -226,11 +239,13 @@ The root and station words, the merge-station words and the cost stages'
 column, row and data hold while their valid is low. Every reader takes
 them only with the valid.
 
-At 3.2 uW of clock-pin power per flop and 2.32 mW per free-running SRAM
-clock (typical corner, 84 MHz), these open fractions give an estimated
-saving of 9.4 mW in the top's flops and 18.3 mW in the SRAMs, without the
-clock buffers behind the gates. The sign-off power check gives the
-measured figure.
+At 84 MHz, with 3.2 uW of clock-pin power per flop and 2.32 mW per
+free-running SRAM clock (typical corner), these open fractions gave an
+estimated saving of 9.4 mW in the top's flops and 18.3 mW in the SRAMs,
+without the clock buffers behind the gates. Clock power follows the clock
+rate, so at 96 MHz the estimates are 10.7 and 20.9 mW (times 96 / 84). The
+SRAM figure rests on the macro's typical view. The sign-off power check
+gives the measured figure.
 
 Gates left out
 ~~~~~~~~~~~~~~
@@ -243,7 +258,7 @@ Gates left out
   ready every cycle.
 * The turnaround figures of ``perf_module`` (32 flops) load with a write
   strobe, which arrives in 17% of the workload's cycles. The saving (about
-  0.09 mW) does not pay for a gate in the bench's time.
+  0.1 mW) does not pay for a gate in the bench's time.
 * The tile counter, the turnaround counters and the station copies of the
   tile start and parameters load every cycle.
 
@@ -281,10 +296,10 @@ Each register-file word has its own gate, enabled by the word's write. The
 partition's other gates are listed below. Open fractions are counted at
 ``U0_col_column_module`` over the testbench's ``workload`` run (75,618 core
 cycles, reset included), with a counting probe in a scratch copy of the
-bench. The savings are estimates at 3.2 uW for a scan flop clocked in every
-cycle, against release 1.1, in which the message stages sat behind one gate
-open while the column was busy (87% of the run) and the other registers below
-were clocked in every cycle.
+bench. The savings were estimated for release 1.2 at 84 MHz, at 3.2 uW for
+a scan flop clocked in every cycle, against release 1.1, in which the
+message stages sat behind one gate open while the column was busy (87% of
+the run) and the other registers below were clocked in every cycle.
 
 .. list-table:: Partition clock gates besides the register-file words
    :header-rows: 1
@@ -294,7 +309,7 @@ were clocked in every cycle.
      - flops
      - enable (flop)
      - open
-     - saving, estimate
+     - saving at 84 MHz, estimate
    * - ``U_sum_cell_clkgate``
      - stage 1 sums and tags
      - 118
@@ -371,7 +386,9 @@ were clocked in every cycle.
 The seven new gates add up to an estimated 1.30 mW of clock power saved in
 the partition on the workload, from 1,006 flops. The five new enable and
 window flops and the six more gate cells cost about 0.05 mW of it, and the
-layout's clock tree and wires will give back part of the rest.
+layout's clock tree and wires will give back part of the rest. Every saving
+grows with the clock rate, so at 96 MHz the total is about 1.49 mW (1.30 x
+96 / 84).
 
 Notes on the message stages:
 
@@ -451,14 +468,15 @@ Clock-domain crossings
 The constraints bound each crossing and each reset port to one core period
 with ``set_max_delay -ignore_clock_latency`` and drop its hold check.
 
-That bound is 11.904 ns at 84 MHz and becomes 10.416 ns with the clock in
-release 1.5. Every step of the handshakes and synchronizers counts edges of
-one clock, so the steps are the same at 3.36 and 3.84 core cycles per APB
-cycle, and only their sums in time move. A reset of the minimum length
-(120 ns) lasts 10.1 core cycles at 84 MHz and 11.5 at 96 MHz, more than
-the two edges that each synchronizer needs. The crossing times at both
-ratios are in :doc:`interface` (Crossing times), and the testbench's bounds
-in :doc:`specification` (Clock ratio).
+That bound is one core period, 10.416 ns (11.904 ns up to release 1.4).
+Every step of the handshakes and synchronizers counts edges of one clock,
+so the steps are the same at 3.84 core cycles per APB cycle and at the 3.36
+of the bench's other period (11.904 ns), and only their sums in time move.
+A reset of the minimum length (120 ns) lasts 11.5 core cycles at 10.416 ns
+(120 / 10.416) and 10.1 at 11.904 ns, more than the two edges that each
+synchronizer needs. The crossing times at both ratios are in
+:doc:`interface` (Crossing times), and the testbench's bounds in
+:doc:`specification` (Clock ratio).
 
 Since release 1.1 the frame-completed event goes through the status
 handshake as bit 61 of the set, which grew from 61 to 62 bits. The bit is
@@ -531,6 +549,15 @@ partitions' chains are release 1.3's. The clock report of the changed top
 fails unless ``core_clk`` keeps every sink of release 1.3 and ``apb_clk``
 gains this one alone.
 
+Release 1.5 folds the force register into the sources and places the spare
+clusters again. The top then holds 50 spare flops, 18 of them in the APB
+group, and each partition 8 as before, all tied as above
+(:doc:`spares_castlegar_bpe_top`). Its top logic adds 76 ``core_clk``
+flops (``S_frames_plus`` in ``perf_module`` and a copy of ``cost_scale``
+for each lane in ``census_module``), so chain 8 is longer than release
+1.4's. The chain lengths of release 1.5 will be measured by ``make
+scan-shift`` on the routed netlists of its closing run.
+
 Timing exceptions
 -----------------
 
@@ -551,9 +578,12 @@ synchronized reset tree, so assertion adds no endpoints. The crossing
 bounds start at the registers of one domain and end on the other clock.
 
 The counts below are from ``make exceptions`` at the commit that narrowed
-the constraints (6f1515a), on the layouts routed before it. Each is in
-endpoints, per exception and mode, and a bound and its hold cut are counted
-apart, as sign-off counts them.
+the constraints (6f1515a), on the layouts routed before it, at 84 MHz. Each
+is in endpoints, per exception and mode, and a bound and its hold cut are
+counted apart, as sign-off counts them. The period does not change which
+endpoints an exception covers, but the flops that release 1.5 adds do.
+Its counts will come from ``make exceptions`` on the routed layouts of its
+closing run.
 
 .. list-table:: Top level
    :header-rows: 1
@@ -641,7 +671,7 @@ Before the change, the reset bounds named the port alone and the crossing
 bounds named both clocks. The reset bounds then also ended at the scan
 bypass muxes' inputs, which case analysis cuts in ``func``. The crossing
 bounds also took in the reset ports' paths into the other domain, which the
-reset bounds already held to the same 11.904 ns.
+reset bounds already held to the same period (11.904 ns at the time).
 
 .. list-table:: Excepted endpoints by kind, both modes
    :header-rows: 1
@@ -695,7 +725,7 @@ times, and ``record`` failed after the change only on the moved
 in ``runs/signoff.csv``. Sign-off also counts case analysis among its
 exceptions, two per mode.
 
-.. list-table:: Sign-off figures
+.. list-table:: Sign-off figures at 84 MHz
    :header-rows: 1
 
    * - figure
@@ -744,7 +774,7 @@ The reset bounds are the only exceptions within one clock, from a port timed
 on a clock to registers of that clock. They rest on the testbench.
 ``resets`` applies each reset alone and both together in mid-traffic, and
 ``reset_sweep`` applies each alone at every core-cycle offset across the
-parameter and status transfers, 64 at 84 MHz and 72 at 96 MHz (both
+parameter and status transfers, 72 at 10.416 ns and 64 at 11.904 ns (both
 together at every eighth). ``make scan-shift`` holds both reset ports high
 through every shift. There is no multicycle path.
 
