@@ -5,14 +5,16 @@ Castlegar-BPE takes a stereo pixel stream on its west edge and sends one depth
 beat per tile column on its east edge. Software sets the smoothness and cost
 parameters over APB3 and can take an interrupt when a frame completes. This
 page gives every port and register of the top level and of the
-``column_module`` partition in release 1.4. The interrupt and the
-frame-completed bit came with release 1.1, as an ECO on release 1.0's
-routed top, and are part of the RTL from release 1.2 on. Release 1.3 has
-release 1.2's RTL and adds only spare cells. Release 1.4 is a metal-only
-change on release 1.3 that adds the interrupt test register IRQ_TEST, with
-which software and the chip's own tests can raise the interrupt without a
-frame. Earlier releases below lists how releases 1.0 to 1.3 differ from
-this page. The arithmetic and the tile schedule are in :doc:`specification`.
+``column_module`` partition in release 1.5, which runs ``core_clk`` at
+96 MHz (10.416 ns) and keeps release 1.4's ports and registers. The
+interrupt and the frame-completed bit came with release 1.1, as an ECO on
+release 1.0's routed top, and are part of the RTL from release 1.2 on.
+Release 1.3 has release 1.2's RTL and adds only spare cells. Release 1.4 is
+a metal-only change on release 1.3 that adds the interrupt test register
+IRQ_TEST, with which software and the chip's own tests can raise the
+interrupt without a frame, and release 1.5 carries it in the RTL. Earlier
+releases below lists how releases 1.0 to 1.4 differ from this page. The
+arithmetic and the tile schedule are in :doc:`specification`.
 
 Top-level ports
 ---------------
@@ -32,7 +34,7 @@ mean clock arrival at their first register.
      - in
      - 1
      - 
-     - core clock, 84 MHz
+     - core clock, 96 MHz
    * - ``IO_core_rst_n``
      - in
      - 1
@@ -245,7 +247,7 @@ any number of frames that complete before software clears it, and FRAMES
 gives their count. FRAMES is carried in the same transfer as bit 5, so a read
 that returns the bit returns a count that includes the frame.
 
-ID stays 0xB9E0_0100 in releases 1.0 to 1.4, because the register map only
+ID stays 0xB9E0_0100 in releases 1.0 to 1.5, because the register map only
 grew. Every register of an earlier release keeps its address, fields and
 reset value, and the interrupt is off after reset, so software written for
 1.0 runs unchanged. The one exception is software that takes any nonzero
@@ -386,7 +388,7 @@ response register that it holds can set at edge 3.
      - ``IO_pix_ready``
      - core 3
      - core 4
-     - 35.712 ns (31.248 ns at 10.416 ns)
+     - 31.248 ns (35.712 ns at 11.904 ns)
    * - ``IO_apb_rst_n``
      - ``IO_apb_pready``, any access but a CTRL write
      - APB 3
@@ -460,12 +462,12 @@ APB edge after that request, and ``IO_apb_irq`` rises at the sixth if bit 5
 is enabled.
 
 The worst cases below are taken over every phase of ``IO_apb_clk`` (40 ns)
-against ``IO_core_clk`` at 11.904 ns (3.36 core cycles per APB cycle), with
+against ``IO_core_clk`` at 10.416 ns (3.84 core cycles per APB cycle), with
 the status requests running one after another as they do in operation.
 ``model/crossing_times.py`` computes them from the edge counts above. At
-10.416 ns (3.84 core cycles per APB cycle) the two parameter crossings take
-142.50 and 342.50 ns, and every other row is the same in APB edges and in
-nanoseconds.
+11.904 ns, the testbench's other period (:doc:`specification`, Clock
+ratio), the two parameter crossings take 151.42 and 351.42 ns, and every
+other row is the same in APB edges and in nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +476,9 @@ nanoseconds.
      - worst case
    * - CTRL, SMOOTH or COST write (completes at W) to the first pixel beat
        that carries it, handshake idle
-     - 151.42 ns
+     - 142.50 ns
    * - the same write, behind a transfer whose request rose at W
-     - 351.42 ns
+     - 342.50 ns
    * - core event at E to a STATUS read that returns it
      - the read's setup phase ends at the 14th APB edge after E, at most
        560 ns
@@ -516,9 +518,8 @@ the handshake through their own synchronizers.
   set as reset left it.
 * The APB side samples that request from its edge 3 on and commits it at
   APB edge 7.
-* The second request rises at core edge 33 to 37 at 11.904 ns and 37 to 42
-  at 10.416 ns, depending on the phase of the clocks, and is committed at
-  APB edge 15.
+* The second request rises at core edge 37 to 42 (33 to 37 at 11.904 ns),
+  depending on the phase of the clocks, and is committed at APB edge 15.
 
 An event that the core sees at core edge E and that joins the pending set
 before the second request rises goes with that request. STATUS takes it at
@@ -541,7 +542,7 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
 pixel beat after a core reset. The ``resets`` run also drops one beat at
-each core edge from 4 to 44 (49 at 10.416 ns) after a core reset alone,
+each core edge from 4 to 49 (44 at 11.904 ns) after a core reset alone,
 and at every fourth edge after an APB reset alone (from edge 1) and after
 both resets (from edge 4), and reads STATUS at the later of APB edge 16 after the release and
 the 14th APB edge after the beat. Only bit 4 is tested in this way, with
@@ -600,7 +601,11 @@ left open.
 Earlier releases
 ----------------
 
-Releases 1.1 to 1.3 differ from this page as follows:
+Release 1.4 has the ports and registers of this page. It runs ``core_clk``
+at 11.904 ns (84 MHz), where the crossing times are those given above for
+11.904 ns.
+
+Releases 1.1 to 1.3 differ from release 1.4 as follows:
 
 * 0x034 is outside the register map, so an access to it completes with
   ``IO_apb_pslverr`` = 1 and changes nothing.
@@ -618,5 +623,5 @@ Release 1.0 differs from release 1.3 as follows:
   ``IO_apb_pslverr`` = 1.
 * The status transfer carries 61 bits.
 
-The crossing times of bits 0 to 4 and every other port and register are the
-same in releases 1.0 to 1.4.
+Every other port and register is the same in releases 1.0 to 1.5, and the
+crossing times of bits 0 to 4 are the same in releases 1.0 to 1.4.
