@@ -4,8 +4,12 @@ Runs
 Every layout run that decided something, at both levels. Slack is at
 ss_100C_1v60 (setup) and ss_100C_1v60 / ff_n40C_1v95 (hold) in ``func``,
 from the flow's own timing. Placement-stage figures use ideal clocks and
-estimated wires, so they are estimates. Overflow is the trial global
-route's count of gcell edges over capacity. DRC is the router's count.
+estimated wires, so they are estimates. Paths to and from the SRAMs are
+timed with their typical view and a 10% derate, so every slack on such a
+path is an estimate as well. Overflow is the trial global route's count of
+gcell edges over capacity. DRC is the router's count. A figure marked
+sign-off is the sign-off command's own, and flat figures time both levels
+together. Runs from v1 on are at 10.416 ns unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +495,359 @@ route's count of gcell edges over capacity. DRC is the router's count.
      - 0
      - placed at 49.04%
      - :doc:`g_column_flow`
+   * - k1
+     - both levels
+     - routed, 837b9ef rebuilt, 10 of 20 general spare clusters beyond 22 um
+     - as w1
+     - 0
+     - as w1
+     - as w1
+     - as w1
+     - as w1
+     - :doc:`k_spares`
+   * - k2
+     - both levels
+     - column_module passes the spare check, castlegar_bpe_top stopped at the
+       fill step
+     - not recorded
+     - not recorded
+     - not recorded
+     - 150 edges (top)
+     - not run
+     - not recorded
+     - :doc:`k_spares`
+   * - k3 to k6
+     - castlegar_bpe_top
+     - placement, stopped at the spare check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`k_spares`
+   * - k7
+     - both levels
+     - routed, every general cluster within 22 um
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`k_spares`
+   * - k8
+     - column_module
+     - routed, sign-off slack and electrical
+     - +0.469, sign-off +0.501
+     - 0
+     - not recorded / +0.120, sign-off +0.120
+     - 23 edges
+     - 0
+     - placed at 49.96%
+     - :doc:`k_spares`
+   * - k8
+     - castlegar_bpe_top
+     - routed, sign-off slack and electrical
+     - +0.494, flat +0.461, sign-off +0.519
+     - 0
+     - +0.560 / +0.126 (flat), sign-off +0.133
+     - 1 edge
+     - 0
+     - 16.95% of the rows, routed, spares 4,139.0
+     - :doc:`k_spares`
+   * - k9
+     - both levels
+     - spare check on copies of k8 with one cluster moved (fails as it should),
+       one placement of the APB group
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`k_spares`
+   * - b1
+     - both levels
+     - placement, trial at 10.416 ns, 837b9ef
+     - as v1
+     - as v1
+     - not timed
+     - not run
+     - not run
+     - as v1
+     - :doc:`b_top_logic`
+   * - b2
+     - both levels
+     - placement, trial at 10.416 ns, line buffer distance as a function
+     - top -3.745 (top view, 344 reset endpoints)
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - :doc:`b_top_logic`
+   * - b3
+     - both levels
+     - placement, trial at 10.416 ns, 0b9ec9b
+     - top -0.489 (top view, 2 endpoints)
+     - -0.585 (top view)
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - :doc:`b_top_logic`
+   * - b4
+     - column_module
+     - routed, 0b9ec9b
+     - +0.262
+     - 0
+     - not recorded / +0.127
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`b_top_logic`
+   * - b4
+     - castlegar_bpe_top
+     - routed, 0b9ec9b
+     - +0.590, flat +0.329
+     - 0
+     - +0.389 / +0.107 (flat)
+     - 1 edge
+     - 0
+     - 3,355,597 in synthesis
+     - :doc:`b_top_logic`
+   * - b5
+     - column_module
+     - routed, 837b9ef
+     - +0.262
+     - 0
+     - not recorded / +0.127
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`b_top_logic`
+   * - b5
+     - castlegar_bpe_top
+     - routed, 837b9ef
+     - +0.561, flat +0.329
+     - 0
+     - +0.353 / +0.111 (flat)
+     - 1 edge
+     - 0
+     - 3,352,560 in synthesis
+     - :doc:`b_top_logic`
+   * - b6
+     - castlegar_bpe_top
+     - sign-off slack and electrical on b4, passed
+     - +0.549 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - as b4
+     - as b4
+     - as b4
+     - :doc:`b_top_logic`
+   * - b7, b8
+     - castlegar_bpe_top
+     - sign-off equiv and rtl (b7), lock, design and bench (b8) on b4, passed
+     - not timed
+     - not timed
+     - not timed
+     - as b4
+     - as b4
+     - as b4
+     - :doc:`b_top_logic`
+   * - f1
+     - castlegar_bpe_top
+     - routed, sign-off slack, 837b9ef
+     - +0.561, flat +0.329, sign-off +0.500
+     - 0
+     - +0.353 / +0.111, sign-off +0.105
+     - 1 edge
+     - 0
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f2
+     - both levels
+     - placement, trial at 10.416 ns, 837b9ef
+     - flat -0.996 (6 endpoints)
+     - as v1
+     - not timed
+     - not run
+     - not run
+     - as v1
+     - :doc:`f_top_flow`
+   * - f3
+     - castlegar_bpe_top
+     - placement, trial at 10.416 ns
+     - not recorded
+     - not recorded
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f4
+     - castlegar_bpe_top
+     - routed
+     - not recorded, ``IO_scan_out[7]`` -0.014
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f5
+     - castlegar_bpe_top
+     - routed
+     - not recorded, ``IO_scan_in[7]`` +0.235
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f6
+     - castlegar_bpe_top
+     - placement, trial at 10.416 ns, and routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2 tracks at the channel corner west of L1
+     - not recorded
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f7
+     - castlegar_bpe_top
+     - global route, two variants, then routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 track at that corner (9 edges with empty rows)
+     - not recorded
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f8
+     - castlegar_bpe_top
+     - routed three times, sign-off slack on the last
+     - not recorded
+     - not recorded
+     - not recorded
+     - varied by up to 17 edges
+     - not recorded
+     - not recorded
+     - :doc:`f_top_flow`
+   * - f9
+     - castlegar_bpe_top
+     - routed, sign-off slack
+     - +0.347, flat +0.329, sign-off +0.242
+     - 0
+     - +0.512 / +0.129, flat ff +0.123, sign-off +0.135
+     - 8 edges (9 tracks)
+     - 0
+     - not recorded
+     - :doc:`f_top_flow`
+   * - w1
+     - column_module
+     - routed, sign-off slack, main 837b9ef
+     - +0.262, sign-off +0.290
+     - 0
+     - +0.614 / +0.127, sign-off +0.115
+     - not recorded
+     - not recorded
+     - 219,064 (52% routed)
+     - :doc:`w_integration`
+   * - w1
+     - castlegar_bpe_top
+     - routed, sign-off slack, main 837b9ef
+     - +0.561, sign-off +0.500
+     - 0
+     - +0.353 / +0.111, sign-off +0.105
+     - 1 edge
+     - 0
+     - not recorded
+     - :doc:`w_integration`
+   * - w2
+     - column_module
+     - routed, partition flow merged
+     - +0.387
+     - 0
+     - not recorded / +0.138
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w2
+     - castlegar_bpe_top
+     - routed, sign-off electrical failed (``port_buffers``, ``IO_pix_valid``)
+     - +0.789, flat +0.373, flat shift +1.641
+     - 0
+     - +0.479 / +0.112
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w3
+     - castlegar_bpe_top
+     - routed, port buffers kept, sign-off electrical passed
+     - flat +0.222, flat shift +2.116
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w4
+     - castlegar_bpe_top
+     - placement, stopped at the spare check (``station1`` flop 25.4 um from
+       its leaf)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`w_integration`
+   * - w5
+     - column_module
+     - routed, spare flops held beside their leaves
+     - +0.464
+     - 0
+     - not recorded / +0.122
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w5
+     - castlegar_bpe_top
+     - routed, spare flops held beside their leaves, top logic fixes merged
+     - +0.324, flat +0.381, flat shift +2.439
+     - 0
+     - +0.475 / not recorded
+     - 11 edges
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w6
+     - column_module
+     - routed, top flow merged
+     - +0.464
+     - 0
+     - +0.565 / +0.122
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w6
+     - castlegar_bpe_top
+     - routed, top flow merged, sign-off slack, electrical and clocks passed
+     - +0.519, flat +0.464, flat shift +2.246, sign-off +0.476
+     - 0
+     - +0.507 / +0.136, flat +0.530 / +0.122, sign-off +0.099
+     - 7 edges over the adjusted capacity, free tracks
+     - 0
+     - not recorded
+     - :doc:`w_integration`
 
 Other records:
 
@@ -530,4 +887,12 @@ Other records:
 * :doc:`g_column_flow`: the partition at 96 MHz, with its reset tree, its
   views' reset arcs, a wider outline and the flow against sign-off, runs g2
   to g8.
+* :doc:`k_spares`: the spare clusters anchored on free-running leaves
+  within the ECO stage's 22 um, runs k1 to k9.
+* :doc:`b_top_logic`: the top's frame count, cost scale and slot test
+  fixed at their logic depth, runs b1 to b8.
+* :doc:`f_top_flow`: the top's flow at 96 MHz (SRAM capture band, scan port
+  chains, reset trees, repair margins), runs f1 to f9.
+* :doc:`w_integration`: main built at each merge of release 1.5, runs w1 to
+  w6.
 * ``signoff.csv``: the sign-off figures recorded by r8.
