@@ -72,7 +72,8 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   many stages as the flops of its launch and capture registers, which is
   where the balance is kept, because read data arrives half a cycle late.
   The gate is a ``sdlclkp_4``, since the smallest one gave the pin 155 ps of
-  slew at the typical corner.
+  slew at the typical corner. That slew is an estimate, because the pin's
+  load comes from the SRAM's typical view.
 * Port 1 of every SRAM is unused. Its clock pin is tied low with its chip
   select high, so it needs no tree. With ``clk1`` held low the port's
   control never fires a word line, whatever its input latches hold, and the
