@@ -55,7 +55,10 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   and hold are then repaired again. In the closing run r7 it upsized 4
   buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
   both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
-  latest pin came to 5.483 ns with 0.342 ns of skew.
+  latest pin came to 5.483 ns with 0.342 ns of skew. With the south spine
+  kept free of the cost unit (run h6) it came to 4.439 ns with 0.423 ns of
+  skew, against 5.570 and 0.357 ns in run h1. We did not trace why the
+  tree is shorter.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree

@@ -122,7 +122,7 @@ column wrap runs through the north spine, together with the load bus, the
 perf strobes and the bottom-row messages. The depth chain has the south
 spine to itself.
 
-Three areas are held to 30% cell density during global placement, about
+Four areas are held to 30% cell density during global placement, about
 half the top's target of 0.55:
 
 * the front-end channel between the SRAM rows, over the whole core width,
@@ -131,6 +131,10 @@ half the top's target of 0.55:
 * the north spine over the partitions, which is for the long buses, their
   stations and repeaters, so that the cost unit and the line buffer stay
   north of it;
+* the south spine over the partitions, which is for the depth chain. Without
+  the limit about 250 of the cost unit's cells went down the channel between
+  columns 1 and 2 into it (run h1), and their nets came back up the
+  channel into the first rows of the north spine;
 * the wrap register file's box in the west strip (see below).
 
 The limits are partial placement blockages, created with the floorplan and
@@ -419,6 +423,18 @@ ends with 0 violations. Leaving three empty rows along every macro edge
 (run f7) cleared the channel but put 9 edges into the spines beside the
 partitions, so the tap rows were left as they are. The target of no edge
 over capacity is not met.
+
+Rebuilt in run h1, the main line ends 5 edges over, four of them in the
+first two gcell rows of the north spine. About 250 cells of the cost unit
+had gone down the channel between columns 1 and 2 into the south spine, and
+their nets came back up the channel to the spine's first rows, where the
+stations' repeater chains, the wrap and clock leaves already take most of
+met3.
+With the south spine held to 30% like the north one (run h6), both spines
+end clear and 3 edges stay, all in the channel just west of L1's south-west
+corner. Repair's chains of the line buffer's read data and of the pixel
+write data run along the channel's top rows there, into read multiplexers
+in the rows west of L1. The target is still not met.
 
 ``make top-grt`` sums the last congestion report by band with the channel
 as a band of its own, and removes the old reports before each run, because

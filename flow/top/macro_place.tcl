@@ -81,6 +81,12 @@ set spine_west [lindex $column_x 0]
 set spine_east [expr {[lindex $column_x 3] + $column_width}]
 create_blockage -region [list $spine_west $column_top $spine_east $second_row_y] -max_density $channel_density
 
+# SOUTH SPINE
+# The depth chain has this spine to itself. Without a limit about 250 of the
+# cost unit's cells went down the channel between columns 1 and 2 into it,
+# and their nets crowded the channel's mouth in the north spine's first rows.
+create_blockage -region [list $spine_west $core_y $spine_east $column_y] -max_density $channel_density
+
 # REGIONS
 # Registers of a top module can be held where their data flows, and their
 # logic follows them.
