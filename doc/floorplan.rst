@@ -428,8 +428,7 @@ Rebuilt in run h1, the main line ends 5 edges over, four of them in the
 first two gcell rows of the north spine. About 250 cells of the cost unit
 had gone down the channel between columns 1 and 2 into the south spine, and
 their nets came back up the channel to the spine's first rows, where the
-stations' repeater chains, the wrap and clock leaves already take most of
-met3.
+stations' repeater chains and the wrap already take most of met3.
 With the south spine held to 30% like the north one (run h6), both spines
 end clear and 3 edges stay, all in the channel just west of L1's south-west
 corner. Repair's chains of the line buffer's read data and of the pixel

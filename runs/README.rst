@@ -530,4 +530,7 @@ Other records:
 * :doc:`g_column_flow`: the partition at 96 MHz, with its reset tree, its
   views' reset arcs, a wider outline and the flow against sign-off, runs g2
   to g8.
+* :doc:`h_top_route`: the top's global route at 96 MHz, runs h1 to h6,
+  with the cost unit kept out of the south spine and the 3 edges that stay
+  over west of L1.
 * ``signoff.csv``: the sign-off figures recorded by r8.
