@@ -61,10 +61,10 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   and hold are then repaired again. In the closing run r7 it upsized 4
   buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
   both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
-  latest pin came to 5.483 ns with 0.342 ns of skew. In run w6, which
-  builds both levels with the partition's flow, the spares, the top's
-  logic fixes and the top's flow of release 1.5, the latest pin is at
-  5.570 ns and the skew is 0.357 ns.
+  latest pin came to 5.483 ns with 0.342 ns of skew. Over the builds
+  that integrated release 1.5 the latest pin moved between 4.44 ns (run
+  h6) and 5.57 ns (run w6) with small changes elsewhere, and we did not
+  trace why. The closing run's figure is in the README.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree

@@ -895,4 +895,7 @@ Other records:
   chains, reset trees, repair margins), runs f1 to f9.
 * :doc:`w_integration`: main built at each merge of release 1.5, runs w1 to
   w6.
+* :doc:`h_top_route`: the top's global route at 96 MHz, runs h1 to h6,
+  with the cost unit kept out of the south spine and the 3 edges that stay
+  over west of L1.
 * ``signoff.csv``: the sign-off figures recorded by r8.
