@@ -16,7 +16,8 @@ Die
 
 We stack the die from south to north and take its width as twice its height.
 Every size below follows from the SRAM outline and the partition's measured
-outline (800.40 by 541.28 um, see the partition section), and
+outline (815.12 by 541.28 um from release 1.5, 800.40 by 541.28 um
+before, see the partition section), and
 ``flow/top/outline.tcl`` derives them from the two LEF files.
 
 .. list-table::
@@ -59,9 +60,9 @@ whole rows and to the SRAM alignment below. The north spine is 190 um
 before rounding, not the plan's 150 um. At 150 um the global route of the
 full layout ran 441 tracks over the router's adjusted capacity on 351 gcell
 edges of the north spine, and at 190 um it runs 5 tracks over on 5 edges.
-Across the partition band the core holds 4 x 800.40 um of partitions and
+Across the partition band the core holds 4 x 815.12 um of partitions and
 three channels of 29.90 um (65 sites), which leaves a west and an east strip
-of 177.10 um each.
+of 147.66 um each (177.10 um with release 1.4's 800.40 um partition).
 
 The top's own cells take 364,000 um2 after placement, 15.4% of its rows.
 The die is set by the SRAM rows and the partitions, not by this logic.
@@ -840,8 +841,10 @@ placed cell area A at 50%: n = A x 1.02 / 121.992, rounded up. On this
 release's placement (49.92% of 418,677 um2, run g7) that is 1,748 sites,
 W = 815.12 um. The trial build g6 at that width placed at 49.04%, and it
 routed with no detailed-routing violation and no antenna violation, at
-+0.423 ns of setup (ss) and +0.136 ns of hold (ff). The committed outline
-stays at 800.40 um, because the partition places at 49.92% in it.
++0.423 ns of setup (ss) and +0.136 ns of hold (ff). The rebalanced message
+unit then placed at 50.57% in 800.40 um, with its registered read selects
+(run a9), so the committed outline is 815.12 by 541.28 um (441,208 um2).
+Run w7 places it at 49.85% with the spares.
 
 A wider partition needs no edit of the partition's scripts, since pins,
 port cells, scan halves, spares and the reset tree are placed from the die
