@@ -391,6 +391,13 @@ layout's clock tree and wires will give back part of the rest. Every saving
 grows with the clock rate, so at 96 MHz the total is about 1.49 mW (1.30 x
 96 / 84).
 
+The flop counts in the table are release 1.2's. Release 1.5's rebalanced
+message unit changes two of them, counted from the RTL and not from the
+netlist: ``U_minimum_cell_clkgate`` clocks 272 flops (the clamp flag and
+picked difference of stage 3), and the phase sequencer's registered read
+selects put 188 flops on the free clock, against 32 before. The other rows
+were not counted again.
+
 Notes on the message stages:
 
 * Stage s loads when stage s-1 holds a read. The minimum and prefix gates
