@@ -848,6 +848,66 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - not recorded
      - :doc:`w_integration`
+   * - a9
+     - column_module
+     - routed, rebalanced message unit (a1 to a8 in the record)
+     - +0.540, sign-off +0.532
+     - 0
+     - not recorded / +0.125
+     - not recorded
+     - not recorded
+     - placed 50.57% of 800.40 um
+     - :doc:`a_message_rebalance`
+   * - h1
+     - castlegar_bpe_top
+     - routed, main at 9ff9b52 rebuilt
+     - +0.519
+     - 0
+     - +0.507 / +0.136
+     - 5 edges at the end of the stage
+     - 0
+     - not recorded
+     - :doc:`h_top_route`
+   * - h6
+     - castlegar_bpe_top
+     - routed, south spine at 30% density (h2, h3, h5 rejected)
+     - +0.546
+     - 0
+     - +0.488 / +0.130
+     - 3 edges at the end of the stage
+     - 0
+     - not recorded
+     - :doc:`h_top_route`
+   * - w7
+     - column_module
+     - routed, message unit merged, widened to 815.12 um
+     - +0.657, sign-off +0.671
+     - 0
+     - +0.603 / +0.135, sign-off +0.126
+     - not recorded
+     - not recorded
+     - placed 49.85%
+     - :doc:`w_integration`
+   * - w7
+     - castlegar_bpe_top
+     - routed, sign-off slack and electrical passed
+     - +0.641, flat +0.682, flat shift +1.680, sign-off +0.536
+     - 0
+     - +0.453 / +0.132, flat +0.453 / +0.132, sign-off +0.103
+     - 8 edges over the adjusted capacity, free tracks
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
+   * - w8
+     - castlegar_bpe_top
+     - routed, south spine density merged (commit ``bc6fb06``, the closing run's)
+     - +0.502, flat +0.561, flat shift +1.513
+     - 0
+     - +0.526 / +0.153, flat +0.526 / +0.143
+     - 1 edge over the adjusted capacity, free tracks
+     - not recorded
+     - not recorded
+     - :doc:`w_integration`
 
 Other records:
 
@@ -895,6 +955,8 @@ Other records:
   chains, reset trees, repair margins), runs f1 to f9.
 * :doc:`w_integration`: main built at each merge of release 1.5, runs w1 to
   w6.
+* :doc:`a_message_rebalance`: the message stages rebalanced at T = 9 and
+  the registered read selects, runs a1 to a9.
 * :doc:`h_top_route`: the top's global route at 96 MHz, runs h1 to h6,
   with the cost unit kept out of the south spine and the 3 edges that stay
   over west of L1.
