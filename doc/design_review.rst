@@ -14,8 +14,8 @@ added SPR-1 to SPR-7. Release 1.4 is the first metal-only change on those
 spares, and the review of its plan added MOC-1 to MOC-3. Release 1.5 is
 to close the block at 96 MHz, and the review of its plan added SPD-1 to
 SPD-6. Its groundwork (the bench at both core periods and a trial of the
-folded sources at 96 MHz through placement) covers SPD-1 and SPD-3 here,
-and the rows for release 1.5 say so. The
+folded sources at 96 MHz through placement) covered SPD-1, and release
+1.5 itself covers SPD-2 to SPD-6. The
 bench checks of DR-23 to DR-30 came with release 1.1's testbench change and
 are part of the testbench from release 1.2 on. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
@@ -656,8 +656,9 @@ design as it stands and what is still open.
        two edges of the workload run, as ``FIGURE core_period_ps``.
        Release 1.5's limits hold it at 10.416 ns.
      - The figure ``bench_core_period_ps`` in the sign-off runs at both
-       periods (``runs/bench_two_periods.rst``). The goal on it comes with
-       release 1.5's limits.
+       periods (``runs/bench_two_periods.rst``). Release 1.5's limits hold
+       it at 10416 ps in both configurations, and sign-off ``goals`` checks
+       it in the closing run r9.
    * - SPD-3
      - An eighth message stage was to be added only if the rebalanced
        pipeline missed 5% of the period at placement, which lets a
@@ -668,9 +669,11 @@ design as it stands and what is still open.
        gates, OCV and uncertainty in.
      - Trial v1 (``runs/trial_96mhz.rst``): each of the seven stages keeps
        positive slack at placement at 10.416 ns before any rebalancing
-       (stage 1 worst at +1.099 ns, stage 7 +1.178 ns), and stage 1 keeps
-       +0.218 ns at synthesis. The placement run that decides belongs to
-       release 1.5, on the rebalanced pipeline.
+       (stage 1 worst at +1.099 ns). On the rebalanced pipeline, run a9
+       (``runs/a_message_rebalance.rst``) places every stage at +1.015 ns
+       or better (stage 6 worst) and routes every stage at +0.548 ns or
+       better, so no eighth stage was added and T stays 9. ``make
+       column-stages`` gives the routed table.
    * - SPD-4
      - Re-placed spare clusters were to get a free-running leaf within
        100 um, but the ECO stage's clock check accepts a net within 22 um
@@ -679,9 +682,15 @@ design as it stands and what is still open.
      - Each cluster sits among the flops of a free-running leaf of its
        clock, within the reach that the ECO stage checks, or the reach is
        derived again and the check follows it. Spares are not sinks.
-     - Release 1.5: ``make spare-report`` on the routed layouts. Not run
-       here, since the base layers are unchanged. ``wrap0`` still has no
-       leaf within 100 um (README, open items).
+     - Runs k1 to k9 (``runs/k_spares.rst``): in k1, 10 of the 20
+       general clusters had no free-running flop within 22 um; in k8 every
+       spare flop at both levels has one (farthest 15.1 um in a general
+       cluster, 21.7 um in the APB group), and the spare check failed on
+       clusters moved 40 um away (k9). Run w4 showed that legalization can
+       still push a flop out of reach, so spare flops are pulled back and
+       held after detailed placement (``runs/w_integration.rst``). The
+       APB group holds 117 cells, sized from release 1.1's interrupt in the
+       integration notes. ``make spare-report`` on the closing run r9.
    * - SPD-5
      - The flow repairs hold to a margin for sign-off's extraction, but
        setup has none, so a long top net closed near zero in the flow can
@@ -690,16 +699,22 @@ design as it stands and what is still open.
      - The flow's and sign-off's setup and hold are compared on the worst
        routed paths of each level, and the repair margins are set from the
        gaps.
-     - Release 1.5: the run record of its first routed run. Trial v2 gives
-       the back end's shift at 84 MHz as a first figure: the partition lost
-       0.57 ns of setup from placement to sign-off in r8, and the top
-       gained, since its repair after the tree rebuilds long repeater
-       chains (``runs/trial_96mhz.rst``).
+     - Partition, runs g2 and g3 (``runs/g_column_flow.rst``): over
+       sign-off's 40 worst endpoints the flow's setup reads 214 ps low to
+       27 ps high against sign-off's, and hold 0 to 18 ps high. Top, runs
+       f1 to f9 (``runs/f_top_flow.rst``): setup gaps up to 0.242 ns on
+       port and partition-pin paths, hold gaps up to 0.053 ns. The repair
+       margins are 0.3 ns setup and 0.15 ns hold in the partition, and
+       0.15 ns setup and 0.15 ns hold at the top. The closing run r9
+       compares both levels again (``runs/r9_closing_run.rst``).
    * - SPD-6
      - The throughput bound called 96/84 a 14.3% gain in time. It is 14.3%
        in rate and 12.5% in time.
      - low
      - Wording corrected. The bound of 786,000 ns stands (75,460 cycles at
        10.416 ns, one added message stage and about 1,560 cycles more).
-     - Release 1.5: sign-off ``goals``. The workload takes 71,340 cycles,
-       743,077 ns at 10.416 ns in trial v1's workload run.
+     - Sign-off ``goals`` of the closing run r9: the workload takes
+       71,340 cycles at 10.416 ns, 743,077 ns against 786,000 ns
+       (``runs/r9_closing_run.rst``). The specification and the clocking
+       notes state the grade as 14.3% more clock rate and 12.5% less
+       period.
