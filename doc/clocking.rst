@@ -124,9 +124,11 @@ These figures are release 1.2's, at 84 MHz. The top's totals count each
 partition at release 1.1's 10.67 mW, take the SRAMs from their typical
 view and use the release 1.1 workload for the names that still match, so
 they are estimates. Insertion at the top covers top flops, SRAM pins and
-the partitions' flops through r3's partition views. The trees have not been
-estimated again at 96 MHz. ``make power-estimate`` at the clock tree stage
-of the release 1.5 closing run will give those figures.
+the partitions' flops through r3's partition views. The trees were not
+estimated again at 96 MHz with ``make power-estimate``. Sign-off's power
+check in the closing run r9 puts the clock network at 3.02 mW in the
+partition and 9.73 mW in the top's own cells on the workload at 96 MHz,
+typical corner.
 
 The measured figures are in :doc:`floorplan` (clock tree sections) and in
 the run records. ``make clock-tree`` measures both levels flat at each
@@ -563,8 +565,10 @@ group, and each partition 8 as before, all tied as above
 (:doc:`spares_castlegar_bpe_top`). Its top logic adds 76 ``core_clk``
 flops (``S_frames_plus`` in ``perf_module`` and a copy of ``cost_scale``
 for each lane in ``census_module``), so chain 8 is longer than release
-1.4's. The chain lengths of release 1.5 will be measured by ``make
-scan-shift`` on the routed netlists of its closing run.
+1.4's. On the routed netlists of the closing run r9, ``make scan-shift``
+measures eight partition chains of 2,340 flops (two in each copy), the
+top's chain of 5,907 and the ``apb_clk`` chain of 277, and shifts all ten
+without error.
 
 Timing exceptions
 -----------------
@@ -590,8 +594,10 @@ the constraints (6f1515a), on the layouts routed before it, at 84 MHz. Each
 is in endpoints, per exception and mode, and a bound and its hold cut are
 counted apart, as sign-off counts them. The period does not change which
 endpoints an exception covers, but the flops that release 1.5 adds do.
-Its counts will come from ``make exceptions`` on the routed layouts of its
-closing run.
+On the routed layouts of the closing run r9, ``make exceptions`` counts in
+the partition 4 excepted endpoints of 11,264 timed in ``func`` and 3,216
+in ``shift``, and at the top 190 of 19,915 in ``func`` and 13,188 in
+``shift``, with no path between registers of one clock excepted.
 
 .. list-table:: Top level
    :header-rows: 1
