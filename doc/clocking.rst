@@ -64,7 +64,8 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   latest pin came to 5.483 ns with 0.342 ns of skew. Over the builds
   that integrated release 1.5 the latest pin moved between 4.44 ns (run
   h6) and 5.57 ns (run w6) with small changes elsewhere, and we did not
-  trace why. The closing run's figure is in the README.
+  trace why. In the closing run r9 the latest pin is at 4.842 ns, with
+  0.344 ns of skew over both levels at ss.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree
