@@ -360,7 +360,10 @@ placer's wire estimate, the routed ones from ``make column-stages`` on the
 layout of ``make column-final``, with the built tree and extracted wires.
 Run a9 is kept in the run record *a1 to a9: message stages rebalanced at
 96 MHz*. Every stage keeps positive slack at placement, so the unit stays at
-seven stages and T at 9 (:doc:`design_review`, SPD-3). The 8-lane unit was
+seven stages and T at 9 (:doc:`design_review`, SPD-3). Run a9 used the
+800.40 um outline. On the 815.12 um partition of the closing run r9,
+``make column-stages`` gives stages 1 to 7 at +0.994, +1.702, +1.938,
++1.420, +2.760, +1.016 and +1.714 ns after routing. The 8-lane unit was
 not synthesized or timed at 10.416 ns.
 
 A saturating prefix step ``min(keep, min(value + step, 15))`` is built as a
