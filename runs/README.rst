@@ -908,6 +908,26 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - not recorded
      - not recorded
      - :doc:`w_integration`
+   * - r9
+     - column_module
+     - GDS, sign-off PASS, from a clean clone (``bc6fb06``), release run PASS
+     - +0.671
+     - 0
+     - +0.582 / +0.126
+     - 7 edges, free tracks
+     - 0
+     - 213,442 (49.85% placed)
+     - :doc:`r9_closing_run`
+   * - r9
+     - castlegar_bpe_top
+     - GDS, sign-off open on the locked workload goal (``234e479``)
+     - +0.517, flat +0.561, flat shift +1.513
+     - 0
+     - +0.122 at ff, flat +0.526 / +0.143
+     - 1 edge, free tracks
+     - 0
+     - 379,346 without macros
+     - :doc:`r9_closing_run`
 
 Other records:
 
@@ -955,6 +975,9 @@ Other records:
   chains, reset trees, repair margins), runs f1 to f9.
 * :doc:`w_integration`: main built at each merge of release 1.5, runs w1 to
   w6.
+* :doc:`r9_closing_run`: the closing run of release 1.5, its top run at
+  ``234e479`` with the workload goal open, the release runs and the mutant
+  draws of seeds 1 to 5.
 * :doc:`a_message_rebalance`: the message stages rebalanced at T = 9 and
   the registered read selects, runs a1 to a9.
 * :doc:`h_top_route`: the top's global route at 96 MHz, runs h1 to h6,
