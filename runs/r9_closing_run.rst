@@ -182,12 +182,31 @@ and the top's 24, 26, 25, 24 and 25, so the top's draws 1, 3, 4 and 5 and
 the partition's draw 4 stay below the bar of 26, and every draw meets the
 bar for control logic (16 to 19 of 20). Their survivors were not analysed.
 
+Release runs
+------------
+
+We then ran ``signoff run --release`` on r9's build at ``7d67599``, which
+differs from ``234e479`` only in documents and the sign-off record. The
+partition's ran with ten threads, and the top's with five beside it and
+beside CI's dry run::
+
+    SIGNOFF PASS column_module: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    ERROR goals        7 of 8 items passed, 0 s
+    SIGNOFF FAIL castlegar_bpe_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+They took 1,050 and 2,307 s. The release bars allow no open item, so the
+top's open workload goal fails it, and every other check of the top,
+``record`` against r9's figures among them, passes.
+
+CI's dry run of ``.ci/run`` from a fresh clone of ``4ecc1dd`` with an
+empty HOME passed all five lanes in 767 s, beside the top's release run.
+
 Not run
 -------
 
-* ``signoff run --release`` on the top, which cannot pass while the
-  workload goal is open. RELEASE_NOTE
-* The partition's draws' and the top's survivors were not analysed, and
-  the bench is locked, so no check was added for them.
+* The partition's and the top's draw survivors were not analysed, and the
+  bench is locked, so no check was added for them.
 * Router DRC counts beyond sign-off's ``drc`` and ``routing`` checks, and
   density, which sign-off notes it did not check.
+* ``make power-estimate`` at the tree stage and ``make trial-power`` on the
+  release 1.5 layouts. Power is sign-off's on the routed layouts.
