@@ -83,7 +83,7 @@ figure = "power_mw"                # release 1.2: at most 104.0 mW on the worklo
 max = 104.0
 
 [[goal]]
-figure = "workload_ns"             # release 1.5: the workload in time at 96 MHz, at least 8% faster than release 1.4's 71,340 cycles at 11.904 ns (849.2 us)
+figure = "workload_time_ns"        # release 1.5: the workload in time at 96 MHz, at least 8% faster than release 1.4's 71,340 cycles at 11.904 ns (849.2 us)
 value = "bench_cycles * period_ns"
 max = 786000
 
