@@ -210,3 +210,13 @@ Not run
   density, which sign-off notes it did not check.
 * ``make power-estimate`` at the tree stage and ``make trial-power`` on the
   release 1.5 layouts. Power is sign-off's on the routed layouts.
+
+Note on the workload goal
+-------------------------
+
+The goal failed because the locked limits named its formula after a figure
+that the sign-off command already computes, not because of a fault in the
+command. The lock of release 1.5.1 names the formula ``workload_time_ns``,
+with the same formula and bound, so the pending row and the configuration's
+copy of the goal are removed, and the closing run r10
+(``runs/r10_closing_run.rst``) checks the goal under its new name.
