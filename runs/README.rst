@@ -983,4 +983,7 @@ Other records:
 * :doc:`h_top_route`: the top's global route at 96 MHz, runs h1 to h6,
   with the cost unit kept out of the south spine and the 3 edges that stay
   over west of L1.
+* :doc:`w_clock_arrival`: the latest ``core_clk`` pin of builds w1, w2,
+  w6, w7 and w8 traced to its branch, and the cell families that moved it,
+  with two probes on w6.
 * ``signoff.csv``: the sign-off figures recorded by r8.

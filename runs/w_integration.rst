@@ -111,9 +111,12 @@ track and has free tracks. Sign-off's slack check on w1 gave +0.290 /
 +0.536 / +0.103 ns at the top.
 
 The latest ``core_clk`` pin moved between 4.44 and 5.57 ns over these
-builds with changes that do not touch the tree's settings. We did not trace
-which sinks set its depth. Every build kept it under the 6.0 ns budget and
-the skew under 0.8 ns.
+builds with changes that do not touch the tree's settings. Every build kept
+it under the 6.0 ns budget and the skew under 0.8 ns. The trace in
+``runs/w_clock_arrival.rst`` (release 1.5.1) finds that the latest pin
+follows the partitions' flops, whose arrival is set by the cell family that
+the tree builder picks at each level and by the top trunk's depth, and that
+the top's clock trim upsizes only ``buf`` cells.
 
 Not run on the w builds: the rest of sign-off, power and IR drop, DRC and
 LVS, the scan-shift and four-state simulations except on w6 (both passed,
