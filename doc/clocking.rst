@@ -63,9 +63,14 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
   latest pin came to 5.483 ns with 0.342 ns of skew. Over the builds
   that integrated release 1.5 the latest pin moved between 4.44 ns (run
-  h6) and 5.57 ns (run w6) with small changes elsewhere, and we did not
-  trace why. In the closing run r9 the latest pin is at 4.842 ns, with
-  0.344 ns of skew over both levels at ss.
+  w2) and 5.57 ns (run w6) with small changes elsewhere. The latest pin
+  follows the partitions' flops, and their arrival is set by the top
+  trunk's depth and by the cell family that the tree builder picks at
+  each level, which the settings leave open (``runs/w_clock_arrival.rst``).
+  The trim upsizes only ``buf`` cells, so on trees of ``clkbuf`` and
+  ``inv`` cells it changes nothing and ends above its limit without a
+  warning. In the closing runs r9 and r10 the latest pin is at 4.842 ns,
+  with 0.354 ns of skew over both levels at ss.
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree

@@ -107,7 +107,7 @@ and skew, scan shift and the IR sum are the project's checks in r9.
    * - ``core_clk`` skew over both levels, ss / ff (ns)
      - 0.420 / 0.177
      - no tree
-     - 0.344 / 0.127
+     - 0.354 / 0.127
    * - power on the workload (mW)
      - partition 7.27, top 78.22
      - partition 6.26, top 68.08 (placement)
@@ -220,3 +220,7 @@ command. The lock of release 1.5.1 names the formula ``workload_time_ns``,
 with the same formula and bound, so the pending row and the configuration's
 copy of the goal are removed, and the closing run r10
 (``runs/r10_closing_run.rst``) checks the goal under its new name.
+
+The skew over both levels at ss is 0.354 ns in r9's ``make clock-tree``
+log. This record, the README and the clocking notes gave 0.344 ns until
+release 1.5.1, which corrected them.
