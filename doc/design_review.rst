@@ -713,8 +713,11 @@ design as it stands and what is still open.
      - low
      - Wording corrected. The bound of 786,000 ns stands (75,460 cycles at
        10.416 ns, one added message stage and about 1,560 cycles more).
-     - Sign-off ``goals`` of the closing run r9: the workload takes
-       71,340 cycles at 10.416 ns, 743,077 ns against 786,000 ns
-       (``runs/r9_closing_run.rst``). The specification and the clocking
+     - Sign-off ``goals`` of the closing run r10, locked goal
+       ``workload_time_ns``: the workload takes 71,340 cycles at 10.416 ns,
+       743,077 ns against 786,000 ns (``runs/r10_closing_run.rst``). In r9
+       the limits named the formula ``workload_ns``, which the command
+       already uses for a figure of its own, so a copy of the goal in the
+       configuration checked it (``runs/r9_closing_run.rst``). The specification and the clocking
        notes state the grade as 14.3% more clock rate and 12.5% less
        period.

@@ -928,6 +928,26 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - 379,346 without macros
      - :doc:`r9_closing_run`
+   * - r10
+     - column_module
+     - GDS, sign-off PASS, from a clean clone (``02b5c19``), release run PASS, layout equal to r9's
+     - +0.671
+     - 0
+     - +0.582 / +0.126
+     - 7 edges, free tracks
+     - 0
+     - 213,442 (49.85% placed)
+     - :doc:`r10_closing_run`
+   * - r10
+     - castlegar_bpe_top
+     - GDS, sign-off PASS, from a clean clone (``02b5c19``), release run PASS, layout equal to r9's
+     - +0.517, flat +0.561, flat shift +1.513
+     - 0
+     - +0.122 at ff, flat +0.526 / +0.143
+     - 1 edge, free tracks
+     - 0
+     - 379,346 without macros
+     - :doc:`r10_closing_run`
 
 Other records:
 
@@ -986,4 +1006,6 @@ Other records:
 * :doc:`w_clock_arrival`: the latest ``core_clk`` pin of builds w1, w2,
   w6, w7 and w8 traced to its branch, and the cell families that moved it,
   with two probes on w6.
-* ``signoff.csv``: the sign-off figures recorded by r8.
+* :doc:`r10_closing_run`: the closing run of release 1.5.1, with both
+  levels signed off under the renamed workload goal and the release runs.
+* ``signoff.csv``: the sign-off figures recorded by r10, equal to r9's.
