@@ -128,3 +128,16 @@ The flow's own pictures were not redrawn, since the layouts are r9's. The
 mutant draws of seeds 1 to 5 were not repeated on r10, because the RTL and
 bench are those of ``bc6fb06``. Their survivors are analysed in
 ``tb/mutants.rst``.
+
+CI
+--
+
+A dry run of ``.ci/run`` from a fresh clone of ``ba0f9a3`` with an empty
+HOME passed all five lanes in 798 s::
+
+    top-mutants      pass  exit 0         794 s
+    top-function     pass  exit 0         796 s
+    column-function  pass  exit 0         433 s
+    other-period-function pass  exit 0         778 s
+    ci-layout        pass  exit 0         218 s
+    ci: 5 passed, 0 failed
