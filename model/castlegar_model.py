@@ -240,6 +240,77 @@ def run_tiles(cost, above, left, slope, trunc):
     return decide(total), down_out, wrap_out
 
 
+class Column:
+    """One column of a tile as its ports see it, phase by phase."""
+
+    def __init__(self, cost, above, left, odd, slope, trunc):
+        self.cost = np.array(cost, dtype=np.int32).reshape(TILE_HEIGHT, LABELS)
+        self.odd = int(odd)
+        self.slope = slope
+        self.trunc = trunc
+        self.above = np.zeros((TILE_HEIGHT, LABELS), dtype=np.int32)
+        self.below = np.zeros((TILE_HEIGHT, LABELS), dtype=np.int32)
+        self.left = np.array(left, dtype=np.int32).reshape(TILE_HEIGHT, LABELS)
+        self.right = np.zeros((TILE_HEIGHT, LABELS), dtype=np.int32)
+        self.above[0] = above
+        self.down = np.zeros(LABELS, dtype=np.int32)
+
+    def active_rows(self, phase):
+        return [2 * slot + (phase + self.odd) % 2 for slot in range(TILE_HEIGHT // 2)]
+
+    def phase(self, phase):
+        # Every message of a phase reads the words held at its start.
+        total = self.cost + self.above + self.below + self.left + self.right
+        leftward = []
+        rightward = []
+        writes = []
+        for row in self.active_rows(phase):
+            up = message(total[row] - self.above[row], self.slope, self.trunc)
+            down = message(total[row] - self.below[row], self.slope, self.trunc)
+            leftward.append((row, message(total[row] - self.left[row], self.slope, self.trunc)))
+            rightward.append((row, message(total[row] - self.right[row], self.slope, self.trunc)))
+            if row > 0:
+                writes.append((self.below, row - 1, up))
+            if row < TILE_HEIGHT - 1:
+                writes.append((self.above, row + 1, down))
+            else:
+                self.down = down
+        for words, row, value in writes:
+            words[row] = value
+        return leftward, rightward
+
+    def write_left(self, row, value):
+        self.left[row] = value
+
+    def write_right(self, row, value):
+        self.right[row] = value
+
+    def decide(self):
+        return decide(self.cost + self.above + self.below + self.left + self.right)
+
+
+def run_tile_columns(cost, above, left, slope, trunc):
+    # cost (8, 4, 16), above (4, 16), left (8, 16). Returns the columns after the
+    # decision and, per phase, the leftward and rightward messages of every column.
+    columns = [Column(cost[:, c], above[c], left if c == 0 else np.zeros_like(left), c % 2, slope, trunc)
+               for c in range(TILE_WIDTH)]
+    traffic = []
+    wrap = np.zeros((TILE_HEIGHT, LABELS), dtype=np.int32)
+    for phase in range(PHASES):
+        sent = [column.phase(phase) for column in columns]
+        for c, (leftward, rightward) in enumerate(sent):
+            for row, value in rightward:
+                if c < TILE_WIDTH - 1:
+                    columns[c + 1].write_left(row, value)
+                else:
+                    wrap[row] = value
+            for row, value in leftward:
+                if c > 0:
+                    columns[c - 1].write_right(row, value)
+        traffic.append(sent)
+    return columns, traffic, wrap
+
+
 def run_frames(jobs, wrap=True):
     # Tile (n, t) needs tile (n, t-1) for the wrap and tile (n-1, t) for the
     # messages from above, so every tile with n + t = k runs in one batch.
