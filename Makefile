@@ -11,6 +11,7 @@ all: column-place
 
 include tools/tools.mk
 -include tb/bench.mk
+-include tb/column_bench.mk
 -include flow/top/top.mk
 -include scripts/timing.mk
 include scripts/trial.mk

@@ -23,55 +23,25 @@
     "sync": false
   },
   "bench": {
-    "top": "castlegar_bpe_tb",
+    "top": "column_module_tb",
     "files": [
-      "rtl/apb_module.sv",
-      "rtl/apb_param_block.sv",
-      "rtl/apb_slave_block.sv",
-      "rtl/apb_status_block.sv",
-      "rtl/castlegar_bpe_top.sv",
-      "rtl/census_cost_block.sv",
-      "rtl/census_module.sv",
-      "rtl/depth_beat_fifo.sv",
-      "rtl/depth_merge_block.sv",
-      "rtl/depth_module.sv",
-      "rtl/linebuf_512x32_dpram.sv",
-      "rtl/linebuf_module.sv",
-      "rtl/msgstore_512x32_dpram.sv",
-      "rtl/msgstore_merge_block.sv",
-      "rtl/msgstore_module.sv",
-      "rtl/perf_module.sv",
-      "rtl/pixel_module.sv",
-      "rtl/reset_module.sv",
-      "rtl/sequencer_module.sv",
-      "rtl/sequencer_station_block.sv",
-      "rtl/wrap_module.sv",
-      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
-      "tb/castlegar_bpe_checker.sv",
-      "tb/castlegar_bpe_irq_checker.sv",
-      "tb/castlegar_bpe_tb.sv"
+      "tb/column_module_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/column_workload",
+      "tests/cases/column_tiles"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=wrap +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=apb +seed=4",
-      "+test=resets +seed=5",
-      "+test=reset_sweep +seed=6",
-      "+test=params_tile_row +seed=7",
-      "+test=errors_tile_row +seed=8",
-      "+test=disable_tile_row +seed=9",
-      "+test=messages +seed=10",
-      "+test=messages_odd_flat +seed=11",
-      "+test=early_rows +seed=12"
+      "+test=tiles +seed=2 +parity=0",
+      "+test=tiles +seed=3 +parity=1",
+      "+test=reset_sweep +seed=4 +parity=0",
+      "+test=reset_sweep +mode=test +seed=5 +parity=1",
+      "+test=reset_edges +seed=6"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.U0_col_column_module"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/castlegar_model.py",
