@@ -212,9 +212,11 @@ outputs. Latencies below count from the port.
 * ``I_load_valid`` with ``I_load_kind`` 0 writes ``I_load_data`` into the
   inactive cost bank at row ``I_load_row``. Kind 1 writes the next-tile
   register (the top-row message from above for the next tile), row ignored.
-  Kinds 2 and 3 are ignored. Loads may arrive at any time.
+  Kinds 2 and 3 are ignored. Loads may arrive at any time outside reset.
 * ``I_left_valid`` writes ``I_left_msg`` into L of row ``I_left_row``, and
-  ``I_right_valid`` writes R, at any time.
+  ``I_right_valid`` writes R, in the cycles that Port timing allows. In a
+  phase the row is one of the colour that is not active, as a neighbour's
+  message is, so that no word is written in a phase that reads it.
 * ``O_right_*`` and ``O_left_*`` carry the rightward and leftward messages
   with their row. ``O_down_valid`` carries the down message once per tile,
   and ``O_depth_valid`` the depth beat once per tile, no earlier than the
@@ -268,18 +270,53 @@ With ``k = 16 / C_LANES`` cycles per message, T the turnaround and
   cycles apart.
 * After phase 15 the decision reads rows 0 to 7 in 8 cycles, A, B, L and R
   are cleared in the next cycle, and ``O_depth_valid`` and ``O_down_valid``
-  are 1 together 3 cycles after the clear. ``O_depth_data`` and
-  ``O_down_msg`` may change while their valid is 0.
-* ``I_left_*`` may write from the cycle after ``O_depth_valid`` until the next
-  ``I_tile_start``, and in the phase cycles above. ``I_right_*`` writes only
-  in its phase cycles. ``I_tile_start`` is accepted only from the cycle after
-  ``O_depth_valid`` on. The RTL asserts all three rules.
+  are 1 together 3 cycles after the clear.
+* At the port each link valid comes one cycle before its write, so
+  ``I_left_valid`` may be 1 only in phase cycles ``T - 2 + 4k * i + 3k`` and
+  ``I_right_valid`` only in ``T - 2 + 4k * i + 2k`` (10, 14, 18 and 22, and
+  9, 13, 17 and 21, at 16 lanes). These are the cycles in which the
+  neighbour's ``O_right_*`` and ``O_left_*`` show the messages.
+* ``I_left_*`` may also write while the column is idle: from the cycle after
+  ``O_depth_valid``, or after a reset from the first cycle that the column
+  takes (Reset and storage), up to and including the cycle of the next
+  ``I_tile_start``. ``I_right_*`` writes only in its phase cycles.
+  ``I_tile_start`` is accepted only from the cycle after ``O_depth_valid``
+  on, and after a reset from the first cycle that the column takes.
+* The RTL asserts these rules on its input registers. Its checks of the
+  tile start and the idle L writes accept them from cycle 412, one cycle
+  before ``O_depth_valid``, so a driver that is up to two cycles early is
+  not flagged.
 * A cost load in the same cycle as ``I_tile_start`` goes to the bank that is
   inactive after the swap. A kind 1 load in that cycle reaches the next-tile
   register after its copy into A of row 0, so it belongs to the next tile.
 
-The tile figure counts the column alone. Control and load latency, the depth
-merge and the wrap copy of the top come on top of it.
+At full input rate at the column ports, a tile starts every 414 cycles at 16
+lanes (686 at 8 lanes): ``O_depth_valid`` in cycle 413 and the next
+``I_tile_start`` in cycle 414. A wrap copy of eight rows, one a cycle from
+cycle 414, ends in cycle 421 and may share that cycle with the next tile
+start, so a tile that follows a wrap copy starts 421 cycles after the one
+before it. The tile figure counts the column alone. Control and load
+latency, the depth merge and the wrap copy of the top come on top of it.
+
+The outputs have these values between their valids:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - between valids
+   * - ``O_left_row``, ``O_left_msg``, ``O_right_row``, ``O_right_msg``
+     - change only with their valid and hold the last message shown. They
+       are 0 from a reset until the first valid.
+   * - ``O_left_valid``, ``O_right_valid``, ``O_down_valid``,
+       ``O_depth_valid``, ``O_perf_read``, ``O_perf_write``
+     - 0 outside their cycles above, and 0 during a reset
+   * - ``O_depth_data``, ``O_down_msg``
+     - may change while their valid is 0. ``O_down_msg`` takes row 7's down
+       message in every phase that computes one, and ``O_depth_data`` its
+       rows in the decision reads.
+   * - ``O_scan_out``
+     - defined by the scan chains of the layout. The RTL drives 0.
 
 Lane count
 ~~~~~~~~~~
@@ -389,8 +426,24 @@ Reset and storage
 
 The column re-registers ``I_rst_n`` in its own two-flop synchronizer, which
 ``I_scan_mode`` bypasses. Every control, pipeline and port register has an
-asynchronous reset from it. After reset the column clears A, B, L and R in one
+asynchronous reset from it, so every output falls in the cycle in which
+``I_rst_n`` falls. After reset the column clears A, B, L and R in one
 cycle, without ``O_depth_valid``, and then waits for ``I_tile_start``.
+
+Edges below are rising edges of ``I_core_clk`` counted from the release of
+``I_rst_n``, so edge 1 is the first edge after it.
+
+* In functional mode the synchronizer releases the column at edge 2, and
+  the input registers take their first load, link write or tile start at
+  edge 3. A transfer at edge 1 or 2 is dropped.
+* In test mode (``I_scan_mode`` 1) the column leaves reset with the port,
+  and edge 1 takes the first transfer.
+* ``I_rst_n`` must be low for at least 8 edges. The top's core reset of 120
+  ns gives 10 or more at both core periods. The column's check of the
+  turnaround looks back 6 cycles, so a shorter reset in test mode can make
+  it fire on a read from before the reset.
+* While ``I_scan_en`` is 1 the flops shift and the column's state is lost.
+  A reset must follow before the next tile.
 
 The data flops of the register files (cost banks, A, B, L, R) and of the
 next-tile register have no reset. This departs from the customer's VHDL Code
