@@ -139,6 +139,8 @@ module column_module_tb;
     int checked_holds = 0;
     int checked_resets = 0;
     int tiles_started = 0;
+    longint read_strobe_cycle = -1;
+    int turnaround_max = 0;
 
     function automatic void fail(string message);
         error_count++;
@@ -465,6 +467,13 @@ module column_module_tb;
         check_link("O_right", A_expect_right[slot], A_expect_right_data[slot], A_expect_right_row[slot],
                    A_expect_right_msg[slot], out_right_valid, out_right_row, out_right_msg, held_right_row, held_right_msg);
 
+        // turnaround: the read is one cycle before its strobe, the neighbour's write one after the port
+        if (perf_read === 1'b1) read_strobe_cycle = cycle;
+        if (out_right_valid === 1'b1 && read_strobe_cycle >= 0) begin
+            if (int'(cycle - read_strobe_cycle) + 3 > turnaround_max) turnaround_max = int'(cycle - read_strobe_cycle) + 3;
+            read_strobe_cycle = -1;
+        end
+
         if (perf_read !== A_expect_read[slot]) fail($sformatf("O_perf_read %b, expected %b", perf_read, A_expect_read[slot]));
         else if (A_expect_read[slot]) checked_reads++;
         if (perf_write !== A_expect_write[slot]) fail($sformatf("O_perf_write %b, expected %b", perf_write, A_expect_write[slot]));
@@ -563,6 +572,7 @@ module column_module_tb;
         held_left_msg = 64'd0;
         held_right_row = 3'd0;
         held_right_msg = 64'd0;
+        read_strobe_cycle = -1;
         #1;
         check_reset_values(when);
         judge = 1'b1;
@@ -637,6 +647,7 @@ module column_module_tb;
         load_tiles("column_workload");
         run_tiles(0, tile_count, 1'b0, 1'b1);
         print_core_period();
+        $display("FIGURE turnaround_cycles %0d", turnaround_max);
         if (checked_beats != tile_count) fail($sformatf("%0d depth beats checked of %0d", checked_beats, tile_count));
         run_complete = 1'b1;
     endtask
