@@ -587,7 +587,7 @@ module column_module_tb;
     task automatic start_after_reset(input int tile, input bit random_times, output longint start);
         longint first;
         first = first_cycle();
-        start = first + 9 + (random_times ? random_below(8) : 0);
+        start = first + (random_times ? 15 + random_below(8) : 9);    // up to six junk loads with random times
         if (wrap_count(tile) > start - first + 1) start = first + wrap_count(tile) - 1;
         schedule_loads(tile, first, start - 1, random_times);
         schedule_wrap(tile, first, start, random_times);
@@ -609,7 +609,7 @@ module column_module_tb;
             for (int row = 0; row < C_ROWS; row++) place_load(start + 8 + 4 * row, C_KIND_COST, 3'(row), tile_word(next, C_COST + row)[63:0]);
             place_load(start + 44, C_KIND_TOP, 3'd0, tile_word(next, C_NEXT)[63:0]);
         end else begin
-            schedule_loads(next, start + 1 + random_below(2) - 1, next_start - 1, random_times);
+            schedule_loads(next, start + random_below(2), next_start - 1, random_times);
         end
         schedule_wrap(next, done + 1, next_start, random_times);
     endtask
@@ -703,11 +703,17 @@ module column_module_tb;
                 scan_mode = 1'(mode);
                 start = release_cycle + edge_number - 1;
                 taken = (mode == 1) || (edge_number - 1 >= C_FUNC_FIRST);
-                if (taken) schedule_tile(parity * tile_count / 2, start, 1'b0);
-                else A_drive_start[slot_of(start)] = 1'b1;
                 $display("%s mode: tile start at edge %0d after the release, %s", mode ? "test" : "functional",
                          edge_number, taken ? "taken" : "dropped");
-                run_to(start + C_FIRST_PHASE + 3 * C_PHASE_CYCLES);
+                if (taken) begin
+                    schedule_tile(parity * tile_count / 2, start, 1'b0);
+                    run_to(start + C_FIRST_PHASE + 3 * C_PHASE_CYCLES);
+                end else begin
+                    // the column must then run a loaded tile as if the dropped start had not come
+                    A_drive_start[slot_of(start)] = 1'b1;
+                    start_after_reset(parity * tile_count / 2 + 3 + edge_number, 1'b1, start);
+                    run_to(start + C_DEPTH_CYCLE + 2);
+                end
             end
         end
 
@@ -729,7 +735,7 @@ module column_module_tb;
         scan_mode = 1'b0;
         start_after_reset(parity * tile_count / 2 + 2, 1'b1, start);
         run_to(start + C_DEPTH_CYCLE + 2);
-        if (checked_beats != 2) fail($sformatf("%0d depth beats checked of 2", checked_beats));
+        if (checked_beats != 4) fail($sformatf("%0d depth beats checked of 4", checked_beats));
         run_complete = 1'b1;
     endtask
 
