@@ -426,8 +426,8 @@ Reset and storage
 
 The column re-registers ``I_rst_n`` in its own two-flop synchronizer, which
 ``I_scan_mode`` bypasses. Every control, pipeline and port register has an
-asynchronous reset from it, so every output falls in the cycle in which
-``I_rst_n`` falls. After reset the column clears A, B, L and R in one
+asynchronous reset from it, so every output register clears in the cycle in
+which ``I_rst_n`` falls. After reset the column clears A, B, L and R in one
 cycle, without ``O_depth_valid``, and then waits for ``I_tile_start``.
 
 Edges below are rising edges of ``I_core_clk`` counted from the release of
@@ -439,7 +439,7 @@ Edges below are rising edges of ``I_core_clk`` counted from the release of
 * In test mode (``I_scan_mode`` 1) the column leaves reset with the port,
   and edge 1 takes the first transfer.
 * ``I_rst_n`` must be low for at least 8 edges. The top's core reset of 120
-  ns gives 10 or more at both core periods. The column's check of the
+  ns gives 10 or more at both core periods. The RTL's check of the
   turnaround looks back 6 cycles, so a shorter reset in test mode can make
   it fire on a read from before the reset.
 * While ``I_scan_en`` is 1 the flops shift and the column's state is lost.
