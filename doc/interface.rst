@@ -557,7 +557,9 @@ Partition ports
 ---------------
 
 All ports of ``column_module`` are on ``I_core_clk`` and registered inside,
-next to their pins.
+next to their pins. Their cycles, their values between valids and the
+first edge after a reset that takes a transfer are given in the
+specification (Port timing, Reset and storage).
 
 .. list-table::
    :header-rows: 1
