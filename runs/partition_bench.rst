@@ -42,10 +42,11 @@ beats or resets differs from what it scheduled, and a watchdog ends it after
      - what it drives
      - core cycles
    * - ``test=workload,seed=1``
-     - column 0's traffic of the top's ``workload`` case, 160 tiles at full
-       rate (414 cycles, 421 after a wrap copy), cost words every fourth
-       cycle as the cost unit sends them, inputs held between valids
-     - 67,370
+     - column 0's traffic of the top's ``workload`` case, 160 tiles at the
+       top's pace at full input rate (425 cycles, 422 at the first tile of a
+       tile row) after a lead-in of 2,880 idle cycles, cost words every
+       fourth cycle as the cost unit sends them, inputs held between valids
+     - 70,892
    * - ``test=tiles,seed=2,parity=0``
      - 32 random tiles of the even column: random fields while the valids
        are low, random parameters outside the start cycle, loads at random
@@ -68,7 +69,7 @@ beats or resets differs from what it scheduled, and a watchdog ends it after
        with random chain data, then checked tiles in both modes
      - 2,331
 
-The runs hold 284,000 core cycles. In sign-off's bench check at ``030a42a``
+The runs hold 287,500 core cycles. In sign-off's bench check at ``030a42a``
 (q1) they took 1.89 s together (``rtl_simulation_s``), and the whole check
 45 s with the build. At 11.904 ns, from the copies that
 ``scripts/period_variant.py`` writes (q5), every run passes in 1.59 s.
@@ -207,37 +208,55 @@ Power
 -----
 
 Sign-off's power check on r10's final netlist and parasitics (q7, at
-``f5680fc``) gives 10.24 mW on the workload run, against r10's 9.50 mW
-through the top's workload run. The partition spends slightly less energy
-in much less time:
+``f5680fc``) first gave 10.24 mW on the workload run, against r10's 9.50 mW
+for ``U0_col_column_module`` in the top's workload run. That run started
+each tile as soon as the column's ports allowed it, 414 or 421 cycles
+apart, and started the first tile right after the reset. The top's
+workload does neither. Its sequencer starts a tile every 425 cycles, 422
+at the first tile of a tile row (Sequencer), and the column idles while
+image rows 0 to 8 arrive. The workload run now keeps both: the top's pace
+(q9) and a lead-in of 2,880 cycles, nine image rows at one pixel a cycle,
+before the first load (q10). The figures, all on r10's partition layout:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - r10, top bench
-     - q7, partition bench
+     - q7, ports' pace
+     - q9, top's pace
+     - q10, top's pace and lead-in
    * - power (mW)
      - 9.50
      - 10.24
+     - 10.18
+     - 9.91
    * - clock power (mW)
      - 3.02
      - 3.17
+     - 3.15
+     - 3.10
    * - window (ns)
      - 789,598
      - 701,730
+     - 708,400
+     - 738,410
    * - energy (nJ)
      - 7,501
      - 7,184
+     - 7,208
+     - 7,316
 
-The top's run holds the column idle while the first image rows arrive,
-between tiles (425 cycles a tile against 414 and 421 here) and after the
-last beat, and the clock tree and the ungated flops use power there. The
-energy of the 160 tiles is 4% below r10's, and the window is 11% shorter.
-At 10.24 mW the partition's locked goal of at most 10.0 mW on the workload
-would fail once sign-off takes power from this run. The goal was set on
-the top's workload, and we changed neither the goal nor the run to meet it.
-This stays open for the closing run.
+The 160 tiles take the same energy in every run, within 1.5%. The power
+follows the window, and the column draws about 3.6 mW while it idles
+(the clock tree and the ungated flops). The top's run is still 51 us
+longer than q10, for its reset, the 2 us parameter write, the cost unit's
+first load and the depth port's tail, which the partition bench does not
+copy. So the workload run reads 9.91 mW against the partition's goal of at
+most 10.0 mW, and r10's 9.50 mW is the same energy over the longer window.
+The margin is small. Back to back at the top's pace without the lead-in
+(q9) the column draws 10.18 mW, so a workload with no idle rows at the
+start of a frame would be over the goal. The goal is unchanged.
 
 Not run
 -------

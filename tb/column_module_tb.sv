@@ -12,6 +12,10 @@ module column_module_tb;
     localparam int C_FIRST_PHASE   = 2;
     localparam int C_DEPTH_CYCLE   = C_FIRST_PHASE + C_PHASES * C_PHASE_CYCLES + 8 + 3;   // 413: reads, clear, 3 cycles
     localparam int C_TILE_PERIOD   = C_DEPTH_CYCLE + 1;                  // 414, without a wrap copy
+    localparam int C_TOP_PERIOD    = 425;                                // the top's pace at full input rate
+    localparam int C_TOP_ROW_START = 422;                                // first tile of a tile row, no copy
+    localparam int C_TOP_COPY      = 2;                                  // column 0 takes the copy from cycle 415
+    localparam int C_TOP_LEAD_IN   = 9 * 320;                            // image rows 0 to 8 at one pixel a cycle
     localparam int C_PERF_READ     = 3 * C_SLOT_CYCLES + 1;              // read of slot 3, one register
     localparam int C_LEFT_OUT      = 2 * C_SLOT_CYCLES + C_TURNAROUND - 2;   // slot 4i+2 leaves
     localparam int C_RIGHT_OUT     = 3 * C_SLOT_CYCLES + C_TURNAROUND - 2;   // slot 4i+3 leaves
@@ -587,6 +591,7 @@ module column_module_tb;
     task automatic start_after_reset(input int tile, input bit random_times, output longint start);
         longint first;
         first = first_cycle();
+        if (first <= cycle) first = cycle + 1;
         start = first + (random_times ? 15 + random_below(8) : 9);    // up to six junk loads with random times
         if (wrap_count(tile) > start - first + 1) start = first + wrap_count(tile) - 1;
         schedule_loads(tile, first, start - 1, random_times);
@@ -604,6 +609,10 @@ module column_module_tb;
         copies = wrap_count(next);
         next_start = done + ((copies > 1) ? copies : 1);
         if (random_times && random_below(2) == 1) next_start += 1 + random_below(40);
+
+        // The workload keeps the top's pace (Sequencer), so that its power compares with the
+        // column's share of the top's workload run.
+        if (workload) next_start = start + ((copies > 0) ? C_TOP_PERIOD : C_TOP_ROW_START);
         if (workload) begin
             // column 0's station: the cost unit sends a column's word every fourth cycle
             for (int row = 0; row < C_ROWS; row++) place_load(start + 8 + 4 * row, C_KIND_COST, 3'(row), tile_word(next, C_COST + row)[63:0]);
@@ -611,7 +620,7 @@ module column_module_tb;
         end else begin
             schedule_loads(next, start + random_below(2), next_start - 1, random_times);
         end
-        schedule_wrap(next, done + 1, next_start, random_times);
+        schedule_wrap(next, done + (workload ? C_TOP_COPY : 1), next_start, random_times);
     endtask
 
     // CORE PERIOD AS SIMULATED
@@ -630,6 +639,10 @@ module column_module_tb;
         longint next_start;
         step();
         reset_now("reset before the tiles");
+
+        // At the top the first tile row waits for its image rows (Line buffer), and the column
+        // idles meanwhile. The workload keeps that lead-in, as the top's workload run has it.
+        if (workload) run_to(first_cycle() + C_TOP_LEAD_IN);
         start_after_reset(first, random_times, start);
         for (int tile = first; tile < first + count; tile++) begin
             if (tile + 1 < first + count) begin
