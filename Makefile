@@ -139,8 +139,8 @@ endef
 column-cts: $(COLUMN)/cts.done
 
 $(COLUMN)/cts.sha256: $(COLUMN)/place.done FORCE
-	$(call content_stamp,$@,$(COLUMN)/place.sha256 $(COLUMN_FLOW_SDC) \
-	    flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/router_settings.tcl tools/column_layout.mk)
+	$(call content_stamp,$@,$(COLUMN)/place.sha256 $(COLUMN_FLOW_SDC) $(COLUMN_CONFIG) \
+	    flow/common/pre_cts.tcl flow/common/cts_cells.tcl flow/common/post_cts.tcl tools/router_settings.tcl tools/column_layout.mk)
 
 $(COLUMN)/cts.done: $(COLUMN)/cts.sha256
 	$(COLUMN_FLOW) do-cts

@@ -56,6 +56,13 @@ export CONSTRAINTS_SDC = $(SDC_FILE) $(PROJECT_DIR)/constraints/column_module.sc
 export ROUTER_SETTINGS_TCL = $(PROJECT_DIR)/tools/router_settings.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+# Tree cells and leaf clusters, derived in the clocking notes (Clock tree
+# cells). The top uses the same family.
+export CLOCK_FAMILY = sky130_fd_sc_hd__clkbuf
+export CTS_BUF_LIST = $(CLOCK_FAMILY)_4 $(CLOCK_FAMILY)_8 $(CLOCK_FAMILY)_16
+export CTS_ROOT_BUF = $(CLOCK_FAMILY)_16
+export CTS_CLUSTER_SIZE = 64
+export CTS_CLUSTER_DIAMETER = 500
 
 # GLOBAL ROUTE
 # The stock antenna repair is replaced by one with a ratio margin.

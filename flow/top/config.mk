@@ -73,6 +73,14 @@ export CONSTRAINTS_SDC = $(TOP_FLOW_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# Tree cells and leaf clusters, derived in the clocking notes (Clock tree
+# cells). The family is the partition's, and the clock trim upsizes within it.
+export CLOCK_FAMILY = sky130_fd_sc_hd__clkbuf
+export CTS_BUF_LIST = $(CLOCK_FAMILY)_4 $(CLOCK_FAMILY)_8 $(CLOCK_FAMILY)_16
+export CTS_ROOT_BUF = $(CLOCK_FAMILY)_16
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 300
+
 # Sign-off extracts the DEF again. Before this margin its setup at ss was up
 # to 0.130 ns below the flow's on the long nets to the partition pins, and
 # its hold at ff up to 0.053 ns below (run f8), so repair keeps 0.15 ns of

@@ -55,3 +55,5 @@ if {$detached == 0} {
     error "clock tree: no SRAM clock pin or SRAM clock gate on IO_core_clk"
 }
 puts "clock tree: $detached SRAM clock entries detached from IO_core_clk"
+
+source $::env(PROJECT_DIR)/flow/common/cts_cells.tcl

@@ -141,8 +141,8 @@ top-early: $(TOP)/place.done
 top-cts: $(TOP)/cts.done
 
 $(TOP)/cts.sha256: $(TOP)/place.done FORCE
-	$(call content_stamp,$@,$(TOP)/place.sha256 flow/top/pre_cts.tcl flow/top/post_cts.tcl \
-	    flow/common/post_cts.tcl tools/top_layout.mk)
+	$(call content_stamp,$@,$(TOP)/place.sha256 $(TOP_CONFIG) flow/top/pre_cts.tcl flow/common/cts_cells.tcl \
+	    flow/top/post_cts.tcl flow/common/post_cts.tcl tools/top_layout.mk)
 
 $(TOP)/cts.done: $(TOP)/cts.sha256
 	$(TOP_FLOW) do-cts
