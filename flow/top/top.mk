@@ -177,7 +177,7 @@ TOP_REPORTS := $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base
 # GLOBAL ROUTE
 # met1 to met5, then antenna repair on the global routes.
 .PHONY: top-grt top-route top-final top-final-picture
-$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/clock_trim.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
+$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/clock_trim.tcl flow/top/view_paths.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
     flow/top/bus_layers.tcl flow/top/bus_plan.tcl flow/top/port_layers.tcl tools/net_layers.tcl
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
