@@ -46,7 +46,8 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
 
 * The partition builds its own tree from ``I_core_clk``. At the clock tree
   stage of r3's placement (release 1.2) it reached 1.62 to 1.68 ns at ss
-  (58 ps of skew).
+  (58 ps of skew). With the named cells of release 1.6 it reaches 2.43 to
+  2.62 ns at ss once routed (run n4), against 1.93 to 2.10 ns in r10.
 * The top delivers each partition's clock pin early by that insertion, so
   the partitions' flops arrive with the top's own. The top's tree keeps
   0.3 ns of skew.
@@ -55,22 +56,18 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   channel arrive late once routed, because they detour through the
   channels. In the trial build s2 they put the latest ``core_clk`` pin at
   6.040 ns (late arrival at ss), over the budget. After global routing,
-  ``flow/top/clock_trim.tcl`` therefore upsizes, one step at a time, the
-  weakest tree buffer on the way to the latest top flop, until no top flop
-  lies more than 0.15 ns after the median on the global routes, and setup
-  and hold are then repaired again. In the closing run r7 it upsized 4
-  buffers and the latest pin came to 5.869 ns, with 0.420 ns of skew over
-  both levels. At 10.416 ns in run f9 it upsized 11 buffers, and the
-  latest pin came to 5.483 ns with 0.342 ns of skew. Over the builds
+  ``flow/top/clock_trim.tcl`` therefore upsizes tree cells on the way to
+  the latest top flop (Clock trim, below). In the closing run r7 it
+  upsized 4 buffers and the latest pin came to 5.869 ns, with 0.420 ns of
+  skew over both levels. At 10.416 ns in run f9 it upsized 11 buffers, and
+  the latest pin came to 5.483 ns with 0.342 ns of skew. Over the builds
   that integrated release 1.5 the latest pin moved between 4.44 ns (run
-  w2) and 5.57 ns (run w6) with small changes elsewhere. The latest pin
-  follows the partitions' flops, and their arrival is set by the top
-  trunk's depth and by the cell family that the tree builder picks at
-  each level, which the settings leave open (``runs/w_clock_arrival.rst``).
-  The trim upsizes only ``buf`` cells, so on trees of ``clkbuf`` and
-  ``inv`` cells it changes nothing and ends above its limit without a
-  warning. In the closing runs r9 and r10 the latest pin is at 4.842 ns,
-  with 0.354 ns of skew over both levels at ss.
+  w2) and 5.57 ns (run w6) with small changes elsewhere, because the tree
+  builder picked its own cell family at each level
+  (``runs/w_clock_arrival.rst``). In the closing runs r9 and r10 the latest
+  pin is at 4.842 ns, with 0.354 ns of skew over both levels at ss. With
+  the named cells of release 1.6 it is at 5.370 ns, with 0.348 ns of skew
+  (run n4).
 * Each SRAM's port-0 clock passes its own integrated clock gate. The gate's
   clock pin leaves the clock net before the tree is built, and afterwards
   the gate takes the place of the nearest leaf buffer of the register tree
@@ -85,12 +82,11 @@ The budget is 6.0 ns of insertion at every flop and SRAM clock pin and
   control never fires a word line, whatever its input latches hold, and the
   static timer sees the pin as constant rather than unclocked.
 
-Both trees fill their leaf clusters up to a slew aim of 0.19 ns at ss,
-rather than to the tree builder's default span, which left the partition's
-leaves at 10 to 17 registers. The aim keeps register clock pins near
-125 ps at the typical corner, where sign-off allows 150 ps. The options are
-in ``tools/``. Estimated at the clock tree stage (``make power-estimate``),
-the settings give the following:
+Both trees fill their leaves up to a slew aim of 0.19 ns at ss, which
+keeps register clock pins near 125 ps at the typical corner, where
+sign-off allows 150 ps. The aim is a tree builder option in ``tools/``.
+Estimated at the clock tree stage (``make power-estimate``), the aim gave
+the following in release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +135,193 @@ typical corner.
 The measured figures are in :doc:`floorplan` (clock tree sections) and in
 the run records. ``make clock-tree`` measures both levels flat at each
 corner and mode and fails where a figure is over.
+
+Clock tree cells
+~~~~~~~~~~~~~~~~
+
+Both levels build their trees from ``sky130_fd_sc_hd__clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16``, with a ``clkbuf_16`` at the root. Each
+level's ``config.mk`` names the family, the list, the root and the leaf
+bounds (``CLOCK_FAMILY``, ``CTS_BUF_LIST``, ``CTS_ROOT_BUF``,
+``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), and
+``flow/common/cts_cells.tcl`` passes them to the tree builder before the
+tree is built. The hook stops the stage on a cell outside the family. Up
+to release 1.5.1 the builder picked its own cells, ``buf`` in one build and
+``clkbuf`` with ``inv`` in another, and the latest pin moved with its
+choice. One family at both levels keeps the partition view and the top
+trunk in step across corners.
+
+The sizes follow from the slew aim. At ss a cell reaches 0.19 ns at its
+output with the following load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - load at 0.19 ns (pF)
+     - partition flops with their wire
+   * - ``clkbuf_1``
+     - 0.009
+     - 2
+   * - ``clkbuf_2``
+     - 0.020
+     - 6
+   * - ``clkbuf_4``
+     - 0.035
+     - 10
+   * - ``clkbuf_8``
+     - 0.062
+     - 18
+   * - ``clkbuf_16``
+     - 0.106
+     - 31
+
+A flop clock pin loads 1.7 to 2.3 fF. In the partition one flop stands on
+about 93 um2 where flops are placed, so a leaf's wire adds about 1.4 fF a
+flop at the clock layer's 0.215 fF/um, about 3.4 fF a flop in all.
+``clkbuf_1`` and ``clkbuf_2`` reach the aim only with a handful of flops,
+and on a trunk net they give slow edges. With ``clkbuf_1`` to
+``clkbuf_16`` on w6 (probe p1 in ``runs/w_clock_arrival.rst``) a
+``clkbuf_1`` drove a 305 um net in 0.607 ns, and the skew over both levels
+rose to 0.712 ns. They are left out.
+``clkbuf_4`` drives the small leaves and ``clkbuf_16`` the root and the
+trunk.
+
+The leaf bounds are set from each level's sinks and their spread:
+
+* The partition has 4,680 ``core_clk`` flops, and each occupied 50 um
+  square holds 27 of them at the median. A leaf at the slew aim holds 10
+  to 31 of them, so the bounds (64 sinks, 500 um) are set above it and the
+  aim decides. 4,355 of the flops sit behind 59 clock gates, and a leaf
+  takes the flops of one gate only, which lie spread among those of other
+  gates, so tighter bounds split leaves. At 24 sinks and 70 um the builder
+  made 1,000 leaves of 4.7 flops, with 0.181 ns of skew and 515 hold
+  buffers (run n1).
+* The top has 5,907 top flops, the eight SRAM gates and four partition
+  pins, spread over the die's channels and spines, with 6 flops in each
+  occupied 50 um square at the median. A channel 30 um wide then holds
+  about 7 flops in every 100 um of its length, and a leaf of 10 to 20 of
+  them spans 140 to 280 um, so the bounds are 32 sinks and 300 um. With the partition's 64 sinks and 500 um, the top's routed
+  latest pin came to 6.015 ns (run n3), against 5.370 ns with these bounds
+  (run n4). At the tree stage the top's latest pin moved by 0.4 to 0.6 ns
+  between these bounds and the partition's, one way on release 1.5's
+  placement and the other way on n3's, so the bounds are confirmed by the
+  build and not predicted.
+
+On release 1.5's placements (run n1), ``clkbuf`` against ``buf`` in the
+same sizes gave the following. ``buf`` is faster in the partition by 0.13
+to 0.18 ns. At the top it is faster with one pair of bounds and slower
+with the other, by about 0.6 ns either way. ``clkbuf`` costs less clock
+power at both levels (0.35 mW in each partition copy, about 1.05 mW at the
+top) and needs fewer hold buffers at the chosen bounds, so the family
+stays ``clkbuf``. ``buf`` was not built through routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, leaf bounds
+     - family
+     - insertion at ss (ns)
+     - clock power (mW)
+     - hold buffers
+   * - partition, 64 sinks, 500 um
+     - ``clkbuf``
+     - 2.324 to 2.458
+     - 3.14
+     - 261
+   * - partition, 64 sinks, 500 um
+     - ``buf``
+     - 2.190 to 2.274
+     - 3.49
+     - 348
+   * - top, 64 sinks, 500 um
+     - ``clkbuf``
+     - 4.560 to 4.919
+     - 10.07
+     - 173
+   * - top, 64 sinks, 500 um
+     - ``buf``
+     - 5.241 to 5.535
+     - 11.12
+     - 99
+   * - top, 32 sinks, 300 um
+     - ``clkbuf``
+     - 4.930 to 5.312
+     - 9.71
+     - 169
+   * - top, 32 sinks, 300 um
+     - ``buf``
+     - 4.419 to 4.742
+     - 10.76
+     - 238
+
+Insertion at the top covers both levels through release 1.5's partition
+view. Clock power is the estimate of ``make power-estimate`` at the typical
+corner on estimated wires. Cells named from the RTL take the activity of
+r10's sign-off workload run, and every pin of the clock network takes the
+clock's own activity from the constraints, passed through each gate by its
+enable. Hold buffers are those that repair adds after the tree.
+
+Clock trim
+~~~~~~~~~~
+
+After global routing, ``flow/top/clock_trim.tcl`` takes the latest top
+flop (late rise arrival at ss on the global routes) and upsizes the
+smallest cell of the tree's family on its path, nearest the root among
+equals, by one size of the family (``clkbuf`` has 1, 2, 4, 8 and 16,
+read from the libraries). It repeats until no top flop lies more than
+0.15 ns after the median. That aim is the flow's own and no target. Every
+step is logged, and so is the reason where the trim stops: aim reached,
+every cell on the path at ``clkbuf_16``, cells outside the family, or no
+tree buffer on the path. Setup and hold are then repaired again.
+
+The stage fails only where the tree that the trim leaves cannot meet the
+targets once routed. Its limits are the targets less the gap from the
+global routes to the routed layout, a gap being the routed figure less the
+global-route one:
+
+* the latest top flop at most 6.0 ns less the insertion gap;
+* the skew over both levels (middle of early and late arrival at ss, with
+  each partition's flops placed between its pin plus the shortest and the
+  longest tree path of its view) at most 0.8 ns less the skew gap.
+
+We measured both gaps on three builds. The global-route figures are those
+that the stage judges, after the trim. r10's own trim upsized nothing, and
+its skew over both levels was read by the new trim on r10's tree before
+any upsizing (run n2). The routed figures are those of ``make clock-tree``
+at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - latest top flop, global route / routed (ns)
+     - gap (ns)
+     - skew, global route / routed (ns)
+     - gap (ns)
+   * - r10
+     - 5.300 / 4.842
+     - -0.458
+     - 0.628 / 0.354
+     - -0.274
+   * - n3
+     - 6.366 / 6.015
+     - -0.351
+     - 0.551 / 0.434
+     - -0.117
+   * - n4
+     - 5.740 / 5.370
+     - -0.370
+     - 0.440 / 0.348
+     - -0.092
+
+The global routes read the clock late at both figures. The stage takes
+the smallest credit of each, -0.351 ns from n3 and -0.092 ns from n4, so
+its limits are 6.351 ns and 0.892 ns. r10's tree was built of other cells,
+and its larger credit would have passed n3's tree, which missed 6.0 ns by
+0.015 ns once routed. The limits only predict the routed layout. The
+targets stay 6.0 ns and 0.8 ns, and ``make clock-tree`` and the top's clock
+report hold the routed layout to them at ss and ff.
 
 Clock gating
 ------------
