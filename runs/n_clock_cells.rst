@@ -26,8 +26,12 @@ What was run
   column-final`` and ``make top-final`` (``FLOW_THREADS=8``), the top at the
   partition's leaf bounds, then ``make clock-tree``.
 * n4: the same build with the top at 32 sinks within 300 um, then ``make
-  clock-tree``, ``make flat-timing``, ``make spare-report`` and sign-off's
-  timing and clock checks at both levels.
+  clock-tree``, ``make flat-timing``, ``make spare-report``, ``make
+  bus-table`` and sign-off's timing and clock checks at both levels. The
+  build was made again at ``c76faf3`` with no uncommitted source, and every
+  figure above came out the same. ``make exceptions``, ``check-floorplan``,
+  ``top-check``, ``power-feeds-check``, ``scan-shift`` and ``four-state``
+  pass on it.
 * n5: the trim on two bad inputs.
 
 Placement did not change in the partition: its ``3_place.odb`` in n3 and
@@ -198,6 +202,11 @@ n4 against r10, both levels routed:
      - 95 / 724
      - 263 / 673
      - the top's skew at the tree stage, 0.338 against 0.232 ns
+   * - partition global route, edges over capacity
+     - 7
+     - 10
+     - not traced; the tree has 1 km more wire at the tree stage and the
+       global route 97 more hold buffers
    * - top global route, edges over capacity
      - 1
      - 10 (9 in the front-end channel, 1 north)
@@ -207,6 +216,12 @@ n4 against r10, both levels routed:
      - 0
      - 0
      -
+   * - cell area without macros, fill and taps (um2)
+     - 213,442 / 379,346
+     - 215,663 / 369,572
+     - partition: tree cells and hold buffers; top: synthesized again
+       against the new partition view, with fewer tree cells and global
+       route hold buffers
 
 The flow's figures are the stage timing logs at ``final`` and ``make
 top-final``'s timing. Flat figures are ``make flat-timing`` and ``make
@@ -287,9 +302,9 @@ tables in ``doc/``::
 Not run
 -------
 
-* No whole sign-off of either level, and no ``make signoff``. Scan shift,
-  the bus table, the exception counts, IR and the floorplan checks were not
-  run on n4.
+* No whole sign-off of either level, and no ``make signoff``. IR, the IR
+  sum and power by unit need the whole sign-off runs and were not run on
+  n4.
 * ``buf`` was compared at the tree stage only.
 * The partition's lower setup slack was not traced beyond its worst path.
 * The stage limits rest on three builds. A tree whose global-route figures
