@@ -31,7 +31,9 @@ What was run
   build was made again at ``c76faf3`` with no uncommitted source, and every
   figure above came out the same. ``make exceptions``, ``check-floorplan``,
   ``top-check``, ``power-feeds-check``, ``scan-shift`` and ``four-state``
-  pass on it.
+  pass on it. A clean clone of ``9a68e1a`` with an empty build folder
+  (``make column-final``, ``make top-final``, ``make clock-tree``) gave
+  routed DEFs of both levels byte for byte equal to n4's.
 * n5: the trim on two bad inputs.
 
 Placement did not change in the partition: its ``3_place.odb`` in n3 and
