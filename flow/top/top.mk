@@ -141,8 +141,8 @@ top-early: $(TOP)/place.done
 top-cts: $(TOP)/cts.done
 
 $(TOP)/cts.sha256: $(TOP)/place.done FORCE
-	$(call content_stamp,$@,$(TOP)/place.sha256 flow/top/pre_cts.tcl flow/top/post_cts.tcl \
-	    flow/common/post_cts.tcl tools/top_layout.mk)
+	$(call content_stamp,$@,$(TOP)/place.sha256 $(TOP_CONFIG) flow/top/pre_cts.tcl flow/common/cts_cells.tcl \
+	    flow/top/post_cts.tcl flow/common/post_cts.tcl tools/top_layout.mk)
 
 $(TOP)/cts.done: $(TOP)/cts.sha256
 	$(TOP_FLOW) do-cts
@@ -177,7 +177,7 @@ TOP_REPORTS := $(TOP)/orfs/reports/sky130hd/castlegar_bpe_top/base
 # GLOBAL ROUTE
 # met1 to met5, then antenna repair on the global routes.
 .PHONY: top-grt top-route top-final top-final-picture
-$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/clock_trim.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
+$(TOP)/grt.done: $(TOP)/cts.done flow/top/antennas.tcl flow/top/clock_trim.tcl flow/top/view_paths.tcl flow/common/tie_padding.tcl flow/common/power_recovery.tcl \
     flow/top/bus_layers.tcl flow/top/bus_plan.tcl flow/top/port_layers.tcl tools/net_layers.tcl
 	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) do-5_1_grt
