@@ -620,6 +620,40 @@ beats and down messages received, wrap copy done) and the depth FIFO has
 room for four beats. ``I_tile_start``, the load bus and the parameters reach
 all four columns with the same latency.
 
+At full input rate the wrap copy sets the tile period, and a tile starts
+every 425 cycles. Counted from the cycle in which ``I_tile_start`` is 1 at
+the column ports, the steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 413
+     - ``O_depth_valid`` of every column (Port timing)
+   * - 414 to 421
+     - the wrap copy is busy, and column 0 takes rows 0 to 7 in cycles 415
+       to 422
+   * - 422
+     - the copy-done flag is set
+   * - 423
+     - the copy flag is set and the start condition holds
+   * - 424
+     - the launch register takes the start
+   * - 425
+     - ``I_tile_start`` at the column ports, after the station
+
+The depth FIFO reports the four beats in cycle 418 and the message store the
+down messages in cycle 419, so neither delays the start. No copy follows tile
+index 79, and there the down messages set the start of the next tile row's
+first tile, whose image rows are in by then at full rate: the flag is set in
+cycle 420 and ``I_tile_start`` reaches the ports in cycle 422. The depth path
+has a fixed latency, so with ``IO_depth_ready`` high the first beats of two
+tiles in a tile row leave the depth port 425 cycles apart, the first beat of
+tile 0 of the next tile row 422 cycles after that of tile 79, and TILE_LAST
+and TILE_MAX read 425. The testbench's ``workload`` run holds the port and
+both figures to these counts exactly.
+
 Control and load leave a launch register at the root and pass one register
 station beside each column, so they reach every column port two cycles after
 the decision. Between valid words the kind, row and data at a column port
@@ -662,7 +696,13 @@ The turnaround of a link counts the cycles from a read strobe
 column 3 the write is the first wrap register-file write after the read, and
 its strobe passes one register that matches a column's output register.
 Every strobe then passes two registers to the counter, so the fixed delays
-cancel. TURN_MAX is the largest count of the four links. An assertion in
+cancel. TURN_MAX is the largest count of the four links. The wrap link counts
+T - 1, because the wrap register file is written in the cycle in which the
+message leaves column 3, one cycle before a neighbour column writes it. Its
+count also completes one cycle before those of the other links, so in the
+first phase after a core reset TURN_MAX holds T - 1 for one cycle before it
+holds T. A status transfer that samples that cycle makes TURN_MAX read T - 1
+until the next transfer. An assertion in
 ``castlegar_bpe_top`` checks every count against the strobes at the column
 ports. FRAMES counts the frames whose last depth beat (tile (29, 79), column 3)
 has transferred. The depth FIFO registers that transfer as the frame-done
