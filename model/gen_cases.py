@@ -70,7 +70,7 @@ class Stream:
     def idle(self, cycles):
         self.records.append(model.idle_record(cycles))
 
-    def line(self, left, right, frame_start=False, length=WIDTH, both_flags=False):
+    def line(self, left, right, frame_start=False, length=WIDTH, both_flags=False, gap=0):
         # pixels past the end of the image row are random, so that taking one shows
         extra = self.rng.integers(0, 256, (max(length - WIDTH, 0), 2))
         for x in range(length):
@@ -81,6 +81,8 @@ class Stream:
             first = x == 0
             self.records.append(model.pixel_record(
                 pair[0], pair[1], frame_start and first, first and (both_flags or not frame_start)))
+            if gap:
+                self.idle(gap)
 
     def frame(self, left, right, rows, lengths=None, after_line=None):
         lengths = lengths or {}
@@ -311,6 +313,13 @@ def case_disable():
 MESSAGES_PARAMS = (1, 10, 2, 15)
 MESSAGES_ODD_PARAMS = (3, 9, 3, 13)
 MESSAGES_FLAT_PARAMS = (0, 15, 1, 15)
+MESSAGES_STEEP_PARAMS = (6, 15, 1, 15)
+
+# Row 16 waits until tile row 0 is done: the first tile starts once rows 0 to 8 are in, and a
+# tile takes 425 cycles at full rate (specification, Sequencer). It then comes at the sensor's
+# pace of 14 core cycles a pixel, slower than the engine.
+STEEP_ROW_WAIT = 9 * WIDTH + TILES_PER_ROW * 425 + 1000 - 16 * WIDTH
+SENSOR_GAP = 13
 
 
 def message_pair(seed, lowest):
@@ -369,6 +378,42 @@ def case_messages_odd():
     return messages_case(821, MESSAGES_ODD_PARAMS)
 
 
+def case_messages_steep():
+    # Slope 6 gives step limits with bit 2 clear, which trunc 15 lets the label values pass.
+    # Disparities of 11 to 15 put the minima among the top labels.
+    left, right = message_pair(823, 11)
+    stream = Stream(823)
+    stream.parameters(*MESSAGES_STEEP_PARAMS)
+    stream.enable(1)
+    stream.frame(left, right, 16)
+    stream.idle(STEEP_ROW_WAIT)
+    stream.line(left[16], right[16], gap=SENSOR_GAP)
+
+    def check(beats):
+        reset_smoothing = list(stream.records)
+        reset_smoothing[0] = model.parameter_record(model.Parameters(2, 6, *MESSAGES_STEEP_PARAMS[2:]))
+        other, _ = model.simulate(reset_smoothing)
+        changed = sum(a != b for a, b in zip(other, beats))
+        assert changed * 2 > len(beats), "slope and trunc barely change the decisions"
+        below = list(stream.records)
+        below[0] = model.parameter_record(model.Parameters(5, *MESSAGES_STEEP_PARAMS[1:]))
+        gentler, _ = model.simulate(below)
+        moved = sum(a != b for a, b in zip(gentler, beats))
+        assert moved > 0, "slope 5 gives the same beats"
+        return [f"With the reset values of slope and trunc, {changed} of the {len(beats)} beats",
+                f"differ, and with slope 5 {moved}."]
+
+    slope, trunc, scale, cap = MESSAGES_STEEP_PARAMS
+    about = [f"Rows 0 to 16 (tile rows 0 and 1) with slope {slope}, trunc {trunc}, cost_scale {scale} and",
+             f"cost_cap {cap}. The disparity is 11 to 15 in blocks of 8 x 8 pixels, the right",
+             "image has noise of 10 grey levels, and 40% of the left image is flat in",
+             "patches of 4 x 4 pixels. Rows 0 to 15 come at full rate. An idle gap of",
+             f"{STEEP_ROW_WAIT} cycles holds row 16 back until tile row 0 is done, and row 16 then",
+             f"comes with {SENSOR_GAP} idle cycles after each pixel, so the first tile of tile row 1",
+             "starts as soon as its row and its messages from above are in."]
+    return stream.records, 2 * BEATS_PER_TILE_ROW, about, check
+
+
 EARLY_WRITTEN = (15, 15, 15, 15)
 EARLY_RESET = (2, 6, 1, 15)
 SWEEP_BEATS = 8
@@ -418,6 +463,7 @@ CASES = {
     "messages": case_messages,
     "messages_odd": case_messages_odd,
     "messages_flat": case_messages_flat,
+    "messages_steep": case_messages_steep,
 }
 
 
