@@ -75,6 +75,7 @@ module castlegar_bpe_tb;
     localparam int  C_STATUS_APB_EDGES = 14;        // a core event to the STATUS read that returns it
     localparam int  C_RESET_STATUS_EDGES = 16;      // a reset release to that read, second status transfer
     localparam int  C_STATUS_PROBES = 128;
+    localparam int  C_FIGURE_COMMIT_EDGE = 7;       // first status transfer after a reset commits
     localparam int  C_EARLY_STALL_BEATS = 27 * 320; // depth beats before the copies of a frame can end
 
     // CASE STORAGE
@@ -816,6 +817,31 @@ module castlegar_bpe_tb;
         released_at = $realtime;
     endtask
 
+    // A figure read whose setup phase ends at the APB edge after the first commit that follows a
+    // reset, which must return the core's figure (Castlegar-BPE interface, Crossing times).
+    task automatic figure_after_commit(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        int          edges;
+
+        // Counted 1 ns after an edge, where the counter has taken it. A process woken by the edge
+        // itself may still read the old count.
+        edges = C_FIGURE_COMMIT_EDGE - int'(apb_cycle - apb_cycle_at_release);
+        if (edges < 0) abort({what, ": the read comes too late for the first commit"});
+        if (edges > 0) begin
+            repeat (edges) @(posedge apb_clk);
+            #1;
+        end
+        apb_read(address, data, 1'b1);
+        if (apb_cycle_at_done - apb_cycle_at_release != C_FIGURE_COMMIT_EDGE + 2) begin
+            fail($sformatf("%s: read completed at APB edge %0d after the reset, expected %0d", what,
+                           apb_cycle_at_done - apb_cycle_at_release, C_FIGURE_COMMIT_EDGE + 2));
+        end
+        if (data !== expected) begin
+            fail($sformatf("%s: register %03h reads %08h with its setup phase ending at APB edge %0d, expected %08h",
+                           what, address, data, C_FIGURE_COMMIT_EDGE + 1, expected));
+        end
+    endtask
+
     // An access started at the release of a reset completes at the edge after IO_apb_pready rises.
     task automatic check_first_access(input int ready_edges, input string what);
         if (apb_cycle_at_done - apb_cycle_at_release != ready_edges + 1) begin
@@ -943,7 +969,38 @@ module castlegar_bpe_tb;
         end
         if (turn_max[7:0] == 0) fail("TURN_MAX is 0 after two tile rows");
         check_turnaround(turn_max[7:0], interval_min, interval_max, "workload");
+        check_tile_timing(tiles, tile_max[15:0], tile_last[15:0]);
         run_complete = 1'b1;
+    endtask
+
+    // EXACT TILE TIMING AT FULL INPUT RATE
+    // Tile starts are C_TILE_PERIOD cycles apart within a tile row and C_TILE_ROW_TURN from the
+    // last tile of a tile row to the first of the next (specification, Sequencer). The depth path
+    // has a fixed latency, so the first beats of the tiles are as far apart at the port.
+    localparam int C_TILE_PERIOD = 425;
+    localparam int C_TILE_ROW_TURN = 422;
+
+    task automatic check_tile_timing(input int tiles, input int tile_max, input int tile_last);
+        longint interval;
+        longint expected;
+        int     wrong;
+
+        wrong = 0;
+        for (int tile = 1; tile < tiles; tile++) begin
+            interval = A_received_cycle[window_start + 4 * tile] - A_received_cycle[window_start + 4 * tile - 4];
+            expected = tile % 80 == 0 ? C_TILE_ROW_TURN : C_TILE_PERIOD;
+            if (tile % 80 == 0) $display("workload: tile row %0d starts %0d cycles after the last tile of the row above", tile / 80, interval);
+            if (interval != expected) begin
+                wrong++;
+                fail($sformatf("workload: tile %0d of tile row %0d starts %0d cycles after the tile before at the depth port, expected %0d (specification, Sequencer)",
+                               tile % 80, tile / 80, interval, expected));
+            end
+        end
+        if (tile_max != C_TILE_PERIOD || tile_last != C_TILE_PERIOD) begin
+            fail($sformatf("workload: TILE_MAX %0d and TILE_LAST %0d, expected the tile period %0d at full rate (specification, Sequencer)",
+                           tile_max, tile_last, C_TILE_PERIOD));
+        end
+        $display("workload: %0d of %0d tile intervals off the specification's %0d and %0d cycles", wrong, tiles - 1, C_TILE_PERIOD, C_TILE_ROW_TURN);
     endtask
 
     // TURNAROUND AGAINST THE TILE PERIOD
@@ -1010,6 +1067,7 @@ module castlegar_bpe_tb;
     // start must wait until the copy of row 239 is written, which the line buffer allows only once
     // tile row 27 is under way, and the frame must count in FRAMES.
     localparam int C_LAST_BEAT_WAIT = 20;
+    localparam int C_FIFO_STALL_CYCLES = 2000;
 
     task automatic test_early_rows();
         int          stop;
@@ -1046,6 +1104,14 @@ module castlegar_bpe_tb;
             end
         end
         send_pixel(record[17:0]);
+
+        // The two last tiles wait in the depth FIFO with IO_depth_ready low while frame 2 has
+        // begun, so each group keeps its own last-tile flag and the frame counts once.
+        wait_for_beats(C_FRAME_BEATS - 8, "early_rows frame 1");
+        depth_mode = 2;
+        depth_ready = 1'b0;
+        core_wait(C_FIFO_STALL_CYCLES);
+        depth_mode = 0;
 
         // The last beat waits at the port with IO_depth_ready low, so its frame flag must hold.
         wait_for_beats(C_FRAME_BEATS - 1, "early_rows frame 1");
@@ -1346,6 +1412,7 @@ module castlegar_bpe_tb;
     // one with a written set.
     task automatic test_resets();
         logic [31:0] data;
+        logic [31:0] turn_settled;
         logic [15:0] written;
         int          taken_before;
         bit          played;
@@ -1428,6 +1495,8 @@ module castlegar_bpe_tb;
                 apb_write(C_ADDR_CTRL, 32'h1);
 
                 while (window_beats() < 100) core_wait(1);
+                apb_read(C_ADDR_TURN_MAX, turn_settled);
+                if (turn_settled == 0) fail("TURN_MAX is 0 after 100 depth beats");
                 depth_mode = 2;
                 for (int cycle = 0; cycle < 2000 && depth_valid !== 1'b1; cycle++) core_wait(1);
                 if (depth_valid !== 1'b1) fail("no depth beat waiting for the second APB reset");
@@ -1435,6 +1504,7 @@ module castlegar_bpe_tb;
                 depth_mode = 0;
                 apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
                 check_first_access(C_CTRL_READY_EDGES, "CTRL write in the first APB cycle after an APB reset");
+                figure_after_commit(C_ADDR_TURN_MAX, turn_settled, "TURN_MAX after an APB reset in mid-frame");
                 apb_check(C_ADDR_CTRL, 32'h1, "enable written in the first APB cycle after an APB reset");
             end
         join_none
@@ -1633,11 +1703,59 @@ module castlegar_bpe_tb;
 
         if ($realtime < enabled_at + C_WRITE_SETTLE_NS) #(enabled_at + C_WRITE_SETTLE_NS - $realtime);
         open_window(slot, 0, sweep_beats, 1'b1);
-        core_wait(1);
-        play_first_tile_row(slot);
-        wait_for_beats(sweep_beats, what);
+
+        // The first tile starts `offset` core cycles later in each step, which sweeps it over
+        // more than one status period while TURN_MAX is read back to back.
+        core_wait(1 + offset);
+        fork
+            begin
+                play_first_tile_row(slot);
+                wait_for_beats(sweep_beats, what);
+            end
+            watch_turnaround(what);
+        join
         if (mismatches != 0) $display("BENCH FAIL %t depth beats wrong after the %s", $realtime, what);
         compare_on = 1'b0;
+    endtask
+
+    // TURNAROUND IN THE FIRST PHASE
+    // The wrap link counts T - 1, since the wrap file is written as the message leaves column 3,
+    // and reports one cycle before the links between columns report T. A status transfer that
+    // samples that cycle makes TURN_MAX read T - 1 until the next one (specification,
+    // Performance figures). Reads go from the start of a step's tile row until its beats are in.
+    int turn_final = 0;                             // T of the first step
+    int turn_low_steps = 0;                         // steps with a read of T - 1
+    int turn_steps = 0;
+
+    task automatic watch_turnaround(input string what);
+        logic [31:0] value;
+        int          reads [$];
+        int          last;
+        bit          low_seen;
+
+        while (window_beats() < sweep_beats) begin
+            apb_read(C_ADDR_TURN_MAX, value);
+            reads.push_back(int'(value));
+        end
+        last = reads.size() > 0 ? reads[reads.size() - 1] : 0;
+        if (last == 0) begin
+            fail($sformatf("%s: TURN_MAX still 0 once %0d depth beats are in", what, sweep_beats));
+            return;
+        end
+        if (turn_final == 0) turn_final = last;
+        if (last != turn_final) fail($sformatf("%s: TURN_MAX ends at %0d, the first step at %0d", what, last, turn_final));
+        low_seen = 1'b0;
+        foreach (reads[index]) begin
+            if (reads[index] != 0 && reads[index] != last - 1 && reads[index] != last) begin
+                fail($sformatf("%s: TURN_MAX reads %0d before it settles at %0d", what, reads[index], last));
+            end
+            if (index > 0 && reads[index] < reads[index - 1]) begin
+                fail($sformatf("%s: TURN_MAX falls from %0d to %0d", what, reads[index - 1], reads[index]));
+            end
+            if (reads[index] == last - 1) low_seen = 1'b1;
+        end
+        turn_steps++;
+        if (low_seen) turn_low_steps++;
     endtask
 
     task automatic test_reset_sweep();
@@ -1658,6 +1776,11 @@ module castlegar_bpe_tb;
             sweep_step(1, offset, 0, reset_fields);
             if (offset % 8 == 0) sweep_step(2, offset, 0, reset_fields);
         end
+        $display("reset_sweep: TURN_MAX read %0d before %0d in %0d of %0d steps", turn_final - 1, turn_final,
+                 turn_low_steps, turn_steps);
+        if (sweep_cycles < status_transfer_edges) fail("the tile starts cover less than one status period");
+        if (turn_low_steps == 0) fail($sformatf("TURN_MAX never read %0d before %0d over tile starts swept across %0d core cycles",
+                                                turn_final - 1, turn_final, sweep_cycles));
         run_complete = 1'b1;
     endtask
 
@@ -2120,6 +2243,7 @@ module castlegar_bpe_tb;
         apb_check(C_ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE read in the first APB cycle after an APB reset", 1'b1);
         check_first_access(C_APB_READY_EDGES, "IRQ_ENABLE read in the first APB cycle after an APB reset");
         apb_check(C_ADDR_STATUS, 32'h0, "STATUS after an APB reset");
+        figure_after_commit(C_ADDR_FRAMES, 32'h1, "FRAMES after an APB reset");
         irq_enable_write(6'h3F, "after an APB reset");
         rises = irq_rises;
         wait_ns(C_STATUS_SETTLE_NS);
@@ -2312,7 +2436,8 @@ module castlegar_bpe_tb;
             "apb":          test_apb();
             "resets":       test_resets();
             "reset_sweep":  test_reset_sweep();
-            "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "wrap", "messages_odd", "messages_flat", "messages_steep", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "messages":     test_cases('{"messages", "messages_steep"});
             "messages_odd_flat": test_cases('{"messages_odd", "messages_flat"});
             "early_rows":   test_early_rows();
             "frames_irq":   test_frames_irq();
