@@ -719,9 +719,10 @@ module castlegar_bpe_tb;
 
     // STATUS PREDICTION
     // Sticky bits that a stream must leave under the pixel input rules. Events that the rules leave
-    // open go into the allowed set only.
+    // open go into the allowed set only. Both sets start again at record `cleared`, where the
+    // bench clears STATUS.
     task automatic predict_status(input int slot, input int stop, output logic [31:0] required,
-                                  output logic [31:0] allowed);
+                                  output logic [31:0] allowed, input int cleared = 0);
         bit enable;
         bit in_frame;
         bit line_open;
@@ -741,6 +742,10 @@ module castlegar_bpe_tb;
         for (int index = 0; index < stop; index++) begin
             logic [19:0] record;
             record = stream_record(slot, index);
+            if (index == cleared) begin
+                required = 0;
+                allowed = 0;
+            end
             if (record[19:18] == 2'd2) begin
                 enable = record[0];
             end else if (record[19:18] == 2'd0 && record[17]) begin
@@ -2312,22 +2317,23 @@ module castlegar_bpe_tb;
     endtask
 
     // TEST: A CORE RESET AFTER THE LAST BEAT OF A FRAME
-    // Frame 1 of early_rows is played again after each core reset, which is asserted a number of
-    // core edges after the edge that takes the last beat. Inside the loss window the frame may set
-    // bit 5 or be lost, never set it twice. Outside it the bit must be set.
+    // Frame 1 of early_rows is played again after each core reset, which is asserted at the first
+    // core edge after a time from the edge that takes the last beat, plus 1 ns. Inside the loss
+    // window the frame may set bit 5 or be lost, never set it twice. Outside it the bit must be
+    // set. The times are in nanoseconds, so the default 18 resets fall inside the window at
+    // either core period (the last at 476 ns and one core period more).
     localparam real C_LOSS_WINDOW_NS = 520.0;
 
     task automatic test_frame_loss();
         int      stop;
-        int      first_offset;
-        int      offset_step;
+        real     first_offset_ns;
+        real     offset_step_ns;
         int      offsets;
         int      seen [2];
         int      frames;
-        longint  done_edge;
 
-        if (!$value$plusargs("loss_first=%d", first_offset)) first_offset = 0;
-        if (!$value$plusargs("loss_step=%d", offset_step)) offset_step = 3;
+        if (!$value$plusargs("loss_first_ns=%f", first_offset_ns)) first_offset_ns = 0.0;
+        if (!$value$plusargs("loss_step_ns=%f", offset_step_ns)) offset_step_ns = 28.0;
         if (!$value$plusargs("loss_offsets=%d", offsets)) offsets = 18;
         load_case(0, "early_rows");
         stop = find_line_end(0, find_frame_start(0, 0), 1);
@@ -2335,14 +2341,14 @@ module castlegar_bpe_tb;
         seen = '{0, 0};
 
         for (int step = 0; step < offsets; step++) begin
-            int          offset;
+            real         target_ns;
             int          rises;
             bit          reported;
             real         offset_ns;
             logic [31:0] status;
             string       what;
 
-            offset = first_offset + step * offset_step;
+            target_ns = first_offset_ns + step * offset_step_ns;
             irq_enable_write(C_STATUS_FRAME_DONE, "frame loss");
             rises = irq_rises;
             frames = frames_done;
@@ -2351,8 +2357,7 @@ module castlegar_bpe_tb;
             play_records(0, 0, stop + 3, 1'b0);
             wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
             if (frames_done != frames + 1) abort("early_rows frame 1 did not complete after a core reset");
-            done_edge = core_cycle;
-            while (core_cycle < done_edge + offset) core_wait(1);
+            while ($realtime < frame_done_time + target_ns) core_wait(1);
             offset_ns = $realtime - frame_done_time;
             reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
             compare_on = 1'b0;
@@ -2373,6 +2378,46 @@ module castlegar_bpe_tb;
         end
         $display("frame loss: %0d frames lost, %0d set bit 5", seen[0], seen[1]);
         if (seen[0] == 0 || seen[1] == 0) fail("the offsets did not give both a lost and a reported frame");
+        run_complete = 1'b1;
+    endtask
+
+    // TEST: LINES PAST 240 AFTER STATUS IS CLEARED
+    // Frame 1 of errors runs ten lines past line 239. STATUS is cleared before the line start of
+    // line 240, so the bits that the lines past the frame set stand alone: bit 3, and bit 0 for
+    // the short row 239 that the line start completes, never bit 1. Frame 1 and frame 2 are
+    // compared whole, and frame 2 starts in another line-buffer slot than frame 1.
+    task automatic test_lines_past();
+        int          first;
+        int          cleared;
+        int          next_frame;
+        logic [31:0] required;
+        logic [31:0] allowed;
+
+        load_case(0, "errors");
+        first = find_frame_start(0, 0);
+        cleared = find_line_end(0, first, C_HEIGHT);
+        next_frame = find_frame_start(0, first + 1);
+        if (first < 0 || next_frame < 0 || cleared >= next_frame) abort("errors has no lines past 240 in frame 1 before frame 2");
+        start_design();
+        open_window(0, 0, A_expect_count[0], 1'b1);
+        play_records(0, 0, cleared, 1'b0);
+        wait_ns(C_STATUS_SETTLE_NS);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK | C_STATUS_FRAME_DONE);
+        apb_check(C_ADDR_STATUS, 32'h0, "STATUS cleared before line 240 of errors frame 1");
+
+        play_records(0, cleared, next_frame, 1'b0);
+        wait_ns(C_STATUS_SETTLE_NS);
+        predict_status(0, next_frame, required, allowed, cleared);
+        $display("lines past 240: STATUS bits %02h required, %02h allowed", required, allowed);
+        check_status(required, allowed | C_STATUS_FRAME_DONE, "lines 240 to 249 of errors frame 1");
+
+        play_records(0, next_frame, A_stream_count[0], 1'b0);
+        wait_for_beats(A_expect_count[0], "errors");
+        close_window(A_expect_count[0], "errors");
+        wait_ns(C_STATUS_SETTLE_NS);
+        predict_status(0, A_stream_count[0], required, allowed, cleared);
+        check_status(required | C_STATUS_FRAME_DONE, allowed, "errors after STATUS was cleared before line 240");
+        apb_check(C_ADDR_FRAMES, complete_frames(0, A_expect_count[0]), "errors frames completed");
         run_complete = 1'b1;
     endtask
 
@@ -2442,6 +2487,7 @@ module castlegar_bpe_tb;
             "early_rows":   test_early_rows();
             "frames_irq":   test_frames_irq();
             "frame_loss":   test_frame_loss();
+            "lines_past":   test_lines_past();
             "params_tile_row":  test_case_tile_row("params", 1);
             "errors_tile_row":  test_case_tile_row("errors", 1);
             "disable_tile_row": test_case_tile_row("disable", 3);
