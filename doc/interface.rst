@@ -541,7 +541,10 @@ and behind a SMOOTH write, and reads STATUS at the 14th APB edge after each of
 128 dropped beats. The beats are 101 and 103 cycles apart in turn, so they
 meet the status transfers at every offset. The ``resets`` and ``reset_sweep``
 runs check the first APB access after every reset, and ``resets`` the first
-pixel beat after a core reset. The ``resets`` run also drops one beat at
+pixel beat after a core reset. After an APB reset alone, ``resets`` reads
+TURN_MAX and ``early_rows`` reads FRAMES with the setup phase ending at APB
+edge 8, the edge after the first commit, and each must return the core's
+figure. The ``resets`` run also drops one beat at
 each core edge from 4 to 49 (44 at 11.904 ns) after a core reset alone,
 and at every fourth edge after an APB reset alone (from edge 1) and after
 both resets (from edge 4), and reads STATUS at the later of APB edge 16 after the release and
