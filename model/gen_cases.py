@@ -313,7 +313,7 @@ def case_disable():
 MESSAGES_PARAMS = (1, 10, 2, 15)
 MESSAGES_ODD_PARAMS = (3, 9, 3, 13)
 MESSAGES_FLAT_PARAMS = (0, 15, 1, 15)
-MESSAGES_STEEP_PARAMS = (6, 15, 1, 15)
+MESSAGES_STEEP_PARAMS = (6, 15, 3, 13)
 
 # Row 16 waits until tile row 0 is done: the first tile starts once rows 0 to 8 are in, and a
 # tile takes 425 cycles at full rate (specification, Sequencer). It then comes at the sensor's
@@ -378,11 +378,38 @@ def case_messages_odd():
     return messages_case(821, MESSAGES_ODD_PARAMS)
 
 
+def stale_above_changes(left, right, params, columns):
+    # Pixels of tiles (1, 0) and (1, 1) that change when the given columns of tile (1, 0) start
+    # with zero messages from above, as they do when their next-tile words land too late.
+    slope, trunc, scale, cap = params
+    cost = model.data_cost(left[:17], right[:17], scale, cap)
+    no_above = np.zeros((model.TILE_WIDTH, model.LABELS), dtype=np.int32)
+    no_left = np.zeros((model.TILE_HEIGHT, model.LABELS), dtype=np.int32)
+
+    def tile(row, column, above, left_messages):
+        y = row * model.TILE_HEIGHT
+        x = column * model.TILE_WIDTH
+        decision, down, wrap = model.run_tiles(cost[None, y:y + model.TILE_HEIGHT, x:x + model.TILE_WIDTH],
+                                               above[None], left_messages[None], [slope], [trunc])
+        return decision[0], down[0], wrap[0]
+
+    _, down_first, wrap_first = tile(0, 0, no_above, no_left)
+    _, down_second, _ = tile(0, 1, no_above, wrap_first)
+    stale = down_first.copy()
+    stale[columns] = 0
+    changed = 0
+    results = [tile(1, 0, above, no_left) for above in (down_first, stale)]
+    changed += int((results[0][0] != results[1][0]).sum())
+    second = [tile(1, 1, down_second, result[2])[0] for result in results]
+    changed += int((second[0] != second[1]).sum())
+    return changed
+
+
 def case_messages_steep():
     # Slope 6 gives step limits with bit 2 clear, which trunc 15 lets the label values pass.
     # Disparities of 11 to 15 put the minima among the top labels.
-    left, right = message_pair(823, 11)
-    stream = Stream(823)
+    left, right = message_pair(838, 11)
+    stream = Stream(838)
     stream.parameters(*MESSAGES_STEEP_PARAMS)
     stream.enable(1)
     stream.frame(left, right, 16)
@@ -400,8 +427,13 @@ def case_messages_steep():
         gentler, _ = model.simulate(below)
         moved = sum(a != b for a, b in zip(gentler, beats))
         assert moved > 0, "slope 5 gives the same beats"
+        late_three = stale_above_changes(left, right, MESSAGES_STEEP_PARAMS, [3])
+        late_two = stale_above_changes(left, right, MESSAGES_STEEP_PARAMS, [2, 3])
+        assert late_three > 0 and late_two > 0, "tile (1, 0) does not show late messages from above"
         return [f"With the reset values of slope and trunc, {changed} of the {len(beats)} beats",
-                f"differ, and with slope 5 {moved}."]
+                f"differ, and with slope 5 {moved}. With zero messages from above in column 3",
+                f"of tile (1, 0), {late_three} pixels of tiles (1, 0) and (1, 1) differ, and {late_two}",
+                "with zero messages in columns 2 and 3."]
 
     slope, trunc, scale, cap = MESSAGES_STEEP_PARAMS
     about = [f"Rows 0 to 16 (tile rows 0 and 1) with slope {slope}, trunc {trunc}, cost_scale {scale} and",
