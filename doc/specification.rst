@@ -632,8 +632,8 @@ the column ports, the steps are:
    * - 413
      - ``O_depth_valid`` of every column (Port timing)
    * - 414 to 421
-     - the wrap copy is busy, and column 0 takes rows 0 to 7 in cycles 415
-       to 422
+     - the wrap copy is busy, and the wrap file sends rows 0 to 7 to column
+       0 in cycles 415 to 422
    * - 422
      - the copy-done flag is set
    * - 423
