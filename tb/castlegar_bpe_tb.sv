@@ -75,6 +75,7 @@ module castlegar_bpe_tb;
     localparam int  C_STATUS_APB_EDGES = 14;        // a core event to the STATUS read that returns it
     localparam int  C_RESET_STATUS_EDGES = 16;      // a reset release to that read, second status transfer
     localparam int  C_STATUS_PROBES = 128;
+    localparam int  C_FIGURE_COMMIT_EDGE = 7;       // first status transfer after a reset commits
     localparam int  C_EARLY_STALL_BEATS = 27 * 320; // depth beats before the copies of a frame can end
 
     // CASE STORAGE
@@ -718,9 +719,10 @@ module castlegar_bpe_tb;
 
     // STATUS PREDICTION
     // Sticky bits that a stream must leave under the pixel input rules. Events that the rules leave
-    // open go into the allowed set only.
+    // open go into the allowed set only. Both sets start again at record `cleared`, where the
+    // bench clears STATUS.
     task automatic predict_status(input int slot, input int stop, output logic [31:0] required,
-                                  output logic [31:0] allowed);
+                                  output logic [31:0] allowed, input int cleared = 0);
         bit enable;
         bit in_frame;
         bit line_open;
@@ -740,6 +742,10 @@ module castlegar_bpe_tb;
         for (int index = 0; index < stop; index++) begin
             logic [19:0] record;
             record = stream_record(slot, index);
+            if (index == cleared) begin
+                required = 0;
+                allowed = 0;
+            end
             if (record[19:18] == 2'd2) begin
                 enable = record[0];
             end else if (record[19:18] == 2'd0 && record[17]) begin
@@ -814,6 +820,31 @@ module castlegar_bpe_tb;
         core_cycle_at_release = core_cycle;
         apb_cycle_at_release = apb_cycle;
         released_at = $realtime;
+    endtask
+
+    // A figure read whose setup phase ends at the APB edge after the first commit that follows a
+    // reset, which must return the core's figure (Castlegar-BPE interface, Crossing times).
+    task automatic figure_after_commit(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        int          edges;
+
+        // Counted 1 ns after an edge, where the counter has taken it. A process woken by the edge
+        // itself may still read the old count.
+        edges = C_FIGURE_COMMIT_EDGE - int'(apb_cycle - apb_cycle_at_release);
+        if (edges < 0) abort({what, ": the read comes too late for the first commit"});
+        if (edges > 0) begin
+            repeat (edges) @(posedge apb_clk);
+            #1;
+        end
+        apb_read(address, data, 1'b1);
+        if (apb_cycle_at_done - apb_cycle_at_release != C_FIGURE_COMMIT_EDGE + 2) begin
+            fail($sformatf("%s: read completed at APB edge %0d after the reset, expected %0d", what,
+                           apb_cycle_at_done - apb_cycle_at_release, C_FIGURE_COMMIT_EDGE + 2));
+        end
+        if (data !== expected) begin
+            fail($sformatf("%s: register %03h reads %08h with its setup phase ending at APB edge %0d, expected %08h",
+                           what, address, data, C_FIGURE_COMMIT_EDGE + 1, expected));
+        end
     endtask
 
     // An access started at the release of a reset completes at the edge after IO_apb_pready rises.
@@ -943,7 +974,38 @@ module castlegar_bpe_tb;
         end
         if (turn_max[7:0] == 0) fail("TURN_MAX is 0 after two tile rows");
         check_turnaround(turn_max[7:0], interval_min, interval_max, "workload");
+        check_tile_timing(tiles, tile_max[15:0], tile_last[15:0]);
         run_complete = 1'b1;
+    endtask
+
+    // EXACT TILE TIMING AT FULL INPUT RATE
+    // Tile starts are C_TILE_PERIOD cycles apart within a tile row and C_TILE_ROW_TURN from the
+    // last tile of a tile row to the first of the next (specification, Sequencer). The depth path
+    // has a fixed latency, so the first beats of the tiles are as far apart at the port.
+    localparam int C_TILE_PERIOD = 425;
+    localparam int C_TILE_ROW_TURN = 422;
+
+    task automatic check_tile_timing(input int tiles, input int tile_max, input int tile_last);
+        longint interval;
+        longint expected;
+        int     wrong;
+
+        wrong = 0;
+        for (int tile = 1; tile < tiles; tile++) begin
+            interval = A_received_cycle[window_start + 4 * tile] - A_received_cycle[window_start + 4 * tile - 4];
+            expected = tile % 80 == 0 ? C_TILE_ROW_TURN : C_TILE_PERIOD;
+            if (tile % 80 == 0) $display("workload: tile row %0d starts %0d cycles after the last tile of the row above", tile / 80, interval);
+            if (interval != expected) begin
+                wrong++;
+                fail($sformatf("workload: tile %0d of tile row %0d starts %0d cycles after the tile before at the depth port, expected %0d (specification, Sequencer)",
+                               tile % 80, tile / 80, interval, expected));
+            end
+        end
+        if (tile_max != C_TILE_PERIOD || tile_last != C_TILE_PERIOD) begin
+            fail($sformatf("workload: TILE_MAX %0d and TILE_LAST %0d, expected the tile period %0d at full rate (specification, Sequencer)",
+                           tile_max, tile_last, C_TILE_PERIOD));
+        end
+        $display("workload: %0d of %0d tile intervals off the specification's %0d and %0d cycles", wrong, tiles - 1, C_TILE_PERIOD, C_TILE_ROW_TURN);
     endtask
 
     // TURNAROUND AGAINST THE TILE PERIOD
@@ -1010,6 +1072,7 @@ module castlegar_bpe_tb;
     // start must wait until the copy of row 239 is written, which the line buffer allows only once
     // tile row 27 is under way, and the frame must count in FRAMES.
     localparam int C_LAST_BEAT_WAIT = 20;
+    localparam int C_FIFO_STALL_CYCLES = 2000;
 
     task automatic test_early_rows();
         int          stop;
@@ -1046,6 +1109,14 @@ module castlegar_bpe_tb;
             end
         end
         send_pixel(record[17:0]);
+
+        // The two last tiles wait in the depth FIFO with IO_depth_ready low while frame 2 has
+        // begun, so each group keeps its own last-tile flag and the frame counts once.
+        wait_for_beats(C_FRAME_BEATS - 8, "early_rows frame 1");
+        depth_mode = 2;
+        depth_ready = 1'b0;
+        core_wait(C_FIFO_STALL_CYCLES);
+        depth_mode = 0;
 
         // The last beat waits at the port with IO_depth_ready low, so its frame flag must hold.
         wait_for_beats(C_FRAME_BEATS - 1, "early_rows frame 1");
@@ -1346,6 +1417,7 @@ module castlegar_bpe_tb;
     // one with a written set.
     task automatic test_resets();
         logic [31:0] data;
+        logic [31:0] turn_settled;
         logic [15:0] written;
         int          taken_before;
         bit          played;
@@ -1428,6 +1500,8 @@ module castlegar_bpe_tb;
                 apb_write(C_ADDR_CTRL, 32'h1);
 
                 while (window_beats() < 100) core_wait(1);
+                apb_read(C_ADDR_TURN_MAX, turn_settled);
+                if (turn_settled == 0) fail("TURN_MAX is 0 after 100 depth beats");
                 depth_mode = 2;
                 for (int cycle = 0; cycle < 2000 && depth_valid !== 1'b1; cycle++) core_wait(1);
                 if (depth_valid !== 1'b1) fail("no depth beat waiting for the second APB reset");
@@ -1435,6 +1509,7 @@ module castlegar_bpe_tb;
                 depth_mode = 0;
                 apb_write(C_ADDR_CTRL, 32'h1, 1'b1);
                 check_first_access(C_CTRL_READY_EDGES, "CTRL write in the first APB cycle after an APB reset");
+                figure_after_commit(C_ADDR_TURN_MAX, turn_settled, "TURN_MAX after an APB reset in mid-frame");
                 apb_check(C_ADDR_CTRL, 32'h1, "enable written in the first APB cycle after an APB reset");
             end
         join_none
@@ -1633,11 +1708,59 @@ module castlegar_bpe_tb;
 
         if ($realtime < enabled_at + C_WRITE_SETTLE_NS) #(enabled_at + C_WRITE_SETTLE_NS - $realtime);
         open_window(slot, 0, sweep_beats, 1'b1);
-        core_wait(1);
-        play_first_tile_row(slot);
-        wait_for_beats(sweep_beats, what);
+
+        // The first tile starts `offset` core cycles later in each step, which sweeps it over
+        // more than one status period while TURN_MAX is read back to back.
+        core_wait(1 + offset);
+        fork
+            begin
+                play_first_tile_row(slot);
+                wait_for_beats(sweep_beats, what);
+            end
+            watch_turnaround(what);
+        join
         if (mismatches != 0) $display("BENCH FAIL %t depth beats wrong after the %s", $realtime, what);
         compare_on = 1'b0;
+    endtask
+
+    // TURNAROUND IN THE FIRST PHASE
+    // The wrap link counts T - 1, since the wrap file is written as the message leaves column 3,
+    // and reports one cycle before the links between columns report T. A status transfer that
+    // samples that cycle makes TURN_MAX read T - 1 until the next one (specification,
+    // Performance figures). Reads go from the start of a step's tile row until its beats are in.
+    int turn_final = 0;                             // T of the first step
+    int turn_low_steps = 0;                         // steps with a read of T - 1
+    int turn_steps = 0;
+
+    task automatic watch_turnaround(input string what);
+        logic [31:0] value;
+        int          reads [$];
+        int          last;
+        bit          low_seen;
+
+        while (window_beats() < sweep_beats) begin
+            apb_read(C_ADDR_TURN_MAX, value);
+            reads.push_back(int'(value));
+        end
+        last = reads.size() > 0 ? reads[reads.size() - 1] : 0;
+        if (last == 0) begin
+            fail($sformatf("%s: TURN_MAX still 0 once %0d depth beats are in", what, sweep_beats));
+            return;
+        end
+        if (turn_final == 0) turn_final = last;
+        if (last != turn_final) fail($sformatf("%s: TURN_MAX ends at %0d, the first step at %0d", what, last, turn_final));
+        low_seen = 1'b0;
+        foreach (reads[index]) begin
+            if (reads[index] != 0 && reads[index] != last - 1 && reads[index] != last) begin
+                fail($sformatf("%s: TURN_MAX reads %0d before it settles at %0d", what, reads[index], last));
+            end
+            if (index > 0 && reads[index] < reads[index - 1]) begin
+                fail($sformatf("%s: TURN_MAX falls from %0d to %0d", what, reads[index - 1], reads[index]));
+            end
+            if (reads[index] == last - 1) low_seen = 1'b1;
+        end
+        turn_steps++;
+        if (low_seen) turn_low_steps++;
     endtask
 
     task automatic test_reset_sweep();
@@ -1658,6 +1781,11 @@ module castlegar_bpe_tb;
             sweep_step(1, offset, 0, reset_fields);
             if (offset % 8 == 0) sweep_step(2, offset, 0, reset_fields);
         end
+        $display("reset_sweep: TURN_MAX read %0d before %0d in %0d of %0d steps", turn_final - 1, turn_final,
+                 turn_low_steps, turn_steps);
+        if (sweep_cycles < status_transfer_edges) fail("the tile starts cover less than one status period");
+        if (turn_low_steps == 0) fail($sformatf("TURN_MAX never read %0d before %0d over tile starts swept across %0d core cycles",
+                                                turn_final - 1, turn_final, sweep_cycles));
         run_complete = 1'b1;
     endtask
 
@@ -2120,6 +2248,7 @@ module castlegar_bpe_tb;
         apb_check(C_ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE read in the first APB cycle after an APB reset", 1'b1);
         check_first_access(C_APB_READY_EDGES, "IRQ_ENABLE read in the first APB cycle after an APB reset");
         apb_check(C_ADDR_STATUS, 32'h0, "STATUS after an APB reset");
+        figure_after_commit(C_ADDR_FRAMES, 32'h1, "FRAMES after an APB reset");
         irq_enable_write(6'h3F, "after an APB reset");
         rises = irq_rises;
         wait_ns(C_STATUS_SETTLE_NS);
@@ -2188,22 +2317,23 @@ module castlegar_bpe_tb;
     endtask
 
     // TEST: A CORE RESET AFTER THE LAST BEAT OF A FRAME
-    // Frame 1 of early_rows is played again after each core reset, which is asserted a number of
-    // core edges after the edge that takes the last beat. Inside the loss window the frame may set
-    // bit 5 or be lost, never set it twice. Outside it the bit must be set.
+    // Frame 1 of early_rows is played again after each core reset, which is asserted at the first
+    // core edge after a time from the edge that takes the last beat, plus 1 ns. Inside the loss
+    // window the frame may set bit 5 or be lost, never set it twice. Outside it the bit must be
+    // set. The times are in nanoseconds, so the default 18 resets fall inside the window at
+    // either core period (the last at 476 ns and one core period more).
     localparam real C_LOSS_WINDOW_NS = 520.0;
 
     task automatic test_frame_loss();
         int      stop;
-        int      first_offset;
-        int      offset_step;
+        real     first_offset_ns;
+        real     offset_step_ns;
         int      offsets;
         int      seen [2];
         int      frames;
-        longint  done_edge;
 
-        if (!$value$plusargs("loss_first=%d", first_offset)) first_offset = 0;
-        if (!$value$plusargs("loss_step=%d", offset_step)) offset_step = 3;
+        if (!$value$plusargs("loss_first_ns=%f", first_offset_ns)) first_offset_ns = 0.0;
+        if (!$value$plusargs("loss_step_ns=%f", offset_step_ns)) offset_step_ns = 28.0;
         if (!$value$plusargs("loss_offsets=%d", offsets)) offsets = 18;
         load_case(0, "early_rows");
         stop = find_line_end(0, find_frame_start(0, 0), 1);
@@ -2211,14 +2341,14 @@ module castlegar_bpe_tb;
         seen = '{0, 0};
 
         for (int step = 0; step < offsets; step++) begin
-            int          offset;
+            real         target_ns;
             int          rises;
             bit          reported;
             real         offset_ns;
             logic [31:0] status;
             string       what;
 
-            offset = first_offset + step * offset_step;
+            target_ns = first_offset_ns + step * offset_step_ns;
             irq_enable_write(C_STATUS_FRAME_DONE, "frame loss");
             rises = irq_rises;
             frames = frames_done;
@@ -2227,8 +2357,7 @@ module castlegar_bpe_tb;
             play_records(0, 0, stop + 3, 1'b0);
             wait_for_beats(C_FRAME_BEATS, "early_rows frame 1");
             if (frames_done != frames + 1) abort("early_rows frame 1 did not complete after a core reset");
-            done_edge = core_cycle;
-            while (core_cycle < done_edge + offset) core_wait(1);
+            while ($realtime < frame_done_time + target_ns) core_wait(1);
             offset_ns = $realtime - frame_done_time;
             reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
             compare_on = 1'b0;
@@ -2249,6 +2378,46 @@ module castlegar_bpe_tb;
         end
         $display("frame loss: %0d frames lost, %0d set bit 5", seen[0], seen[1]);
         if (seen[0] == 0 || seen[1] == 0) fail("the offsets did not give both a lost and a reported frame");
+        run_complete = 1'b1;
+    endtask
+
+    // TEST: LINES PAST 240 AFTER STATUS IS CLEARED
+    // Frame 1 of errors runs ten lines past line 239. STATUS is cleared before the line start of
+    // line 240, so the bits that the lines past the frame set stand alone: bit 3, and bit 0 for
+    // the short row 239 that the line start completes, never bit 1. Frame 1 and frame 2 are
+    // compared whole, and frame 2 starts in another line-buffer slot than frame 1.
+    task automatic test_lines_past();
+        int          first;
+        int          cleared;
+        int          next_frame;
+        logic [31:0] required;
+        logic [31:0] allowed;
+
+        load_case(0, "errors");
+        first = find_frame_start(0, 0);
+        cleared = find_line_end(0, first, C_HEIGHT);
+        next_frame = find_frame_start(0, first + 1);
+        if (first < 0 || next_frame < 0 || cleared >= next_frame) abort("errors has no lines past 240 in frame 1 before frame 2");
+        start_design();
+        open_window(0, 0, A_expect_count[0], 1'b1);
+        play_records(0, 0, cleared, 1'b0);
+        wait_ns(C_STATUS_SETTLE_NS);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK | C_STATUS_FRAME_DONE);
+        apb_check(C_ADDR_STATUS, 32'h0, "STATUS cleared before line 240 of errors frame 1");
+
+        play_records(0, cleared, next_frame, 1'b0);
+        wait_ns(C_STATUS_SETTLE_NS);
+        predict_status(0, next_frame, required, allowed, cleared);
+        $display("lines past 240: STATUS bits %02h required, %02h allowed", required, allowed);
+        check_status(required, allowed | C_STATUS_FRAME_DONE, "lines 240 to 249 of errors frame 1");
+
+        play_records(0, next_frame, A_stream_count[0], 1'b0);
+        wait_for_beats(A_expect_count[0], "errors");
+        close_window(A_expect_count[0], "errors");
+        wait_ns(C_STATUS_SETTLE_NS);
+        predict_status(0, A_stream_count[0], required, allowed, cleared);
+        check_status(required | C_STATUS_FRAME_DONE, allowed, "errors after STATUS was cleared before line 240");
+        apb_check(C_ADDR_FRAMES, complete_frames(0, A_expect_count[0]), "errors frames completed");
         run_complete = 1'b1;
     endtask
 
@@ -2312,11 +2481,13 @@ module castlegar_bpe_tb;
             "apb":          test_apb();
             "resets":       test_resets();
             "reset_sweep":  test_reset_sweep();
-            "wrap", "messages", "messages_odd", "messages_flat", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "wrap", "messages_odd", "messages_flat", "messages_steep", "params", "errors", "early_frame", "disable": test_case(test_name);
+            "messages":     test_cases('{"messages", "messages_steep"});
             "messages_odd_flat": test_cases('{"messages_odd", "messages_flat"});
             "early_rows":   test_early_rows();
             "frames_irq":   test_frames_irq();
             "frame_loss":   test_frame_loss();
+            "lines_past":   test_lines_past();
             "params_tile_row":  test_case_tile_row("params", 1);
             "errors_tile_row":  test_case_tile_row("errors", 1);
             "disable_tile_row": test_case_tile_row("disable", 3);
