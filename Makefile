@@ -279,8 +279,10 @@ top-function:
 top-mutants:
 	signoff run signoff/castlegar_bpe_top.toml --only mutants --out $(BUILD)/signoff/ci-top-mutants -j $(SIGNOFF_THREADS)
 
+# The partition has its own bench since release 1.6, so its coverage and
+# mutants are judged on it, in the same run, which is short.
 column-function:
-	signoff run signoff/column_module.toml --only lock,design,bench --out $(BUILD)/signoff/ci-column-function -j $(SIGNOFF_THREADS)
+	signoff run signoff/column_module.toml --only $(SIGNOFF_FUNCTION),mutants --out $(BUILD)/signoff/ci-column-function -j $(SIGNOFF_THREADS)
 
 column-early: $(COLUMN)/place.done
 	signoff run signoff/column_module.toml --early $(COLUMN_RESULTS)/3_place.def --out $(BUILD)/signoff/ci-column-early -j $(SIGNOFF_THREADS)
