@@ -15,7 +15,9 @@ spares, and the review of its plan added MOC-1 to MOC-3. Release 1.5 is
 to close the block at 96 MHz, and the review of its plan added SPD-1 to
 SPD-6. Its groundwork (the bench at both core periods and a trial of the
 folded sources at 96 MHz through placement) covered SPD-1, and release
-1.5 itself covers SPD-2 to SPD-6. The
+1.5 itself covers SPD-2 to SPD-6. Release 1.6 adds a testbench of the
+partition at its own ports, the top bench's missing checks and clock trees
+of named cells, and the review of its plan added REL6-1 to REL6-5. The
 bench checks of DR-23 to DR-30 came with release 1.1's testbench change and
 are part of the testbench from release 1.2 on. Each finding below has its
 failing case, the change made, and the test or run that covers it. Test
@@ -720,4 +722,88 @@ design as it stands and what is still open.
        already uses for a figure of its own, so a copy of the goal in the
        configuration checked it (``runs/r9_closing_run.rst``). The specification and the clocking
        notes state the grade as 14.3% more clock rate and 12.5% less
-       period.
+       period.   * - REL6-1
+     - The top's clock trim was to fail whenever it ends above its own aim,
+       the median plus 0.15 ns, which is the flow's aim and no target. On
+       r10's inputs it ends at 5.300 ns against 5.084 ns behind two
+       ``clkbuf_16`` stages, so the closing run would stop with no routed
+       top, while r10 signs off at 4.842 ns insertion and 0.354 ns skew. Its
+       size list had 6 and 12, which ``clkbuf`` lacks.
+     - high
+     - The trim keeps its aim, steps through the family's own sizes (1, 2,
+       4, 8, 16) one at a time, and prints the pin where it stops and why.
+       The stage fails only when the latest top flop on the global routes
+       is later than 6.0 ns less the gap to the routed figure (limit 6.351
+       ns), or the skew over both levels is above 0.8 ns less its gap
+       (limit 0.892 ns), the gaps measured on r10, n3 and n4 (clocking
+       notes, Clock trim).
+     - The trim's error on two bad inputs, and its log on r10's and n4's
+       trees (``runs/n_clock_cells.rst``, n2 and n5). In the closing run r11
+       the trim reached its aim with nothing upsized, latest top flop 5.740
+       ns against the stage limit of 6.351 ns, and ``make clock-tree``
+       passed at ss and ff (latest pin 5.370 ns, skew 0.348 and 0.127 ns,
+       ``runs/r11_closing_run.rst``).
+   * - REL6-2
+     - Sign-off takes twelve bench runs at most and the top has twelve, at
+       36.5 to 40.2 s on a quiet machine in release 1.5.1. The new checks
+       add about 5 s by estimate, so no run can be added and 40 s cannot be
+       reached while no check is shortened.
+     - high
+     - The new checks join existing runs. The bench states its budget in
+       core cycles, and time is given back in the new checks themselves
+       (one paced tile row instead of a whole paced case, the steep
+       messages in the same case, the start sweep on the resets that
+       ``reset_sweep`` already makes). The measured time is recorded and
+       40 s is not claimed.
+     - ``runs/bench_1_6_top.rst``: 2,456,556 core cycles against 2,367,615
+       (+3.8%), with the profile of where the time goes, 59.8 s on a quiet
+       host and 68.1 s in r11's bench check, 8.6% over release 1.5.1's
+       bench under the same load. 40 s is not claimed. The draws of seeds 1
+       to 5 catch 25 to 27 of 30 against 24 to 25 before
+       (``tb/mutants.rst``, Release 1.6, top bench).
+   * - REL6-3
+     - "Every port register at its reset value until its first valid"
+       fails on correct RTL: ``O_depth_data`` and ``O_down_msg`` load while
+       their valid is 0, as Port timing allows, and in the netlist
+       ``O_scan_out`` follows the chain while the RTL ties it low.
+     - medium
+     - The partition bench holds the valids, ``O_perf_*``, ``O_left_*`` and
+       ``O_right_*`` at their reset values until their first valid, compares
+       ``O_depth_data`` and ``O_down_msg`` only with their valid, and never
+       reads ``O_scan_out``.
+     - The partition bench's ``reset_sweep`` runs (a reset in every cycle
+       of a tile in both modes) and ``reset_edges``, on the RTL
+       (``runs/partition_bench.rst``) and on r10's netlists in
+       ``gatesim`` (q6 of the same record). Sign-off's ``gatesim`` on r11's
+       netlists passes 12 of 12 at the partition
+       (``runs/r11_closing_run.rst``).
+   * - REL6-4
+     - Two of the twelve partition-only survivors of release 1.5.1 are
+       missed by the planned stimulus: ``O_depth_valid`` never reset
+       (``rtl/column_module.sv:518``) shows only with a reset in cycle 413,
+       and ``rtl/column_seq_block.sv:214`` needs a wrap copy followed by L
+       writes in one column, which no top column makes.
+     - medium
+     - The reset sweep covers every cycle 0 to 414 of a tile in both modes,
+       and the bench drives the rules of Partition behaviour, with a wrap
+       copy followed by a phase of L writes and both values of
+       ``I_column_odd``.
+     - The partition draws of seeds 0 to 5 (``tb/mutants.rst``, Release
+       1.6, partition bench): ``O_depth_valid`` never reset is caught in D5
+       by the test-mode ``reset_sweep``, and the ``S_left_seen`` clear of
+       ``rtl/column_seq_block.sv:214`` in r11's control draw by
+       ``reset_edges``. Each was also planted by hand
+       and caught (``runs/partition_bench.rst``, q3).
+   * - REL6-5
+     - Sign-off takes a level's power from the run named ``*workload*``,
+       else the first run, so the partition's locked ``power_mw`` (at most
+       10.0 mW) would come from a reset sweep or from random traffic. r10
+       read 9.50 mW through the partition in the top's workload run.
+     - medium
+     - A partition run named ``workload`` plays column 0's port traffic of
+       the top's workload at the top's pace, with inputs held between
+       valids as the stations hold them, prints the simulated period, and
+       is named in ``[power]``.
+     - Sign-off ``goals`` at the partition in r11 (9.87 mW), and the power
+       table of ``runs/partition_bench.rst`` (9.91 mW on r10's layout, q10,
+       with the cause of the difference from 9.50 mW).
