@@ -267,7 +267,7 @@ ci-flow: column-place column-checks check-floorplan column-equiv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage
 
-.PHONY: signoff-function top-function top-mutants column-function other-period-function column-early ci-layout ci
+.PHONY: signoff-function top-function top-mutants column-function other-period-function column-early ci-layout ci-column-layout ci
 
 signoff-function: top-function top-mutants column-function
 
@@ -294,13 +294,19 @@ other-period-function:
 
 ci-layout: ci-flow column-early top-place top-check top-early
 
+ci-column-layout: column-function ci-layout
+
 # CI LANES
 # Each lane is a make of its own with its own thread count, and the lanes run
 # side by side on the 15 cores. The mutants lane is the longest and its runs
 # scale with their threads, so it takes most of them. A lane's output goes to
 # its log, printed whole once every lane has ended, so that the lanes do not
 # interleave.
-CI_LANES ?= top-mutants:9 top-function:2 column-function:1 other-period-function:2 ci-layout:1
+# At e1ef06a the lanes took 1,258 s (mutants, 9 threads), 1,355 s (top
+# function, 2), 759 s (other period, 2), 441 s (partition function, 1) and
+# 387 s (layout, 1), so the two short lanes share one thread and the freed
+# threads go to the two long ones.
+CI_LANES ?= top-mutants:10 top-function:3 other-period-function:1 ci-column-layout:1
 CI_LOGS := $(BUILD)/ci
 
 ci:
