@@ -267,12 +267,18 @@ ci-flow: column-place column-checks check-floorplan column-equiv
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage
 
-.PHONY: signoff-function top-function top-mutants column-function other-period-function column-early ci-layout ci-column-layout ci
+.PHONY: signoff-function top-function top-bench top-coverage top-mutants column-function other-period-function column-early ci-layout ci-column-layout ci
 
 signoff-function: top-function top-mutants column-function
 
 top-function:
 	signoff run signoff/castlegar_bpe_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci-top-function -j $(SIGNOFF_THREADS)
+
+top-bench:
+	signoff run signoff/castlegar_bpe_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci-top-bench -j $(SIGNOFF_THREADS)
+
+top-coverage:
+	signoff run signoff/castlegar_bpe_top.toml --only design,coverage --out $(BUILD)/signoff/ci-top-coverage -j $(SIGNOFF_THREADS)
 
 # Mutants get a run of their own. In the same run as the bench, their bench
 # build waits for the bench's, which puts about 200 s on the longest lane.
@@ -302,11 +308,12 @@ ci-column-layout: column-function ci-layout
 # scale with their threads, so it takes most of them. A lane's output goes to
 # its log, printed whole once every lane has ended, so that the lanes do not
 # interleave.
-# At e1ef06a the lanes took 1,258 s (mutants, 9 threads), 1,355 s (top
-# function, 2), 759 s (other period, 2), 441 s (partition function, 1) and
-# 387 s (layout, 1), so the two short lanes share one thread and the freed
-# threads go to the two long ones.
-CI_LANES ?= top-mutants:10 top-function:3 other-period-function:1 ci-column-layout:1
+# In one sign-off run the top's bench and coverage models compile side by
+# side on its threads, and at c41429e the bench's compile took 19 minutes of
+# the top function lane's 1,215 s, against 11 minutes alone on one thread in
+# the other-period lane. So bench and coverage get lanes of their own, and
+# the mutants lane, which ended at 1,173 s on 10 threads, gets the rest.
+CI_LANES ?= top-mutants:11 top-bench:1 top-coverage:1 other-period-function:1 ci-column-layout:1
 CI_LOGS := $(BUILD)/ci
 
 ci:
