@@ -948,6 +948,59 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - 379,346 without macros
      - :doc:`r10_closing_run`
+   * - n3
+     - castlegar_bpe_top
+     - routed with ``clkbuf`` trees at the partition's leaf bounds; ``make
+       clock-tree`` failed, latest pin 6.015 ns over 6.0 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`n_clock_cells`
+   * - n4
+     - column_module
+     - routed with ``clkbuf`` trees, sign-off timing and clocks only
+     - +0.450, sign-off +0.446
+     - 0
+     - +0.578 / +0.135
+     - 10 edges, free tracks
+     - 0
+     - 215,663
+     - :doc:`n_clock_cells`
+   * - n4
+     - castlegar_bpe_top
+     - routed with ``clkbuf`` trees, 32 sinks within 300 um a leaf
+     - +0.531, sign-off +0.590, flat +0.542
+     - 0
+     - +0.539 / +0.119, flat +0.539 / +0.119
+     - 10 edges, free tracks
+     - 0
+     - 369,572 without macros
+     - :doc:`n_clock_cells`
+   * - r11
+     - column_module
+     - GDS, sign-off PASS on its own bench, from a clean clone
+       (``8304b16``), release run PASS, layout figures equal to n4's
+     - +0.446
+     - 0
+     - +0.581 / +0.138
+     - 10 edges, free tracks
+     - 0
+     - 215,663
+     - :doc:`r11_closing_run`
+   * - r11
+     - castlegar_bpe_top
+     - GDS, sign-off FAIL on the mutant draw alone (25 of 30) from a clean
+       clone (``8304b16``), release run PASS (26 of 30)
+     - +0.590, flat +0.542, flat shift +2.070
+     - 0
+     - +0.562 / +0.137, flat +0.539 / +0.119
+     - 10 edges, free tracks
+     - 0
+     - 369,572 without macros
+     - :doc:`r11_closing_run`
 
 Other records:
 
@@ -1008,4 +1061,12 @@ Other records:
   with two probes on w6.
 * :doc:`r10_closing_run`: the closing run of release 1.5.1, with both
   levels signed off under the renamed workload goal and the release runs.
-* ``signoff.csv``: the sign-off figures recorded by r10, equal to r9's.
+* :doc:`partition_bench`: the partition's own testbench, runs q1 to q10,
+  with its coverage, draws, gate-level runs and power.
+* :doc:`bench_1_6_top`: the top testbench's new checks of release 1.6,
+  runs d1 to d16, with the probes, the core-cycle budget and the times.
+* :doc:`n_clock_cells`: clock trees of named ``clkbuf`` cells, runs n1 to
+  n5, against r10's trees, with the trim's error on bad inputs.
+* :doc:`r11_closing_run`: the closing run of release 1.6, with the release
+  runs and CI.
+* ``signoff.csv``: the sign-off figures recorded by r11.
