@@ -758,7 +758,8 @@ design as it stands and what is still open.
      - ``runs/bench_1_6_top.rst``: 2,456,556 core cycles against 2,367,615
        (+3.8%), with the profile of where the time goes, 59.8 s on a quiet
        host and 68.1 s in r11's bench check, 8.6% over release 1.5.1's
-       bench under the same load. 40 s is not claimed. The draws of seeds 1
+       bench under the same load, and 113 s in r12's on the third host
+       (``runs/r12_repeat_run.rst``). 40 s is not claimed. The draws of seeds 1
        to 5 catch 25 to 27 of 30 against 24 to 25 before
        (``tb/mutants.rst``, Release 1.6, top bench).
    * - REL6-3

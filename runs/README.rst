@@ -1001,6 +1001,28 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - 369,572 without macros
      - :doc:`r11_closing_run`
+   * - r12
+     - column_module
+     - r11 repeated from a clean clone (``9d764d8``) on the third host:
+       GDS, sign-off PASS, release run PASS, figures equal to r11's
+     - +0.446
+     - 0
+     - +0.581 / +0.138
+     - 10 edges, free tracks
+     - 0
+     - 215,663
+     - :doc:`r12_repeat_run`
+   * - r12
+     - castlegar_bpe_top
+     - r11 repeated: GDS, sign-off OPEN on the mutant draw alone (25 of
+       30), release run FAIL on it, figures equal to r11's
+     - +0.590, flat +0.542, flat shift +2.070
+     - 0
+     - +0.562 / +0.137, flat +0.539 / +0.119
+     - 10 edges, free tracks
+     - 0
+     - 369,572 without macros
+     - :doc:`r12_repeat_run`
 
 Other records:
 
@@ -1069,4 +1091,7 @@ Other records:
   n5, against r10's trees, with the trim's error on bad inputs.
 * :doc:`r11_closing_run`: the closing run of release 1.6, with the release
   runs and CI.
-* ``signoff.csv``: the sign-off figures recorded by r11.
+* :doc:`r12_repeat_run`: r11 repeated on a third host, with its release
+  runs, the top's mutant item tried again, and CI.
+* ``signoff.csv``: the sign-off figures recorded by r11, and again,
+  unchanged, by r12.
