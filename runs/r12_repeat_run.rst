@@ -14,9 +14,10 @@ ran, with nothing else on the host::
 lanes, the mutant notes and the pending row; no RTL, constraint, bench,
 flow script or layout setting changed.
 
-It took 6,104 s of wall time (r11: 4,338 s). Both layouts were routed in
-the first 20 minutes; the rest is sign-off, whose top run took 77 minutes
-at eight threads. The verdict lines::
+It took 6,104 s of wall time (r11: 4,338 s). Both layouts were routed
+within six minutes of the start (partition at 1 min 40 s, top at 5 min
+35 s); the rest is the hand-off views and sign-off, whose partition run
+took 11 minutes and top run 76 minutes at eight threads. The verdict lines::
 
     spares 68 cells, 8 flops, 705.7 um2 in 4 clusters
     spares 389 cells, 50 flops, 4139.0 um2 in 17 clusters
@@ -60,7 +61,13 @@ fixed CPU limit of 38 s (``prlimit --cpu=38``) and ended without a result:
 its PDR log stops at frame 12 after 21.45 s of PDR time, the rest of the
 38 s having gone to the steps before PDR. So the row stays, with r12 as one
 more run in which the proof ended at the limit with nothing beside
-sign-off's own checks on the host. The range assertion (TURNAROUND CHECK)
+sign-off's own checks on the host.
+
+A probe then ran the draw alone on r12's build, with nothing else on the
+host (``signoff run signoff/castlegar_bpe_top.toml --only mutants -j 14
+--out build/signoff/probe-top-mutants``, 1,621 s). It drew the same
+mutants and caught 25 of 30 again: the proof stopped at PDR frame 12 after
+22.74 s of PDR time, with only the draw's own runs and proofs beside it. The range assertion (TURNAROUND CHECK)
 held in every sign-off run of r12, as before.
 
 Release runs
