@@ -356,6 +356,9 @@ the RTL does.
 
    * - port
      - value while not transferring
+   * - ``IO_depth_valid``
+     - once 1, stays 1 with its beat until the beat transfers or a core
+       reset
    * - ``IO_depth_data``, ``IO_depth_frame_start``
      - hold the last beat shown with ``IO_depth_valid`` = 1, and are 0 from
        a core reset until the first beat
@@ -372,9 +375,9 @@ Times after reset
 -----------------
 
 Edges below are rising edges of the named clock, counted from the release of
-the reset port, so edge 1 is the first edge after it. Each reset is released
-by a two-flop synchronizer (``cell_rstsync``) at edge 2, and the ready or
-response register that it holds can set at edge 3.
+the reset port, so edge 1 is the first edge after it. In functional mode
+each reset is released by a two-flop synchronizer (``cell_rstsync``) at edge
+2, and the ready or response register that it holds can set at edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +402,33 @@ response register that it holds can set at edge 3.
      - APB 4
      - APB 5
      - 160 ns
+   * - ``IO_core_rst_n``, test mode
+     - ``IO_pix_ready``
+     - core 1
+     - core 2
+     - 10.416 ns (11.904 ns at 11.904 ns)
+   * - ``IO_apb_rst_n``, test mode
+     - ``IO_apb_pready``, any access but a CTRL write
+     - APB 1
+     - APB 2
+     - 40 ns
+   * - ``IO_apb_rst_n`` or ``IO_core_rst_n``, test mode
+     - ``IO_apb_pready``, CTRL write
+     - APB 2
+     - APB 3
+     - 80 ns
 
 A CTRL write also waits for the link-ready flag in the ``apb_clk`` domain,
 which is set one edge after the synchronizer of the handshake reset, and
 either port reset clears that synchronizer. After ``IO_core_rst_n`` alone,
 accesses other than a CTRL write are not delayed. The worst time counts from
 the release to the edge where the port rises.
+
+With ``IO_scan_mode`` at 1 the reset synchronizers pass their port through,
+which gives the test-mode rows. The first status request then rises at core
+edge 1 and is committed at APB edge 5, or at APB edge 6 where APB edge 1
+comes before core edge 1. The first parameter request rises at APB edge 1.
+The later edges of both handshakes are not specified in test mode.
 
 Crossing times
 --------------
@@ -440,19 +464,28 @@ handshake is idle. The steps are:
      - APB 3
 
 A pixel beat carries the new enable and parameters when it transfers at the
-sixth core edge after the request rises or later. A write that completes
-while a transfer is in flight goes with the next request, so it waits for the
-rest of that handshake.
+sixth core edge after the request rises or later. A request carries every
+write that completed before the APB edge at which it rises. A write that
+completes while a transfer is in flight goes with the next request, so it
+waits for the rest of that handshake. After a reset the whole set is sent
+with a request that rises at APB edge 3 after the release, or after the
+later release where both resets were asserted.
 
 Status and figures are sent in one transfer after another. A status request
 is committed into STATUS at the fifth APB edge after it rises. Its request
 falls 3 core edges after the commit, its acknowledge 3 APB edges after that,
 and the next request rises 3 core edges later. An event that the core sees
-at core edge E (a dropped beat that transfers at E, for example) joins the
-pending set at edge E + 2 and leaves with the first request after that edge.
-STATUS takes it at the fifth APB edge after that request (C above), and a
-STATUS read whose setup phase ends at the sixth APB edge returns it. The
-figure registers travel in the same transfers.
+at core edge E joins the pending set at edge E + 2 and leaves with the first
+request after that edge. STATUS takes it at the fifth APB edge after that
+request (C above), and a STATUS read whose setup phase ends at the sixth APB
+edge returns it. The figure registers travel in the same transfers.
+
+For bits 0 to 4, E is the edge at which the pixel input decides the beat.
+That is its transfer edge when no beat waits ahead of it, and otherwise the
+edge at which the beat ahead moves on. The beat that causes a completion is
+decided when the completion ends, at the edge at which its last word is
+issued. A pad (bit 0) or a copy (bit 2) is seen at the edge at which the
+pixel input decides to begin it.
 
 A frame completes at the core edge A at which its last depth beat
 transfers. The depth FIFO registers the frame-done pulse at A itself, so the
@@ -513,9 +546,9 @@ after it as edge 1. The counts are the same for ``IO_core_rst_n``,
 ``IO_apb_rst_n`` and both, because either port reset holds both sides of
 the handshake through their own synchronizers.
 
-* Both sides leave reset at edge 2 of their clock. The first status request
-  rises at core edge 3 and carries no event, because it takes the pending
-  set as reset left it.
+* Outside test mode both sides leave reset at edge 2 of their clock. The
+  first status request rises at core edge 3 and carries no event, because
+  it takes the pending set as reset left it.
 * The APB side samples that request from its edge 3 on and commits it at
   APB edge 7.
 * The second request rises at core edge 37 to 42 (33 to 37 at 11.904 ns),

@@ -460,9 +460,10 @@ Pixel input
 ~~~~~~~~~~~
 
 A beat transfers when ``IO_pix_valid`` and ``IO_pix_ready`` are both high.
-``IO_pix_frame_start`` marks the first pixel of a frame (and of its first
-line), ``IO_pix_line_start`` the first pixel of every other line. The frame is
-fixed at 320 x 240:
+``IO_pix_valid`` may fall without a transfer. ``IO_pix_frame_start`` marks
+the first pixel of a frame (and of its first line), ``IO_pix_line_start`` the
+first pixel of every other line. ``IO_pix_line_start`` is ignored on a
+frame-start beat. The frame is fixed at 320 x 240:
 
 * After a core reset the input takes and drops beats until a frame start.
 * A frame start is accepted only while the enable bit is 1; otherwise that
@@ -473,12 +474,10 @@ fixed at 320 x 240:
 * Pixels past 320 in a line and lines past 240 are dropped.
 * A line that ends early (a line or frame start before 320 pixels) is
   completed with copies of its last pixel.
-* A frame that ends early (a frame start before line 240 is complete) is
-  completed with copies of its last line, and then the new frame starts.
+* A frame that ends early (a frame start before line 240 has begun) is
+  completed with copies of its last line, and then the new frame starts. A
+  frame start that ends a short 240th line only pads that line (STATUS bit 0).
 * Each such event sets a sticky bit in the STATUS register.
-
-``IO_pix_ready`` is low while the line buffer has no free slot for the next
-row, while a completion is being written, and during core reset.
 
 The port signals are registered in ``pixel_module`` next to the pins.
 ``IO_pix_ready`` comes from a register as well, so a two-entry skid buffer
@@ -487,6 +486,15 @@ and the four parameters are sampled into the skid buffer with every beat, and
 the values that travel with a frame-start beat are the ones that decide and
 parametrize that frame. A parameter change that reaches the core in the
 cycle of the frame-start transfer or later applies to the following frame.
+
+``IO_pix_ready`` falls once a beat has to wait in the skid buffer behind a
+head beat that cannot move on. The head beat waits while the line buffer
+holds back a word write (no free slot for the row, or a cost-unit read on
+the same SRAM) and while a completion is being written. ``IO_pix_ready`` is
+0 during a core reset. At one beat per 14 core cycles or slower, with
+``C_LANES`` at 16 and ``IO_depth_ready`` at 1, ``IO_pix_ready`` is 1 whenever
+a beat is offered, outside completions, core resets and the two core edges
+after a release (Castlegar-BPE interface, Times after reset).
 
 Pixels are packed four to a word and written row by row. A completion holds
 the beat that caused it at the head of the skid buffer until it is done:
