@@ -75,6 +75,8 @@ module apb_slave_block (
     logic        S_ctrl_hit;
     logic        S_ctrl_wait;
     logic        S_respond;
+    logic        S_ctrl_write_reg;               // the access is a CTRL write
+    logic        S_pready_given;                 // response as seen at the port
     logic [31:0] S_read_value;
     logic        S_write_fire;
 
@@ -132,28 +134,35 @@ module apb_slave_block (
     // reset, so that the write is not taken and then lost.
     assign S_ctrl_wait = S_ctrl_hit && I_pwrite && !S_link_ready;
 
+    // A core reset can also fall after the response to a CTRL write has been
+    // given. The link-ready flag falls with it, and takes the response back
+    // at once, so the access waits until the enable bit has left reset.
+    assign S_pready_given = S_pready && (!S_ctrl_write_reg || S_link_ready);
+
     // Outputs are registered, so the response is prepared in the setup
     // phase and again in every cycle of a stretched access phase.
-    assign S_respond    = I_psel && (!I_penable || !S_pready);
-    assign S_write_fire = I_psel && I_penable && S_pready && I_pwrite && S_decode_hit;
+    assign S_respond    = I_psel && (!I_penable || !S_pready_given);
+    assign S_write_fire = I_psel && I_penable && S_pready_given && I_pwrite && S_decode_hit;
 
     // RESPONSE REGISTERS
     always_ff @(posedge I_apb_clk or negedge I_apb_rst_n) begin
         if (!I_apb_rst_n) begin
-            S_pready  <= 1'b0;
-            S_pslverr <= 1'b0;
-            S_prdata  <= 32'd0;
+            S_pready         <= 1'b0;
+            S_pslverr        <= 1'b0;
+            S_prdata         <= 32'd0;
+            S_ctrl_write_reg <= 1'b0;
         end else begin
             S_pready <= S_respond && !S_ctrl_wait;
             if (S_respond) begin
-                S_pslverr <= !S_decode_hit;
-                S_prdata  <= S_read_value;
+                S_pslverr        <= !S_decode_hit;
+                S_prdata         <= S_read_value;
+                S_ctrl_write_reg <= S_ctrl_hit && I_pwrite;
             end
         end
     end
 
     assign O_prdata  = S_prdata;
-    assign O_pready  = S_pready;
+    assign O_pready  = S_pready_given;
     assign O_pslverr = S_pslverr;
 
     // LINK READY

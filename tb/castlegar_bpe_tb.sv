@@ -1384,6 +1384,100 @@ module castlegar_bpe_tb;
         apb_write(C_ADDR_STATUS, C_STATUS_MASK);
     endtask
 
+    // A write of 1 to CTRL whose access phase meets the assertion of a core reset, `offset_ns`
+    // after the edge that ends its setup phase. IO_apb_pready must be 0 from the assertion on, the
+    // write completes at APB edge C_CTRL_READY_EDGES + 1 after the release, and the enable shows in
+    // CTRL and in the next frame start. A core reset at the end clears the enable and the frame, so
+    // that every offset starts from the same state.
+    localparam int C_CTRL_RESET_STEPS = 10;
+    localparam int A_CTRL_RESET_OFFSET_PS [C_CTRL_RESET_STEPS] = '{
+        1500, 5500, 9500, 13500, 16000, 19500, 20500, 26500, 32500, 39000
+    };
+    localparam int A_CTRL_RESET_LENGTH_NS [C_CTRL_RESET_STEPS] = '{
+        120, 157, 140, 145, 160, 123, 146, 127, 151, 132
+    };
+
+    task automatic ctrl_write_at_core_reset(input real offset_ns, input real length_ns);
+        string   what;
+        realtime setup_end;
+        realtime asserted_at;
+        int      edges;
+        bit      in_reset;
+        longint  offered_cycle;
+        realtime taken_edge;
+
+        what = $sformatf("CTRL write at core reset: reset %0.1f ns into the access phase, %0.0f ns long",
+                         offset_ns, length_ns);
+        wait_ns(C_WRITE_SETTLE_NS);
+        apb_check(C_ADDR_CTRL, 32'h0, {what, ", enable before the write"});
+
+        // setup phase
+        @(posedge apb_clk);
+        #1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = C_ADDR_CTRL;
+        apb_pwdata = 32'h1;
+        @(posedge apb_clk);
+        setup_end = $realtime;
+        asserted_at = setup_end + offset_ns;
+        #1;
+        apb_penable = 1'b1;
+
+        // The access is driven here rather than by apb_transfer, which samples IO_apb_pready at the
+        // falling edge and would miss a response taken back later in the cycle. IO_apb_pready is
+        // sampled 0.1 ns after the reset falls and 0.1 ns before every rising edge.
+        fork
+            begin
+                #(asserted_at - $realtime);
+                reset_pulse(1'b1, 1'b0, length_ns);
+            end
+            begin
+                #(asserted_at + 0.1 - $realtime);
+                if (apb_pready !== 1'b0) begin
+                    fail($sformatf("%s: IO_apb_pready %b as IO_core_rst_n falls", what, apb_pready));
+                end
+                edges = 1;
+                forever begin
+                    #(setup_end + edges * C_APB_PERIOD_NS - 0.1 - $realtime);
+                    if (apb_pready === 1'b1) break;
+                    if (edges > C_APB_WAIT_LIMIT) abort({what, ": the write never completes"});
+                    edges++;
+                end
+                in_reset = (core_rst_n !== 1'b1);
+                @(posedge apb_clk);
+                #1;
+                apb_cycle_at_done = apb_cycle;
+                apb_psel = 1'b0;
+                apb_penable = 1'b0;
+                apb_pwrite = 1'b0;
+            end
+        join
+        if (in_reset) begin
+            fail($sformatf("%s: write completed at APB edge %0d after the setup phase, inside the reset",
+                           what, edges));
+        end else begin
+            check_first_access(C_CTRL_READY_EDGES, what);
+        end
+        apb_check(C_ADDR_CTRL, 32'h1, {what, ", enable read back"});
+
+        // next frame start
+        wait_ns(C_WRITE_SETTLE_NS);
+        apb_write(C_ADDR_STATUS, C_STATUS_MASK);
+        core_wait(1);
+        offered_cycle = core_cycle;
+        offer_frame_start(0, taken_edge);
+        if (core_cycle - offered_cycle != 1) begin
+            fail($sformatf("%s: frame start transferred %0d core edges after it was offered, expected 1",
+                           what, core_cycle - offered_cycle));
+        end
+        check_status_after(taken_edge, 32'h0, 32'h0, {what, ", frame start after the write"});
+
+        core_wait(1);
+        reset_pulse(1'b1, 1'b0, C_RESET_MIN_NS);
+    endtask
+
     // Plays the first rows of the nth frame of a case and the frame start that ends it early,
     // without the case's register writes.
     task automatic play_early_end(input int slot, input int frame, input int rows);
@@ -1559,6 +1653,11 @@ module castlegar_bpe_tb;
         for (int beat_edge = 1; beat_edge <= reset_probe_edges; beat_edge += 4) begin
             reset_event_probe(1, beat_edge);
             reset_event_probe(2, beat_edge + C_PIXEL_READY_EDGES);
+        end
+
+        // CTRL write as the core reset falls, over its access phase
+        for (int step = 0; step < C_CTRL_RESET_STEPS; step++) begin
+            ctrl_write_at_core_reset(A_CTRL_RESET_OFFSET_PS[step] / 1000.0, A_CTRL_RESET_LENGTH_NS[step]);
         end
         test_mode_resets();
         apb_write(C_ADDR_CTRL, 32'h1);
