@@ -179,9 +179,12 @@ design as it stands and what is still open.
        domain. The write completes and is lost.
      - medium
      - ``IO_apb_pready`` is held low for a CTRL write until the clear has
-       been released in the ``apb_clk`` domain.
+       been released in the ``apb_clk`` domain, and falls again when a core
+       reset is asserted in the write's access phase.
      - ``resets`` (an enable write in the first APB cycle after a core
-       reset ends takes effect): passes.
+       reset ends takes effect, and a CTRL write whose access phase meets
+       the assertion at ten offsets waits and completes at APB edge 5
+       after the release): passes.
    * - DR-12
      - The chip's ring meets the top only at the die edge, and each
        partition only draws through the top's met5 vias. Both IR figures fed

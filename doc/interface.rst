@@ -104,7 +104,8 @@ mean clock arrival at their first register.
      - out
      - 1
      - apb
-     - ends the access phase
+     - ends the access phase. The response register is gated by the
+       link-ready flag during a CTRL write (Times after reset).
    * - ``IO_apb_pslverr``
      - out
      - 1
@@ -402,6 +403,11 @@ each reset is released by a two-flop synchronizer (``cell_rstsync``) at edge
      - APB 4
      - APB 5
      - 160 ns
+   * - ``IO_core_rst_n``, asserted in the access phase of a CTRL write
+     - ``IO_apb_pready``, that write (0 from the assertion)
+     - APB 4
+     - APB 5
+     - 160 ns
    * - ``IO_core_rst_n``, test mode
      - ``IO_pix_ready``
      - core 1
@@ -420,9 +426,11 @@ each reset is released by a two-flop synchronizer (``cell_rstsync``) at edge
 
 A CTRL write also waits for the link-ready flag in the ``apb_clk`` domain,
 which is set one edge after the synchronizer of the handshake reset, and
-either port reset clears that synchronizer. After ``IO_core_rst_n`` alone,
-accesses other than a CTRL write are not delayed. The worst time counts from
-the release to the edge where the port rises.
+either port reset clears that synchronizer. The flag falls at the assertion
+of either reset and takes back a response already given to a CTRL write, so
+that write waits as well. After ``IO_core_rst_n`` alone, accesses other than
+a CTRL write are not delayed. The worst time counts from the release to the
+edge where the port rises.
 
 With ``IO_scan_mode`` at 1 the reset synchronizers pass their port through,
 which gives the test-mode rows. The first status request then rises at core
@@ -661,5 +669,9 @@ Release 1.0 differs from release 1.3 as follows:
   ``IO_apb_pslverr`` = 1.
 * The status transfer carries 61 bits.
 
-Every other port and register is the same in releases 1.0 to 1.5, and the
+In releases 1.0 to 1.6 a CTRL write whose access phase meets the assertion
+of ``IO_core_rst_n`` completes at the next APB edge, inside the reset, and
+the enable that it writes is lost.
+
+Every other port and register is the same in releases 1.0 to 1.6, and the
 crossing times of bits 0 to 4 are the same in releases 1.0 to 1.4.
