@@ -428,9 +428,13 @@ A CTRL write also waits for the link-ready flag in the ``apb_clk`` domain,
 which is set one edge after the synchronizer of the handshake reset, and
 either port reset clears that synchronizer. The flag falls at the assertion
 of either reset and takes back a response already given to a CTRL write, so
-that write waits as well. After ``IO_core_rst_n`` alone, accesses other than
-a CTRL write are not delayed. The worst time counts from the release to the
-edge where the port rises.
+that write waits as well. The flag is cleared asynchronously, and
+``IO_apb_pready`` falls 1.5 to 5.2 ns after ``IO_core_rst_n`` (ff_n40C_1v95
+to ss_100C_1v60, r13's layout, ``make reset-response``). A CTRL write whose
+access phase ends at an APB edge less than that after the assertion can
+still complete, and its enable is lost. After ``IO_core_rst_n`` alone,
+accesses other than a CTRL write are not delayed. The worst time counts
+from the release to the edge where the port rises.
 
 With ``IO_scan_mode`` at 1 the reset synchronizers pass their port through,
 which gives the test-mode rows. The first status request then rises at core

@@ -54,7 +54,7 @@ define flat_sessions
 	exit $$status
 endef
 
-.PHONY: flat-timing clock-tree bus-table flat-estimate
+.PHONY: flat-timing clock-tree reset-response bus-table flat-estimate
 
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/flat_timing.tcl,timing)
@@ -62,6 +62,13 @@ flat-timing: $(FLAT_INPUTS)
 # CLOCK INSERTION AND SKEW
 clock-tree: $(FLAT_INPUTS)
 	$(call flat_sessions,scripts/clock_tree.tcl,clock)
+
+# RESET TO APB RESPONSE
+# The delay from the assertion of IO_core_rst_n to the fall of IO_apb_pready
+# during a CTRL write (interface notes, Times after reset).
+reset-response: FLAT_MODES = func
+reset-response: $(FLAT_INPUTS)
+	$(call flat_sessions,scripts/reset_response.tcl,reset_response)
 
 # BUS TABLE
 # Generated from the RTL, the partition's netlist, the top's routed DEF and
