@@ -1023,6 +1023,30 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - 369,572 without macros
      - :doc:`r12_repeat_run`
+   * - r13
+     - column_module
+     - release 1.6.1 from a clean clone (``6e16166``) on a fourth host:
+       GDS, sign-off PASS with the draw at 30 of 30, release run PASS, layout equal to
+       r12's
+     - +0.446
+     - 0
+     - +0.581 / +0.138
+     - 10 edges, free tracks
+     - 0
+     - 215,663
+     - :doc:`r13_closing_run`
+   * - r13
+     - castlegar_bpe_top
+     - release 1.6.1, the CTRL write mend laid out anew: GDS, sign-off PASS with
+       the draw at 26 of 30, release
+       run PASS
+     - +0.564, flat +0.542, flat shift +3.174
+     - 0
+     - +0.529 / +0.142, flat +0.518 / +0.128
+     - 3 edges, free tracks
+     - 0
+     - 371,235 without macros
+     - :doc:`r13_closing_run`
 
 Other records:
 
@@ -1093,5 +1117,7 @@ Other records:
   runs and CI.
 * :doc:`r12_repeat_run`: r11 repeated on a third host, with its release
   runs, the top's mutant item tried again, and CI.
-* ``signoff.csv``: the sign-off figures recorded by r11, and again,
-  unchanged, by r12.
+* :doc:`r13_closing_run`: the closing run of release 1.6.1, with the CTRL
+  write mend laid out anew, the release runs and the delay of the mend's
+  asynchronous path.
+* ``signoff.csv``: the sign-off figures recorded by r13.

@@ -3,19 +3,19 @@ castlegar_bpe_top,bench_core_period_ps,10416
 castlegar_bpe_top,bench_cycles,71340
 castlegar_bpe_top,bench_tile_cycles,425
 castlegar_bpe_top,bench_turnaround_cycles,9
-castlegar_bpe_top,cell_area_um2,369572
+castlegar_bpe_top,cell_area_um2,371235
 castlegar_bpe_top,core_area_um2,6.60473e+06
 castlegar_bpe_top,die_area_um2,6.72183e+06
-castlegar_bpe_top,excepted_endpoints,13378
+castlegar_bpe_top,excepted_endpoints,13380
 castlegar_bpe_top,exceptions,20
-castlegar_bpe_top,hold_slack_ns,0.136526
+castlegar_bpe_top,hold_slack_ns,0.14234
 castlegar_bpe_top,max_delays_ns,10.416
 castlegar_bpe_top,period_ns,10.416
-castlegar_bpe_top,power_mw,91.7303
-castlegar_bpe_top,setup_slack_ns,0.58957
-castlegar_bpe_top,synth_cells,16499
-castlegar_bpe_top,timed_endpoints,39672
-castlegar_bpe_top,wire_length_um,2.78685e+06
+castlegar_bpe_top,power_mw,91.9395
+castlegar_bpe_top,setup_slack_ns,0.564012
+castlegar_bpe_top,synth_cells,16675
+castlegar_bpe_top,timed_endpoints,39678
+castlegar_bpe_top,wire_length_um,2.78614e+06
 castlegar_bpe_top,workload_time_ns,743077
 column_module,bench_core_period_ps,10416
 column_module,bench_turnaround_cycles,9

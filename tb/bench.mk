@@ -27,7 +27,8 @@ BENCH_OTHER_PERIOD_NS = $(if $(filter $(BENCH_DESIGN_PERIOD_NS),$(BENCH_PERIODS_
 # first clock edge.
 #
 # CORE CYCLES OF THE SIGN-OFF RUNS
-# At 10.416 ns, as the runs print them (runs/bench_1_6_top.rst).
+# At 10.416 ns, as the runs print them (runs/bench_1_6_top.rst, and resets from
+# runs/r13_closing_run.rst).
 #   workload            75,806     params_tile_row     41,796
 #   wrap                41,368     errors_tile_row     42,442
 #   backpressure        95,535     disable_tile_row    47,006
