@@ -60,7 +60,8 @@ not finish the same proof (``signoff/pending``). The command noted::
 
     note: nothing fails under the pending row castlegar_bpe_top:mutants:all in signoff 1.6d: remove the row if its fault is mended
 
-No mutant of the draw falls on the mend's own lines. The partition caught
+No mutant of the draw falls on the mend's own lines; five planted by hand
+are in ``tb/mutants.rst``. The partition caught
 30 of 30 and 20 of 20: the same draw as r12's, in which the one survivor
 was now proved equivalent and replaced. Every survivor is answered in
 ``tb/mutants.rst`` (Release 1.6.1).
@@ -176,6 +177,10 @@ Not run or not checked
   sample ``IO_apb_pready`` at the falling edge of ``apb_clk``. A test that
   used them across a core reset would end a CTRL write early, so the new
   step drives its own access.
-* Mutants on the mend's lines were not drawn by seed 0 and were not
-  planted by hand.
+* No mutant of seed 0 falls on the mend's lines. Five were planted by
+  hand in scratch copies and run on ``resets`` and ``apb``; three were
+  caught, and the ungated ``S_respond`` and ``S_write_fire`` survive as
+  equivalent at the ports, by reading only (``tb/mutants.rst``, Release
+  1.6.1).
+* Seeds 1 to 5 were not drawn on release 1.6.1's RTL.
 * ``make bench-frames`` did not run on r13's sources.
