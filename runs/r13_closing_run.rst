@@ -167,6 +167,23 @@ A CTRL write whose access phase ends at an APB edge less than that after
 the assertion can still complete inside the reset, as any asynchronous
 assertion allows. The interface notes state it (Times after reset).
 
+CI
+--
+
+``.ci/run`` from a fresh clone of ``29a309c`` with an empty HOME and an
+empty build folder passed in 734 s on the same host, with nothing else
+running. The lanes::
+
+    top-mutants      pass  exit 0         731 s
+    top-bench        pass  exit 0         435 s
+    top-coverage     pass  exit 0         448 s
+    other-period-function pass  exit 0         485 s
+    ci-column-layout pass  exit 0         427 s
+    ci: 5 passed, 0 failed
+
+The same lanes took 1,721 s on the third host (``38bf144``), so the 20
+minutes are met on this host and not on that one.
+
 Not run or not checked
 ----------------------
 
