@@ -184,6 +184,15 @@ running. The lanes::
 The same lanes took 1,721 s on the third host (``38bf144``), so the 20
 minutes are met on this host and not on that one.
 
+Runs outside sign-off
+---------------------
+
+On r13's sources, after the run, ``make bench-frames`` passed every
+whole-frame run (``params``, ``errors``, ``early_frame``, ``disable``,
+``frames_irq``, ``frame_loss`` and ``lines_past``, 503.6 s), and ``make
+bench-random`` passed ``resets`` from a random start in the four-state
+simulator at seeds 1 to 15 (253.8 s), the new step included.
+
 Not run or not checked
 ----------------------
 
@@ -200,4 +209,3 @@ Not run or not checked
   equivalent at the ports, by reading only (``tb/mutants.rst``, Release
   1.6.1).
 * Seeds 1 to 5 were not drawn on release 1.6.1's RTL.
-* ``make bench-frames`` did not run on r13's sources.
