@@ -549,10 +549,24 @@ module castlegar_bpe_tb;
     endtask
 
     // APB MASTER
+    // BUS SHARING
+    // The tile-figure reads (poll_tile_figures) run beside the playback, which writes parameters
+    // and CTRL. A transfer that finds the bus taken waits for a rising edge of IO_apb_clk at which
+    // it is free, and the reads give way to any transfer that waits. Without a second process on
+    // the bus this takes no time.
+    bit apb_bus_taken = 1'b0;
+    int apb_waiting = 0;
+
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 input bit start_now, output logic [31:0] read_data, output logic error);
         int waited;
 
+        if (apb_bus_taken) begin
+            apb_waiting++;
+            while (apb_bus_taken) @(posedge apb_clk);
+            apb_waiting--;
+        end
+        apb_bus_taken = 1'b1;
         if (!start_now) begin
             @(posedge apb_clk);
             #1;
@@ -581,6 +595,7 @@ module castlegar_bpe_tb;
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = 1'b0;
+        apb_bus_taken = 1'b0;
     endtask
 
     task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit start_now = 1'b0);
@@ -884,15 +899,29 @@ module castlegar_bpe_tb;
 
     // CASE RUN
     // Plays the records before `stop` and checks the first `beats` expected beats, STATUS and FRAMES.
-    task automatic run_case(input int slot, input int stop, input int beats);
+    // With poll_tiles set, TILE_LAST and TILE_MAX are read back to back while the case plays
+    // (poll_tile_figures), and the reads stop before the checks that use the bus.
+    task automatic run_case(input int slot, input int stop, input int beats, input bit poll_tiles = 1'b0);
         logic [31:0] required;
         logic [31:0] allowed;
         string name;
 
         name = A_case_name[slot];
         open_window(slot, 0, beats, 1'b1);
+        if (poll_tiles) begin
+            tile_poll_stop = 1'b0;
+            tile_poll_done = 1'b0;
+            tile_poll_name = name;
+            fork
+                poll_tile_figures();
+            join_none
+        end
         play_records(slot, 0, stop, 1'b0);
         wait_for_beats(beats, name);
+        if (poll_tiles) begin
+            tile_poll_stop = 1'b1;
+            wait (tile_poll_done);
+        end
         close_window(beats, name);
 
         wait_ns(C_STATUS_SETTLE_NS);
@@ -940,7 +969,7 @@ module castlegar_bpe_tb;
         fork
             print_core_period();
         join_none
-        run_case(0, A_stream_count[0], A_expect_count[0]);
+        run_case(0, A_stream_count[0], A_expect_count[0], 1'b1);
 
         // Tile starts within a tile row, seen at the port. The depth path has a fixed latency,
         // so the first beats of consecutive tiles are one tile period apart at full rate.
@@ -984,6 +1013,72 @@ module castlegar_bpe_tb;
     // has a fixed latency, so the first beats of the tiles are as far apart at the port.
     localparam int C_TILE_PERIOD = 425;
     localparam int C_TILE_ROW_TURN = 422;
+
+    // TILE FIGURES WHILE A FULL-RATE CASE PLAYS
+    // At full rate every tile within a tile row starts C_TILE_PERIOD cycles after the one before.
+    // The interval that ends at tile index 0 is not recorded (specification, Performance figures):
+    // not at the first tile of a tile row (C_TILE_ROW_TURN after the last tile of the row above),
+    // and not at the first tile after the reset, whose count runs from the release. TILE_MAX is
+    // the largest recorded count since reset (interface, register map). So every read of either
+    // register returns 0 or C_TILE_PERIOD, TILE_MAX never falls, and it is never below the
+    // TILE_LAST read just before it. One pair of reads takes about 24 core cycles, and a status
+    // transfer follows the last every 33 or fewer (interface, crossing times), so the 425 cycles
+    // between the first and second tile of each tile row hold about a dozen reads.
+    bit    tile_poll_stop = 1'b1;
+    bit    tile_poll_done = 1'b1;
+    string tile_poll_name;
+
+    task automatic poll_tile_figures();
+        logic [31:0] tile_last;
+        logic [31:0] tile_max;
+        logic [31:0] max_before;
+        logic [31:0] last_before;
+        bit          off_before;
+        bit          off;
+        int          reads;
+        int          reads_zero;
+        int          reads_period;
+        int          wrong;
+
+        max_before = 32'h0;
+        last_before = 32'h0;
+        off_before = 1'b0;
+        reads = 0;
+        reads_zero = 0;
+        reads_period = 0;
+        wrong = 0;
+        while (!tile_poll_stop) begin
+            if (apb_waiting != 0 || apb_bus_taken) begin
+                @(posedge apb_clk);
+                continue;
+            end
+            apb_read(C_ADDR_TILE_LAST, tile_last);
+            apb_read(C_ADDR_TILE_MAX, tile_max);
+            reads++;
+            if (tile_max == 32'h0) reads_zero++;
+            if (tile_max == C_TILE_PERIOD) reads_period++;
+            off = (tile_last != 32'h0 && tile_last != C_TILE_PERIOD) || (tile_max != 32'h0 && tile_max != C_TILE_PERIOD)
+                  || tile_max < max_before || tile_max < tile_last;
+            // Every read that is off counts, and the first of each run of equal reads is printed.
+            if (off) begin
+                wrong++;
+                if (!off_before || tile_last != last_before || tile_max != max_before) begin
+                    fail($sformatf("%s: read %0d at core cycle %0d gives TILE_LAST %0d and TILE_MAX %0d after TILE_MAX %0d; at full rate each is 0 or %0d, TILE_MAX never falls and is not below TILE_LAST (specification, Performance figures)",
+                                   tile_poll_name, reads, core_cycle, tile_last, tile_max, max_before, C_TILE_PERIOD));
+                end
+            end
+            off_before = off;
+            last_before = tile_last;
+            max_before = tile_max;
+        end
+        $display("%s: %0d reads of TILE_LAST and TILE_MAX while the case played, TILE_MAX 0 in %0d and %0d in %0d, %0d off",
+                 tile_poll_name, reads, reads_zero, C_TILE_PERIOD, reads_period, wrong);
+        // The first reads come before the second tile of tile row 0 starts, and the last after it.
+        if (reads_zero == 0 || reads_period == 0) begin
+            fail($sformatf("%s: the reads did not see TILE_MAX both at 0 and at %0d", tile_poll_name, C_TILE_PERIOD));
+        end
+        tile_poll_done = 1'b1;
+    endtask
 
     task automatic check_tile_timing(input int tiles, input int tile_max, input int tile_last);
         longint interval;
@@ -1139,10 +1234,14 @@ module castlegar_bpe_tb;
 
     // TEST: BACKPRESSURE
     task automatic test_backpressure();
-        bit     played;
-        int     taken;
-        longint last_change;
-        int     last_taken;
+        bit          played;
+        int          taken;
+        longint      last_change;
+        int          last_taken;
+        longint      held_from;
+        longint      held_cycles;
+        logic [31:0] tile_last;
+        logic [31:0] tile_max;
 
         load_case(0, "workload");
         start_design();
@@ -1177,16 +1276,37 @@ module castlegar_bpe_tb;
         end
         if (pix_valid !== 1'b1) fail("the stall check ran without a pixel waiting");
 
+        held_from = core_cycle;
         core_wait(5000);
         if (frame_pixels != taken) fail("pixels taken while the line buffer was full");
         if (window_beats() != 0) fail("depth beats taken while IO_depth_ready was low");
 
         depth_mode = 1;
+        held_cycles = core_cycle - held_from;
         pixel_gap = -1;
         wait_for_beats(A_expect_count[0], "backpressure");
         while (!played) core_wait(100);
         depth_mode = 0;
         close_window(A_expect_count[0], "backpressure");
+
+        // TILE_MAX after a held depth stream. Image rows 0 to 8 complete tile row 0, so tiles 0
+        // and 1 had started long before the input stalled, and each reserved a group of the depth
+        // FIFO. Tile 2 may start only with at most four slots reserved or full (specification,
+        // Depth output), so it started after IO_depth_ready rose, and its interval within the
+        // tile row is longer than the held_cycles for which the ready stayed low after the stall.
+        // TILE_MAX is the largest recorded interval since reset, so it can fall neither below
+        // that nor below TILE_LAST, whatever the intervals of the random stalls that follow.
+        apb_read(C_ADDR_TILE_LAST, tile_last);
+        apb_read(C_ADDR_TILE_MAX, tile_max);
+        $display("backpressure: TILE_LAST %0d, TILE_MAX %0d, IO_depth_ready held low %0d cycles after the stall",
+                 tile_last, tile_max, held_cycles);
+        if (tile_max[15:0] < held_cycles) begin
+            fail($sformatf("backpressure: TILE_MAX %0d is below the %0d cycles for which tile 2 of tile row 0 waited for IO_depth_ready",
+                           tile_max[15:0], held_cycles));
+        end
+        if (tile_max[15:0] < tile_last[15:0]) begin
+            fail($sformatf("backpressure: TILE_MAX %0d is below TILE_LAST %0d", tile_max[15:0], tile_last[15:0]));
+        end
         run_complete = 1'b1;
     endtask
 
