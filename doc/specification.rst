@@ -713,7 +713,9 @@ has a fixed latency, so with ``IO_depth_ready`` high the first beats of two
 tiles in a tile row leave the depth port 425 cycles apart, the first beat of
 tile 0 of the next tile row 422 cycles after that of tile 79, and TILE_LAST
 and TILE_MAX read 425. The testbench's ``workload`` run holds the port and
-both figures to these counts exactly.
+both figures to these counts exactly, and reads both figures back to back
+while the case plays, where every read must give 0 or 425 and TILE_MAX may
+not fall.
 
 Control and load leave a launch register at the root and pass one register
 station beside each column, so they reach every column port two cycles after
