@@ -1047,6 +1047,28 @@ together. Runs from v1 on are at 10.416 ns unless marked.
      - 0
      - 371,235 without macros
      - :doc:`r13_closing_run`
+   * - r14
+     - column_module
+     - release 1.6.2 from a clean clone (``cedd755``): sign-off PASS with the
+       draw at 30 of 30, release run PASS, layout equal to r13's
+     - +0.446
+     - 0
+     - +0.581 / +0.138
+     - 10 edges, free tracks
+     - 0
+     - 215,663
+     - :doc:`r14_closing_run`
+   * - r14
+     - castlegar_bpe_top
+     - release 1.6.2, the TILE_MAX checks in the bench: sign-off PASS with
+       the draw at 26 of 30, layout equal to r13's
+     - +0.564, flat +0.542, flat shift +3.174
+     - 0
+     - +0.529 / +0.142, flat +0.518 / +0.128
+     - 3 edges, free tracks
+     - 0
+     - 371,235 without macros
+     - :doc:`r14_closing_run`
 
 Other records:
 
@@ -1120,4 +1142,7 @@ Other records:
 * :doc:`r13_closing_run`: the closing run of release 1.6.1, with the CTRL
   write mend laid out anew, the release runs and the delay of the mend's
   asynchronous path.
-* ``signoff.csv``: the sign-off figures recorded by r13.
+* :doc:`r14_closing_run`: the closing run of release 1.6.2, whose bench
+  reads TILE_LAST and TILE_MAX during ``workload`` and bounds TILE_MAX in
+  ``backpressure``, with the release runs and CI.
+* ``signoff.csv``: the sign-off figures recorded by r14.

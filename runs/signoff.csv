@@ -11,7 +11,7 @@ castlegar_bpe_top,exceptions,20
 castlegar_bpe_top,hold_slack_ns,0.14234
 castlegar_bpe_top,max_delays_ns,10.416
 castlegar_bpe_top,period_ns,10.416
-castlegar_bpe_top,power_mw,91.9395
+castlegar_bpe_top,power_mw,91.9685
 castlegar_bpe_top,setup_slack_ns,0.564012
 castlegar_bpe_top,synth_cells,16675
 castlegar_bpe_top,timed_endpoints,39678

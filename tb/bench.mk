@@ -27,15 +27,14 @@ BENCH_OTHER_PERIOD_NS = $(if $(filter $(BENCH_DESIGN_PERIOD_NS),$(BENCH_PERIODS_
 # first clock edge.
 #
 # CORE CYCLES OF THE SIGN-OFF RUNS
-# At 10.416 ns, as the runs print them (runs/bench_1_6_top.rst, and resets from
-# runs/r13_closing_run.rst).
-#   workload            75,806     params_tile_row     41,796
+# At 10.416 ns, as the runs print them in r14's sign-off (runs/r14_closing_run.rst).
+#   workload            75,818     params_tile_row     41,796
 #   wrap                41,368     errors_tile_row     42,442
-#   backpressure        95,535     disable_tile_row    47,006
+#   backpressure        95,556     disable_tile_row    47,006
 #   apb                 66,998     messages           122,642
 #   resets             143,874     messages_odd_flat   83,169
 #   reset_sweep        668,875     early_rows       1,032,326
-#   total            2,461,837
+#   total            2,461,870
 BENCH_RUNS ?= workload:1 wrap:2 backpressure:3 apb:4 resets:5 reset_sweep:6 params_tile_row:7 errors_tile_row:8 disable_tile_row:9 messages:10 messages_odd_flat:11 early_rows:12
 BENCH_RANDOM_RUNS ?= resets:11:random reset_sweep:12:random
 BENCH_FRAME_RUNS ?= params:10 errors:11 early_frame:12 disable:13 frames_irq:13 frame_loss:14 lines_past:15
