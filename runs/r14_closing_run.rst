@@ -4,11 +4,9 @@ r14: release 1.6.2, the TILE_MAX checks signed off
 Release 1.6.2 changes only the top-level testbench. A fault in the load
 condition of TILE_MAX (``rtl/perf_module.sv:151``, ``||`` for the first
 ``&&``) makes TILE_MAX follow TILE_LAST instead of holding the largest
-count, and it passed every sign-off run of release 1.6.1: ``workload`` read
-the figures only at its end, where the last count equals the largest, and
-``backpressure`` read neither. ``workload`` now reads both back to back
-while its case plays, and ``backpressure`` holds TILE_MAX to the depth
-stall that it makes (commit ``7be0a94``, ``tb/mutants.rst``, Release
+count. ``workload`` reads both figures back to back while its case plays,
+and ``backpressure`` holds TILE_MAX to the depth stall that it makes, so
+the fault fails both (commit ``7be0a94``, ``tb/mutants.rst``, Release
 1.6.2). No RTL, constraint, flow script or limit changed.
 
 We cloned commit ``cedd755`` into an empty folder on the fourth host (15
