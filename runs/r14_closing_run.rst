@@ -127,6 +127,25 @@ the same proof. No mutant of the draw falls on ``rtl/perf_module.sv:151``.
 The partition caught 30 of 30 and 20 of 20 on its own testbench, which did
 not change.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of ``2b623b9`` with an empty HOME and an
+empty build folder passed in 904 s on the same host, with nothing else
+running (r13's at ``29a309c``: 734 s). The lanes::
+
+    top-mutants      pass  exit 0         901 s
+    top-bench        pass  exit 0         530 s
+    top-coverage     pass  exit 0         574 s
+    other-period-function pass  exit 0         608 s
+    ci-column-layout pass  exit 0         493 s
+    ci: 5 passed, 0 failed
+
+Every lane took longer than at ``29a309c`` on this host, the layout lane
+too, whose inputs did not change, so the host's pace differed between the
+two runs; how much of the mutant lane's 170 s more comes from the bench
+was not measured.
+
 Runs outside sign-off
 ---------------------
 
